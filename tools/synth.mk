@@ -1,0 +1,55 @@
+SYNTH_DIR ?= build/synth
+SYNTH_TOP ?= iarb
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_VT ?= LVT SLVT
+SYNTH_PARAMS ?=
+SYNTH_EFFORT ?= medium
+SYNTH_THREADS ?= 4
+SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
+
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+  $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*)))
+MACRO_LIBS := $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
+
+.PHONY: synth eqcheck
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl scripts/slvt_share.py design.json
+	@echo synthesis of $(SYNTH_TOP) into $(SYNTH_DIR) $(SYNTH_PARAMS)
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	@gatesyn tools/synth.tcl top=$(SYNTH_TOP) out=$(SYNTH_DIR) sdc=$(SYNTH_SDC) \
+	  "rtl=$(SYNTH_RTL)" "params=$(SYNTH_PARAMS)" "vt=$(SYNTH_VT)" \
+	  threads=$(SYNTH_THREADS) effort=$(SYNTH_EFFORT) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(ERROR|Warning)|FLOW-04' $(SYNTH_DIR)/synth.log || true
+	cp $(SYNTH_SDC) $(SYNTH_DIR)/$(SYNTH_TOP).sdc
+	@python3 scripts/slvt_share.py $@ > $(SYNTH_DIR)/slvt_share.txt \
+	  || { cat $(SYNTH_DIR)/slvt_share.txt; exit 1; }
+	@cat $(SYNTH_DIR)/slvt_share.txt
+
+# equivalence of a netlist against the rtl
+# the checker refuses paths through the build link and inputs in its own folder,
+# so it runs in the real folder with its inputs in in/
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_DIR ?= $(SYNTH_DIR)/eq
+EQ_HINTS ?= $(SYNTH_DIR)/stages
+EQ_DROP_PORTS ?=
+empty :=
+comma := ,
+EQ_LIB_LIST := $(subst $(empty) $(empty),$(comma) ,$(foreach lib,$(ASAP7_SS_LIBS) $(MACRO_LIBS),'$(lib)'))
+
+eqcheck: $(EQ_NETLIST)
+	@set -e; run=$$(readlink -f $(EQ_DIR)); hints=$$(readlink -f $(EQ_HINTS)); \
+	rm -rf $$run; mkdir -p $$run/in; echo equivalence of $(EQ_NETLIST) in $$run; \
+	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(ASAP7_SS_LIBS) $(MACRO_LIBS)) \
+	  $(addprefix --remove-port ,$(EQ_DROP_PORTS)) --findings $$run/in/ref.findings \
+	  -o $$run/in/ref.v $(SYNTH_RTL); \
+	python3 tools/eq/drop_ports.py --top $(SYNTH_TOP) $(addprefix --port ,$(EQ_DROP_PORTS)) \
+	  $(EQ_NETLIST) $$run/in/net.v; \
+	sed -e "s|@TOP@|$(SYNTH_TOP)|; s|@HINTS@|$$hints|; s|@THREADS@|$(SYNTH_THREADS)|" \
+	  -e "s|@LIBS@|$(EQ_LIB_LIST)|" tools/eq/iarb.yaml.in > $$run/job.yaml; \
+	cd $$run && /usr/bin/time -f "eqcheck wall %e s, peak %M kB" eqcheck --config job.yaml
