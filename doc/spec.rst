@@ -1,0 +1,450 @@
+Specification of iarb
+=====================
+
+iarb is the CXL.mem ingress arbiter of one x8 root port. It takes M2S
+requests from the home-agent bridge on four channels, orders them per
+channel, queues them by class, and packs headers and write data into
+512-bit flits for the link layer. The block is one flat level in ASAP7 at
+850 MHz (1.176 ns), with about 50,000 standard cells and 16 SRAM macros.
+The server processor carries eight of them, one for each x8 port.
+
+What is seen at the ports and registers is specified in the
+`interface <interface.html>`_, which also gives every rule on order, the
+bounds on waiting, and the behaviour in reset. The long buses are planned
+in the `bus plan <bus_plan.html>`_, and the ordering protocol is
+model-checked as described in `protocol models <protocol_models.html>`_.
+
+Function
+--------
+
+A request enters through a channel's port register. A read goes in the
+next cycle to its channel's tracker and to its class queue. A write first
+puts its beat 0 into a free line of the data pool, and with its beat 1
+goes to the pool, its tracker and its class queue. The tracker records
+which older requests of the channel the new one must wait for. The
+arbiter picks one queue head per cycle, the oldest that waits for nothing
+and has a credit, and the packer places its header in the next flit. A
+header flit that carries write headers is followed by one data flit per
+write, read from the pool. The ring sets the starvation bound and reads
+the status and the flit count.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Unit
+     - Instances
+     - Function
+   * - ingress
+     - u_ing0 to u_ing3
+     - port register and skid register, beat tracking, the held write
+       header and its pool line, reqN_ready
+   * - tracker
+     - u_trk0 to u_trk3
+     - TRACKER_DEPTH entries (hash, write, tc, fence, valid) and the
+       TRACKER_DEPTH x TRACKER_DEPTH conflict matrix of one channel
+   * - enqueue
+     - u_enq
+     - rotating choice of a channel for each queue, each pool half and
+       the line allocator, age stamp counter and hold-off
+   * - class queue
+     - u_q0 to u_q3
+     - read TC0, read TC1, write TC0, write TC1, each two 64x64 macros
+       and a three-entry head buffer
+   * - data pool
+     - u_pool
+     - eight 128x64 macros, free list of 128 lines, write selects, line
+       read
+   * - arbiter
+     - u_arb
+     - oldest eligible head, starvation bound, Req and RwD credits
+   * - packer
+     - u_pack
+     - open flit, three-entry data buffer, flit register, data flit order
+   * - ring
+     - u_ring
+     - ring node and registers on ring_clk
+   * - crossing
+     - u_sync
+     - configuration to the core, status to the ring, core reset into
+       the ring domain
+   * - resets
+     - u_rst_core, u_rst_ring
+     - reset synchronizers of the two domains
+
+The tracker hashes the 46-bit line to 12 bits by XOR folding. When a
+request enters, its row of the conflict matrix is written in the cycle
+after the port register. Bit j of row i is set when entry j is valid, is
+not being granted in that cycle, and either the hashes match with one of
+the two a write, or either is a fence. An entry is ready when its row is
+zero. A grant clears the entry's column in every row and frees the entry.
+The new entry's hash fans out to all TRACKER_DEPTH comparators in that
+one cycle, so each tracker sits under its own channel's pins, next to the
+port register that drives it.
+
+A class queue entry is 128 bits.
+
+========= ======== ==========================================
+Bits      Field    Use
+========= ======== ==========================================
+95:0      header   the request header
+102:96    line     pool line of a write
+104:103   channel  channel of the request
+116:105   stamp    age stamp
+121:117   index    tracker entry (122:117 above depth 32)
+127:122   spare    (127:123 above depth 32)
+========= ======== ==========================================
+
+Pipeline and read latency
+-------------------------
+
+The read latency is counted in clk edges, from the edge that samples the
+read at the input pins to the edge at which the link samples the flit
+that carries it.
+
+==== ================================= ====================================
+Edge Register loaded                   Place
+==== ================================= ====================================
+0    port register                     north strip, under the channel's pins
+1    tracker row, queue macro write    tracker band, queue macros
+2    queue macro read                  east column
+3    head buffer                       east column, beside the arbiter
+4    grant register                    arbiter
+5    flit register                     north strip, under the flit pins
+6    flit sampled by the link
+==== ================================= ====================================
+
+This gives 6 against the specification's limit of 7 for an uncontended
+read. The seventh cycle is kept for one pipeline station, to be spent only
+where the routed bus plan shows a segment over its wire share. The first
+bus plan shows none.
+
+Sizes and margins
+-----------------
+
+In-flight requests
+~~~~~~~~~~~~~~~~~~
+
+Requests waiting for a grant are bounded by the smallest of three limits:
+
+- the trackers, 4 x TRACKER_DEPTH = 128 (96 to 144 over the legal
+  depths),
+- one class queue, 64 entries plus 3 in its head buffer, so 67,
+- for writes, the pool's 128 lines, which also hold the data of granted
+  writes until their data flits are sent and the line of a write whose
+  beat 1 has not yet arrived.
+
+A transfer that meets a full limit stays in its port register, and
+reqN_ready falls once the skid register behind it is full.
+
+Age stamp and hold-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stamp counts enqueue cycles, not requests, so the number of requests
+in flight does not bound the distance between two stamps. A write can sit
+at a queue head without an RwD credit while reads enter and leave on Req
+credits in every cycle. Its stamp then falls behind the counter by one for
+each enqueue cycle.
+
+The hold-off restores the bound. Enqueues are held while the counter is
+2,040 or more ahead of the oldest queue head, so no stamp in the queues is
+ever more than 2,047 behind the counter, and the wrap-aware comparison of
+12-bit stamps (exact for distances up to 2,047) is always right. The seven
+counts between 2,040 and 2,047 are the margin for the registered hold-off
+decision, which may let a few more enqueue cycles pass once the threshold
+is reached, and for a head that is briefly not visible while its head
+buffer refills.
+
+The width of 12 bits keeps the hold-off out of normal traffic. With credits
+flowing and the link ready, a request waits behind the other queued
+requests, of which there are at most 4 x 67 = 268, so its stamp falls a
+few hundred behind the counter at most. A stall of the link stops
+the enqueues once the queues are full, so the counter stops too. Only a
+credit stall of one kind under traffic of the other kind reaches 2,040,
+which is over seven times the normal distance. The stamp fits in the
+spare bits of the 128-bit entry.
+
+Head buffer and data buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The head buffer of each queue and the data buffer at the packer are
+refilled from a macro, one read per cycle, and each read is issued from
+the buffer's registered occupancy. One slot then goes round a loop of
+three edges. The read is issued at edge k, the data is loaded into the
+slot at edge k+1, and the slot is emptied into the next register at edge
+k+2, so its next read can be issued at edge k+3 at the earliest. Each slot
+serves one entry every three cycles, and three slots are needed for one
+entry per cycle. A pipeline station added to the loop adds one cycle to
+it, and one slot to the buffer.
+
+With two slots a single queue issues only two entries in three cycles, and
+a write-only stream gives two data flits in three cycles. Both buffers
+therefore have three entries, of one queue entry and of one 512-bit line. The pool read is issued
+from the data buffer's occupancy, never from flit_ready, whose path from
+the far pins would otherwise reach the macros in the same cycle.
+
+Throughput
+~~~~~~~~~~
+
+The block can send one flit in every cycle with the link always ready.
+The x8 link at 32 GT/s takes a flit about every 1.8 cycles on average, so
+the block drains what builds up during a link stall at 1.8 times the rate
+at which it came.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port budget is the delay outside the block, counted from the mean
+clock arrival. What is left inside holds the clock skew of the port
+register against the mean, the pin buffer, the wire, and the register's
+setup or clock-to-output time.
+
+============= ============= ========= =============================
+Ports         Period        Outside   Inside, after 35 ps uncertainty
+============= ============= ========= =============================
+req*          1,176 ps      590 ps    551 ps
+crd*          1,176 ps      470 ps    671 ps
+flit*         1,176 ps      530 ps    611 ps
+ring*         5,000 ps      2,000 ps  2,965 ps
+scan* (func)  1,176 ps      40%       671 ps (chain 16: 2,965 ps)
+all (shift)   10,000 ps     40%       5,965 ps
+============= ============= ========= =============================
+
+The request ready output carries the channel's 590 ps because its wire
+crosses the controller as the request does.
+
+Wire share
+~~~~~~~~~~
+
+No station-to-station segment may spend more than 60% of the period in
+wire and repeaters, which is 0.6 x 1,176 ps = 706 ps. The rest of the
+period holds the clock-to-output time, the logic (or a macro's 218 ps read
+access), the setup time and the 35 ps uncertainty. The bus plan estimates
+174 ps for the worst segment, the header enqueue from channel 0 to queue
+3. This is an estimate from the layer RC and the repeater tables, to be
+replaced by the routed figures.
+
+Clocks, resets and modes
+------------------------
+
+============ ======== ========== ========== =============================
+Clock        Port     func       shift      Relation
+============ ======== ========== ========== =============================
+core         clk      1.176 ns   10 ns      asynchronous to the ring clock
+ring         ring_clk 5.0 ns     10 ns      asynchronous to the core clock
+============ ======== ========== ========== =============================
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps on both clocks in
+both modes. Timing is signed off at SS 0.63 V 100 C and at FF, with 5% OCV
+on cells and nets and 10% on the SRAM macros, whose Liberty is typical
+only.
+
+Each domain has its own active-low reset, rst_n and ring_rst_n, asserted
+asynchronously and released through a two-stage synchronizer on its own
+clock. The synchronizer flops are the only flops with an asynchronous
+reset, because no ASAP7 scan flop has one, and they stay out of the scan
+chains. Every other register that needs a reset value takes the
+synchronized reset synchronously. Each handshake output is gated at its
+port by its domain's synchronizer output, so it falls as soon as the reset
+asserts, and the synchronized reset is ORed into every clock-gate enable
+so that gated registers see their reset too.
+
+The core reset is also synchronized into ring_clk on a path of its own. It
+drives STATUS bit 0, resets the ring side of both crossings, and on its
+release the ring side sends the current STARVE_BOUND again. The two
+crossings are toggle handshakes. The sender holds the data and flips a
+toggle, and the receiver takes the data once the toggle has passed its two
+synchronizer stages. Configuration (STARVE_BOUND) goes to the core and
+status (the two overflow bits and the flit count) comes back. Apart from
+the resets, no other signal crosses between the clocks, and each crossing
+has a maximum delay bound in the constraints.
+
+The modes are func and shift. In shift, scan_en is 1, both clocks run at
+100 MHz and both resets are held inactive.
+
+Memories
+--------
+
+============== ==================== ===== ============ =====================
+Use            Macro                Count Size (um)    Ports
+============== ==================== ===== ============ =====================
+class queues   fakeregfile_64x64    8     8.36 x 28.0  1R1W, rclk, wclk on clk
+data pool      fakeregfile_128x64   8     8.36 x 33.6  1R1W, rclk, wclk on clk
+============== ==================== ===== ============ =====================
+
+The kit ships only abstracts of these macros, a LEF and a typical Liberty,
+with no GDS and no usable model, so the project writes their behavioural
+models and the macros are black boxes in LVS. Their read data follows
+rclk by 218 ps in that Liberty, and every input has a setup time of 50 ps.
+The 10% derate on them stands in for the missing slow view. Each macro sits
+behind a wrapper (iarb_regfile_64x64, iarb_regfile_128x64) that ties the
+write mask to all ones. A read at the edge that writes the same address
+returns the old data, and the design never relies on such a read.
+
+The pool stores line bits 64k+63 to 64k in macro k. Beat 0 goes to macros
+0 to 3 and beat 1 to macros 4 to 7, each half with its own write address
+and a 4:1 beat select, so beat 0 of one channel and beat 1 of another are
+written in the same cycle. A line read takes all eight macros at one
+address.
+
+Every figure that rests on these abstracts (macro timing, macro power,
+and the drop that macro current causes) is an estimate.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is estimated at about 213 x 119 um. The cells are estimated at
+7,700 um2 and the macros take 8 x 8.36 x 28.0 + 8 x 8.36 x 33.6 =
+4,120 um2, so the core needs (7,700 + 4,120) / 0.48 = 24,600 um2 at the
+starting utilization of 48%, which is low because the block is bus-bound.
+At the 1.8:1 ratio of the slot beside the root-port controller this gives
+a core of 210.5 x 117.0 um, and a margin of 1.08 um on each side gives the
+die. The floorplan script sizes the core in the same way from the
+synthesized netlist's cell area.
+
+Cells counted at synthesis miss the pin buffers, repeaters and clock
+buffers. TRACKER_DEPTH is therefore set from the placed standard-cell
+count of a trial placement, to bring it nearest 50,000, and the outline is
+frozen at RTL freeze from that placed area.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Region
+     - Extent (um, approximate)
+     - Contents
+   * - north strip
+     - y 104 to 118, full width
+     - port and skid registers under each channel's pins, credit
+       registers, flit register under the flit pins
+   * - tracker band
+     - y 64 to 104, x 0 to 145
+     - each channel's tracker under its own pins
+   * - crossing band
+     - y 37 to 64, x 0 to 145
+     - beat slices crossing to their pool pairs, pool read-out running
+       east
+   * - south row
+     - y 1 to 35, x 1 to 142
+     - the eight pool macros as four facing pairs
+   * - east column
+     - x 145 to 211, y 1 to 104
+     - the eight queue macros as four facing pairs in two rows, and above
+       them the head buffers, arbiter, enqueue selects, packer and data
+       buffer
+   * - west
+     - x 0 to 15, y 40 to 112
+     - ring node, crossings and reset synchronizers, beside their pins
+
+Pins
+~~~~
+
+Every wide interface is on the north (long) edge, in the controller's
+order from west to east: channels 0 to 3 (each valid, ready, hdr, data),
+credit return (crd_req, crd_rwd, crd_ready), then flit output
+(flit_valid, flit_ready, flit_data, flit_fmt). The west edge holds the
+clocks, resets, ring and scan. The south and east edges have no pins.
+
+The north edge carries 4 x (1 + 1 + 96 + 256) + 9 + 522 = 1,947 pins and
+the west edge 60. With 6 um kept free at each corner, the north edge has
+about 200 um, or about 4,170 M5 tracks at the 48 nm pitch. The pins are
+spread evenly over them, about 103 nm apart, so each has a free track on
+either side, and M7 (about 3,130 tracks) stays free as a reserve. Each
+channel's pins then span about 36.4 um, and the flit pins about 54 um over
+the east column. The west pins are on M4 above the pool row,
+where about 1,540 tracks serve 60 pins. Every port that switches has a
+buffer beside its pin.
+
+Macros
+~~~~~~
+
+Each macro has its signal pins on M4 along its left edge. Macros are
+placed in facing pairs, the left one MY and the right one R0, so that both
+pin edges face a shared channel of 14 um. Only R0 and MY are used. Each
+macro has a halo of 2 um.
+
+Pool pair p holds macros p and p+4, so it takes the same 64-bit slice
+(bits 64p+63 to 64p) of every channel's beat, for both halves of the line.
+Each channel's beat bus therefore splits into four 64-bit slices, one for
+each pair. The four pairs stand along the south edge from the west, about
+36.6 um apart, so pair p lies under channel p and the slices of other
+channels cross sideways above the row. The beat selects sit at the north
+end of each pair's channel, so that only the selected data, the read data
+and the addresses run along the channel.
+
+The queue pairs stand in two rows in the east column, queues 2 and 3 at
+the south edge and queues 0 and 1 above them, each pair on its own
+channel. Buses to and from the lower row cross the upper row's macros
+(28 um) or run in the pair channels.
+
+Layers
+~~~~~~
+
+Signals use M1 to M7. M8 and M9 carry only the power grid, whose supply
+pins are on M9. M4 and M6 run east-west and M5 and M7 north-south. Over a
+macro only M5 to M7 may be used, since the macros block M1 to M4, and no
+unbuffered run over a macro may be longer than 40 um. The long buses take
+M6 and M7, whose resistance per micron is about 60% of that of M4 and M5.
+
+The worst cut across the horizontal buses lies west of the east column,
+where about 1,200 wires (header enqueue, tracker, pool read-out and the
+crossings) pass against 2,475 M4 and 1,856 M6 tracks over the die height.
+Between pool pairs 1 and 2 about 1,140 wires pass against 1,687 M4 tracks
+above the pool row and 1,856 M6 tracks. The bus plan gives each bus its
+layers and repeaters.
+
+Power grid
+----------
+
+The static drop on each rail must stay at or below 3% of the supply, the
+package budget, which is 21 mV at the 0.7 V typical supply where it is
+judged. Cells are fed by rails on M1 and M2 along the rows. These join
+straps on M5, M6 and M7, narrow enough to leave most tracks to signals,
+and the straps join a mesh on M8 and M9 over the whole die, whose M9 straps
+are the supply pins. A macro grid of M5 straps over each macro reaches the
+macro's M4 supply pins and the core's M6 straps.
+
+The macros draw 3 mW (each 64x64) and 4 mW (each 128x64) at full rate,
+56 mW in all, or 80 mA at 0.7 V. These are estimates on the abstract
+models. Sign-off adds them to the macros' Liberty power. Their current is
+concentrated in the south row (32 mW) and the lower east column (24 mW).
+The cells' share comes from the activity of
+the sustained workload, and the drop is checked at the sum.
+
+Clocking
+--------
+
+clk enters on the west edge and its tree spans the whole die. Port budgets
+count from the mean clock arrival, so the tree is balanced with the port
+registers in the north strip close to the mean. The macros' rclk and wclk
+pins are clocked from the register tree, not from a tree of their own, to
+keep them within the skew of the registers that feed them. The wide
+registers (port and skid registers, head buffers, grant register, data
+buffer, flit register) are clock-gated by ICG cells behind the wrapper
+iarb_clock_gate, whose test enable is scan_en. Clock nets use M4 to M7.
+
+ring_clk has a small tree of its own in the west, for the ring node, the
+ring side of the crossings and the ring reset synchronizer.
+
+Scan
+----
+
+The design has full scan. Every flop except the six flops of the three
+reset synchronizers is a scan flop, and a chain never mixes the two
+clocks. The core's
+flops form 16 chains of nearly equal length on clk, and the ring's flops
+one chain on ring_clk. The synthesized flops are replaced by their scan
+twins after the floorplan, and the chains are stitched by location after
+the first global placement, so the RTL ties scan_out to 0. No chain ends
+on the first stage of a synchronizer. In shift, scan_en holds every clock
+gate open.
