@@ -1,6 +1,7 @@
 {
   "top": "iarb",
   "files": [
+    "rtl/iarb_pkg.sv",
     "rtl/iarb_clock_gate.sv",
     "rtl/iarb_sync_cell.sv",
     "rtl/iarb_reset_sync.sv",
