@@ -1,0 +1,291 @@
+Bus plan of iarb
+================
+
+With every wide interface on the north edge, the write data of iarb
+crosses the block's depth twice. The 1,024 bits of channel beats run down
+to the pool row on the south edge, and the 512-bit pool read-out runs back
+up to the packer under the flit pins, in the tracks that the headers need
+on their way to the queues in the east column. This plan gives every bus
+wider than 64 bits its width, route, stations, layers and repeaters, and
+the share of the period that its worst station-to-station segment spends
+in wire and repeaters. The specification's limit for that share is 60% of
+the 1,176 ps period, 706 ps.
+
+This is the first version. Lengths come from the floorplan of the
+`specification <spec.html>`_ before placement, and delays from the layer
+RC and the repeater tables at the slow corner. Every figure here is an
+estimate, to be replaced by the routed and extracted figures. The routed
+design must match the plan in layers and repeaters, and each segment is
+then held to the 706 ps limit with extracted parasitics.
+
+Floorplan of the estimate
+-------------------------
+
+The die is about 213 x 119 um. Coordinates are in um from the south-west
+corner. Routes are Manhattan, taken to the farthest pin of a bus.
+
+============================== =============================================
+Object                         Position
+============================== =============================================
+channel N pins                 centred at x = 24 + 36.4 N, on the north edge
+port registers                 y = 110, under their pins
+flit pins, flit register       x 153 to 206, register at y = 110
+trackers                       under their channel, y = 90
+pool pair p                    channel centred at x = 16 + 36.6 p, pins y 1 to 35
+queue pairs 2 and 3            channels at x = 161 and 196, pins y 1 to 29
+queue pairs 0 and 1            channels at x = 161 and 196, pins y 33 to 61
+arbiter, head buffers          around (178, 75)
+packer and data buffer         around (178, 90)
+============================== =============================================
+
+Pool pair p lies under channel p, offset by about 8 um, so the slice of
+channel N for pair p crosses 36.5 x \|N - p\| um sideways.
+
+Layers and repeaters
+--------------------
+
+East-west wires use M4 and M6, north-south wires M5 and M7. The macros
+block M1 to M4, so over a macro only M5 to M7 are used, and no run over a
+macro may be longer than 40 um without a repeater. This bound follows
+the wire planning with bounded over-the-block wires of "New Strategies
+for High-Performance VLSI Physical Design" (Chapter 3). No planned route
+runs more than 28 um over a macro. The pool buses reach the pins along the
+14 um pair channels, and buses to the lower queue row cross the upper
+row's 28 um macros.
+
+The long buses take M6 and M7, whose resistance is about 60% of that of
+M4 and M5, and the shorter ones M4 and M5. Longer wires go to higher layer
+pairs, and repeaters are spent on the longest wires first within a fixed
+repeater budget, as in the assignment of "A Novel Metric for Interconnect
+Architecture Performance" (Sections 3 and 4). The macros are placed so
+that each bus runs as a straight strip through the blocks it connects
+(bus-driven floorplanning, "New Strategies for High-Performance VLSI
+Physical Design", Chapter 2), and the repeater sites are planned together
+with the pin order (Chapter 5 of the same work, on integrated pin
+assignment and buffer planning).
+
+At the lengths in this block a repeater saves almost no delay, because
+the wire's own RC delay is small beside a buffer's intrinsic delay.
+Repeaters are placed to hold the transition at the far end of each piece
+under 118 ps (10% of the period) and to keep runs over macros short. The
+repeater is BUFx4 of the LVT library, which reaches the following lengths
+within 118 ps from a 60 ps input transition.
+
+===== =============== ===============
+Layer BUFx4 reach     BUFx8 reach
+===== =============== ===============
+M4    136 um          152 um
+M5    148 um          164 um
+M6    168 um          202 um
+M7    188 um          218 um
+===== =============== ===============
+
+The plan places a repeater where a route is longer than about 165 um, at
+one of a few sites. BUFx8 reaches 15 to 20% farther for 1.6 times the input
+load and 1.7 times the area, and serves only where no site lies within
+reach.
+
+Delay estimate
+--------------
+
+Resistance and capacitance per micron are those of the platform's layer
+RC table (setRC.tcl), and the pitches those of the technology LEF. Vias
+add 8 to 12 ohm each, which is negligible beside the wire.
+
+===== ========= ============ ============
+Layer Pitch     r (ohm/um)   c (fF/um)
+===== ========= ============ ============
+M4    48 nm     20.3         0.189
+M5    48 nm     19.3         0.172
+M6    64 nm     11.9         0.176
+M7    64 nm     12.5         0.147
+===== ========= ============ ============
+
+Each piece of length l between two buffers is a distributed line with
+delay 0.38 r c l\ :sup:`2` + 0.69 r l C\ :sub:`in`, where C\ :sub:`in` is
+the next buffer's input capacitance (0.53 fF for BUFx4). The driving
+buffer's delay and output transition are read from the SS tables of
+BUFx4_ASAP7_75t_L (the worse of rise and fall) at its input transition
+and at the load c l + C\ :sub:`in`. The transition at the far end is the
+root of the sum of squares of the buffer's output transition and 2.2
+times the line's Elmore delay. Cells and wires are derated by 5%.
+
+For example, a 150 um piece on M6 has R = 1.78 kOhm and C = 26.4 fF. Its
+wire delay is 0.38 x 1.78 x 26.4 + 0.69 x 1.78 x 0.53 = 18.5 ps, and BUFx4
+drives it in 73.8 ps from a 60 ps input transition. The far-end transition
+is 102 ps.
+
+The source register of a bus drives its wire through a BUFx4 or a flop of
+equal drive, and that driver's delay counts in the share. A macro's read
+access (218 ps after rclk) belongs to the macro and is not counted, only
+the wire and repeaters after its pin. As a check, the static timer was run
+on a hand-written RC network of the channel 0 header enqueue route (flop,
+BUFx4, 127 um, BUFx4, 153 um, flop) with the same layer RC and derates. It
+gave 165 ps from the source buffer's input to the far flop's D pin,
+against 174 ps by the arithmetic here.
+
+Buses
+-----
+
+The share is that of the worst segment of each bus, as a part of the
+1,176 ps period. The two pin segments are held to their port budgets
+instead (551 ps inside the block for the channels and 611 ps for the
+flit), and the figure given for them includes the pin buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 8 15 8 10 14 16 8 8
+
+   * - Bus
+     - Width
+     - From, to
+     - Route (um)
+     - Station at the end
+     - Layers
+     - Repeaters
+     - Delay (ps)
+     - Share
+   * - channel headers and beats
+     - 4 x 352
+     - pins to port registers
+     - 18
+     - port register
+     - M5 pins, M4
+     - none (pin buffer)
+     - 38
+     - of 551 ps
+   * - header enqueue
+     - 4 x 123
+     - port registers to queue macros
+     - 280
+     - queue macro
+     - M6 east, M7 south
+     - one per bit at the north-west corner of the east column, 492
+     - 174
+     - 14.8%
+   * - beat slices
+     - 4 x 256
+     - port registers to pool pairs
+     - 226
+     - pool macro
+     - M7 south, M6 sideways, M7 south
+     - one per bit on the six slices that cross two or more pairs, above
+       their pair, 384
+     - 166
+     - 14.1%
+   * - pool read-out
+     - 512
+     - pool pairs to packer
+     - 251
+     - data buffer
+     - M7 north, M6 east, M7 north, M6 east
+     - one per bit from pairs 0 to 2, south-west of the east column, 384
+     - 141
+     - 12.0%
+   * - tracker ready and grant
+     - 4 x 38
+     - trackers to arbiter and back
+     - 187
+     - grant register, tracker row
+     - M6 (M4 for channels 2 and 3), M5
+     - one per wire for channel 0, 38
+     - 138
+     - 11.7%
+   * - queue heads
+     - 4 x 128
+     - queue macros to head buffers
+     - 91
+     - head buffer
+     - M7 north, M4
+     - none
+     - 59
+     - 5.0%
+   * - granted header
+     - 128
+     - grant register to packer
+     - 30
+     - flit register
+     - M5, M4
+     - none
+     - 42
+     - 3.6%
+   * - line to flit
+     - 512
+     - data buffer to flit register
+     - 50
+     - flit register
+     - M5, M4
+     - none
+     - 50
+     - 4.2%
+   * - flit
+     - 522
+     - flit register to pins
+     - 13
+     - (link)
+     - M4, M5 pins
+     - none (pin buffer)
+     - 36
+     - of 611 ps
+
+The tracker bus of a channel carries its 32 ready bits to the arbiter and
+a grant valid bit and 5-bit entry index back (38 wires, 43 at a depth of
+36). The header enqueue entry is 122 bits at depth 32 and 123 above it.
+Of the 128 bits of a queue head, 123 at most are used.
+
+The routes of the beat slices depend on the distance between channel and
+pair. The straight slices (N = p) are 117 um long and take 66 ps. The six
+slices with \|N - p\| of 2 or 3 are longer than 165 um, and only they get a
+repeater. The pool read-out of pair 3 is 141 um long and runs without one.
+Channel 3's header enqueue to queue 0 is the shortest at 76 um.
+
+Track supply
+------------
+
+The east-west buses meet in two cuts. North-south, the beat slices leave
+the north strip over the whole width, and the pair channels are the
+narrowest passages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Cut
+     - Wires
+     - Tracks
+   * - north-south line at x = 71, between pool pairs 1 and 2
+     - beat slices 512, header enqueue 246, tracker 76, pool read-out
+       256, crossings 46, in all 1,136
+     - M4 1,687 above the pool row, M6 1,856
+   * - north-south line at x = 144, west of the east column
+     - header enqueue 492, tracker 152, pool read-out 512, crossings 46,
+       in all 1,202
+     - M4 2,475, M6 1,856
+   * - east-west line through the tracker band
+     - beat slices 1,024, header enqueue 492, pool read-out 512
+     - M5 4,430, M7 3,320
+   * - pool pair channel, 14 um
+     - selected write data 128, read data 128, addresses and enables
+       about 25
+     - M5 291, M7 218
+   * - queue pair channel of the upper row, 14 um
+     - its own write and read data 256 and addresses, and the lower
+       pair's buses where they do not cross the macros
+     - M5 291, M7 218
+
+The power grid's straps take about 3% of the M5 tracks, 6% of M6 and 6% of
+M7 outside the macros. The 4:1 beat selects of each pool pair sit at the
+north end of its channel, so the 256 incoming slice wires end there, and
+only the selected data, the read data and the addresses use the channel.
+
+Result
+------
+
+The worst segment is the header enqueue from channel 0 to queue 3, at an
+estimated 174 ps, or 14.8% of the period and a quarter of the 706 ps
+limit. Every other segment has more margin. No segment needs a pipeline
+station, so the seventh cycle of the read latency stays unused.
+
+The plan places 1,298 repeaters (492 + 384 + 384 + 38), about 133 um2 of
+BUFx4, and every switching port has a buffer beside its pin. Both count
+in the placed-cell figure from which TRACKER_DEPTH is set.
