@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan of iarb was reviewed before design work by reviewers who had no
+part in it, each working concrete cases through it. Every finding below
+was checked against the plan, and the plan was changed. A second review
+of the plan later gave four more cases (SR-1 to SR-4), which were fixed in
+the same way. Testbench runs are described by what they do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - With the link stalling, the pool must read the next write's line
+       in the cycle the link takes the previous data flit, so the read
+       depends on flit_ready from the far pins. With registered control an
+       all-write stream leaves empty cycles and the flit rate falls below
+       100%.
+     - high
+     - A data buffer at the packer, refilled from its registered
+       occupancy and never from flit_ready (three entries, see SR-3).
+     - bench run: all-write traffic with flit_ready low one cycle in two,
+       and the workload's flit rate
+   * - DR-02
+     - A write then a read of one line on one channel. The port register
+       holds beat 1's ignored header field when the write enters its
+       tracker, so the write gets a wrong hash, the read passes it, and
+       the write's header on the link is wrong.
+     - high
+     - The header field of a port register loads only on a transfer that
+       carries a header. The write's header and its pool line stay in the
+       channel until beat 1 enters.
+     - bench run: same-line write then read, with a random beat 1 header
+       field
+   * - DR-03
+     - Req credits at 0 and 32 TC0 reads from each channel. The trackers
+       take 128, but queue 0 holds 67, and the 68th request has no slot.
+       The pool can fill likewise while trackers have room.
+     - medium
+     - A queue entry or pool line is taken only where one is free, and the
+       channel otherwise holds its transfer and drops ready. The in-flight
+       bound is the smallest of the three limits.
+     - bench run: credits withheld until every queue and the pool are
+       full
+   * - DR-04
+     - STARVE_BOUND = 1 with all four heads eligible. The two read queues
+       take turns as "starved, lowest first" for ever and no write is
+       granted. A bound of 2 starves queue 3.
+     - high
+     - Among starved heads the one passed over longest wins, the lower
+       queue on a tie, so no head waits more than B + 3 grants.
+     - bench run: bounds 0, 1, 2 and 255, asserting the wait bound
+   * - DR-05
+     - The link returns credits in the first cycles after rst_n rises,
+       while the synchronizer still holds the core in reset. They are
+       lost, the counters stay at 0 and nothing is ever sent.
+     - high
+     - A new output crd_ready, 1 from the first edge at which the core
+       counts credits. Returns while it is 0 are dropped.
+     - bench run: credits returned in the first cycle crd_ready is 1, and
+       returns while it is 0
+   * - DR-06
+     - A core reset between a write's two beats leaves the bridge offering
+       beat 1, which the block takes as a new header. A reset after the
+       link took a header flit loses its data flit.
+     - high
+     - rst_n resets the root port's whole core domain. The bridge's
+       request side and the link's flit and credit side are reset with
+       the block, and transfers in flight are dropped on both sides.
+     - bench run: core reset in mid-traffic, between beats and between a
+       header flit and its data flits
+   * - DR-07
+     - The ring writes STARVE_BOUND twice, so the toggle ends where it
+       began. A core reset sets the core's copy to 16, and after release
+       no transfer is seen, so the core runs with 16 while the ring reads
+       another value.
+     - high
+     - The core reset, synchronized into ring_clk on a path of its own,
+       drives STATUS bit 0 and resets the ring side of both crossings, and
+       on its release the ring sends the configuration again.
+     - bench run: STARVE_BOUND written an even and an odd number of times
+       before a core reset, then the bound checked by its effect
+   * - DR-08
+     - A node's ring reset ends between the two bytes of a frame. It takes
+       the data byte as a command, and it and every node after it pair
+       bytes wrongly from then on.
+     - high
+     - Frames are two bytes on consecutive cycles with an idle cycle
+       between frames. A node that leaves reset, or sees a frame of other
+       than two bytes, takes and forwards nothing until the next idle
+       cycle.
+     - bench run: ring reset released in mid-frame, and frames of one and
+       of three bytes
+   * - DR-09
+     - With 12-bit cycle stamps and the link stalled for 3,000 cycles,
+       heads stamped 20 and 2,100 compare the wrong way.
+     - medium
+     - The stamp advances only in cycles with an enqueue (completed by the
+       hold-off of SR-1).
+     - bench run: link stalled for over 4,096 cycles, then the grant order
+       checked
+   * - DR-10
+     - rst_n falls just after an edge. reqN_ready is a flop with a
+       synchronous reset and stays 1 until the next edge, so a transfer
+       completes in reset. A flit register behind a closed clock gate
+       keeps flit_valid at 1 through the reset.
+     - high
+     - Each handshake output is gated at its port by the asynchronously
+       asserting synchronizer output, and the synchronized reset is ORed
+       into every clock-gate enable.
+     - bench assertion that no handshake completes while either reset is
+       asserted, with a reset during a flit_ready stall
+   * - DR-11
+     - With two head-buffer entries refilled from registered occupancy,
+       one queue issues only every other cycle, so a one-class workload
+       sends half a flit per cycle.
+     - medium
+     - The head buffer has three entries.
+     - bench run: one class only, measuring the flit rate
+   * - DR-12
+     - Cells counted at synthesis miss the pin buffers, repeaters and
+       clock buffers, so a TRACKER_DEPTH set from the synthesis count
+       overshoots 50,000 placed cells by 4,000 or more.
+     - medium
+     - TRACKER_DEPTH is set from the placed cell count of a trial
+       placement, and the outline is frozen from the placed area.
+     - sizing run record in runs/
+   * - SR-1
+     - The stamp counts enqueue cycles, so the in-flight bound does not
+       bound stamp distances. A write waits at its queue head without an
+       RwD credit while reads enter and leave on Req credits. After about
+       2,050 enqueues the reads look older than the write, which then loses
+       to every read once its credit returns, with B = 0 for about 2,000 more
+       enqueues.
+     - high
+     - Enqueues are held while the counter is 2,040 or more ahead of the
+       oldest queue head, which keeps every compared pair within 2,047.
+     - bench run: long RwD credit stall under read traffic with B = 0,
+       checking that the write is the next grant once a credit returns
+   * - SR-2
+     - The enqueue had no rule for channels that compete for one queue.
+       With fixed priority and all channels offering reads to queue 0,
+       channel 0 wins in every cycle and the others never send, which the
+       starvation bound cannot see.
+     - high
+     - One rotating priority pointer over the channels serves every
+       resource, so a channel with room waits for at most three transfers
+       of other channels.
+     - bench run: continuous traffic from all four channels to one queue,
+       checking that every channel is served within the bound
+   * - SR-3
+     - A slot of a two-entry data buffer is read, filled and emptied over
+       three edges, so two slots give two data flits in three cycles, and
+       a write-only stream misses one flit per cycle.
+     - high
+     - The data buffer has three entries, and one more for each station
+       added to the pool read loop.
+     - bench run: write-only traffic, and again after a link stall,
+       measuring one flit per cycle
+   * - SR-4
+     - The 32-bit flit count is read one byte per frame while flits keep
+       being sent, so bytes from different counts are put together and
+       software reads values the count never had.
+     - medium
+     - A read of FLIT_COUNT0 copies the upper three bytes into a holding
+       register, which the reads of FLIT_COUNT1 to 3 return. The read
+       order is specified.
+     - bench run: the count read byte 0 first while traffic carries
+       across a byte boundary
+
+The budget review also found the area, pin and track counts, port
+budgets, the pool read path, the tracker row update and the six-cycle read
+latency to hold. The `specification <spec.html>`_ derives each of these
+again, and the `bus plan <bus_plan.html>`_ computes the wire shares that
+the review could not check without wire resistance. The grid design gives
+the static drop.
