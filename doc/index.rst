@@ -1,0 +1,19 @@
+iarb documents
+==============
+
+iarb is the CXL.mem ingress arbiter of one x8 root port, in ASAP7 at
+850 MHz.
+
+- `Specification <spec.html>`_: function, units and pipeline, derived
+  sizes and margins, clocks, memories, floorplan, power grid, clocking and
+  scan.
+- `Interface <interface.html>`_: ports, transfers, order, credits, flits,
+  ring registers and resets.
+- `Bus plan <bus_plan.html>`_: route, layers, repeaters and wire share of
+  every bus wider than 64 bits.
+- `Protocol models <protocol_models.html>`_: model checking of the
+  ordering protocol and the tracker pipeline.
+- `Design review <design_review.html>`_: findings, fixes and the runs
+  that cover them.
+- `Integration <integration.html>`_: pins, clocks and resets, supply and
+  hand-off views.

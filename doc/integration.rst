@@ -1,0 +1,130 @@
+Integration of iarb
+===================
+
+iarb is delivered as a flat hard block, one for each x8 root port, placed
+in the slot beside the root-port controller. Its outline is a rectangle of
+about 213 x 119 um (1.8:1), frozen at RTL freeze from the placed netlist.
+It holds 16 SRAM macros and one supply pair, VDD and VSS. The ports and
+their behaviour are specified in the `interface <interface.html>`_, and
+the design in the `specification <spec.html>`_.
+
+Pins
+----
+
+Every wide interface is on the north edge, and the clocks, resets, ring
+and scan are on the west edge. The south and east edges have no pins. The
+pin order is fixed by the controller, and the block holds it. Bits of a
+bus are placed in ascending order.
+
+North edge, from west to east, on M5:
+
+========================================================= ===== ==============
+Ports                                                     Pins  x (um, approx.)
+========================================================= ===== ==============
+req0_valid, req0_ready, req0_hdr, req0_data               354   6 to 42
+req1_valid, req1_ready, req1_hdr, req1_data               354   42 to 79
+req2_valid, req2_ready, req2_hdr, req2_data               354   79 to 116
+req3_valid, req3_ready, req3_hdr, req3_data               354   116 to 152
+crd_req, crd_rwd, crd_ready                               9     152 to 153
+flit_valid, flit_ready, flit_data, flit_fmt               522   153 to 207
+========================================================= ===== ==============
+
+West edge, from north to south, on M4, above the pool row: clk, ring_clk,
+rst_n, ring_rst_n, ring_in_valid, ring_in_data, ring_out_valid,
+ring_out_data, ring_node_id, scan_en, scan_in, scan_out (60 pins).
+
+The 1,947 north pins are spread evenly over the edge between corner
+keep-outs of 6 um, about 103 nm apart, so each pin has a free M5 track on
+either side. The exact positions are those of the LEF abstract.
+
+Timing at the ports
+-------------------
+
+The block meets the budgets of the interface on the assumption that each
+input is driven by BUFx4_ASAP7_75t_L and each output sees 5 fF. The
+budgets are delays outside the block, counted from the mean clock arrival
+at the block's registers. The Liberty model gives the block's clock
+latency, and the chip balances its clock to the controller and the link
+layer against that arrival.
+
+======================= ============= ===============================
+Ports                   Outside       Clock
+======================= ============= ===============================
+req* (in and out)       590 ps        clk
+crd* (in and out)       470 ps        clk
+flit* (in and out)      530 ps        clk
+ring* (in and out)      2.0 ns        ring_clk
+scan*                   40% of period clk, and ring_clk for chain 16
+======================= ============= ===============================
+
+In the shift mode every port has 40% of the 10 ns period. The timing
+models are written from constraints without driving cells, since a
+driving cell on the clock port would be counted into every arc of the
+model. Hold inside the block should keep a few picoseconds of margin for
+the difference between the block's models and flat timing.
+
+Clocks and resets
+-----------------
+
+clk is the root port's core clock, 1.176 ns (850 MHz). ring_clk is the
+register ring's clock, 5.0 ns (200 MHz), asynchronous to clk. In the
+shift mode both run at 100 MHz.
+
+rst_n and ring_rst_n are active low, may assert asynchronously, and are
+synchronized inside the block. rst_n must reset the root port's whole
+core clock domain. The block drops every request in flight when it is
+reset, so the bridge's request side and the link layer's flit and credit
+side must be reset with it. ring_rst_n resets only the ring node and its
+registers, and traffic goes on through it. Both resets are held inactive
+in the shift mode.
+
+The ring passes through all eight blocks of the processor as a daisy
+chain, ring_out of one block feeding ring_in of the next. Each block's
+ring_node_id is strapped to its own value, 0 to 7, and must not change
+while the ring runs. Each node adds two ring_clk cycles to the chain.
+
+Scan
+----
+
+The block has 17 scan chains, 16 on clk (scan_in and scan_out bits 0 to
+15) and one on ring_clk (bit 16). scan_en is 1 in the shift mode and 0 in
+the functional mode. The chains are stitched after placement, so the
+netlist and the views have them while the RTL ties scan_out to 0.
+
+Supply
+------
+
+The supply pins are the M9 straps of the block's power grid, which cross
+the whole block. The chip's grid joins them from above. The block's static
+drop stays within 3% of the supply on each rail, measured from these pins.
+The drop of the chip's grid down to the pins adds to it, and the two
+together must fit the package budget.
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views in ``build/views/`` from the
+routed database of the layout flow.
+
+================= ====================== =====================================
+View              File                   Use
+================= ====================== =====================================
+GDS               iarb.gds               layout, macros as empty cells
+LEF abstract      iarb.lef               outline, pins, obstructions
+Liberty           iarb_CORNER.lib        timing model at SS, TT and FF
+netlist           iarb.v                 routed netlist with scan chains
+SPEF              iarb_CORNER.spef       extracted parasitics of each corner
+SDC               iarb_func.sdc,         constraints of the two modes
+                  iarb_shift.sdc
+================= ====================== =====================================
+
+Each timing model is written in a session of its own with one corner
+loaded, so that no model carries another corner's clock-to-output times.
+
+The kit provides only abstracts of the SRAM macros, a LEF and a typical
+Liberty, with no layout. The GDS therefore holds the 16 macros as empty
+cells, LVS treats them as black boxes, and the chip's assembly must place
+the memories' real layout in them. Every figure that rests on these
+abstracts is an estimate. This covers the macro timing (derated by 10% for
+the missing slow view), the macro power of 3 mW and 4 mW at full rate, and
+the static drop that this power causes.
