@@ -2,9 +2,7 @@ module iarb_sync (
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        ring_clk,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        ring_rst_n,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic        rst_n,
   input  logic [7:0]  cfg_starve_bound,
   output logic [7:0]  starve_bound,
@@ -36,11 +34,13 @@ module iarb_sync (
   logic        status_send;
   logic        status_toggle_ring;
   logic        status_seen;
+  logic        status_req_copy;
+  logic        status_rwd_copy;
+  logic [31:0] status_count_copy;
 
   // core reset in the ring domain
   // It resets the ring side of both handshakes, whose core side the same reset clears.
-  // A ring reset leaves the handshakes running so that their toggles stay paired, which
-  // is why ring_rst_n is not read here. STARVE_BOUND returning to 16 is sent as a change.
+  // A ring reset leaves the handshakes running so that their toggles stay paired.
   iarb_reset_sync u_link_reset (
     .clk        (ring_clk),
     .arst_n     (rst_n),
@@ -50,10 +50,11 @@ module iarb_sync (
   assign status_core_in_reset = ~link_rst_n;
 
   // configuration, ring side
-  // A value written while a transfer is in flight differs from the held one and
-  // goes out when the acknowledge returns.
+  // A value written while a transfer is in flight differs from the held one and goes
+  // out when the acknowledge returns. Nothing is sent in ring reset, so the core keeps
+  // its bound until the reset value follows as a change after the release.
   assign cfg_busy = cfg_toggle ^ cfg_ack;
-  assign cfg_send = ~cfg_busy & (cfg_resend | (cfg_starve_bound != cfg_hold));
+  assign cfg_send = ring_rst_n & ~cfg_busy & (cfg_resend | (cfg_starve_bound != cfg_hold));
 
   always_ff @(posedge ring_clk) begin
     if (!link_rst_n) begin
@@ -144,14 +145,19 @@ module iarb_sync (
 
   always_ff @(posedge ring_clk) begin
     if (!link_rst_n) begin
-      status_rwd_overflow <= 1'b0;
-      status_req_overflow <= 1'b0;
-      status_flit_count <= 32'd0;
+      status_rwd_copy <= 1'b0;
+      status_req_copy <= 1'b0;
+      status_count_copy <= 32'd0;
     end else if (status_toggle_ring != status_seen) begin
-      status_rwd_overflow <= status_hold[33];
-      status_req_overflow <= status_hold[32];
-      status_flit_count <= status_hold[31:0];
+      status_rwd_copy <= status_hold[33];
+      status_req_copy <= status_hold[32];
+      status_count_copy <= status_hold[31:0];
     end
   end
+
+  // the copies clear one edge after the core reset asserts, so mask them until then
+  assign status_rwd_overflow = status_rwd_copy & link_rst_n;
+  assign status_req_overflow = status_req_copy & link_rst_n;
+  assign status_flit_count = status_count_copy & {32{link_rst_n}};
 
 endmodule
