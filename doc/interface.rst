@@ -9,8 +9,8 @@ link layer. The link returns Req and RwD credits, which the block spends
 as it sends requests. A register ring on its own clock configures the
 block and reads its status.
 
-This document gives what is seen at the ports and in the ring registers.
-The internal structure is in the `specification <spec.html>`_.
+The block's internal structure, floorplan and budgets are given in the
+`specification <spec.html>`_.
 
 Parameters
 ----------
@@ -372,7 +372,9 @@ a core reset. At each edge at which crd_ready is 1, crd_req and crd_rwd
 are sampled as returned credits. A return sampled at one edge is added to
 its counter at the next edge. Returns sampled while crd_ready is 0 are
 dropped. A granted read spends one Req credit and a granted write one RwD
-credit. A head needs a counter above 0 to be eligible.
+credit. A head needs a counter above 0 to be eligible, so while the Req
+counter is 0 the reads wait at their heads and the writes go on, and the
+other way round.
 
 The new value of a counter is old + returned - spent. When that sum is
 above 255, the counter becomes 255 and the credit overflow bit of its kind

@@ -182,9 +182,10 @@ it, and one slot to the buffer.
 
 With two slots a single queue issues only two entries in three cycles, and
 a write-only stream gives two data flits in three cycles. Both buffers
-therefore have three entries, of one queue entry and of one 512-bit line. The pool read is issued
-from the data buffer's occupancy, never from flit_ready, whose path from
-the far pins would otherwise reach the macros in the same cycle.
+therefore have three entries, of one queue entry and of one 512-bit line.
+The pool read is issued from the data buffer's occupancy, never from
+flit_ready, whose path from the far pins would otherwise reach the macros
+in the same cycle.
 
 Throughput
 ~~~~~~~~~~
