@@ -164,8 +164,9 @@ requests, of which there are at most 4 x 67 = 268, so its stamp falls a
 few hundred behind the counter at most. A stall of the link stops
 the enqueues once the queues are full, so the counter stops too. Only a
 credit stall of one kind under traffic of the other kind reaches 2,040,
-which is over seven times the normal distance. The stamp fits in the
-spare bits of the 128-bit entry.
+which is over seven times the normal distance. The 12-bit stamp fits in
+the 128-bit entry beside the header, line, channel and index, with bits to
+spare.
 
 Head buffer and data buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,8 +193,8 @@ Throughput
 
 The block can send one flit in every cycle with the link always ready.
 The x8 link at 32 GT/s takes a flit about every 1.8 cycles on average, so
-the block drains what builds up during a link stall at 1.8 times the rate
-at which it came.
+the block can offer flits 1.8 times as fast as the link takes them, and
+the link never waits for the block while requests are queued.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -245,10 +246,10 @@ only.
 
 Each domain has its own active-low reset, rst_n and ring_rst_n, asserted
 asynchronously and released through a two-stage synchronizer on its own
-clock. The synchronizer flops are the only flops with an asynchronous
-reset, because no ASAP7 scan flop has one, and they stay out of the scan
-chains. Every other register that needs a reset value takes the
-synchronized reset synchronously. Each handshake output is gated at its
+clock. Every other register that needs a reset value takes the
+synchronized reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The synchronizer flops are therefore the only flops
+with an asynchronous reset, and they stay out of the scan chains. Each handshake output is gated at its
 port by its domain's synchronizer output, so it falls as soon as the reset
 asserts, and the synchronized reset is ORed into every clock-gate enable
 so that gated registers see their reset too.
