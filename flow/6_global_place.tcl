@@ -1,0 +1,188 @@
+source flow/common.tcl
+
+load_stage 5_taps_scan
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+run_hook global_place
+
+global_placement -timing_driven -density $place_density
+
+# clock source of a net, through clock gates, buffers and inverters
+proc clock_root {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set next ""
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && $pin in {CLK A} && [$iterm getNet] ne "NULL"} { set next [$iterm getNet] }
+        }
+        if {$next eq ""} { return "" }
+        set net $next
+    }
+}
+
+# flops that feed a net through at most depth gates
+proc fanin_flops {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} { return [list $inst] }
+        if {$depth == 0} continue
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend found {*}[fanin_flops [$input getNet] [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+# flops that a net reaches through at most depth gates, and "other" for any other reader
+proc fanout_flops {net depth} {
+    set found {}
+    foreach bterm [$net getBTerms] { lappend found other }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            lappend found [expr {[[$iterm getMTerm] getName] eq "D" ? $inst : "other"}]
+            continue
+        }
+        set outputs {}
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend outputs [$output getNet] }
+        }
+        if {$depth == 0 || [llength $outputs] != 1} {
+            lappend found other
+            continue
+        }
+        lappend found {*}[fanout_flops [lindex $outputs 0] [expr {$depth - 1}]]
+    }
+    return [lsort -unique $found]
+}
+
+# scan flops by clock
+set domains {}
+foreach inst [$block getInsts] {
+    set scan_in [$inst findITerm SI]
+    if {$scan_in eq "NULL"} continue
+    if {[$scan_in getNet] ne "NULL"} { $scan_in disconnect }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {$root ni {clk ring_clk}} { stop "[$inst getName] is clocked from '$root'" }
+    dict set domain_of [$inst getName] $root
+    dict lappend domains $root $inst
+}
+
+# a synchronizer's first stage takes a flop of the other clock and feeds one flop of its own, its second stage,
+# which then follows it straight in the chain, so that the first stage feeds nothing else
+set follower {}
+set led {}
+foreach root [dict keys $domains] {
+    foreach inst [dict get $domains $root] {
+        set foreign 0
+        foreach source [fanin_flops [[$inst findITerm D] getNet] 2] {
+            set source_name [$source getName]
+            if {[dict exists $domain_of $source_name] && [dict get $domain_of $source_name] ne $root} { set foreign 1 }
+        }
+        if {!$foreign} continue
+        set readers [fanout_flops [[$inst findITerm QN] getNet] 2]
+        if {[llength $readers] != 1 || $readers eq "other"} continue
+        set second [lindex $readers 0]
+        if {[$second findITerm SI] eq "NULL" || [dict get $domain_of [$second getName]] ne $root} continue
+        dict set follower [$inst getName] $second
+        dict set led [$second getName] 1
+    }
+}
+
+# the tie and buffers that held a scan output low go once nothing else reads them
+proc remove_tie {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+        }
+        if {$loads} return
+        if {$driver eq ""} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set inst [$driver getInst]
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        if {[llength $inputs] != 1} return
+        set net [lindex $inputs 0]
+    }
+}
+
+# chains follow a serpentine over bands of the core, cut into equal lengths
+set chain_band 10.0
+set dbu [$block getDefUnits]
+proc serpentine_key {inst} {
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / ($::chain_band * $::dbu))}]
+    list $band [expr {$band % 2 ? -$x : $x}]
+}
+set chain_counts {clk 16 ring_clk 1}
+set first_port {clk 0 ring_clk 16}
+set report [open $build_dir/reports/6_scan_chains.rpt w]
+foreach root {clk ring_clk} {
+    set keyed {}
+    foreach inst [dict get $domains $root] {
+        if {[dict exists $led [$inst getName]]} continue
+        lappend keyed [list {*}[serpentine_key $inst] $inst]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        set inst [lindex $entry 2]
+        lappend order $inst
+        if {[dict exists $follower [$inst getName]]} { lappend order [dict get $follower [$inst getName]] }
+    }
+    set count [dict get $chain_counts $root]
+    set total [llength $order]
+    set start 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set port [expr {[dict get $first_port $root] + $chain}]
+        set end [expr {$chain == $count - 1 ? $total - 1 : ($chain + 1) * $total / $count - 1}]
+        if {[dict exists $follower [[lindex $order $end] getName]]} { incr end }
+        set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+        for {set i $start} {$i <= $end} {incr i} {
+            set inst [lindex $order $i]
+            set output [$inst findITerm QN]
+            if {[$output getNet] eq "NULL"} {
+                $output connect [odb::dbNet_create $block "scan_chain_${port}_$i"]
+            }
+            [$inst findITerm SI] connect $previous
+            set previous [$output getNet]
+        }
+        set scan_out [$block findBTerm "scan_out\[$port\]"]
+        set tied [$scan_out getNet]
+        $scan_out disconnect
+        $scan_out connect $previous
+        remove_tie $tied
+        puts $report [format "chain %2d %-8s %5d flops, first %s, last %s" $port $root [expr {$end - $start + 1}] \
+            [[lindex $order $start] getName] [[lindex $order $end] getName]]
+        set start [expr {$end + 1}]
+    }
+}
+puts $report "[dict size $follower] synchronizer first stages lead straight into their second stage"
+close $report
+puts [read [open $build_dir/reports/6_scan_chains.rpt]]
+
+check_constraints 6_global_place
+check_supplies 6_global_place -floorplanning
+
+save_stage 6_global_place

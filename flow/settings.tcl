@@ -1,0 +1,57 @@
+set design iarb
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/iarb.v"}]
+set sdc_func constraints/func.sdc
+
+# libraries at the slow corner
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [glob $platform_dir/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef $platform_dir/lef/fakeregfile_128x64.lef]
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+}
+set macro_libs [list $platform_dir/lib/NLDM/fakeregfile_64x64.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib]
+
+# floorplan
+set utilization 0.48
+set aspect_ratio 1.8
+set core_margin 1.08
+set site asap7sc7p5t
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# pins
+set north_layers {M5 M7}
+set west_layer M4
+set pin_corner_keepout 6.0
+
+# macros
+set macro_halo 2.0
+set pool_channel 12.0
+set queue_channel 12.0
+set min_row_width 5.0
+
+# grid, sized for 3% static drop with the macros at full rate
+set strap_m5_width 0.12
+set strap_m5_pitch 5.4
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+set strap_m7_width 0.544
+set strap_m7_pitch 5.4
+set strap_top_width 1.6
+set strap_top_pitch 10.8
+set strap_macro_pitch 2.16
+set strap_macro_m7_pitch 4.32
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# placement
+set place_density 0.60
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
