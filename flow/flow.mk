@@ -39,7 +39,15 @@ $(FLOW_BUILD)/7_detail_place.png: flow/picture.tcl $(FLOW_BUILD)/7_detail_place.
 	PICTURE_DEF=$(FLOW_BUILD)/7_detail_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/picture.log flow/picture.tcl
 
-.PHONY: floorplan pins macros grid taps_scan global_place detail_place place_report place_picture flow_ci flow_place
+# the floorplan check passes the placed design and fails the small bad case
+check_floorplan: $(FLOW_BUILD)/7_detail_place.odb scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_BUILD)/7_detail_place.def $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+check_floorplan_bad: scripts/check_floorplan.tcl tests/cases/floorplan_bad.def
+	if CHECK_DEF=tests/cases/floorplan_bad.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl; then \
+	    echo "check_floorplan passed the bad case"; exit 1; fi
+
+.PHONY: floorplan pins macros grid taps_scan global_place detail_place place_report place_picture flow_ci flow_place check_floorplan check_floorplan_bad
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pins: $(FLOW_BUILD)/2_pins.odb
 macros: $(FLOW_BUILD)/3_macros.odb
@@ -49,5 +57,5 @@ global_place: $(FLOW_BUILD)/6_global_place.odb
 detail_place: $(FLOW_BUILD)/7_detail_place.odb
 place_report: $(FLOW_BUILD)/reports/place_summary.rpt
 place_picture: $(FLOW_BUILD)/7_detail_place.png
-flow_ci: global_place
+flow_ci: check_floorplan check_floorplan_bad
 flow_place: place_report place_picture
