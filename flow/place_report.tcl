@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # timing at the slow corner, ideal clocks
 estimate_parasitics -placement
 set prefix $build_dir/reports/place
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > ${prefix}_setup.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > ${prefix}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > ${prefix}_hold.rpt
 with_output_to_variable worst { report_wns -digits 1 }
 with_output_to_variable total { report_tns -digits 1 }
@@ -17,7 +17,11 @@ run_hook place_report
 
 # congestion from a global route
 with_output_to_variable routing { global_route -allow_congestion -verbose -congestion_report_file ${prefix}_congestion.rpt }
-set overflow [regexp -all -inline -line {^.*[Oo]verflow.*$} $routing]
+set out [open ${prefix}_global_route.rpt w]
+puts $out $routing
+close $out
+set final [string first "Final congestion report" $routing]
+set overflow [lrange [split [string range $routing $final end] \n] 0 12]
 
 # static drop, with the macros' full-rate power added to their Liberty's as sign-off does
 # the platform leaves M8 and M9 without resistance, so they get the extraction rules' values
