@@ -13,7 +13,7 @@ ASAP7_SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA S
   $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*)))
 MACRO_LIBS := $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck check_slvt_share_bad
 
 synth: $(SYNTH_NETLIST)
 
@@ -30,6 +30,11 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl scripts/slvt_share.p
 	@python3 scripts/slvt_share.py $@ > $(SYNTH_DIR)/slvt_share.txt \
 	  || { cat $(SYNTH_DIR)/slvt_share.txt; exit 1; }
 	@cat $(SYNTH_DIR)/slvt_share.txt
+
+# the share check must fail the small over-share case
+check_slvt_share_bad: scripts/slvt_share.py tests/cases/slvt_share_over.v
+	@if python3 scripts/slvt_share.py tests/cases/slvt_share_over.v; then \
+	  echo "slvt_share passed the over-share case"; exit 1; fi
 
 # equivalence of a netlist against the rtl
 # the checker refuses paths through the build link and inputs in its own folder,
