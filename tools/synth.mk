@@ -13,7 +13,7 @@ ASAP7_SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA S
   $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*)))
 MACRO_LIBS := $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 
-.PHONY: synth eqcheck check_slvt_share_bad
+.PHONY: synth eqcheck eqcheck_place check_slvt_share_bad
 
 synth: $(SYNTH_NETLIST)
 
@@ -47,14 +47,29 @@ empty :=
 comma := ,
 EQ_LIB_LIST := $(subst $(empty) $(empty),$(comma) ,$(foreach lib,$(ASAP7_SS_LIBS) $(MACRO_LIBS),'$(lib)'))
 
-eqcheck: $(EQ_NETLIST)
-	@set -e; run=$$(readlink -f $(EQ_DIR)); hints=$$(readlink -f $(EQ_HINTS)); \
-	rm -rf $$run; mkdir -p $$run/in; echo equivalence of $(EQ_NETLIST) in $$run; \
+define eqcheck_run
+	@set -e; run=$$(readlink -f $(2)); hints=$$(readlink -f $(EQ_HINTS)); \
+	rm -rf $$run; mkdir -p $$run/in; echo equivalence of $(1) in $$run; \
 	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(ASAP7_SS_LIBS) $(MACRO_LIBS)) \
-	  $(addprefix --remove-port ,$(EQ_DROP_PORTS)) --findings $$run/in/ref.findings \
+	  $(addprefix --remove-port ,$(3)) --findings $$run/in/ref.findings \
 	  -o $$run/in/ref.v $(SYNTH_RTL); \
-	python3 tools/eq/drop_ports.py --top $(SYNTH_TOP) $(addprefix --port ,$(EQ_DROP_PORTS)) \
-	  $(EQ_NETLIST) $$run/in/net.v; \
+	python3 tools/eq/drop_ports.py --top $(SYNTH_TOP) $(addprefix --port ,$(3)) $(1) $$run/in/net.v; \
 	sed -e "s|@TOP@|$(SYNTH_TOP)|; s|@HINTS@|$$hints|; s|@THREADS@|$(SYNTH_THREADS)|" \
 	  -e "s|@LIBS@|$(EQ_LIB_LIST)|" tools/eq/iarb.yaml.in > $$run/job.yaml; \
 	cd $$run && /usr/bin/time -f "eqcheck wall %e s, peak %M kB" eqcheck --config job.yaml
+endef
+
+eqcheck: $(EQ_NETLIST)
+	$(call eqcheck_run,$(EQ_NETLIST),$(EQ_DIR),$(EQ_DROP_PORTS))
+
+# placed design, written from the router's database, with the chain outputs left out
+PLACE_DB ?= build/flow/7_detail_place.odb
+PLACE_NETLIST := $(SYNTH_DIR)/placed/$(SYNTH_TOP)_placed.v
+
+$(PLACE_NETLIST): $(PLACE_DB) tools/eq/write_netlist.tcl
+	mkdir -p $(@D)
+	PLACE_DB=$< PLACE_NETLIST=$@ laypnr -exit -no_splash -threads $(SYNTH_THREADS) \
+	  tools/eq/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { cat $(@D)/write_netlist.log; exit 1; }
+
+eqcheck_place: $(PLACE_NETLIST)
+	$(call eqcheck_run,$(PLACE_NETLIST),$(SYNTH_DIR)/eq_place,scan_out)

@@ -1,0 +1,2 @@
+read_db $::env(PLACE_DB)
+write_verilog $::env(PLACE_NETLIST)
