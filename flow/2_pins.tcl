@@ -71,7 +71,7 @@ proc spread_pins {names layers low high side} {
     if {$supply < 2 * $count} {
         stop "$count pins need [expr {2 * $count}] tracks on $side, only $supply on $layers"
     }
-    set share [expr {[llength $used]}]
+    set share [llength $used]
     for {set i 0} {$i < $count} {incr i} {
         set layer [lindex $used [expr {$i % $share}]]
         set on_layer [llength $tracks($layer)]
@@ -92,9 +92,9 @@ spread_pins $north $north_layers $keepout [expr {[$die xMax] - $keepout}] north
 
 # west pins stay above the pool row, since the macros block M4 there
 set pool_height 0
-foreach master_inst [$block getInsts] {
-    set master [$master_inst getMaster]
-    if {[$master isBlock] && [string match u_pool* [$master_inst getName]]} {
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match u_pool* [$inst getName]]} {
         set pool_height [expr {max($pool_height, [$master getHeight])}]
     }
 }

@@ -186,3 +186,4 @@ check_constraints 6_global_place
 check_supplies 6_global_place -floorplanning
 
 save_stage 6_global_place
+write_verilog $build_dir/6_global_place.v

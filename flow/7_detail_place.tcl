@@ -17,3 +17,4 @@ check_constraints 7_detail_place
 check_supplies 7_detail_place
 
 save_stage 7_detail_place
+write_verilog $build_dir/7_detail_place.v
