@@ -57,7 +57,7 @@ proc place_pair {left right x y width channel} {
     }
 }
 
-# east column: the queue pairs two by two, from the south edge up, flush with the east edge
+# east column, the queue pairs two by two, from the south edge up, flush with the east edge
 set queue_pair [expr {2 * $queue_width + $queue_channel}]
 set column_left [expr {$core_right - 2 * $queue_pair - 2 * $macro_halo}]
 set queue_low [snap_y $core_bottom]
@@ -68,7 +68,7 @@ foreach queue {0 1 2 3} {
     place_pair {*}[dict get $queues $queue] $x $y $queue_width $queue_channel
 }
 
-# south row: pool pair p holds macros p and p + 4, spread from the west edge to the east column
+# south row, pool pair p holds macros p and p + 4, spread from the west edge to the east column
 set pool_pair [expr {2 * $pool_width + $pool_channel}]
 set pool_pitch [expr {($column_left - 2 * $macro_halo - $core_left - $pool_pair) / 3.0}]
 if {$pool_pitch < $pool_pair + 2 * $macro_halo} {
@@ -78,7 +78,7 @@ foreach pair {0 1 2 3} {
     place_pair [lindex $pool $pair] [lindex $pool [expr {$pair + 4}]] [expr {$core_left + $pair * $pool_pitch}] [snap_y $core_bottom] $pool_width $pool_channel
 }
 
-# keep-outs: no rows within the halo of a macro
+# keep-outs, no rows within the halo of a macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
 # legal macro placement

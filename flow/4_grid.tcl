@@ -8,7 +8,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: rails on M1 and M2, straps on M5 to M9, block pins on M9
+# core grid, rails on M1 and M2, straps on M5 to M9 and block pins on M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -25,7 +25,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macro grids: M5 straps reach each macro's M4 supply pins, and M7 straps over it take its current up to M8
+# macro grids, where M5 straps reach each macro's M4 supply pins, and M7 straps over it take its current up to M8
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_.*} -halo [expr {$macro_halo / 2}]
 add_pdn_stripe -grid macros -layer M5 -width $strap_m5_width -pitch $strap_macro_pitch -offset [expr {$strap_macro_pitch / 4}]
 add_pdn_stripe -grid macros -layer M7 -width $strap_m7_width -pitch $strap_macro_m7_pitch -offset [expr {$strap_macro_m7_pitch / 4}]

@@ -9,7 +9,7 @@ set db [ord::get_db]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# scan flops: each flop with a scan twin is rebuilt as that twin under its own name, so its D, CLK and QN stay as they were
+# each flop with a scan twin is rebuilt as that twin under its own name, so D, CLK and QN keep their nets
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {

@@ -24,7 +24,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 proc um {value} { expr {double($value) / $::dbu} }
 
-# settings: signals up to M7, the grid's pins on M9
+# signals up to M7 and the grid's pins on M9
 judge [expr {$top_signal_layer eq "M7" && [lindex [split $signal_layers -] end] eq "M7" && [lindex [split $clock_layers -] end] eq "M7"}] \
     "flow settings route signals above M7: $signal_layers, clocks $clock_layers"
 set top_routing [[$tech findLayer $top_signal_layer] getRoutingLevel]
@@ -44,7 +44,7 @@ set utilization [expr {$used / ($core_width * $core_height)}]
 judge [expr {$utilization >= $target - 0.01 && $utilization <= $max_utilization}] \
     [format "utilization %.1f %% lies outside %.0f to %.0f %%" [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $max_utilization}]]
 
-# macros: R0 or MY, inside the core, with no row and no cell within the halo
+# macros in R0 or MY, inside the core, with no row and no cell within the halo
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -76,7 +76,7 @@ foreach macro $macros {
     judge [expr {$cells_inside == 0}] "$cells_inside cells sit within the halo of $name"
 }
 
-# facing pairs: a mirrored macro on the left, its partner in R0 across the channel at the same height
+# facing pairs, a mirrored macro on the left, its partner in R0 across the channel at the same height
 foreach macro $macros {
     if {[$macro getOrient] ne "MY"} continue
     set box [$macro getBBox]
@@ -106,7 +106,7 @@ foreach macro $macros {
 }
 judge [expr {$queue_west > $pool_east}] "the queue macros are not east of the pool row"
 
-# pins: wide interfaces north in the controller's order, the rest west from north to south, none south or east
+# pins, wide interfaces north in the controller's order, the rest west from north to south, none south or east
 set bits {}
 set supply_pins 0
 foreach bterm [$block getBTerms] {
@@ -197,7 +197,7 @@ foreach net [$block getNets] {
 }
 judge [expr {$high_wires == 0}] "$high_wires signal wire shapes lie above $top_signal_layer"
 
-# scan chains, once stitched: every scan flop in one chain, chains 0 to 15 on clk and 16 on ring_clk
+# scan chains once stitched, every scan flop in one chain, chains 0 to 15 on clk and 16 on ring_clk
 proc clock_root {net} {
     while {1} {
         foreach bterm [$net getBTerms] { return [$bterm getName] }
