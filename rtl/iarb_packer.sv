@@ -143,7 +143,7 @@ module iarb_packer
     endcase
   end
 
-  // output register: owed data flits first, then the open flit with the grant register behind it
+  // owed data flits go first, then the open flit with the grant register behind it
   assign out_free = !flit_valid || flit_ready;
   assign data_load = out_free && owed != '0 && (buffered != '0 || inflight);
 

@@ -6,7 +6,7 @@ package iarb_pkg;
   localparam int STAMP_WIDTH = 12;
   localparam int HASH_WIDTH = 12;
 
-  // class queue entry, tracker index on top so that its width can follow the depth
+  // class queue entry, with the tracker index on top so that its width follows the depth
   localparam int ENTRY_LINE = HEADER_WIDTH;
   localparam int ENTRY_CHANNEL = ENTRY_LINE + LINE_WIDTH;
   localparam int ENTRY_STAMP = ENTRY_CHANNEL + 2;

@@ -34,7 +34,7 @@ module iarb_tracker
 
   assign hash = line[11:0] ^ line[23:12] ^ line[35:24] ^ {2'b00, line[45:36]};
 
-  // new row: older entries of this channel that are not released this cycle
+  // new row, older entries of this channel that are not released this cycle
   always_comb begin
     for (int i = 0; i < TRACKER_DEPTH; i++) begin
       cleared[i] = release_valid && release_index == INDEX_WIDTH'(i);
