@@ -57,6 +57,7 @@ module iarb
   logic [HEADER_WIDTH-1:0] port_hdr [4];
   logic [BEAT_WIDTH-1:0]   port_data [4];
   logic [LINE_WIDTH-1:0]   held_line [4];
+  logic [LINE_WIDTH-1:0]   no_line [4];
 
   // enqueue
   logic [3:0]             enq_pop;
@@ -221,6 +222,13 @@ module iarb
     end
   end
 
+  // reads carry no pool line
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      no_line[c] = '0;
+    end
+  end
+
   iarb_enqueue u_enq (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -317,7 +325,7 @@ module iarb
     .write         (queue_write[0]),
     .select        (queue_select[0]),
     .port_hdr      (port_hdr),
-    .held_line     (held_line),
+    .held_line     (no_line),
     .tracker_index (tracker_index),
     .stamp         (stamp),
     .pop           (arb_pop[0]),
@@ -335,7 +343,7 @@ module iarb
     .write         (queue_write[1]),
     .select        (queue_select[1]),
     .port_hdr      (port_hdr),
-    .held_line     (held_line),
+    .held_line     (no_line),
     .tracker_index (tracker_index),
     .stamp         (stamp),
     .pop           (arb_pop[1]),

@@ -163,7 +163,7 @@ module iarb_arbiter
   always_ff @(posedge grant_clk) begin
     grant_write <= spend_rwd;
     grant_hdr <= winner[HEADER_WIDTH-1:0];
-    grant_line <= winner[ENTRY_LINE +: LINE_WIDTH];
+    grant_line <= grant[3] ? head[3][ENTRY_LINE +: LINE_WIDTH] : head[2][ENTRY_LINE +: LINE_WIDTH];
     grant_channel <= winner[ENTRY_CHANNEL +: 2];
     release_index <= winner[ENTRY_INDEX +: INDEX_WIDTH];
   end

@@ -27,8 +27,11 @@ module iarb_ingress
   logic port_free;
   logic port_load;
   logic port_hdr_load;
+  logic port_data_load;
   logic skid_load;
   logic skid_hdr_load;
+  logic skid_data_load;
+  logic beat_in;
   logic skid_valid_next;
 
   logic port_hdr_clk;
@@ -46,6 +49,11 @@ module iarb_ingress
   // a beat 1 keeps the header of its beat 0 in the port register
   assign port_hdr_load = port_load && (skid_valid ? !skid_beat1 : !expect_beat1);
   assign skid_hdr_load = skid_load && !expect_beat1;
+
+  // the beat of a read is never stored
+  assign beat_in = expect_beat1 || req_hdr[0];
+  assign port_data_load = port_load && (skid_valid ? skid_beat1 || skid_hdr[0] : beat_in);
+  assign skid_data_load = skid_load && beat_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,7 +93,7 @@ module iarb_ingress
 
   iarb_clock_gate u_cg_port_data (
     .clk         (clk),
-    .enable      (port_load || !rst_n),
+    .enable      (port_data_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (port_data_clk)
   );
@@ -99,7 +107,7 @@ module iarb_ingress
 
   iarb_clock_gate u_cg_skid_data (
     .clk         (clk),
-    .enable      (skid_load || !rst_n),
+    .enable      (skid_data_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (skid_data_clk)
   );
