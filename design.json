@@ -27,11 +27,24 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "iarb_tb",
-    "files": ["tb/iarb_tb.sv"],
-    "inc": ["tb"],
+    "files": ["tb/iarb_ref.sv", "tb/iarb_tb.sv"],
+    "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering +seed=3",
+      "+test=flit_rate",
+      "+test=fill",
+      "+test=starve",
+      "+test=age",
+      "+test=credits",
+      "+test=core_reset +seed=5",
+      "+test=ring +seed=7",
+      "+test=fairness"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/iarb_ref.sv",

@@ -1,0 +1,2180 @@
+`timescale 1ns/1ps
+
+module iarb_tb;
+  import iarb_ref_pkg::*;
+
+  // sizes the capacity checks rest on
+  localparam int TRACKER_DEPTH = 32;
+  localparam int QUEUE_ENTRIES = 67;
+  localparam int POOL_LINES = 128;
+  localparam int CHANNEL_BUFFER = 2;
+  localparam int HISTORY = 16384;
+
+  // link and credit behaviour
+  localparam int CREDIT_PLENTY = 0;
+  localparam int CREDIT_EXACT = 1;
+  localparam int CREDIT_NONE = 2;
+  localparam int CREDIT_MANUAL = 3;
+  localparam int CREDIT_RANDOM = 4;
+  localparam int CREDIT_TRICKLE = 5;
+  localparam int LINK_ALWAYS = 0;
+  localparam int LINK_STALL = 1;
+  localparam int LINK_ALTERNATE = 2;
+  localparam int LINK_RANDOM = 3;
+  localparam int CREDIT_CEILING = 240;
+
+  // reset timing seen at the pins
+  localparam int SYNC_EDGES = 2;
+  localparam int READY_RISE_LIMIT = 5;
+  localparam int RING_LAG_EDGES = 16;
+
+  typedef struct {
+    logic [95:0] header;
+    logic [255:0] data;
+    int gap;
+    int unsigned id;
+    int kind;
+  } transfer_t;
+
+  typedef struct {
+    bit on;
+    int budget;
+    int valid_pct;
+    int write_pct;
+    int tc1_pct;
+    int fence_pct;
+    int reuse_pct;
+    int alias_pct;
+    int beat_gap_pct;
+    bit distinct;
+  } traffic_t;
+
+  typedef struct {
+    bit valid;
+    logic [7:0] data;
+  } ring_slot_t;
+
+  // pins
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b1;
+  logic [3:0] req_valid = '0;
+  wire [3:0] req_ready;
+  logic [95:0] req_hdr [4];
+  logic [255:0] req_data [4];
+  logic [3:0] crd_req = '0;
+  logic [3:0] crd_rwd = '0;
+  wire crd_ready;
+  wire flit_valid;
+  logic flit_ready = 1'b0;
+  wire [511:0] flit_data;
+  wire [7:0] flit_fmt;
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  wire ring_out_valid;
+  wire [7:0] ring_out_data;
+  logic [2:0] ring_node_id = '0;
+  logic scan_en = 1'b0;
+  logic [16:0] scan_in = '0;
+  wire [16:0] scan_out;
+
+  iarb dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .req0_valid(req_valid[0]),
+    .req0_ready(req_ready[0]),
+    .req0_hdr(req_hdr[0]),
+    .req0_data(req_data[0]),
+    .req1_valid(req_valid[1]),
+    .req1_ready(req_ready[1]),
+    .req1_hdr(req_hdr[1]),
+    .req1_data(req_data[1]),
+    .req2_valid(req_valid[2]),
+    .req2_ready(req_ready[2]),
+    .req2_hdr(req_hdr[2]),
+    .req2_data(req_data[2]),
+    .req3_valid(req_valid[3]),
+    .req3_ready(req_ready[3]),
+    .req3_hdr(req_hdr[3]),
+    .req3_data(req_data[3]),
+    .crd_req(crd_req),
+    .crd_rwd(crd_rwd),
+    .crd_ready(crd_ready),
+    .flit_valid(flit_valid),
+    .flit_ready(flit_ready),
+    .flit_data(flit_data),
+    .flit_fmt(flit_fmt),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .ring_node_id(ring_node_id),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 1.176;
+  real ring_period_ns = 5.0;
+  real ring_phase_ns = 1.3;
+  real guard_ns = 0.002;
+  bit started = 1'b0;
+  bit checks_on = 1'b0;
+  longint cycle = 0;
+  longint ring_edge = 0;
+  int errors = 0;
+  longint unsigned rng = 64'h9E37_79B9_7F4A_7C15;
+
+  iarb_ref model;
+  iarb_ring_ref ring_model;
+
+  // request side
+  transfer_t channel_queue [4][$];
+  transfer_t current [4];
+  bit presenting [4];
+  int gap_left [4];
+  traffic_t traffic [4];
+  int unsigned next_id = 1;
+  logic [45:0] recent_lines [4][64];
+  int recent_next [4];
+  int recent_count [4];
+
+  // link side
+  int credit_mode_req = CREDIT_PLENTY;
+  int credit_mode_rwd = CREDIT_PLENTY;
+  int manual_req [$];
+  int manual_rwd [$];
+  int link_mode = LINK_ALWAYS;
+  int link_pct = 100;
+  int regime_period = 0;
+  int regime_left = 0;
+
+  // observations
+  longint pin_flits = 0;
+  longint total_flits = 0;
+  longint last_flit_cycle = 0;
+  bit held_valid = 1'b0;
+  logic [511:0] held_data = '0;
+  logic [7:0] held_fmt = '0;
+  int core_since_release = 0;
+  bit core_low_seen = 1'b0;
+  realtime core_fall_time = -1.0;
+  realtime core_rise_time = -1.0;
+  realtime overflow_req_time = -1.0;
+  realtime overflow_rwd_time = -1.0;
+  bit stall_expected = 1'b0;
+  longint count_history [HISTORY];
+  realtime time_history [HISTORY];
+  longint release_cycle = 0;
+  bit rise_pending = 1'b0;
+  int rise_edges [$];
+  longint transfers_total = 0;
+  int idle_cycles = 0;
+  longint idle_transfers = 0;
+
+  // measurement window
+  bit window_on = 1'b0;
+  longint window_cycles = 0;
+  longint window_flits = 0;
+  longint window_ready = 0;
+  longint window_ready_hits = 0;
+
+  // enqueue fairness at the pins
+  longint accepts [4];
+  longint accepts_kind [4][3];
+  int wait_count [4];
+  int wait_max [4];
+
+  // ring side
+  ring_slot_t ring_queue [$];
+  bit ring_low_seen = 1'b0;
+  int node = 0;
+
+  // random numbers, own generator so a seed gives one run on every simulator
+  function automatic int unsigned random32();
+    rng ^= rng >> 12;
+    rng ^= rng << 25;
+    rng ^= rng >> 27;
+    return 32'((rng * 64'h2545_F491_4F6C_DD1D) >> 32);
+  endfunction
+
+  function automatic int below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  function automatic logic [255:0] random256();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++)
+      value[32*i +: 32] = random32();
+    return value;
+  endfunction
+
+  function automatic logic [95:0] random96();
+    return {random32(), random32(), random32()};
+  endfunction
+
+  function automatic logic [45:0] random_line();
+    return {random32(), random32()};
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
+    if (errors == 30)
+      $display("BENCH ERROR further errors not shown");
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %s", message);
+  endfunction
+
+  // traffic generation
+  function automatic bit hash_recent(int channel, logic [11:0] hash);
+    for (int i = 0; i < recent_count[channel]; i++)
+      if (line_hash(recent_lines[channel][i]) == hash)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void remember_line(int channel, logic [45:0] line);
+    recent_lines[channel][recent_next[channel]] = line;
+    recent_next[channel] = (recent_next[channel] + 1) % 64;
+    if (recent_count[channel] < 64)
+      recent_count[channel]++;
+  endfunction
+
+  function automatic logic [45:0] recent_line(int channel);
+    int depth;
+    int index;
+    depth = recent_count[channel] < 6 ? recent_count[channel] : 6;
+    index = (recent_next[channel] + 64 - 1 - below(depth)) % 64;
+    return recent_lines[channel][index];
+  endfunction
+
+  function automatic logic [45:0] fresh_line(int channel);
+    logic [45:0] line;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      line = random_line();
+      if (!hash_recent(channel, line_hash(line)))
+        return line;
+    end
+    return line;
+  endfunction
+
+  // another line with the same hash
+  function automatic logic [45:0] alias_line(logic [45:0] line);
+    logic [11:0] flip;
+    flip = 12'(random32()) | 12'h001;
+    return line ^ {22'b0, flip, flip};
+  endfunction
+
+  function automatic logic [45:0] pick_line(int channel);
+    traffic_t profile;
+    profile = traffic[channel];
+    if (recent_count[channel] != 0 && chance(profile.reuse_pct))
+      return recent_line(channel);
+    if (recent_count[channel] != 0 && chance(profile.alias_pct))
+      return alias_line(recent_line(channel));
+    if (profile.distinct)
+      return fresh_line(channel);
+    return random_line();
+  endfunction
+
+  function automatic int draw_gap(int valid_pct);
+    int gap;
+    gap = 0;
+    while (gap < 24 && !chance(valid_pct))
+      gap++;
+    return gap;
+  endfunction
+
+  function automatic int unsigned send_request(int channel, bit write, bit tc, bit fence,
+                                               logic [45:0] line, int gap, int beat_gap);
+    transfer_t first;
+    transfer_t second;
+    int unsigned id;
+    id = next_id++;
+    first.header = {id[23:0], 23'(random32()), line, fence, tc, write};
+    first.data = random256();
+    first.gap = gap;
+    first.id = id;
+    first.kind = write ? 1 : 0;
+    channel_queue[channel].push_back(first);
+    if (write) begin
+      second.header = random96();
+      second.data = random256();
+      second.gap = beat_gap;
+      second.id = id;
+      second.kind = 2;
+      channel_queue[channel].push_back(second);
+    end
+    remember_line(channel, line);
+    return id;
+  endfunction
+
+  function automatic void generate_request(int channel);
+    traffic_t profile;
+    bit write;
+    bit tc;
+    bit fence;
+    logic [45:0] line;
+    int unsigned id;
+    profile = traffic[channel];
+    write = chance(profile.write_pct);
+    tc = chance(profile.tc1_pct);
+    fence = chance(profile.fence_pct);
+    line = pick_line(channel);
+    id = send_request(channel, write, tc, fence, line, draw_gap(profile.valid_pct),
+                      chance(profile.beat_gap_pct) ? 1 + below(3) : 0);
+    if (traffic[channel].budget > 0)
+      traffic[channel].budget--;
+  endfunction
+
+  function automatic void set_traffic(int channel, bit on, int valid_pct, int write_pct, int tc1_pct,
+                                      int fence_pct, int reuse_pct, int alias_pct, int beat_gap_pct, bit distinct);
+    traffic[channel].on = on;
+    traffic[channel].budget = -1;
+    traffic[channel].valid_pct = valid_pct;
+    traffic[channel].write_pct = write_pct;
+    traffic[channel].tc1_pct = tc1_pct;
+    traffic[channel].fence_pct = fence_pct;
+    traffic[channel].reuse_pct = reuse_pct;
+    traffic[channel].alias_pct = alias_pct;
+    traffic[channel].beat_gap_pct = beat_gap_pct;
+    traffic[channel].distinct = distinct;
+  endfunction
+
+  function automatic void traffic_all(bit on, int valid_pct, int write_pct, int tc1_pct, int fence_pct,
+                                      int reuse_pct, int alias_pct, int beat_gap_pct, bit distinct);
+    for (int c = 0; c < 4; c++)
+      set_traffic(c, on, valid_pct, write_pct, tc1_pct, fence_pct, reuse_pct, alias_pct, beat_gap_pct, distinct);
+  endfunction
+
+  function automatic void traffic_stop();
+    for (int c = 0; c < 4; c++)
+      traffic[c].on = 1'b0;
+  endfunction
+
+  function automatic bit channels_empty();
+    for (int c = 0; c < 4; c++)
+      if (presenting[c] || channel_queue[c].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void flush_channels();
+    for (int c = 0; c < 4; c++) begin
+      channel_queue[c].delete();
+      presenting[c] = 1'b0;
+      gap_left[c] = -1;
+      wait_count[c] = 0;
+    end
+  endfunction
+
+  // drive after each edge
+  function automatic void drive_channel(int channel);
+    if (!presenting[channel]) begin
+      if (channel_queue[channel].size() == 0 && traffic[channel].on && traffic[channel].budget != 0)
+        generate_request(channel);
+      if (channel_queue[channel].size() != 0) begin
+        if (gap_left[channel] < 0)
+          gap_left[channel] = channel_queue[channel][0].gap;
+        if (gap_left[channel] == 0) begin
+          current[channel] = channel_queue[channel].pop_front();
+          presenting[channel] = 1'b1;
+          gap_left[channel] = -1;
+          wait_count[channel] = 0;
+        end else begin
+          gap_left[channel]--;
+        end
+      end
+    end
+    if (presenting[channel]) begin
+      req_valid[channel] = 1'b1;
+      req_hdr[channel] = current[channel].header;
+      req_data[channel] = current[channel].data;
+    end else begin
+      req_valid[channel] = 1'b0;
+      req_hdr[channel] = random96();
+      req_data[channel] = random256();
+    end
+  endfunction
+
+  function automatic int credit_amount(int mode, int bound, longint need, ref int manual[$]);
+    int amount;
+    case (mode)
+      CREDIT_PLENTY: amount = CREDIT_CEILING - bound;
+      CREDIT_EXACT: amount = int'(need);
+      CREDIT_NONE: amount = 0;
+      CREDIT_MANUAL: amount = manual.size() != 0 ? manual.pop_front() : 0;
+      CREDIT_RANDOM: amount = chance(30) ? below(16) : 0;
+      CREDIT_TRICKLE: amount = bound < 4 ? below(4) : 0;
+      default: amount = 0;
+    endcase
+    if (mode == CREDIT_RANDOM && bound + amount > CREDIT_CEILING)
+      amount = CREDIT_CEILING - bound;
+    if (amount < 0)
+      amount = 0;
+    if (amount > 15)
+      amount = 15;
+    return amount;
+  endfunction
+
+  function automatic void drive_credits();
+    if (crd_ready !== 1'b1) begin
+      crd_req = 4'(random32());
+      crd_rwd = 4'(random32());
+      return;
+    end
+    crd_req = 4'(credit_amount(credit_mode_req, model.credit_req, model.accepted_reads - model.given_req, manual_req));
+    crd_rwd = 4'(credit_amount(credit_mode_rwd, model.credit_rwd, model.accepted_writes - model.given_rwd, manual_rwd));
+  endfunction
+
+  function automatic void drive_link();
+    case (link_mode)
+      LINK_ALWAYS: flit_ready = 1'b1;
+      LINK_STALL: flit_ready = 1'b0;
+      LINK_ALTERNATE: flit_ready = !flit_ready;
+      default: flit_ready = chance(link_pct);
+    endcase
+  endfunction
+
+  // one kind of credit at a time, so requests of the other kind wait behind their dependencies
+  function automatic void next_regime();
+    int regime;
+    regime_left = regime_period / 2 + below(regime_period);
+    regime = below(4);
+    credit_mode_req = regime == 1 ? CREDIT_NONE : CREDIT_TRICKLE;
+    credit_mode_rwd = regime == 0 ? CREDIT_NONE : CREDIT_TRICKLE;
+  endfunction
+
+  function automatic void core_drive();
+    if (regime_period > 0) begin
+      if (regime_left <= 0)
+        next_regime();
+      regime_left--;
+    end
+    for (int c = 0; c < 4; c++)
+      drive_channel(c);
+    drive_credits();
+    drive_link();
+    scan_en = 1'b0;
+    scan_in = 17'(random32());
+  endfunction
+
+  // sample just before each edge
+  function automatic void see_transfer(int channel);
+    string message;
+    int kind;
+    message = model.transfer(channel, req_hdr[channel], req_data[channel], cycle);
+    if (message != "")
+      fail(message);
+    kind = current[channel].kind;
+    if (current[channel].header !== req_hdr[channel])
+      fail($sformatf("bench driver out of step on channel %0d", channel));
+    presenting[channel] = 1'b0;
+    accepts[channel]++;
+    accepts_kind[channel][kind]++;
+    transfers_total++;
+    if (wait_count[channel] > wait_max[channel])
+      wait_max[channel] = wait_count[channel];
+    wait_count[channel] = 0;
+    for (int other = 0; other < 4; other++)
+      if (other != channel && presenting[other] && current[other].kind == kind && req_valid[other] === 1'b1)
+        wait_count[other]++;
+  endfunction
+
+  function automatic void core_sample();
+    bit reset_seen;
+    bit flit_taken;
+    string message;
+    cycle++;
+    reset_seen = !rst_n || core_low_seen;
+    core_low_seen = 1'b0;
+    if (reset_seen)
+      core_since_release = 0;
+    else if (core_since_release < 1000000)
+      core_since_release++;
+
+    // every edge: reset gating, known outputs, scan tie
+    if (checks_on) begin
+      if (scan_out !== '0)
+        fail($sformatf("scan_out %h, expected 0", scan_out));
+      if (reset_seen || core_since_release < SYNC_EDGES) begin
+        if (req_ready !== 4'b0 || crd_ready !== 1'b0 || flit_valid !== 1'b0)
+          fail($sformatf("handshake output high in core reset: req_ready %b crd_ready %b flit_valid %b",
+                         req_ready, crd_ready, flit_valid));
+      end else begin
+        if ($isunknown({req_ready, crd_ready, flit_valid}))
+          fail($sformatf("control output unknown: req_ready %b crd_ready %b flit_valid %b", req_ready, crd_ready, flit_valid));
+        if (core_since_release >= READY_RISE_LIMIT - 1 && crd_ready !== 1'b1)
+          fail("crd_ready low out of reset");
+      end
+
+      // every ready and crd_ready rise together, by the fifth edge after the release
+      if (rise_pending && !reset_seen) begin
+        if ({req_ready, crd_ready} === 5'b11111) begin
+          rise_pending = 1'b0;
+          rise_edges.push_back(int'(cycle - release_cycle + 1));
+        end else if ({req_ready, crd_ready} !== 5'b00000) begin
+          fail($sformatf("after the core reset req_ready %b and crd_ready %b rose at different edges", req_ready, crd_ready));
+          rise_pending = 1'b0;
+        end else if (cycle - release_cycle + 1 >= READY_RISE_LIMIT) begin
+          fail($sformatf("req_ready and crd_ready still 0 at edge %0d after the core reset", cycle - release_cycle + 1));
+          rise_pending = 1'b0;
+        end
+      end
+    end
+
+    // link
+    flit_taken = flit_valid === 1'b1 && flit_ready === 1'b1 && !reset_seen;
+    if (flit_taken) begin
+      if ($isunknown(flit_fmt))
+        fail($sformatf("flit_fmt unknown: %b", flit_fmt));
+      message = model.flit(flit_data, flit_fmt, cycle);
+      if (message != "")
+        fail(message);
+      pin_flits++;
+      total_flits++;
+      last_flit_cycle = cycle;
+    end
+    if (held_valid && !reset_seen) begin
+      if (flit_valid !== 1'b1)
+        fail("flit_valid fell while the link held the flit");
+      else if (flit_data !== held_data || flit_fmt !== held_fmt)
+        fail("held flit changed before the link took it");
+    end
+    held_valid = flit_valid === 1'b1 && flit_ready !== 1'b1 && !reset_seen;
+    held_data = flit_data;
+    held_fmt = flit_fmt;
+
+    // requests
+    if (!reset_seen)
+      for (int c = 0; c < 4; c++)
+        if (req_valid[c] === 1'b1 && req_ready[c] === 1'b1)
+          see_transfer(c);
+
+    // credits
+    if (crd_ready === 1'b1 && !reset_seen) begin
+      model.credits(crd_req, crd_rwd);
+      if (model.overflow_req && overflow_req_time < 0)
+        overflow_req_time = $realtime;
+      if (model.overflow_rwd && overflow_rwd_time < 0)
+        overflow_rwd_time = $realtime;
+    end
+
+    // nothing inside: no flit offered, every channel ready
+    if (checks_on && !reset_seen && core_since_release >= READY_RISE_LIMIT) begin
+      if (flit_valid === 1'b1 && !flit_taken && !model.sendable())
+        fail("flit_valid with nothing granted or owed");
+      if (model.idle() && transfers_total == idle_transfers)
+        idle_cycles++;
+      else
+        idle_cycles = 0;
+      idle_transfers = transfers_total;
+      if (idle_cycles >= 4 && req_ready !== 4'b1111)
+        fail($sformatf("req_ready %b with nothing inside the block", req_ready));
+    end else begin
+      idle_cycles = 0;
+    end
+
+    // history and windows
+    count_history[cycle % HISTORY] = pin_flits;
+    time_history[cycle % HISTORY] = $realtime;
+    if (window_on) begin
+      window_cycles++;
+      if (flit_taken)
+        window_flits++;
+      if (flit_ready === 1'b1) begin
+        window_ready++;
+        if (flit_valid === 1'b1)
+          window_ready_hits++;
+      end
+    end
+
+    // progress
+    if (checks_on && !stall_expected && !reset_seen && !model.idle() && cycle - last_flit_cycle > 3000) begin
+      fail($sformatf("no flit for 3000 cycles with %0d requests open", model.open_count()));
+      last_flit_cycle = cycle;
+    end
+  endfunction
+
+  // clocks: sample just before the edge, drive a little after it
+  initial begin : core_clock
+    real half_ns;
+    real skew_ns;
+    wait (started);
+    half_ns = period_ns / 2.0;
+    skew_ns = period_ns / 8.0;
+    forever begin
+      #(half_ns - guard_ns);
+      core_sample();
+      #(guard_ns);
+      clk = 1'b1;
+      #(skew_ns);
+      core_drive();
+      #(half_ns - skew_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin : ring_clock
+    real half_ns;
+    real skew_ns;
+    wait (started);
+    half_ns = ring_period_ns / 2.0;
+    skew_ns = ring_period_ns / 5.0;
+    #(ring_phase_ns);
+    forever begin
+      #(half_ns - guard_ns);
+      ring_sample();
+      #(guard_ns);
+      ring_clk = 1'b1;
+      #(skew_ns);
+      ring_drive();
+      #(half_ns - skew_ns);
+      ring_clk = 1'b0;
+    end
+  end
+
+  // core reset seen at once by the bench, the bridge and the link
+  always @(negedge rst_n) begin
+    if (started) begin
+      core_low_seen = 1'b1;
+      core_fall_time = $realtime;
+      model.core_reset();
+      flush_channels();
+      pin_flits = 0;
+      overflow_req_time = -1.0;
+      overflow_rwd_time = -1.0;
+      held_valid = 1'b0;
+      #(0.02);
+      if (checks_on && (req_ready !== 4'b0 || crd_ready !== 1'b0 || flit_valid !== 1'b0))
+        fail($sformatf("core reset did not gate the handshakes at once: req_ready %b crd_ready %b flit_valid %b",
+                       req_ready, crd_ready, flit_valid));
+    end
+  end
+
+  always @(posedge rst_n) begin
+    core_low_seen = 1'b1;
+    core_rise_time = $realtime;
+    release_cycle = cycle + 1;
+    rise_pending = started;
+  end
+
+  always @(posedge ring_rst_n)
+    ring_low_seen = 1'b1;
+
+  always @(negedge ring_rst_n) begin
+    if (started) begin
+      ring_low_seen = 1'b1;
+      #(0.02);
+      if (checks_on && ring_out_valid !== 1'b0)
+        fail("ring reset did not gate ring_out_valid at once");
+    end
+  end
+
+  function automatic void ring_sample();
+    bit reset_seen;
+    string message;
+    ring_edge++;
+    reset_seen = !ring_rst_n || ring_low_seen;
+    ring_low_seen = 1'b0;
+    if (checks_on && scan_out !== '0)
+      fail($sformatf("scan_out %h at a ring edge, expected 0", scan_out));
+    message = ring_model.step(reset_seen, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, $realtime);
+    if (checks_on && message != "")
+      fail(message);
+  endfunction
+
+  function automatic void ring_drive();
+    ring_slot_t slot;
+    if (ring_queue.size() != 0) begin
+      slot = ring_queue.pop_front();
+      ring_in_valid = slot.valid;
+      ring_in_data = slot.valid ? slot.data : 8'(random32());
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'(random32());
+    end
+  endfunction
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic drain(int timeout, string label);
+    int waited;
+    waited = 0;
+    traffic_stop();
+    while (!(channels_empty() && model.idle())) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: %0d requests and %0d data flits still open after %0d cycles",
+                       label, model.open_count(), model.owed_data.size(), timeout));
+        for (int c = 0; c < 4; c++)
+          if (model.open_ids[c].size() != 0)
+            note($sformatf("channel %0d oldest open request %0d (write %0b)", c, model.open_ids[c][0],
+                           model.requests[model.open_ids[c][0]].write));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(int unsigned id, int timeout, string label);
+    int waited;
+    waited = 0;
+    while (!(model.requests.exists(id) && model.requests[id].complete)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: request %0d not accepted in %0d cycles", label, id, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(int unsigned id, int timeout, string label);
+    int waited;
+    waited = 0;
+    while (!(model.requests.exists(id) && model.requests[id].sent)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: request %0d not sent in %0d cycles", label, id, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // core reset: asserted a fraction of a period after an edge
+  task automatic core_reset_assert(real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release(real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(int hold, real fraction);
+    core_reset_assert(fraction);
+    wait_cycles(hold);
+    core_reset_release(0.3);
+    wait_cycles(READY_RISE_LIMIT + 2);
+  endtask
+
+  task automatic ring_reset_pulse(int hold, real fraction);
+    @(posedge ring_clk);
+    #(ring_period_ns * fraction);
+    ring_rst_n = 1'b0;
+    wait_ring(hold);
+    #(ring_period_ns * 0.4);
+    ring_rst_n = 1'b1;
+    wait_ring(4);
+  endtask
+
+  // ring access
+  function automatic logic [7:0] command_byte(bit write, int node_id, int register);
+    return {write, 3'(node_id), 4'(register)};
+  endfunction
+
+  task automatic ring_idle();
+    int waited;
+    waited = 0;
+    while (ring_queue.size() != 0 && waited < 1000) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    wait_ring(4);
+  endtask
+
+  task automatic ring_frame(logic [7:0] command, logic [7:0] data);
+    ring_queue.push_back('{valid: 1'b1, data: command});
+    ring_queue.push_back('{valid: 1'b1, data: data});
+    ring_queue.push_back('{valid: 1'b0, data: 8'h00});
+  endtask
+
+  task automatic ring_write(int register, logic [7:0] value);
+    ring_idle();
+    ring_frame(command_byte(1'b1, node, register), value);
+    ring_idle();
+  endtask
+
+  task automatic ring_read(int register, output logic [7:0] value, output ring_read_t record, output bit ok);
+    int read_base;
+    ring_idle();
+    read_base = ring_model.reads.size();
+    ring_frame(command_byte(1'b0, node, register), 8'(random32()));
+    ok = 1'b0;
+    value = 8'h00;
+    for (int i = 0; i < 40 && !ok; i++) begin
+      @(posedge ring_clk);
+      if (ring_model.reads.size() > read_base)
+        ok = 1'b1;
+    end
+    if (ok) begin
+      record = ring_model.reads[read_base];
+      value = record.value;
+      if (record.register != register)
+        fail($sformatf("ring read of register %0d recorded as register %0d", register, record.register));
+    end
+  endtask
+
+  task automatic ring_read_checked(int register, output logic [7:0] value);
+    ring_read_t record;
+    bit ok;
+    ring_read(register, value, record, ok);
+    if (!ok)
+      fail($sformatf("ring read of register %0d was not answered", register));
+    else if (register == REG_STATUS)
+      check_status(value, record);
+  endtask
+
+  task automatic set_starve_bound(int bound);
+    logic [7:0] value;
+    ring_write(REG_STARVE_BOUND, 8'(bound));
+    ring_read_checked(REG_STARVE_BOUND, value);
+    wait_ring(12);
+  endtask
+
+  // STATUS against the pins' history; the ring reads the core's state of up to 16 ring cycles before
+  function automatic void check_status(logic [7:0] value, ring_read_t record);
+    realtime sampled;
+    realtime oldest;
+    sampled = record.command_time + ring_period_ns;
+    oldest = sampled - RING_LAG_EDGES * ring_period_ns - 2.0 * period_ns;
+    if (value[7:3] !== 5'b0)
+      fail($sformatf("STATUS %h: bits 7:3 not zero", value));
+    if (value[0] === 1'b1 && value[2:1] !== 2'b00)
+      fail($sformatf("STATUS %h: overflow bits set while bit 0 says the core is in reset", value));
+    if (!rst_n && core_fall_time >= 0 && core_fall_time < record.command_time) begin
+      if (value[0] !== 1'b1)
+        fail($sformatf("STATUS %h: bit 0 clear while the core has been in reset since %0t", value, core_fall_time));
+    end else if (core_fall_time < 0 || (rst_n && core_fall_time < core_rise_time && core_rise_time <= record.command_time - 4.0 * ring_period_ns)) begin
+      if (value[0] !== 1'b0)
+        fail($sformatf("STATUS %h: bit 0 set though the core left reset at %0t", value, core_rise_time));
+      check_overflow_bit(value[1], overflow_req_time, oldest, "Req", value);
+      check_overflow_bit(value[2], overflow_rwd_time, oldest, "RwD", value);
+    end
+  endfunction
+
+  function automatic void check_overflow_bit(logic seen, realtime overflow_time, realtime oldest,
+                                             string kind, logic [7:0] value);
+    if (core_fall_time > oldest)
+      return;
+    if (overflow_time >= 0 && overflow_time <= oldest && seen !== 1'b1)
+      fail($sformatf("STATUS %h: %s overflow bit clear after an overflow at %0t", value, kind, overflow_time));
+    if (overflow_time < 0 && seen !== 1'b0)
+      fail($sformatf("STATUS %h: %s overflow bit set with no overflow since the core reset", value, kind));
+  endfunction
+
+  // range of the pins' flit count over a time window
+  function automatic void count_range(realtime from_time, realtime to_time, output longint low, output longint high);
+    longint index;
+    low = -1;
+    high = -1;
+    for (index = cycle; index > 0 && index > cycle - HISTORY + 1; index--) begin
+      realtime at;
+      at = time_history[index % HISTORY];
+      if (at < from_time)
+        break;
+      if (at > to_time)
+        continue;
+      if (low < 0 || count_history[index % HISTORY] < low)
+        low = count_history[index % HISTORY];
+      if (high < 0 || count_history[index % HISTORY] > high)
+        high = count_history[index % HISTORY];
+    end
+  endfunction
+
+  // FLIT_COUNT read as software does it, byte 0 first
+  task automatic read_flit_count(output longint value, output longint low, output longint high);
+    logic [7:0] bytes [4];
+    ring_read_t records [4];
+    bit ok;
+    for (int i = 0; i < 4; i++) begin
+      ring_read(REG_FLIT_COUNT0 + i, bytes[i], records[i], ok);
+      if (!ok)
+        fail($sformatf("FLIT_COUNT%0d read not answered", i));
+    end
+    value = {bytes[3], bytes[2], bytes[1], bytes[0]};
+    count_range(records[0].command_time + ring_period_ns - RING_LAG_EDGES * ring_period_ns,
+                records[0].command_time + ring_period_ns, low, high);
+  endtask
+
+  // prefilled queues, then every head eligible at once
+  task automatic prefill_and_check(int bound, int counts[4], int first_queue, string label);
+    int unsigned order_ids[$];
+    int unsigned expected[$];
+    int unsigned observed[$];
+    int plan[$];
+    int per_channel[4];
+    int log_start;
+    int remaining[4];
+    int waited[4];
+    int worst;
+    int mismatch;
+
+    credit_mode_req = CREDIT_NONE;
+    credit_mode_rwd = CREDIT_NONE;
+    link_mode = LINK_ALWAYS;
+    drain(4000, {label, " before prefill"});
+    wait_cycles(10);
+    if (model.credit_req != 0 || model.credit_rwd != 0)
+      fail($sformatf("%s: credits left before prefill (Req %0d RwD %0d)", label, model.credit_req, model.credit_rwd));
+    stall_expected = 1'b1;
+
+    for (int i = 0; i < counts[first_queue]; i++)
+      plan.push_back(first_queue);
+    for (int q = 0; q < 4; q++)
+      if (q != first_queue)
+        for (int i = 0; i < counts[q]; i++)
+          plan.insert(counts[first_queue] + below(plan.size() - counts[first_queue] + 1), q);
+    foreach (per_channel[c])
+      per_channel[c] = 0;
+
+    foreach (plan[i]) begin
+      int channel;
+      int unsigned id;
+      do
+        channel = below(4);
+      while (per_channel[channel] >= TRACKER_DEPTH - 4);
+      per_channel[channel]++;
+      id = send_request(channel, plan[i] >= 2, plan[i] % 2, 1'b0, fresh_line(channel), 0, 0);
+      wait_accepted(id, 200, label);
+      wait_cycles(2);
+      order_ids.push_back(id);
+    end
+    wait_cycles(20);
+    if (model.headers != model.sent_reads + model.sent_writes)
+      fail($sformatf("%s: headers counted twice", label));
+    if (model.open_count() != order_ids.size())
+      fail($sformatf("%s: %0d of %0d prefilled requests left before credits returned",
+                     label, model.open_count(), order_ids.size()));
+
+    log_start = model.grant_log.size();
+    credit_mode_req = CREDIT_EXACT;
+    credit_mode_rwd = CREDIT_EXACT;
+    stall_expected = 1'b0;
+    drain(4000, label);
+    for (int i = log_start; i < model.grant_log.size(); i++)
+      observed.push_back(model.grant_log[i]);
+    model.predict_grants(order_ids, bound, expected);
+
+    mismatch = -1;
+    foreach (expected[i])
+      if (mismatch < 0 && (i >= observed.size() || observed[i] != expected[i]))
+        mismatch = i;
+    if (observed.size() != expected.size() && mismatch < 0)
+      mismatch = expected.size();
+    if (mismatch >= 0) begin
+      string seen_text;
+      string expected_text;
+      seen_text = "";
+      expected_text = "";
+      for (int i = (mismatch > 4 ? mismatch - 4 : 0); i < mismatch + 8 && i < expected.size(); i++) begin
+        expected_text = {expected_text, $sformatf(" q%0d", queue_of(model.requests[expected[i]].write, model.requests[expected[i]].tc))};
+        if (i < observed.size())
+          seen_text = {seen_text, $sformatf(" q%0d", queue_of(model.requests[observed[i]].write, model.requests[observed[i]].tc))};
+      end
+      fail($sformatf("%s: grant %0d of %0d differs from oldest-first with STARVE_BOUND %0d; expected queues%s, seen%s",
+                     label, mismatch, expected.size(), bound, expected_text, seen_text));
+    end
+
+    // wait bound, counted in grants while a queue holds work
+    foreach (remaining[q]) begin
+      remaining[q] = counts[q];
+      waited[q] = 0;
+    end
+    worst = 0;
+    foreach (observed[i]) begin
+      int q;
+      q = queue_of(model.requests[observed[i]].write, model.requests[observed[i]].tc);
+      for (int p = 0; p < 4; p++)
+        if (p != q && remaining[p] > 0) begin
+          waited[p]++;
+          if (waited[p] > worst)
+            worst = waited[p];
+        end
+      waited[q] = 0;
+      remaining[q]--;
+    end
+    if (bound > 0 && worst > bound + 3)
+      fail($sformatf("%s: a head waited %0d grants with STARVE_BOUND %0d (limit %0d)", label, worst, bound, bound + 3));
+    $display("RESULT %s: STARVE_BOUND %0d, %0d grants in the predicted order %s, longest wait %0d grants",
+             label, bound, observed.size(), mismatch < 0 ? "yes" : "no", worst);
+  endtask
+
+  // measured flit rate over a window
+  task automatic measure(int length, output real rate, output real ready_rate);
+    window_cycles = 0;
+    window_flits = 0;
+    window_ready = 0;
+    window_ready_hits = 0;
+    window_on = 1'b1;
+    wait_cycles(length);
+    window_on = 1'b0;
+    rate = 100.0 * real'(window_flits) / real'(window_cycles);
+    ready_rate = window_ready == 0 ? 0.0 : 100.0 * real'(window_ready_hits) / real'(window_ready);
+  endtask
+
+  task automatic expect_full_rate(string label, int warmup, int length, bit per_ready);
+    real rate;
+    real ready_rate;
+    wait_cycles(warmup);
+    measure(length, rate, ready_rate);
+    if (per_ready) begin
+      $display("RESULT %s: flit_valid in %0.2f%% of the %0d cycles the link was ready", label, ready_rate, window_ready);
+      if (window_ready_hits != window_ready)
+        fail($sformatf("%s: link ready in %0d cycles but a flit was offered in only %0d", label, window_ready, window_ready_hits));
+    end else begin
+      $display("RESULT %s: %0d flits in %0d cycles, %0.2f%%", label, window_flits, window_cycles, rate);
+      if (window_flits != window_cycles)
+        fail($sformatf("%s: %0d flits in %0d cycles with the link always ready", label, window_flits, window_cycles));
+    end
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    real rate;
+    real ready_rate;
+    longint value;
+    longint low;
+    longint high;
+
+    link_mode = LINK_ALWAYS;
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    traffic_all(1'b1, 100, 50, 50, 0, 0, 0, 0, 1'b1);
+    wait_cycles(400);
+    measure(3000, rate, ready_rate);
+    $display("RESULT workload: %0d flits in %0d cycles, %0d headers and %0d data flits so far",
+             window_flits, window_cycles, model.headers, model.data_flits);
+    $display("FIGURE flit_rate_pct %0.2f", rate);
+    if (window_flits != window_cycles)
+      fail($sformatf("workload: %0d flits in a %0d-cycle window with the link always ready", window_flits, window_cycles));
+
+    // conflicts, fences, stalls and bubbles
+    traffic_all(1'b1, 80, 50, 50, 3, 25, 10, 15, 1'b0);
+    link_mode = LINK_RANDOM;
+    link_pct = 85;
+    regime_period = 150;
+    wait_cycles(2500);
+    regime_period = 0;
+    link_mode = LINK_ALWAYS;
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    drain(5000, "workload");
+
+    wait_ring(40);
+    read_flit_count(value, low, high);
+    if (value != pin_flits)
+      fail($sformatf("FLIT_COUNT %0d after traffic stopped, %0d flits seen at the pins", value, pin_flits));
+    $display("RESULT workload: FLIT_COUNT %0d, pins %0d", value, pin_flits);
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    int latency;
+    int unsigned id;
+    worst = 0;
+    link_mode = LINK_ALWAYS;
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    wait_cycles(30);
+    for (int round = 0; round < 2; round++)
+      for (int c = 0; c < 4; c++)
+        for (int tc = 0; tc < 2; tc++) begin
+          wait_cycles(12 + below(5));
+          id = send_request(c, 1'b0, tc[0], round == 1 && c == 3, fresh_line(c), 0, 0);
+          wait_sent(id, 100, "latency");
+          if (!model.requests.exists(id) || !model.requests[id].sent)
+            continue;
+          latency = int'(model.requests[id].sent_cycle - model.requests[id].accept_cycle);
+          $display("RESULT latency: channel %0d tc %0d read %0d edges", c, tc, latency);
+          if (latency > worst)
+            worst = latency;
+        end
+    for (int c = 0; c < 4; c++) begin
+      wait_cycles(12);
+      id = send_request(c, 1'b1, c[0], 1'b0, fresh_line(c), 0, 0);
+      wait_sent(id, 100, "latency");
+      $display("RESULT latency: channel %0d write header %0d edges after beat 1", c,
+               model.requests[id].sent_cycle - model.requests[id].enqueue_cycle);
+    end
+    drain(200, "latency");
+    $display("FIGURE read_latency_cycles %0d", worst);
+    if (worst > 7)
+      fail($sformatf("uncontended read latency %0d edges, the specification's limit is 7", worst));
+  endtask
+
+  // same-line write then read, beat 1 header field random
+  task automatic write_then_read(int channel, bit spaced);
+    logic [45:0] line;
+    int unsigned write_id;
+    int unsigned read_id;
+    line = random_line();
+    write_id = send_request(channel, 1'b1, below(2), 1'b0, line, 0, spaced ? below(3) : 0);
+    read_id = send_request(channel, 1'b0, below(2), 1'b0, line, 0, 0);
+    if (chance(50))
+      void'(send_request(channel, 1'b1, below(2), 1'b0, line, 0, 0));
+    if (chance(50))
+      void'(send_request(channel, 1'b0, below(2), 1'b0, alias_line(line), 0, 0));
+  endtask
+
+  // send writes until the RwD counter is empty
+  task automatic spend_credits();
+    credit_mode_rwd = CREDIT_NONE;
+    while (model.credit_rwd > 0) begin
+      for (int i = 0; i < model.credit_rwd; i++)
+        void'(send_request(i % 4, 1'b1, below(2), 1'b0, fresh_line(i % 4), 0, 0));
+      drain(1000, "spending RwD credits");
+    end
+  endtask
+
+  task automatic test_ordering();
+    link_mode = LINK_RANDOM;
+    link_pct = 70;
+    regime_period = 120;
+    traffic_all(1'b1, 80, 50, 50, 2, 20, 8, 20, 1'b0);
+    wait_cycles(3000);
+
+    // same-line pairs behind withheld RwD credits, none left in the counter
+    regime_period = 0;
+    credit_mode_req = CREDIT_TRICKLE;
+    credit_mode_rwd = CREDIT_TRICKLE;
+    drain(4000, "ordering");
+    spend_credits();
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_NONE;
+    for (int round = 0; round < 40; round++) begin
+      write_then_read(below(4), round % 3 == 0);
+      if (round % 8 == 7) begin
+        wait_cycles(60);
+        credit_mode_rwd = CREDIT_RANDOM;
+        wait_cycles(40);
+        credit_mode_rwd = CREDIT_NONE;
+      end
+    end
+    wait_cycles(100);
+    credit_mode_rwd = CREDIT_PLENTY;
+    link_mode = LINK_ALWAYS;
+    drain(4000, "ordering pairs");
+
+    // link stalls under conflicts
+    traffic_all(1'b1, 90, 50, 50, 4, 40, 15, 10, 1'b0);
+    regime_period = 80;
+    stall_expected = 1'b1;
+    link_mode = LINK_STALL;
+    wait_cycles(300);
+    link_mode = LINK_RANDOM;
+    link_pct = 60;
+    stall_expected = 1'b0;
+    wait_cycles(2500);
+    regime_period = 0;
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    link_mode = LINK_ALWAYS;
+    drain(5000, "ordering");
+    $display("RESULT ordering: %0d headers, %0d passes of an older request checked, %0d of them by a read over a same-hash read",
+             model.headers, model.channel_passes, model.free_pairs_seen);
+  endtask
+
+  task automatic test_flit_rate();
+    link_mode = LINK_ALWAYS;
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+
+    // one class at a time
+    traffic_all(1'b1, 100, 0, 0, 0, 0, 0, 0, 1'b1);
+    expect_full_rate("read TC0 only", 300, 1500, 1'b0);
+    drain(2000, "read TC0 only");
+    traffic_all(1'b1, 100, 0, 100, 0, 0, 0, 0, 1'b1);
+    expect_full_rate("read TC1 only", 300, 1000, 1'b0);
+    drain(2000, "read TC1 only");
+    traffic_all(1'b1, 100, 100, 100, 0, 0, 0, 0, 1'b1);
+    expect_full_rate("write TC1 only", 300, 1500, 1'b0);
+
+    // writes of both classes, then after a link stall
+    traffic_all(1'b1, 100, 100, 50, 0, 0, 0, 0, 1'b1);
+    expect_full_rate("write only", 300, 1500, 1'b0);
+    stall_expected = 1'b1;
+    link_mode = LINK_STALL;
+    wait_cycles(400);
+    stall_expected = 1'b0;
+    link_mode = LINK_ALWAYS;
+    expect_full_rate("write only after a 400-cycle link stall", 0, 1000, 1'b0);
+
+    // link ready one cycle in two
+    link_mode = LINK_ALTERNATE;
+    expect_full_rate("write only, link ready every other cycle", 200, 2000, 1'b1);
+    traffic_all(1'b1, 100, 50, 50, 0, 0, 0, 0, 1'b1);
+    expect_full_rate("mixed, link ready every other cycle", 200, 1000, 1'b1);
+    link_mode = LINK_ALWAYS;
+    drain(3000, "flit rate");
+  endtask
+
+  // fill a resource with credits withheld, then check nothing was lost
+  task automatic fill_until_stuck(string label, int channels, output longint accepted, output longint transfers);
+    longint start_transfers;
+    longint start_reads;
+    longint start_writes;
+    longint last;
+    int quiet;
+    start_transfers = transfers_total;
+    start_reads = model.accepted_reads;
+    start_writes = model.accepted_writes;
+    stall_expected = 1'b1;
+    quiet = 0;
+    last = transfers_total;
+    while (quiet < 300) begin
+      @(posedge clk);
+      if (transfers_total != last)
+        quiet = 0;
+      else
+        quiet++;
+      last = transfers_total;
+      if (cycle > 2000000)
+        break;
+    end
+    traffic_stop();
+    accepted = model.accepted_reads - start_reads + model.accepted_writes - start_writes;
+    transfers = transfers_total - start_transfers;
+    for (int c = 4 - channels; c < 4; c++)
+      if (!presenting[c] && channels == 4)
+        fail($sformatf("%s: channel %0d had nothing left to offer", label, c));
+  endtask
+
+  task automatic test_fill();
+    longint accepted;
+    longint transfers;
+    longint three;
+    longint buffer;
+    longint capacity;
+    link_mode = LINK_ALWAYS;
+    credit_mode_req = CREDIT_EXACT;
+    credit_mode_rwd = CREDIT_EXACT;
+    core_reset_pulse(4, 0.5);
+
+    // read queue TC0 from three, then four channels: the difference is what one channel holds
+    credit_mode_req = CREDIT_NONE;
+    for (int c = 0; c < 3; c++)
+      set_traffic(c, 1'b1, 100, 0, 0, 0, 0, 0, 0, 1'b1);
+    fill_until_stuck("read TC0 queue, three channels", 3, three, transfers);
+    stall_expected = 1'b0;
+    credit_mode_req = CREDIT_EXACT;
+    drain(3000, "read TC0 queue, three channels");
+    credit_mode_req = CREDIT_NONE;
+    traffic_all(1'b1, 100, 0, 0, 0, 0, 0, 0, 1'b1);
+    fill_until_stuck("read TC0 queue", 4, accepted, transfers);
+    buffer = accepted - three;
+    capacity = accepted - 4 * buffer;
+    $display("RESULT fill: read TC0 queue took %0d reads from three channels and %0d from four: %0d entries, %0d held in each channel",
+             three, accepted, capacity, buffer);
+    if (capacity != QUEUE_ENTRIES || buffer < 1 || buffer > CHANNEL_BUFFER)
+      fail($sformatf("read TC0 queue holds %0d entries with %0d per channel in front, expected %0d and 1 to %0d",
+                     capacity, buffer, QUEUE_ENTRIES, CHANNEL_BUFFER));
+    stall_expected = 1'b0;
+    credit_mode_req = CREDIT_EXACT;
+    drain(3000, "read TC0 queue");
+
+    // read queue TC1
+    credit_mode_req = CREDIT_NONE;
+    traffic_all(1'b1, 100, 0, 100, 0, 0, 0, 0, 1'b1);
+    fill_until_stuck("read TC1 queue", 4, accepted, transfers);
+    $display("RESULT fill: read TC1 queue took %0d reads", accepted);
+    if (accepted != QUEUE_ENTRIES + 4 * buffer)
+      fail($sformatf("read TC1 queue took %0d reads, expected %0d", accepted, QUEUE_ENTRIES + 4 * buffer));
+    stall_expected = 1'b0;
+    credit_mode_req = CREDIT_EXACT;
+    drain(3000, "read TC1 queue");
+
+    // pool and trackers full together: channels 0-1 write TC0, 2-3 write TC1
+    credit_mode_rwd = CREDIT_NONE;
+    for (int c = 0; c < 4; c++)
+      set_traffic(c, 1'b1, 100, 100, c >= 2 ? 100 : 0, 0, 0, 0, 0, 1'b1);
+    fill_until_stuck("pool", 4, accepted, transfers);
+    $display("RESULT fill: pool full after %0d transfers (%0d writes) with RwD credits withheld", transfers, accepted);
+    if (transfers != 2 * POOL_LINES + 4 * buffer)
+      fail($sformatf("pool fill took %0d transfers, expected %0d", transfers, 2 * POOL_LINES + 4 * buffer));
+    stall_expected = 1'b0;
+    credit_mode_rwd = CREDIT_EXACT;
+    drain(4000, "pool");
+
+    // write queue TC0
+    credit_mode_rwd = CREDIT_NONE;
+    traffic_all(1'b1, 100, 100, 0, 0, 0, 0, 0, 1'b1);
+    fill_until_stuck("write TC0 queue", 4, accepted, transfers);
+    $display("RESULT fill: write TC0 queue took %0d writes", accepted);
+    if (accepted != QUEUE_ENTRIES + 4 * buffer)
+      fail($sformatf("write TC0 queue took %0d writes, expected %0d", accepted, QUEUE_ENTRIES + 4 * buffer));
+    stall_expected = 1'b0;
+    credit_mode_rwd = CREDIT_EXACT;
+    drain(4000, "write TC0 queue");
+
+    // write queue TC1 from three channels
+    credit_mode_rwd = CREDIT_NONE;
+    for (int c = 1; c < 4; c++)
+      set_traffic(c, 1'b1, 100, 100, 100, 0, 0, 0, 0, 1'b1);
+    fill_until_stuck("write TC1 queue", 3, accepted, transfers);
+    $display("RESULT fill: write TC1 queue took %0d writes from three channels", accepted);
+    if (accepted != QUEUE_ENTRIES + 3 * buffer)
+      fail($sformatf("write TC1 queue took %0d writes, expected %0d", accepted, QUEUE_ENTRIES + 3 * buffer));
+    stall_expected = 1'b0;
+    credit_mode_rwd = CREDIT_EXACT;
+    drain(4000, "write TC1 queue");
+
+    // everything at once with conflicts, then both credits released
+    credit_mode_req = CREDIT_NONE;
+    credit_mode_rwd = CREDIT_NONE;
+    traffic_all(1'b1, 100, 50, 50, 5, 30, 10, 10, 1'b0);
+    fill_until_stuck("mixed", 4, accepted, transfers);
+    $display("RESULT fill: %0d requests held with both credits withheld", accepted);
+    if (accepted > 4 * TRACKER_DEPTH + 4 * buffer)
+      fail($sformatf("%0d requests held, more than the trackers allow", accepted));
+    stall_expected = 1'b0;
+    credit_mode_req = CREDIT_EXACT;
+    credit_mode_rwd = CREDIT_EXACT;
+    drain(5000, "mixed fill");
+
+    // pool lines reused after the fills
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    traffic_all(1'b1, 100, 70, 50, 0, 10, 0, 10, 1'b0);
+    wait_cycles(1500);
+    drain(4000, "fill reuse");
+  endtask
+
+  task automatic test_starve();
+    int counts[4];
+    logic [7:0] value;
+    credit_mode_req = CREDIT_EXACT;
+    credit_mode_rwd = CREDIT_EXACT;
+    link_mode = LINK_ALWAYS;
+    core_reset_pulse(4, 0.5);
+
+    // bounds 0, 1, 2 and 255
+    counts = '{20, 12, 16, 14};
+    set_starve_bound(0);
+    prefill_and_check(0, counts, 0, "bound 0");
+    set_starve_bound(1);
+    prefill_and_check(1, counts, 2, "bound 1");
+    set_starve_bound(2);
+    counts = '{14, 18, 12, 20};
+    prefill_and_check(2, counts, 3, "bound 2");
+    set_starve_bound(255);
+    counts = '{24, 10, 12, 12};
+    prefill_and_check(255, counts, 0, "bound 255");
+
+    // written twice before a core reset: the core takes the ring's value
+    counts = '{24, 12, 12, 14};
+    set_starve_bound(5);
+    ring_write(REG_STARVE_BOUND, 8'd1);
+    ring_read_checked(REG_STARVE_BOUND, value);
+    core_reset_pulse(20, 0.4);
+    wait_ring(30);
+    prefill_and_check(1, counts, 0, "bound 1 written twice before a core reset");
+
+    // written three times, the last during the reset
+    set_starve_bound(0);
+    ring_write(REG_STARVE_BOUND, 8'd7);
+    core_reset_assert(0.6);
+    wait_ring(6);
+    ring_write(REG_STARVE_BOUND, 8'd2);
+    ring_read_checked(REG_STARVE_BOUND, value);
+    ring_read_checked(REG_STATUS, value);
+    core_reset_release(0.2);
+    wait_ring(30);
+    counts = '{10, 22, 14, 12};
+    prefill_and_check(2, counts, 1, "bound 2 written three times around a core reset");
+
+    // ring reset alone returns the core to 16
+    set_starve_bound(0);
+    ring_reset_pulse(8, 0.3);
+    ring_read_checked(REG_STARVE_BOUND, value);
+    wait_ring(30);
+    counts = '{26, 10, 12, 10};
+    prefill_and_check(16, counts, 0, "bound 16 after a ring reset");
+  endtask
+
+  task automatic test_age();
+    int unsigned arrival[$];
+    int unsigned observed[$];
+    int unsigned write_id;
+    int unsigned second_id;
+    int log_start;
+    int reads_between;
+    longint credit_cycle;
+    longint reads_before;
+    longint quiet_reads;
+    longint held_reads;
+    int index;
+    bit write_class;
+
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    link_mode = LINK_ALWAYS;
+    set_starve_bound(0);
+
+    // link stalled past a 12-bit cycle count, arrivals spread across it
+    wait_cycles(30);
+    stall_expected = 1'b1;
+    link_mode = LINK_STALL;
+    log_start = model.grant_log.size();
+    for (int i = 0; i < 100; i++) begin
+      int channel;
+      int q;
+      int unsigned id;
+      channel = below(4);
+      q = below(4);
+      id = send_request(channel, q >= 2, q % 2, 1'b0, fresh_line(channel), 0, 0);
+      wait_accepted(id, 400, "long stall");
+      arrival.push_back(id);
+      wait_cycles(38 + below(6));
+    end
+    wait_cycles(4400 - 42 * 100 > 0 ? 4400 - 42 * 100 : 10);
+    $display("RESULT age: link stalled for %0d cycles with %0d requests waiting", cycle - model.requests[arrival[0]].accept_cycle, model.open_count());
+    link_mode = LINK_ALWAYS;
+    stall_expected = 1'b0;
+    drain(3000, "long stall");
+    for (int i = log_start; i < model.grant_log.size(); i++)
+      observed.push_back(model.grant_log[i]);
+    index = -1;
+    foreach (arrival[i])
+      if (index < 0 && (i >= observed.size() || observed[i] != arrival[i]))
+        index = i;
+    if (index >= 0)
+      fail($sformatf("long stall: grant %0d is request %0d, the oldest waiting was %0d", index,
+                     index < observed.size() ? observed[index] : 0, arrival[index]));
+    $display("RESULT age: %0d grants after the stall in age order: %s", observed.size(), index < 0 ? "yes" : "no");
+
+    // write blocked on RwD credits under read traffic, released after 1,000 cycles
+    credit_mode_rwd = CREDIT_MANUAL;
+    manual_rwd.delete();
+    wait_cycles(10);
+    if (model.credit_rwd != 0) begin
+      for (int i = 0; i < model.credit_rwd; i++)
+        void'(send_request(0, 1'b1, 1'b0, 1'b0, fresh_line(0), 0, 0));
+      drain(500, "spend RwD credits");
+    end
+    write_class = below(2);
+    write_id = send_request(0, 1'b1, write_class, 1'b0, fresh_line(0), 0, 0);
+    second_id = send_request(0, 1'b1, write_class, 1'b0, fresh_line(0), 0, 0);
+    wait_accepted(second_id, 100, "blocked write");
+    for (int c = 1; c < 4; c++)
+      set_traffic(c, 1'b1, 100, 0, 50, 0, 0, 0, 0, 1'b1);
+    wait_cycles(1000);
+    manual_rwd.push_back(1);
+    wait_cycles(2);
+    credit_cycle = cycle;
+    log_start = model.grant_log.size();
+    wait_sent(write_id, 200, "blocked write");
+    reads_between = 0;
+    for (int i = log_start; i < model.grant_log.size() && model.grant_log[i] != write_id; i++)
+      reads_between++;
+    $display("RESULT age: write waited behind %0d reads after its credit returned (1,000 cycles of reads)", reads_between);
+    if (reads_between > 6)
+      fail($sformatf("blocked write lost to %0d younger reads after its credit returned", reads_between));
+    wait_cycles(300);
+    manual_rwd.push_back(1);
+    log_start = model.grant_log.size();
+    wait_sent(second_id, 200, "second blocked write");
+    reads_between = 0;
+    for (int i = log_start; i < model.grant_log.size() && model.grant_log[i] != second_id; i++)
+      reads_between++;
+    if (reads_between > 6)
+      fail($sformatf("write queued behind the blocked write lost to %0d younger reads", reads_between));
+    drain(3000, "blocked write");
+
+    // stall long enough to wrap the stamp: enqueues must be held
+    write_id = send_request(0, 1'b1, below(2), 1'b0, fresh_line(0), 0, 0);
+    wait_accepted(write_id, 100, "wrap write");
+    wait_cycles(10);
+    reads_before = model.sent_reads;
+    stall_expected = 1'b1;
+    for (int c = 1; c < 4; c++)
+      set_traffic(c, 1'b1, 100, 0, 50, 0, 0, 0, 0, 1'b1);
+    wait_cycles(4500);
+    quiet_reads = model.sent_reads;
+    wait_cycles(1500);
+    held_reads = model.sent_reads - reads_before;
+    $display("RESULT age: %0d reads sent while the write waited 6,000 cycles, %0d in the last 1,500",
+             held_reads, model.sent_reads - quiet_reads);
+    if (model.sent_reads != quiet_reads)
+      fail($sformatf("reads still enqueued %0d cycles after a write stalled on credits: the age hold-off did not act", 4500));
+    if (held_reads < 2000 || held_reads > 4200)
+      fail($sformatf("%0d reads enqueued behind a stalled write, expected about 2,040 enqueue cycles' worth", held_reads));
+    manual_rwd.push_back(1);
+    log_start = model.grant_log.size();
+    wait_sent(write_id, 200, "wrap write");
+    reads_between = 0;
+    for (int i = log_start; i < model.grant_log.size() && model.grant_log[i] != write_id; i++)
+      reads_between++;
+    $display("RESULT age: after the hold-off the write went after %0d reads", reads_between);
+    if (reads_between > 6)
+      fail($sformatf("write lost to %0d reads after the stamp wrapped", reads_between));
+    stall_expected = 1'b0;
+    credit_mode_rwd = CREDIT_PLENTY;
+    wait_cycles(500);
+    drain(5000, "age");
+  endtask
+
+  task automatic test_credits();
+    logic [7:0] value;
+    link_mode = LINK_ALWAYS;
+
+    // returns in the first crd_ready cycle count, returns before it are dropped
+    for (int round = 0; round < 3; round++) begin
+      int first_req;
+      int first_rwd;
+      first_req = 1 + below(4);
+      first_rwd = 1 + below(3);
+      if (round == 2) begin
+        credit_mode_req = CREDIT_RANDOM;
+        credit_mode_rwd = CREDIT_RANDOM;
+        traffic_all(1'b1, 90, 50, 50, 0, 10, 0, 10, 1'b0);
+        wait_cycles(400);
+      end
+      core_reset_assert(0.35);
+      traffic_stop();
+      credit_mode_req = CREDIT_MANUAL;
+      credit_mode_rwd = CREDIT_MANUAL;
+      manual_req.delete();
+      manual_rwd.delete();
+      wait_cycles(10);
+      manual_req.push_back(first_req);
+      manual_rwd.push_back(first_rwd);
+      core_reset_release(0.25);
+      wait_cycles(READY_RISE_LIMIT + 4);
+      if (model.given_req != first_req || model.given_rwd != first_rwd)
+        fail($sformatf("credits counted after reset: Req %0d RwD %0d, expected %0d and %0d",
+                       model.given_req, model.given_rwd, first_req, first_rwd));
+      stall_expected = 1'b1;
+      for (int i = 0; i < 6; i++)
+        void'(send_request(i % 4, 1'b0, below(2), 1'b0, fresh_line(i % 4), 0, 0));
+      for (int i = 0; i < 5; i++)
+        void'(send_request((i + 1) % 4, 1'b1, below(2), 1'b0, fresh_line((i + 1) % 4), 0, 0));
+      wait_cycles(300);
+      if (model.sent_reads != first_req || model.sent_writes != first_rwd)
+        fail($sformatf("after reset with %0d Req and %0d RwD credits, %0d reads and %0d writes were sent",
+                       first_req, first_rwd, model.sent_reads, model.sent_writes));
+      $display("RESULT credits: %0d Req and %0d RwD credits in the first crd_ready cycle sent %0d reads and %0d writes",
+               first_req, first_rwd, model.sent_reads, model.sent_writes);
+      manual_req.push_back(6 - first_req);
+      manual_rwd.push_back(5 - first_rwd);
+      wait_cycles(200);
+      if (model.sent_reads != 6 || model.sent_writes != 5)
+        fail($sformatf("with credits for all, %0d of 6 reads and %0d of 5 writes were sent", model.sent_reads, model.sent_writes));
+      stall_expected = 1'b0;
+    end
+
+    // RwD saturates at 255, Req reaches exactly 255
+    drain(1000, "credits");
+    core_reset_pulse(5, 0.5);
+    ring_read_checked(REG_STATUS, value);
+    for (int i = 0; i < 20; i++) begin
+      manual_req.push_back(i < 17 ? 15 : 0);
+      manual_rwd.push_back(15);
+    end
+    wait_cycles(30);
+    if (model.overflow_req || !model.overflow_rwd)
+      fail("bench did not reach the credit counts it meant to");
+    wait_ring(45);
+    ring_read_checked(REG_STATUS, value);
+    $display("RESULT credits: STATUS %h after 255 Req and 300 RwD credits", value);
+    stall_expected = 1'b1;
+    for (int i = 0; i < 258; i++)
+      void'(send_request(i % 4, 1'b0, below(2), 1'b0, fresh_line(i % 4), 0, 0));
+    for (int i = 0; i < 257; i++)
+      void'(send_request((i + 2) % 4, 1'b1, below(2), 1'b0, fresh_line((i + 2) % 4), 0, 0));
+    wait_cycles(1400);
+    if (model.sent_reads != 255 || model.sent_writes != 255)
+      fail($sformatf("counters at 255 sent %0d reads and %0d writes, expected 255 each", model.sent_reads, model.sent_writes));
+    $display("RESULT credits: counters at 255 sent %0d reads and %0d writes", model.sent_reads, model.sent_writes);
+    ring_read_checked(REG_STATUS, value);
+    manual_req.push_back(3);
+    manual_rwd.push_back(2);
+    stall_expected = 1'b0;
+    drain(400, "saturation");
+    wait_ring(20);
+    ring_read_checked(REG_STATUS, value);
+
+    // the sticky bits clear only with a core reset
+    core_reset_pulse(6, 0.7);
+    wait_ring(45);
+    ring_read_checked(REG_STATUS, value);
+    $display("RESULT credits: STATUS %h after the core reset", value);
+
+    // Req overflows, RwD reaches exactly 255
+    for (int i = 0; i < 18; i++) begin
+      manual_req.push_back(15);
+      manual_rwd.push_back(i < 17 ? 15 : 0);
+    end
+    wait_cycles(30);
+    if (!model.overflow_req || model.overflow_rwd)
+      fail("bench did not reach the credit counts it meant to");
+    wait_ring(45);
+    ring_read_checked(REG_STATUS, value);
+    $display("RESULT credits: STATUS %h after 270 Req and 255 RwD credits", value);
+
+    // plentiful traffic on the remaining credits
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    traffic_all(1'b1, 90, 50, 50, 2, 20, 5, 10, 1'b0);
+    wait_cycles(800);
+    drain(3000, "credits");
+    ring_read_checked(REG_STATUS, value);
+  endtask
+
+  // requests held across the release are taken as soon as ready rises
+  int unsigned first_ids [4];
+
+  function automatic void first_access_prepare();
+    traffic_stop();
+    flush_channels();
+    for (int c = 0; c < 4; c++) begin
+      first_ids[c] = send_request(c, chance(50), below(2), 1'b0, fresh_line(c), 0, 0);
+    end
+  endfunction
+
+  task automatic first_access_check(string label);
+    wait_cycles(READY_RISE_LIMIT + 4);
+    for (int c = 0; c < 4; c++) begin
+      longint edges;
+      if (!model.requests.exists(first_ids[c])) begin
+        fail($sformatf("%s: channel %0d took nothing after the reset release", label, c));
+        continue;
+      end
+      edges = model.requests[first_ids[c]].accept_cycle - release_cycle + 1;
+      if (c == 0)
+        $display("RESULT %s: first transfer taken at edge %0d after the release", label, edges);
+      if (edges > READY_RISE_LIMIT)
+        fail($sformatf("%s: channel %0d ready only at edge %0d after the reset release", label, c, edges));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [7:0] value;
+    longint count;
+    longint low;
+    longint high;
+    link_mode = LINK_RANDOM;
+    link_pct = 80;
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    traffic_all(1'b1, 90, 50, 50, 3, 25, 5, 20, 1'b0);
+    regime_period = 100;
+    wait_cycles(600);
+
+    for (int round = 0; round < 14; round++) begin
+      int kind;
+      int waited;
+      kind = round % 7;
+      waited = 0;
+      case (kind)
+        0: begin
+          wait_cycles(below(40));
+          core_reset_assert(0.1 + 0.8 * real'(below(100)) / 100.0);
+        end
+        1: begin
+          // between the beats of a write
+          while (waited < 2000 && !(model.mid_write(0) || model.mid_write(1) || model.mid_write(2) || model.mid_write(3))) begin
+            @(posedge clk);
+            waited++;
+          end
+          #(period_ns * 0.2);
+          rst_n = 1'b0;
+        end
+        2: begin
+          // between a header flit and its data flits
+          while (waited < 2000 && model.owed_data.size() == 0) begin
+            @(posedge clk);
+            waited++;
+          end
+          #(period_ns * 0.1);
+          rst_n = 1'b0;
+        end
+        3: begin
+          // during a link stall with a flit held
+          link_mode = LINK_STALL;
+          stall_expected = 1'b1;
+          while (waited < 500 && flit_valid !== 1'b1) begin
+            @(posedge clk);
+            waited++;
+          end
+          wait_cycles(3);
+          #(period_ns * 0.05);
+          rst_n = 1'b0;
+        end
+        4: begin
+          // shorter than a cycle
+          @(posedge clk);
+          #(period_ns * 0.3);
+          rst_n = 1'b0;
+          #(period_ns * 0.4);
+          rst_n = 1'b1;
+        end
+        5: begin
+          core_reset_assert(0.5);
+        end
+        default: begin
+          // ring reset overlapping the core reset
+          core_reset_assert(0.45);
+          fork
+            ring_reset_pulse(5, 0.5);
+          join_none
+        end
+      endcase
+
+      if (kind != 4) begin
+        if (kind == 5) begin
+          // long reset: the ring keeps working
+          wait_ring(4);
+          ring_read_checked(REG_STATUS, value);
+          $display("RESULT core reset: STATUS %h during the reset", value);
+          ring_read_checked(REG_ID, value);
+          set_starve_bound(3 + round);
+          ring_read_checked(REG_STATUS, value);
+        end else begin
+          wait_cycles(3 + below(20));
+        end
+        link_mode = LINK_RANDOM;
+        stall_expected = 1'b0;
+        first_access_prepare();
+        core_reset_release(0.15 + 0.7 * real'(below(100)) / 100.0);
+      end else begin
+        first_access_prepare();
+      end
+      first_access_check($sformatf("reset %0d kind %0d", round, kind));
+      traffic_all(1'b1, 90, 50, 50, 3, 25, 5, 20, 1'b0);
+      wait_cycles(100 + below(200));
+      if (kind == 5) begin
+        wait_ring(10);
+        ring_read_checked(REG_STATUS, value);
+      end
+    end
+
+    // flit count restarts at the reset
+    regime_period = 0;
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    drain(4000, "core reset");
+    core_reset_pulse(8, 0.5);
+    traffic_all(1'b1, 90, 50, 50, 0, 10, 0, 10, 1'b0);
+    wait_cycles(300);
+    drain(3000, "after the last reset");
+    wait_ring(40);
+    read_flit_count(count, low, high);
+    if (count != pin_flits)
+      fail($sformatf("FLIT_COUNT %0d after a core reset, %0d flits seen since", count, pin_flits));
+    $display("RESULT core reset: FLIT_COUNT %0d and %0d flits at the pins since the last reset", count, pin_flits);
+  endtask
+
+  // frames a node must drop or may cut short
+  task automatic odd_frames();
+    logic [7:0] value;
+    logic [7:0] earlier;
+    logic [7:0] command;
+    command = command_byte(1'b1, node, REG_STARVE_BOUND);
+
+    // one byte
+    ring_read_checked(REG_STARVE_BOUND, earlier);
+    ring_idle();
+    ring_queue.push_back('{valid: 1'b1, data: command});
+    ring_queue.push_back('{valid: 1'b0, data: 8'h00});
+    ring_read_checked(REG_STARVE_BOUND, value);
+    if (value !== earlier)
+      fail($sformatf("a one-byte frame changed STARVE_BOUND from %0d to %0d", earlier, value));
+
+    // three bytes: the data byte looks like a write command
+    ring_idle();
+    ring_queue.push_back('{valid: 1'b1, data: command});
+    ring_queue.push_back('{valid: 1'b1, data: command});
+    ring_queue.push_back('{valid: 1'b1, data: 8'h77});
+    ring_queue.push_back('{valid: 1'b0, data: 8'h00});
+    ring_read_checked(REG_STARVE_BOUND, value);
+    if (value !== earlier)
+      fail($sformatf("a three-byte frame changed STARVE_BOUND from %0d to %0d", earlier, value));
+
+    // two frames with no idle between
+    ring_idle();
+    ring_queue.push_back('{valid: 1'b1, data: command});
+    ring_queue.push_back('{valid: 1'b1, data: 8'd9});
+    ring_queue.push_back('{valid: 1'b1, data: command});
+    ring_queue.push_back('{valid: 1'b1, data: 8'd11});
+    ring_queue.push_back('{valid: 1'b0, data: 8'h00});
+    ring_read_checked(REG_STARVE_BOUND, value);
+    if (value !== earlier)
+      fail($sformatf("two frames without an idle between them changed STARVE_BOUND from %0d to %0d", earlier, value));
+
+    // a long read frame, then a good one
+    ring_idle();
+    ring_queue.push_back('{valid: 1'b1, data: command_byte(1'b0, node, REG_ID)});
+    for (int i = 0; i < 4; i++)
+      ring_queue.push_back('{valid: 1'b1, data: 8'(random32())});
+    ring_queue.push_back('{valid: 1'b0, data: 8'h00});
+    ring_read_checked(REG_ID, value);
+  endtask
+
+  // ring reset released at every phase of a stream of frames
+  task automatic ring_release_sweep();
+    logic [7:0] value;
+    for (int phase = 0; phase < 8; phase++) begin
+      ring_idle();
+      @(posedge ring_clk);
+      #(ring_period_ns * 0.3);
+      ring_rst_n = 1'b0;
+      for (int i = 0; i < 6; i++)
+        ring_frame(command_byte(1'b0, i % 2 ? node : (node + 1) % 8, i % 2 ? REG_ID : REG_STARVE_BOUND), 8'(random32()));
+      wait_ring(3 + phase / 2);
+      #(ring_period_ns * (phase % 2 ? 0.7 : 0.2));
+      ring_rst_n = 1'b1;
+      ring_idle();
+      ring_read_checked(REG_STARVE_BOUND, value);
+      if (value !== STARVE_BOUND_RESET)
+        fail($sformatf("STARVE_BOUND %0d after a ring reset, expected 16", value));
+    end
+
+    // frame started in the first cycles after the synchronizer lets go
+    for (int start = 1; start <= 5; start++) begin
+      int read_base;
+      ring_idle();
+      @(posedge ring_clk);
+      #(ring_period_ns * 0.3);
+      ring_rst_n = 1'b0;
+      wait_ring(3);
+      #(ring_period_ns * 0.5);
+      ring_rst_n = 1'b1;
+      repeat (start)
+        ring_queue.push_back('{valid: 1'b0, data: 8'h00});
+      read_base = ring_model.reads.size();
+      ring_frame(command_byte(1'b0, node, REG_ID), 8'h00);
+      ring_idle();
+      $display("RESULT ring: frame starting at edge %0d after the ring reset release %s", start + 2,
+               ring_model.reads.size() > read_base ? "answered" : "dropped");
+      if (start >= 3 && ring_model.reads.size() == read_base)
+        fail($sformatf("frame starting at edge %0d after the ring reset release was not answered", start + 2));
+    end
+  endtask
+
+  task automatic test_ring();
+    logic [7:0] value;
+    logic [7:0] earlier;
+    longint count;
+    longint low;
+    longint high;
+    longint previous;
+    int straddles;
+    logic [7:0] bound_values [5];
+    bound_values = '{8'd0, 8'd1, 8'd255, 8'd128, 8'd16};
+
+    link_mode = LINK_RANDOM;
+    link_pct = 55;
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    traffic_all(1'b1, 80, 40, 50, 2, 20, 5, 10, 1'b0);
+    wait_ring(10);
+
+    // registers
+    ring_read_checked(REG_ID, value);
+    ring_read_checked(REG_STARVE_BOUND, value);
+    ring_read_checked(REG_STATUS, value);
+    for (int i = 0; i < 6; i++) begin
+      ring_write(REG_STARVE_BOUND, i == 5 ? 8'(random32()) : bound_values[i]);
+      ring_read_checked(REG_STARVE_BOUND, value);
+    end
+    for (int register = 3; register < 16; register++)
+      if (register < 4 || register > 7) begin
+        ring_write(register, 8'hA5);
+        ring_read_checked(register, value);
+      end
+    ring_read_checked(REG_STARVE_BOUND, earlier);
+    ring_write(REG_ID, 8'h12);
+    ring_read_checked(REG_ID, value);
+    ring_write(REG_STATUS, 8'hFF);
+    ring_read_checked(REG_STATUS, value);
+    for (int register = 4; register < 8; register++)
+      ring_write(register, 8'h5A);
+
+    // frames for other nodes pass unchanged and do nothing here
+    for (int other = 0; other < 8; other++)
+      if (other != node)
+        for (int register = 0; register < 3; register++) begin
+          ring_frame(command_byte(1'b1, other, register), 8'(random32()));
+          ring_frame(command_byte(1'b0, other, register), 8'(random32()));
+        end
+    ring_idle();
+    ring_read_checked(REG_STARVE_BOUND, value);
+    if (value !== earlier)
+      fail($sformatf("a frame for another node changed STARVE_BOUND from %0d to %0d", earlier, value));
+
+    odd_frames();
+
+    // ring reset alone: traffic goes on
+    link_mode = LINK_ALWAYS;
+    traffic_all(1'b1, 100, 50, 50, 0, 0, 0, 0, 1'b1);
+    ring_write(REG_STARVE_BOUND, 8'd5);
+    wait_cycles(200);
+    begin
+      longint flits_before;
+      longint cycles_before;
+      flits_before = total_flits;
+      cycles_before = cycle;
+      @(posedge ring_clk);
+      #(ring_period_ns * 0.6);
+      ring_rst_n = 1'b0;
+      ring_frame(command_byte(1'b1, node, REG_STARVE_BOUND), 8'd9);
+      wait_ring(20);
+      ring_rst_n = 1'b1;
+      wait_ring(6);
+      $display("RESULT ring: %0d flits in the %0d cycles around a ring reset", total_flits - flits_before, cycle - cycles_before);
+      if (total_flits - flits_before != cycle - cycles_before)
+        fail($sformatf("core traffic slowed during a ring reset: %0d flits in %0d cycles", total_flits - flits_before, cycle - cycles_before));
+    end
+    ring_read_checked(REG_STARVE_BOUND, value);
+    link_mode = LINK_RANDOM;
+    link_pct = 55;
+    traffic_all(1'b1, 80, 40, 50, 2, 20, 5, 10, 1'b0);
+
+    ring_release_sweep();
+
+    // flit count read byte by byte while traffic runs
+    previous = -1;
+    straddles = 0;
+    for (int i = 0; i < 40; i++) begin
+      logic [7:0] again;
+      read_flit_count(count, low, high);
+      if (low < 0 || count < low || count > high)
+        fail($sformatf("FLIT_COUNT read as %0d (%h); the pins counted %0d to %0d over the read", count, count, low, high));
+      if (count < previous)
+        fail($sformatf("FLIT_COUNT went back from %0d to %0d", previous, count));
+      if ((high >> 8) != (low >> 8))
+        straddles++;
+      previous = count;
+      ring_read_checked(REG_FLIT_COUNT0 + 1, again);
+      if (again !== count[15:8])
+        fail($sformatf("FLIT_COUNT1 read again gave %h, the held byte was %h", again, count[15:8]));
+    end
+    $display("RESULT ring: 40 flit count reads under traffic, %0d across a carry of bit 8, last %0d", straddles, previous);
+    if (straddles == 0)
+      fail("no flit count read crossed a byte carry");
+
+    // the holding register survives a core reset and clears with a ring reset
+    begin
+      logic [7:0] held [3];
+      logic [7:0] again;
+      ring_read_checked(REG_FLIT_COUNT0, value);
+      for (int i = 0; i < 3; i++)
+        ring_read_checked(REG_FLIT_COUNT0 + 1 + i, held[i]);
+      core_reset_pulse(30, 0.4);
+      traffic_all(1'b1, 80, 40, 50, 2, 20, 5, 10, 1'b0);
+      for (int i = 0; i < 3; i++) begin
+        ring_read_checked(REG_FLIT_COUNT0 + 1 + i, again);
+        if (again !== held[i])
+          fail($sformatf("FLIT_COUNT%0d changed from %h to %h across a core reset", i + 1, held[i], again));
+      end
+      ring_reset_pulse(6, 0.5);
+      for (int i = 0; i < 3; i++) begin
+        ring_read_checked(REG_FLIT_COUNT0 + 1 + i, again);
+        if (again !== 8'h00)
+          fail($sformatf("FLIT_COUNT%0d read %h after a ring reset, the holding register should be clear", i + 1, again));
+      end
+      $display("RESULT ring: holding register %h%h%h kept through a core reset and cleared by a ring reset", held[2], held[1], held[0]);
+    end
+    drain(4000, "ring");
+    wait_ring(40);
+    read_flit_count(count, low, high);
+    if (count != pin_flits)
+      fail($sformatf("FLIT_COUNT %0d at rest, %0d flits at the pins", count, pin_flits));
+  endtask
+
+  task automatic test_fairness();
+    int worst;
+    link_mode = LINK_ALWAYS;
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    for (int phase = 0; phase < 3; phase++) begin
+      int log_start;
+      longint start [4];
+      longint total;
+      string label;
+      case (phase)
+        0: begin
+          label = "read TC0 from every channel";
+          traffic_all(1'b1, 100, 0, 0, 0, 0, 0, 0, 1'b1);
+        end
+        1: begin
+          label = "write TC1 from every channel";
+          traffic_all(1'b1, 100, 100, 100, 0, 0, 0, 0, 1'b1);
+        end
+        default: begin
+          label = "reads and writes of both classes";
+          traffic_all(1'b1, 100, 50, 50, 0, 0, 0, 0, 1'b1);
+        end
+      endcase
+      wait_cycles(300);
+      for (int c = 0; c < 4; c++) begin
+        start[c] = accepts[c];
+        wait_max[c] = 0;
+      end
+      log_start = model.grant_log.size();
+      wait_cycles(3000);
+
+      // one queue takes the channels in turn
+      if (phase < 2) begin
+        int others [4];
+        int stream_worst;
+        stream_worst = 0;
+        foreach (others[c])
+          others[c] = -1;
+        for (int i = log_start; i < model.grant_log.size(); i++) begin
+          int channel;
+          channel = model.requests[model.grant_log[i]].channel;
+          for (int c = 0; c < 4; c++)
+            if (c != channel && others[c] >= 0)
+              others[c]++;
+          if (others[channel] > stream_worst)
+            stream_worst = others[channel];
+          others[channel] = 0;
+        end
+        $display("RESULT fairness %s: at most %0d requests of other channels between two of one channel in the flit stream", label, stream_worst);
+        if (stream_worst > 3)
+          fail($sformatf("fairness %s: %0d requests of other channels between two of one channel", label, stream_worst));
+      end
+      total = 0;
+      worst = 0;
+      for (int c = 0; c < 4; c++) begin
+        total += accepts[c] - start[c];
+        if (wait_max[c] > worst)
+          worst = wait_max[c];
+      end
+      for (int c = 0; c < 4; c++) begin
+        real share;
+        share = 100.0 * real'(accepts[c] - start[c]) / real'(total);
+        $display("RESULT fairness %s: channel %0d %0d transfers (%0.1f%%), waited at most %0d transfers of others",
+                 label, c, accepts[c] - start[c], share, wait_max[c]);
+        if (share < 20.0)
+          fail($sformatf("fairness %s: channel %0d got %0.1f%% of the transfers", label, c, share));
+      end
+      if (worst > 3 * (1 + CHANNEL_BUFFER) + 2)
+        fail($sformatf("fairness %s: a channel waited %0d transfers of others", label, worst));
+    end
+    drain(4000, "fairness");
+  endtask
+
+  // watchdog
+  initial begin : watchdog
+    wait (started);
+    #(2.0e6);
+    fail("watchdog: run did not finish");
+    $display("BENCH FAIL watchdog at cycle %0d", cycle);
+    $error("iarb_tb watchdog");
+    $finish;
+  end
+
+  initial begin : main
+    string name;
+    for (int c = 0; c < 4; c++) begin
+      req_hdr[c] = '0;
+      req_data[c] = '0;
+      presenting[c] = 1'b0;
+      gap_left[c] = -1;
+      recent_next[c] = 0;
+      recent_count[c] = 0;
+      accepts[c] = 0;
+      wait_count[c] = 0;
+      wait_max[c] = 0;
+      for (int k = 0; k < 3; k++)
+        accepts_kind[c][k] = 0;
+      set_traffic(c, 1'b0, 100, 50, 50, 0, 0, 0, 0, 1'b1);
+    end
+    for (int i = 0; i < HISTORY; i++) begin
+      count_history[i] = 0;
+      time_history[i] = 0.0;
+    end
+
+    if ($value$plusargs("test=%s", name))
+      test_name = name;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    foreach (test_name[i])
+      rng = (rng ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
+    void'(random32());
+    node = below(8);
+    ring_node_id = 3'(node);
+    ring_phase_ns = 0.5 + 0.01 * real'(below(300));
+    model = new();
+    ring_model = new(node);
+    $display("iarb_tb: test %s seed %0d clk %0.3f ns ring_clk %0.1f ns node %0d", test_name, seed, period_ns, ring_period_ns, node);
+
+    // both resets from time zero
+    started = 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(3);
+    checks_on = 1'b1;
+    wait_cycles(7);
+    wait_ring(2);
+    #(ring_period_ns * 0.3);
+    ring_rst_n = 1'b1;
+    core_reset_release(0.4);
+    wait_cycles(READY_RISE_LIMIT + 2);
+    wait_ring(4);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "ordering": test_ordering();
+      "flit_rate": test_flit_rate();
+      "fill": test_fill();
+      "starve": test_starve();
+      "age": test_age();
+      "credits": test_credits();
+      "core_reset": test_core_reset();
+      "ring": test_ring();
+      "fairness": test_fairness();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain(5000, "end of run");
+    wait_cycles(20);
+    $display("RESULT %s: %0d flits, %0d transfers, %0d ring frames forwarded, %0d dropped, %0d for other nodes",
+             test_name, total_flits, transfers_total,
+             ring_model.frames_forwarded, ring_model.frames_dropped, ring_model.foreign_frames);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d mismatches", test_name, errors);
+      $error("iarb_tb %s: %0d mismatches", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
