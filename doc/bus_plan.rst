@@ -21,8 +21,11 @@ then held to the 706 ps limit with extracted parasitics.
 Floorplan of the estimate
 -------------------------
 
-The die is about 213 x 119 um. Coordinates are in um from the south-west
-corner. Routes are Manhattan, taken to the farthest pin of a bus.
+The die is taken as about 213 x 119 um, the outline estimated in the
+specification. Coordinates are in um from the south-west corner. Routes
+are Manhattan, taken to the farthest pin of a bus. The first synthesized
+netlist gives a die of 204 x 115 um, which shortens every route by about
+4% and leaves the estimates on the safe side.
 
 ============================== =============================================
 Object                         Position
@@ -273,6 +276,7 @@ narrowest passages.
        pair's buses where they do not cross the macros
      - M5 291, M7 218
 
+On the first synthesized outline the track counts are about 4% lower.
 The power grid's straps take about 3% of the M5 tracks, 6% of M6 and 6% of
 M7 outside the macros. The 4:1 beat selects of each pool pair sit at the
 north end of its channel, so the 256 incoming slice wires end there, and

@@ -3,7 +3,8 @@ Integration of iarb
 
 iarb is delivered as a flat hard block, one for each x8 root port, placed
 in the slot beside the root-port controller. Its outline is a rectangle of
-about 213 x 119 um (1.8:1), frozen at RTL freeze from the placed netlist.
+about 204 x 115 um (1.8:1) at the first synthesis, and is frozen at RTL
+freeze from the placed netlist.
 It holds 16 SRAM macros and one supply pair, VDD and VSS. The ports and
 their behaviour are specified in the `interface <interface.html>`_, and
 the design in the `specification <spec.html>`_.
@@ -18,24 +19,26 @@ bus are placed in ascending order.
 
 North edge, from west to east, on M5:
 
-========================================================= ===== ==============
-Ports                                                     Pins  x (um, approx.)
-========================================================= ===== ==============
-req0_valid, req0_ready, req0_hdr, req0_data               354   6 to 42
-req1_valid, req1_ready, req1_hdr, req1_data               354   42 to 79
-req2_valid, req2_ready, req2_hdr, req2_data               354   79 to 116
-req3_valid, req3_ready, req3_hdr, req3_data               354   116 to 152
-crd_req, crd_rwd, crd_ready                               9     152 to 153
-flit_valid, flit_ready, flit_data, flit_fmt               522   153 to 207
-========================================================= ===== ==============
+=========================================================== =====
+Ports                                                       Pins
+=========================================================== =====
+req0_valid, req0_ready, req0_hdr, req0_data                 354
+req1_valid, req1_ready, req1_hdr, req1_data                 354
+req2_valid, req2_ready, req2_hdr, req2_data                 354
+req3_valid, req3_ready, req3_hdr, req3_data                 354
+crd_req, crd_rwd, crd_ready                                 9
+flit_valid, flit_ready, flit_data, flit_fmt                 522
+=========================================================== =====
 
 West edge, from north to south, on M4, above the pool row: clk, ring_clk,
 rst_n, ring_rst_n, ring_in_valid, ring_in_data, ring_out_valid,
 ring_out_data, ring_node_id, scan_en, scan_in, scan_out (60 pins).
 
 The 1,947 north pins are spread evenly over the edge between corner
-keep-outs of 6 um, about 103 nm apart, so each pin has a free M5 track on
-either side. The exact positions are those of the LEF abstract.
+keep-outs of 6 um, so each channel takes about 35 um and the flit output
+about 52 um. Each pin has a free M5 track on either side, and on an edge
+shorter than 199 um the pins alternate between M5 and M7. The exact
+positions are those of the LEF abstract.
 
 Timing at the ports
 -------------------

@@ -308,7 +308,8 @@ starting utilization of 48%, which is low because the block is bus-bound.
 At the 1.8:1 ratio of the slot beside the root-port controller this gives
 a core of 210.5 x 117.0 um, and a margin of 1.08 um on each side gives the
 die. The floorplan script sizes the core in the same way from the
-synthesized netlist's cell area.
+synthesized netlist's cell area. The first synthesis at TRACKER_DEPTH 32
+had 6,780 um2 of cells, which gives a die of 204.3 x 114.5 um.
 
 Cells counted at synthesis miss the pin buffers, repeaters and clock
 buffers. TRACKER_DEPTH is therefore set from the placed standard-cell
@@ -358,14 +359,16 @@ credit return (crd_req, crd_rwd, crd_ready), then flit output
 clocks, resets, ring and scan. The south and east edges have no pins.
 
 The north edge carries 4 x (1 + 1 + 96 + 256) + 9 + 522 = 1,947 pins and
-the west edge 60. With 6 um kept free at each corner, the north edge has
-about 200 um, or about 4,170 M5 tracks at the 48 nm pitch. The pins are
-spread evenly over them, about 103 nm apart, so each has a free track on
-either side, and M7 (about 3,130 tracks) stays free as a reserve. Each
-channel's pins then span about 36.4 um, and the flit pins about 54 um over
-the east column. The west pins are on M4 above the pool row,
-where about 1,540 tracks serve 60 pins. Every port that switches has a
-buffer beside its pin.
+the west edge 60. The pins are spread evenly over the north edge between
+corner keep-outs of 6 um, with a free track on either side of each pin.
+On M5 (48 nm pitch) this needs 2 x 1,947 tracks, or 187 um, so the edge
+must be at least 199 um long for the pins to stay on M5 alone. The
+estimated outline gives about 4,170 M5 tracks and the first synthesized
+outline (204.3 um) 4,007, of which the pins then use 97%. Below 199 um
+the pins alternate between M5 and M7 (64 nm pitch). Each channel's pins
+span about 35 um, and the flit pins about 52 um over the east column. The
+west pins are on M4 above the pool row, where about 1,450 tracks serve 60
+pins. Every port that switches has a buffer beside its pin.
 
 Macros
 ~~~~~~
