@@ -60,10 +60,10 @@ The long buses take M6 and M7, whose resistance is about 60% of that of
 M4 and M5, and the shorter ones M4 and M5. Longer wires go to higher layer
 pairs, and repeaters are spent on the longest wires first within a fixed
 repeater budget, as in the assignment of "A Novel Metric for Interconnect
-Architecture Performance" (Sections 3 and 4). The macros are placed so
-that each bus runs as a straight strip through the blocks it connects
-(bus-driven floorplanning, "New Strategies for High-Performance VLSI
-Physical Design", Chapter 2), and the repeater sites are planned together
+Architecture Performance" (Sections 3 and 4). The macro pairs are placed
+under the sources and sinks of their buses, so that each bus runs in a
+few straight strips (bus-driven floorplanning, "New Strategies for
+High-Performance VLSI Physical Design", Chapter 2), and the repeater sites are planned together
 with the pin order (Chapter 5 of the same work, on integrated pin
 assignment and buffer planning).
 
