@@ -28,9 +28,14 @@ module iarb_tracker
   logic [TRACKER_DEPTH-1:0] written;
   logic [TRACKER_DEPTH-1:0] conflict;
   logic [TRACKER_DEPTH-1:0] valid_next;
+  logic [TRACKER_DEPTH-1:0] kept;
+  logic [TRACKER_DEPTH-1:0] kept_taken;
+  logic [TRACKER_DEPTH-1:0] kept_ready;
+  logic                     new_row_ready;
+  logic [INDEX_WIDTH-1:0]   index_kept;
+  logic [INDEX_WIDTH-1:0]   index_taken;
   logic [TRACKER_DEPTH-1:0] waits_on_next [TRACKER_DEPTH];
   logic [TRACKER_DEPTH-1:0] ready_next;
-  logic [INDEX_WIDTH-1:0]   index_next;
 
   assign hash = line[11:0] ^ line[23:12] ^ line[35:24] ^ {2'b00, line[45:36]};
 
@@ -44,20 +49,30 @@ module iarb_tracker
   end
 
   assign valid_next = (valid & ~cleared) | written;
+  assign kept = valid & ~cleared;
+  assign new_row_ready = conflict == '0;
 
+  // the enqueue select arrives late, so both outcomes are ready before it
   always_comb begin
     for (int i = 0; i < TRACKER_DEPTH; i++) begin
       waits_on_next[i] = written[i] ? conflict : waits_on[i] & ~cleared;
-      ready_next[i] = valid_next[i] && waits_on_next[i] == '0;
+      kept_ready[i] = kept[i] && (waits_on[i] & ~cleared) == '0;
+      kept_taken[i] = kept[i] || index == INDEX_WIDTH'(i);
     end
   end
 
-  // lowest free entry
+  assign ready_next = (kept_ready & ~written) | (written & {TRACKER_DEPTH{new_row_ready}});
+
+  // lowest free entry, with and without this cycle's enqueue
   always_comb begin
-    index_next = '0;
+    index_kept = '0;
+    index_taken = '0;
     for (int i = TRACKER_DEPTH - 1; i >= 0; i--) begin
-      if (!valid_next[i]) begin
-        index_next = INDEX_WIDTH'(i);
+      if (!kept[i]) begin
+        index_kept = INDEX_WIDTH'(i);
+      end
+      if (!kept_taken[i]) begin
+        index_taken = INDEX_WIDTH'(i);
       end
     end
   end
@@ -71,8 +86,8 @@ module iarb_tracker
     end else begin
       valid <= valid_next;
       ready <= ready_next;
-      room <= ~&valid_next;
-      index <= index_next;
+      room <= enqueue ? ~&kept_taken : ~&kept;
+      index <= enqueue ? index_taken : index_kept;
     end
   end
 
