@@ -91,7 +91,7 @@ A class queue entry is 128 bits.
 Bits      Field    Use
 ========= ======== ==========================================
 95:0      header   the request header
-102:96    line     pool line of a write
+102:96    line     pool line of a write, 0 in the read queues
 104:103   channel  channel of the request
 116:105   stamp    age stamp
 121:117   index    tracker entry (122:117 above depth 32)
