@@ -1,7 +1,7 @@
 module iarb
   import iarb_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 31
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 module iarb_tracker
   import iarb_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32,
+  parameter int TRACKER_DEPTH = 31,
   localparam int INDEX_WIDTH = index_width(TRACKER_DEPTH)
 ) (
   input  logic                     clk,
