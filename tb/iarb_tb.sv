@@ -4,7 +4,7 @@ module iarb_tb;
   import iarb_ref_pkg::*;
 
   // sizes the capacity checks rest on
-  localparam int TRACKER_DEPTH = 32;
+  localparam int TRACKER_DEPTH = 31;
   localparam int QUEUE_ENTRIES = 67;
   localparam int POOL_LINES = 128;
   localparam int CHANNEL_BUFFER = 2;
@@ -1275,6 +1275,8 @@ module iarb_tb;
     longint three;
     longint buffer;
     longint capacity;
+    longint whole;
+    longint first_beats;
     link_mode = LINK_ALWAYS;
     credit_mode_req = CREDIT_EXACT;
     credit_mode_rwd = CREDIT_EXACT;
@@ -1319,8 +1321,11 @@ module iarb_tb;
       set_traffic(c, 1'b1, 100, 100, c >= 2 ? 100 : 0, 0, 0, 0, 0, 1'b1);
     fill_until_stuck("pool", 4, accepted, transfers);
     $display("RESULT fill: pool full after %0d transfers (%0d writes) with RwD credits withheld", transfers, accepted);
-    if (transfers != 2 * POOL_LINES + 4 * buffer)
-      fail($sformatf("pool fill took %0d transfers, expected %0d", transfers, 2 * POOL_LINES + 4 * buffer));
+    // whole writes stop at the pool or at the trackers, and each channel's next beat 0 may still take a line
+    whole = (4 * TRACKER_DEPTH < POOL_LINES) ? 4 * TRACKER_DEPTH : POOL_LINES;
+    first_beats = (POOL_LINES - whole < 4) ? POOL_LINES - whole : 4;
+    if (transfers != 2 * whole + first_beats + 4 * buffer)
+      fail($sformatf("pool fill took %0d transfers, expected %0d", transfers, 2 * whole + first_beats + 4 * buffer));
     stall_expected = 1'b0;
     credit_mode_rwd = CREDIT_EXACT;
     drain(4000, "pool");
