@@ -18,7 +18,7 @@ Parameters
 ============== ======= ======= ===================================
 Parameter      Default Legal   Meaning
 ============== ======= ======= ===================================
-TRACKER_DEPTH  32      24..36  ordering entries per request channel
+TRACKER_DEPTH  31      24..36  ordering entries per request channel
 ============== ======= ======= ===================================
 
 The testbench never overrides TRACKER_DEPTH.

@@ -130,8 +130,8 @@ In-flight requests
 
 Requests waiting for a grant are bounded by the smallest of three limits:
 
-- the trackers, 4 x TRACKER_DEPTH = 128 (96 to 144 over the legal
-  depths),
+- the trackers, 4 x TRACKER_DEPTH = 124 at the chosen depth of 31 (96
+  to 144 over the legal depths),
 - one class queue, 64 entries plus 3 in its head buffer, so 67,
 - for writes, the pool's 128 lines, which also hold the data of granted
   writes until their data flits are sent and the line of a write whose
@@ -314,7 +314,9 @@ had 6,780 um2 of cells, which gives a die of 204.3 x 114.5 um.
 Cells counted at synthesis miss the pin buffers, repeaters and clock
 buffers. TRACKER_DEPTH is therefore set from the placed standard-cell
 count of a trial placement, to bring it nearest 50,000, and the outline is
-frozen at RTL freeze from that placed area.
+frozen at RTL freeze from that placed area. Trial placements (without taps
+and fill) held 49,363 cells at depth 30, 50,400 at 31 and 51,797 at 32, so
+TRACKER_DEPTH is 31. The runs are recorded in runs/.
 
 Regions
 ~~~~~~~
