@@ -45,7 +45,7 @@ that decided something is linked from its row.
    * - P3
      - c651a4d, depth 30
      - detailed placement
-     - met
+     - +70.1
      - 0
      - -7.9
      - 0
@@ -56,7 +56,7 @@ that decided something is linked from its row.
    * - P4
      - c651a4d, depth 31
      - detailed placement
-     - met
+     - +77.6
      - 0
      - -7.4
      - 0
