@@ -11,8 +11,8 @@ line.
 =====  =================  ================  ============  ==============
 Depth  Synthesized cells  Placed cells      Flops         Setup at SS
 =====  =================  ================  ============  ==============
-30     44,894             49,363            13,020        met
-31     45,572             50,400            13,328        met
+30     44,894             49,363            13,020        met (+70.1 ps)
+31     45,572             50,400            13,328        met (+77.6 ps)
 32     46,885             51,797            13,644        met (+76.7 ps)
 =====  =================  ================  ============  ==============
 
