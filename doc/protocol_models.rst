@@ -1,0 +1,281 @@
+Protocol models
+===============
+
+Ordering is one of the main jobs of iarb, so its ordering protocol is model-checked in Murphi. The message model follows requests from a channel to the link as a series of atomic steps and checks ownership, data, order and deadlock. The pipeline model follows one channel's tracker cycle by cycle, from the port register to the grant, and checks that the conflict rows it writes are exact. Both models are small, at the sizes where requests first collide, and take the rules of the specification as they stand. The checker is rumur 2025.02.02 (Debian package ``rumur``), whose generated C is compiled with ``-O2 -mcx16`` and run on two threads.
+
+Message model
+-------------
+
+The model is ``protocol/message.m``. A request is a read, a fence or a write of two beats, with a line address and a traffic class. Each rule below is one step of the protocol. Rules that pick a tracker entry, a pool line or a request id may take any free one, so every free-list order is covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - step
+   * - read, fence
+     - takes a tracker entry and a read queue entry, writes the entry's conflict row and stamps it
+   * - write beat 0
+     - takes a pool line and writes beat 0 to its lower half, while the header and the line stay in the channel
+   * - write beat 1
+     - writes the upper half, then takes a tracker entry and a write queue entry
+   * - stamp advance
+     - closes one cycle of enqueues, which takes at most one entry per queue and one transfer per channel
+   * - grant
+     - picks one eligible head, spends a credit, frees the tracker entry, clears its column and puts the header in the open flit
+   * - send header flit
+     - sends the open flit when no data flit is owed
+   * - send data flit
+     - sends the line of the oldest owed write and frees the pool line
+   * - credit return
+     - the link returns one credit of a kind for a header it has received
+
+The arbiter follows the specification: a head is eligible when its tracker row is zero, a credit of its kind is available and the open flit has a free slot. A starved head (passed-over count at least STARVE_BOUND) with the largest count wins, otherwise the oldest stamp wins. The age hold-off holds every transfer that writes a class queue while the counter is HOLD_OFF or more ahead of the oldest queued stamp.
+
+The link is the checker. It keeps the order in which each channel sent its requests and the data flits it still expects. A header that arrives when the link expects a data flit, a data flit it does not expect, a grant of a free tracker entry and a beat 1 whose pool line has been taken are errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+   * - ownership
+     - every allocated pool line is referenced by exactly one request (held header, queue entry, open flit or owed data flit), a free line by none, and every valid tracker entry by exactly one queue entry
+   * - data
+     - each data flit carries both beats of the write whose header it follows, in header order
+   * - order
+     - no header reaches the link while an older request of its channel that it conflicts with (same line and a write, or a fence) is unsent
+   * - age
+     - every queued stamp is less than half the counter range behind the counter, so all comparisons are exact
+   * - starvation
+     - no passed-over count exceeds STARVE_BOUND plus the number of queues less one
+   * - credits
+     - credits held, credits in return and granted unsent headers add up to the link's credits of each kind
+   * - deadlock
+     - from every state, with the channels silent, every request reaches the link
+
+The deadlock check uses a drain mode that can start in any state. In drain mode the channels offer nothing new, apart from the beat 1 of a held write, and every rule moves a request or a credit forward, so each run ends. A state in which no rule can fire and requests remain is reported as a deadlock.
+
+The model is run at three sizes. Counts are per kind and per channel where that applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - channels
+     - tracker
+     - queues
+     - queue depth
+     - pool lines
+     - slots
+     - credits
+     - ids
+     - stamps, hold-off
+     - STARVE_BOUND
+   * - message_two_channels
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 1
+     - 4
+     - 8, 3
+     - 1
+   * - message_one_channel
+     - 1
+     - 3
+     - 2
+     - 3
+     - 3
+     - 2
+     - 2
+     - 5
+     - 8, 3
+     - 1
+   * - message_four_queues
+     - 1
+     - 3
+     - 4
+     - 1
+     - 2
+     - 2
+     - 2
+     - 4
+     - 16, 7
+     - 1
+
+The stamps are scaled down from 4,096 and 2,040. With a hold-off of 3, the hold-off stops a run of passed-over grants before the starvation bound is reached, so the four-queue run uses 16 stamps and a hold-off of 7.
+
+Pipeline model
+--------------
+
+The model is ``protocol/pipeline.m``. One rule is one clock cycle of channel 0, with these inputs: the transfer offered at the pins, whether ``u_enq`` gives the port register its resources, and which head, if any, the arbiter grants. Other channels appear only through these inputs. The arbiter may grant any eligible head or none, which covers oldest-first, the starvation rule, missing credits and a full packer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - registers written
+   * - 0
+     - port register, or the skid register when the port register is held
+   * - 1
+     - tracker row, entry valid bit and class queue entry of a read, a fence or a beat 1
+   * - 2, 3
+     - queue read and head buffer, modeled as two edges of delay
+   * - 4
+     - grant, which frees the entry and clears its column
+   * - 5
+     - in the late-release run, the release from the grant register, which frees the entry and clears its column
+
+The plan does not say at which edge a grant clears its column, so the model is run both ways. In the ``pipeline`` run the entry leaves the tracker at the grant edge. In ``pipeline_release_late`` it leaves one edge later, driven from the grant register, and the new row then leaves out the entry being released. Between the two edges the granted entry is still valid and still orders younger entries.
+
+``reqN_ready`` is the registered inverse of the skid register's valid bit. The header field of the port register loads only with a header, so a write enters the tracker with the header of its beat 0. Three lines fold onto two hashes, and each run picks the folding at its start, so false matches are covered.
+
+The stalls are those of the plan: a full tracker, no room from ``u_enq`` (queue entry, pool line, age hold-off, another channel first) and a head that is not granted. The one bypass is the exclusion of the entry leaving the tracker from the row written in the same cycle. A freed entry can be taken from the next cycle on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+   * - order
+     - no entry is granted while an older valid entry of its channel conflicts with it
+   * - no stale dependence
+     - after every edge, a set row bit points to a valid, older entry
+   * - no missed dependence
+     - after every edge, every valid older entry with a real conflict has its row bit set
+   * - ownership
+     - every queued entry holds a valid tracker entry, and every valid entry is queued or being released
+   * - no entry waits forever
+     - from every state, with no new transfers, room every cycle and the oldest eligible head granted, the channel is empty within 7 cycles (10 with the late release)
+
+Both drain limits are tight, as limits of 6 and 9 fail. The late release costs a cycle for each entry in a chain of dependences, because a dependent entry becomes ready two cycles after the grant of the entry it waits on. Same-line requests of one channel are then granted at most every other cycle.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - check time (s)
+     - result
+   * - message_two_channels
+     - 2,484,349
+     - 76
+     - no error
+   * - message_one_channel
+     - 194,848
+     - 9
+     - no error
+   * - message_four_queues
+     - 2,050,200
+     - 65
+     - no error
+   * - pipeline
+     - 127,349
+     - 20
+     - no error
+   * - pipeline_release_late
+     - 318,113
+     - 37
+     - no error
+
+Compiling the five checkers adds about 80 s, and the whole ``make model`` took 4 min 34 s on two threads. ``make model-faults`` took 3 min 52 s. Every run stays under the five-minute limit.
+
+Choices made in the models
+--------------------------
+
+The specification leaves these points open. The models take the reading below, and the specification should state it.
+
+#. Entries enqueued in the same cycle into different queues share a stamp. On equal stamps the lowest queue number wins.
+#. The age hold-off holds reads, fences and beat 1 transfers, which write a class queue. Beat 0 writes only the pool and is not held.
+#. The grant edge and the edge one later are both allowed for the release (see the pipeline model above).
+#. At the edge of a release, the column clear acts on the rows of entries that are already valid. The new row takes its computed value, which leaves out the entry being released. If the clear also reached the new row, that term would not be needed, but the RTL must do one or the other.
+#. A tracker entry freed by a release is free from the next cycle on. Taking it in the same cycle needs a rule for the free and the allocation at one edge (see the tracker reuse case below).
+#. The held write header is the port register's own header field. A header register loaded when a beat 0 is accepted at the pins is overwritten by the next write waiting in the skid register.
+#. A fence is a read with the fence bit set. It spends a Req credit and goes to a read queue. A fenced write adds nothing to the order rules beyond what a fenced read and a plain write cover.
+#. The passed-over count advances once for each grant of another head while the head is eligible. With one grant per cycle this is the same as counting cycles.
+#. Stamps are stored relative to the oldest queued stamp. Every comparison uses only differences, so this changes no outcome and removes the counter's rotation from the state count.
+
+What the models leave out
+-------------------------
+
+- Core and ring resets, the ring, ``crd_ready`` and credit overflow.
+- The rotating priority pointer of ``u_enq`` and its bound of three transfers. Any channel with room may go first in the message model, and ``u_enq`` is an input of the pipeline model.
+- The flit output register, the pool read-out and the three-entry data buffer. The message model sends each flit in one step. A pool line stays owned until its data flit is sent, so the time of the read-out cannot change the data.
+- False hash matches in the message model, where the hash is the line. The pipeline model covers them.
+- Latency and throughput.
+- Larger sizes. Two channels with two credits of each kind gave no result within 300 s and were cut to one credit of each kind. Two writes in one header flit are covered by the one-channel run, and four queues by the four-queue run.
+- The deadlock check relies on every drain-mode rule moving a request or a credit forward, so that no run in drain mode goes on forever.
+
+Counterexamples
+---------------
+
+Each counterexample became a directed test in ``tests/cases``. The first came from an early version of the pipeline model. The others come from the fault switches that ``make model-faults`` sets, one for each rule of the specification that the checks rest on. That target passes only when every fault is caught with its own error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - fault
+     - what the trace showed
+     - test
+   * - pipeline, first version (now pipeline_fault4)
+     - write header held in a register loaded at the pins
+     - W1's beat 1 waited in the port register while W2's beat 0 entered the skid register. W1 entered the tracker with W2's line and lost its dependence on an older read of its own line.
+     - protocol_held_header_skid.txt
+   * - pipeline_fault1, pipeline_release_late_fault1
+     - entry leaving the tracker kept in the new row
+     - A read's row was written in the cycle its write left the tracker and kept a bit for the freed entry.
+     - protocol_stale_row.txt
+   * - pipeline_fault2
+     - port register header loaded by every transfer (design review case DR-02)
+     - A write whose beat 1 carried a read header entered the tracker as a read and missed its conflict with an older read.
+     - protocol_beat1_header.txt
+   * - pipeline_fault3
+     - freed entry taken in the same cycle, with the free winning
+     - With the tracker full, a read took the granted write's entry and was dropped from the tracker while still queued.
+     - protocol_tracker_reuse.txt
+   * - message_fault1
+     - pool line freed with the header flit
+     - The line was free while its data flit was still owed.
+     - protocol_pool_line_free.txt
+   * - message_fault2
+     - fence left out of the conflict row
+     - A fence reached the link ahead of an older write.
+     - protocol_fence_order.txt
+   * - message_fault3
+     - no age hold-off
+     - Queued stamps spread past half the counter range and compared the wrong way.
+     - protocol_age_hold_off.txt
+   * - message_fault4
+     - grant leaves its column set
+     - A fence behind a granted read was never ready, a deadlock.
+     - protocol_column_clear.txt
+   * - message_fault5
+     - header flit sent while a data flit is owed
+     - The link got a header flit where it expected a write's data flit.
+     - protocol_data_after_header.txt
+   * - message_fault6
+     - data flits sent from the last owed write
+     - Two writes in one header flit had their data flits swapped.
+     - protocol_data_flit_order.txt
+   * - message_fault7
+     - starved head chosen by lowest queue alone (design review case DR-04)
+     - With STARVE_BOUND = 1 the two read queues took turns and the write head's passed-over count reached 5, past the bound of 4.
+     - protocol_starvation_three_heads.txt
+   * - pipeline_drain6, pipeline_release_late_drain9
+     - drain limits of 6 and 9 cycles
+     - A full tracker with the port and skid registers occupied needs 7 cycles to drain, or 10 with the late release.
+     - none, they set the bounds
+
+No run of the models as they stand found a fault in the specification.
+
+Running the models
+------------------
+
+``make model`` builds and runs the four checks in ``build/protocol`` and stops at the first failure. ``make model-faults`` runs the fault switches. Each checker's log, with its counterexample trace, stays beside it as ``build/protocol/NAME.log``. ``make model-setup`` installs rumur. Neither target runs in CI.
