@@ -17,7 +17,9 @@ MACRO_LIBS := $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeregfile_128x64
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl scripts/slvt_share.py design.json
+$(eval $(call content_stamp,synth_inputs,$(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl scripts/slvt_share.py design.json))
+
+$(SYNTH_NETLIST): $(call stamp,synth_inputs)
 	@echo synthesis of $(SYNTH_TOP) into $(SYNTH_DIR) $(SYNTH_PARAMS)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
