@@ -1,0 +1,55 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+# content stamps
+# A stamp is rewritten only when the checksum of its files changes, so a stage
+# reruns when the content of its inputs changes and never for a new date alone.
+STAMPS := build/stamps
+stamp = $(STAMPS)/$(1).sum
+define content_stamp
+$(STAMPS)/$(1).sum: $(3) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+$(eval $(call content_stamp,rtl,$(RTL_FILES) design.json))
+$(eval $(call content_stamp,sdc,constraints/func.sdc constraints/shift.sdc))
+
+include tools/synth.mk
+include tools/pnr.mk
+include flow/flow.mk
+include tools/bench.mk
+include protocol/model.mk
+
+SIGNOFF_CONFIG := signoff/iarb.toml
+
+.PHONY: all place ci ci-signoff ci-early docs signoff FORCE
+FORCE:
+
+all: place
+
+place: flow_place
+
+# documents parse without errors
+docs:
+	@mkdir -p build/doc
+	@for f in doc/*.rst; do \
+	    python3 -m docutils --halt=warning --report=warning $$f build/doc/$$(basename $$f .rst).html || exit 1; \
+	done
+	@echo documents parse
+
+# sign-off groups that need only the sources
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+
+# constraints and taps on the placed design
+ci-early: $(FLOW_BUILD)/7_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/7_detail_place.def
+
+ci: docs ci-signoff synth flow_ci eqcheck_place ci-early check_slvt_share_bad bench
+
+# SLVT share of the placed design
+check_slvt_place: $(FLOW_BUILD)/7_detail_place.odb
+	python3 scripts/slvt_share.py $(FLOW_BUILD)/7_detail_place.def
