@@ -22,6 +22,7 @@ include tools/pnr.mk
 include flow/flow.mk
 include tools/bench.mk
 include protocol/model.mk
+include tools/netsim.mk
 
 SIGNOFF_CONFIG := signoff/iarb.toml
 
