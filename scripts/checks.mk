@@ -1,0 +1,44 @@
+FLOW_BUILD ?= build/flow
+OPENROAD ?= openroad
+CHECK_THREADS ?= 4
+BUSPLAN_BUILD ?= build/busplan
+CHECK_RUN = $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS)
+
+BUS_PLAN_INPUTS = scripts/check_bus_plan.tcl scripts/busplan/buses.tcl doc/bus_plan.rst flow/settings.tcl
+
+.PHONY: check_bus_plan check_bus_plan_routed check_bus_plan_bad
+
+# bus plan on the placed design, with wire delays estimated from placement
+check_bus_plan: $(FLOW_BUILD)/7_detail_place.odb $(BUS_PLAN_INPUTS)
+	mkdir -p $(BUSPLAN_BUILD)
+	BUS_PLAN_DEF=$(FLOW_BUILD)/7_detail_place.def BUS_PLAN_REPORT=$(BUSPLAN_BUILD)/placed.rpt \
+	    $(CHECK_RUN) -log $(BUSPLAN_BUILD)/placed.log scripts/check_bus_plan.tcl
+
+# bus plan on the routed design, with extracted parasitics and the routed layers
+check_bus_plan_routed: $(FLOW_BUILD)/final.def $(BUS_PLAN_INPUTS)
+	mkdir -p $(BUSPLAN_BUILD)
+	BUS_PLAN_DEF=$(FLOW_BUILD)/final.def BUS_PLAN_PARASITICS=extract BUS_PLAN_REPORT=$(BUSPLAN_BUILD)/routed.rpt \
+	    $(CHECK_RUN) -log $(BUSPLAN_BUILD)/routed.log scripts/check_bus_plan.tcl
+
+# a case must fail, and for the reason given
+# the small layouts are timed on placement estimates, since their hand-drawn wires stop short of the cell pins
+define expect_failure
+	@if $(2) BUS_PLAN_REPORT=$(BUSPLAN_BUILD)/case_$(1).rpt $(CHECK_RUN) scripts/check_bus_plan.tcl > $(BUSPLAN_BUILD)/case_$(1).log 2>&1; then \
+	    echo "check_bus_plan passed the $(1) case"; exit 1; fi
+	@grep -q -e '$(3)' $(BUSPLAN_BUILD)/case_$(1).log || { echo "the $(1) case failed for another reason"; grep '^FAIL' $(BUSPLAN_BUILD)/case_$(1).log; exit 1; }
+	@grep '^FAIL' $(BUSPLAN_BUILD)/case_$(1).log | sed 's/^/$(1): /'
+endef
+
+SMALL_BUS = BUS_PLAN_SDC=tests/cases/bus_plan_small.sdc BUS_PLAN_PARASITICS=placement BUS_PLAN_ONLY="header enqueue"
+
+check_bus_plan_bad: $(BUS_PLAN_INPUTS) tests/cases/bus_plan_small.def tests/cases/bus_plan_layer.def tests/cases/bus_plan_station.def tests/cases/bus_plan_small.sdc
+	@mkdir -p $(BUSPLAN_BUILD)
+	@$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_small.def BUS_PLAN_REPORT=$(BUSPLAN_BUILD)/case_small.rpt \
+	    $(CHECK_RUN) scripts/check_bus_plan.tcl > $(BUSPLAN_BUILD)/case_small.log 2>&1 || \
+	    { echo "check_bus_plan fails the small bus as drawn"; grep '^FAIL' $(BUSPLAN_BUILD)/case_small.log; exit 1; }
+	@echo "small: passes as drawn"
+	$(call expect_failure,limit,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_small.def BUS_PLAN_LIMIT_PS=50,segments over 50 ps)
+	$(call expect_failure,layer,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_layer.def,which the plan does not allow)
+	$(call expect_failure,station,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_station.def,without passing another station)
+	$(call expect_failure,missing,BUS_PLAN_SDC=tests/cases/bus_plan_small.sdc BUS_PLAN_PARASITICS=placement BUS_PLAN_ONLY="pool read-out" BUS_PLAN_DEF=tests/cases/bus_plan_small.def,0 start pins)
+	@echo "check_bus_plan fails each bad case"
