@@ -5,8 +5,9 @@ BUSPLAN_BUILD ?= build/busplan
 CHECK_RUN = $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS)
 
 BUS_PLAN_INPUTS = scripts/check_bus_plan.tcl scripts/busplan/buses.tcl doc/bus_plan.rst flow/settings.tcl
+UTILIZATION_INPUTS = scripts/check_utilization.tcl flow/settings.tcl
 
-.PHONY: check_bus_plan check_bus_plan_routed check_bus_plan_bad
+.PHONY: check_bus_plan check_bus_plan_routed check_bus_plan_bad check_utilization check_utilization_bad
 
 # bus plan on the placed design, with wire delays estimated from placement
 check_bus_plan: $(FLOW_BUILD)/7_detail_place.odb $(BUS_PLAN_INPUTS)
@@ -42,3 +43,22 @@ check_bus_plan_bad: $(BUS_PLAN_INPUTS) tests/cases/bus_plan_small.def tests/case
 	$(call expect_failure,station,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_station.def,without passing another station)
 	$(call expect_failure,missing,BUS_PLAN_SDC=tests/cases/bus_plan_small.sdc BUS_PLAN_PARASITICS=placement BUS_PLAN_ONLY="pool read-out" BUS_PLAN_DEF=tests/cases/bus_plan_small.def,0 start pins)
 	@echo "check_bus_plan fails each bad case"
+
+# placed utilization, and the outline against the one the floorplan computes from the netlist
+check_utilization: $(FLOW_BUILD)/7_detail_place.odb $(UTILIZATION_INPUTS)
+	mkdir -p $(BUSPLAN_BUILD)
+	CHECK_DEF=$(FLOW_BUILD)/7_detail_place.def CHECK_REPORT=$(BUSPLAN_BUILD)/utilization.rpt \
+	    $(CHECK_RUN) -log $(BUSPLAN_BUILD)/utilization.log scripts/check_utilization.tcl
+
+check_utilization_bad: $(UTILIZATION_INPUTS) tests/cases/utilization_small.v tests/cases/utilization_small.def tests/cases/utilization_bad.def
+	@mkdir -p $(BUSPLAN_BUILD)
+	@CHECK_DEF=tests/cases/utilization_small.def CHECK_NETLIST=tests/cases/utilization_small.v \
+	    $(CHECK_RUN) scripts/check_utilization.tcl > $(BUSPLAN_BUILD)/utilization_small.log 2>&1 || \
+	    { echo "check_utilization fails the small outline"; grep '^FAIL' $(BUSPLAN_BUILD)/utilization_small.log; exit 1; }
+	@echo "small: passes"
+	@if CHECK_DEF=tests/cases/utilization_bad.def CHECK_NETLIST=tests/cases/utilization_small.v \
+	    $(CHECK_RUN) scripts/check_utilization.tcl > $(BUSPLAN_BUILD)/utilization_bad.log 2>&1; then \
+	    echo "check_utilization passed the bad outline"; exit 1; fi
+	@grep -q '^FAIL core' $(BUSPLAN_BUILD)/utilization_bad.log || { echo "the bad outline failed for another reason"; exit 1; }
+	@grep '^FAIL' $(BUSPLAN_BUILD)/utilization_bad.log | sed 's/^/bad: /'
+	@echo "check_utilization fails the bad outline"
