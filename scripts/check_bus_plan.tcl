@@ -371,6 +371,7 @@ foreach name $buses {
     set station_lines {}
     set worst {0 0 "" "" {}}
     set skipped {}
+    set bypass_worst 0.0
     set region_nets {}
     set region_repeaters {}
 
@@ -424,6 +425,7 @@ foreach name $buses {
             lappend segments [list $delay $length $start $skip]
             if {$delay > [lindex $worst 0]} { set worst [list $delay $length $start $skip [path_of $skip]] }
             dict incr skipped [station_of $skip]
+            set bypass_worst [expr {max($bypass_worst, $delay)}]
         }
 
         foreach object [array names ::wire_delay] {
@@ -498,7 +500,10 @@ foreach name $buses {
     say "$name"
     say "  plan: [dict get $bus_plan from], station [dict get $bus_plan station]"
     foreach line $station_lines { say "  stations: $line" }
-    if {[dict size $skipped]} { say "  bypass: reaches [fmt_list [dict keys $skipped]] directly" }
+    if {[dict size $skipped]} {
+        say [format "  bypass: reaches %s directly on %d pins, worst %.0f ps" [fmt_list [dict keys $skipped]] \
+            [tcl::mathop::+ {*}[dict values $skipped]] $bypass_worst]
+    }
     say [format "  %d start bits (plan %s), %d segments, length max %.0f um, mean %.0f um (plan %s um)" $bits [dict get $bus_plan width] \
         [llength $segments] $length_max $length_mean [dict get $bus_plan route]]
     say "  layers: $layer_text (plan [dict get $bus_plan layer_text])"
