@@ -293,3 +293,157 @@ station, so the seventh cycle of the read latency stays unused.
 The plan places 1,298 repeaters (492 + 384 + 384 + 38), about 133 um2 of
 BUFx4, and every switching port has a buffer beside its pin. Both count
 in the placed-cell figure from which TRACKER_DEPTH is set.
+
+Measured
+--------
+
+The bus plan check reads the bus table above and finds the pins of each
+bus by query (``scripts/busplan/buses.tcl``). For every path from a
+launching station's output to a capturing station's data pin through
+combinational cells alone, it adds the net delays and the delays of the
+buffers and inverters, at the slow corner with the 5% derates. The
+launching cell's own delay is left out, whereas the estimate above counts
+the source driver. The worst sum of each bus is held to 60% of the period
+(706 ps), and the two pin segments to their port budgets. Lengths are
+Manhattan, from pin to pin along the worst path into each capturing pin.
+
+A bus also fails when one of its start bits does not reach the planned
+station without passing another register, when it reaches the next
+station without passing its own, or when its routed wires use a layer
+that its plan does not list. Besides the planned layers, a net may use M1
+to M3 to reach cell pins and the layers of its own macro and port pins.
+``make check_bus_plan`` checks the placed design with parasitics estimated
+from placement, and ``make check_bus_plan_routed`` checks the routed
+design with extracted parasitics. Both write their report to
+``build/busplan``. ``make check_bus_plan_bad`` shows the check failing on
+small layouts with a tightened limit, a wire on M5 and M8, a register
+inserted before the queue macro and a bus that is not there.
+
+The figures below are from the placed design that the flow builds from
+the synthesized netlist at TRACKER_DEPTH 31 (50,400 standard cells, core
+203.2 x 113.1 um), placed into ``build/busplan/flow`` and checked there
+with ``make -f scripts/checks.mk FLOW_BUILD=build/busplan/flow
+check_bus_plan``. The check took 75 s on four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 12 10 10 10 12
+
+   * - Bus
+     - Start bits
+     - Length, max and mean (um)
+     - Repeaters
+     - Worst (ps)
+     - Share
+     - Plan (ps)
+     - Result
+   * - channel headers and beats
+     - 1,408
+     - 151, 42
+     - 36
+     - 134
+     - of 551 ps
+     - 38
+     - pass
+   * - header enqueue
+     - 412
+     - 185, 125
+     - 1,091
+     - 516
+     - 43.9%
+     - 174
+     - pass
+   * - beat slices
+     - 1,024
+     - 187, 131
+     - 827
+     - 361
+     - 30.7%
+     - 166
+     - pass
+   * - pool read-out
+     - 512
+     - 250, 149
+     - 771
+     - 311
+     - 26.4%
+     - 141
+     - fail, bypass
+   * - tracker ready and grant
+     - 132
+     - 251, 111
+     - 4,421
+     - 475
+     - 40.4%
+     - 138
+     - pass
+   * - queue heads
+     - 474
+     - 120, 41
+     - 0
+     - 49
+     - 4.2%
+     - 59
+     - pass
+   * - granted header
+     - 96
+     - 94, 51
+     - 156
+     - 234
+     - 19.9%
+     - 42
+     - pass
+   * - line to flit
+     - 1,536
+     - 45, 9
+     - 128
+     - 24
+     - 2.0%
+     - 50
+     - pass
+   * - flit
+     - 522
+     - 139, 60
+     - 662
+     - 286
+     - of 611 ps
+     - 36
+     - pass
+
+Every segment is within its limit. The worst is the header enqueue at
+516 ps, or 43.9% of the period, against 174 ps in the plan, followed by
+the tracker bus at 475 ps and the beat slices at 361 ps. Most measured
+delays are two to eight times the estimates, and only the queue heads and
+the line to flit come in below them. The placement's repeaters are mostly
+INVx1 cells, which take up to 160 ps each on the longer wires, where the
+plan assumes BUFx4 at about 74 ps for 150 um. The worst paths of the
+header enqueue and the tracker bus also run through control fan-out (the
+queue select from the write and class bits, and the arbiter's head
+selection) rather than along one data bit.
+
+The pool read-out fails on its stations. When the data buffer is empty,
+the packer's bypass takes the pool read data straight to the flit
+register, so the pool read-out also ends at the flit register, which the
+plan does not give it. That segment measures 291 ps, within the limit,
+but neither the pool read-out nor the line to flit row describes it.
+
+The port registers and the flit register are not placed under their
+pins. The channel pins reach their port and skid registers over up to
+151 um (42 um on average, against 18 um in the plan), and the flit
+register reaches the flit pins over up to 139 um (60 um on average,
+against 13 um). Both segments stay well within their port budgets.
+
+Some counts differ from the plan by definition. The start bits of the
+header enqueue are the 96 header bits and 7 line bits of each channel's
+port register, since the stamp, select and tracker index that complete
+the 123-bit entry come from other units. The repeater count takes every
+buffer and inverter on any path of the bus, including the inverters
+behind the scan flops, which have only a QN output, so it cannot be
+compared one to one with the planned repeaters.
+
+Layers are not measured on the placed design, and the routed design has
+not been checked yet. On a trial detailed route of an earlier placement
+(TRACKER_DEPTH 32, with 322 router violations left), every bus used every
+layer from M2 to M7, so the layer check failed on all nine buses, while
+the worst delay stayed at 507 ps. The flow gives the router one layer
+range, M2 to M7, for every signal net.
