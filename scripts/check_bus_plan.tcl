@@ -466,6 +466,7 @@ foreach name $buses {
         set layer_text [join [lmap layer [lsort -dictionary [dict keys $layer_length]] {
             format "%s %.0f%%" $layer [expr {$total > 0 ? 100.0 * [dict get $layer_length $layer] / $total : 0}]
         }] ", "]
+        append layer_text [format " of %.0f um" $total]
         set layer_short [join [lsort -dictionary [dict keys $layer_length]] " "]
     } else {
         set layer_text "not routed"
