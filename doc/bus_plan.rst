@@ -312,11 +312,11 @@ station without passing another register, when it reaches the next
 station without passing its own, or when its routed wires use a layer
 that its plan does not list. Besides the planned layers, a net may use M1
 to M3 to reach cell pins and the layers of its own macro and port pins.
-``make check_bus_plan`` checks the placed design with parasitics estimated
-from placement, and ``make check_bus_plan_routed`` checks the routed
-design with extracted parasitics. Both write their report to
-``build/busplan``. ``make check_bus_plan_bad`` shows the check failing on
-small layouts with a tightened limit, a wire on M5 and M8, a register
+The make include ``scripts/checks.mk`` holds the targets.
+``check_bus_plan`` checks the placed design with parasitics estimated from
+placement, and ``check_bus_plan_routed`` checks the routed design with
+extracted parasitics. Both write their report to ``build/busplan``.
+``check_bus_plan_bad`` shows the check failing on small layouts with a tightened limit, a wire on M5 and M8, a register
 inserted before the queue macro and a bus that is not there.
 
 The figures below are from the placed design that the flow builds from
