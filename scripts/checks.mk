@@ -1,4 +1,5 @@
 FLOW_BUILD ?= build/flow
+FLOW_NETLIST ?= build/synth/iarb.v
 OPENROAD ?= openroad
 CHECK_THREADS ?= 4
 BUSPLAN_BUILD ?= build/busplan
@@ -45,9 +46,9 @@ check_bus_plan_bad: $(BUS_PLAN_INPUTS) tests/cases/bus_plan_small.def tests/case
 	@echo "check_bus_plan fails each bad case"
 
 # placed utilization, and the outline against the one the floorplan computes from the netlist
-check_utilization: $(FLOW_BUILD)/7_detail_place.odb $(UTILIZATION_INPUTS)
+check_utilization: $(FLOW_BUILD)/7_detail_place.odb $(FLOW_NETLIST) $(UTILIZATION_INPUTS)
 	mkdir -p $(BUSPLAN_BUILD)
-	CHECK_DEF=$(FLOW_BUILD)/7_detail_place.def CHECK_REPORT=$(BUSPLAN_BUILD)/utilization.rpt \
+	CHECK_DEF=$(FLOW_BUILD)/7_detail_place.def CHECK_NETLIST=$(FLOW_NETLIST) CHECK_REPORT=$(BUSPLAN_BUILD)/utilization.rpt \
 	    $(CHECK_RUN) -log $(BUSPLAN_BUILD)/utilization.log scripts/check_utilization.tcl
 
 check_utilization_bad: $(UTILIZATION_INPUTS) tests/cases/utilization_small.v tests/cases/utilization_small.def tests/cases/utilization_bad.def
