@@ -356,6 +356,64 @@ package iarb_ref_pkg;
         order.push_back(queues[pick].pop_front());
       end
     endfunction
+
+    // Prefilled queues with dependencies. A head whose last dependency was granted in the grant
+    // just before may not be eligible yet (its release can take a cycle); one whose dependencies
+    // were all granted earlier is eligible. Without the starvation rule the oldest eligible head
+    // must win; with it, no eligible head may be passed over more than bound + 3 times.
+    function string check_grant_choices(int unsigned ids[$], int unsigned observed[$], int bound);
+      int unsigned queues[4][$];
+      int rank[int unsigned];
+      int granted_at[int unsigned];
+      int passed[4];
+      foreach (ids[i]) begin
+        rank[ids[i]] = i;
+        granted_at[ids[i]] = -1;
+        queues[queue_of(requests[ids[i]].write, requests[ids[i]].tc)].push_back(ids[i]);
+      end
+      foreach (passed[q])
+        passed[q] = 0;
+      foreach (observed[k]) begin
+        int state[4];
+        int pick;
+        if (!rank.exists(observed[k]))
+          return $sformatf("grant %0d is request %0d, which was not prefilled", k, observed[k]);
+        pick = queue_of(requests[observed[k]].write, requests[observed[k]].tc);
+        if (queues[pick].size() == 0 || queues[pick][0] != observed[k])
+          return $sformatf("grant %0d is request %0d, not the head of queue %0d", k, observed[k], pick);
+
+        // 0 empty or blocked, 1 possibly eligible, 2 eligible
+        for (int q = 0; q < 4; q++) begin
+          state[q] = queues[q].size() == 0 ? 0 : 2;
+          if (state[q] != 0)
+            foreach (ids[i])
+              if (rank[ids[i]] < rank[queues[q][0]] && requests[ids[i]].channel == requests[queues[q][0]].channel &&
+                  forced_order(requests[ids[i]], requests[queues[q][0]])) begin
+                if (granted_at[ids[i]] < 0)
+                  state[q] = 0;
+                else if (granted_at[ids[i]] == k - 1 && state[q] == 2)
+                  state[q] = 1;
+              end
+        end
+        if (state[pick] == 0)
+          return $sformatf("grant %0d: queue %0d head %0d granted while it still depends on an older request", k, pick, observed[k]);
+        if (bound == 0 || bound == 255)
+          for (int q = 0; q < 4; q++)
+            if (q != pick && state[q] == 2 && rank[queues[q][0]] < rank[observed[k]])
+              return $sformatf("grant %0d went to queue %0d though the head of queue %0d was older and depended on nothing",
+                               k, pick, q);
+        for (int q = 0; q < 4; q++)
+          if (q != pick && state[q] == 2) begin
+            passed[q]++;
+            if (bound > 0 && passed[q] > bound + 3)
+              return $sformatf("grant %0d: the head of queue %0d was eligible and passed over %0d times", k, q, passed[q]);
+          end
+        passed[pick] = 0;
+        granted_at[observed[k]] = k;
+        void'(queues[pick].pop_front());
+      end
+      return "";
+    endfunction
   endclass
 
   // ring node seen at its pins, one call per ring_clk edge
@@ -434,13 +492,6 @@ package iarb_ref_pkg;
       return starve_bound_allowed.size() == 1;
     endfunction
 
-    function void allow_starve_bound(logic [7:0] value);
-      foreach (starve_bound_allowed[i])
-        if (starve_bound_allowed[i] == value)
-          return;
-      starve_bound_allowed.push_back(value);
-    endfunction
-
     function bit ours(logic [7:0] command);
       return command[6:4] == node[2:0];
     endfunction
@@ -469,7 +520,7 @@ package iarb_ref_pkg;
       if (since_release < 1000)
         since_release++;
 
-      // classify the incoming byte; two synchronizer edges, then a frame needs an idle first
+      // classify the incoming byte; frames from the fifth edge after release must be taken
       incoming = idle_byte();
       incoming.valid = in_valid;
       incoming.data = in_data;
@@ -477,8 +528,8 @@ package iarb_ref_pkg;
         if (!frame_open) begin
           frame_open = 1'b1;
           frame_position = 0;
-          frame_broken = since_release <= 1;
-          frame_must = since_release >= 3;
+          frame_broken = 1'b0;
+          frame_must = since_release >= 4;
           frame_command = in_data;
           frame_command_time = now;
         end else begin
@@ -494,11 +545,8 @@ package iarb_ref_pkg;
       message = check_output(late, early, incoming, out_valid, out_data, now);
 
       // frame end and register writes
-      if (in_valid && frame_open && !frame_broken && frame_position == 2) begin
+      if (in_valid && frame_open && !frame_broken && frame_position == 2)
         long_frames++;
-        if (frame_command[7] && ours(frame_command) && frame_command[3:0] == REG_STARVE_BOUND)
-          allow_starve_bound(early.data);
-      end
       if (!in_valid) begin
         if (frame_open && !frame_broken && frame_position == 1 && (frame_must || first_forwarded))
           if (frame_command[7] && ours(frame_command) && frame_command[3:0] == REG_STARVE_BOUND) begin
@@ -527,7 +575,7 @@ package iarb_ref_pkg;
         return "";
       end
 
-      // what a node with a two-cycle delay may do with this byte
+      // one byte: dropped; two: forwarded; longer: the command byte alone
       allowed_on = 1'b0;
       allowed_off = 1'b0;
       if (leaving.position == 0) begin
@@ -535,14 +583,13 @@ package iarb_ref_pkg;
           allowed_off = 1'b1;
         end else begin
           allowed_on = 1'b1;
-          allowed_off = !leaving.must || after.valid;
+          allowed_off = !leaving.must;
         end
       end else if (leaving.position == 1) begin
-        if (!first_forwarded) begin
+        if (!first_forwarded || next.valid) begin
           allowed_off = 1'b1;
         end else begin
           allowed_on = 1'b1;
-          allowed_off = next.valid;
         end
       end else begin
         allowed_off = 1'b1;
@@ -581,12 +628,10 @@ package iarb_ref_pkg;
         return "";
       end
 
-      // read of this node; a frame longer than two bytes may pass unchanged
+      // read of this node
       register = leaving.command[3:0];
       if ($isunknown(out_data))
         return $sformatf("ring read of register %0d returned %h", register, out_data);
-      if (next.valid && out_data === leaving.data)
-        return "";
       case (register)
         REG_ID: expected = ID_VALUE;
         REG_STARVE_BOUND: expected = starve_bound_allowed[0];
@@ -602,14 +647,12 @@ package iarb_ref_pkg;
             hit = 1'b1;
         if (!hit)
           return $sformatf("STARVE_BOUND read %0d, expected %0d", out_data, starve_bound_allowed[0]);
-        if (!next.valid) begin
-          starve_bound_allowed.delete();
-          starve_bound_allowed.push_back(out_data);
-        end
+        starve_bound_allowed.delete();
+        starve_bound_allowed.push_back(out_data);
       end else if (out_data !== expected) begin
         return $sformatf("ring read of register %0d returned %h, expected %h", register, out_data, expected);
       end
-      if (!next.valid) begin
+      begin
         ring_read_t record;
         record.register = register;
         record.value = out_data;
