@@ -43,7 +43,8 @@
       "+test=credits",
       "+test=core_reset +seed=5",
       "+test=ring +seed=7",
-      "+test=fairness"
+      "+test=fairness",
+      "+test=ordering +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

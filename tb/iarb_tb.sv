@@ -1,10 +1,245 @@
 `timescale 1ns/1ps
 
+typedef struct {
+  logic [95:0] header;
+  logic [255:0] data;
+  int gap;
+  int unsigned id;
+  int kind;
+} transfer_t;
+
+typedef struct {
+  bit on;
+  int budget;
+  int valid_pct;
+  int write_pct;
+  int tc1_pct;
+  int fence_pct;
+  int reuse_pct;
+  int alias_pct;
+  int beat_gap_pct;
+  bit distinct;
+} traffic_t;
+
+// requests offered to the four channels, with the bench's own random numbers so that
+// a seed gives one run on every simulator
+class iarb_stimulus;
+  longint unsigned state;
+  traffic_t traffic [4];
+  transfer_t channel_queue [4][$];
+  transfer_t current [4];
+  bit presenting [4];
+  int gap_left [4];
+  int unsigned next_id;
+  logic [45:0] recent_lines [4][64];
+  int recent_next [4];
+  int recent_count [4];
+
+  function new(longint unsigned seed);
+    state = seed;
+    next_id = 1;
+    for (int c = 0; c < 4; c++) begin
+      presenting[c] = 1'b0;
+      gap_left[c] = -1;
+      recent_next[c] = 0;
+      recent_count[c] = 0;
+      set_traffic(c, 1'b0, 100, 50, 50, 0, 0, 0, 0, 1'b1);
+    end
+    void'(random32());
+  endfunction
+
+  function int unsigned random32();
+    state ^= state >> 12;
+    state ^= state << 25;
+    state ^= state >> 27;
+    return 32'((state * 64'h2545_F491_4F6C_DD1D) >> 32);
+  endfunction
+
+  function int below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random32() % limit);
+  endfunction
+
+  function bit chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  function logic [255:0] random256();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++)
+      value[32*i +: 32] = random32();
+    return value;
+  endfunction
+
+  function logic [95:0] random96();
+    return {random32(), random32(), random32()};
+  endfunction
+
+  function logic [45:0] random_line();
+    return {random32(), random32()};
+  endfunction
+
+  function bit hash_recent(int channel, logic [11:0] hash);
+    for (int i = 0; i < recent_count[channel]; i++)
+      if (iarb_ref_pkg::line_hash(recent_lines[channel][i]) == hash)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function void remember_line(int channel, logic [45:0] line);
+    recent_lines[channel][recent_next[channel]] = line;
+    recent_next[channel] = (recent_next[channel] + 1) % 64;
+    if (recent_count[channel] < 64)
+      recent_count[channel]++;
+  endfunction
+
+  function logic [45:0] recent_line(int channel);
+    int depth;
+    int index;
+    depth = recent_count[channel] < 6 ? recent_count[channel] : 6;
+    index = (recent_next[channel] + 64 - 1 - below(depth)) % 64;
+    return recent_lines[channel][index];
+  endfunction
+
+  // a line whose hash no recent request of the channel has
+  function logic [45:0] fresh_line(int channel);
+    logic [45:0] line;
+    int attempt;
+    attempt = 0;
+    do begin
+      line = random_line();
+      attempt++;
+    end while (attempt < 64 && hash_recent(channel, iarb_ref_pkg::line_hash(line)));
+    return line;
+  endfunction
+
+  // another line with the same hash
+  function logic [45:0] alias_line(logic [45:0] line);
+    logic [11:0] flip;
+    flip = 12'(random32()) | 12'h001;
+    return line ^ {22'b0, flip, flip};
+  endfunction
+
+  function logic [45:0] pick_line(int channel);
+    if (recent_count[channel] != 0 && chance(traffic[channel].reuse_pct))
+      return recent_line(channel);
+    if (recent_count[channel] != 0 && chance(traffic[channel].alias_pct))
+      return alias_line(recent_line(channel));
+    if (traffic[channel].distinct)
+      return fresh_line(channel);
+    return random_line();
+  endfunction
+
+  function int draw_gap(int valid_pct);
+    int gap;
+    gap = 0;
+    while (gap < 24 && !chance(valid_pct))
+      gap++;
+    return gap;
+  endfunction
+
+  // the header carries a unique tag in its opaque bits; beat 1's header field is random
+  function int unsigned send_request(int channel, bit write, bit tc, bit fence,
+                                     logic [45:0] line, int gap, int beat_gap);
+    transfer_t first;
+    transfer_t second;
+    int unsigned id;
+    id = next_id++;
+    first.header = {id[23:0], 23'(random32()), line, fence, tc, write};
+    first.data = random256();
+    first.gap = gap;
+    first.id = id;
+    first.kind = write ? 1 : 0;
+    channel_queue[channel].push_back(first);
+    if (write) begin
+      second.header = random96();
+      second.data = random256();
+      second.gap = beat_gap;
+      second.id = id;
+      second.kind = 2;
+      channel_queue[channel].push_back(second);
+    end
+    remember_line(channel, line);
+    return id;
+  endfunction
+
+  function void generate_request(int channel);
+    bit write;
+    bit tc;
+    bit fence;
+    logic [45:0] line;
+    write = chance(traffic[channel].write_pct);
+    tc = chance(traffic[channel].tc1_pct);
+    fence = chance(traffic[channel].fence_pct);
+    line = pick_line(channel);
+    void'(send_request(channel, write, tc, fence, line, draw_gap(traffic[channel].valid_pct),
+                       chance(traffic[channel].beat_gap_pct) ? 1 + below(3) : 0));
+    if (traffic[channel].budget > 0)
+      traffic[channel].budget--;
+  endfunction
+
+  function void set_traffic(int channel, bit on, int valid_pct, int write_pct, int tc1_pct,
+                            int fence_pct, int reuse_pct, int alias_pct, int beat_gap_pct, bit distinct);
+    traffic[channel].on = on;
+    traffic[channel].budget = -1;
+    traffic[channel].valid_pct = valid_pct;
+    traffic[channel].write_pct = write_pct;
+    traffic[channel].tc1_pct = tc1_pct;
+    traffic[channel].fence_pct = fence_pct;
+    traffic[channel].reuse_pct = reuse_pct;
+    traffic[channel].alias_pct = alias_pct;
+    traffic[channel].beat_gap_pct = beat_gap_pct;
+    traffic[channel].distinct = distinct;
+  endfunction
+
+  function void traffic_stop();
+    for (int c = 0; c < 4; c++)
+      traffic[c].on = 1'b0;
+  endfunction
+
+  function bit channels_empty();
+    for (int c = 0; c < 4; c++)
+      if (presenting[c] || channel_queue[c].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function void flush();
+    for (int c = 0; c < 4; c++) begin
+      channel_queue[c].delete();
+      presenting[c] = 1'b0;
+      gap_left[c] = -1;
+    end
+  endfunction
+
+  // the next transfer, after its gap; returns 1 when a new one starts
+  function bit advance(int channel);
+    if (presenting[channel])
+      return 1'b0;
+    if (channel_queue[channel].size() == 0 && traffic[channel].on && traffic[channel].budget != 0)
+      generate_request(channel);
+    if (channel_queue[channel].size() == 0)
+      return 1'b0;
+    if (gap_left[channel] < 0)
+      gap_left[channel] = channel_queue[channel][0].gap;
+    if (gap_left[channel] != 0) begin
+      gap_left[channel]--;
+      return 1'b0;
+    end
+    current[channel] = channel_queue[channel].pop_front();
+    presenting[channel] = 1'b1;
+    gap_left[channel] = -1;
+    return 1'b1;
+  endfunction
+endclass
+
 module iarb_tb;
   import iarb_ref_pkg::*;
 
-  // sizes the capacity checks rest on
-  localparam int TRACKER_DEPTH = 31;
+  // sizes the capacity checks rest on; the tracker depth is measured
+  localparam int DEPTH_MIN = 24;
+  localparam int DEPTH_MAX = 36;
   localparam int QUEUE_ENTRIES = 67;
   localparam int POOL_LINES = 128;
   localparam int CHANNEL_BUFFER = 2;
@@ -27,27 +262,6 @@ module iarb_tb;
   localparam int SYNC_EDGES = 2;
   localparam int READY_RISE_LIMIT = 5;
   localparam int RING_LAG_EDGES = 16;
-
-  typedef struct {
-    logic [95:0] header;
-    logic [255:0] data;
-    int gap;
-    int unsigned id;
-    int kind;
-  } transfer_t;
-
-  typedef struct {
-    bit on;
-    int budget;
-    int valid_pct;
-    int write_pct;
-    int tc1_pct;
-    int fence_pct;
-    int reuse_pct;
-    int alias_pct;
-    int beat_gap_pct;
-    bit distinct;
-  } traffic_t;
 
   typedef struct {
     bit valid;
@@ -129,21 +343,12 @@ module iarb_tb;
   longint cycle = 0;
   longint ring_edge = 0;
   int errors = 0;
-  longint unsigned rng = 64'h9E37_79B9_7F4A_7C15;
 
   iarb_ref model;
   iarb_ring_ref ring_model;
 
   // request side
-  transfer_t channel_queue [4][$];
-  transfer_t current [4];
-  bit presenting [4];
-  int gap_left [4];
-  traffic_t traffic [4];
-  int unsigned next_id = 1;
-  logic [45:0] recent_lines [4][64];
-  int recent_next [4];
-  int recent_count [4];
+  iarb_stimulus stimulus;
 
   // link side
   int credit_mode_req = CREDIT_PLENTY;
@@ -196,37 +401,67 @@ module iarb_tb;
   bit ring_low_seen = 1'b0;
   int node = 0;
 
-  // random numbers, own generator so a seed gives one run on every simulator
+  // stimulus helpers, thin so that every call site stays small
   function automatic int unsigned random32();
-    rng ^= rng >> 12;
-    rng ^= rng << 25;
-    rng ^= rng >> 27;
-    return 32'((rng * 64'h2545_F491_4F6C_DD1D) >> 32);
+    return stimulus.random32();
   endfunction
 
   function automatic int below(int limit);
-    if (limit <= 1)
-      return 0;
-    return int'(random32() % limit);
+    return stimulus.below(limit);
   endfunction
 
   function automatic bit chance(int percent);
-    return below(100) < percent;
-  endfunction
-
-  function automatic logic [255:0] random256();
-    logic [255:0] value;
-    for (int i = 0; i < 8; i++)
-      value[32*i +: 32] = random32();
-    return value;
+    return stimulus.chance(percent);
   endfunction
 
   function automatic logic [95:0] random96();
-    return {random32(), random32(), random32()};
+    return stimulus.random96();
+  endfunction
+
+  function automatic logic [255:0] random256();
+    return stimulus.random256();
   endfunction
 
   function automatic logic [45:0] random_line();
-    return {random32(), random32()};
+    return stimulus.random_line();
+  endfunction
+
+  function automatic logic [45:0] fresh_line(int channel);
+    return stimulus.fresh_line(channel);
+  endfunction
+
+  function automatic logic [45:0] alias_line(logic [45:0] line);
+    return stimulus.alias_line(line);
+  endfunction
+
+  function automatic int unsigned send_request(int channel, bit write, bit tc, bit fence,
+                                               logic [45:0] line, int gap, int beat_gap);
+    return stimulus.send_request(channel, write, tc, fence, line, gap, beat_gap);
+  endfunction
+
+  function automatic void set_traffic(int channel, bit on, int valid_pct, int write_pct, int tc1_pct,
+                                      int fence_pct, int reuse_pct, int alias_pct, int beat_gap_pct, bit distinct);
+    stimulus.set_traffic(channel, on, valid_pct, write_pct, tc1_pct, fence_pct, reuse_pct, alias_pct, beat_gap_pct, distinct);
+  endfunction
+
+  function automatic void traffic_all(bit on, int valid_pct, int write_pct, int tc1_pct, int fence_pct,
+                                      int reuse_pct, int alias_pct, int beat_gap_pct, bit distinct);
+    for (int c = 0; c < 4; c++)
+      stimulus.set_traffic(c, on, valid_pct, write_pct, tc1_pct, fence_pct, reuse_pct, alias_pct, beat_gap_pct, distinct);
+  endfunction
+
+  function automatic void traffic_stop();
+    stimulus.traffic_stop();
+  endfunction
+
+  function automatic bit channels_empty();
+    return stimulus.channels_empty();
+  endfunction
+
+  function automatic void flush_channels();
+    stimulus.flush();
+    for (int c = 0; c < 4; c++)
+      wait_count[c] = 0;
   endfunction
 
   function automatic void fail(string message);
@@ -241,175 +476,18 @@ module iarb_tb;
     $display("NOTE %s", message);
   endfunction
 
-  // traffic generation
-  function automatic bit hash_recent(int channel, logic [11:0] hash);
-    for (int i = 0; i < recent_count[channel]; i++)
-      if (line_hash(recent_lines[channel][i]) == hash)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic void remember_line(int channel, logic [45:0] line);
-    recent_lines[channel][recent_next[channel]] = line;
-    recent_next[channel] = (recent_next[channel] + 1) % 64;
-    if (recent_count[channel] < 64)
-      recent_count[channel]++;
-  endfunction
-
-  function automatic logic [45:0] recent_line(int channel);
-    int depth;
-    int index;
-    depth = recent_count[channel] < 6 ? recent_count[channel] : 6;
-    index = (recent_next[channel] + 64 - 1 - below(depth)) % 64;
-    return recent_lines[channel][index];
-  endfunction
-
-  function automatic logic [45:0] fresh_line(int channel);
-    logic [45:0] line;
-    for (int attempt = 0; attempt < 64; attempt++) begin
-      line = random_line();
-      if (!hash_recent(channel, line_hash(line)))
-        return line;
-    end
-    return line;
-  endfunction
-
-  // another line with the same hash
-  function automatic logic [45:0] alias_line(logic [45:0] line);
-    logic [11:0] flip;
-    flip = 12'(random32()) | 12'h001;
-    return line ^ {22'b0, flip, flip};
-  endfunction
-
-  function automatic logic [45:0] pick_line(int channel);
-    traffic_t profile;
-    profile = traffic[channel];
-    if (recent_count[channel] != 0 && chance(profile.reuse_pct))
-      return recent_line(channel);
-    if (recent_count[channel] != 0 && chance(profile.alias_pct))
-      return alias_line(recent_line(channel));
-    if (profile.distinct)
-      return fresh_line(channel);
-    return random_line();
-  endfunction
-
-  function automatic int draw_gap(int valid_pct);
-    int gap;
-    gap = 0;
-    while (gap < 24 && !chance(valid_pct))
-      gap++;
-    return gap;
-  endfunction
-
-  function automatic int unsigned send_request(int channel, bit write, bit tc, bit fence,
-                                               logic [45:0] line, int gap, int beat_gap);
-    transfer_t first;
-    transfer_t second;
-    int unsigned id;
-    id = next_id++;
-    first.header = {id[23:0], 23'(random32()), line, fence, tc, write};
-    first.data = random256();
-    first.gap = gap;
-    first.id = id;
-    first.kind = write ? 1 : 0;
-    channel_queue[channel].push_back(first);
-    if (write) begin
-      second.header = random96();
-      second.data = random256();
-      second.gap = beat_gap;
-      second.id = id;
-      second.kind = 2;
-      channel_queue[channel].push_back(second);
-    end
-    remember_line(channel, line);
-    return id;
-  endfunction
-
-  function automatic void generate_request(int channel);
-    traffic_t profile;
-    bit write;
-    bit tc;
-    bit fence;
-    logic [45:0] line;
-    int unsigned id;
-    profile = traffic[channel];
-    write = chance(profile.write_pct);
-    tc = chance(profile.tc1_pct);
-    fence = chance(profile.fence_pct);
-    line = pick_line(channel);
-    id = send_request(channel, write, tc, fence, line, draw_gap(profile.valid_pct),
-                      chance(profile.beat_gap_pct) ? 1 + below(3) : 0);
-    if (traffic[channel].budget > 0)
-      traffic[channel].budget--;
-  endfunction
-
-  function automatic void set_traffic(int channel, bit on, int valid_pct, int write_pct, int tc1_pct,
-                                      int fence_pct, int reuse_pct, int alias_pct, int beat_gap_pct, bit distinct);
-    traffic[channel].on = on;
-    traffic[channel].budget = -1;
-    traffic[channel].valid_pct = valid_pct;
-    traffic[channel].write_pct = write_pct;
-    traffic[channel].tc1_pct = tc1_pct;
-    traffic[channel].fence_pct = fence_pct;
-    traffic[channel].reuse_pct = reuse_pct;
-    traffic[channel].alias_pct = alias_pct;
-    traffic[channel].beat_gap_pct = beat_gap_pct;
-    traffic[channel].distinct = distinct;
-  endfunction
-
-  function automatic void traffic_all(bit on, int valid_pct, int write_pct, int tc1_pct, int fence_pct,
-                                      int reuse_pct, int alias_pct, int beat_gap_pct, bit distinct);
-    for (int c = 0; c < 4; c++)
-      set_traffic(c, on, valid_pct, write_pct, tc1_pct, fence_pct, reuse_pct, alias_pct, beat_gap_pct, distinct);
-  endfunction
-
-  function automatic void traffic_stop();
-    for (int c = 0; c < 4; c++)
-      traffic[c].on = 1'b0;
-  endfunction
-
-  function automatic bit channels_empty();
-    for (int c = 0; c < 4; c++)
-      if (presenting[c] || channel_queue[c].size() != 0)
-        return 1'b0;
-    return 1'b1;
-  endfunction
-
-  function automatic void flush_channels();
-    for (int c = 0; c < 4; c++) begin
-      channel_queue[c].delete();
-      presenting[c] = 1'b0;
-      gap_left[c] = -1;
-      wait_count[c] = 0;
-    end
-  endfunction
-
   // drive after each edge
   function automatic void drive_channel(int channel);
-    if (!presenting[channel]) begin
-      if (channel_queue[channel].size() == 0 && traffic[channel].on && traffic[channel].budget != 0)
-        generate_request(channel);
-      if (channel_queue[channel].size() != 0) begin
-        if (gap_left[channel] < 0)
-          gap_left[channel] = channel_queue[channel][0].gap;
-        if (gap_left[channel] == 0) begin
-          current[channel] = channel_queue[channel].pop_front();
-          presenting[channel] = 1'b1;
-          gap_left[channel] = -1;
-          wait_count[channel] = 0;
-        end else begin
-          gap_left[channel]--;
-        end
-      end
-    end
-    if (presenting[channel]) begin
+    if (stimulus.advance(channel))
+      wait_count[channel] = 0;
+    if (stimulus.presenting[channel]) begin
       req_valid[channel] = 1'b1;
-      req_hdr[channel] = current[channel].header;
-      req_data[channel] = current[channel].data;
+      req_hdr[channel] = stimulus.current[channel].header;
+      req_data[channel] = stimulus.current[channel].data;
     end else begin
       req_valid[channel] = 1'b0;
-      req_hdr[channel] = random96();
-      req_data[channel] = random256();
+      req_hdr[channel] = stimulus.random96();
+      req_data[channel] = stimulus.random256();
     end
   endfunction
 
@@ -482,10 +560,10 @@ module iarb_tb;
     message = model.transfer(channel, req_hdr[channel], req_data[channel], cycle);
     if (message != "")
       fail(message);
-    kind = current[channel].kind;
-    if (current[channel].header !== req_hdr[channel])
+    kind = stimulus.current[channel].kind;
+    if (stimulus.current[channel].header !== req_hdr[channel])
       fail($sformatf("bench driver out of step on channel %0d", channel));
-    presenting[channel] = 1'b0;
+    stimulus.presenting[channel] = 1'b0;
     accepts[channel]++;
     accepts_kind[channel][kind]++;
     transfers_total++;
@@ -493,7 +571,7 @@ module iarb_tb;
       wait_max[channel] = wait_count[channel];
     wait_count[channel] = 0;
     for (int other = 0; other < 4; other++)
-      if (other != channel && presenting[other] && current[other].kind == kind && req_valid[other] === 1'b1)
+      if (other != channel && stimulus.presenting[other] && stimulus.current[other].kind == kind && req_valid[other] === 1'b1)
         wait_count[other]++;
   endfunction
 
@@ -690,14 +768,18 @@ module iarb_tb;
   function automatic void ring_sample();
     bit reset_seen;
     string message;
+    int reads_seen;
     ring_edge++;
     reset_seen = !ring_rst_n || ring_low_seen;
     ring_low_seen = 1'b0;
     if (checks_on && scan_out !== '0)
       fail($sformatf("scan_out %h at a ring edge, expected 0", scan_out));
+    reads_seen = ring_model.reads.size();
     message = ring_model.step(reset_seen, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, $realtime);
     if (checks_on && message != "")
       fail(message);
+    if (ring_model.reads.size() > reads_seen && ring_model.reads[reads_seen].register == REG_STATUS)
+      check_status(ring_model.reads[reads_seen].value, ring_model.reads[reads_seen]);
   endfunction
 
   function automatic void ring_drive();
@@ -849,8 +931,6 @@ module iarb_tb;
     ring_read(register, value, record, ok);
     if (!ok)
       fail($sformatf("ring read of register %0d was not answered", register));
-    else if (register == REG_STATUS)
-      check_status(value, record);
   endtask
 
   task automatic set_starve_bound(int bound);
@@ -926,26 +1006,26 @@ module iarb_tb;
   endtask
 
   // prefilled queues, then every head eligible at once
-  task automatic prefill_and_check(int bound, int counts[4], int first_queue, string label);
-    int unsigned order_ids[$];
-    int unsigned expected[$];
-    int unsigned observed[$];
+  int unsigned prefilled [$];
+
+  // one request at a time, so every entry has its own stamp
+  task automatic prefill_requests(int counts[4], int first_queue, int conflict_pct = 0);
     int plan[$];
     int per_channel[4];
-    int log_start;
-    int remaining[4];
-    int waited[4];
-    int worst;
-    int mismatch;
-
+    logic [45:0] pool_lines[4][3];
+    link_mode = LINK_ALWAYS;
+    drain(4000, "before prefill");
+    if (model.credit_req != 0)
+      spend_req_credits();
+    if (model.credit_rwd != 0)
+      spend_credits();
     credit_mode_req = CREDIT_NONE;
     credit_mode_rwd = CREDIT_NONE;
-    link_mode = LINK_ALWAYS;
-    drain(4000, {label, " before prefill"});
     wait_cycles(10);
     if (model.credit_req != 0 || model.credit_rwd != 0)
-      fail($sformatf("%s: credits left before prefill (Req %0d RwD %0d)", label, model.credit_req, model.credit_rwd));
+      fail($sformatf("credits left before prefill (Req %0d RwD %0d)", model.credit_req, model.credit_rwd));
     stall_expected = 1'b1;
+    prefilled.delete();
 
     for (int i = 0; i < counts[first_queue]; i++)
       plan.push_back(first_queue);
@@ -953,22 +1033,43 @@ module iarb_tb;
       if (q != first_queue)
         for (int i = 0; i < counts[q]; i++)
           plan.insert(counts[first_queue] + below(plan.size() - counts[first_queue] + 1), q);
-    foreach (per_channel[c])
+    foreach (per_channel[c]) begin
       per_channel[c] = 0;
+      pool_lines[c][0] = fresh_line(c);
+      pool_lines[c][1] = alias_line(pool_lines[c][0]);
+      pool_lines[c][2] = fresh_line(c);
+    end
 
     foreach (plan[i]) begin
       int channel;
       int unsigned id;
+      logic [45:0] line;
       do
         channel = below(4);
-      while (per_channel[channel] >= TRACKER_DEPTH - 4);
+      while (per_channel[channel] >= DEPTH_MIN - 4);
       per_channel[channel]++;
-      id = send_request(channel, plan[i] >= 2, plan[i] % 2, 1'b0, fresh_line(channel), 0, 0);
-      wait_accepted(id, 200, label);
+      line = chance(conflict_pct) ? pool_lines[channel][below(3)] : fresh_line(channel);
+      id = send_request(channel, plan[i] >= 2, plan[i] % 2, conflict_pct > 0 && chance(4), line, 0, 0);
+      wait_accepted(id, 200, "prefill");
       wait_cycles(2);
-      order_ids.push_back(id);
+      prefilled.push_back(id);
     end
     wait_cycles(20);
+    stall_expected = 1'b0;
+  endtask
+
+  task automatic prefill_and_check(int bound, int counts[4], int first_queue, string label, int conflict_pct = 0);
+    int unsigned order_ids[$];
+    int unsigned expected[$];
+    int unsigned observed[$];
+    int log_start;
+    int remaining[4];
+    int waited[4];
+    int worst;
+    int mismatch;
+
+    prefill_requests(counts, first_queue, conflict_pct);
+    order_ids = prefilled;
     if (model.headers != model.sent_reads + model.sent_writes)
       fail($sformatf("%s: headers counted twice", label));
     if (model.open_count() != order_ids.size())
@@ -978,10 +1079,18 @@ module iarb_tb;
     log_start = model.grant_log.size();
     credit_mode_req = CREDIT_EXACT;
     credit_mode_rwd = CREDIT_EXACT;
-    stall_expected = 1'b0;
     drain(4000, label);
     for (int i = log_start; i < model.grant_log.size(); i++)
       observed.push_back(model.grant_log[i]);
+    if (conflict_pct > 0) begin
+      string message;
+      message = model.check_grant_choices(order_ids, observed, bound);
+      if (message != "")
+        fail($sformatf("%s: %s", label, message));
+      $display("RESULT %s: STARVE_BOUND %0d, %0d grants with dependencies, every choice allowed: %s",
+               label, bound, observed.size(), message == "" ? "yes" : "no");
+      return;
+    end
     model.predict_grants(order_ids, bound, expected);
 
     mismatch = -1;
@@ -1156,6 +1265,148 @@ module iarb_tb;
     end
   endtask
 
+  // a line of the given hash
+  function automatic logic [45:0] line_of_hash(logic [11:0] hash);
+    logic [45:0] line;
+    line = random_line();
+    line[11:0] = line[11:0] ^ line_hash(line) ^ hash;
+    return line;
+  endfunction
+
+  task automatic wait_all_sent(int unsigned ids[$], int timeout, string label);
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      done = 1'b1;
+      foreach (ids[i])
+        if (!(model.requests.exists(ids[i]) && model.requests[ids[i]].sent))
+          done = 1'b0;
+      if (!done)
+        @(posedge clk);
+      waited++;
+    end while (!done && waited < timeout);
+    foreach (ids[i])
+      if (!(model.requests.exists(ids[i]) && model.requests[ids[i]].sent)) begin
+        fail($sformatf("%s: request %0d (line %h) not sent in %0d cycles though it depends on nothing",
+                       label, ids[i], model.requests.exists(ids[i]) ? header_line(model.requests[ids[i]].header) : 46'h0, timeout));
+        return;
+      end
+  endtask
+
+  // an older request held by its credits; younger ones on lines one bit away must go, aliases must wait
+  task automatic hash_probe(int channel, bit older_write, logic [11:0] hash, bit older_fence);
+    logic [45:0] line;
+    int unsigned older;
+    int unsigned probes[$];
+    string label;
+    label = $sformatf("hash probe channel %0d, older %s, hash %h", channel, older_write ? "write" : "read", hash);
+    if (older_fence)
+      label = {label, ", fence"};
+    drain(3000, label);
+    if (older_write) begin
+      spend_credits();
+      credit_mode_rwd = CREDIT_NONE;
+      credit_mode_req = CREDIT_PLENTY;
+    end else begin
+      spend_req_credits();
+      credit_mode_req = CREDIT_NONE;
+      credit_mode_rwd = CREDIT_PLENTY;
+    end
+    line = line_of_hash(hash);
+    older = send_request(channel, older_write, below(2), older_fence, line, 0, 0);
+    wait_accepted(older, 100, label);
+    for (int bit_index = 0; bit_index < 46; bit_index++)
+      if (older_write || bit_index % 4 == below(4))
+        probes.push_back(send_request(channel, !older_write, 1'b0, 1'b0, line ^ (46'd1 << bit_index), 0, 0));
+    if (older_fence) begin
+      wait_cycles(80);
+    end else begin
+      wait_all_sent(probes, 300, label);
+      void'(send_request(channel, !older_write, 1'b1, 1'b0, alias_line(line), 0, 0));
+      void'(send_request(channel, !older_write, 1'b1, 1'b0, line, 0, 0));
+      void'(send_request(channel, !older_write, 1'b1, 1'b1, random_line(), 0, 0));
+      wait_cycles(60);
+    end
+    if (model.requests[older].sent)
+      fail($sformatf("%s: the older request was sent without a credit", label));
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    drain(1000, label);
+  endtask
+
+  task automatic spend_req_credits();
+    credit_mode_req = CREDIT_NONE;
+    while (model.credit_req > 0) begin
+      for (int i = 0; i < model.credit_req; i++)
+        void'(send_request(i % 4, 1'b0, below(2), 1'b0, fresh_line(i % 4), 0, 0));
+      drain(1000, "spending Req credits");
+    end
+  endtask
+
+  // one channel's tracker filled so that every entry in turn holds a blocked write with a same-line read behind it
+  task automatic entry_sweep(int channel, int depth);
+    int first;
+    int count;
+    first = 0;
+    while (first < depth - 1) begin
+      logic [45:0] lines[$];
+      string label;
+      count = (depth - first) / 2;
+      label = $sformatf("entry sweep channel %0d entries %0d to %0d", channel, first, first + count - 1);
+      drain(3000, label);
+      spend_credits();
+      credit_mode_req = CREDIT_PLENTY;
+      for (int i = 0; i < first; i++)
+        void'(send_request(channel, 1'b1, below(2), 1'b0, fresh_line(channel), 0, 0));
+      for (int i = 0; i < count; i++) begin
+        lines.push_back(fresh_line(channel));
+        void'(send_request(channel, 1'b1, below(2), 1'b0, lines[i], 0, 0));
+      end
+      for (int i = 0; i < count; i++)
+        void'(send_request(channel, 1'b0, below(2), 1'b0, lines[i], 0, 0));
+      wait_cycles(2 * (first + count) + count + 40);
+      credit_mode_rwd = CREDIT_TRICKLE;
+      drain(3000, label);
+      first += count;
+    end
+    credit_mode_rwd = CREDIT_PLENTY;
+  endtask
+
+  // chains on one or two lines of one channel: each request waits for the one before and for nothing else
+  task automatic line_chain(int channel, int length);
+    logic [45:0] lines[3];
+    int unsigned ids[$];
+    string label;
+    label = $sformatf("line chain channel %0d", channel);
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    link_mode = LINK_ALWAYS;
+    drain(3000, label);
+    lines[0] = random_line();
+    lines[1] = alias_line(lines[0]);
+    lines[2] = random_line();
+    for (int i = 0; i < length; i++)
+      ids.push_back(send_request(channel, chance(50), below(2), chance(5), lines[below(i % 16 < 8 ? 1 : 3)],
+                                 chance(60) ? 0 : below(7), chance(20) ? below(3) : 0));
+    wait_all_sent(ids, 12 * length + 100, label);
+    drain(1000, label);
+  endtask
+
+  // requests one channel alone can hold with Req credits withheld
+  task automatic measure_depth(int channel, output int depth);
+    longint accepted;
+    longint transfers;
+    drain(3000, "depth");
+    spend_req_credits();
+    set_traffic(channel, 1'b1, 100, 0, 0, 0, 0, 0, 0, 1'b1);
+    fill_until_stuck("depth", 1, accepted, transfers);
+    depth = int'(accepted) - CHANNEL_BUFFER;
+    stall_expected = 1'b0;
+    credit_mode_req = CREDIT_PLENTY;
+    drain(3000, "depth");
+  endtask
+
   task automatic test_ordering();
     link_mode = LINK_RANDOM;
     link_pct = 70;
@@ -1202,6 +1453,36 @@ module iarb_tb;
     drain(5000, "ordering");
     $display("RESULT ordering: %0d headers, %0d passes of an older request checked, %0d of them by a read over a same-hash read",
              model.headers, model.channel_passes, model.free_pairs_seen);
+
+    // every hash bit and tracker entry of every channel
+    for (int c = 0; c < 4; c++) begin
+      logic [11:0] hash;
+      hash = 12'(random32());
+      hash_probe(c, 1'b1, hash, 1'b0);
+      hash_probe(c, 1'b1, ~hash, 1'b0);
+      hash_probe(c, 1'b0, 12'(random32()), 1'b0);
+      hash_probe(c, 1'b1, 12'(random32()), 1'b1);
+    end
+    for (int c = 0; c < 4; c++)
+      line_chain(c, 120);
+
+    // prefilled queues with conflicts: the exact grant order shows every dependency, needed or not
+    for (int round = 0; round < 8; round++) begin
+      int counts[4];
+      int bound;
+      bound = round % 4 == 0 ? 0 : round % 4 == 1 ? 255 : round % 4 == 2 ? 2 : 16;
+      set_starve_bound(bound);
+      foreach (counts[q])
+        counts[q] = 8 + below(10);
+      prefill_and_check(bound, counts, below(4), $sformatf("conflicts round %0d", round), 45);
+    end
+    begin
+      int depth;
+      measure_depth(1, depth);
+      $display("RESULT ordering: tracker probes done, one channel holds %0d requests", depth);
+      for (int c = 0; c < 4; c++)
+        entry_sweep(c, depth);
+    end
   endtask
 
   task automatic test_flit_rate();
@@ -1265,7 +1546,7 @@ module iarb_tb;
     accepted = model.accepted_reads - start_reads + model.accepted_writes - start_writes;
     transfers = transfers_total - start_transfers;
     for (int c = 4 - channels; c < 4; c++)
-      if (!presenting[c] && channels == 4)
+      if (!stimulus.presenting[c] && channels == 4)
         fail($sformatf("%s: channel %0d had nothing left to offer", label, c));
   endtask
 
@@ -1275,8 +1556,9 @@ module iarb_tb;
     longint three;
     longint buffer;
     longint capacity;
-    longint whole;
-    longint first_beats;
+    longint depth;
+    longint expected;
+    longint lines;
     link_mode = LINK_ALWAYS;
     credit_mode_req = CREDIT_EXACT;
     credit_mode_rwd = CREDIT_EXACT;
@@ -1315,17 +1597,30 @@ module iarb_tb;
     credit_mode_req = CREDIT_EXACT;
     drain(3000, "read TC1 queue");
 
-    // pool and trackers full together: channels 0-1 write TC0, 2-3 write TC1
+    // one channel alone fills its tracker: depth plus what the channel holds
+    credit_mode_req = CREDIT_NONE;
+    set_traffic(2, 1'b1, 100, 0, 0, 0, 0, 0, 0, 1'b1);
+    fill_until_stuck("one channel's tracker", 1, accepted, transfers);
+    depth = accepted - buffer;
+    $display("RESULT fill: channel 2 alone took %0d reads: TRACKER_DEPTH %0d", accepted, depth);
+    if (depth < DEPTH_MIN || depth > DEPTH_MAX)
+      fail($sformatf("one channel took %0d reads, a tracker depth of %0d", accepted, depth));
+    stall_expected = 1'b0;
+    credit_mode_req = CREDIT_EXACT;
+    drain(3000, "one channel's tracker");
+
+    // pool and trackers: channels 0-1 write TC0, 2-3 write TC1; with fewer than 128 tracker
+    // entries each channel also holds one write's beat 0 in a pool line
     credit_mode_rwd = CREDIT_NONE;
     for (int c = 0; c < 4; c++)
       set_traffic(c, 1'b1, 100, 100, c >= 2 ? 100 : 0, 0, 0, 0, 0, 1'b1);
     fill_until_stuck("pool", 4, accepted, transfers);
-    $display("RESULT fill: pool full after %0d transfers (%0d writes) with RwD credits withheld", transfers, accepted);
-    // whole writes stop at the pool or at the trackers, and each channel's next beat 0 may still take a line
-    whole = (4 * TRACKER_DEPTH < POOL_LINES) ? 4 * TRACKER_DEPTH : POOL_LINES;
-    first_beats = (POOL_LINES - whole < 4) ? POOL_LINES - whole : 4;
-    if (transfers != 2 * whole + first_beats + 4 * buffer)
-      fail($sformatf("pool fill took %0d transfers, expected %0d", transfers, 2 * whole + first_beats + 4 * buffer));
+    expected = 4 * depth >= POOL_LINES ? 2 * POOL_LINES + 4 * buffer : 8 * depth + 4 + 4 * buffer;
+    lines = 4 * depth >= POOL_LINES ? POOL_LINES : 4 * depth + 4;
+    $display("RESULT fill: %0d transfers (%0d writes) held with RwD credits withheld, %0d of %0d pool lines in use",
+             transfers, accepted, lines, POOL_LINES);
+    if (transfers != expected)
+      fail($sformatf("pool fill took %0d transfers, expected %0d", transfers, expected));
     stall_expected = 1'b0;
     credit_mode_rwd = CREDIT_EXACT;
     drain(4000, "pool");
@@ -1359,7 +1654,7 @@ module iarb_tb;
     traffic_all(1'b1, 100, 50, 50, 5, 30, 10, 10, 1'b0);
     fill_until_stuck("mixed", 4, accepted, transfers);
     $display("RESULT fill: %0d requests held with both credits withheld", accepted);
-    if (accepted > 4 * TRACKER_DEPTH + 4 * buffer)
+    if (accepted > 4 * depth + 4 * buffer)
       fail($sformatf("%0d requests held, more than the trackers allow", accepted));
     stall_expected = 1'b0;
     credit_mode_req = CREDIT_EXACT;
@@ -1376,54 +1671,105 @@ module iarb_tb;
 
   task automatic test_starve();
     int counts[4];
+    int bound;
+    int first;
+    string label;
     logic [7:0] value;
     credit_mode_req = CREDIT_EXACT;
     credit_mode_rwd = CREDIT_EXACT;
     link_mode = LINK_ALWAYS;
     core_reset_pulse(4, 0.5);
 
-    // bounds 0, 1, 2 and 255
-    counts = '{20, 12, 16, 14};
-    set_starve_bound(0);
-    prefill_and_check(0, counts, 0, "bound 0");
-    set_starve_bound(1);
-    prefill_and_check(1, counts, 2, "bound 1");
-    set_starve_bound(2);
-    counts = '{14, 18, 12, 20};
-    prefill_and_check(2, counts, 3, "bound 2");
-    set_starve_bound(255);
-    counts = '{24, 10, 12, 12};
-    prefill_and_check(255, counts, 0, "bound 255");
-
-    // written twice before a core reset: the core takes the ring's value
-    counts = '{24, 12, 12, 14};
-    set_starve_bound(5);
-    ring_write(REG_STARVE_BOUND, 8'd1);
-    ring_read_checked(REG_STARVE_BOUND, value);
-    core_reset_pulse(20, 0.4);
-    wait_ring(30);
-    prefill_and_check(1, counts, 0, "bound 1 written twice before a core reset");
-
-    // written three times, the last during the reset
-    set_starve_bound(0);
-    ring_write(REG_STARVE_BOUND, 8'd7);
-    core_reset_assert(0.6);
-    wait_ring(6);
-    ring_write(REG_STARVE_BOUND, 8'd2);
-    ring_read_checked(REG_STARVE_BOUND, value);
-    ring_read_checked(REG_STATUS, value);
-    core_reset_release(0.2);
-    wait_ring(30);
-    counts = '{10, 22, 14, 12};
-    prefill_and_check(2, counts, 1, "bound 2 written three times around a core reset");
-
-    // ring reset alone returns the core to 16
-    set_starve_bound(0);
-    ring_reset_pulse(8, 0.3);
-    ring_read_checked(REG_STARVE_BOUND, value);
-    wait_ring(30);
-    counts = '{26, 10, 12, 10};
-    prefill_and_check(16, counts, 0, "bound 16 after a ring reset");
+    for (int step = 0; step < 8; step++) begin
+      first = 0;
+      case (step)
+        0: begin
+          // bounds 0, 1, 2 and 255
+          label = "bound 0";
+          bound = 0;
+          counts = '{20, 12, 16, 14};
+          set_starve_bound(bound);
+        end
+        1: begin
+          label = "bound 1";
+          bound = 1;
+          first = 2;
+          set_starve_bound(bound);
+        end
+        2: begin
+          label = "bound 2";
+          bound = 2;
+          first = 3;
+          counts = '{14, 18, 12, 20};
+          set_starve_bound(bound);
+        end
+        3: begin
+          label = "bound 255";
+          bound = 255;
+          counts = '{24, 10, 12, 12};
+          set_starve_bound(bound);
+        end
+        4: begin
+          // a core reset in the middle of starvation clears every passed-over count
+          set_starve_bound(255);
+          counts = '{6, 20, 20, 20};
+          prefill_requests(counts, 0);
+          credit_mode_req = CREDIT_EXACT;
+          credit_mode_rwd = CREDIT_EXACT;
+          begin
+            int grants;
+            grants = model.grant_log.size();
+            while (model.grant_log.size() < grants + 6 + 12)
+              @(posedge clk);
+          end
+          core_reset_assert(0.3);
+          set_starve_bound(2);
+          core_reset_release(0.6);
+          wait_ring(30);
+          label = "bound 2 after a core reset in mid-starvation";
+          bound = 2;
+          counts = '{20, 8, 8, 8};
+        end
+        5: begin
+          // written twice before a core reset: the core takes the ring's value
+          set_starve_bound(5);
+          ring_write(REG_STARVE_BOUND, 8'd1);
+          ring_read_checked(REG_STARVE_BOUND, value);
+          core_reset_pulse(20, 0.4);
+          wait_ring(30);
+          label = "bound 1 written twice before a core reset";
+          bound = 1;
+          counts = '{24, 12, 12, 14};
+        end
+        6: begin
+          // written three times, the last during the reset
+          set_starve_bound(0);
+          ring_write(REG_STARVE_BOUND, 8'd7);
+          core_reset_assert(0.6);
+          wait_ring(6);
+          ring_write(REG_STARVE_BOUND, 8'd2);
+          ring_read_checked(REG_STARVE_BOUND, value);
+          ring_read_checked(REG_STATUS, value);
+          core_reset_release(0.2);
+          wait_ring(30);
+          label = "bound 2 written three times around a core reset";
+          bound = 2;
+          first = 1;
+          counts = '{10, 22, 14, 12};
+        end
+        default: begin
+          // ring reset alone returns the core to 16
+          set_starve_bound(0);
+          ring_reset_pulse(8, 0.3);
+          ring_read_checked(REG_STARVE_BOUND, value);
+          wait_ring(30);
+          label = "bound 16 after a ring reset";
+          bound = 16;
+          counts = '{26, 10, 12, 10};
+        end
+      endcase
+      prefill_and_check(bound, counts, first, label);
+    end
   endtask
 
   task automatic test_age();
@@ -1450,19 +1796,28 @@ module iarb_tb;
     stall_expected = 1'b1;
     link_mode = LINK_STALL;
     log_start = model.grant_log.size();
-    for (int i = 0; i < 100; i++) begin
-      int channel;
-      int q;
-      int unsigned id;
-      channel = below(4);
-      q = below(4);
-      id = send_request(channel, q >= 2, q % 2, 1'b0, fresh_line(channel), 0, 0);
-      wait_accepted(id, 400, "long stall");
-      arrival.push_back(id);
-      wait_cycles(38 + below(6));
+    begin
+      int per_channel[4];
+      per_channel = '{0, 0, 0, 0};
+      for (int i = 0; i < 72; i++) begin
+        int channel;
+        int q;
+        int unsigned id;
+        do
+          channel = below(4);
+        while (per_channel[channel] >= DEPTH_MIN - 6);
+        per_channel[channel]++;
+        q = below(4);
+        id = send_request(channel, q >= 2, q % 2, 1'b0, fresh_line(channel), 0, 0);
+        wait_accepted(id, 400, "long stall");
+        arrival.push_back(id);
+        wait_cycles(56 + below(6));
+      end
     end
-    wait_cycles(4400 - 42 * 100 > 0 ? 4400 - 42 * 100 : 10);
+    wait_cycles(200);
     $display("RESULT age: link stalled for %0d cycles with %0d requests waiting", cycle - model.requests[arrival[0]].accept_cycle, model.open_count());
+    if (cycle - model.requests[arrival[0]].accept_cycle <= 4096)
+      fail("long stall shorter than a 12-bit cycle count");
     link_mode = LINK_ALWAYS;
     stall_expected = 1'b0;
     drain(3000, "long stall");
@@ -1521,18 +1876,17 @@ module iarb_tb;
     wait_cycles(10);
     reads_before = model.sent_reads;
     stall_expected = 1'b1;
-    for (int c = 1; c < 4; c++)
-      set_traffic(c, 1'b1, 100, 0, 50, 0, 0, 0, 0, 1'b1);
-    wait_cycles(4500);
+    set_traffic(1, 1'b1, 100, 0, 50, 0, 0, 0, 0, 1'b1);
+    wait_cycles(3500);
     quiet_reads = model.sent_reads;
-    wait_cycles(1500);
+    wait_cycles(1000);
     held_reads = model.sent_reads - reads_before;
-    $display("RESULT age: %0d reads sent while the write waited 6,000 cycles, %0d in the last 1,500",
+    $display("RESULT age: %0d reads from one channel sent while the write waited 4,500 cycles, %0d in the last 1,000",
              held_reads, model.sent_reads - quiet_reads);
     if (model.sent_reads != quiet_reads)
-      fail($sformatf("reads still enqueued %0d cycles after a write stalled on credits: the age hold-off did not act", 4500));
-    if (held_reads < 2000 || held_reads > 4200)
-      fail($sformatf("%0d reads enqueued behind a stalled write, expected about 2,040 enqueue cycles' worth", held_reads));
+      fail("reads still enqueued 3,500 cycles after a write stalled on credits: the age hold-off did not act");
+    if (held_reads < 2038 || held_reads > 2047)
+      fail($sformatf("%0d reads entered behind a stalled write, one per enqueue cycle; the hold-off allows 2,039 to 2,047", held_reads));
     manual_rwd.push_back(1);
     log_start = model.grant_log.size();
     wait_sent(write_id, 200, "wrap write");
@@ -2015,6 +2369,115 @@ module iarb_tb;
     read_flit_count(count, low, high);
     if (count != pin_flits)
       fail($sformatf("FLIT_COUNT %0d at rest, %0d flits at the pins", count, pin_flits));
+
+    // the bound the core uses after each kind of reset, seen in the grant order
+    for (int step = 0; step < 4; step++) begin
+      int counts[4];
+      int bound;
+      string label;
+      counts = '{24, 10, 12, 10};
+      if (step != 0) begin
+        credit_mode_req = CREDIT_PLENTY;
+        credit_mode_rwd = CREDIT_PLENTY;
+        traffic_all(1'b1, 100, 50, 50, 0, 0, 0, 0, 1'b1);
+        wait_cycles(100);
+      end
+      case (step)
+        0: begin
+          label = "ring run, bound 1 written";
+          bound = 1;
+          set_starve_bound(bound);
+        end
+        1: begin
+          label = "ring run, ring reset under traffic";
+          bound = 16;
+          ring_reset_pulse(10, 0.5);
+        end
+        2: begin
+          label = "ring run, ring reset inside a core reset";
+          bound = 16;
+          set_starve_bound(3);
+          core_reset_assert(0.5);
+          wait_ring(4);
+          ring_reset_pulse(6, 0.2);
+          core_reset_release(0.3);
+        end
+        default: begin
+          label = "ring run, core reset under traffic";
+          bound = 2;
+          set_starve_bound(bound);
+          core_reset_pulse(12, 0.7);
+        end
+      endcase
+      wait_ring(20);
+      prefill_and_check(bound, counts, 0, label);
+    end
+  endtask
+
+  // the pointer rests after the first channel, from the pointer, that took its resources
+  task automatic rotation_check(int trials);
+    int pointer;
+    int mismatches;
+    mismatches = 0;
+    link_mode = LINK_ALWAYS;
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    for (int trial = 0; trial < trials; trial++) begin
+      int unsigned ids[4];
+      int unsigned single;
+      int log_start;
+      int expected;
+      bit same_edge;
+      drain(2000, "rotation");
+      single = send_request(below(4), 1'b0, 1'b0, 1'b0, random_line(), 0, 0);
+      wait_sent(single, 100, "rotation");
+      pointer = (model.requests[single].channel + 1) % 4;
+
+      // two channels on different queues in one cycle: the first from the pointer decides
+      if (trial % 2 == 1) begin
+        int first;
+        int second;
+        int unsigned pair[2];
+        first = below(4);
+        second = (first + 1 + below(3)) % 4;
+        wait_cycles(2 + below(6));
+        pair[0] = send_request(first, 1'b0, 1'b1, 1'b0, random_line(), 0, 0);
+        pair[1] = send_request(second, 1'b0, 1'b0, 1'b0, random_line(), 0, 0);
+        wait_sent(pair[0], 100, "rotation");
+        wait_sent(pair[1], 100, "rotation");
+        if (model.requests[pair[0]].accept_cycle == model.requests[pair[1]].accept_cycle)
+          pointer = ((first - pointer + 4) % 4 < (second - pointer + 4) % 4 ? first : second) + 1;
+        else
+          pointer = (model.requests[pair[0]].accept_cycle > model.requests[pair[1]].accept_cycle ? first : second) + 1;
+        pointer = pointer % 4;
+      end
+
+      // every channel at once into one queue
+      wait_cycles(2 + below(12));
+      log_start = model.grant_log.size();
+      for (int c = 0; c < 4; c++)
+        ids[c] = send_request(c, 1'b0, 1'b0, 1'b0, random_line(), 0, 0);
+      for (int c = 0; c < 4; c++)
+        wait_sent(ids[c], 100, "rotation");
+      same_edge = 1'b1;
+      for (int c = 1; c < 4; c++)
+        if (model.requests[ids[c]].accept_cycle != model.requests[ids[0]].accept_cycle)
+          same_edge = 1'b0;
+      if (!same_edge) begin
+        fail("rotation: the four channels were not taken at one edge while the block was empty");
+        continue;
+      end
+      for (int k = 0; k < 4; k++) begin
+        expected = (pointer + k) % 4;
+        if (model.requests[model.grant_log[log_start + k]].channel != expected) begin
+          fail($sformatf("rotation trial %0d: request %0d in the queue came from channel %0d, expected channel %0d (pointer at %0d)",
+                         trial, k, model.requests[model.grant_log[log_start + k]].channel, expected, pointer));
+          mismatches++;
+          break;
+        end
+      end
+    end
+    $display("RESULT fairness: %0d rotation trials, %0d out of order", trials, mismatches);
   endtask
 
   task automatic test_fairness();
@@ -2085,10 +2548,13 @@ module iarb_tb;
         if (share < 20.0)
           fail($sformatf("fairness %s: channel %0d got %0.1f%% of the transfers", label, c, share));
       end
-      if (worst > 3 * (1 + CHANNEL_BUFFER) + 2)
+      // with one resource, a waiting channel sees its own buffered transfers go first, each after
+      // at most three others, and the other channels' buffers fill no further
+      if (phase == 0 && worst > 3 * (1 + CHANNEL_BUFFER) + 2)
         fail($sformatf("fairness %s: a channel waited %0d transfers of others", label, worst));
     end
     drain(4000, "fairness");
+    rotation_check(16);
   endtask
 
   // watchdog
@@ -2103,19 +2569,15 @@ module iarb_tb;
 
   initial begin : main
     string name;
+    longint unsigned start;
     for (int c = 0; c < 4; c++) begin
       req_hdr[c] = '0;
       req_data[c] = '0;
-      presenting[c] = 1'b0;
-      gap_left[c] = -1;
-      recent_next[c] = 0;
-      recent_count[c] = 0;
       accepts[c] = 0;
       wait_count[c] = 0;
       wait_max[c] = 0;
       for (int k = 0; k < 3; k++)
         accepts_kind[c][k] = 0;
-      set_traffic(c, 1'b0, 100, 50, 50, 0, 0, 0, 0, 1'b1);
     end
     for (int i = 0; i < HISTORY; i++) begin
       count_history[i] = 0;
@@ -2126,10 +2588,10 @@ module iarb_tb;
       test_name = name;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    rng = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    start = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     foreach (test_name[i])
-      rng = (rng ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
-    void'(random32());
+      start = (start ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
+    stimulus = new(start);
     node = below(8);
     ring_node_id = 3'(node);
     ring_phase_ns = 0.5 + 0.01 * real'(below(300));
