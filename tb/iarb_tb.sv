@@ -1344,33 +1344,63 @@ module iarb_tb;
     end
   endtask
 
-  // one channel's tracker filled so that every entry in turn holds a blocked write with a same-line read behind it
-  task automatic entry_sweep(int channel, int depth);
-    int first;
-    int count;
-    first = 0;
-    while (first < depth - 1) begin
+  // all entries but one hold blocked writes; the j-th is a fence, or has a same-line read in the
+  // last entry; stepping j reaches every entry the writes occupy, in whatever order they are taken
+  task automatic entry_fill_rounds(int channel, int depth);
+    string label;
+    label = $sformatf("entry fill channel %0d", channel);
+    for (int j = 0; j < depth - 1; j++) begin
       logic [45:0] lines[$];
-      string label;
-      count = (depth - first) / 2;
-      label = $sformatf("entry sweep channel %0d entries %0d to %0d", channel, first, first + count - 1);
+      bit fence;
       drain(3000, label);
       spend_credits();
       credit_mode_req = CREDIT_PLENTY;
-      for (int i = 0; i < first; i++)
-        void'(send_request(channel, 1'b1, below(2), 1'b0, fresh_line(channel), 0, 0));
-      for (int i = 0; i < count; i++) begin
+      fence = j % 2 == 1;
+      for (int i = 0; i < depth - 1; i++) begin
         lines.push_back(fresh_line(channel));
-        void'(send_request(channel, 1'b1, below(2), 1'b0, lines[i], 0, 0));
+        void'(send_request(channel, 1'b1, below(2), fence && i == j, lines[i], 0, 0));
       end
-      for (int i = 0; i < count; i++)
-        void'(send_request(channel, 1'b0, below(2), 1'b0, lines[i], 0, 0));
-      wait_cycles(2 * (first + count) + count + 40);
+      if (!fence)
+        void'(send_request(channel, 1'b0, below(2), 1'b0, lines[j], 0, 0));
+      wait_cycles(2 * depth + 20);
       credit_mode_rwd = CREDIT_TRICKLE;
       drain(3000, label);
-      first += count;
     end
     credit_mode_rwd = CREDIT_PLENTY;
+  endtask
+
+  // one blocked write or fence and a younger request that must wait for it, round after round, so
+  // that the blocked one passes through every tracker entry whatever order entries are taken in
+  task automatic entry_rounds(int channel, int rounds);
+    string label;
+    label = $sformatf("entry rounds channel %0d", channel);
+    drain(3000, label);
+    spend_credits();
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_MANUAL;
+    manual_rwd.delete();
+    for (int round = 0; round < rounds; round++) begin
+      logic [45:0] line;
+      int unsigned older;
+      int unsigned younger;
+      bit fence;
+      for (int i = below(3); i > 0; i--)
+        void'(send_request(channel, 1'b0, below(2), 1'b0, fresh_line(channel), 0, 0));
+      fence = round % 3 == 2;
+      line = fresh_line(channel);
+      older = send_request(channel, 1'b1, below(2), fence, line, 0, 0);
+      younger = send_request(channel, 1'b0, below(2), 1'b0, fence ? fresh_line(channel) : line, 0, 0);
+      if (fence)
+        younger = send_request(channel, 1'b0, below(2), 1'b0, fresh_line(channel), 0, 0);
+      wait_accepted(younger, 100, label);
+      wait_cycles(12);
+      if (model.requests[younger].sent)
+        fail($sformatf("%s: request %0d sent before the blocked %s %0d", label, younger, fence ? "fence" : "write", older));
+      manual_rwd.push_back(1);
+      wait_sent(younger, 100, label);
+    end
+    credit_mode_rwd = CREDIT_PLENTY;
+    drain(1000, label);
   endtask
 
   // chains on one or two lines of one channel: each request waits for the one before and for nothing else
@@ -1480,8 +1510,10 @@ module iarb_tb;
       int depth;
       measure_depth(1, depth);
       $display("RESULT ordering: tracker probes done, one channel holds %0d requests", depth);
-      for (int c = 0; c < 4; c++)
-        entry_sweep(c, depth);
+      for (int c = 0; c < 4; c++) begin
+        entry_fill_rounds(c, depth);
+        entry_rounds(c, 2 * depth + 4);
+      end
     end
   endtask
 
