@@ -1,5 +1,6 @@
 source flow/settings.tcl
 file mkdir $build_dir/reports
+set stage_start [clock seconds]
 
 proc stop {message} {
     puts "FLOW STOP: $message"
@@ -71,7 +72,94 @@ proc load_stage {stage} {
     read_checked_sdc $::sdc_func
 }
 
+# slow and fast corners in one session, setup repaired at the first and hold at both
+# the kit's fast RVT XOR and XNOR cells carry arcs that their slow views lack, which the timer
+# passes by with a warning as soon as it first times the design, often inside read_sdc
+proc read_corner_libraries {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat [set ::${corner}_libs] $::macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    suppress_message STA 1122
+}
+
+# a stage behind the clock tree: port budgets count from the registers' mean clock arrival,
+# which needs the parasitics before the constraints are read, and again after their loads
+proc load_tree_stage {stage} {
+    read_corner_libraries {slow fast}
+    read_db $::build_dir/$stage.odb
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_dont_use $::dont_use_cells
+    unset_dont_use $::delay_cells
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+    read_checked_sdc $::sdc_func
+    estimate_parasitics -placement
+}
+
 proc save_stage {stage} {
     write_db $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def
+}
+
+proc check_legal {stage} {
+    set report $::build_dir/reports/${stage}_check_placement.rpt
+    if {[catch {check_placement -verbose -report_file_name $report} message]} {
+        stop "$stage: the placement is not legal: $message"
+    }
+}
+
+proc read_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# markers in a report of the router's checker
+proc route_violations {report} {
+    llength [regexp -all -inline -line {^\s*violation type:} [read_text $report]]
+}
+
+proc last_number {command} {
+    with_output_to_variable text { uplevel #0 $command }
+    lindex [regexp -all -inline {[-+]?[0-9]+(?:\.[0-9]+)?} $text] end
+}
+
+# clock arrival and skew at each corner
+proc report_clock_tree {stage} {
+    set out [open $::build_dir/reports/${stage}_clocks.rpt w]
+    foreach scene {slow fast} {
+        with_output_to_variable latency { report_clock_latency -scenes $scene -digits 1 }
+        with_output_to_variable skew { report_clock_skew -scenes $scene -digits 1 }
+        puts $out "corner $scene\n$latency\n$skew"
+    }
+    close $out
+}
+
+# paths, limits and the stage's figures; setup at the slow corner, hold at either
+proc report_stage {stage {extra {}}} {
+    set prefix $::build_dir/reports/$stage
+    report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > ${prefix}_setup.rpt
+    report_checks -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > ${prefix}_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_limits.rpt
+    set figures [list \
+        stage $stage \
+        setup_wns_ps [last_number {report_worst_slack -max -digits 1}] \
+        setup_tns_ps [last_number {report_tns -digits 1}] \
+        hold_wns_ps [last_number {report_worst_slack -min -digits 1}]]
+    with_output_to_variable area { report_design_area }
+    regexp {area\s+([0-9.]+)\s+\S+\s+([0-9.]+)%} $area -> design_area utilization
+    lappend figures area_um2 $design_area utilization_pct $utilization instances [llength [[ord::get_db_block] getInsts]]
+    lappend figures {*}$extra seconds [expr {[clock seconds] - $::stage_start}]
+    set out [open ${prefix}_summary.rpt w]
+    foreach {key value} $figures {
+        puts $out [format "%-34s %s" $key $value]
+    }
+    close $out
+    puts [read_text ${prefix}_summary.rpt]
 }

@@ -16,6 +16,17 @@ foreach vt {LVT RVT SLVT} {
 }
 set macro_libs [list $platform_dir/lib/NLDM/fakeregfile_64x64.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib]
 
+# fast and typical corners, for hold repair and the timing views
+# the kit ships two fast RVT SIMPLE libraries, and the older one matches the other groups
+foreach {corner name} {fast FF typical TT} {
+    set ${corner}_libs {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            lappend ${corner}_libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${name}_nldm_*.lib*]] 0]
+        }
+    }
+}
+
 # floorplan
 set utilization 0.48
 set aspect_ratio 1.8
@@ -55,3 +66,26 @@ set tap_distance 25
 # placement
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# clock tree
+set clock_wire_layer M5
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# port buffers, set in from the pins by at most the reach in um
+set input_port_buffer HB4xp67_ASAP7_75t_L
+set output_port_buffer BUFx3_ASAP7_75t_L
+set port_buffer_reach 8.0
+
+# hold margins in ps, where the platform's bar on *xp* cells is lifted for its delay cells
+set hold_margin 10
+set routed_hold_margin 5
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing, tracks held back for the detailed router: the platform's quarter on the vertical
+# layers, a tenth on the horizontal ones, which the input wires of the north strip fill
+set routing_adjustments {M2 0.10 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
