@@ -1,0 +1,56 @@
+source flow/common.tcl
+
+load_tree_stage 8_cts
+set block [ord::get_db_block]
+set prefix $build_dir/reports/9_global_route
+
+# tracks held back on each layer for the detailed router's vias and pin access
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+run_hook global_route
+
+with_output_to_variable routing { global_route -congestion_report_file ${prefix}_congestion.rpt -verbose }
+puts $routing
+set out [open ${prefix}_first.rpt w]
+puts $out $routing
+close $out
+
+# repair on the global routes, each change routed again
+estimate_parasitics -global_routing
+set before_setup [last_number {report_worst_slack -max -digits 1}]
+set before_hold [last_number {report_worst_slack -min -digits 1}]
+set before [llength [$block getInsts]]
+global_route -start_incremental
+repair_design
+repair_timing -setup
+set after_setup [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [$block getInsts]] - $after_setup}]
+detailed_placement
+global_connect
+with_output_to_variable routing { global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt -verbose }
+puts $routing
+set out [open ${prefix}_final.rpt w]
+puts $out $routing
+close $out
+estimate_parasitics -global_routing
+check_legal 9_global_route
+check_supplies 9_global_route
+
+# overflow of the final routes, from the router's congestion table
+set table [string range $routing [string first "Final congestion report" $routing] end]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $table -> usage overflow_h overflow_v overflow]} {
+    stop "the global route printed no congestion table"
+}
+report_clock_tree 9_global_route
+report_stage 9_global_route [list \
+    setup_wns_before_repair_ps $before_setup hold_wns_before_repair_ps $before_hold \
+    design_and_setup_cells [expr {$after_setup - $before}] hold_cells $hold_cells \
+    routing_usage_pct $usage overflow $overflow]
+if {$overflow > 0} {
+    write_db ${prefix}_overflow.odb
+    write_def ${prefix}_overflow.def
+    stop "the global route ends with $overflow tracks of overflow, see ${prefix}_congestion.rpt"
+}
+save_stage 9_global_route
