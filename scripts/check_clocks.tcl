@@ -1,0 +1,195 @@
+source flow/settings.tcl
+
+set def $::env(CHECK_DEF)
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+set report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : ""}]
+
+# the kit's window around the mean arrival, 5% of the period or 30 ps, whichever is wider
+set window_share 0.05
+set window_least 30.0
+set narrowed [expr {[info exists ::env(CHECK_WINDOW_PS)] ? $::env(CHECK_WINDOW_PS) : ""}]
+set slew_limit 60.0
+
+set failures {}
+set lines {}
+proc judge {ok message} {
+    if {!$ok} { lappend ::failures $message }
+}
+proc say {message} {
+    lappend ::lines $message
+    puts $message
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $def
+foreach lib [concat [set ${corner}_libs] $macro_libs] {
+    read_liberty $lib
+}
+set block [ord::get_db_block]
+
+# routed wires are extracted, a placement gets estimates
+set routed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    close [file tempfile spef check_clocks.spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+} else {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+# registers under a clock gate, found through the gate's buffers
+set gated {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                set output [$load findITerm Y]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                } else {
+                    dict set gated [$load getName] 1
+                }
+            }
+        }
+        set nets $next
+    }
+}
+
+# registers on a path from an input or to an output, clock ports aside
+set clock_ports [get_ports {clk ring_clk}]
+set inputs {}
+foreach port [all_inputs] {
+    if {[lsearch -exact $clock_ports $port] < 0} { lappend inputs $port }
+}
+set port_registers {}
+proc mark_registers {pins} {
+    foreach pin $pins {
+        if {![get_property $pin is_port]} { dict set ::port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1 }
+    }
+}
+set paths [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+mark_registers [lmap path $paths { get_property $path endpoint }]
+set paths [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+mark_registers [lmap path $paths { get_property $path startpoint }]
+
+# arrival of each register's clock edge, midway between its early and late arrival
+set arrivals {}
+set macro_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    set arrival [expr {($late + $early) / 2.0}]
+    if {[[$inst getMaster] isBlock]} {
+        dict lappend macro_pins $clock [list [get_full_name $pin] $arrival]
+        continue
+    }
+    dict lappend arrivals $clock [list [get_full_name $pin] $arrival [get_property $pin slew_max_rise] [$inst getName]]
+}
+
+say "clock arrivals at the $corner corner, [expr {$routed ? "extracted" : "estimated"}] wires, in ps"
+foreach clock [lsort [dict keys $arrivals]] {
+    set sinks [dict get $arrivals $clock]
+    set period [get_property [get_clocks $clock] period]
+    set window [expr {max($window_share * $period, $window_least)}]
+    if {$narrowed ne ""} { set window [expr {min($window, $narrowed)}] }
+
+    set total 0.0
+    set gated_total 0.0
+    set gated_count 0
+    set low ""
+    set high ""
+    set slew 0.0
+    foreach sink $sinks {
+        lassign $sink pin arrival pin_slew cell
+        set total [expr {$total + $arrival}]
+        if {[dict exists $gated $cell]} {
+            set gated_total [expr {$gated_total + $arrival}]
+            incr gated_count
+        }
+        if {$low eq "" || $arrival < $low} { set low $arrival }
+        if {$high eq "" || $arrival > $high} { set high $arrival }
+        set slew [expr {max($slew, $pin_slew)}]
+    }
+    set count [llength $sinks]
+    set mean [expr {$total / $count}]
+    set free_count [expr {$count - $gated_count}]
+    set free_mean [expr {$free_count ? ($total - $gated_total) / $free_count : 0.0}]
+    set gated_mean [expr {$gated_count ? $gated_total / $gated_count : $free_mean}]
+
+    set worst 0.0
+    set worst_pin ""
+    set port_count 0
+    set outside 0
+    foreach sink $sinks {
+        lassign $sink pin arrival pin_slew cell
+        if {![dict exists $port_registers $cell]} continue
+        incr port_count
+        set off [expr {abs($arrival - $mean)}]
+        if {$off > $window} { incr outside }
+        if {$off > $worst} {
+            set worst $off
+            set worst_pin $pin
+        }
+    }
+
+    say [format "%-8s %6d registers, insertion mean %.1f, range %.1f to %.1f, skew %.1f, largest clock pin slew %.1f" \
+        $clock $count $mean $low $high [expr {$high - $low}] $slew]
+    say [format "%-8s gated %d registers at %.1f, free %d at %.1f" $clock $gated_count $gated_mean $free_count $free_mean]
+    say [format "%-8s %6d port registers, farthest %.1f from the mean (%s), window %.1f, %d outside" \
+        $clock $port_count $worst $worst_pin $window $outside]
+    if {[dict exists $macro_pins $clock]} {
+        set macro_low ""
+        set macro_high ""
+        foreach entry [dict get $macro_pins $clock] {
+            set arrival [lindex $entry 1]
+            if {$macro_low eq "" || $arrival < $macro_low} { set macro_low $arrival }
+            if {$macro_high eq "" || $arrival > $macro_high} { set macro_high $arrival }
+        }
+        say [format "%-8s %6d macro clock pins at %.1f to %.1f" $clock [llength [dict get $macro_pins $clock]] $macro_low $macro_high]
+    }
+    judge [expr {$port_count > 0}] "$clock reaches no port register"
+    judge [expr {$outside == 0}] [format "%s: %d port registers lie more than %.1f ps from the mean, farthest %s at %.1f" $clock $outside $window $worst_pin $worst]
+    if {$corner eq "typical"} {
+        judge [expr {$slew <= $slew_limit}] [format "%s: clock pin slew %.1f ps over %.0f ps" $clock $slew $slew_limit]
+    }
+}
+judge [expr {[dict size $arrivals] == 2}] "[dict size $arrivals] clocks reach registers, 2 expected"
+
+foreach failure $failures {
+    say "FAIL $failure"
+}
+if {$report ne ""} {
+    set out [open $report w]
+    puts $out [join $lines \n]
+    close $out
+}
+if {[llength $failures]} {
+    exit 1
+}
+puts "clock check passed at the $corner corner"
