@@ -47,6 +47,77 @@ check_floorplan_bad: scripts/check_floorplan.tcl tests/cases/floorplan_bad.def
 	if CHECK_DEF=tests/cases/floorplan_bad.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed the bad case"; exit 1; fi
 
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/8_cts.odb: flow/8_cts.tcl $(FLOW_BUILD)/7_detail_place.odb
+	$(PNR) -log $(FLOW_LOGS)/8_cts.log flow/8_cts.tcl
+
+$(FLOW_BUILD)/9_global_route.odb: flow/9_global_route.tcl $(FLOW_BUILD)/8_cts.odb
+	$(PNR) -log $(FLOW_LOGS)/9_global_route.log flow/9_global_route.tcl
+
+$(FLOW_BUILD)/10_detail_route.odb: flow/10_detail_route.tcl $(FLOW_BUILD)/9_global_route.odb
+	$(PNR) -log $(FLOW_LOGS)/10_detail_route.log flow/10_detail_route.tcl
+
+$(FLOW_BUILD)/11_fill.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: flow/11_fill.tcl $(FLOW_BUILD)/10_detail_route.odb
+	$(PNR) -log $(FLOW_LOGS)/11_fill.log flow/11_fill.tcl
+
+$(FLOW_BUILD)/reports/run_record.rpt: flow/final_report.tcl $(FLOW_BUILD)/final.odb
+	$(PNR) -log $(FLOW_LOGS)/final_report.log flow/final_report.tcl
+
+# cell density and the router's overflow gcells of the global route
+$(FLOW_BUILD)/9_global_route.png: flow/congestion_map.py $(FLOW_BUILD)/9_global_route.odb
+	python3 flow/congestion_map.py $(FLOW_BUILD)/9_global_route.def $(FLOW_BUILD)/reports/9_global_route_congestion.rpt $@ \
+	    $(CELL_LEFS) $(MACRO_LEFS)
+
+$(FLOW_BUILD)/final.png: flow/picture.tcl $(FLOW_BUILD)/final.def
+	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/final_picture.log flow/picture.tcl
+
+# the register files have no layout and stay empty cells
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(FLOW_BUILD)/final.gds: scripts/merge_gds.py $(FLOW_BUILD)/final.def
+	$(GDS_PYTHON) scripts/merge_gds.py --def $(FLOW_BUILD)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(CELL_GDS) --empty 'fakeregfile_.*' --out $@
+
+# skew and insertion delay at the port registers, at each corner
+CHECK_CORNERS = slow typical fast
+check_clocks: $(FLOW_BUILD)/final.def scripts/check_clocks.tcl
+	for corner in $(CHECK_CORNERS); do \
+	    CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_CORNER=$$corner CHECK_REPORT=$(FLOW_BUILD)/reports/check_clocks_$$corner.rpt \
+	        $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/check_clocks_$$corner.log scripts/check_clocks.tcl || exit 1; \
+	done
+
+# the same check with its window narrowed to 1 ps must fail
+check_clocks_bad: $(FLOW_BUILD)/final.def scripts/check_clocks.tcl
+	if CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_CORNER=slow CHECK_WINDOW_PS=1 \
+	    $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/check_clocks_bad.log scripts/check_clocks.tcl; then \
+	    echo "check_clocks passed a 1 ps window"; exit 1; fi
+
+# hand-off views, a session for each corner
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS = slow typical fast
+handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -log $(FLOW_LOGS)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/iarb.gds
+
+.PHONY: cts global_route detail_route fill final_report route_picture final_picture final_gds flow_route check_clocks check_clocks_bad handoff
+cts: $(FLOW_BUILD)/8_cts.odb
+global_route: $(FLOW_BUILD)/9_global_route.odb
+detail_route: $(FLOW_BUILD)/10_detail_route.odb
+fill: $(FLOW_BUILD)/11_fill.odb
+final_report: $(FLOW_BUILD)/reports/run_record.rpt
+route_picture: $(FLOW_BUILD)/9_global_route.png
+final_picture: $(FLOW_BUILD)/final.png
+final_gds: $(FLOW_BUILD)/final.gds
+flow_route: final_report route_picture final_picture final_gds
+
 .PHONY: floorplan pins macros grid taps_scan global_place detail_place place_report place_picture flow_ci flow_place check_floorplan check_floorplan_bad
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pins: $(FLOW_BUILD)/2_pins.odb
