@@ -43,7 +43,7 @@ docs:
 
 # sign-off groups that need only the sources
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # constraints and taps on the placed design
 ci-early: $(FLOW_BUILD)/7_detail_place.odb

@@ -5,7 +5,7 @@ The plan of iarb was reviewed before design work by reviewers who had no
 part in it, each working concrete cases through it. Every finding below
 was checked against the plan, and the plan was changed. A second review
 of the plan later gave four more cases (SR-1 to SR-4), which were fixed in
-the same way. Testbench runs are described by what they do.
+the same way. Each testbench run is named by its plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ the same way. Testbench runs are described by what they do.
      - high
      - A data buffer at the packer, refilled from its registered
        occupancy and never from flit_ready (three entries, see SR-3).
-     - bench run: all-write traffic with flit_ready low one cycle in two,
+     - bench ``+test=flit_rate`` and ``+test=workload``: all-write traffic with flit_ready low one cycle in two,
        and the workload's flit rate
    * - DR-02
      - A write then a read of one line on one channel. The port register
@@ -36,7 +36,7 @@ the same way. Testbench runs are described by what they do.
      - The header field of a port register loads only on a transfer that
        carries a header. The write's header and its pool line stay in the
        channel until beat 1 enters.
-     - bench run: same-line write then read, with a random beat 1 header
+     - bench ``+test=ordering``: same-line write then read, with a random beat 1 header
        field
    * - DR-03
      - Req credits at 0 and 32 TC0 reads from each channel. The trackers
@@ -46,7 +46,7 @@ the same way. Testbench runs are described by what they do.
      - A queue entry or pool line is taken only where one is free, and the
        channel otherwise holds its transfer and drops ready. The in-flight
        bound is the smallest of the three limits.
-     - bench run: credits withheld until every queue and the pool are
+     - bench ``+test=fill``: credits withheld until every queue and the pool are
        full
    * - DR-04
      - STARVE_BOUND = 1 with all four heads eligible. The two read queues
@@ -55,7 +55,7 @@ the same way. Testbench runs are described by what they do.
      - high
      - Among starved heads the one passed over longest wins, the lower
        queue on a tie, so no head waits more than B + 3 grants.
-     - bench run: bounds 0, 1, 2 and 255, asserting the wait bound
+     - bench ``+test=starve``: bounds 0, 1, 2 and 255, asserting the wait bound
    * - DR-05
      - The link returns credits in the first cycles after rst_n rises,
        while the synchronizer still holds the core in reset. They are
@@ -63,7 +63,7 @@ the same way. Testbench runs are described by what they do.
      - high
      - A new output crd_ready, 1 from the first edge at which the core
        counts credits. Returns while it is 0 are dropped.
-     - bench run: credits returned in the first cycle crd_ready is 1, and
+     - bench ``+test=credits``: credits returned in the first cycle crd_ready is 1, and
        returns while it is 0
    * - DR-06
      - A core reset between a write's two beats leaves the bridge offering
@@ -73,7 +73,7 @@ the same way. Testbench runs are described by what they do.
      - rst_n resets the root port's whole core domain. The bridge's
        request side and the link's flit and credit side are reset with
        the block, and transfers in flight are dropped on both sides.
-     - bench run: core reset in mid-traffic, between beats and between a
+     - bench ``+test=core_reset``: core reset in mid-traffic, between beats and between a
        header flit and its data flits
    * - DR-07
      - The ring writes STARVE_BOUND twice, so the toggle ends where it
@@ -84,7 +84,7 @@ the same way. Testbench runs are described by what they do.
      - The core reset, synchronized into ring_clk on a path of its own,
        drives STATUS bit 0 and resets the ring side of both crossings, and
        on its release the ring sends the configuration again.
-     - bench run: STARVE_BOUND written an even and an odd number of times
+     - bench ``+test=starve`` and ``+test=ring``: STARVE_BOUND written an even and an odd number of times
        before a core reset, then the bound checked by its effect
    * - DR-08
      - A node's ring reset ends between the two bytes of a frame. It takes
@@ -95,7 +95,7 @@ the same way. Testbench runs are described by what they do.
        between frames. A node that leaves reset, or sees a frame of other
        than two bytes, takes and forwards nothing until the next idle
        cycle.
-     - bench run: ring reset released in mid-frame, and frames of one and
+     - bench ``+test=ring``: ring reset released in mid-frame, and frames of one and
        of three bytes
    * - DR-09
      - With 12-bit cycle stamps and the link stalled for 3,000 cycles,
@@ -103,7 +103,7 @@ the same way. Testbench runs are described by what they do.
      - medium
      - The stamp advances only in cycles with an enqueue (completed by the
        hold-off of SR-1).
-     - bench run: link stalled for over 4,096 cycles, then the grant order
+     - bench ``+test=age``: link stalled for over 4,096 cycles, then the grant order
        checked
    * - DR-10
      - rst_n falls just after an edge. reqN_ready is a flop with a
@@ -114,15 +114,16 @@ the same way. Testbench runs are described by what they do.
      - Each handshake output is gated at its port by the asynchronously
        asserting synchronizer output, and the synchronized reset is ORed
        into every clock-gate enable.
-     - bench assertion that no handshake completes while either reset is
-       asserted, with a reset during a flit_ready stall
+     - bench assertion in every run that no handshake completes while
+       either reset is asserted, and ``+test=core_reset`` with a reset
+       during a flit_ready stall
    * - DR-11
      - With two head-buffer entries refilled from registered occupancy,
        one queue issues only every other cycle, so a one-class workload
        sends half a flit per cycle.
      - medium
      - The head buffer has three entries.
-     - bench run: one class only, measuring the flit rate
+     - bench ``+test=flit_rate``: one class only, measuring the flit rate
    * - DR-12
      - Cells counted at synthesis miss the pin buffers, repeaters and
        clock buffers, so a TRACKER_DEPTH set from the synthesis count
@@ -130,7 +131,7 @@ the same way. Testbench runs are described by what they do.
      - medium
      - TRACKER_DEPTH is set from the placed cell count of a trial
        placement, and the outline is frozen from the placed area.
-     - sizing run record in runs/
+     - the sizing runs P2 to P4 (runs/sizing.rst): depth 31 placed 50,400 cells
    * - SR-1
      - The stamp counts enqueue cycles, so the in-flight bound does not
        bound stamp distances. A write waits at its queue head without an
@@ -141,7 +142,7 @@ the same way. Testbench runs are described by what they do.
      - high
      - Enqueues are held while the counter is 2,040 or more ahead of the
        oldest queue head, which keeps every compared pair within 2,047.
-     - bench run: long RwD credit stall under read traffic with B = 0,
+     - bench ``+test=age``: long RwD credit stall under read traffic with B = 0,
        checking that the write is the next grant once a credit returns
    * - SR-2
      - The enqueue had no rule for channels that compete for one queue.
@@ -152,7 +153,7 @@ the same way. Testbench runs are described by what they do.
      - One rotating priority pointer over the channels serves every
        resource, so a channel with room waits for at most three transfers
        of other channels.
-     - bench run: continuous traffic from all four channels to one queue,
+     - bench ``+test=fairness``: continuous traffic from all four channels to one queue,
        checking that every channel is served within the bound
    * - SR-3
      - A slot of a two-entry data buffer is read, filled and emptied over
@@ -161,7 +162,7 @@ the same way. Testbench runs are described by what they do.
      - high
      - The data buffer has three entries, and one more for each station
        added to the pool read loop.
-     - bench run: write-only traffic, and again after a link stall,
+     - bench ``+test=flit_rate``: write-only traffic, and again after a link stall,
        measuring one flit per cycle
    * - SR-4
      - The 32-bit flit count is read one byte per frame while flits keep
@@ -171,7 +172,7 @@ the same way. Testbench runs are described by what they do.
      - A read of FLIT_COUNT0 copies the upper three bytes into a holding
        register, which the reads of FLIT_COUNT1 to 3 return. The read
        order is specified.
-     - bench run: the count read byte 0 first while traffic carries
+     - bench ``+test=ring``: the count read byte 0 first while traffic carries
        across a byte boundary
 
 The budget review also found the area, pin and track counts, port
