@@ -44,7 +44,7 @@ Units
        header and its pool line, reqN_ready
    * - tracker
      - u_trk0 to u_trk3
-     - TRACKER_DEPTH entries (hash, write, tc, fence, valid) and the
+     - TRACKER_DEPTH entries (hash, write, fence, valid) and the
        TRACKER_DEPTH x TRACKER_DEPTH conflict matrix of one channel
    * - enqueue
      - u_enq
@@ -63,7 +63,8 @@ Units
      - oldest eligible head, starvation bound, Req and RwD credits
    * - packer
      - u_pack
-     - open flit, three-entry data buffer, flit register, data flit order
+     - open flit, line queue, three-entry data buffer, flit register,
+       data flit order, flit count
    * - ring
      - u_ring
      - ring node and registers on ring_clk
@@ -75,17 +76,54 @@ Units
      - u_rst_core, u_rst_ring
      - reset synchronizers of the two domains
 
-The tracker hashes the 46-bit line to 12 bits by XOR folding. When a
+Ingress
+~~~~~~~
+
+The port register takes a transfer from the pins, or from the skid
+register when it was held in the cycle before. reqN_ready is 1 while the
+skid register is empty. The header field of the port register loads only
+on a transfer that carries a header, so the beat 1 of a write keeps the
+header of its beat 0 there, and the pool line allocated with beat 0 is
+held beside it until beat 1 enqueues. The beat of a read is never stored.
+
+Tracker
+~~~~~~~
+
+The tracker hashes the 46-bit line to 12 bits by XOR folding. Each entry
+holds the hash, the write and fence bits and a valid bit. The traffic
+class is not kept, because the conflict rule does not use it. When a
 request enters, its row of the conflict matrix is written in the cycle
 after the port register. Bit j of row i is set when entry j is valid, is
-not being granted in that cycle, and either the hashes match with one of
+not being released in that cycle, and either the hashes match with one of
 the two a write, or either is a fence. An entry is ready when its row is
-zero. A grant clears the entry's column in every row and frees the entry.
-The new entry's hash fans out to all TRACKER_DEPTH comparators in that
-one cycle, so each tracker sits under its own channel's pins, next to the
-port register that drives it.
+zero. The new entry's hash fans out to all TRACKER_DEPTH comparators in
+that one cycle, so each tracker sits under its own channel's pins, next to
+the port register that drives it.
 
-A class queue entry is 128 bits.
+A grant reaches the tracker from the grant register. In the first cycle
+that a grant sits there, its entry is being released, and at the next edge
+the entry is freed and its column is cleared in every row. The clear acts
+only on rows that were already valid, and a row written at that edge keeps
+the value computed for it, which already leaves the released entry out. A
+request whose conflicting predecessor was granted in the previous cycle is
+therefore not yet eligible, and a dependent entry is granted two cycles
+after the entry it waits on at the earliest. This is the timing of the
+late-release run of the protocol models.
+
+The next free entry is the lowest free one, chosen a cycle ahead together
+with the tracker's room bit. A released entry can be taken from the cycle
+after its release, never in the same cycle.
+
+A fence is normally a read with the fence bit set, which is how the
+protocol models take it. A write with the fence bit is ordered as a fence
+and is queued and credited as a write.
+
+Class queues and enqueue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A class queue entry is 128 bits. Its tracker index takes the top field,
+so its width follows TRACKER_DEPTH, 5 bits up to a depth of 32 and 6 bits
+above it.
 
 ========= ======== ==========================================
 Bits      Field    Use
@@ -97,6 +135,60 @@ Bits      Field    Use
 121:117   index    tracker entry (122:117 above depth 32)
 127:122   spare    (127:123 above depth 32)
 ========= ======== ==========================================
+
+A queue takes an entry while its two macros hold fewer than 64 entries.
+Its head buffer holds three more, so a queue holds 67 requests. Entries
+that enter in the same cycle share a stamp. u_enq serves the queues, the
+two pool halves and the line allocator with one rotating pointer over the
+channels, as the interface describes, and the age hold-off is described
+below under `Age stamp and hold-off`_.
+
+Data pool
+~~~~~~~~~
+
+The free list gives a new write the lowest free line, chosen a cycle ahead
+so that beat 0 is written at an address that is already in a register.
+The release of a line comes from the packer through a register, so the
+free list sees a line one cycle after its data flit is sent, and a beat 0
+that waits on a full pool can take that line at the second edge after the
+flit is sent.
+
+Arbiter
+~~~~~~~
+
+Queue heads are compared in pairs by the wrap-aware difference of their
+stamps. On equal stamps, which belong to entries enqueued in the same
+cycle, the lower queue number wins. Starved heads are compared by their
+passed-over counters, the lower queue number first on equal counts. A
+passed-over counter advances in each cycle in which its head is eligible
+and another head is granted, which with one grant per cycle is the same
+as counting the grants of other heads. A new STARVE_BOUND from the
+crossing is used from the edge that loads it, against counters that keep
+their counts.
+
+Returned credits are captured in a register and added to the counters one
+cycle later, so a credit returned in one cycle can be spent by a grant two
+cycles later. The packer has room while the headers in the open flit and
+a grant waiting in the grant register are at most four together.
+
+Packer
+~~~~~~
+
+The open flit collects up to four headers in grant order. A grant moves
+from the grant register into the open flit, or straight into the flit
+register together with the open headers when a header flit is loaded. A
+grant that finds the open flit full waits in the grant register.
+
+A write's header may be sent before its line is read from the pool. Its
+data flit still follows the header flit in header order, with no other
+flit between them, and when the next data flit is not ready, flit_valid is
+0 for that cycle. The pool read of a granted write is issued from the
+grant register when no earlier read waits, and otherwise from a line
+queue of eight entries, always in grant order and from the data buffer's
+registered occupancy. When the data buffer is empty, the line read from
+the pool goes straight into the flit register. The flit count is
+incremented one cycle after a flit is sent, which keeps flit_ready off
+its carry chain.
 
 Pipeline and read latency
 -------------------------
@@ -119,8 +211,8 @@ Edge Register loaded                   Place
 
 This gives 6 against the specification's limit of 7 for an uncontended
 read. The seventh cycle is kept for one pipeline station, to be spent only
-where the routed bus plan shows a segment over its wire share. The first
-bus plan shows none.
+where the routed bus plan shows a segment over its wire share. The placed
+design shows none.
 
 Sizes and margins
 -----------------
@@ -138,7 +230,10 @@ Requests waiting for a grant are bounded by the smallest of three limits:
   beat 1 has not yet arrived.
 
 A transfer that meets a full limit stays in its port register, and
-reqN_ready falls once the skid register behind it is full.
+reqN_ready falls once the skid register behind it is full. At depth 31 the
+trackers are the tighter limit for writes too. When RwD credits are
+withheld, each channel holds 31 writes in its tracker and the beat 0 of
+one more write in a pool line, which together take exactly the 128 lines.
 
 Age stamp and hold-off
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -149,23 +244,30 @@ at a queue head without an RwD credit while reads enter and leave on Req
 credits in every cycle. Its stamp then falls behind the counter by one for
 each enqueue cycle.
 
-The hold-off restores the bound. Enqueues are held while the counter is
-2,040 or more ahead of the oldest queue head, so no stamp in the queues is
-ever more than 2,047 behind the counter, and the wrap-aware comparison of
-12-bit stamps (exact for distances up to 2,047) is always right. The seven
-counts between 2,040 and 2,047 are the margin for the registered hold-off
-decision, which may let a few more enqueue cycles pass once the threshold
-is reached, and for a head that is briefly not visible while its head
-buffer refills.
+The hold-off restores the bound. Transfers that write a class queue
+(reads, fences and the beat 1 of a write) are held while the counter is
+2,040 or more ahead of the oldest queue head. A write's beat 0 writes only
+the pool and is never held. The decision is a register, set from the
+counter's next value, so the counter stops exactly 2,040 ahead of the
+oldest head in view. The testbench counts 2,039 reads let in behind a
+write held by a long RwD credit stall. The register can also hold
+transfers for one cycle after the oldest head is granted.
 
-The width of 12 bits keeps the hold-off out of normal traffic. With credits
-flowing and the link ready, a request waits behind the other queued
-requests, of which there are at most 4 x 67 = 268, so its stamp falls a
-few hundred behind the counter at most. A stall of the link stops
-the enqueues once the queues are full, so the counter stops too. Only a
-credit stall of one kind under traffic of the other kind reaches 2,040,
-which is over seven times the normal distance. The 12-bit stamp fits in
-the 128-bit entry beside the header, line, channel and index, with bits to
+The decision compares the counter with the heads held in the head
+buffers. An entry on its way from a macro to an empty head buffer is out
+of view for at most two cycles, and the counts from 2,041 to 2,047 cover
+the counter's advance in that time. No stamp in the queues is therefore
+ever more than 2,047 behind the counter, and the wrap-aware comparison of
+12-bit stamps (exact for distances up to 2,047) is always right.
+
+The width of 12 bits keeps the hold-off out of normal traffic. With
+credits flowing and the link ready, a request waits behind the other
+queued requests, of which there are at most 4 x 31 - 1 = 123 at the chosen
+depth, so its stamp falls a few hundred behind the counter at most. A
+stall of the link stops the enqueues once the trackers or queues are
+full, so the counter stops too. Only a credit stall of one kind under
+traffic of the other kind reaches 2,040. The 12-bit stamp fits in the
+128-bit entry beside the header, line, channel and index, with bits to
 spare.
 
 Head buffer and data buffer
@@ -224,10 +326,11 @@ Wire share
 No station-to-station segment may spend more than 60% of the period in
 wire and repeaters, which is 0.6 x 1,176 ps = 706 ps. The rest of the
 period holds the clock-to-output time, the logic (or a macro's 218 ps read
-access), the setup time and the 35 ps uncertainty. The bus plan estimates
+access), the setup time and the 35 ps uncertainty. The bus plan estimated
 174 ps for the worst segment, the header enqueue from channel 0 to queue
-3. This is an estimate from the layer RC and the repeater tables, to be
-replaced by the routed figures.
+3. On the placed design at depth 31 the same bus is still the worst, at
+516 ps (43.9% of the period), and every segment is within the limit. The
+routed design has not yet been checked against the plan.
 
 Clocks, resets and modes
 ------------------------
@@ -249,23 +352,75 @@ asynchronously and released through a two-stage synchronizer on its own
 clock. Every other register that needs a reset value takes the
 synchronized reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. The synchronizer flops are therefore the only flops
-with an asynchronous reset, and they stay out of the scan chains. Each handshake output is gated at its
-port by its domain's synchronizer output, so it falls as soon as the reset
-asserts, and the synchronized reset is ORed into every clock-gate enable
-so that gated registers see their reset too.
-
-The core reset is also synchronized into ring_clk on a path of its own. It
-drives STATUS bit 0, resets the ring side of both crossings, and on its
-release the ring side sends the current STARVE_BOUND again. The two
-crossings are toggle handshakes. The sender holds the data and flips a
-toggle, and the receiver takes the data once the toggle has passed its two
-synchronizer stages. Configuration (STARVE_BOUND) goes to the core and
-status (the two overflow bits and the flit count) comes back. Apart from
-the resets, no other signal crosses between the clocks, and each crossing
-has a maximum delay bound in the constraints.
+with an asynchronous reset, and they stay out of the scan chains. Each
+handshake output is gated at its port by its domain's synchronizer
+output, so it falls as soon as the reset asserts, and the synchronized
+reset is ORed into every clock-gate enable so that gated registers see
+their reset too.
 
 The modes are func and shift. In shift, scan_en is 1, both clocks run at
 100 MHz and both resets are held inactive.
+
+Ring and crossings
+------------------
+
+Ring node
+~~~~~~~~~
+
+The node registers each incoming byte and judges it one cycle later
+against the raw input of the next cycle. A command byte is forwarded when
+a byte follows it, and a data byte when an idle cycle follows it. A frame
+of one byte is therefore not forwarded, and of a frame of three or more
+bytes only the command byte is forwarded. An access is performed at the
+edge after the data byte is sampled, while the output register still
+holds the command byte, and only when an idle cycle follows. A reset, or
+a frame of three or more bytes, sets a skip flag that blocks forwarding
+until an idle cycle is seen at the raw input. Because the input register
+reads idle for one cycle after the reset whatever the ring carries, only
+an idle cycle sampled after the synchronized release re-arms the node.
+The testbench finds a frame whose command byte is sampled at the fourth
+ring_clk edge after ring_rst_n rises already answered, and one at the
+third dropped. The interface guarantees the fifth, which leaves an edge
+for the synchronizer.
+
+Crossings
+~~~~~~~~~
+
+The two crossings are toggle handshakes. The sender holds the data and
+flips a toggle, and the receiver takes the data once the toggle has
+passed its two synchronizer stages and flips an acknowledge back.
+Configuration (STARVE_BOUND) goes to the core and status (the two
+overflow bits and the flit count) comes back. Apart from the resets, no
+other signal crosses between the clocks, and each crossing has a maximum
+delay bound in the constraints.
+
+The core reset is also synchronized into ring_clk on a path of its own.
+It drives STATUS bit 0 and resets the ring side of both crossings, whose
+core side the core reset clears directly. A ring reset never resets
+either crossing, so the toggles on the two sides stay paired.
+
+The ring side sends STARVE_BOUND whenever the register differs from the
+value last sent and no transfer is in flight, once when the core reset
+ends, and never during a ring reset. A value written while a transfer is
+in flight goes out when the acknowledge returns, so the last value
+written always reaches the core. Through a ring reset the core keeps its
+old bound, and after the release it takes 16 as a change from the value
+last sent. The core side loads the value at the first edge after its
+synchronized toggle changes, and the arbiter uses it from that edge on.
+
+The core side sends a snapshot of the overflow bits and the flit count
+each time the previous one is acknowledged. The ring side's copies are
+cleared by the core reset in the ring domain, which takes effect at the
+next ring_clk edge, so they are also masked by that reset at once. STATUS
+bit 0 therefore never reads 1 together with an overflow bit or a nonzero
+FLIT_COUNT0. A read of FLIT_COUNT0 during a core reset returns 0 and loads
+0 into the holding register. The core reset itself leaves the holding
+register as it is, and only a ring reset clears it.
+
+The testbench measured these lags against the interface's limit of 16
+ring_clk cycles (68 core cycles). The core used the ring's STARVE_BOUND
+13 to 14 core cycles after rst_n rose, and 16 about 14 core cycles after
+ring_rst_n rose. A flit count read was 16 to 27 core cycles old.
 
 Memories
 --------
@@ -308,18 +463,23 @@ starting utilization of 48%, which is low because the block is bus-bound.
 At the 1.8:1 ratio of the slot beside the root-port controller this gives
 a core of 210.5 x 117.0 um, and a margin of 1.08 um on each side gives the
 die. The floorplan script sizes the core in the same way from the
-synthesized netlist's cell area. The first synthesis at TRACKER_DEPTH 32
-had 6,780 um2 of cells, which gives a die of 204.3 x 114.5 um.
+synthesized netlist's cell area. At TRACKER_DEPTH 31 the netlist has
+6,916 um2 of cells, which gives a core of 203.2 x 113.1 um and a die of
+205.4 x 115.3 um.
 
 Cells counted at synthesis miss the pin buffers, repeaters and clock
 buffers. TRACKER_DEPTH is therefore set from the placed standard-cell
 count of a trial placement, to bring it nearest 50,000, and the outline is
-frozen at RTL freeze from that placed area. Trial placements (without taps
-and fill) held 49,363 cells at depth 30, 50,400 at 31 and 51,797 at 32, so
-TRACKER_DEPTH is 31. The runs are recorded in runs/.
+frozen at RTL freeze as the one of that trial placement. Trial placements
+(without taps and fill) held 49,363 cells at depth 30, 50,400 at 31 and
+51,797 at 32, so TRACKER_DEPTH is 31. The runs are recorded in runs/.
 
 Regions
 ~~~~~~~
+
+The extents below are those of the outline at depth 31. The macro rows
+are placed by the floorplan script, and the other regions are where
+placement is expected to put their logic.
 
 .. list-table::
    :header-rows: 1
@@ -329,26 +489,26 @@ Regions
      - Extent (um, approximate)
      - Contents
    * - north strip
-     - y 104 to 118, full width
+     - y 100 to 115, full width
      - port and skid registers under each channel's pins, credit
        registers, flit register under the flit pins
    * - tracker band
-     - y 64 to 104, x 0 to 145
+     - y 63 to 100, x 0 to 141
      - each channel's tracker under its own pins
    * - crossing band
-     - y 37 to 64, x 0 to 145
+     - y 37 to 63, x 0 to 141
      - beat slices crossing to their pool pairs, pool read-out running
        east
    * - south row
-     - y 1 to 35, x 1 to 142
+     - y 1 to 35, x 1 to 139
      - the eight pool macros as four facing pairs
    * - east column
-     - x 145 to 211, y 1 to 104
+     - x 141 to 204, y 1 to 100
      - the eight queue macros as four facing pairs in two rows, and above
        them the head buffers, arbiter, enqueue selects, packer and data
        buffer
    * - west
-     - x 0 to 15, y 40 to 112
+     - x 0 to 15, y 40 to 110
      - ring node, crossings and reset synchronizers, beside their pins
 
 Pins
@@ -362,29 +522,29 @@ clocks, resets, ring and scan. The south and east edges have no pins.
 
 The north edge carries 4 x (1 + 1 + 96 + 256) + 9 + 522 = 1,947 pins and
 the west edge 60. The pins are spread evenly over the north edge between
-corner keep-outs of 6 um, with a free track on either side of each pin.
-On M5 (48 nm pitch) this needs 2 x 1,947 tracks, or 187 um, so the edge
-must be at least 199 um long for the pins to stay on M5 alone. The
-estimated outline gives about 4,170 M5 tracks and the first synthesized
-outline (204.3 um) 4,007, of which the pins then use 97%. Below 199 um
-the pins alternate between M5 and M7 (64 nm pitch). Each channel's pins
-span about 35 um, and the flit pins about 52 um over the east column. The
-west pins are on M4 above the pool row, where about 1,450 tracks serve 60
-pins. Every port that switches has a buffer beside its pin.
+corner keep-outs of 6 um, with a free track on either side of each pin. On
+M5 (48 nm pitch) this needs 2 x 1,947 tracks, or 187 um, so the edge must
+be at least 199 um long for the pins to stay on M5 alone. The estimated
+outline gives about 4,170 M5 tracks and the outline at depth 31 (205.4 um)
+4,028, of which the pins then use 97%. Below 199 um the pins alternate
+between M5 and M7 (64 nm pitch). Each channel's pins span about 35 um, and
+the flit pins about 52 um over the east column. The west pins are on M4
+above the pool row, where about 1,450 tracks serve 60 pins. Every port
+that switches has a buffer beside its pin.
 
 Macros
 ~~~~~~
 
 Each macro has its signal pins on M4 along its left edge. Macros are
 placed in facing pairs, the left one MY and the right one R0, so that both
-pin edges face a shared channel of 14 um. Only R0 and MY are used. Each
+pin edges face a shared channel of 12 um. Only R0 and MY are used. Each
 macro has a halo of 2 um.
 
 Pool pair p holds macros p and p+4, so it takes the same 64-bit slice
 (bits 64p+63 to 64p) of every channel's beat, for both halves of the line.
 Each channel's beat bus therefore splits into four 64-bit slices, one for
 each pair. The four pairs stand along the south edge from the west, about
-36.6 um apart, so pair p lies under channel p and the slices of other
+36.3 um apart, so pair p lies under channel p and the slices of other
 channels cross sideways above the row. The beat selects sit at the north
 end of each pair's channel, so that only the selected data, the read data
 and the addresses run along the channel.
@@ -405,10 +565,10 @@ M6 and M7, whose resistance per micron is about 60% of that of M4 and M5.
 
 The worst cut across the horizontal buses lies west of the east column,
 where about 1,200 wires (header enqueue, tracker, pool read-out and the
-crossings) pass against 2,475 M4 and 1,856 M6 tracks over the die height.
-Between pool pairs 1 and 2 about 1,140 wires pass against 1,687 M4 tracks
-above the pool row and 1,856 M6 tracks. The bus plan gives each bus its
-layers and repeaters.
+crossings) pass against about 2,400 M4 and 1,800 M6 tracks over the die
+height at depth 31. Between pool pairs 1 and 2 about 1,140 wires pass
+against about 1,640 M4 tracks above the pool row and 1,800 M6 tracks. The
+bus plan gives each bus its layers and repeaters.
 
 Power grid
 ----------
@@ -436,12 +596,14 @@ count from the mean clock arrival, so the tree is balanced with the port
 registers in the north strip close to the mean. The macros' rclk and wclk
 pins are clocked from the register tree, not from a tree of their own, to
 keep them within the skew of the registers that feed them. The wide
-registers (port and skid registers, head buffers, grant register, data
-buffer, flit register) are clock-gated by ICG cells behind the wrapper
-iarb_clock_gate, whose test enable is scan_en. Clock nets use M4 to M7.
+registers (port and skid registers, head buffers, grant register, open
+flit slots, data buffer, flit register) are clock-gated by ICG cells
+behind the wrapper iarb_clock_gate, whose test enable is scan_en. Clock
+nets use M4 to M7.
 
 ring_clk has a small tree of its own in the west, for the ring node, the
-ring side of the crossings and the ring reset synchronizer.
+ring side of the crossings, the ring reset synchronizer and the core
+reset's synchronizer into ring_clk.
 
 Scan
 ----
