@@ -215,7 +215,9 @@ Bits    Field    Meaning
 ======= ======== ===================================================
 
 The block interprets bits 2:0 and the line, and sends every header
-unchanged. A write is sent with the header of its first transfer.
+unchanged. A write is sent with the header of its first transfer. The
+fence bit may be set on a read or a write. A fenced write is ordered as a
+fence and is queued, credited and sent as a write.
 
 Order
 -----
@@ -262,6 +264,10 @@ A fence is therefore sent after every older request of its channel and
 before every younger one. A write's data flit follows its header as
 described in `Flits`_.
 
+A request that depends on another can be granted no earlier than two
+cycles after it. A chain of dependent requests of one channel is
+therefore sent at a rate of at most one request every other cycle.
+
 Class queues
 ------------
 
@@ -303,7 +309,16 @@ write, second transfer       pool half 1, its class queue, a tracker entry
 The block has 128 pool lines and TRACKER_DEPTH tracker entries per
 channel. A pool line is taken by a write's first transfer and freed when
 its data flit is sent. A tracker entry is taken when a request enters its
-queue and freed when the request is granted.
+queue and freed when the request is granted. Requests that have entered a
+queue and are not yet granted are therefore at most 4 x TRACKER_DEPTH, 124
+at the default depth, and at most 67 in one queue. Besides them, each
+channel holds at most two transfers, in its port and skid registers.
+
+With RwD credits withheld and writes offered on all four channels at the
+default depth, each channel takes 31 writes into its tracker, the beat 0
+of one more write into a pool line with its beat 1 waiting in the port
+register, and one more transfer into its skid register. That is 65
+transfers for each channel, and all 128 pool lines are in use.
 
 In every cycle one rotating pointer over the channels decides. The
 channels are considered in order from the pointer upward, wrapping from 3
@@ -326,24 +341,33 @@ stream there are at most three requests of other channels.
 When there is no room, the transfer stays in the channel's port register,
 the skid register behind it takes at most one more transfer, and
 reqN_ready then stays 0 until the port register moves on. Nothing is
-dropped or reordered. This covers a full
-class queue, a full pool (128 lines in use), a channel whose tracker
-entries are all in use, and the age hold-off. A write's first transfer
-needs no tracker entry and is not subject to the hold-off, so it can take
-a pool line while its second transfer waits.
+dropped or reordered. This covers a full class queue, a full pool (128
+lines in use), a channel whose tracker entries are all in use, and the age
+hold-off. A write's first transfer needs no tracker entry and is not
+subject to the hold-off, so it can take a pool line while its second
+transfer waits.
 
 Age hold-off
 ~~~~~~~~~~~~
 
 While (stamp counter - stamp of the oldest queued request) mod 4096 is
-2,040 or more, no request enters any queue. The oldest queued request is
-the oldest of the four queue heads. The hold-off keeps every pair of
-stamps that are compared within 2,047 of each other, so the comparison is
-always exact. It acts only when one request has waited for over 2,000
+2,040 or more, no transfer enters any queue. The transfers held are
+reads, fences and the second transfers of writes. The first transfer of a
+write enters the pool and is never held. The oldest queued request is the
+oldest of the four queue heads. The decision is registered and made from
+the counter's next value, so the counter stops at exactly 2,040 ahead of
+the oldest head, and 2,039 enqueue cycles follow the one that stamped it.
+A request on its way to an empty head buffer is seen at its head up to
+two cycles late, so the distance may pass 2,040 by a few counts but never
+exceeds 2,047. The hold-off keeps every pair of stamps that are compared
+within 2,047 of each other, so the comparison is always exact.
+
+The hold-off acts only when one request has waited for over 2,000
 enqueue cycles (about 2.4 us at one enqueue per cycle), as in a long
 credit stall of one kind under traffic of the other kind. The oldest
-queued request never depends on another request, so it can be granted as
-soon as a credit of its kind returns, and the hold-off then clears.
+queued request never depends on another queued request, so it can be
+granted as soon as a credit of its kind returns. Because the decision is
+registered, transfers may still be held in the cycle after that grant.
 
 Arbitration
 -----------
@@ -351,8 +375,9 @@ Arbitration
 The arbiter grants at most one queue head per cycle. A head is eligible
 when it depends on no older request of its channel, a credit of its kind
 is available (Req for a read, RwD for a write), and the packer has room.
-Among eligible heads the oldest stamp wins, and on equal stamps the lower
-queue number wins.
+The packer has room while at most four headers granted in earlier cycles
+have not yet been loaded into the flit register. Among eligible heads the
+oldest stamp wins, and on equal stamps the lower queue number wins.
 
 Starvation is bounded by STARVE_BOUND (B, a ring register, 16 after
 reset). Each head has an 8-bit counter, saturating at 255, that counts
@@ -362,7 +387,8 @@ counter is B or more is starved. When any eligible head is starved, the
 starved head with the largest counter wins, and on equal counters the
 lower queue number wins. No head is passed over by more than B + 3 grants
 while it is eligible. B = 0 turns the starvation rule off, and the oldest
-eligible head always wins.
+eligible head always wins. A new bound applies from the cycle in which
+the core takes it, and the counters keep their counts when it changes.
 
 Credits
 -------
@@ -370,11 +396,13 @@ Credits
 The block keeps two 8-bit credit counters, Req and RwD, which are 0 after
 a core reset. At each edge at which crd_ready is 1, crd_req and crd_rwd
 are sampled as returned credits. A return sampled at one edge is added to
-its counter at the next edge. Returns sampled while crd_ready is 0 are
-dropped. A granted read spends one Req credit and a granted write one RwD
-credit. A head needs a counter above 0 to be eligible, so while the Req
-counter is 0 the reads wait at their heads and the writes go on, and the
-other way round.
+its counter at the next edge, and can be spent by a grant in the cycle
+after that. A read that waits only for a Req credit, with flit_ready at 1,
+is therefore sent at the fourth edge after the edge that samples the
+credit. Returns sampled while crd_ready is 0 are dropped. A granted read
+spends one Req credit and a granted write one RwD credit. A head needs a
+counter above 0 to be eligible, so while the Req counter is 0 the reads
+wait at their heads and the writes go on, and the other way round.
 
 The new value of a counter is old + returned - spent. When that sum is
 above 255, the counter becomes 255 and the credit overflow bit of its kind
@@ -402,7 +430,9 @@ order, and its unused slots follow them. A data flit carries the whole
 line of one write, beat 0 in slots 0 and 1 (flit_data[255:0]) and beat 1
 in slots 2 and 3 (flit_data[511:256]), with flit_fmt = 8'hFF. When a
 header flit carries k write headers, the next k flits sent are their data
-flits, in the order of the headers in the header flit.
+flits, in the order of the headers in the header flit. No other flit is
+sent between them, but flit_valid may be 0 in cycles before or between
+them while their lines are read from the pool.
 
 A flit is sent at an edge at which flit_valid and flit_ready are both 1.
 Once flit_valid is 1, it stays 1 and flit_data and flit_fmt stay unchanged
@@ -508,7 +538,8 @@ copy and loads bits 31:8 of the same value into the holding register,
 which FLIT_COUNT1 to FLIT_COUNT3 return. Software reads FLIT_COUNT0 first
 and then FLIT_COUNT1, 2 and 3, and the four bytes then belong to one
 count, even while flits are being sent. The holding register is cleared by
-a ring reset and is not changed by a core reset.
+a ring reset and is not changed by a core reset. A read of FLIT_COUNT0
+while STATUS bit 0 is 1 returns 0 and loads 0 into the holding register.
 
 The value returned by a read of FLIT_COUNT0 is a value that the core's
 count held within the 16 ring_clk cycles before the edge that samples the
@@ -542,9 +573,11 @@ the core reset and takes the ring's current STARVE_BOUND within 16
 ring_clk cycles after rst_n rises.
 
 After rst_n rises, every reqN_ready and crd_ready rise at the same edge,
-no later than the fourth clk edge. A transfer offered in the first cycle
-in which reqN_ready is 1 is accepted and handled like any other, and
-credits returned in the first cycle in which crd_ready is 1 are counted.
+early enough that they are 1 at the fifth clk edge after rst_n rises at
+the latest. The testbench sees the first transfer taken at the fourth
+edge. A transfer offered in the first cycle in which reqN_ready is 1 is
+accepted and handled like any other, and credits returned in the first
+cycle in which crd_ready is 1 are counted.
 
 Ring reset
 ~~~~~~~~~~
