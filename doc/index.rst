@@ -5,8 +5,8 @@ iarb is the CXL.mem ingress arbiter of one x8 root port, in ASAP7 at
 850 MHz.
 
 - `Specification <spec.html>`_: function, units and pipeline, derived
-  sizes and margins, clocks, memories, floorplan, power grid, clocking and
-  scan.
+  sizes and margins, clocks and resets, ring and crossings, memories,
+  floorplan, power grid, clocking and scan.
 - `Interface <interface.html>`_: ports, transfers, order, credits, flits,
   ring registers and resets.
 - `Bus plan <bus_plan.html>`_: route, layers, repeaters and wire share of

@@ -2,10 +2,10 @@ Integration of iarb
 ===================
 
 iarb is delivered as a flat hard block, one for each x8 root port, placed
-in the slot beside the root-port controller. Its outline is a rectangle of
-about 204 x 115 um (1.8:1) at the first synthesis, and is frozen at RTL
-freeze from the placed netlist.
-It holds 16 SRAM macros and one supply pair, VDD and VSS. The ports and
+in the slot beside the root-port controller. Its outline is a 1.8:1
+rectangle of 205.4 x 115.3 um at TRACKER_DEPTH 31, sized from the
+synthesized netlist at 48% utilization, and is frozen at RTL freeze. It
+holds 16 SRAM macros and one supply pair, VDD and VSS. The ports and
 their behaviour are specified in the `interface <interface.html>`_, and
 the design in the `specification <spec.html>`_.
 
@@ -106,23 +106,37 @@ together must fit the package budget.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views in ``build/views/`` from the
-routed database of the layout flow.
+``make handoff`` writes the hand-off views into ``build/handoff/`` (the
+make variable HANDOFF_DIR names another folder). It first runs the layout
+flow through fill and the GDS merge where they are not up to date, and
+then writes the views from the routed database ``final.odb`` of the flow's
+build folder (``build/flow/`` unless FLOW_BUILD names another). The routed
+database, its DEF and the flow's reports stay in that folder. The corners
+are slow, typical and fast, from the kit's SS, TT and FF cell libraries,
+with the typical Liberty of the SRAM macros at every corner.
 
 ================= ====================== =====================================
-View              File                   Use
+View              File                   Contents
 ================= ====================== =====================================
 GDS               iarb.gds               layout, macros as empty cells
 LEF abstract      iarb.lef               outline, pins, obstructions
-Liberty           iarb_CORNER.lib        timing model at SS, TT and FF
-netlist           iarb.v                 routed netlist with scan chains
-SPEF              iarb_CORNER.spef       extracted parasitics of each corner
-SDC               iarb_func.sdc,         constraints of the two modes
-                  iarb_shift.sdc
+Liberty           iarb_slow.lib,         timing model of each corner
+                  iarb_typical.lib,
+                  iarb_fast.lib
+netlist           iarb.v                 routed netlist with scan chains,
+                                         without filler cells
+SPEF              iarb_slow.spef,        extracted parasitics
+                  iarb_typical.spef,
+                  iarb_fast.spef
+SDC               iarb.sdc               constraints of the functional mode
 ================= ====================== =====================================
 
 Each timing model is written in a session of its own with one corner
 loaded, so that no model carries another corner's clock-to-output times.
+The kit has one set of extraction rules, so the three SPEF files hold the
+same values. The hand-off holds no constraints of the shift mode, which
+are in ``constraints/shift.sdc``. The logs are ``handoff_CORNER.log`` in
+the flow's ``logs/`` folder.
 
 The kit provides only abstracts of the SRAM macros, a LEF and a typical
 Liberty, with no layout. The GDS therefore holds the 16 macros as empty
