@@ -23,13 +23,14 @@ include flow/flow.mk
 include tools/bench.mk
 include protocol/model.mk
 include tools/netsim.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/iarb.toml
 
 .PHONY: all place ci ci-signoff ci-early docs signoff FORCE
 FORCE:
 
-all: place
+all: handoff
 
 place: flow_place
 
@@ -49,8 +50,24 @@ ci-signoff:
 ci-early: $(FLOW_BUILD)/7_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/7_detail_place.def
 
-ci: docs ci-signoff synth flow_ci eqcheck_place ci-early check_slvt_share_bad bench
 
 # SLVT share of the placed design
 check_slvt_place: $(FLOW_BUILD)/7_detail_place.odb
 	python3 scripts/slvt_share.py $(FLOW_BUILD)/7_detail_place.def
+
+# SLVT share of the routed design
+check_slvt_final: $(FLOW_BUILD)/final.odb
+	python3 scripts/slvt_share.py $(FLOW_BUILD)/final.def
+
+# the project's own checks on the routed design, each with its failing case
+own-checks: flow_route
+	$(MAKE) netsim NETSIM_NETLIST=$(FLOW_BUILD)/final.v
+	$(MAKE) check_clocks check_clocks_bad
+	$(MAKE) check_bus_plan_routed check_bus_plan_bad
+	$(MAKE) check_utilization check_utilization_bad
+	$(MAKE) check_slvt_final check_slvt_share_bad
+	$(MAKE) check_floorplan check_floorplan_bad
+
+# every level from the sources to GDS, the hand-off views, sign-off and the own checks
+signoff: handoff own-checks
+	signoff run $(SIGNOFF_CONFIG)
