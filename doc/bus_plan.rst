@@ -441,9 +441,91 @@ buffer and inverter on any path of the bus, including the inverters
 behind the scan flops, which have only a QN output, so it cannot be
 compared one to one with the planned repeaters.
 
-Layers are not measured on the placed design, and the routed design has
-not been checked yet. On a trial detailed route of an earlier placement
-(TRACKER_DEPTH 32, with 322 router violations left), every bus used every
-layer from M2 to M7, so the layer check failed on all nine buses, while
-the worst delay stayed at 507 ps. The flow gives the router one layer
-range, M2 to M7, for every signal net.
+Layers are not measured on the placed design. A trial run of the clock
+tree and routing stages on the same netlist, not yet the hand-off
+database, was checked with ``check_bus_plan_routed`` and extracted
+parasitics in 135 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 12 10 10 20 10
+
+   * - Bus
+     - Length, max and mean (um)
+     - Repeaters
+     - Worst (ps)
+     - Share
+     - Layers outside the plan
+     - Result
+   * - channel headers and beats
+     - 144, 40
+     - 2,282
+     - 277
+     - of 551 ps
+     - M6, M7
+     - fail
+   * - header enqueue
+     - 207, 129
+     - 1,498
+     - 585
+     - 49.7%
+     - M4, M5
+     - fail
+   * - beat slices
+     - 186, 133
+     - 1,288
+     - 426
+     - 36.2%
+     - M4, M5
+     - fail
+   * - pool read-out
+     - 227, 148
+     - 913
+     - 280
+     - 23.8%
+     - M4, M5
+     - fail, bypass
+   * - tracker ready and grant
+     - 232, 111
+     - 4,392
+     - 391
+     - 33.2%
+     - M7
+     - fail
+   * - queue heads
+     - 133, 40
+     - 0
+     - 38
+     - 3.2%
+     - M5, M6
+     - fail
+   * - granted header
+     - 104, 50
+     - 169
+     - 265
+     - 22.5%
+     - M6, M7
+     - fail
+   * - line to flit
+     - 51, 8
+     - 128
+     - 21
+     - 1.8%
+     - M6, M7
+     - fail
+   * - flit
+     - 140, 62
+     - 1,096
+     - 292
+     - of 611 ps
+     - M6, M7
+     - fail
+
+Every routed segment stays within its limit, and the worst is again the
+header enqueue, at 585 ps or 49.7% of the period. The layer check fails
+on all nine buses, because each of them uses every layer from M2 to M7.
+The header enqueue, for example, has 38% of its 61 mm of wire on M4 and
+M5, where the plan puts it on M6 and M7 alone. The flow gives the router
+one layer range, M2 to M7, for every signal net, so the planned layer
+assignment is not applied. The pool read-out still bypasses its data
+buffer, at 280 ps.
