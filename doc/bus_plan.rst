@@ -180,7 +180,7 @@ flit), and the figure given for them includes the pin buffer.
      - 512
      - pool pairs to packer
      - 251
-     - data buffer
+     - data buffer, or the flit register when the buffer is empty
      - M7 north, M6 east, M7 north, M6 east
      - one per bit from pairs 0 to 2, south-west of the east column, 384
      - 141
@@ -421,11 +421,11 @@ header enqueue and the tracker bus also run through control fan-out (the
 queue select from the write and class bits, and the arbiter's head
 selection) rather than along one data bit.
 
-The pool read-out fails on its stations. When the data buffer is empty,
-the packer's bypass takes the pool read data straight to the flit
-register, so the pool read-out also ends at the flit register, which the
-plan does not give it. That segment measures 291 ps, within the limit,
-but neither the pool read-out nor the line to flit row describes it.
+The first check failed the pool read-out on its stations. When the data
+buffer is empty, the packer's bypass takes the pool read data straight to
+the flit register, which the plan did not show. That segment measured 291
+ps, within the limit, so the plan now gives the pool read-out both ends,
+and the check passes on the same placement.
 
 The port registers and the flit register are not placed under their
 pins. The channel pins reach their port and skid registers over up to

@@ -24,8 +24,7 @@ bus "beat slices" {
 
 bus "pool read-out" {
     from {pins {u_pool.g_ram*.u_macro/rdata_out*}}
-    to {pins {u_pack.g_buffer*.data*/D}}
-    skip {pins {u_pack.flit_data*/D}}
+    to {pins {u_pack.g_buffer*.data*/D u_pack.flit_data*/D}}
 }
 
 # ready bits out to the arbiter, grant valid and entry index back to the rows
