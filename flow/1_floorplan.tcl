@@ -10,7 +10,7 @@ link_design $design
 read_checked_sdc $sdc_func
 check_constraints 1_floorplan
 
-# core from the netlist's cell and macro area
+# core from the frozen placed cell area and the netlist's macros
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($placed_cell_area + $macro_area) / $utilization}]
 
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]
@@ -46,9 +46,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 run_hook floorplan
 
 set summary [open $build_dir/reports/1_floorplan.rpt w]
-puts $summary [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
+puts $summary [format "cell area %.1f um2 in the netlist, %.1f um2 placed at the freeze, macro area %.1f um2" $cell_area $placed_cell_area $macro_area]
 puts $summary [format "core %.3f x %.3f um (%d rows of %d sites), die %.3f x %.3f um" $core_width $core_height $rows $sites $die_width $die_height]
-puts $summary [format "utilization %.1f %%, aspect %.2f" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]
+puts $summary [format "utilization %.1f %% placed at the freeze, %.1f %% of the netlist, aspect %.2f" [expr {100 * ($placed_cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]
 close $summary
 puts [read [open $build_dir/reports/1_floorplan.rpt]]
 

@@ -29,6 +29,9 @@ foreach {corner name} {fast FF typical TT} {
 
 # floorplan
 set utilization 0.48
+# outline frozen at RTL freeze from the trial placement at depth 31, whose placed
+# cells (without taps) took 8,214.6 um2 beside 4,119.8 um2 of macros
+set placed_cell_area 8214.6
 set aspect_ratio 1.8
 set core_margin 1.08
 set site asap7sc7p5t

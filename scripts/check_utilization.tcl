@@ -47,7 +47,7 @@ foreach {line cell} [regexp -all -inline -line {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\
 judge [expr {[dict size $unknown] == 0}] "$netlist uses cells without a LEF view: [lrange [dict keys $unknown] 0 9]"
 judge [expr {$netlist_cells > 0 && $netlist_macros > 0}] "$netlist gives no cell or macro area"
 
-# outline from that area, by the floorplan's rule
+# outline by the floorplan's rule
 set row_site [lindex [$block getRows] 0]
 set row_site [expr {$row_site eq "" ? "NULL" : [$row_site getSite]}]
 if {$row_site eq "NULL" || [$row_site getName] ne $site} {
@@ -58,7 +58,9 @@ if {$row_site eq "NULL" || [$row_site getName] ne $site} {
     set site_width [expr {double([$row_site getWidth]) / $dbu}]
     set row_height [expr {double([$row_site getHeight]) / $dbu}]
 }
-set start_area [expr {($netlist_cells + $netlist_macros) / $utilization}]
+# the small cases size their outline from their own netlist
+set sizing_cells [expr {[info exists ::env(CHECK_SIZE_FROM)] && $::env(CHECK_SIZE_FROM) eq "netlist" ? $netlist_cells : $placed_cell_area}]
+set start_area [expr {($sizing_cells + $netlist_macros) / $utilization}]
 set rows [expr {round(sqrt($start_area / $aspect_ratio) / $row_height)}]
 set sites [expr {round($start_area / ($rows * $row_height) / $site_width)}]
 set expected_core [list $core_margin $core_margin [expr {$core_margin + $sites * $site_width}] [expr {$core_margin + $rows * $row_height}]]

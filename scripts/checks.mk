@@ -53,11 +53,11 @@ check_utilization: $(FLOW_BUILD)/7_detail_place.odb $(FLOW_NETLIST) $(UTILIZATIO
 
 check_utilization_bad: $(UTILIZATION_INPUTS) tests/cases/utilization_small.v tests/cases/utilization_small.def tests/cases/utilization_bad.def
 	@mkdir -p $(BUSPLAN_BUILD)
-	@CHECK_DEF=tests/cases/utilization_small.def CHECK_NETLIST=tests/cases/utilization_small.v \
+	@CHECK_SIZE_FROM=netlist CHECK_DEF=tests/cases/utilization_small.def CHECK_NETLIST=tests/cases/utilization_small.v \
 	    $(CHECK_RUN) scripts/check_utilization.tcl > $(BUSPLAN_BUILD)/utilization_small.log 2>&1 || \
 	    { echo "check_utilization fails the small outline"; grep '^FAIL' $(BUSPLAN_BUILD)/utilization_small.log; exit 1; }
 	@echo "small: passes"
-	@if CHECK_DEF=tests/cases/utilization_bad.def CHECK_NETLIST=tests/cases/utilization_small.v \
+	@if CHECK_SIZE_FROM=netlist CHECK_DEF=tests/cases/utilization_bad.def CHECK_NETLIST=tests/cases/utilization_small.v \
 	    $(CHECK_RUN) scripts/check_utilization.tcl > $(BUSPLAN_BUILD)/utilization_bad.log 2>&1; then \
 	    echo "check_utilization passed the bad outline"; exit 1; fi
 	@grep -q '^FAIL core' $(BUSPLAN_BUILD)/utilization_bad.log || { echo "the bad outline failed for another reason"; exit 1; }
