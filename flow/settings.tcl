@@ -67,7 +67,9 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # placement
-set place_density 0.60
+# the frozen core is larger than the netlist needs, and at 0.60 the hold buffers of the
+# input ports packed the north strip until the global route overflowed on M2
+set place_density 0.55
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # clock tree
