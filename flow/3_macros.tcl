@@ -41,8 +41,12 @@ lassign [size_of [lindex [dict get $queues 0] 0]] queue_width queue_height
 # macro pins sit on M4 tracks, and x keeps to the site grid
 set m4_pitch 0.048
 set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+# a step of 0.432 um is a whole number of sites and of M3 and M5 tracks, so every macro's
+# M4 pins meet the vertical tracks the same way; off this step the router left 98 markers
+# at the pins of one pool macro
+set macro_x_step 0.432
 proc snap_x {x} {
-    expr {$::core_left + floor(($x - $::core_left) / $::site_width + 1e-6) * $::site_width}
+    expr {$::core_left + floor(($x - $::core_left) / $::macro_x_step + 1e-6) * $::macro_x_step}
 }
 proc snap_y {y} {
     expr {ceil($y / $::m4_pitch - 1e-6) * $::m4_pitch}
