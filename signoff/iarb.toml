@@ -1,5 +1,7 @@
 include = "signoff/iarb.limits.toml"
 design = "design.json"
+# the timing audit walks 2,007 ports one at a time and took about 40 minutes a mode
+patience = 4
 
 [files]
 synth = "build/synth/iarb.v"
