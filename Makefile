@@ -71,3 +71,8 @@ own-checks: flow_route
 # every level from the sources to GDS, the hand-off views, sign-off and the own checks
 signoff: handoff own-checks
 	signoff run $(SIGNOFF_CONFIG)
+
+# the small picture of the routed layout that the README shows
+readme_picture: $(FLOW_BUILD)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=runs/layout.png PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/readme_picture.log flow/picture.tcl

@@ -15,4 +15,5 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -resolution 0.2 $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.2}]
+save_image -resolution $resolution $::env(PICTURE_PNG)
