@@ -10,7 +10,9 @@ foreach {layer adjustment} $routing_adjustments {
 }
 run_hook global_route
 
-with_output_to_variable routing { global_route -congestion_report_file ${prefix}_congestion.rpt -verbose }
+# the router writes a congestion report only where it overflows, so old ones go first
+file delete ${prefix}_congestion_first.rpt ${prefix}_congestion.rpt
+with_output_to_variable routing { global_route -congestion_report_file ${prefix}_congestion_first.rpt -verbose }
 puts $routing
 set out [open ${prefix}_first.rpt w]
 puts $out $routing
