@@ -1,1 +1,0 @@
-source tools/hooks/bus_layers.tcl
