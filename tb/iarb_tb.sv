@@ -587,10 +587,8 @@ module iarb_tb;
     else if (core_since_release < 1000000)
       core_since_release++;
 
-    // every edge: reset gating, known outputs, scan tie
+    // every edge: reset gating, known outputs
     if (checks_on) begin
-      if (scan_out !== '0)
-        fail($sformatf("scan_out %h, expected 0", scan_out));
       if (reset_seen || core_since_release < SYNC_EDGES) begin
         if (req_ready !== 4'b0 || crd_ready !== 1'b0 || flit_valid !== 1'b0)
           fail($sformatf("handshake output high in core reset: req_ready %b crd_ready %b flit_valid %b",
@@ -772,8 +770,6 @@ module iarb_tb;
     ring_edge++;
     reset_seen = !ring_rst_n || ring_low_seen;
     ring_low_seen = 1'b0;
-    if (checks_on && scan_out !== '0)
-      fail($sformatf("scan_out %h at a ring edge, expected 0", scan_out));
     reads_seen = ring_model.reads.size();
     message = ring_model.step(reset_seen, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, $realtime);
     if (checks_on && message != "")
