@@ -1,2 +1,2 @@
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 PNR ?= laypnr -exit -no_splash -threads $(PNR_THREADS)
