@@ -10,26 +10,34 @@ OPENROAD ?= openroad
 FLOW_SCRIPTS = flow/settings.tcl flow/common.tcl $(wildcard tools/hooks/*.tcl)
 FLOW_LOGS = $(FLOW_BUILD)/logs
 
-$(FLOW_BUILD)/1_floorplan.odb: flow/1_floorplan.tcl $(FLOW_NETLIST) constraints/func.sdc $(FLOW_SCRIPTS)
+# a stage reruns when its script, the shared settings, scripts and hooks, or its
+# inputs change in content; the databases between stages change only when rebuilt
+FLOW_TAG = $(subst /,_,$(FLOW_BUILD))
+flow_stamp = $(call stamp,$(FLOW_TAG)_$(1))
+$(eval $(call content_stamp,$(FLOW_TAG)_1_floorplan,flow/1_floorplan.tcl $(FLOW_NETLIST) constraints/func.sdc $(FLOW_SCRIPTS),$(FLOW_NETLIST)))
+$(foreach stage,2_pins 3_macros 4_grid 5_taps_scan 6_global_place 7_detail_place 8_cts 9_global_route 10_detail_route 11_fill,\
+  $(eval $(call content_stamp,$(FLOW_TAG)_$(stage),flow/$(stage).tcl $(FLOW_SCRIPTS))))
+
+$(FLOW_BUILD)/1_floorplan.odb: $(call flow_stamp,1_floorplan)
 	mkdir -p $(FLOW_LOGS)
 	$(PNR) -log $(FLOW_LOGS)/1_floorplan.log flow/1_floorplan.tcl
 
-$(FLOW_BUILD)/2_pins.odb: flow/2_pins.tcl $(FLOW_BUILD)/1_floorplan.odb
+$(FLOW_BUILD)/2_pins.odb: $(call flow_stamp,2_pins) $(FLOW_BUILD)/1_floorplan.odb
 	$(PNR) -log $(FLOW_LOGS)/2_pins.log flow/2_pins.tcl
 
-$(FLOW_BUILD)/3_macros.odb: flow/3_macros.tcl $(FLOW_BUILD)/2_pins.odb
+$(FLOW_BUILD)/3_macros.odb: $(call flow_stamp,3_macros) $(FLOW_BUILD)/2_pins.odb
 	$(PNR) -log $(FLOW_LOGS)/3_macros.log flow/3_macros.tcl
 
-$(FLOW_BUILD)/4_grid.odb: flow/4_grid.tcl $(FLOW_BUILD)/3_macros.odb
+$(FLOW_BUILD)/4_grid.odb: $(call flow_stamp,4_grid) $(FLOW_BUILD)/3_macros.odb
 	$(PNR) -log $(FLOW_LOGS)/4_grid.log flow/4_grid.tcl
 
-$(FLOW_BUILD)/5_taps_scan.odb: flow/5_taps_scan.tcl $(FLOW_BUILD)/4_grid.odb
+$(FLOW_BUILD)/5_taps_scan.odb: $(call flow_stamp,5_taps_scan) $(FLOW_BUILD)/4_grid.odb
 	$(PNR) -log $(FLOW_LOGS)/5_taps_scan.log flow/5_taps_scan.tcl
 
-$(FLOW_BUILD)/6_global_place.odb: flow/6_global_place.tcl $(FLOW_BUILD)/5_taps_scan.odb
+$(FLOW_BUILD)/6_global_place.odb: $(call flow_stamp,6_global_place) $(FLOW_BUILD)/5_taps_scan.odb
 	$(PNR) -log $(FLOW_LOGS)/6_global_place.log flow/6_global_place.tcl
 
-$(FLOW_BUILD)/7_detail_place.odb: flow/7_detail_place.tcl $(FLOW_BUILD)/6_global_place.odb
+$(FLOW_BUILD)/7_detail_place.odb: $(call flow_stamp,7_detail_place) $(FLOW_BUILD)/6_global_place.odb
 	$(PNR) -log $(FLOW_LOGS)/7_detail_place.log flow/7_detail_place.tcl
 
 $(FLOW_BUILD)/reports/place_summary.rpt: flow/place_report.tcl $(FLOW_BUILD)/7_detail_place.odb
@@ -52,16 +60,16 @@ CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_BUILD)/8_cts.odb: flow/8_cts.tcl $(FLOW_BUILD)/7_detail_place.odb
+$(FLOW_BUILD)/8_cts.odb: $(call flow_stamp,8_cts) $(FLOW_BUILD)/7_detail_place.odb
 	$(PNR) -log $(FLOW_LOGS)/8_cts.log flow/8_cts.tcl
 
-$(FLOW_BUILD)/9_global_route.odb: flow/9_global_route.tcl $(FLOW_BUILD)/8_cts.odb
+$(FLOW_BUILD)/9_global_route.odb: $(call flow_stamp,9_global_route) $(FLOW_BUILD)/8_cts.odb
 	$(PNR) -log $(FLOW_LOGS)/9_global_route.log flow/9_global_route.tcl
 
-$(FLOW_BUILD)/10_detail_route.odb: flow/10_detail_route.tcl $(FLOW_BUILD)/9_global_route.odb
+$(FLOW_BUILD)/10_detail_route.odb: $(call flow_stamp,10_detail_route) $(FLOW_BUILD)/9_global_route.odb
 	$(PNR) -log $(FLOW_LOGS)/10_detail_route.log flow/10_detail_route.tcl
 
-$(FLOW_BUILD)/11_fill.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: flow/11_fill.tcl $(FLOW_BUILD)/10_detail_route.odb
+$(FLOW_BUILD)/11_fill.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(call flow_stamp,11_fill) $(FLOW_BUILD)/10_detail_route.odb
 	$(PNR) -log $(FLOW_LOGS)/11_fill.log flow/11_fill.tcl
 
 $(FLOW_BUILD)/reports/run_record.rpt: flow/final_report.tcl $(FLOW_BUILD)/final.odb
