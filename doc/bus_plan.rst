@@ -529,3 +529,56 @@ M5, where the plan puts it on M6 and M7 alone. The flow gives the router
 one layer range, M2 to M7, for every signal net, so the planned layer
 assignment is not applied. The pool read-out still bypasses its data
 buffer, at 280 ps.
+
+On the signed-off layout (run R3 in runs/, frozen outline, commit
+33c9850), ``make check_bus_plan_routed`` gave the same picture. Every
+segment is within its limit, and the layer check fails on all nine buses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Worst segment (ps)
+     - Share
+     - Repeaters
+   * - channel headers and beats
+     - 253
+     - of 551 ps
+     - 2,178
+   * - header enqueue
+     - 554
+     - 47.1%
+     - 1,504
+   * - beat slices
+     - 477
+     - 40.5%
+     - 1,102
+   * - pool read-out
+     - 275
+     - 23.4%
+     - 936
+   * - tracker ready and grant
+     - 427
+     - 36.3%
+     - 4,415
+   * - queue heads
+     - 34
+     - 2.9%
+     - 0
+   * - granted header
+     - 280
+     - 23.8%
+     - 187
+   * - line to flit
+     - 30
+     - 2.6%
+     - 136
+   * - flit
+     - 348
+     - of 611 ps
+     - 1,146
+
+A trial that gave each bus its own layer range is recorded in runs/ (the
+layer ranges record). With the long buses on M5 to M7 it routed clean
+once and overflowed by one track when run again, so the flow does not
+apply it yet, and the layer rule of this plan stays open.

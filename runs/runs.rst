@@ -30,7 +30,7 @@ that decided something is linked from its row.
      - not routed
      - 48,837
      - 202.2 x 112.3
-     - :doc:`tracker_path`
+     - `tracker_path <tracker_path.rst>`_
    * - P2
      - c651a4d
      - detailed placement
@@ -41,7 +41,7 @@ that decided something is linked from its row.
      - not routed
      - 51,797
      - 205.1 x 113.9
-     - :doc:`tracker_path`, :doc:`sizing`
+     - `tracker_path <tracker_path.rst>`_, `sizing <sizing.rst>`_
    * - P3
      - c651a4d, depth 30
      - detailed placement
@@ -52,7 +52,7 @@ that decided something is linked from its row.
      - not routed
      - 49,363
      - 202.0 x 112.3
-     - :doc:`sizing`
+     - `sizing <sizing.rst>`_
    * - P4
      - c651a4d, depth 31
      - detailed placement
@@ -63,7 +63,64 @@ that decided something is linked from its row.
      - not routed
      - 50,400
      - 203.2 x 113.1
-     - :doc:`sizing`
+     - `sizing <sizing.rst>`_
 
-Hold is shown before any hold repair. Cells are placed standard cells
-without taps and fill.
+   * - R1
+     - c0054cf
+     - global route (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - 5
+     - not routed
+     - 50,635 placed
+     - 214.8 x 119.6
+     - `outline <outline.rst>`_
+   * - R2
+     - c0fa116
+     - detailed route (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 98
+     - 61,023
+     - 214.8 x 119.6
+     - `outline <outline.rst>`_
+   * - R3
+     - 33c9850
+     - final
+     - +76.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 61,023
+     - 214.8 x 119.6
+     - `outline <outline.rst>`_
+   * - L1
+     - 9fb68d8, trial hook
+     - final
+     - +66.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - not counted
+     - 214.8 x 119.6
+     - `layers <layers.rst>`_
+   * - L2
+     - 9fb68d8
+     - global route (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - 1
+     - not routed
+     - not counted
+     - 214.8 x 119.6
+     - `layers <layers.rst>`_
+
+Placement rows show hold before any hold repair. Cells are standard
+cells without taps and fill. Rows R3 and L1 give the flow's own figures on
+extracted wires, after hold repair.
