@@ -322,7 +322,7 @@ inserted before the queue macro and a bus that is not there.
 The figures below are from the placed design that the flow builds from
 the synthesized netlist at TRACKER_DEPTH 31 (50,400 standard cells, core
 203.2 x 113.1 um), placed into ``build/busplan/flow`` and checked there
-with ``make -f scripts/checks.mk FLOW_BUILD=build/busplan/flow
+with ``make FLOW_BUILD=build/busplan/flow
 check_bus_plan``. The check took 75 s on four threads.
 
 .. list-table::
