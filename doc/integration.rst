@@ -128,14 +128,15 @@ netlist           iarb.v                 routed netlist with scan chains,
 SPEF              iarb_slow.spef,        extracted parasitics
                   iarb_typical.spef,
                   iarb_fast.spef
-SDC               iarb.sdc               constraints of the functional mode
+SDC               iarb.sdc,              constraints of the functional and
+                  iarb_shift.sdc         the shift mode
 ================= ====================== =====================================
 
 Each timing model is written in a session of its own with one corner
 loaded, so that no model carries another corner's clock-to-output times.
 The kit has one set of extraction rules, so the three SPEF files hold the
-same values. The hand-off holds no constraints of the shift mode, which
-are in ``constraints/shift.sdc``. The logs are ``handoff_CORNER.log`` in
+same values. ``iarb_shift.sdc`` is a copy of ``constraints/shift.sdc``,
+whose port budgets are shares of the 10 ns shift period. The logs are ``handoff_CORNER.log`` in
 the flow's ``logs/`` folder.
 
 The kit provides only abstracts of the SRAM macros, a LEF and a typical

@@ -108,12 +108,13 @@ check_clocks_bad: $(FLOW_BUILD)/final.def scripts/check_clocks.tcl
 # hand-off views, a session for each corner
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS = slow typical fast
-handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl
+handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl constraints/shift.sdc
 	mkdir -p $(HANDOFF_DIR)
 	for corner in $(HANDOFF_CORNERS); do \
 	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -log $(FLOW_LOGS)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
 	done
 	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/iarb.gds
+	cp constraints/shift.sdc $(HANDOFF_DIR)/iarb_shift.sdc
 
 .PHONY: cts global_route detail_route fill final_report route_picture final_picture final_gds flow_route check_clocks check_clocks_bad handoff
 cts: $(FLOW_BUILD)/8_cts.odb
