@@ -120,7 +120,19 @@ that decided something is linked from its row.
      - not counted
      - 214.8 x 119.6
      - `layers <layers.rst>`_
+   * - S2
+     - ebbbaf6, layout R3
+     - sign-off
+     - +97.8
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 61,023
+     - 214.8 x 119.6
+     - `signoff_s2 <signoff_s2.rst>`_
 
 Placement rows show hold before any hold repair. Cells are standard
 cells without taps and fill. Rows R3 and L1 give the flow's own figures on
-extracted wires, after hold repair.
+extracted wires, after hold repair. Row S2 gives sign-off's figures (setup
+at SS, hold at FF).
