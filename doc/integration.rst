@@ -3,8 +3,8 @@ Integration of iarb
 
 iarb is delivered as a flat hard block, one for each x8 root port, placed
 in the slot beside the root-port controller. Its outline is a 1.8:1
-rectangle of 205.4 x 115.3 um at TRACKER_DEPTH 31, sized from the
-synthesized netlist at 48% utilization, and is frozen at RTL freeze. It
+rectangle of 216.972 x 121.770 um (26,420.7 um2) at TRACKER_DEPTH 31,
+frozen at RTL freeze from the placed cells and macros at 48% utilization. It
 holds 16 SRAM macros and one supply pair, VDD and VSS. The ports and
 their behaviour are specified in the `interface <interface.html>`_, and
 the design in the `specification <spec.html>`_.

@@ -462,22 +462,26 @@ The die is estimated at about 213 x 119 um. The cells are estimated at
 starting utilization of 48%, which is low because the block is bus-bound.
 At the 1.8:1 ratio of the slot beside the root-port controller this gives
 a core of 210.5 x 117.0 um, and a margin of 1.08 um on each side gives the
-die. The floorplan script sizes the core in the same way from the
-synthesized netlist's cell area. At TRACKER_DEPTH 31 the netlist has
-6,916 um2 of cells, which gives a core of 203.2 x 113.1 um and a die of
-205.4 x 115.3 um.
+die.
 
 Cells counted at synthesis miss the pin buffers, repeaters and clock
 buffers. TRACKER_DEPTH is therefore set from the placed standard-cell
-count of a trial placement, to bring it nearest 50,000, and the outline is
-frozen at RTL freeze as the one of that trial placement. Trial placements
+count of a trial placement, to bring it nearest 50,000. Trial placements
 (without taps and fill) held 49,363 cells at depth 30, 50,400 at 31 and
-51,797 at 32, so TRACKER_DEPTH is 31. The runs are recorded in runs/.
+51,797 at 32, so TRACKER_DEPTH is 31. The outline was then frozen at RTL
+freeze from the placed area of the depth-31 trial: 8,214.6 um2 of cells
+and 4,119.8 um2 of macros at 48% need 25,697 um2, and at 1.8:1 on whole
+rows and sites that is a core of 443 rows of 3,978 sites, 214.812 x
+119.610 um. With the 1.08 um margin the die is 216.972 x 121.770 um
+(26,420.7 um2). The placed design fills 48.1% of this core with cells and
+macros, and the routed one 51% with its clock and hold buffers. The runs
+are recorded in runs/.
 
 Regions
 ~~~~~~~
 
-The extents below are those of the outline at depth 31. The macro rows
+The extents below were worked out on the depth-31 outline before the
+freeze, which was 4% smaller each way. The macro rows
 are placed by the floorplan script, and the other regions are where
 placement is expected to put their logic.
 
@@ -525,8 +529,8 @@ the west edge 60. The pins are spread evenly over the north edge between
 corner keep-outs of 6 um, with a free track on either side of each pin. On
 M5 (48 nm pitch) this needs 2 x 1,947 tracks, or 187 um, so the edge must
 be at least 199 um long for the pins to stay on M5 alone. The estimated
-outline gives about 4,170 M5 tracks and the outline at depth 31 (205.4 um)
-4,028, of which the pins then use 97%. Below 199 um the pins alternate
+outline gives about 4,170 M5 tracks and the frozen outline (216.972 um)
+about 4,270, of which the pins use 91%. Below 199 um the pins alternate
 between M5 and M7 (64 nm pitch). Each channel's pins span about 35 um, and
 the flit pins about 52 um over the east column. The west pins are on M4
 above the pool row, where about 1,450 tracks serve 60 pins. Every port
