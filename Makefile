@@ -27,7 +27,7 @@ include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/iarb.toml
 
-.PHONY: all place ci ci-signoff ci-early docs signoff FORCE
+.PHONY: all place ci ci-signoff ci-early docs signoff own-checks netsim-final readme_picture FORCE
 FORCE:
 
 all: handoff
@@ -60,17 +60,19 @@ check_slvt_final: $(FLOW_BUILD)/final.odb
 	python3 scripts/slvt_share.py $(FLOW_BUILD)/final.def
 
 # the project's own checks on the routed design, each with its failing case
-own-checks: flow_route
+netsim-final: $(FLOW_BUILD)/final.v
 	$(MAKE) netsim NETSIM_NETLIST=$(FLOW_BUILD)/final.v
-	$(MAKE) check_clocks check_clocks_bad
-	$(MAKE) check_bus_plan_routed check_bus_plan_bad
-	$(MAKE) check_utilization check_utilization_bad
-	$(MAKE) check_slvt_final check_slvt_share_bad
-	$(MAKE) check_floorplan check_floorplan_bad
 
-# every level from the sources to GDS, the hand-off views, sign-off and the own checks
-signoff: handoff own-checks
-	signoff run $(SIGNOFF_CONFIG)
+own-checks: netsim-final check_clocks check_clocks_bad check_bus_plan_routed check_bus_plan_bad \
+	check_utilization check_utilization_bad check_slvt_final check_slvt_share_bad check_floorplan check_floorplan_bad
+
+# every level from the sources to GDS and the hand-off views, then sign-off and
+# every own check, each run to its end so that one failure hides no other
+signoff: handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 # the small picture of the routed layout that the README shows
 readme_picture: $(FLOW_BUILD)/final.odb flow/picture.tcl
