@@ -13,7 +13,7 @@ ASAP7_SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA S
   $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*)))
 MACRO_LIBS := $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 
-.PHONY: synth eqcheck eqcheck_place check_slvt_share_bad
+.PHONY: synth equivalence equivalence_place check_slvt_share_bad
 
 synth: $(SYNTH_NETLIST)
 
@@ -61,7 +61,7 @@ define eqcheck_run
 	cd $$run && /usr/bin/time -f "eqcheck wall %e s, peak %M kB" eqcheck --config job.yaml
 endef
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	$(call eqcheck_run,$(EQ_NETLIST),$(EQ_DIR),$(EQ_DROP_PORTS))
 
 # placed design, written from the router's database, with the chain outputs left out
@@ -73,5 +73,5 @@ $(PLACE_NETLIST): $(PLACE_DB) tools/eq/write_netlist.tcl
 	PLACE_DB=$< PLACE_NETLIST=$@ laypnr -exit -no_splash -threads $(SYNTH_THREADS) \
 	  tools/eq/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { cat $(@D)/write_netlist.log; exit 1; }
 
-eqcheck_place: $(PLACE_NETLIST)
+equivalence_place: $(PLACE_NETLIST)
 	$(call eqcheck_run,$(PLACE_NETLIST),$(SYNTH_DIR)/eq_place,scan_out)
