@@ -401,7 +401,7 @@ module iarb_tb;
   bit ring_low_seen = 1'b0;
   int node = 0;
 
-  // stimulus helpers, thin so that every call site stays small
+  // stimulus tasks, thin so that every call site stays small
   function automatic int unsigned random32();
     return stimulus.random32();
   endfunction
