@@ -71,10 +71,11 @@ global route overflow  0
 router markers         0
 setup WNS at SS        +76.3 ps
 hold WNS               +7.3 ps
-cells without fill     61,023
+cells                  56,460
 cell area              13,056 um2
 utilization            51%
 =====================  ==========
 
-These are the flow's own figures, on extracted wires. The sign-off run on
+These are the flow's own figures, on extracted wires, except the cell
+count, which is sign-off's (standard cells without taps and fill). The sign-off run on
 this layout is recorded in `signoff_s1 <signoff_s1.rst>`_.

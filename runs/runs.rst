@@ -84,7 +84,7 @@ that decided something is linked from its row.
      - not timed
      - 0
      - 98
-     - 61,023
+     - not counted
      - 214.8 x 119.6
      - `outline <outline.rst>`_
    * - R3
@@ -95,7 +95,7 @@ that decided something is linked from its row.
      - +7.3
      - 0
      - 0
-     - 61,023
+     - 56,460
      - 214.8 x 119.6
      - `outline <outline.rst>`_
    * - L1
@@ -128,7 +128,7 @@ that decided something is linked from its row.
      - +4.8
      - 0
      - 0
-     - 61,023
+     - 56,460
      - 214.8 x 119.6
      - `signoff_s2 <signoff_s2.rst>`_
 

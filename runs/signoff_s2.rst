@@ -60,3 +60,9 @@ figures are in runs/signoff.csv.
 
 The project's own bus plan check fails on the same layout (see the bus
 plan's Measured section), so the block is not yet counted as signed off.
+
+A third whole run (S3) on the same layout, at commit 7ed06bd, gave SIGNOFF
+PASS again with the same figures. It counted 56,460 placed standard cells
+(without taps and fill), 151.3 mW of which 131.8 mW is the macros' (their
+Liberty power plus the specified 3 and 4 mW, an estimate), port skew
+12.1 ps and clock skew 30.2 ps.
