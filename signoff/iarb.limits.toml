@@ -85,3 +85,8 @@ min = 100.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 7
+
+# outline frozen at RTL freeze: 1.8:1 from 48% of the placed cells and macros
+[[goal]]
+figure = "die_area_um2"
+max = 26421
