@@ -153,8 +153,8 @@ flit), and the figure given for them includes the pin buffer.
      - pins to port registers
      - 18
      - port register
-     - M5 pins, M4
-     - none (pin buffer)
+     - M4, M5
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (10%)
      - 38
      - of 551 ps
    * - header enqueue
@@ -162,8 +162,8 @@ flit), and the figure given for them includes the pin buffer.
      - port registers to queue macros
      - 280
      - queue macro
-     - M6 east, M7 south
-     - one per bit at the north-west corner of the east column, 492
+     - M6, M7
+     - BUFx4_ASAP7_75t_L every 150 um, 492 (10%)
      - 174
      - 14.8%
    * - beat slices
@@ -171,9 +171,8 @@ flit), and the figure given for them includes the pin buffer.
      - port registers to pool pairs
      - 226
      - pool macro
-     - M7 south, M6 sideways, M7 south
-     - one per bit on the six slices that cross two or more pairs, above
-       their pair, 384
+     - M6, M7
+     - BUFx4_ASAP7_75t_L every 150 um, 384 (10%)
      - 166
      - 14.1%
    * - pool read-out
@@ -181,8 +180,8 @@ flit), and the figure given for them includes the pin buffer.
      - pool pairs to packer
      - 251
      - data buffer, or the flit register when the buffer is empty
-     - M7 north, M6 east, M7 north, M6 east
-     - one per bit from pairs 0 to 2, south-west of the east column, 384
+     - M6, M7
+     - BUFx4_ASAP7_75t_L every 150 um, 384 (10%)
      - 141
      - 12.0%
    * - tracker ready and grant
@@ -190,8 +189,8 @@ flit), and the figure given for them includes the pin buffer.
      - trackers to arbiter and back
      - 187
      - grant register, tracker row
-     - M6 (M4 for channels 2 and 3), M5
-     - one per wire for channel 0, 38
+     - M4, M5, M6
+     - BUFx4_ASAP7_75t_L every 150 um, 38 (10%)
      - 138
      - 11.7%
    * - queue heads
@@ -199,8 +198,8 @@ flit), and the figure given for them includes the pin buffer.
      - queue macros to head buffers
      - 91
      - head buffer
-     - M7 north, M4
-     - none
+     - M4, M7
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (10%)
      - 59
      - 5.0%
    * - granted header
@@ -208,8 +207,8 @@ flit), and the figure given for them includes the pin buffer.
      - grant register to packer
      - 30
      - flit register
-     - M5, M4
-     - none
+     - M4, M5
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (10%)
      - 42
      - 3.6%
    * - line to flit
@@ -217,8 +216,8 @@ flit), and the figure given for them includes the pin buffer.
      - data buffer to flit register
      - 50
      - flit register
-     - M5, M4
-     - none
+     - M4, M5
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (10%)
      - 50
      - 4.2%
    * - flit
@@ -226,8 +225,8 @@ flit), and the figure given for them includes the pin buffer.
      - flit register to pins
      - 13
      - (link)
-     - M4, M5 pins
-     - none (pin buffer)
+     - M4, M5
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (10%)
      - 36
      - of 611 ps
 
@@ -241,6 +240,72 @@ pair. The straight slices (N = p) are 117 um long and take 66 ps. The six
 slices with \|N - p\| of 2 or 3 are longer than 165 um, and only they get a
 repeater. The pool read-out of pair 3 is 141 um long and runs without one.
 Channel 3's header enqueue to queue 0 is the shortest at 76 um.
+
+The Layers column lists every layer that a bus may be routed on, and the
+Repeaters column gives the repeater cell, the greatest distance between
+two repeaters, the planned count and its tolerance, in percent or, without
+the percent sign, in cells. East-west runs take the even layer of a pair
+and north-south runs the odd one. The header enqueue has its repeaters at
+the north-west corner of the east column, the beat slices above their
+pair on the six slices that cross two or more pairs, and the pool
+read-out of pairs 0 to 2 south-west of the east column. The tracker bus
+has one per wire for channel 0, and the two pin segments are driven by
+the port buffers alone.
+
+Stations
+--------
+
+The port and skid registers of each channel and the flit register are
+placed in boxes at the top of the core, under their pins. Every box takes
+the top 16 um of the core, whose north edge lies at y = 120.69 um. A
+channel's box spans the x-range of its pins widened by 10 um on each
+side, cut at the core's west edge, and the flit box spans the x-range of
+the flit_data, flit_fmt and flit_valid pins. Boxes are given as x0 y0 x1
+y1 in um from the die's south-west corner. Every register whose instance
+name matches one of a station's patterns must lie wholly inside its box.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Station
+     - Registers
+     - Box (um)
+   * - channel 0
+     - u_ing0.port_*, u_ing0.skid_*
+     - 1.08 104.69 53.212 120.69
+   * - channel 1
+     - u_ing1.port_*, u_ing1.skid_*
+     - 33.308 104.69 90.46 120.69
+   * - channel 2
+     - u_ing2.port_*, u_ing2.skid_*
+     - 70.604 104.69 127.756 120.69
+   * - channel 3
+     - u_ing3.port_*, u_ing3.skid_*
+     - 107.852 104.69 165.052 120.69
+   * - flit
+     - u_pack.flit_data*, u_pack.flit_fmt*, u_pack.flit_valid*
+     - 156.108 104.69 210.924 120.69
+
+Match rule
+----------
+
+A routed bus matches its plan when its wires lie on its planned layers.
+A wire on another layer is allowed only to reach a pin. It must lie on
+one of the access layers, and no point of it may be farther from a pin of
+its own net (a cell, macro or port pin) than the access distance. The
+distance is taken from the pin's box along x plus y.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule
+     - Value
+   * - access layers
+     - M1 to M4
+   * - access distance (um)
+     - 3
 
 Track supply
 ------------
@@ -297,8 +362,9 @@ in the placed-cell figure from which TRACKER_DEPTH is set.
 Measured
 --------
 
-The bus plan check reads the bus table above and finds the pins of each
-bus by query (``scripts/busplan/buses.tcl``). For every path from a
+The bus plan check reads the Buses, Stations and Match rule tables above
+(``read_bus_plan`` in ``scripts/busplan/plan.tcl``) and finds the pins of
+each bus by query (``scripts/busplan/buses.tcl``). For every path from a
 launching station's output to a capturing station's data pin through
 combinational cells alone, it adds the net delays and the delays of the
 buffers and inverters, at the slow corner with the 5% derates. The
@@ -308,16 +374,34 @@ the source driver. The worst sum of each bus is held to 60% of the period
 Manhattan, from pin to pin along the worst path into each capturing pin.
 
 A bus also fails when one of its start bits does not reach the planned
-station without passing another register, when it reaches the next
-station without passing its own, or when its routed wires use a layer
-that its plan does not list. Besides the planned layers, a net may use M1
-to M3 to reach cell pins and the layers of its own macro and port pins.
+station without passing another register, or when it reaches the next
+station without passing its own. The nets on the paths above are the
+bus's nets (``bus_nets`` in ``scripts/busplan/nets.tcl``). Its own nets
+(``bus_bit_nets``) carry a start bit away from its start pin, or a bit to
+an end pin, through buffers and inverters alone, and they are where the
+repeaters belong. The flow's layer ranges and repeaters use the same two
+sets. Three rules hold the layout to the plan:
+
+- Layers. Every routed wire of a bus's nets on a layer outside its plan
+  must keep to the match rule. The report gives the share of the bus's
+  wire on its planned layers, the length outside them and the greatest
+  distance from a pin. The placed design has no routed wires, and the
+  report says that this rule was skipped.
+- Repeaters. The instances of the planned repeater cell whose input and
+  output nets are both own nets of the bus are counted and held to the
+  planned count within its tolerance. Other buffers and inverters on the
+  own nets are reported without a limit.
+- Stations. Every register of a station must lie inside its box. The
+  report gives the number outside and the greatest distance from the box.
+
 The make include ``scripts/checks.mk`` holds the targets.
 ``check_bus_plan`` checks the placed design with parasitics estimated from
 placement, and ``check_bus_plan_routed`` checks the routed design with
 extracted parasitics. Both write their report to ``build/busplan``.
-``check_bus_plan_bad`` shows the check failing on small layouts with a tightened limit, a wire on M5 and M8, a register
-inserted before the queue macro and a bus that is not there.
+``check_bus_plan_bad`` shows the check failing on small layouts, each for
+its own reason: a tightened limit, a wire on M8 far from its pins, a
+register inserted before the queue macro, a bus that is not there, a
+repeater count outside its tolerance and a port register outside its box.
 
 The figures below are from the placed design that the flow builds from
 the synthesized netlist at TRACKER_DEPTH 31 (50,400 standard cells, core

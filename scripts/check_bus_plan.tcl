@@ -92,6 +92,8 @@ proc bus {name body} {
     dict set ::queries $name $legs
 }
 source $query_file
+source scripts/busplan/plan.tcl
+set access_layers [dict get [read_bus_plan $plan_file] match access_layers]
 foreach name [dict keys $plan] {
     judge [dict exists $queries $name] "bus '$name' of the plan has no query in $query_file"
 }

@@ -5,7 +5,7 @@ CHECK_THREADS ?= 4
 BUSPLAN_BUILD ?= build/busplan
 CHECK_RUN = $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS)
 
-BUS_PLAN_INPUTS = scripts/check_bus_plan.tcl scripts/busplan/buses.tcl doc/bus_plan.rst flow/settings.tcl
+BUS_PLAN_INPUTS = scripts/check_bus_plan.tcl scripts/busplan/buses.tcl scripts/busplan/plan.tcl scripts/busplan/nets.tcl doc/bus_plan.rst flow/settings.tcl
 UTILIZATION_INPUTS = scripts/check_utilization.tcl flow/settings.tcl
 
 .PHONY: check_bus_plan check_bus_plan_routed check_bus_plan_bad check_utilization check_utilization_bad

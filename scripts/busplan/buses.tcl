@@ -1,8 +1,22 @@
 # each bus runs from its launching station's outputs (from) to its capturing station's data pins (to),
 # and must never reach the next station's data pins (skip) without passing its own
 
-# standard-cell pins are reached on M1 to M3, so every bus may use them beside its planned layers
-set access_layers {M1 M2 M3}
+# a caller that brings its own bus proc keeps it
+if {[namespace which bus] eq ""} {
+    proc ::bus {name body} {
+        set legs {}
+        set leg {}
+        foreach {key value} $body {
+            if {$key eq "leg"} {
+                lappend legs $value
+            } else {
+                dict set leg $key $value
+            }
+        }
+        if {[dict size $leg]} { lappend legs $leg }
+        dict set ::bus_queries $name $legs
+    }
+}
 
 bus "channel headers and beats" {
     from {ports {req*_hdr* req*_data*}}
