@@ -75,6 +75,7 @@ signoff: handoff
 	exit $$status
 
 # the small picture of the routed layout that the README shows
-readme_picture: $(FLOW_BUILD)/final.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=runs/layout.png PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/readme_picture.log flow/picture.tcl
+# the routed DEF is read as it stands and is no prerequisite, so that drawing never reruns the layout
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+readme_picture: flow/picture.py
+	$(PICTURE_PYTHON) flow/picture.py $(FLOW_BUILD)/final.def runs/layout.png
