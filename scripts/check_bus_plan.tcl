@@ -34,75 +34,29 @@ proc finish {} {
     exit [expr {[llength $::failures] ? 1 : 0}]
 }
 
-# plan figures, from the bus table of the plan
-proc read_plan {file} {
-    set text [read [open $file]]
-    set start [string first "\nBuses\n-----" $text]
-    set table [string first ".. list-table::" $text $start]
-    if {$start < 0 || $table < 0} { return {} }
-    set rows {}
-    set row {}
-    set cell ""
-    foreach line [lrange [split [string range $text $table end] \n] 1 end] {
-        if {[regexp {^\S} $line]} break
-        if {[regexp {^   \* - (.*)$} $line -> first]} {
-            if {[llength $row] || $cell ne ""} { lappend rows [concat $row [list $cell]] }
-            set row {}
-            set cell $first
-        } elseif {[regexp {^     - (.*)$} $line -> next]} {
-            lappend row $cell
-            set cell $next
-        } elseif {[regexp {^       (\S.*)$} $line -> more]} {
-            append cell " $more"
-        }
-    }
-    if {[llength $row] || $cell ne ""} { lappend rows [concat $row [list $cell]] }
-    set heading [lindex $rows 0]
-    if {[lindex $heading 0] ne "Bus" || [llength $heading] != 9} { return {} }
-    set plan {}
-    foreach row [lrange $rows 1 end] {
-        lassign $row name width from route station layers repeaters delay share
-        set counts [regexp -all -inline {\d+} [string map {, ""} $repeaters]]
-        dict set plan $name [dict create width $width from $from route $route station $station \
-            layers [lsort -unique [regexp -all -inline {M\d+} $layers]] layer_text $layers \
-            repeaters [expr {[llength $counts] ? [lindex $counts end] : 0}] delay $delay share $share \
-            budget [expr {[regexp {of (\d+) ps} $share -> budget] ? $budget : ""}]]
-    }
-    return $plan
-}
-set plan [read_plan $plan_file]
-if {![dict size $plan]} {
-    judge 0 "no bus table found in $plan_file"
+# plan and queries
+source scripts/busplan/plan.tcl
+source scripts/busplan/nets.tcl
+if {[catch {read_bus_plan $plan_file} plan]} {
+    judge 0 $plan
     finish
 }
-
-# queries of each bus
-set queries {}
-proc bus {name body} {
-    set legs {}
-    set leg {}
-    foreach {key value} $body {
-        if {$key eq "leg"} {
-            lappend legs $value
-        } else {
-            dict set leg $key $value
-        }
-    }
-    if {[dict size $leg]} { lappend legs $leg }
-    dict set ::queries $name $legs
+set bus_plans [dict get $plan buses]
+set match [dict get $plan match]
+set bus_queries {}
+if {[catch {source $query_file} message]} {
+    judge 0 "can't read the queries in $query_file: $message"
+    finish
 }
-source $query_file
-source scripts/busplan/plan.tcl
-set access_layers [dict get [read_bus_plan $plan_file] match access_layers]
-foreach name [dict keys $plan] {
-    judge [dict exists $queries $name] "bus '$name' of the plan has no query in $query_file"
+foreach name [dict keys $bus_plans] {
+    judge [dict exists $bus_queries $name] "bus '$name' of the plan has no query in $query_file"
 }
-foreach name [dict keys $queries] {
-    judge [dict exists $plan $name] "query '$name' names no bus of the plan"
+foreach name [dict keys $bus_queries] {
+    judge [dict exists $bus_plans $name] "query '$name' names no bus of the plan"
 }
-set buses [expr {$only ne "" ? [lmap name [split $only ,] { string trim $name }] : [dict keys $plan]}]
+set buses [expr {$only ne "" ? [lmap name [split $only ,] { string trim $name }] : [dict keys $bus_plans]}]
 foreach name $buses {
-    if {![judge [expr {[dict exists $plan $name] && [dict exists $queries $name]}] "bus '$name' is not both planned and queried"]} { finish }
+    if {![judge [expr {[dict exists $bus_plans $name] && [dict exists $bus_queries $name]}] "bus '$name' is not both planned and queried"]} { finish }
 }
 
 # design and timing at the slow corner
@@ -152,31 +106,19 @@ foreach candidate [all_clocks] {
 set period [get_property $clock period]
 set limit [setting BUS_PLAN_LIMIT_PS [expr {0.60 * $period}]]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set access_layers [dict get $match access_layers]
+set access_distance [dict get $match access_distance]
 
 say "bus plan check of $def"
 say [format "parasitics %s, worst setup slack %s ps, limit %.0f ps (%.0f%% of the %.0f ps period of %s)" $parasitics [lindex $worst_slack end] $limit [expr {100.0 * $limit / $period}] $period [get_name $clock]]
 say "wire and repeater delay: the largest sum of net delays and buffer or inverter delays on any path from a"
 say "launching pin's output to a capturing pin, at the slow corner with the constraints' derates"
-say ""
-
-# objects by query, as database pins and ports
-proc query {spec} {
-    set found {}
-    foreach {kind patterns} $spec {
-        if {$kind eq "pins"} {
-            foreach pin [get_pins -quiet $patterns] {
-                lappend found [sta::sta_to_db_pin $pin]
-            }
-        } elseif {$kind eq "ports"} {
-            foreach port [get_ports -quiet $patterns] {
-                lappend found [sta::sta_to_db_port $port]
-            }
-        } else {
-            error "query kind '$kind' is neither pins nor ports"
-        }
-    }
-    return $found
+if {$routed} {
+    say [format "layers: wires off the planned layers must lie on %s within %.1f um of a pin of their net" [join $access_layers " "] $access_distance]
+} else {
+    say "layers: not checked, the design has no routed wires"
 }
+say ""
 
 proc is_port {object} { string match *dbBTerm $object }
 proc station_of {object} {
@@ -319,27 +261,42 @@ proc path_of {object} {
     return $lines
 }
 
-# layers of a net's own macro and port pins, where it may reach them
-proc pin_layers {net} {
-    set layers {}
+# pin boxes of a net in dbu, x0 y0 x1 y1 each
+proc pin_boxes {net} {
+    set boxes {}
     foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} continue
-        foreach pin [[$iterm getMTerm] getMPins] {
-            foreach box [$pin getGeometry] {
-                set layer [$box getTechLayer]
-                if {$layer ne "NULL"} { lappend layers [$layer getName] }
-            }
-        }
+        set box [$iterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] {
-            foreach box [$pin getBoxes] { lappend layers [[$box getTechLayer] getName] }
-        }
+        set box [$bterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    lsort -unique $layers
+    return $boxes
 }
 
-# layer and length of each wire and via of a routed net, a via by its upper layer
+# greatest distance, along x plus y, of a wire's centre line from the nearest of the boxes, in um
+proc wire_distance {wire boxes} {
+    lassign $wire x0 y0 x1 y1
+    set half [expr {min($x1 - $x0, $y1 - $y0) / 2}]
+    if {$x1 - $x0 >= $y1 - $y0} {
+        set ends [list [expr {$x0 + $half}] [expr {$y0 + $half}] [expr {$x1 - $half}] [expr {$y0 + $half}]]
+    } else {
+        set ends [list [expr {$x0 + $half}] [expr {$y0 + $half}] [expr {$x0 + $half}] [expr {$y1 - $half}]]
+    }
+    set best ""
+    foreach box $boxes {
+        lassign $box left bottom right top
+        set far 0
+        foreach {x y} $ends {
+            set far [expr {max($far, max(0, $left - $x, $x - $right) + max(0, $bottom - $y, $y - $top))}]
+        }
+        if {$best eq "" || $far < $best} { set best $far }
+    }
+    expr {$best eq "" ? 1e9 : $best / double($::dbu)}
+}
+
+# wires of a routed net as layer, length in um and box in dbu; vias as layer "via" with their top layer's level
 proc wire_shapes {routing} {
     set shapes {}
     set paths [odb::dbWirePathItr]
@@ -352,9 +309,10 @@ proc wire_shapes {routing} {
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} { set via [$shape getVia] }
-                lappend shapes [$via getTopLayer] 0.0
+                lappend shapes [list via [[$via getTopLayer] getRoutingLevel] {}]
             } else {
-                lappend shapes [$shape getTechLayer] [expr {[$shape getLength] / double($::dbu)}]
+                lappend shapes [list [$shape getTechLayer] [expr {[$shape getLength] / double($::dbu)}] \
+                    [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
             }
         }
     }
@@ -363,27 +321,30 @@ proc wire_shapes {routing} {
 
 proc fmt_list {items} { expr {[llength $items] ? [join $items ", "] : "none"} }
 
+proc add {dictionary key value} {
+    upvar $dictionary target
+    dict set target $key [expr {[dict exists $target $key] ? [dict get $target $key] + $value : $value}]
+}
+
 set rows {}
 foreach name $buses {
-    set bus_plan [dict get $plan $name]
+    set bus_plan [dict get $bus_plans $name]
     set bus_limit [expr {[dict get $bus_plan budget] ne "" ? min($limit, [dict get $bus_plan budget]) : $limit}]
-    set allowed [lsort -unique [concat [dict get $bus_plan layers] $access_layers]]
+    set planned_layers [dict get $bus_plan layers]
     set segments {}
     set bits 0
     set station_lines {}
     set worst {0 0 "" "" {}}
     set skipped {}
     set bypass_worst 0.0
-    set region_nets {}
-    set region_repeaters {}
 
-    foreach leg [dict get $queries $name] {
+    foreach leg [dict get $bus_queries $name] {
         array unset ::wire_delay
         array unset ::back
         array unset ::is_start
-        set starts [query [dict get $leg from]]
-        set ends [query [dict get $leg to]]
-        set skips [expr {[dict exists $leg skip] ? [query [dict get $leg skip]] : {}}]
+        set starts [bus_query [dict get $leg from]]
+        set ends [bus_query [dict get $leg to]]
+        set skips [expr {[dict exists $leg skip] ? [bus_query [dict get $leg skip]] : {}}]
         if {![judge [expr {[llength $starts] && [llength $ends]}] \
             "$name: [llength $starts] start pins for [dict get $leg from], [llength $ends] end pins for [dict get $leg to]"]} {
             continue
@@ -429,51 +390,108 @@ foreach name $buses {
             dict incr skipped [station_of $skip]
             set bypass_worst [expr {max($bypass_worst, $delay)}]
         }
-
-        foreach object [array names ::wire_delay] {
-            if {$::wire_delay($object) < 0} continue
-            if {[is_port $object] || [$object isInputSignal]} {
-                dict set region_nets [$object getNet] 1
-            } elseif {[repeater_kind [[$object getInst] getMaster]] ne ""} {
-                dict set region_repeaters [[$object getInst] getName] 1
-            }
-        }
     }
     judge [expr {[dict size $skipped] == 0}] "$name: reaches [fmt_list [dict keys $skipped]] directly, bypassing [dict get $bus_plan station]"
+    set nets [bus_nets $name]
+    set own_nets [bus_bit_nets $name]
 
-    # routed layers of the bus's nets
+    # routed layers of the bus's nets against the plan and the match rule
     set layer_length {}
     set unrouted 0
     set high 0
-    set strays {}
-    foreach net [dict keys $region_nets] {
+    set off_length 0.0
+    set stray_length 0.0
+    set strays 0
+    set stray_layers {}
+    set stray_worst ""
+    set off_worst 0.0
+    foreach net $nets {
         set routing [$net getWire]
         if {$routing eq "NULL"} {
             incr unrouted
             continue
         }
-        set net_allowed [concat $allowed [pin_layers $net]]
-        foreach {layer length} [wire_shapes $routing] {
+        set boxes ""
+        foreach shape [wire_shapes $routing] {
+            lassign $shape layer length wire
+            if {$layer eq "via"} {
+                if {$length > $top_level} { incr high }
+                continue
+            }
             set layer_name [$layer getName]
-            dict set layer_length $layer_name [expr {[dict exists $layer_length $layer_name] ? [dict get $layer_length $layer_name] + $length : $length}]
+            add layer_length $layer_name $length
             if {[$layer getRoutingLevel] > $top_level} { incr high }
-            if {$layer_name ni $net_allowed} { dict set strays $layer_name 1 }
+            if {$layer_name in $planned_layers} continue
+            if {$boxes eq ""} { set boxes [pin_boxes $net] }
+            set distance [wire_distance $wire $boxes]
+            set off_length [expr {$off_length + $length}]
+            set off_worst [expr {max($off_worst, $distance)}]
+            if {$layer_name in $access_layers && $distance <= $access_distance + 1e-6} continue
+            incr strays
+            set stray_length [expr {$stray_length + $length}]
+            dict set stray_layers $layer_name 1
+            if {$stray_worst eq "" || $distance > [lindex $stray_worst 0]} {
+                set stray_worst [list $distance $layer_name [$net getName]]
+            }
         }
     }
+    set total [tcl::mathop::+ 0.0 {*}[dict values $layer_length]]
+    set planned_share [expr {$total > 0 ? 100.0 * ($total - $off_length) / $total : 0}]
     if {$routed} {
-        judge [expr {$unrouted == 0}] "$name: $unrouted of [dict size $region_nets] nets have no routed wire"
+        judge [expr {$unrouted == 0}] "$name: $unrouted of [llength $nets] nets have no routed wire"
         judge [expr {$high == 0}] "$name: $high wires or vias above $top_signal_layer"
-        judge [expr {[dict size $strays] == 0}] "$name: wires on [fmt_list [lsort [dict keys $strays]]], which the plan does not allow (allowed [fmt_list $allowed] and the pins' own layers)"
-        set total [tcl::mathop::+ 0.0 {*}[dict values $layer_length]]
+        judge [expr {$strays == 0}] [format "%s: %d wires (%.0f um) on %s lie off the planned layers %s and off the match rule, worst %.1f um from a pin of net %s on %s" \
+            $name $strays $stray_length [fmt_list [lsort -dictionary [dict keys $stray_layers]]] [join $planned_layers " "] \
+            [expr {$stray_worst eq "" ? 0 : [lindex $stray_worst 0]}] [lindex $stray_worst 2] [lindex $stray_worst 1]]
         set layer_text [join [lmap layer [lsort -dictionary [dict keys $layer_length]] {
             format "%s %.0f%%" $layer [expr {$total > 0 ? 100.0 * [dict get $layer_length $layer] / $total : 0}]
         }] ", "]
         append layer_text [format " of %.0f um" $total]
-        set layer_short [join [lsort -dictionary [dict keys $layer_length]] " "]
+        set layer_short [format "%.1f%%" $planned_share]
+        set off_short [format "%.0f" $off_length]
+        set stray_short [format "%.0f" $stray_length]
+        set distance_short [format "%.1f" $off_worst]
     } else {
-        set layer_text "not routed"
-        set layer_short "-"
+        set layer_text "not checked, no routed wires"
+        set layer_short -
+        set off_short -
+        set stray_short -
+        set distance_short -
     }
+
+    # repeaters: the planned cell between two own nets, and other buffers and inverters there
+    set own {}
+    foreach net $own_nets { dict set own $net 1 }
+    set repeater_cell [dict get $bus_plan repeater_cell]
+    set repeaters 0
+    set others {}
+    foreach net $own_nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set kind [bus_cell_kind $inst]
+            if {$kind ni {buffer inverter}} continue
+            set output ""
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal]} { set output [$other getNet] }
+            }
+            if {$output eq "" || ![dict exists $own $output]} continue
+            set master [[$inst getMaster] getName]
+            if {$master eq $repeater_cell} {
+                incr repeaters
+            } else {
+                add others $master 1
+            }
+        }
+    }
+    set low [dict get $bus_plan repeater_min]
+    set high_count [dict get $bus_plan repeater_max]
+    set tolerance [format %g [dict get $bus_plan repeater_tolerance]][expr {[dict get $bus_plan repeater_tolerance_unit] eq "percent" ? "%" : ""}]
+    judge [expr {$repeaters >= $low && $repeaters <= $high_count}] \
+        "$name: $repeaters $repeater_cell repeaters on its own nets, plan [dict get $bus_plan repeater_count] ($tolerance, $low to $high_count)"
+    set other_count [tcl::mathop::+ 0 {*}[dict values $others]]
+    set other_text [join [lmap {master count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $others] 0 11] { format "%d %s" $count $master }] ", "]
+    if {[dict size $others] > 6} { append other_text ", [expr {[dict size $others] - 6}] more masters" }
 
     # worst segment against the limit
     set length_sum 0.0
@@ -496,7 +514,7 @@ foreach name $buses {
         if {[string first "$name: " $failure] == 0} { set failed 1 }
     }
     lappend rows [list $name [dict get $bus_plan width] $bits [format "%.0f/%.0f" $length_max $length_mean] [dict get $bus_plan route] \
-        $layer_short [fmt_list [dict get $bus_plan layers]] [dict size $region_repeaters] [dict get $bus_plan repeaters] \
+        [join $planned_layers " "] $layer_short $off_short $stray_short $distance_short $repeaters [dict get $bus_plan repeater_count] $other_count \
         [format "%.0f" $worst_delay] [format "%.1f%%" [expr {100.0 * $worst_delay / $period}]] [dict get $bus_plan delay] \
         [format "%.0f" $bus_limit] [expr {$failed ? "FAIL" : "pass"}]]
 
@@ -509,8 +527,15 @@ foreach name $buses {
     }
     say [format "  %d start bits (plan %s), %d segments, length max %.0f um, mean %.0f um (plan %s um)" $bits [dict get $bus_plan width] \
         [llength $segments] $length_max $length_mean [dict get $bus_plan route]]
-    say "  layers: $layer_text (plan [dict get $bus_plan layer_text])"
-    say "  repeaters: [dict size $region_repeaters] buffers and inverters on [dict size $region_nets] nets (plan [dict get $bus_plan repeaters])"
+    say "  nets: [llength $nets] on its paths, [llength $own_nets] own"
+    say "  layers: $layer_text (plan [fmt_list $planned_layers])"
+    if {$routed} {
+        say [format "  off the planned layers: %.0f um, %.1f%% on them, farthest %.1f um from a pin; outside the match rule %d wires, %.0f um" \
+            $off_length $planned_share $off_worst $strays $stray_length]
+    }
+    say [format "  repeaters: %d %s on own nets (plan %d within %s, so %d to %d, one every %g um)" $repeaters $repeater_cell \
+        [dict get $bus_plan repeater_count] $tolerance $low $high_count [dict get $bus_plan repeater_spacing]]
+    say "  other buffers and inverters on own nets: $other_count[expr {$other_count ? " ($other_text)" : ""}]"
     if {$worst_start ne ""} {
         say [format "  worst: %.0f ps, %.1f%% of the period, %.0f um, from %s to %s (plan %s ps, %s)" $worst_delay \
             [expr {100.0 * $worst_delay / $period}] $worst_length [$worst_start getName] [$worst_end getName] [dict get $bus_plan delay] [dict get $bus_plan share]]
@@ -518,22 +543,52 @@ foreach name $buses {
     }
 }
 
-# summary
-set header {bus width bits length_um plan_um layers plan_layers repeaters plan_rep worst_ps share plan_ps limit_ps result}
-set widths {}
-foreach column [lindex [concat [list $header] $rows] 0] { lappend widths 0 }
-foreach row [concat [list $header] $rows] {
-    set index 0
-    foreach cell $row {
-        lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
-        incr index
+# stations in their boxes
+say ""
+set station_rows {}
+dict for {station_name station} [dict get $plan stations] {
+    lassign [lmap value [dict get $station box] { expr {round($value * $dbu)} }] left bottom right top
+    set registers [station_registers $station]
+    set outside 0
+    set farthest 0.0
+    set first ""
+    foreach inst $registers {
+        set box [$inst getBBox]
+        set distance [expr {max(0, $left - [$box xMin], [$box xMax] - $right) + max(0, $bottom - [$box yMin], [$box yMax] - $top)}]
+        if {![$inst isPlaced]} { set distance 1e9 }
+        if {$distance <= 0} continue
+        incr outside
+        if {$distance / double($dbu) > $farthest} {
+            set farthest [expr {$distance / double($dbu)}]
+            set first [$inst getName]
+        }
+    }
+    judge [expr {[llength $registers] > 0}] "station $station_name: no register matches [join [dict get $station registers] {, }]"
+    judge [expr {$outside == 0}] [format "station %s: %d of %d registers outside its box (%s), worst %.1f um, %s" $station_name $outside \
+        [llength $registers] [dict get $station box] $farthest $first]
+    lappend station_rows [list $station_name [llength $registers] [dict get $station box] $outside [format "%.1f" $farthest] \
+        [expr {[llength $registers] && !$outside ? "pass" : "FAIL"}]]
+}
+
+proc table {header rows} {
+    set widths [lmap cell $header { string length $cell }]
+    foreach row $rows {
+        set index 0
+        foreach cell $row {
+            lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+            incr index
+        }
+    }
+    foreach row [concat [list $header] $rows] {
+        set cells {}
+        foreach cell $row width $widths { lappend cells [format "%-*s" $width $cell] }
+        say [string trimright [join $cells "  "]]
     }
 }
+
+# summary
+table {station registers box_um outside worst_um result} $station_rows
 say ""
-foreach row [concat [list $header] $rows] {
-    set cells {}
-    foreach cell $row width $widths { lappend cells [format "%-*s" $width $cell] }
-    say [string trimright [join $cells "  "]]
-}
+table {bus width bits length_um plan_um plan_layers on_plan off_um stray_um pin_um repeaters plan_rep other_bufinv worst_ps share plan_ps limit_ps result} $rows
 say ""
 finish

@@ -31,18 +31,23 @@ define expect_failure
 	@grep '^FAIL' $(BUSPLAN_BUILD)/case_$(1).log | sed 's/^/$(1): /'
 endef
 
-SMALL_BUS = BUS_PLAN_SDC=tests/cases/bus_plan_small.sdc BUS_PLAN_PARASITICS=placement BUS_PLAN_ONLY="header enqueue"
+SMALL_PLAN = BUS_PLAN_SDC=tests/cases/bus_plan_small.sdc BUS_PLAN_PARASITICS=placement BUS_PLAN_DOC=tests/cases/bus_plan_doc_small.rst
+SMALL_BUS = $(SMALL_PLAN) BUS_PLAN_ONLY="header enqueue"
+BUS_PLAN_CASES = $(addprefix tests/cases/bus_plan_,small.def layer.def station.def repeater.def box.def small.sdc doc_small.rst doc_broken.rst)
 
-check_bus_plan_bad: $(BUS_PLAN_INPUTS) tests/cases/bus_plan_small.def tests/cases/bus_plan_layer.def tests/cases/bus_plan_station.def tests/cases/bus_plan_small.sdc
+check_bus_plan_bad: $(BUS_PLAN_INPUTS) $(BUS_PLAN_CASES)
 	@mkdir -p $(BUSPLAN_BUILD)
 	@$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_small.def BUS_PLAN_REPORT=$(BUSPLAN_BUILD)/case_small.rpt \
 	    $(CHECK_RUN) scripts/check_bus_plan.tcl > $(BUSPLAN_BUILD)/case_small.log 2>&1 || \
 	    { echo "check_bus_plan fails the small bus as drawn"; grep '^FAIL' $(BUSPLAN_BUILD)/case_small.log; exit 1; }
 	@echo "small: passes as drawn"
 	$(call expect_failure,limit,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_small.def BUS_PLAN_LIMIT_PS=50,segments over 50 ps)
-	$(call expect_failure,layer,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_layer.def,which the plan does not allow)
+	$(call expect_failure,layer,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_layer.def,lie off the planned layers)
 	$(call expect_failure,station,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_station.def,without passing another station)
-	$(call expect_failure,missing,BUS_PLAN_SDC=tests/cases/bus_plan_small.sdc BUS_PLAN_PARASITICS=placement BUS_PLAN_ONLY="pool read-out" BUS_PLAN_DEF=tests/cases/bus_plan_small.def,0 start pins)
+	$(call expect_failure,missing,$(SMALL_PLAN) BUS_PLAN_ONLY="pool read-out" BUS_PLAN_DEF=tests/cases/bus_plan_small.def,0 start pins)
+	$(call expect_failure,repeater,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_repeater.def,repeaters on its own nets)
+	$(call expect_failure,box,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_box.def,registers outside its box)
+	$(call expect_failure,table,$(SMALL_BUS) BUS_PLAN_DOC=tests/cases/bus_plan_doc_broken.rst BUS_PLAN_DEF=tests/cases/bus_plan_small.def,can.t read repeaters)
 	@echo "check_bus_plan fails each bad case"
 
 # placed utilization, and the outline against the one the floorplan computes from the netlist

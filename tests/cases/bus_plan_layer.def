@@ -25,8 +25,8 @@ NETS 4 ;
       NEW M3 ( 30100 30600 ) ( * 30375 ) ;
     - wdata_0 ( u_rep0 Y ) ( u_q0.u_ram0.u_macro wdata_in[0] )
       + ROUTED M3 ( 30400 30375 ) ( * 30600 )
-      NEW M8 ( 30400 30600 ) ( 46000 * )
-      NEW M5 ( 46000 30600 ) ( * 9420 )
-      NEW M4 ( 46000 9420 ) ( 50016 * ) ;
+      NEW M8 ( 30400 30600 ) ( 47700 * )
+      NEW M5 ( 47700 30600 ) ( * 9420 )
+      NEW M4 ( 47700 9420 ) ( 50016 * ) ;
 END NETS
 END DESIGN
