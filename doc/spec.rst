@@ -378,10 +378,12 @@ a frame of three or more bytes, sets a skip flag that blocks forwarding
 until an idle cycle is seen at the raw input. Because the input register
 reads idle for one cycle after the reset whatever the ring carries, only
 an idle cycle sampled after the synchronized release re-arms the node.
-The testbench finds a frame whose command byte is sampled at the fourth
-ring_clk edge after ring_rst_n rises already answered, and one at the
-third dropped. The interface guarantees the fifth, which leaves an edge
-for the synchronizer.
+A frame whose command byte is sampled at the third ring_clk edge after
+ring_rst_n rises, or earlier, is therefore always dropped, neither
+forwarded nor performed, because the synchronized release comes at the
+second edge at the earliest. The testbench checks that a frame at the
+third edge is dropped, and finds one at the fourth already answered. The
+interface guarantees the fifth, which leaves an edge for the synchronizer.
 
 Crossings
 ~~~~~~~~~

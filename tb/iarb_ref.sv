@@ -423,6 +423,7 @@ package iarb_ref_pkg;
     int position;
     bit broken;
     bit must;
+    bit early;
     logic [7:0] command;
     realtime command_time;
   } ring_byte_t;
@@ -445,6 +446,7 @@ package iarb_ref_pkg;
     int frame_position;
     bit frame_broken;
     bit frame_must;
+    bit frame_early;
     logic [7:0] frame_command;
     realtime frame_command_time;
     bit first_forwarded;
@@ -463,6 +465,7 @@ package iarb_ref_pkg;
       frame_position = 0;
       frame_broken = 1'b1;
       frame_must = 1'b0;
+      frame_early = 1'b0;
       frame_command = '0;
       frame_command_time = 0;
       first_forwarded = 1'b0;
@@ -482,6 +485,7 @@ package iarb_ref_pkg;
       b.position = 0;
       b.broken = 1'b1;
       b.must = 1'b0;
+      b.early = 1'b0;
       b.command = 8'h00;
       b.command_time = 0;
       return b;
@@ -520,7 +524,8 @@ package iarb_ref_pkg;
       if (since_release < 1000)
         since_release++;
 
-      // classify the incoming byte; frames from the fifth edge after release must be taken
+      // classify the incoming byte; frames from the fifth edge after release must be taken,
+      // and frames up to the third must be dropped
       incoming = idle_byte();
       incoming.valid = in_valid;
       incoming.data = in_data;
@@ -530,6 +535,7 @@ package iarb_ref_pkg;
           frame_position = 0;
           frame_broken = 1'b0;
           frame_must = since_release >= 4;
+          frame_early = since_release <= 2;
           frame_command = in_data;
           frame_command_time = now;
         end else begin
@@ -538,6 +544,7 @@ package iarb_ref_pkg;
         incoming.position = frame_position;
         incoming.broken = frame_broken;
         incoming.must = frame_must;
+        incoming.early = frame_early;
         incoming.command = frame_command;
         incoming.command_time = frame_command_time;
       end
@@ -582,7 +589,7 @@ package iarb_ref_pkg;
         if (!next.valid) begin
           allowed_off = 1'b1;
         end else begin
-          allowed_on = 1'b1;
+          allowed_on = !leaving.early;
           allowed_off = !leaving.must;
         end
       end else if (leaving.position == 1) begin

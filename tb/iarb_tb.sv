@@ -2265,6 +2265,8 @@ module iarb_tb;
                ring_model.reads.size() > read_base ? "answered" : "dropped");
       if (start >= 3 && ring_model.reads.size() == read_base)
         fail($sformatf("frame starting at edge %0d after the ring reset release was not answered", start + 2));
+      if (start == 1 && ring_model.reads.size() != read_base)
+        fail("frame starting at the third edge after the ring reset release was answered");
     end
   endtask
 
