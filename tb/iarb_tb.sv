@@ -1928,6 +1928,84 @@ module iarb_tb;
     credit_mode_rwd = CREDIT_PLENTY;
     wait_cycles(500);
     drain(5000, "age");
+
+    hold_off_pair(1'b0);
+    hold_off_pair(1'b1);
+  endtask
+
+  // One head of each queue of a kind waits on its credits while the other kind enters. The
+  // counter stops exactly 2,040 ahead of the older head, and once that head is granted the
+  // younger one stops it again after one more enqueue cycle.
+  task automatic hold_off_pair(bit stalled_write);
+    int unsigned first_id;
+    int unsigned second_id;
+    bit first_class;
+    longint counted;
+    longint quiet;
+    longint entered;
+    string label;
+    label = stalled_write ? "hold-off on the write queues" : "hold-off on the read queues";
+
+    drain(3000, label);
+    if (stalled_write) begin
+      spend_credits();
+      credit_mode_rwd = CREDIT_MANUAL;
+      manual_rwd.delete();
+    end else begin
+      spend_req_credits();
+      credit_mode_req = CREDIT_MANUAL;
+      manual_req.delete();
+    end
+    first_class = below(2);
+    first_id = send_request(0, stalled_write, first_class, 1'b0, fresh_line(0), 0, 0);
+    second_id = send_request(0, stalled_write, !first_class, 1'b0, fresh_line(0), 0, 0);
+    wait_accepted(second_id, 100, label);
+    wait_cycles(10);
+
+    // one enqueue per cycle at most: reads from one channel, or writes of one class
+    counted = flowing_sent(stalled_write);
+    stall_expected = 1'b1;
+    if (stalled_write) begin
+      set_traffic(1, 1'b1, 100, 0, 50, 0, 0, 0, 0, 1'b1);
+    end else begin
+      set_traffic(1, 1'b1, 100, 100, 0, 0, 0, 0, 0, 1'b1);
+      set_traffic(2, 1'b1, 100, 100, 0, 0, 0, 0, 0, 1'b1);
+    end
+    wait_cycles(3500);
+    quiet = flowing_sent(stalled_write);
+    wait_cycles(1000);
+    entered = flowing_sent(stalled_write) - counted;
+    $display("RESULT age: %s, %0d requests entered behind queue %0d's head, %0d in the last 1,000 cycles",
+             label, entered, queue_of(stalled_write, first_class), flowing_sent(stalled_write) - quiet);
+    if (flowing_sent(stalled_write) != quiet)
+      fail($sformatf("%s: requests still enqueued 3,500 cycles after the stall began", label));
+    if (entered != 2038)
+      fail($sformatf("%s: %0d requests entered after the second stalled head, expected 2,038", label, entered));
+
+    // the older head goes, the younger one holds
+    if (stalled_write)
+      manual_rwd.push_back(1);
+    else
+      manual_req.push_back(1);
+    wait_sent(first_id, 200, label);
+    counted = flowing_sent(stalled_write);
+    wait_cycles(300);
+    entered = flowing_sent(stalled_write) - counted;
+    $display("RESULT age: %s, %0d requests entered after the older head left, queue %0d's still waiting",
+             label, entered, queue_of(stalled_write, !first_class));
+    if (entered > 2)
+      fail($sformatf("%s: %0d requests entered while queue %0d's head was 2,039 behind", label, entered,
+                     queue_of(stalled_write, !first_class)));
+    if (stalled_write)
+      manual_rwd.push_back(1);
+    else
+      manual_req.push_back(1);
+    wait_sent(second_id, 200, label);
+
+    stall_expected = 1'b0;
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_PLENTY;
+    drain(5000, label);
   endtask
 
   task automatic test_credits();
