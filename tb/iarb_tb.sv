@@ -2008,6 +2008,10 @@ module iarb_tb;
     drain(5000, label);
   endtask
 
+  function automatic longint flowing_sent(bit stalled_write);
+    return stalled_write ? model.sent_reads : model.sent_writes;
+  endfunction
+
   task automatic test_credits();
     logic [7:0] value;
     link_mode = LINK_ALWAYS;
