@@ -164,7 +164,8 @@ passed-over counter advances in each cycle in which its head is eligible
 and another head is granted, which with one grant per cycle is the same
 as counting the grants of other heads. A new STARVE_BOUND from the
 crossing is used from the edge that loads it, against counters that keep
-their counts.
+their counts. A core reset clears every passed-over counter, so no count
+from before the reset carries over.
 
 Returned credits are captured in a register and added to the counters one
 cycle later, so a credit returned in one cycle can be spent by a grant two

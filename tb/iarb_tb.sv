@@ -1708,7 +1708,7 @@ module iarb_tb;
     link_mode = LINK_ALWAYS;
     core_reset_pulse(4, 0.5);
 
-    for (int step = 0; step < 8; step++) begin
+    for (int step = 0; step < 9; step++) begin
       first = 0;
       case (step)
         0: begin
@@ -1739,26 +1739,19 @@ module iarb_tb;
         end
         4: begin
           // a core reset in the middle of starvation clears every passed-over count
-          set_starve_bound(255);
-          counts = '{6, 20, 20, 20};
-          prefill_requests(counts, 0);
-          credit_mode_req = CREDIT_EXACT;
-          credit_mode_rwd = CREDIT_EXACT;
-          begin
-            int grants;
-            grants = model.grant_log.size();
-            while (model.grant_log.size() < grants + 6 + 12)
-              @(posedge clk);
-          end
-          core_reset_assert(0.3);
-          set_starve_bound(2);
-          core_reset_release(0.6);
-          wait_ring(30);
+          passed_then_reset(0);
           label = "bound 2 after a core reset in mid-starvation";
           bound = 2;
           counts = '{20, 8, 8, 8};
         end
         5: begin
+          passed_then_reset(3);
+          label = "bound 2 after a core reset with queues 0 to 2 passed over";
+          bound = 2;
+          first = 3;
+          counts = '{8, 8, 8, 20};
+        end
+        6: begin
           // written twice before a core reset: the core takes the ring's value
           set_starve_bound(5);
           ring_write(REG_STARVE_BOUND, 8'd1);
@@ -1769,7 +1762,7 @@ module iarb_tb;
           bound = 1;
           counts = '{24, 12, 12, 14};
         end
-        6: begin
+        7: begin
           // written three times, the last during the reset
           set_starve_bound(0);
           ring_write(REG_STARVE_BOUND, 8'd7);
@@ -1798,6 +1791,29 @@ module iarb_tb;
       endcase
       prefill_and_check(bound, counts, first, label);
     end
+  endtask
+
+  // The oldest heads fill one queue, so the other three heads are passed over at every grant.
+  // A core reset in the middle of that must leave their counts at 0.
+  task automatic passed_then_reset(int oldest);
+    int counts[4];
+    int grants;
+    set_starve_bound(255);
+    foreach (counts[q])
+      counts[q] = q == oldest ? 20 : 6;
+    prefill_requests(counts, oldest);
+    credit_mode_req = CREDIT_EXACT;
+    credit_mode_rwd = CREDIT_EXACT;
+    grants = model.grant_log.size();
+    while (model.grant_log.size() < grants + 12)
+      @(posedge clk);
+    for (int i = grants; i < model.grant_log.size(); i++)
+      if (queue_of(model.requests[model.grant_log[i]].write, model.requests[model.grant_log[i]].tc) != oldest)
+        fail($sformatf("before the core reset, grant %0d left queue %0d, which held the oldest heads", i - grants, oldest));
+    core_reset_assert(0.3);
+    set_starve_bound(2);
+    core_reset_release(0.6);
+    wait_ring(30);
   endtask
 
   task automatic test_age();
