@@ -1419,6 +1419,58 @@ module iarb_tb;
     drain(1000, label);
   endtask
 
+  // Reads of one channel fill its tracker, queued behind a queue 1 head that waits on another
+  // channel's write. A younger read of each of their lines depends on nothing and must be sent,
+  // so no read entry may look like a write. With lead_write the channel's own write holds the
+  // first entry during the fill and leaves before the probes, so the reads also take the last.
+  task automatic read_entry_probes(int channel, int depth, bit lead_write);
+    int other;
+    int unsigned lead;
+    int unsigned blocker;
+    int unsigned head;
+    int unsigned probes[$];
+    logic [45:0] lines[$];
+    logic [45:0] line;
+    string label;
+    label = $sformatf("read entry probes channel %0d%s", channel, lead_write ? " after a write" : "");
+    other = (channel + 1) % 4;
+    drain(3000, label);
+    spend_credits();
+    credit_mode_req = CREDIT_PLENTY;
+    credit_mode_rwd = CREDIT_MANUAL;
+    manual_rwd.delete();
+
+    if (lead_write) begin
+      lead = send_request(channel, 1'b1, below(2), 1'b0, fresh_line(channel), 0, 0);
+      wait_accepted(lead, 100, label);
+      wait_cycles(2);
+    end
+    line = fresh_line(other);
+    blocker = send_request(other, 1'b1, below(2), 1'b0, line, 0, 0);
+    head = send_request(other, 1'b0, 1'b1, 1'b0, line, 0, 0);
+    wait_accepted(head, 100, label);
+    wait_cycles(2);
+    for (int i = 0; i < depth - 1; i++) begin
+      lines.push_back(fresh_line(channel));
+      void'(send_request(channel, 1'b0, 1'b1, 1'b0, lines[i], 0, 0));
+    end
+    wait_cycles(depth + 20);
+    if (lead_write) begin
+      manual_rwd.push_back(1);
+      wait_sent(lead, 100, label);
+    end
+
+    foreach (lines[i])
+      probes.push_back(send_request(channel, 1'b0, 1'b0, 1'b0, lines[i], 0, 0));
+    wait_all_sent(probes, 20 * depth + 100, label);
+    if (model.requests[head].sent)
+      fail($sformatf("%s: read %0d sent before the write it depends on", label, head));
+    $display("RESULT ordering: %s, %0d reads queued behind a blocked head, each passed by a read of its line",
+             label, lines.size());
+    credit_mode_rwd = CREDIT_PLENTY;
+    drain(3000, label);
+  endtask
+
   // requests one channel alone can hold with Req credits withheld
   task automatic measure_depth(int channel, output int depth);
     longint accepted;
@@ -1509,6 +1561,10 @@ module iarb_tb;
       for (int c = 0; c < 4; c++) begin
         entry_fill_rounds(c, depth);
         entry_rounds(c, 2 * depth + 4);
+      end
+      for (int c = 0; c < 4; c++) begin
+        read_entry_probes(c, depth, 1'b0);
+        read_entry_probes(c, depth, 1'b1);
       end
     end
   endtask
