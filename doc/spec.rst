@@ -410,6 +410,10 @@ written always reaches the core. Through a ring reset the core keeps its
 old bound, and after the release it takes 16 as a change from the value
 last sent. The core side loads the value at the first edge after its
 synchronized toggle changes, and the arbiter uses it from that edge on.
+A value written while no transfer is in flight is sent at the second
+ring_clk edge after the edge that samples the frame's data byte, and the
+core loads it at the third clk edge after the send, or at the fourth when
+the send falls within a setup time of a clk edge.
 
 The core side sends a snapshot of the overflow bits and the flit count
 each time the previous one is acknowledged. The ring side's copies are

@@ -1847,6 +1847,71 @@ module iarb_tb;
       endcase
       prefill_and_check(bound, counts, first, label);
     end
+    bound_write_timing(6);
+  endtask
+
+  // A STARVE_BOUND write that finds the crossing idle is sent at the second ring_clk edge after
+  // the edge that samples its data byte, and the arbiter uses it from the third clk edge after
+  // the send. Queue 0 holds the older reads and queue 1 is passed over at each grant, so when
+  // the bound goes from 0 to 1, the first grant to queue 1 is the first one made with the new
+  // value, and its flit is sent at the sixth clk edge after the send.
+  task automatic bound_write_timing(int trials);
+    int checked;
+    checked = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      int counts[4];
+      realtime write_time;
+      realtime send_time;
+      realtime margin;
+      longint send_edge;
+      longint switch_cycle;
+      int log_start;
+      int before_switch;
+      counts = '{24, 24, 0, 0};
+      set_starve_bound(0);
+      prefill_requests(counts, 0);
+      credit_mode_req = CREDIT_MANUAL;
+      manual_req.delete();
+      log_start = model.grant_log.size();
+
+      // the frame's data byte is sampled at the second ring_clk edge from here
+      ring_idle();
+      @(posedge ring_clk);
+      write_time = $realtime;
+      ring_frame(command_byte(1'b1, node, REG_STARVE_BOUND), 8'd1);
+      send_time = write_time + 4.0 * ring_period_ns;
+
+      // credits for about eight grants to queue 0 before the switch
+      #(send_time - write_time - 8.0 * period_ns);
+      for (int i = 0; i < 3; i++)
+        manual_req.push_back(15);
+      manual_req.push_back(3);
+      #(send_time - $realtime);
+      @(posedge clk);
+      send_edge = cycle;
+      margin = $realtime - send_time;
+      drain(2000, "bound timing");
+
+      switch_cycle = -1;
+      before_switch = 0;
+      for (int i = log_start; i < model.grant_log.size() && switch_cycle < 0; i++)
+        if (model.requests[model.grant_log[i]].tc)
+          switch_cycle = model.requests[model.grant_log[i]].sent_cycle;
+        else
+          before_switch++;
+      if (margin < 0.05 || margin > period_ns - 0.05) begin
+        note($sformatf("bound timing trial %0d: send %0.3f ns before a clk edge, not judged", trial, margin));
+        continue;
+      end
+      checked++;
+      $display("RESULT starve: bound 1 written, first grant to queue 1 after %0d to queue 0, sent at edge %0d after the send (%0.3f ns before a clk edge)",
+               before_switch, switch_cycle - send_edge + 1, margin);
+      if (before_switch < 2 || switch_cycle != send_edge + 5)
+        fail($sformatf("bound timing trial %0d: first grant to queue 1 sent at edge %0d after the send, after %0d to queue 0; expected edge 6",
+                       trial, switch_cycle - send_edge + 1, before_switch));
+    end
+    if (checked < trials / 2)
+      fail($sformatf("bound timing: only %0d of %0d trials away from a clk edge", checked, trials));
   endtask
 
   // The oldest heads fill one queue, so the other three heads are passed over at every grant.
