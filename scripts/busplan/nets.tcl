@@ -110,6 +110,12 @@ proc bus_bit_nets {name} {
     set ::bus_bit_cache($name) $own
 }
 
+# the nets are kept per bus, so a stage that inserts or removes cells clears them first
+proc bus_forget {} {
+    array unset ::bus_net_cache
+    array unset ::bus_bit_cache
+}
+
 # registers of a station, by instance name
 proc station_registers {station} {
     set found {}
