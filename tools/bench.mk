@@ -3,12 +3,13 @@ BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 1.176
 BENCH_CACHE := $(BENCH_DIR)/poppy-cache
 BENCH_LOGS := $(BENCH_DIR)/logs
+BENCH_RTL ?= rtl
 
 # sources and runs as design.json lists them; a run is named after its plusargs
 BENCH_JSON := python3 -c 'import json, sys; d = json.load(open("design.json")); b = d["bench"]; print(eval(sys.argv[1]))'
 BENCH_TOP := $(shell $(BENCH_JSON) 'b["top"]')
 BENCH_TIMESCALE := $(shell $(BENCH_JSON) 'b.get("timescale", "1ns/1ps")')
-BENCH_SOURCES := $(shell $(BENCH_JSON) '" ".join(b["files"] + d["files"] + ["models/" + m + ".v" for m in d["macros"]])')
+BENCH_SOURCES := $(shell $(BENCH_JSON) '" ".join(b["files"] + [f.replace("rtl/", "$(BENCH_RTL)/", 1) for f in d["files"]] + ["models/" + m + ".v" for m in d["macros"]])')
 BENCH_RUNS := $(shell $(BENCH_JSON) '" ".join(a.replace("+", "").replace(" ", ",") for a in b["plusargs"])')
 
 # the kit's clock gate has no model for the simulator: a latch and an AND, as in its Liberty
@@ -18,7 +19,7 @@ POPPY_BENCH = poppy sim --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) \
 	--threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(BENCH_CACHE) \
 	$(BENCH_SOURCES) $(BENCH_CELLS)
 
-.PHONY: bench bench-build bench-clean
+.PHONY: bench bench-build bench-clean bench-mutants
 
 $(BENCH_CELLS):
 	@mkdir -p $(dir $@)
@@ -56,3 +57,31 @@ bench: bench-build
 
 bench-clean:
 	rm -rf $(BENCH_CACHE) $(BENCH_LOGS) $(BENCH_CELLS)
+
+# mutated copies of the RTL: the design must pass the bench and every copy must fail a run
+MUTANT_DIR ?= build/mut
+
+bench-mutants:
+	@mkdir -p $(MUTANT_DIR)
+	@python3 tb/mutants.py rtl $(MUTANT_DIR)/rtl > /dev/null
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory bench BENCH_DIR=$(MUTANT_DIR)/design > $(MUTANT_DIR)/design.log 2>&1; then \
+	    echo "PASS design ($$(( $$(date +%s) - start )) s)"; \
+	else \
+	    echo "FAIL design, see $(MUTANT_DIR)/design.log"; exit 1; \
+	fi
+	@survived=0; \
+	for dir in $(MUTANT_DIR)/rtl/*; do \
+	    name=$$(basename $$dir); \
+	    log=$(MUTANT_DIR)/$$name.log; \
+	    $(MAKE) --no-print-directory bench BENCH_RTL=$$dir BENCH_DIR=$(MUTANT_DIR)/$$name > $$log 2>&1; \
+	    failed=$$(grep '^FAIL test=' $$log | awk '{print $$2}' | tr '\n' ' '); \
+	    if ! grep -q '^\(PASS\|FAIL\) test=' $$log; then \
+	        echo "BROKEN $$name, see $$log"; survived=1; \
+	    elif [ -z "$$failed" ]; then \
+	        echo "SURVIVED $$name"; survived=1; \
+	    else \
+	        echo "CAUGHT $$name by $$failed"; \
+	    fi; \
+	done; \
+	exit $$survived
