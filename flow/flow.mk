@@ -105,16 +105,39 @@ check_clocks_bad: $(FLOW_BUILD)/final.def scripts/check_clocks.tcl
 	    $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/check_clocks_bad.log scripts/check_clocks.tcl; then \
 	    echo "check_clocks passed a 1 ps window"; exit 1; fi
 
-# hand-off views, a session for each corner
+# hand-off views, each timing model and each mode's constraints in a session of its own
 HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = slow typical fast
-handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds flow/handoff.tcl constraints/shift.sdc
-	mkdir -p $(HANDOFF_DIR)
-	for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) -log $(FLOW_LOGS)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
+HANDOFF_MODES = func shift
+HANDOFF_VIEWS = iarb.odb iarb.def iarb.gds iarb.lef iarb.v iarb.sdc iarb_shift.sdc iarb_bus_plan.rst \
+    $(foreach corner,$(HANDOFF_CORNERS),iarb_$(corner).spef iarb_$(corner).lib iarb_shift_$(corner).lib)
+handoff_session = HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+    $(PNR) -log $(HANDOFF_WORK)/$(1)_$(2)_$(3).log flow/handoff.tcl
+# handed-off constraints that name a path or source a file
+sdc_names_files = grep -nE '(^|[[:space:]{"])~?/[^[:space:]]|(^|[[:space:];[])source[[:space:]]'
+
+handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/run_record.rpt \
+    flow/handoff.tcl constraints/func.sdc constraints/shift.sdc doc/bus_plan.rst scripts/handoff_manifest.py
+	rm -rf $(HANDOFF_WORK) $(HANDOFF_DIR)/MANIFEST.txt $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	mkdir -p $(HANDOFF_WORK)
+	$(call handoff_session,extract,func,slow)
+	for corner in $(filter-out slow,$(HANDOFF_CORNERS)); do cp $(HANDOFF_DIR)/iarb_slow.spef $(HANDOFF_DIR)/iarb_$$corner.spef; done
+	for mode in $(HANDOFF_MODES); do \
+	    $(call handoff_session,sdc,$${mode},slow) || exit 1; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        $(call handoff_session,model,$${mode},$${corner}) || exit 1; \
+	    done; \
 	done
+	@if $(sdc_names_files) $(HANDOFF_DIR)/iarb.sdc $(HANDOFF_DIR)/iarb_shift.sdc; then \
+	    echo "the handed-off constraints name a file or source one"; exit 1; fi
+	cp $(FLOW_BUILD)/final.odb $(HANDOFF_DIR)/iarb.odb
+	cp $(FLOW_BUILD)/final.def $(HANDOFF_DIR)/iarb.def
 	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/iarb.gds
-	cp constraints/shift.sdc $(HANDOFF_DIR)/iarb_shift.sdc
+	cp doc/bus_plan.rst $(HANDOFF_DIR)/iarb_bus_plan.rst
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run-record $(FLOW_BUILD)/reports/run_record.rpt \
+	    --database $(FLOW_BUILD)/final.odb $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/MANIFEST.txt
+	mv $(HANDOFF_WORK)/MANIFEST.txt $(HANDOFF_DIR)/MANIFEST.txt
 
 .PHONY: cts global_route detail_route fill final_report route_picture final_picture final_gds flow_route check_clocks check_clocks_bad handoff
 cts: $(FLOW_BUILD)/8_cts.odb
