@@ -24,6 +24,7 @@ include tools/bench.mk
 include protocol/model.mk
 include tools/netsim.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 SIGNOFF_CONFIG := signoff/iarb.toml
 
