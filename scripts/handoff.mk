@@ -2,7 +2,7 @@ HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
 HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iarb_$(corner).lib $(HANDOFF_DIR)/iarb_shift_$(corner).lib)
 PIN_CHECK_INPUTS = scripts/check_handoff_pins.py scripts/interface_table.py doc/interface.rst doc/integration.rst
 
-.PHONY: check_handoff_pins check_handoff_pins_bad check_handoff_sdc_bad handoff_checks
+.PHONY: check_handoff_pins check_handoff_pins_bad check_timing_model check_timing_model_bad check_handoff_sdc_bad handoff_checks
 
 # pins of the LEF abstract and of every Liberty model against the interface and the pin plan
 check_handoff_pins: $(HANDOFF_DIR)/iarb.lef $(HANDOFF_MODELS) $(PIN_CHECK_INPUTS)
@@ -13,10 +13,46 @@ check_handoff_pins_bad: $(HANDOFF_DIR)/iarb.lef $(HANDOFF_DIR)/iarb_slow.lib $(P
 	python3 tests/cases/handoff_pins_cases.py --lef $(HANDOFF_DIR)/iarb.lef --liberty $(HANDOFF_DIR)/iarb_slow.lib \
 	    --out $(HANDOFF_CHECKS)/pin_cases
 
+# the slow model in a wrapper against the routed block, both under the interface's budgets
+TIMING_CHECK = CHECK_VIEWS=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_CHECKS) CHECK_PORTS=$(HANDOFF_CHECKS)/ports.txt
+TIMING_TOLERANCE_PS = 2
+
+$(HANDOFF_CHECKS)/ports.txt: doc/interface.rst scripts/interface_table.py
+	mkdir -p $(HANDOFF_CHECKS)
+	python3 scripts/interface_table.py doc/interface.rst > $@.new
+	mv $@.new $@
+
+$(HANDOFF_CHECKS)/timing_block.txt: $(HANDOFF_CHECKS)/ports.txt scripts/check_timing_model.tcl flow/settings.tcl \
+    $(addprefix $(HANDOFF_DIR)/,iarb.v iarb_slow.spef iarb.sdc iarb_slow.lib)
+	rm -f $@
+	CHECK_SIDE=block $(TIMING_CHECK) $(CHECK_RUN) -log $(HANDOFF_CHECKS)/timing_block.log scripts/check_timing_model.tcl
+	test -s $@
+
+check_timing_model: $(HANDOFF_CHECKS)/timing_block.txt $(HANDOFF_DIR)/iarb.lef
+	CHECK_SIDE=model CHECK_TOLERANCE_PS=$(TIMING_TOLERANCE_PS) $(TIMING_CHECK) \
+	    $(CHECK_RUN) -log $(HANDOFF_CHECKS)/timing_model.log scripts/check_timing_model.tcl
+
+# a tolerance under the measured differences, and a model whose crd_ready lost its arcs
+check_timing_model_bad: $(HANDOFF_CHECKS)/timing_block.txt $(HANDOFF_DIR)/iarb.lef tests/cases/handoff_model_cut.py
+	@if CHECK_SIDE=model CHECK_TOLERANCE_PS=0.1 CHECK_REPORT=$(HANDOFF_CHECKS)/timing_bad_tolerance.rpt $(TIMING_CHECK) \
+	    $(CHECK_RUN) scripts/check_timing_model.tcl > $(HANDOFF_CHECKS)/timing_bad_tolerance.log 2>&1; then \
+	    echo "check_timing_model passed a tolerance of 0.1 ps"; exit 1; fi
+	@grep -q '^FAIL .* slack .* in the model' $(HANDOFF_CHECKS)/timing_bad_tolerance.log || \
+	    { echo "the 0.1 ps case failed for another reason"; grep FAIL $(HANDOFF_CHECKS)/timing_bad_tolerance.log; exit 1; }
+	@grep '^FAIL' $(HANDOFF_CHECKS)/timing_bad_tolerance.log | sed 's/^/tolerance: /'
+	@python3 tests/cases/handoff_model_cut.py $(HANDOFF_DIR)/iarb_slow.lib crd_ready $(HANDOFF_CHECKS)/model_cut.lib
+	@if CHECK_SIDE=model CHECK_MODEL=$(HANDOFF_CHECKS)/model_cut.lib CHECK_REPORT=$(HANDOFF_CHECKS)/timing_bad_cut.rpt $(TIMING_CHECK) \
+	    $(CHECK_RUN) scripts/check_timing_model.tcl > $(HANDOFF_CHECKS)/timing_bad_cut.log 2>&1; then \
+	    echo "check_timing_model passed a model without the arcs of crd_ready"; exit 1; fi
+	@grep -q '^FAIL crd_out: no setup path in the model' $(HANDOFF_CHECKS)/timing_bad_cut.log || \
+	    { echo "the cut model failed for another reason"; grep FAIL $(HANDOFF_CHECKS)/timing_bad_cut.log; exit 1; }
+	@grep '^FAIL' $(HANDOFF_CHECKS)/timing_bad_cut.log | sed 's/^/cut: /'
+	@echo "check_timing_model fails both bad cases"
+
 # the grep of the handoff recipe must catch constraints that source a file, as the sources do
 check_handoff_sdc_bad: constraints/func.sdc constraints/shift.sdc
 	@if ! $(sdc_names_files) constraints/func.sdc constraints/shift.sdc; then \
 	    echo "the constraint grep misses the source lines"; exit 1; fi
 	@echo "the constraint grep catches both sources"
 
-handoff_checks: check_handoff_pins check_handoff_pins_bad check_handoff_sdc_bad
+handoff_checks: check_handoff_pins check_handoff_pins_bad check_timing_model check_timing_model_bad check_handoff_sdc_bad
