@@ -107,37 +107,59 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the hand-off views into ``build/handoff/`` (the
-make variable HANDOFF_DIR names another folder). It first runs the layout
-flow through fill and the GDS merge where they are not up to date, and
-then writes the views from the routed database ``final.odb`` of the flow's
-build folder (``build/flow/`` unless FLOW_BUILD names another). The routed
-database, its DEF and the flow's reports stay in that folder. The corners
-are slow, typical and fast, from the kit's SS, TT and FF cell libraries,
-with the typical Liberty of the SRAM macros at every corner.
+make variable HANDOFF_DIR names another folder) from the routed database
+``final.odb`` of the flow's build folder (``build/flow/`` unless
+FLOW_BUILD names another). It first runs the layout flow through fill and
+the GDS merge where they are not up to date, so the views can be remade
+from the committed files on any routed database of this design. The
+corners are slow, typical and fast, from the kit's SS, TT and FF cell
+libraries, with the typical Liberty of the SRAM macros at every corner.
 
-================= ====================== =====================================
-View              File                   Contents
-================= ====================== =====================================
-GDS               iarb.gds               layout, macros as empty cells
-LEF abstract      iarb.lef               outline, pins, obstructions
-Liberty           iarb_slow.lib,         timing model of each corner
-                  iarb_typical.lib,
-                  iarb_fast.lib
-netlist           iarb.v                 routed netlist with scan chains,
-                                         without filler cells
-SPEF              iarb_slow.spef,        extracted parasitics
-                  iarb_typical.spef,
-                  iarb_fast.spef
-SDC               iarb.sdc,              constraints of the functional and
-                  iarb_shift.sdc         the shift mode
-================= ====================== =====================================
+======================= ============================= ===========================================
+View                    File                          Contents
+======================= ============================= ===========================================
+routed database         iarb.odb, iarb.def            copies of the flow's final.odb and final.def
+GDS                     iarb.gds                      layout, macros as empty cells
+LEF abstract            iarb.lef                      outline, pins, obstructions
+Liberty, functional     iarb_slow.lib,                timing model of each corner in the
+                        iarb_typical.lib,             functional mode
+                        iarb_fast.lib
+Liberty, shift          iarb_shift_slow.lib,          timing model of each corner in the
+                        iarb_shift_typical.lib,       shift mode
+                        iarb_shift_fast.lib
+netlist                 iarb.v                        routed netlist with scan chains,
+                                                      without filler cells
+SPEF                    iarb_slow.spef,               extracted parasitics
+                        iarb_typical.spef,
+                        iarb_fast.spef
+SDC                     iarb.sdc, iarb_shift.sdc      constraints of the functional and the
+                                                      shift mode
+bus plan                iarb_bus_plan.rst             copy of the bus plan
+manifest                MANIFEST.txt                  every file above with its size and
+                                                      SHA-256, the commit, and the layout run
+======================= ============================= ===========================================
 
-Each timing model is written in a session of its own with one corner
-loaded, so that no model carries another corner's clock-to-output times.
-The kit has one set of extraction rules, so the three SPEF files hold the
-same values. ``iarb_shift.sdc`` is a copy of ``constraints/shift.sdc``,
-whose port budgets are shares of the 10 ns shift period. The logs are ``handoff_CORNER.log`` in
-the flow's ``logs/`` folder.
+The ``.odb`` file is the router's own database, which the open OpenROAD
+build cannot read, so other tools take the DEF. The kit has one set of
+extraction rules, so the three SPEF files are one extraction under three
+names.
+
+Each timing model is written in a session of its own with one corner and
+one mode loaded, so that no model carries another corner's
+clock-to-output times. Each SDC file is written in a session of its own
+from the mode's constraints as signed off, read on the extracted wires so
+that the port budgets refer to the register nearest the extracted mean
+clock arrival. The files hold the constraints resolved, with that register
+named as the reference pin of every port delay, so they source no script
+and name no file. ``make handoff`` fails when either file holds an
+absolute path or a ``source`` command, and ``make check_handoff_sdc_bad``
+shows that test catching the sources in ``constraints/``.
+
+The manifest gives the commit of the checkout and lists the tracked files
+that differed from it when the views were written. It also copies the
+layout run's record, ``reports/run_record.rpt``, with its date. The
+session logs and the constraint copies that the models were written from
+are kept in ``work/`` and are not part of the views.
 
 The kit provides only abstracts of the SRAM macros, a LEF and a typical
 Liberty, with no layout. The GDS therefore holds the 16 macros as empty
@@ -146,3 +168,101 @@ the memories' real layout in them. Every figure that rests on these
 abstracts is an estimate. This covers the macro timing (derated by 10% for
 the missing slow view), the macro power of 3 mW and 4 mW at full rate, and
 the static drop that this power causes.
+
+Timing models
+~~~~~~~~~~~~~
+
+The shift mode has a timing model of its own. Its arcs are those of the
+functional model, less the setup checks of rst_n and ring_rst_n, which the
+shift mode holds inactive. It keeps the checks of the data inputs, such as
+reqN_hdr, although scan_en is 1. No arc depends on the clock period, and
+at the slow corner no value of the shift model differs from the
+functional model's by more than 0.41 ps.
+
+Both models are written from the mode's constraints without their driving
+cells. They hold setup and hold checks for every input on clk or
+ring_clk, clock-to-output arcs for every output, clock latency (the
+earliest and the latest register, as minimum and maximum clock tree path)
+and pulse width and period checks on both clocks. These are left out:
+
+- any arc of scan_en, which either mode holds constant, so the scan
+  enable's tree is timed by neither model;
+- hold checks of rst_n and ring_rst_n, which the constraints exclude, and
+  in the shift model their setup checks too;
+- combinational arcs from an input to an output, since the block has no
+  such path;
+- the crossings between clk and ring_clk, which lie inside the block.
+  The model writer warns that it leaves out exceptions with -through or
+  -to, and the only ones in the constraints are these crossings' bounds.
+
+The models' setup and hold checks carry the on-chip variation derates of
+the block's constraints, but their clock-to-output arcs are written
+without them. The chip must therefore
+apply its own cell derates to the block's instance, as a global
+set_timing_derate does. Without them the model's outputs read 11 to 34 ps
+too good in setup and 8 to 27 ps too good in hold at the slow corner.
+
+The model's clock latency at the slow corner is 208.9 ps to the earliest
+register and 267.5 ps to the latest, 238.2 ps midway. The register that
+the signed-off budgets refer to is reached at 239.6 ps late and 204.9 ps
+early (without the clock port's driving cell). A chip that takes the
+midway figure as the block's arrival for hold too therefore assumes 33 ps
+more hold margin at the inputs than sign-off of the block did.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check_handoff_pins`` reads the LEF abstract and all six Liberty
+models. The LEF must have exactly the interface's ports, bit by bit and
+with its directions, every pin on the edge and in the order given under
+Pins above, with bits in ascending order. North pins must be on M5 (or
+alternate between M5 and M7 on an edge shorter than 199 um) and west pins
+on M4. Every model must have the same ports, with the same directions and
+bus widths and every bit of each bus. The check reads the port table of
+the `interface <interface.html>`_ and the Pins section of this document,
+and confirms that the north groups follow the interface's order. A file
+that is missing or cannot be parsed fails it. In the abstract of this
+layout all 1,947 north pins are on M5, since the edge is 216.972 um long,
+the 60 west pins are on M4, and VDD and VSS are on M9. ``make
+check_handoff_pins_bad`` runs it on eight broken copies and requires each
+to fail for its own reason: two north pins swapped, a pin on the south
+edge, a pin on M3, clk and ring_clk swapped, a missing Liberty pin, a bus
+one bit narrower, an interface without its Ports section, and a missing
+model.
+
+``make check_timing_model`` times the slow functional model in a wrapper
+that instantiates it, with propagated clocks at the interface's periods,
+the cell derates of ``iarb.sdc``, 5 fF on every output and the interface
+budgets as port delays. Each budget counts from the model's midway clock
+latency. The same budgets are then timed on the routed netlist with the
+slow SPEF and the handed-off constraints without their driving cells.
+Both sides are timed without clock uncertainty. The worst setup and hold
+slack of each port group must agree within 2 ps. On this layout the
+largest difference is 0.5 ps:
+
+========== ========= ========= ======== ========= ========= ========
+Group      Setup,    Setup,    Diff     Hold,     Hold,     Diff
+           block     model              block     model
+========== ========= ========= ======== ========= ========= ========
+req0 in    159.4     159.4     0.0      53.5      53.6      0.0
+req1 in    164.6     164.6     0.0      62.8      62.8      0.0
+req2 in    171.5     171.5     0.0      72.1      71.7      -0.3
+req3 in    144.1     144.1     0.0      61.3      61.3      0.0
+req0 out   193.5     193.1     -0.4     269.0     268.7     -0.2
+req1 out   188.4     188.3     -0.1     273.8     273.5     -0.3
+req2 out   291.2     291.0     -0.2     185.0     184.9     -0.1
+req3 out   397.3     397.1     -0.2     112.4     112.3     -0.1
+crd in     525.3     525.2     0.0      98.3      98.2      0.0
+crd out    334.8     334.3     -0.5     133.6     133.6     0.0
+flit in    170.8     170.8     0.0      80.9      80.8      -0.1
+flit out   171.6     171.1     -0.5     95.5      95.4      -0.1
+ring in    2375.9    2375.5    -0.4     57.2      57.2      0.0
+ring out   2807.3    2807.0    -0.3     114.0     114.1     0.0
+========== ========= ========= ======== ========= ========= ========
+
+Slacks are in ps. Resets and scan ports are not compared, since the
+resets have no budget and the scan ports' budget is a share of the
+period. ``make check_timing_model_bad`` requires the
+check to fail with a tolerance of 0.1 ps, and with a model whose
+crd_ready has lost its arcs. ``make handoff_checks`` runs all five
+targets. The checks write into ``checks/`` of the hand-off folder.
