@@ -174,6 +174,24 @@ the same way. Each testbench run is named by its plusarg.
        order is specified.
      - bench ``+test=ring``: the count read byte 0 first while traffic carries
        across a byte boundary
+   * - MS-1
+     - Six mutants of the RTL passed every bench run: the configuration
+       re-send flag inverted, the first stage of the ring reset
+       synchronizer stuck at 1, the hold-off terms of the read queues
+       stuck at 0, the core reset of queue 1's passed-over counter lost,
+       and the write bit of one tracker entry never stored, in two
+       trackers. Each changes the pins, but no run looked where.
+     - medium
+     - The specification settles when a written STARVE_BOUND reaches the
+       arbiter, that a frame up to the third ring_clk edge after a ring
+       reset is dropped, and that a core reset clears the passed-over
+       counters. The bench checks each, and the hold-off and the read
+       entries of every queue and tracker.
+     - bench ``+test=starve`` (bound write timing, counters cleared by a
+       core reset), ``+test=ring`` (the ring model drops early frames),
+       ``+test=age`` (hold-off on each queue), ``+test=ordering`` (every
+       read entry passed by a read of its line), and ``make bench-mutants``
+       on mutated copies
 
 The budget review also found the area, pin and track counts, port
 budgets, the pool read path, the tracker row update and the six-cycle read
