@@ -230,15 +230,16 @@ edge, a pin on M3, clk and ring_clk swapped, a missing Liberty pin, a bus
 one bit narrower, an interface without its Ports section, and a missing
 model.
 
-``make check_timing_model`` times the slow functional model in a wrapper
-that instantiates it, with propagated clocks at the interface's periods,
-the cell derates of ``iarb.sdc``, 5 fF on every output and the interface
-budgets as port delays. Each budget counts from the model's midway clock
-latency. The same budgets are then timed on the routed netlist with the
-slow SPEF and the handed-off constraints without their driving cells.
-Both sides are timed without clock uncertainty. The worst setup and hold
-slack of each port group must agree within 2 ps. On this layout the
-largest difference is 0.5 ps:
+``make check_timing_model`` times the functional model of each corner in
+a wrapper that instantiates it, with propagated clocks at the interface's
+periods, the cell derates of ``iarb.sdc``, 5 fF on every output and the
+interface budgets as port delays. Each budget counts from the model's
+midway clock latency. The same budgets are then timed on the routed
+netlist with the corner's cell libraries and SPEF and the handed-off
+constraints without their driving cells. Both sides are timed without
+clock uncertainty. The worst setup and hold slack of each port group must
+agree within 2 ps. On this layout the largest difference is 0.5 ps at the
+slow corner, shown below, and 0.7 ps at the typical and fast corners:
 
 ========== ========= ========= ======== ========= ========= ========
 Group      Setup,    Setup,    Diff     Hold,     Hold,     Diff
@@ -263,6 +264,6 @@ ring out   2807.3    2807.0    -0.3     114.0     114.1     0.0
 Slacks are in ps. Resets and scan ports are not compared, since the
 resets have no budget and the scan ports' budget is a share of the
 period. ``make check_timing_model_bad`` requires the
-check to fail with a tolerance of 0.1 ps, and with a model whose
-crd_ready has lost its arcs. ``make handoff_checks`` runs all five
+check of the slow model to fail with a tolerance of 0.1 ps, and with a
+model whose crd_ready has lost its arcs. ``make handoff_checks`` runs all five
 targets. The checks write into ``checks/`` of the hand-off folder.

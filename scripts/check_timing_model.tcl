@@ -3,8 +3,9 @@ source flow/settings.tcl
 set side $::env(CHECK_SIDE)
 set views $::env(CHECK_VIEWS)
 set work $::env(CHECK_WORK)
-set model [expr {[info exists ::env(CHECK_MODEL)] ? $::env(CHECK_MODEL) : "$views/iarb_slow.lib"}]
-set block_results $work/timing_block.txt
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+set model [expr {[info exists ::env(CHECK_MODEL)] ? $::env(CHECK_MODEL) : "$views/iarb_$corner.lib"}]
+set block_results $work/timing_block_$corner.txt
 file mkdir $work
 
 proc fail {message} {
@@ -104,12 +105,12 @@ if {$side eq "block"} {
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
     }
-    foreach lib [concat $slow_libs $macro_libs] {
+    foreach lib [concat [set ${corner}_libs] $macro_libs] {
         read_liberty $lib
     }
     read_verilog $views/iarb.v
     link_design iarb
-    read_spef $views/iarb_slow.spef
+    read_spef $views/iarb_$corner.spef
     set block_sdc $work/timing_block.sdc
     set source [open $views/iarb.sdc]
     set copy [open $block_sdc w]
@@ -199,7 +200,7 @@ if {[llength $block] != [dict size $model_slacks]} {
     lappend failures "the block has [llength $block] port groups, the model [dict size $model_slacks]"
 }
 set report [open [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$work/timing_model.rpt"}] w]
-puts $report "$model against the routed block, tolerance $tolerance ps, slacks in ps at the slow corner without clock uncertainty"
+puts $report "$model against the routed block, tolerance $tolerance ps, slacks in ps at the $corner corner without clock uncertainty"
 puts $report [join $lines \n]
 foreach failure $failures {
     puts $report "FAIL $failure"

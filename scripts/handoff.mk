@@ -13,7 +13,7 @@ check_handoff_pins_bad: $(HANDOFF_DIR)/iarb.lef $(HANDOFF_DIR)/iarb_slow.lib $(P
 	python3 tests/cases/handoff_pins_cases.py --lef $(HANDOFF_DIR)/iarb.lef --liberty $(HANDOFF_DIR)/iarb_slow.lib \
 	    --out $(HANDOFF_CHECKS)/pin_cases
 
-# the slow model in a wrapper against the routed block, both under the interface's budgets
+# each corner's functional model in a wrapper against the routed block, both under the interface's budgets
 TIMING_CHECK = CHECK_VIEWS=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_CHECKS) CHECK_PORTS=$(HANDOFF_CHECKS)/ports.txt
 TIMING_TOLERANCE_PS = 2
 
@@ -22,18 +22,20 @@ $(HANDOFF_CHECKS)/ports.txt: doc/interface.rst scripts/interface_table.py
 	python3 scripts/interface_table.py doc/interface.rst > $@.new
 	mv $@.new $@
 
-$(HANDOFF_CHECKS)/timing_block.txt: $(HANDOFF_CHECKS)/ports.txt scripts/check_timing_model.tcl flow/settings.tcl \
-    $(addprefix $(HANDOFF_DIR)/,iarb.v iarb_slow.spef iarb.sdc iarb_slow.lib)
+$(HANDOFF_CHECKS)/timing_block_%.txt: $(HANDOFF_CHECKS)/ports.txt scripts/check_timing_model.tcl flow/settings.tcl \
+    $(HANDOFF_DIR)/iarb.v $(HANDOFF_DIR)/iarb_%.spef $(HANDOFF_DIR)/iarb.sdc $(HANDOFF_DIR)/iarb_%.lib
 	rm -f $@
-	CHECK_SIDE=block $(TIMING_CHECK) $(CHECK_RUN) -log $(HANDOFF_CHECKS)/timing_block.log scripts/check_timing_model.tcl
+	CHECK_SIDE=block CHECK_CORNER=$* $(TIMING_CHECK) $(CHECK_RUN) -log $(HANDOFF_CHECKS)/timing_block_$*.log scripts/check_timing_model.tcl
 	test -s $@
 
-check_timing_model: $(HANDOFF_CHECKS)/timing_block.txt $(HANDOFF_DIR)/iarb.lef
-	CHECK_SIDE=model CHECK_TOLERANCE_PS=$(TIMING_TOLERANCE_PS) $(TIMING_CHECK) \
-	    $(CHECK_RUN) -log $(HANDOFF_CHECKS)/timing_model.log scripts/check_timing_model.tcl
+check_timing_model: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/timing_block_$(corner).txt) $(HANDOFF_DIR)/iarb.lef
+	for corner in $(HANDOFF_CORNERS); do \
+	    CHECK_SIDE=model CHECK_CORNER=$$corner CHECK_TOLERANCE_PS=$(TIMING_TOLERANCE_PS) CHECK_REPORT=$(HANDOFF_CHECKS)/timing_model_$$corner.rpt \
+	        $(TIMING_CHECK) $(CHECK_RUN) -log $(HANDOFF_CHECKS)/timing_model_$$corner.log scripts/check_timing_model.tcl || exit 1; \
+	done
 
 # a tolerance under the measured differences, and a model whose crd_ready lost its arcs
-check_timing_model_bad: $(HANDOFF_CHECKS)/timing_block.txt $(HANDOFF_DIR)/iarb.lef tests/cases/handoff_model_cut.py
+check_timing_model_bad: $(HANDOFF_CHECKS)/timing_block_slow.txt $(HANDOFF_DIR)/iarb.lef tests/cases/handoff_model_cut.py
 	@if CHECK_SIDE=model CHECK_TOLERANCE_PS=0.1 CHECK_REPORT=$(HANDOFF_CHECKS)/timing_bad_tolerance.rpt $(TIMING_CHECK) \
 	    $(CHECK_RUN) scripts/check_timing_model.tcl > $(HANDOFF_CHECKS)/timing_bad_tolerance.log 2>&1; then \
 	    echo "check_timing_model passed a tolerance of 0.1 ps"; exit 1; fi
