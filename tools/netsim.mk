@@ -1,6 +1,6 @@
 NETSIM_DIR ?= build/netsim
 NETSIM_THREADS ?= 4
-NETSIM_NETLIST ?= $(or $(FLOW_BUILD),build/flow)/7_detail_place.v
+NETSIM_NETLIST ?= $(or $(FLOW_BUILD),build/flow)/7_repeaters.v
 NETSIM_CHAIN_REPORT ?= $(dir $(NETSIM_NETLIST))reports/6_scan_chains.rpt
 NETSIM_KIT ?= $(FLOW_HOME)/platforms/asap7
 

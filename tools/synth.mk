@@ -65,7 +65,7 @@ equivalence: $(EQ_NETLIST)
 	$(call eqcheck_run,$(EQ_NETLIST),$(EQ_DIR),$(EQ_DROP_PORTS))
 
 # placed design, written from the router's database, with the chain outputs left out
-PLACE_DB ?= build/flow/7_detail_place.odb
+PLACE_DB ?= build/flow/7_repeaters.odb
 PLACE_NETLIST := $(SYNTH_DIR)/placed/$(SYNTH_TOP)_placed.v
 
 $(PLACE_NETLIST): $(PLACE_DB) tools/eq/write_netlist.tcl

@@ -1,0 +1,1 @@
+source tools/hooks/bus_layers.tcl
