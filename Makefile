@@ -48,13 +48,13 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # constraints and taps on the placed design
-ci-early: $(FLOW_BUILD)/7_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/7_detail_place.def
+ci-early: $(FLOW_BUILD)/7_repeaters.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/7_repeaters.def
 
 
 # SLVT share of the placed design
-check_slvt_place: $(FLOW_BUILD)/7_detail_place.odb
-	python3 scripts/slvt_share.py $(FLOW_BUILD)/7_detail_place.def
+check_slvt_place: $(FLOW_BUILD)/7_repeaters.odb
+	python3 scripts/slvt_share.py $(FLOW_BUILD)/7_repeaters.def
 
 # SLVT share of the routed design
 check_slvt_final: $(FLOW_BUILD)/final.odb

@@ -273,19 +273,19 @@ name matches one of a station's patterns must lie wholly inside its box.
      - Box (um)
    * - channel 0
      - u_ing0.port_*, u_ing0.skid_*
-     - 1.08 104.69 53.212 120.69
+     - 6.0 84.69 43.2 120.69
    * - channel 1
      - u_ing1.port_*, u_ing1.skid_*
-     - 33.308 104.69 90.46 120.69
+     - 43.3 84.69 80.5 120.69
    * - channel 2
      - u_ing2.port_*, u_ing2.skid_*
-     - 70.604 104.69 127.756 120.69
+     - 80.6 84.69 117.8 120.69
    * - channel 3
      - u_ing3.port_*, u_ing3.skid_*
-     - 107.852 104.69 165.052 120.69
+     - 117.9 84.69 155.1 120.69
    * - flit
      - u_pack.flit_data*, u_pack.flit_fmt*, u_pack.flit_valid*
-     - 156.108 104.69 210.924 120.69
+     - 156.1 84.69 210.9 120.69
 
 Match rule
 ----------

@@ -25,9 +25,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macro grids, where M5 straps reach each macro's M4 supply pins, and M7 straps over it take its current up to M8
+# macro grids, where M5 straps reach each macro's M4 supply pins, and M6 and M7 straps over it take its current up to M8
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_.*} -halo [expr {$macro_halo / 2}]
 add_pdn_stripe -grid macros -layer M5 -width $strap_m5_width -pitch $strap_macro_pitch -offset [expr {$strap_macro_pitch / 4}]
+add_pdn_stripe -grid macros -layer M6 -width $strap_m6_width -pitch $strap_macro_m6_pitch -offset [expr {$strap_macro_m6_pitch / 4}]
 add_pdn_stripe -grid macros -layer M7 -width $strap_m7_width -pitch $strap_macro_m7_pitch -offset [expr {$strap_macro_m7_pitch / 4}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -7,6 +7,31 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 run_hook global_place
 
+# stations of the bus plan: port, skid and flit registers under their pins
+source flow/stations.tcl
+source scripts/busplan/plan.tcl
+source scripts/busplan/nets.tcl
+dict for {name station} [dict get [read_bus_plan $bus_plan_doc] stations] {
+    place_station $name [station_registers $station] [dict get $station box] $station_density
+}
+
+# beat selects at the north end of each pool pair's channel
+source flow/selects.tcl
+set dbu [$block getDefUnits]
+set pool_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_pool\.g_ram\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+        dict set pool_macros $index $inst
+    }
+}
+foreach pair {0 1 2 3} {
+    set left [dict get $pool_macros $pair]
+    set right [dict get $pool_macros [expr {$pair + 4}]]
+    set top [expr {double(max([[$left getBBox] yMax], [[$right getBBox] yMax])) / $dbu + 2 * $macro_halo}]
+    fence_selects $pair [list $left $right] [list [expr {double([[$left getBBox] xMin]) / $dbu}] $top \
+        [expr {double([[$right getBBox] xMax]) / $dbu}] [expr {$top + $select_fence_height}]]
+}
+
 global_placement -timing_driven -density $place_density
 
 # clock source of a net, through clock gates, buffers and inverters

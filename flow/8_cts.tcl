@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_corner_libraries {slow fast}
-read_db $build_dir/7_detail_place.odb
+read_db $build_dir/7_repeaters.odb
 read_checked_sdc $sdc_func
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -31,7 +31,11 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $after_setup}]
 detailed_placement
 global_connect
-with_output_to_variable routing { global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt -verbose }
+global_route -end_incremental
+# the repaired design is routed again from scratch, with the bus ranges set on the repair's new nets
+# too, since in trial runs the incremental routes left one or two overflowing gcells that a full route cleared
+run_hook global_route
+with_output_to_variable routing { global_route -congestion_report_file ${prefix}_congestion.rpt -verbose }
 puts $routing
 set out [open ${prefix}_final.rpt w]
 puts $out $routing

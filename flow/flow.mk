@@ -8,6 +8,8 @@ endif
 OPENROAD ?= openroad
 
 FLOW_SCRIPTS = flow/settings.tcl flow/common.tcl $(wildcard tools/hooks/*.tcl)
+# the bus plan's tables and net queries set the stations, repeaters and layer ranges
+BUS_PLAN_SCRIPTS = doc/bus_plan.rst $(wildcard scripts/busplan/*.tcl)
 FLOW_LOGS = $(FLOW_BUILD)/logs
 
 # a stage reruns when its script, the shared settings, scripts and hooks, or its
@@ -15,8 +17,11 @@ FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_TAG = $(subst /,_,$(FLOW_BUILD))
 flow_stamp = $(call stamp,$(FLOW_TAG)_$(1))
 $(eval $(call content_stamp,$(FLOW_TAG)_1_floorplan,flow/1_floorplan.tcl $(FLOW_NETLIST) constraints/func.sdc $(FLOW_SCRIPTS),$(FLOW_NETLIST)))
-$(foreach stage,2_pins 3_macros 4_grid 5_taps_scan 6_global_place 7_detail_place 8_cts 9_global_route 10_detail_route 11_fill,\
+$(foreach stage,2_pins 3_macros 4_grid 5_taps_scan 7_detail_place 10_detail_route 11_fill,\
   $(eval $(call content_stamp,$(FLOW_TAG)_$(stage),flow/$(stage).tcl $(FLOW_SCRIPTS))))
+$(eval $(call content_stamp,$(FLOW_TAG)_6_global_place,flow/6_global_place.tcl flow/stations.tcl flow/selects.tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS)))
+$(foreach stage,7_repeaters 8_cts 9_global_route,\
+  $(eval $(call content_stamp,$(FLOW_TAG)_$(stage),flow/$(stage).tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS))))
 
 $(FLOW_BUILD)/1_floorplan.odb: $(call flow_stamp,1_floorplan)
 	mkdir -p $(FLOW_LOGS)
@@ -40,16 +45,19 @@ $(FLOW_BUILD)/6_global_place.odb: $(call flow_stamp,6_global_place) $(FLOW_BUILD
 $(FLOW_BUILD)/7_detail_place.odb: $(call flow_stamp,7_detail_place) $(FLOW_BUILD)/6_global_place.odb
 	$(PNR) -log $(FLOW_LOGS)/7_detail_place.log flow/7_detail_place.tcl
 
-$(FLOW_BUILD)/reports/place_summary.rpt: flow/place_report.tcl $(FLOW_BUILD)/7_detail_place.odb
+$(FLOW_BUILD)/7_repeaters.odb: $(call flow_stamp,7_repeaters) $(FLOW_BUILD)/7_detail_place.odb
+	$(PNR) -log $(FLOW_LOGS)/7_repeaters.log flow/7_repeaters.tcl
+
+$(FLOW_BUILD)/reports/place_summary.rpt: flow/place_report.tcl $(FLOW_BUILD)/7_repeaters.odb
 	$(PNR) -log $(FLOW_LOGS)/place_report.log flow/place_report.tcl
 
-$(FLOW_BUILD)/7_detail_place.png: flow/picture.tcl $(FLOW_BUILD)/7_detail_place.odb
-	PICTURE_DEF=$(FLOW_BUILD)/7_detail_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+$(FLOW_BUILD)/7_repeaters.png: flow/picture.tcl $(FLOW_BUILD)/7_repeaters.odb
+	PICTURE_DEF=$(FLOW_BUILD)/7_repeaters.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/picture.log flow/picture.tcl
 
 # the floorplan check passes the placed design and fails the small bad case
-check_floorplan: $(FLOW_BUILD)/7_detail_place.odb scripts/check_floorplan.tcl
-	CHECK_DEF=$(FLOW_BUILD)/7_detail_place.def $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+check_floorplan: $(FLOW_BUILD)/7_repeaters.odb scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_BUILD)/7_repeaters.def $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
 check_floorplan_bad: scripts/check_floorplan.tcl tests/cases/floorplan_bad.def
 	if CHECK_DEF=tests/cases/floorplan_bad.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl; then \
@@ -60,7 +68,7 @@ CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_BUILD)/8_cts.odb: $(call flow_stamp,8_cts) $(FLOW_BUILD)/7_detail_place.odb
+$(FLOW_BUILD)/8_cts.odb: $(call flow_stamp,8_cts) $(FLOW_BUILD)/7_repeaters.odb
 	$(PNR) -log $(FLOW_LOGS)/8_cts.log flow/8_cts.tcl
 
 $(FLOW_BUILD)/9_global_route.odb: $(call flow_stamp,9_global_route) $(FLOW_BUILD)/8_cts.odb
@@ -150,7 +158,7 @@ final_picture: $(FLOW_BUILD)/final.png
 final_gds: $(FLOW_BUILD)/final.gds
 flow_route: final_report route_picture final_picture final_gds
 
-.PHONY: floorplan pins macros grid taps_scan global_place detail_place place_report place_picture flow_ci flow_place check_floorplan check_floorplan_bad
+.PHONY: floorplan pins macros grid taps_scan global_place detail_place repeaters place_report place_picture flow_ci flow_place check_floorplan check_floorplan_bad
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pins: $(FLOW_BUILD)/2_pins.odb
 macros: $(FLOW_BUILD)/3_macros.odb
@@ -158,7 +166,8 @@ grid: $(FLOW_BUILD)/4_grid.odb
 taps_scan: $(FLOW_BUILD)/5_taps_scan.odb
 global_place: $(FLOW_BUILD)/6_global_place.odb
 detail_place: $(FLOW_BUILD)/7_detail_place.odb
+repeaters: $(FLOW_BUILD)/7_repeaters.odb
 place_report: $(FLOW_BUILD)/reports/place_summary.rpt
-place_picture: $(FLOW_BUILD)/7_detail_place.png
+place_picture: $(FLOW_BUILD)/7_repeaters.png
 flow_ci: check_floorplan check_floorplan_bad
 flow_place: place_report place_picture

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-load_stage 7_detail_place
+load_stage 7_repeaters
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -50,16 +50,18 @@ set pool_channel 12.0
 set queue_channel 12.0
 set min_row_width 5.0
 
-# grid, sized for 3% static drop with the macros at full rate
+# grid, sized from the static drop: the register files draw most of the current, so their own grids
+# keep dense straps, while the core straps are spaced to leave the long buses their upper tracks
 set strap_m5_width 0.12
-set strap_m5_pitch 5.4
+set strap_m5_pitch 10.8
 set strap_m6_width 0.288
-set strap_m6_pitch 5.4
+set strap_m6_pitch 10.8
 set strap_m7_width 0.544
-set strap_m7_pitch 5.4
+set strap_m7_pitch 21.6
 set strap_top_width 1.6
 set strap_top_pitch 10.8
 set strap_macro_pitch 2.16
+set strap_macro_m6_pitch 5.4
 set strap_macro_m7_pitch 4.32
 
 # taps
@@ -71,6 +73,11 @@ set tap_distance 25
 # input ports packed the north strip until the global route overflowed on M2
 set place_density 0.55
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# bus plan, whose tables give the stations' boxes, the repeaters and each bus's layers
+set bus_plan_doc [expr {[info exists ::env(BUS_PLAN_DOC)] ? $::env(BUS_PLAN_DOC) : "doc/bus_plan.rst"}]
+set select_fence_height 14.0
+set station_density 0.25
 
 # clock tree
 set clock_wire_layer M5
@@ -90,7 +97,7 @@ set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4
 
 # routing, tracks held back for the detailed router: the platform's quarter on the vertical
 # layers, a tenth on the horizontal ones, which the input wires of the north strip fill
-set routing_adjustments {M2 0.10 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
+set routing_adjustments {M2 0.0 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
