@@ -326,6 +326,13 @@ proc add {dictionary key value} {
     dict set target $key [expr {[dict exists $target $key] ? [dict get $target $key] + $value : $value}]
 }
 
+# a net that two buses share is routed, and judged, by the later bus of the plan's table
+set net_owner {}
+foreach name [dict keys $bus_plans] {
+    if {![dict exists $bus_queries $name]} continue
+    foreach net [bus_nets $name] { dict set net_owner $net $name }
+}
+
 set rows {}
 foreach name $buses {
     set bus_plan [dict get $bus_plans $name]
@@ -405,11 +412,18 @@ foreach name $buses {
     set stray_layers {}
     set stray_worst ""
     set off_worst 0.0
+    set shared 0
     foreach net $nets {
         set routing [$net getWire]
         if {$routing eq "NULL"} {
             incr unrouted
             continue
+        }
+        set net_layers $planned_layers
+        set owner [dict get $net_owner $net]
+        if {$owner ne $name} {
+            set net_layers [dict get $bus_plans $owner layers]
+            incr shared
         }
         set boxes ""
         foreach shape [wire_shapes $routing] {
@@ -421,7 +435,7 @@ foreach name $buses {
             set layer_name [$layer getName]
             add layer_length $layer_name $length
             if {[$layer getRoutingLevel] > $top_level} { incr high }
-            if {$layer_name in $planned_layers} continue
+            if {$layer_name in $net_layers} continue
             if {$boxes eq ""} { set boxes [pin_boxes $net] }
             set distance [wire_distance $wire $boxes]
             set off_length [expr {$off_length + $length}]
@@ -528,7 +542,7 @@ foreach name $buses {
     say [format "  %d start bits (plan %s), %d segments, length max %.0f um, mean %.0f um (plan %s um)" $bits [dict get $bus_plan width] \
         [llength $segments] $length_max $length_mean [dict get $bus_plan route]]
     say "  nets: [llength $nets] on its paths, [llength $own_nets] own"
-    say "  layers: $layer_text (plan [fmt_list $planned_layers])"
+    say "  layers: $layer_text (plan [fmt_list $planned_layers]; $shared nets shared with a later bus are judged by its plan)"
     if {$routed} {
         say [format "  off the planned layers: %.0f um, %.1f%% on them, farthest %.1f um from a pin; outside the match rule %d wires, %.0f um" \
             $off_length $planned_share $off_worst $strays $stray_length]
