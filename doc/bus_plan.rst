@@ -153,8 +153,8 @@ flit), and the figure given for them includes the pin buffer.
      - pins to port registers
      - 18
      - port register
-     - M4, M5
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (10%)
+     - M2, M3, M4, M5, M6, M7
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 38
      - of 551 ps
    * - header enqueue
@@ -162,8 +162,8 @@ flit), and the figure given for them includes the pin buffer.
      - port registers to queue macros
      - 280
      - queue macro
-     - M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 492 (10%)
+     - M4, M5, M6, M7
+     - BUFx4_ASAP7_75t_L every 150 um, 5 (3)
      - 174
      - 14.8%
    * - beat slices
@@ -171,8 +171,8 @@ flit), and the figure given for them includes the pin buffer.
      - port registers to pool pairs
      - 226
      - pool macro
-     - M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 384 (10%)
+     - M4, M5, M6, M7
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 166
      - 14.1%
    * - pool read-out
@@ -180,8 +180,8 @@ flit), and the figure given for them includes the pin buffer.
      - pool pairs to packer
      - 251
      - data buffer, or the flit register when the buffer is empty
-     - M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 384 (10%)
+     - M4, M5, M6, M7
+     - BUFx4_ASAP7_75t_L every 150 um, 35 (3)
      - 141
      - 12.0%
    * - tracker ready and grant
@@ -190,7 +190,7 @@ flit), and the figure given for them includes the pin buffer.
      - 187
      - grant register, tracker row
      - M4, M5, M6
-     - BUFx4_ASAP7_75t_L every 150 um, 38 (10%)
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 138
      - 11.7%
    * - queue heads
@@ -198,8 +198,8 @@ flit), and the figure given for them includes the pin buffer.
      - queue macros to head buffers
      - 91
      - head buffer
-     - M4, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (10%)
+     - M4, M5, M6, M7
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 59
      - 5.0%
    * - granted header
@@ -207,8 +207,8 @@ flit), and the figure given for them includes the pin buffer.
      - grant register to packer
      - 30
      - flit register
-     - M4, M5
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (10%)
+     - M2, M3, M4, M5
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 42
      - 3.6%
    * - line to flit
@@ -216,8 +216,8 @@ flit), and the figure given for them includes the pin buffer.
      - data buffer to flit register
      - 50
      - flit register
-     - M4, M5
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (10%)
+     - M2, M3, M4, M5
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 50
      - 4.2%
    * - flit
@@ -225,8 +225,8 @@ flit), and the figure given for them includes the pin buffer.
      - flit register to pins
      - 13
      - (link)
-     - M4, M5
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (10%)
+     - M2, M3, M4, M5
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 36
      - of 611 ps
 

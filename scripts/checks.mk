@@ -11,9 +11,9 @@ UTILIZATION_INPUTS = scripts/check_utilization.tcl flow/settings.tcl
 .PHONY: check_bus_plan check_bus_plan_routed check_bus_plan_bad check_utilization check_utilization_bad
 
 # bus plan on the placed design, with wire delays estimated from placement
-check_bus_plan: $(FLOW_BUILD)/7_detail_place.odb $(BUS_PLAN_INPUTS)
+check_bus_plan: $(FLOW_BUILD)/7_repeaters.odb $(BUS_PLAN_INPUTS)
 	mkdir -p $(BUSPLAN_BUILD)
-	BUS_PLAN_DEF=$(FLOW_BUILD)/7_detail_place.def BUS_PLAN_REPORT=$(BUSPLAN_BUILD)/placed.rpt \
+	BUS_PLAN_DEF=$(FLOW_BUILD)/7_repeaters.def BUS_PLAN_REPORT=$(BUSPLAN_BUILD)/placed.rpt \
 	    $(CHECK_RUN) -log $(BUSPLAN_BUILD)/placed.log scripts/check_bus_plan.tcl
 
 # bus plan on the routed design, with extracted parasitics and the routed layers
@@ -51,9 +51,9 @@ check_bus_plan_bad: $(BUS_PLAN_INPUTS) $(BUS_PLAN_CASES)
 	@echo "check_bus_plan fails each bad case"
 
 # placed utilization, and the outline against the one the floorplan computes from the netlist
-check_utilization: $(FLOW_BUILD)/7_detail_place.odb $(FLOW_NETLIST) $(UTILIZATION_INPUTS)
+check_utilization: $(FLOW_BUILD)/7_repeaters.odb $(FLOW_NETLIST) $(UTILIZATION_INPUTS)
 	mkdir -p $(BUSPLAN_BUILD)
-	CHECK_DEF=$(FLOW_BUILD)/7_detail_place.def CHECK_NETLIST=$(FLOW_NETLIST) CHECK_REPORT=$(BUSPLAN_BUILD)/utilization.rpt \
+	CHECK_DEF=$(FLOW_BUILD)/7_repeaters.def CHECK_NETLIST=$(FLOW_NETLIST) CHECK_REPORT=$(BUSPLAN_BUILD)/utilization.rpt \
 	    $(CHECK_RUN) -log $(BUSPLAN_BUILD)/utilization.log scripts/check_utilization.tcl
 
 check_utilization_bad: $(UTILIZATION_INPUTS) tests/cases/utilization_small.v tests/cases/utilization_small.def tests/cases/utilization_bad.def
