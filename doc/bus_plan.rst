@@ -11,64 +11,125 @@ the share of the period that its worst station-to-station segment spends
 in wire and repeaters. The specification's limit for that share is 60% of
 the 1,176 ps period, 706 ps.
 
-This is the first version. Lengths come from the floorplan of the
-`specification <spec.html>`_ before placement, and delays from the layer
-RC and the repeater tables at the slow corner. Every figure here is an
-estimate, to be replaced by the routed and extracted figures. The routed
-design must match the plan in layers and repeaters, and each segment is
-then held to the 706 ps limit with extracted parasitics.
+The layout flow builds the plan from three of its tables. The Stations
+table fixes the port, skid and flit registers under their pins, the
+Repeaters column of the Buses table gives the repeater cell and spacing
+that the repeater stage inserts, and the Layers column gives the layer
+range on which each bus is routed. The bus plan check reads the same
+tables and holds the routed design to them. Delays and lengths in the
+Buses table are the estimates of the first version of this plan, and the
+routed and extracted figures of run R6 stand beside them under Measured.
 
-Floorplan of the estimate
--------------------------
+Floorplan
+---------
 
-The die is taken as about 213 x 119 um, the outline estimated in the
-specification. Coordinates are in um from the south-west corner. Routes
-are Manhattan, taken to the farthest pin of a bus. The first synthesized
-netlist gives a die of 204 x 115 um, which shortens every route by about
-4% and leaves the estimates on the safe side.
+The die is 216.972 x 121.770 um, the outline frozen at RTL freeze, with
+the core 1.08 um inside it. Coordinates are in um from the south-west
+corner of the die. Routes are Manhattan, taken to the farthest pin of a
+bus.
 
 ============================== =============================================
 Object                         Position
 ============================== =============================================
-channel N pins                 centred at x = 24 + 36.4 N, on the north edge
-port registers                 y = 110, under their pins
-flit pins, flit register       x 153 to 206, register at y = 110
-trackers                       under their channel, y = 90
-pool pair p                    channel centred at x = 16 + 36.6 p, pins y 1 to 35
-queue pairs 2 and 3            channels at x = 161 and 196, pins y 1 to 29
-queue pairs 0 and 1            channels at x = 161 and 196, pins y 33 to 61
-arbiter, head buffers          around (178, 75)
-packer and data buffer         around (178, 90)
+channel N pins                 x 6.0 to 43.2 (N = 0) up to 117.9 to 155.1
+                               (N = 3), 37.2 um each, on the north edge
+port and skid registers        their channel's pin span, y 84.7 to 120.7
+flit pins, flit register       x 156.1 to 210.9, register y 84.7 to 120.7
+trackers                       under their channel, below the registers
+pool pair p                    macros at x 1.1 + 40.2 p to 29.7 + 40.2 p,
+                               y 1.1 to 34.7, pins on the 12 um channel
+beat selects of pair p         fence over the pair, y 38.7 to 52.7
+queue pairs 2 and 3            x 154.4 to 215.5, y 1.1 to 29.1
+queue pairs 0 and 1            x 154.4 to 215.5, above queue pairs 2 and 3
+arbiter, head buffers          west of the queue column
+packer and data buffer         under the flit register
 ============================== =============================================
 
-Pool pair p lies under channel p, offset by about 8 um, so the slice of
-channel N for pair p crosses 36.5 x \|N - p\| um sideways.
+Each channel's 708 port and skid registers are placed before global
+placement, in the order of their pins, column by column at 25% of the
+box's area, and stay fixed. At 35% and 50% in a box 24 um or 16 um deep,
+the global route overflowed by 117 to 215 gcells on M2 in the north
+strip (runs/layers.rst). The 4:1 beat selects of each pool pair (469
+cells, 55 um2) are held in a fence of 401 um2 over their pair, so that the
+slices cross sideways below the registers, as the first version of this
+plan intended. Without the fences the placer put the selects of every
+pair into the north strip under channel 2.
 
-Layers and repeaters
---------------------
+Power grid
+----------
 
-East-west wires use M4 and M6, north-south wires M5 and M7. The macros
-block M1 to M4, so over a macro only M5 to M7 are used, and no run over a
-macro may be longer than 40 um without a repeater. This bound follows
-the wire planning with bounded over-the-block wires of "New Strategies
-for High-Performance VLSI Physical Design" (Chapter 3). No planned route
-runs more than 28 um over a macro. The pool buses reach the pins along the
-14 um pair channels, and buses to the lower queue row cross the upper
-row's 28 um macros.
+The register files draw most of the block's current, 131.8 mW of the
+151.3 mW on the workload in run S2, and their own grids take it from their
+M4 pins to M8 with M5 straps every 2.16 um, M6 straps every 5.4 um and M7
+straps every 4.32 um over each macro. The standard cells draw the rest. In
+run S2 the drop at standard cells was under 0.1% and the worst drop of
+1.16% lay at the queue macros, so the core straps were denser than the
+static drop needs. They are now spaced for the tracks of the long buses.
 
-The long buses take M6 and M7, whose resistance is about 60% of that of
-M4 and M5, and the shorter ones M4 and M5. Longer wires go to higher layer
-pairs, and repeaters are spent on the longest wires first within a fixed
-repeater budget, as in the assignment of "A Novel Metric for Interconnect
-Architecture Performance" (Sections 3 and 4). The macro pairs are placed
-under the sources and sinks of their buses, so that each bus runs in a
-few straight strips (bus-driven floorplanning, "New Strategies for
-High-Performance VLSI Physical Design", Chapter 2), and the repeater sites are planned together
-with the pin order (Chapter 5 of the same work, on integrated pin
-assignment and buffer planning).
+===== ============ =========================== ===========================
+Layer Strap width  Pitch (VDD and VSS), before  Pitch now, tracks taken
+===== ============ =========================== ===========================
+M5    0.120 um     5.4 um, 7.1% of the tracks   10.8 um, 3.6%
+M6    0.288 um     5.4 um, 14.2%                10.8 um, 7.1%
+M7    0.544 um     5.4 um, 23.7%                21.6 um, 5.9%
+===== ============ =========================== ===========================
 
-At the lengths in this block a repeater saves almost no delay, because
-the wire's own RC delay is small beside a buffer's intrinsic delay.
+A strap takes the tracks under it and one spacing on either side. The
+M8 and M9 straps and the macro grids are as before. The drop measured
+with this grid is given under Measured.
+
+Layers
+------
+
+East-west wires use M4 and M6, north-south wires M5 and M7. Over a macro
+only M5 to M7 are free, since the macros block M1 to M4, and no run over
+a macro is longer than 40 um without a repeater. This bound follows the
+wire planning with bounded over-the-block wires of "New Strategies for
+High-Performance VLSI Physical Design" (Chapter 3). The pool buses reach
+their pins along the 12 um pair channels, and buses to the lower queue
+row cross the upper row's 28 um macros.
+
+The first version of this plan put the three long buses on M6 and M7
+alone, whose resistance is about 60% of that of M4 and M5, following the
+assignment of "A Novel Metric for Interconnect Architecture Performance"
+(Sections 3 and 4). The long buses now take M4 to M7, because one
+east-west layer cannot carry their crossing. At x = 100 um, between
+channels 2 and 3, these wires must cross east-west: the header enqueue of
+channels 0 to 2 (369), the pool read-out of pairs 0 to 2 (384), the
+tracker buses of channels 0 to 2 (114) and the beat slices between
+channels and pairs on opposite sides of the line (about 1,280), in all
+about 2,150. Between the pool row and the north edge, M6 offers about
+1,590 tracks at that line once its straps and the router's 10% reserve
+are taken off (901 above the select fences and 685 over the pool row),
+and M4 another 1,294 above the fences. M6 alone falls short by a quarter,
+and M4 with M6 leaves a third spare. The three trials bear this out:
+
+========================== =================================================
+Long buses on              Result (runs/layers.rst)
+========================== =================================================
+M6, M7                     global route clean, but 210,000 router markers
+                           after the first pass and 118,000 after six,
+                           nearly all M6 shorts between x 60 and 140 um;
+                           stopped (run R4)
+M5 to M7                   routed clean in 650 s with wrong-way wires on M5
+                           and M7; setup +9.9 ps in the flow (run R5)
+M4 to M7                   routed clean in 53 s; setup +52.2 ps, hold
+                           +8.8 ps in the flow (run R6)
+========================== =================================================
+
+The tracker bus keeps M4 to M6 and the queue heads M4 to M7. The channel
+bus is routed on M2 to M7, since its pins alternate between M5 and M7 and
+its registers lie under them, and the three short buses around the packer
+(granted header, line to flit, flit) on M2 to M5. A net that two buses
+share follows the later bus in the Buses table, as the flow applies the
+ranges in that order. This settles the 896 nets of the pool read-out that
+also belong to the line to flit through the packer's bypass.
+
+Repeaters
+---------
+
+At the lengths in this block a repeater saves little delay, because the
+wire's own RC delay is small beside a buffer's intrinsic delay.
 Repeaters are placed to hold the transition at the far end of each piece
 under 118 ps (10% of the period) and to keep runs over macros short. The
 repeater is BUFx4 of the LVT library, which reaches the following lengths
@@ -83,10 +144,22 @@ M6    168 um          202 um
 M7    188 um          218 um
 ===== =============== ===============
 
-The plan places a repeater where a route is longer than about 165 um, at
-one of a few sites. BUFx8 reaches 15 to 20% farther for 1.6 times the input
-load and 1.7 times the area, and serves only where no site lies within
-reach.
+The plan spaces repeaters at most 150 um apart, within the reach on M5 to
+M7. The repeater stage of the flow (``flow/7_repeaters.tcl``) looks at
+every own net of a bus on the placed design, a net that carries a bit
+from its start pin or to its end pin through buffers and inverters alone.
+Where the farthest load lies more than 150 um from the driver, it places
+BUFx4 repeaters along the route to that load, north-south first, one
+every 150 um or less, hangs each load on the nearest point of the chain,
+and marks the repeaters so that later repair neither sizes nor removes
+them.
+
+The first version of this plan counted one repeater for each long bit
+from the whole route, 1,298 in all. On the frozen floorplan the selects,
+the queue write muxes and the packer's bypass cut each long route into
+pieces. On the placed design, 5 of the 1,989 own nets of the header
+enqueue are longer than 150 um, and 35 of the 2,248 of the pool read-out.
+The counts in the Buses table are these, with a tolerance of 3 cells.
 
 Delay estimate
 --------------
@@ -126,7 +199,6 @@ on a hand-written RC network of the channel 0 header enqueue route (flop,
 BUFx4, 127 um, BUFx4, 153 um, flop) with the same layer RC and derates. It
 gave 165 ps from the source buffer's input to the far flop's D pin,
 against 174 ps by the arithmetic here.
-
 Buses
 -----
 
@@ -235,34 +307,24 @@ a grant valid bit and 5-bit entry index back (38 wires, 43 at a depth of
 36). The header enqueue entry is 122 bits at depth 32 and 123 above it.
 Of the 128 bits of a queue head, 123 at most are used.
 
-The routes of the beat slices depend on the distance between channel and
-pair. The straight slices (N = p) are 117 um long and take 66 ps. The six
-slices with \|N - p\| of 2 or 3 are longer than 165 um, and only they get a
-repeater. The pool read-out of pair 3 is 141 um long and runs without one.
-Channel 3's header enqueue to queue 0 is the shortest at 76 um.
-
 The Layers column lists every layer that a bus may be routed on, and the
 Repeaters column gives the repeater cell, the greatest distance between
-two repeaters, the planned count and its tolerance, in percent or, without
-the percent sign, in cells. East-west runs take the even layer of a pair
-and north-south runs the odd one. The header enqueue has its repeaters at
-the north-west corner of the east column, the beat slices above their
-pair on the six slices that cross two or more pairs, and the pool
-read-out of pairs 0 to 2 south-west of the east column. The tracker bus
-has one per wire for channel 0, and the two pin segments are driven by
-the port buffers alone.
+two repeaters, the planned count and its tolerance, in percent or,
+without the percent sign, in cells. East-west runs take the even layers
+and north-south runs the odd ones.
 
 Stations
 --------
 
 The port and skid registers of each channel and the flit register are
 placed in boxes at the top of the core, under their pins. Every box takes
-the top 16 um of the core, whose north edge lies at y = 120.69 um. A
-channel's box spans the x-range of its pins widened by 10 um on each
-side, cut at the core's west edge, and the flit box spans the x-range of
-the flit_data, flit_fmt and flit_valid pins. Boxes are given as x0 y0 x1
-y1 in um from the die's south-west corner. Every register whose instance
-name matches one of a station's patterns must lie wholly inside its box.
+the top 36 um of the core, whose north edge lies at y = 120.69 um, and
+spans the x-range of its pins: each channel's request pins, and the
+flit_data, flit_fmt and flit_valid pins for the flit register. Boxes are
+given as x0 y0 x1 y1 in um from the die's south-west corner. Every
+register whose instance name matches one of a station's patterns must
+lie wholly inside its box. The flow places the registers inside these
+boxes before global placement (``flow/stations.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +356,8 @@ A routed bus matches its plan when its wires lie on its planned layers.
 A wire on another layer is allowed only to reach a pin. It must lie on
 one of the access layers, and no point of it may be farther from a pin of
 its own net (a cell, macro or port pin) than the access distance. The
-distance is taken from the pin's box along x plus y.
+distance is taken from the pin's box along x plus y. A net that two buses
+share is judged by the plan of the later bus in the Buses table.
 
 .. list-table::
    :header-rows: 1
@@ -305,59 +368,7 @@ distance is taken from the pin's box along x plus y.
    * - access layers
      - M1 to M4
    * - access distance (um)
-     - 3
-
-Track supply
-------------
-
-The east-west buses meet in two cuts. North-south, the beat slices leave
-the north strip over the whole width, and the pair channels are the
-narrowest passages.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 44 28
-
-   * - Cut
-     - Wires
-     - Tracks
-   * - north-south line at x = 71, between pool pairs 1 and 2
-     - beat slices 512, header enqueue 246, tracker 76, pool read-out
-       256, crossings 46, in all 1,136
-     - M4 1,687 above the pool row, M6 1,856
-   * - north-south line at x = 144, west of the east column
-     - header enqueue 492, tracker 152, pool read-out 512, crossings 46,
-       in all 1,202
-     - M4 2,475, M6 1,856
-   * - east-west line through the tracker band
-     - beat slices 1,024, header enqueue 492, pool read-out 512
-     - M5 4,430, M7 3,320
-   * - pool pair channel, 14 um
-     - selected write data 128, read data 128, addresses and enables
-       about 25
-     - M5 291, M7 218
-   * - queue pair channel of the upper row, 14 um
-     - its own write and read data 256 and addresses, and the lower
-       pair's buses where they do not cross the macros
-     - M5 291, M7 218
-
-On the first synthesized outline the track counts are about 4% lower.
-The power grid's straps take about 3% of the M5 tracks, 6% of M6 and 6% of
-M7 outside the macros. The 4:1 beat selects of each pool pair sit at the
-north end of its channel, so the 256 incoming slice wires end there, and
-only the selected data, the read data and the addresses use the channel.
-
-Result
-------
-
-The worst segment is the header enqueue from channel 0 to queue 3, at an
-estimated 174 ps, or 14.8% of the period and a quarter of the 706 ps
-limit. Every other segment has more margin. No segment needs a pipeline
-station, so the seventh cycle of the read latency stays unused.
-
-The plan places 1,298 repeaters (492 + 384 + 384 + 38), about 133 um2 of
-BUFx4, and every switching port has a buffer beside its pin. Both count
-in the placed-cell figure from which TRACKER_DEPTH is set.
+     - 1
 
 Measured
 --------
@@ -403,266 +414,139 @@ its own reason: a tightened limit, a wire on M8 far from its pins, a
 register inserted before the queue macro, a bus that is not there, a
 repeater count outside its tolerance and a port register outside its box.
 
-The figures below are from the placed design that the flow builds from
-the synthesized netlist at TRACKER_DEPTH 31 (50,400 standard cells, core
-203.2 x 113.1 um), placed into ``build/busplan/flow`` and checked there
-with ``make FLOW_BUILD=build/busplan/flow
-check_bus_plan``. The check took 75 s on four threads.
+The figures below are from the routed layout R6 (commit a264f3c, core
+214.812 x 119.610 um), checked with ``make check_bus_plan_routed`` in
+221 s on four threads. Every rule passes on every bus.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 14 12 10 10 10 12
-
-   * - Bus
-     - Start bits
-     - Length, max and mean (um)
-     - Repeaters
-     - Worst (ps)
-     - Share
-     - Plan (ps)
-     - Result
-   * - channel headers and beats
-     - 1,408
-     - 151, 42
-     - 36
-     - 134
-     - of 551 ps
-     - 38
-     - pass
-   * - header enqueue
-     - 412
-     - 185, 125
-     - 1,091
-     - 516
-     - 43.9%
-     - 174
-     - pass
-   * - beat slices
-     - 1,024
-     - 187, 131
-     - 827
-     - 361
-     - 30.7%
-     - 166
-     - pass
-   * - pool read-out
-     - 512
-     - 250, 149
-     - 771
-     - 311
-     - 26.4%
-     - 141
-     - fail, bypass
-   * - tracker ready and grant
-     - 132
-     - 251, 111
-     - 4,421
-     - 475
-     - 40.4%
-     - 138
-     - pass
-   * - queue heads
-     - 474
-     - 120, 41
-     - 0
-     - 49
-     - 4.2%
-     - 59
-     - pass
-   * - granted header
-     - 96
-     - 94, 51
-     - 156
-     - 234
-     - 19.9%
-     - 42
-     - pass
-   * - line to flit
-     - 1,536
-     - 45, 9
-     - 128
-     - 24
-     - 2.0%
-     - 50
-     - pass
-   * - flit
-     - 522
-     - 139, 60
-     - 662
-     - 286
-     - of 611 ps
-     - 36
-     - pass
-
-Every segment is within its limit. The worst is the header enqueue at
-516 ps, or 43.9% of the period, against 174 ps in the plan, followed by
-the tracker bus at 475 ps and the beat slices at 361 ps. Most measured
-delays are two to eight times the estimates, and only the queue heads and
-the line to flit come in below them. The placement's repeaters are mostly
-INVx1 cells, which take up to 160 ps each on the longer wires, where the
-plan assumes BUFx4 at about 74 ps for 150 um. The worst paths of the
-header enqueue and the tracker bus also run through control fan-out (the
-queue select from the write and class bits, and the arbiter's head
-selection) rather than along one data bit.
-
-The first check failed the pool read-out on its stations. When the data
-buffer is empty, the packer's bypass takes the pool read data straight to
-the flit register, which the plan did not show. That segment measured 291
-ps, within the limit, so the plan now gives the pool read-out both ends,
-and the check passes on the same placement.
-
-The port registers and the flit register are not placed under their
-pins. The channel pins reach their port and skid registers over up to
-151 um (42 um on average, against 18 um in the plan), and the flit
-register reaches the flit pins over up to 139 um (60 um on average,
-against 13 um). Both segments stay well within their port budgets.
-
-Some counts differ from the plan by definition. The start bits of the
-header enqueue are the 96 header bits and 7 line bits of each channel's
-port register, since the stamp, select and tracker index that complete
-the 123-bit entry come from other units. The repeater count takes every
-buffer and inverter on any path of the bus, including the inverters
-behind the scan flops, which have only a QN output, so it cannot be
-compared one to one with the planned repeaters.
-
-Layers are not measured on the placed design. A trial run of the clock
-tree and routing stages on the same netlist, not yet the hand-off
-database, was checked with ``check_bus_plan_routed`` and extracted
-parasitics in 135 s.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 14 12 10 10 20 10
+   :widths: 22 12 12 12 12 10 10 10
 
    * - Bus
      - Length, max and mean (um)
-     - Repeaters
+     - On planned layers
+     - Farthest off-plan wire from a pin (um)
+     - Repeaters (plan)
+     - Other buffers and inverters
      - Worst (ps)
      - Share
-     - Layers outside the plan
-     - Result
    * - channel headers and beats
-     - 144, 40
-     - 2,282
-     - 277
+     - 44, 22
+     - 100.0%
+     - 0.0
+     - 0 (0)
+     - 3,450
+     - 244
      - of 551 ps
-     - M6, M7
-     - fail
    * - header enqueue
-     - 207, 129
-     - 1,498
-     - 585
-     - 49.7%
-     - M4, M5
-     - fail
+     - 406, 295
+     - 99.6%
+     - 0.4
+     - 5 (5)
+     - 1,209
+     - 503
+     - 42.7%
    * - beat slices
-     - 186, 133
-     - 1,288
-     - 426
-     - 36.2%
-     - M4, M5
-     - fail
+     - 227, 167
+     - 99.8%
+     - 0.2
+     - 0 (0)
+     - 1,935
+     - 365
+     - 31.0%
    * - pool read-out
-     - 227, 148
-     - 913
-     - 280
-     - 23.8%
-     - M4, M5
-     - fail, bypass
+     - 281, 162
+     - 99.9%
+     - 0.1
+     - 35 (35)
+     - 1,124
+     - 369
+     - 31.4%
    * - tracker ready and grant
-     - 232, 111
-     - 4,392
-     - 391
-     - 33.2%
-     - M7
-     - fail
+     - 265, 120
+     - 98.5%
+     - 0.7
+     - 0 (0)
+     - 217
+     - 454
+     - 38.6%
    * - queue heads
-     - 133, 40
+     - 136, 45
+     - 99.9%
+     - 0.1
+     - 0 (0)
      - 0
-     - 38
-     - 3.2%
-     - M5, M6
-     - fail
+     - 51
+     - 4.3%
    * - granted header
-     - 104, 50
-     - 169
-     - 265
-     - 22.5%
-     - M6, M7
-     - fail
+     - 218, 81
+     - 100.0%
+     - 0.0
+     - 0 (0)
+     - 399
+     - 334
+     - 28.4%
    * - line to flit
-     - 51, 8
-     - 128
-     - 21
-     - 1.8%
-     - M6, M7
-     - fail
-   * - flit
-     - 140, 62
-     - 1,096
-     - 292
-     - of 611 ps
-     - M6, M7
-     - fail
-
-Every routed segment stays within its limit, and the worst is again the
-header enqueue, at 585 ps or 49.7% of the period. The layer check fails
-on all nine buses, because each of them uses every layer from M2 to M7.
-The header enqueue, for example, has 38% of its 61 mm of wire on M4 and
-M5, where the plan puts it on M6 and M7 alone. The flow gives the router
-one layer range, M2 to M7, for every signal net, so the planned layer
-assignment is not applied. The pool read-out still bypasses its data
-buffer, at 280 ps.
-
-On the signed-off layout (run R3 in runs/, frozen outline, commit
-33c9850), ``make check_bus_plan_routed`` gave the same picture. Every
-segment is within its limit, and the layer check fails on all nine buses:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bus
-     - Worst segment (ps)
-     - Share
-     - Repeaters
-   * - channel headers and beats
-     - 253
-     - of 551 ps
-     - 2,178
-   * - header enqueue
-     - 554
-     - 47.1%
-     - 1,504
-   * - beat slices
-     - 477
-     - 40.5%
-     - 1,102
-   * - pool read-out
-     - 275
-     - 23.4%
-     - 936
-   * - tracker ready and grant
-     - 427
-     - 36.3%
-     - 4,415
-   * - queue heads
-     - 34
-     - 2.9%
-     - 0
-   * - granted header
-     - 280
-     - 23.8%
+     - 158, 71
+     - 100.0%
+     - 0.0
+     - 0 (0)
+     - 272
      - 187
-   * - line to flit
-     - 30
-     - 2.6%
-     - 136
+     - 15.9%
    * - flit
-     - 348
+     - 160, 13
+     - 100.0%
+     - 0.0
+     - 0 (0)
+     - 1,047
+     - 186
      - of 611 ps
-     - 1,146
 
-A trial that gave each bus its own layer range is recorded in runs/ (the
-layer ranges record). With the long buses on M5 to M7 it routed clean
-once and overflowed by one track when run again, so the flow does not
-apply it yet, and the layer rule of this plan stays open.
+Every station register lies inside its box (2,832 channel registers and
+521 flit registers). The worst segment is the header enqueue, at 503 ps
+or 42.7% of the period, from a port register of channel 2 to queue 3.
+Every wire off a bus's planned layers lies within 0.7 um of a pin of its
+net, on M2 or M3.
+
+Estimate and routed figure
+--------------------------
+
+The routed segments take two to eight times the estimated delay, except
+the queue heads. The estimate is kept as the plan's first figure and the
+routed one stands beside it; the estimate method is not a predictor of
+the routed delay at this block's lengths, for the reasons below.
+
+========================= ========== ========== =================================
+Bus                       Estimate   Routed R6  Main cause of the difference
+========================= ========== ========== =================================
+header enqueue            174 ps     503 ps     fan-out tree of the header bit
+beat slices               166 ps     365 ps     fan-out tree, inverter after QN
+pool read-out             141 ps     369 ps     inverter pairs of the repair
+tracker ready and grant   138 ps     454 ps     grant fan-out to 31 entries
+queue heads               59 ps      51 ps      as planned
+granted header            42 ps      334 ps     inverter pairs of the repair
+line to flit              50 ps      187 ps     inverter pairs of the repair
+channel headers, beats    38 ps      244 ps     input delay cell and hold buffers
+flit                      36 ps      186 ps     output buffer, inverter after QN
+========================= ========== ========== =================================
+
+The estimate treats a bus bit as one wire from a BUFx4-strength driver to
+one load, with a BUFx4 every 150 um. In the layout most bus bits also feed
+compare, hash and select logic, so the repair builds buffer trees on them,
+and each stage is a weak buffer or inverter of 25 to 100 ps. The worst
+header enqueue path runs through six such stages: the inverter behind the
+scan flop's QN output (ASAP7's scan flop has no Q), then BUFx4, INVx5,
+INVx1, BUFx4 and BUFx3, with the write select between them. The pool
+read-out and the packer buses run through pairs of INVx1 and INVx2 that
+the setup repair inserted to split their loads. On the two pin segments,
+the input's delay cell (130 ps) and two hold buffers take most of the
+244 ps, since the port registers now sit within a few um of their pins
+and the inputs count from the mean clock arrival. The queue heads are
+point-to-point wires from the macro pins to the head buffers, and there
+the estimate holds.
+
+Figures that involve the register files rest on their abstracts, a LEF
+and a typical Liberty view with no layout, and are estimates: the macros'
+pin positions and read access time, and so the pool read-out and queue
+heads.

@@ -260,7 +260,7 @@ estimate_parasitics -placement
 
 # limits and setup at the slow corner, then hold at both with a margin for the routed wires
 set before [llength [$block getInsts]]
-repair_design
+repair_limits
 repair_timing -setup
 set after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin

@@ -24,7 +24,7 @@ set before_setup [last_number {report_worst_slack -max -digits 1}]
 set before_hold [last_number {report_worst_slack -min -digits 1}]
 set before [llength [$block getInsts]]
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup
 set after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin

@@ -141,12 +141,15 @@ proc report_clock_tree {stage} {
     close $out
 }
 
-# paths, limits and the stage's figures; setup at the slow corner, hold at either
+# paths, limits and the stage's figures; setup at the slow corner, hold at either, and the limits with
+# scan_en free, since sign-off holds every mode to them and a constant hides its tree's slew
 proc report_stage {stage {extra {}}} {
     set prefix $::build_dir/reports/$stage
     report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > ${prefix}_setup.rpt
     report_checks -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > ${prefix}_hold.rpt
+    unset_case_analysis [get_ports scan_en]
     report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_limits.rpt
+    set_case_analysis 0 [get_ports scan_en]
     set figures [list \
         stage $stage \
         setup_wns_ps [last_number {report_worst_slack -max -digits 1}] \
@@ -162,4 +165,12 @@ proc report_stage {stage {extra {}}} {
     }
     close $out
     puts [read_text ${prefix}_summary.rpt]
+}
+
+# the functional constraints hold scan_en at 0, which hides the slew of its tree from the repair,
+# so the limits are repaired with it free
+proc repair_limits {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
 }

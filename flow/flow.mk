@@ -8,8 +8,16 @@ endif
 OPENROAD ?= openroad
 
 FLOW_SCRIPTS = flow/settings.tcl flow/common.tcl $(wildcard tools/hooks/*.tcl)
-# the bus plan's tables and net queries set the stations, repeaters and layer ranges
-BUS_PLAN_SCRIPTS = doc/bus_plan.rst $(wildcard scripts/busplan/*.tcl)
+# the bus plan's tables and net queries set the stations, repeaters and layer ranges; the stages
+# read only the tables, so an edit of the plan's prose leaves the layout alone
+BUS_PLAN_DOC ?= doc/bus_plan.rst
+BUS_PLAN_TABLES = $(FLOW_BUILD)/bus_plan_tables.txt
+BUS_PLAN_SCRIPTS = $(BUS_PLAN_TABLES) $(wildcard scripts/busplan/*.tcl)
+$(BUS_PLAN_TABLES): FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' 'source scripts/busplan/plan.tcl' 'puts [read_bus_plan $(BUS_PLAN_DOC)]' > $@.tcl
+	@tclsh $@.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FLOW_LOGS = $(FLOW_BUILD)/logs
 
 # a stage reruns when its script, the shared settings, scripts and hooks, or its
@@ -19,9 +27,9 @@ flow_stamp = $(call stamp,$(FLOW_TAG)_$(1))
 $(eval $(call content_stamp,$(FLOW_TAG)_1_floorplan,flow/1_floorplan.tcl $(FLOW_NETLIST) constraints/func.sdc $(FLOW_SCRIPTS),$(FLOW_NETLIST)))
 $(foreach stage,2_pins 3_macros 4_grid 5_taps_scan 7_detail_place 10_detail_route 11_fill,\
   $(eval $(call content_stamp,$(FLOW_TAG)_$(stage),flow/$(stage).tcl $(FLOW_SCRIPTS))))
-$(eval $(call content_stamp,$(FLOW_TAG)_6_global_place,flow/6_global_place.tcl flow/stations.tcl flow/selects.tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS)))
+$(eval $(call content_stamp,$(FLOW_TAG)_6_global_place,flow/6_global_place.tcl flow/stations.tcl flow/selects.tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS),$(BUS_PLAN_TABLES)))
 $(foreach stage,7_repeaters 8_cts 9_global_route,\
-  $(eval $(call content_stamp,$(FLOW_TAG)_$(stage),flow/$(stage).tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS))))
+  $(eval $(call content_stamp,$(FLOW_TAG)_$(stage),flow/$(stage).tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS),$(BUS_PLAN_TABLES))))
 
 $(FLOW_BUILD)/1_floorplan.odb: $(call flow_stamp,1_floorplan)
 	mkdir -p $(FLOW_LOGS)
