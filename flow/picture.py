@@ -20,7 +20,7 @@ BACKGROUND = "#15171a"
 CELL_COLOUR = "#3a3d42"
 MACRO_COLOUR = "#23262b"
 FRAME_COLOUR = "#f2f2f2"
-WIRE_COLOURS = {"M5": "#56b4e9", "M6": "#e69f00", "M7": "#e26fd0"}
+WIRE_COLOURS = {"M4": "#009e73", "M5": "#56b4e9", "M6": "#e69f00", "M7": "#e26fd0"}
 
 # drawn from the bottom up
 STYLE = [
