@@ -29,6 +29,19 @@ for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
     set violations [route_violations ${prefix}_drc.rpt]
 }
 
+source flow/bus_reroute.tcl
+set plan [read_bus_plan $bus_plan_doc]
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set nets [off_plan_nets $plan]
+    puts "bus nets off their planned layers away from a pin: [llength $nets]"
+    if {![llength $nets] || $violations > 0} break
+    foreach net $nets { odb::dbWire_destroy [$net getWire] }
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc ${prefix}_drc.rpt -verbose 1
+    set violations [route_violations ${prefix}_drc.rpt]
+}
+set off_plan [llength [off_plan_nets $plan]]
+
 # the technology LEF states no antenna rules, so on this kit the check has nothing to find
 with_output_to_variable antennas { check_antennas -report_file ${prefix}_antennas.rpt }
 puts $antennas
@@ -49,5 +62,5 @@ save_stage 10_detail_route
 # figures on extracted wires, once the database is written, since extraction drops the router's patches
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage 10_detail_route [list router_violations $violations antenna_nets $antenna_nets \
+report_stage 10_detail_route [list router_violations $violations antenna_nets $antenna_nets bus_nets_off_plan $off_plan \
     routed_repair_cells [expr {[llength [$block getInsts]] - $before_repair}]]

@@ -25,11 +25,12 @@ FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_TAG = $(subst /,_,$(FLOW_BUILD))
 flow_stamp = $(call stamp,$(FLOW_TAG)_$(1))
 $(eval $(call content_stamp,$(FLOW_TAG)_1_floorplan,flow/1_floorplan.tcl $(FLOW_NETLIST) constraints/func.sdc $(FLOW_SCRIPTS),$(FLOW_NETLIST)))
-$(foreach stage,2_pins 3_macros 4_grid 5_taps_scan 7_detail_place 10_detail_route 11_fill,\
+$(foreach stage,2_pins 3_macros 4_grid 5_taps_scan 7_detail_place 11_fill,\
   $(eval $(call content_stamp,$(FLOW_TAG)_$(stage),flow/$(stage).tcl $(FLOW_SCRIPTS))))
 $(eval $(call content_stamp,$(FLOW_TAG)_6_global_place,flow/6_global_place.tcl flow/stations.tcl flow/selects.tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS),$(BUS_PLAN_TABLES)))
 $(foreach stage,7_repeaters 8_cts 9_global_route,\
   $(eval $(call content_stamp,$(FLOW_TAG)_$(stage),flow/$(stage).tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS),$(BUS_PLAN_TABLES))))
+$(eval $(call content_stamp,$(FLOW_TAG)_10_detail_route,flow/10_detail_route.tcl flow/bus_reroute.tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS),$(BUS_PLAN_TABLES)))
 
 $(FLOW_BUILD)/1_floorplan.odb: $(call flow_stamp,1_floorplan)
 	mkdir -p $(FLOW_LOGS)

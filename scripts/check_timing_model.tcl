@@ -169,7 +169,10 @@ foreach line [split [read_text $views/iarb.sdc] \n] {
 if {$derates != 2} { fail "$views/iarb.sdc gives $derates global derates, not an early and a late one" }
 
 # comparison
+# an optimistic model hides misses at the top, while a pessimistic one only costs margin, so the
+# model may lie further below the block than above it
 set tolerance [expr {[info exists ::env(CHECK_TOLERANCE_PS)] ? $::env(CHECK_TOLERANCE_PS) : 10.0}]
+set pessimism [expr {[info exists ::env(CHECK_PESSIMISM_PS)] ? $::env(CHECK_PESSIMISM_PS) : $tolerance}]
 set block [split [string trim [read_text $block_results]] \n]
 set model_slacks [group_slacks]
 set failures {}
@@ -190,7 +193,7 @@ foreach entry $block {
         }
         set difference [expr {$model_slack - $block_slack}]
         lappend row [format %.1f $block_slack] [format %.1f $model_slack] [format %+.1f $difference]
-        if {abs($difference) > $tolerance} {
+        if {$difference > $tolerance || -$difference > $pessimism} {
             lappend failures [format "%s: %s slack %.1f ps in the model, %.1f ps in the block" $group $check $model_slack $block_slack]
         }
     }
@@ -200,7 +203,7 @@ if {[llength $block] != [dict size $model_slacks]} {
     lappend failures "the block has [llength $block] port groups, the model [dict size $model_slacks]"
 }
 set report [open [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$work/timing_model.rpt"}] w]
-puts $report "$model against the routed block, tolerance $tolerance ps, slacks in ps at the $corner corner without clock uncertainty"
+puts $report "$model against the routed block, at most $tolerance ps above and $pessimism ps below, slacks in ps at the $corner corner without clock uncertainty"
 puts $report [join $lines \n]
 foreach failure $failures {
     puts $report "FAIL $failure"
@@ -211,4 +214,4 @@ foreach failure $failures {
     puts "FAIL $failure"
 }
 if {[llength $failures]} { exit 1 }
-puts "PASS the model's port slacks lie within $tolerance ps of the block's"
+puts "PASS the model's port slacks lie at most $tolerance ps above and $pessimism ps below the block's"

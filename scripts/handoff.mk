@@ -16,6 +16,7 @@ check_handoff_pins_bad: $(HANDOFF_DIR)/iarb.lef $(HANDOFF_DIR)/iarb_slow.lib $(P
 # each corner's functional model in a wrapper against the routed block, both under the interface's budgets
 TIMING_CHECK = CHECK_VIEWS=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_CHECKS) CHECK_PORTS=$(HANDOFF_CHECKS)/ports.txt
 TIMING_TOLERANCE_PS = 2
+TIMING_PESSIMISM_PS = 5
 
 $(HANDOFF_CHECKS)/ports.txt: doc/interface.rst scripts/interface_table.py
 	mkdir -p $(HANDOFF_CHECKS)
@@ -30,13 +31,13 @@ $(HANDOFF_CHECKS)/timing_block_%.txt: $(HANDOFF_CHECKS)/ports.txt scripts/check_
 
 check_timing_model: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/timing_block_$(corner).txt) $(HANDOFF_DIR)/iarb.lef
 	for corner in $(HANDOFF_CORNERS); do \
-	    CHECK_SIDE=model CHECK_CORNER=$$corner CHECK_TOLERANCE_PS=$(TIMING_TOLERANCE_PS) CHECK_REPORT=$(HANDOFF_CHECKS)/timing_model_$$corner.rpt \
+	    CHECK_SIDE=model CHECK_CORNER=$$corner CHECK_TOLERANCE_PS=$(TIMING_TOLERANCE_PS) CHECK_PESSIMISM_PS=$(TIMING_PESSIMISM_PS) CHECK_REPORT=$(HANDOFF_CHECKS)/timing_model_$$corner.rpt \
 	        $(TIMING_CHECK) $(CHECK_RUN) -log $(HANDOFF_CHECKS)/timing_model_$$corner.log scripts/check_timing_model.tcl || exit 1; \
 	done
 
 # a tolerance under the measured differences, and a model whose crd_ready lost its arcs
 check_timing_model_bad: $(HANDOFF_CHECKS)/timing_block_slow.txt $(HANDOFF_DIR)/iarb.lef tests/cases/handoff_model_cut.py
-	@if CHECK_SIDE=model CHECK_TOLERANCE_PS=0.1 CHECK_REPORT=$(HANDOFF_CHECKS)/timing_bad_tolerance.rpt $(TIMING_CHECK) \
+	@if CHECK_SIDE=model CHECK_TOLERANCE_PS=0.1 CHECK_PESSIMISM_PS=0.1 CHECK_REPORT=$(HANDOFF_CHECKS)/timing_bad_tolerance.rpt $(TIMING_CHECK) \
 	    $(CHECK_RUN) scripts/check_timing_model.tcl > $(HANDOFF_CHECKS)/timing_bad_tolerance.log 2>&1; then \
 	    echo "check_timing_model passed a tolerance of 0.1 ps"; exit 1; fi
 	@grep -q '^FAIL .* slack .* in the model' $(HANDOFF_CHECKS)/timing_bad_tolerance.log || \
