@@ -68,10 +68,11 @@ own-checks: netsim-final check_clocks check_clocks_bad check_bus_plan_routed che
 	check_utilization check_utilization_bad check_slvt_final check_slvt_share_bad check_floorplan check_floorplan_bad handoff_checks
 
 # every level from the sources to GDS and the hand-off views, then sign-off and
-# every own check, each run to its end so that one failure hides no other
+# every own check, each run to its end so that one failure hides no other;
+# SIGNOFF_ARGS passes --record or --release to the sign-off run
 signoff: handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
