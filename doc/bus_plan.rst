@@ -18,7 +18,7 @@ that the repeater stage inserts, and the Layers column gives the layer
 range on which each bus is routed. The bus plan check reads the same
 tables and holds the routed design to them. Delays and lengths in the
 Buses table are the estimates of the first version of this plan, and the
-routed and extracted figures of run R6 stand beside them under Measured.
+routed and extracted figures of run R8 stand beside them under Measured.
 
 Floorplan
 ---------
@@ -114,7 +114,9 @@ M6, M7                     global route clean, but 210,000 router markers
 M5 to M7                   routed clean in 650 s with wrong-way wires on M5
                            and M7; setup +9.9 ps in the flow (run R5)
 M4 to M7                   routed clean in 53 s; setup +52.2 ps, hold
-                           +8.8 ps in the flow (run R6)
+                           +8.8 ps in the flow (run R6), and +87.1 ps
+                           and +9.9 ps once the scan enable tree was
+                           repaired too (run R8)
 ========================== =================================================
 
 The tracker bus keeps M4 to M6 and the queue heads M4 to M7. The channel
@@ -414,9 +416,9 @@ its own reason: a tightened limit, a wire on M8 far from its pins, a
 register inserted before the queue macro, a bus that is not there, a
 repeater count outside its tolerance and a port register outside its box.
 
-The figures below are from the routed layout R6 (commit a264f3c, core
+The figures below are from the routed layout R8 (commit ce5536e, core
 214.812 x 119.610 um), checked with ``make check_bus_plan_routed`` in
-221 s on four threads. Every rule passes on every bus.
+202 s on four threads. Every rule passes on every bus.
 
 .. list-table::
    :header-rows: 1
@@ -431,83 +433,85 @@ The figures below are from the routed layout R6 (commit a264f3c, core
      - Worst (ps)
      - Share
    * - channel headers and beats
-     - 44, 22
+     - 43, 21
      - 100.0%
      - 0.0
      - 0 (0)
-     - 3,450
-     - 244
+     - 3,184
+     - 223
      - of 551 ps
    * - header enqueue
-     - 406, 295
-     - 99.6%
-     - 0.4
+     - 398, 275
+     - 99.5%
+     - 0.5
      - 5 (5)
-     - 1,209
-     - 503
-     - 42.7%
+     - 1,469
+     - 550
+     - 46.8%
    * - beat slices
-     - 227, 167
-     - 99.8%
+     - 228, 168
+     - 99.7%
      - 0.2
      - 0 (0)
-     - 1,935
-     - 365
-     - 31.0%
+     - 2,102
+     - 427
+     - 36.3%
    * - pool read-out
-     - 281, 162
+     - 280, 163
      - 99.9%
-     - 0.1
+     - 0.2
      - 35 (35)
-     - 1,124
-     - 369
-     - 31.4%
+     - 1,145
+     - 429
+     - 36.4%
    * - tracker ready and grant
-     - 265, 120
+     - 218, 119
      - 98.5%
-     - 0.7
+     - 0.5
      - 0 (0)
-     - 217
-     - 454
-     - 38.6%
+     - 228
+     - 483
+     - 41.1%
    * - queue heads
      - 136, 45
      - 99.9%
      - 0.1
      - 0 (0)
      - 0
-     - 51
-     - 4.3%
+     - 54
+     - 4.6%
    * - granted header
-     - 218, 81
+     - 219, 82
      - 100.0%
      - 0.0
      - 0 (0)
-     - 399
-     - 334
-     - 28.4%
+     - 433
+     - 403
+     - 34.3%
    * - line to flit
-     - 158, 71
+     - 159, 72
      - 100.0%
      - 0.0
      - 0 (0)
-     - 272
-     - 187
-     - 15.9%
+     - 265
+     - 198
+     - 16.9%
    * - flit
-     - 160, 13
+     - 159, 13
      - 100.0%
      - 0.0
      - 0 (0)
-     - 1,047
-     - 186
+     - 1,046
+     - 159
      - of 611 ps
 
 Every station register lies inside its box (2,832 channel registers and
-521 flit registers). The worst segment is the header enqueue, at 503 ps
-or 42.7% of the period, from a port register of channel 2 to queue 3.
-Every wire off a bus's planned layers lies within 0.7 um of a pin of its
-net, on M2 or M3.
+521 flit registers). The worst segment is the header enqueue, at 550 ps
+or 46.8% of the period, from a port register of channel 0 to queue 1.
+Every wire off a bus's planned layers lies within 0.5 um of a pin of its
+net, on M2 or M3. The router had first jogged 30 bus nets onto M2 and M3
+away from their pins (about 1 um of wire a bus, up to 29 um from a pin,
+run R7), and the detailed route stage now routes such nets again.
 
 Estimate and routed figure
 --------------------------
@@ -518,30 +522,30 @@ routed one stands beside it; the estimate method is not a predictor of
 the routed delay at this block's lengths, for the reasons below.
 
 ========================= ========== ========== =================================
-Bus                       Estimate   Routed R6  Main cause of the difference
+Bus                       Estimate   Routed R8  Main cause of the difference
 ========================= ========== ========== =================================
-header enqueue            174 ps     503 ps     fan-out tree of the header bit
-beat slices               166 ps     365 ps     fan-out tree, inverter after QN
-pool read-out             141 ps     369 ps     inverter pairs of the repair
-tracker ready and grant   138 ps     454 ps     grant fan-out to 31 entries
-queue heads               59 ps      51 ps      as planned
-granted header            42 ps      334 ps     inverter pairs of the repair
-line to flit              50 ps      187 ps     inverter pairs of the repair
-channel headers, beats    38 ps      244 ps     input delay cell and hold buffers
-flit                      36 ps      186 ps     output buffer, inverter after QN
+header enqueue            174 ps     550 ps     fan-out tree of the header bit
+beat slices               166 ps     427 ps     fan-out tree, inverter after QN
+pool read-out             141 ps     429 ps     inverter pairs of the repair
+tracker ready and grant   138 ps     483 ps     grant fan-out to 31 entries
+queue heads               59 ps      54 ps      as planned
+granted header            42 ps      403 ps     inverter pairs of the repair
+line to flit              50 ps      198 ps     inverter pairs of the repair
+channel headers, beats    38 ps      223 ps     input delay cell and hold buffers
+flit                      36 ps      159 ps     output buffer, inverter after QN
 ========================= ========== ========== =================================
 
 The estimate treats a bus bit as one wire from a BUFx4-strength driver to
 one load, with a BUFx4 every 150 um. In the layout most bus bits also feed
 compare, hash and select logic, so the repair builds buffer trees on them,
 and each stage is a weak buffer or inverter of 25 to 100 ps. The worst
-header enqueue path runs through six such stages: the inverter behind the
-scan flop's QN output (ASAP7's scan flop has no Q), then BUFx4, INVx5,
-INVx1, BUFx4 and BUFx3, with the write select between them. The pool
+header enqueue path runs through six such stages: two INVx1 behind the
+scan flop's QN output (ASAP7's scan flop has no Q), then BUFx2, INVx1 and
+INVx2 up to the write select, and BUFx2 after it. The pool
 read-out and the packer buses run through pairs of INVx1 and INVx2 that
 the setup repair inserted to split their loads. On the two pin segments,
-the input's delay cell (130 ps) and two hold buffers take most of the
-244 ps, since the port registers now sit within a few um of their pins
+the input's delay cell (130 ps) and the hold buffers take most of the
+223 ps, since the port registers now sit within a few um of their pins
 and the inputs count from the mean clock arrival. The queue heads are
 point-to-point wires from the macro pins to the head buffers, and there
 the estimate holds.

@@ -5,7 +5,8 @@ The plan of iarb was reviewed before design work by reviewers who had no
 part in it, each working concrete cases through it. Every finding below
 was checked against the plan, and the plan was changed. A second review
 of the plan later gave four more cases (SR-1 to SR-4), which were fixed in
-the same way. Each testbench run is named by its plusarg.
+the same way. Rows LR-1 to LR-5 are findings on the first routed layout
+against its bus plan, each with the run that covers it. Each testbench run is named by its plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +193,56 @@ the same way. Each testbench run is named by its plusarg.
        ``+test=age`` (hold-off on each queue), ``+test=ordering`` (every
        read entry passed by a read of its line), and ``make bench-mutants``
        on mutated copies
+   * - LR-1
+     - The layout routed every bus on M2 to M7 against the plan's layers.
+       The core grid put a VDD and a VSS strap on M5, M6 and M7 every
+       5.4 um, taking 7%, 14% and 24% of their tracks where the plan had
+       counted 3 to 6%, and the flow gave every signal net one range.
+     - medium
+     - The core straps are spaced from the drop margin (10.8, 10.8 and
+       21.6 um), the register files keep their dense grids, and each bus
+       is routed on the range of the plan's table. M6 alone cannot carry
+       the long buses' east-west runs by the track count, so they take
+       M4 to M7. The plan states the match rule for pin access.
+     - bus plan check on run R8 (``make check_bus_plan_routed``), the
+       layer trials in runs/layers.rst, sign-off run S6 (ir)
+   * - LR-2
+     - The plan's 1,298 BUFx4 repeaters were neither built nor measured:
+       repair placed INVx1 cells of up to 160 ps, and the check counted
+       every buffer and inverter on any path of a bus.
+     - medium
+     - A repeater stage places BUFx4 every 150 um or less on each own net
+       of a bus, found by query, and keeps repair off them. The plan's
+       count comes from the placed lengths (5 and 35), and the check
+       counts only BUFx4 on the bus's own nets, within 3 cells.
+     - bus plan check on run R8, placed and routed
+   * - LR-3
+     - Placement left the channel registers up to 151 um from their pins
+       and the flit register up to 139 um.
+     - medium
+     - The port, skid and flit registers are fixed in boxes under their
+       pins, 36 um deep at 25% density, before global placement, and the
+       beat selects are fenced over their pool pairs. The check holds
+       each register to its box.
+     - bus plan check on run R8, stations
+   * - LR-4
+     - The plan's delays were two to eight times under the measured ones
+       (header enqueue 174 ps planned, 554 ps routed).
+     - low
+     - The routed figure stands beside each estimate in the plan, with
+       the cause: buffer trees of the fan-out, inverters behind the scan
+       flops and the inputs' hold cells, which the estimate of a
+       point-to-point wire leaves out. Figures that rest on the
+       register-file abstracts are marked as estimates.
+     - bus plan, Estimate and routed figure (run R8)
+   * - LR-5
+     - The README picture showed every routing layer, so the floorplan
+       could not be seen.
+     - low
+     - The picture shows placed cells in one grey, the macros outlined
+       and labelled, and long wires on M4 to M7 in four colours, with the
+       bus plan check's excerpt beside it.
+     - runs/layout.png and runs/bus_plan_check.txt from run R8
 
 The budget review also found the area, pin and track counts, port
 budgets, the pool read path, the tracker row update and the six-cycle read

@@ -97,11 +97,39 @@ netlist and the views have them while the RTL ties scan_out to 0.
 Supply
 ------
 
-The supply pins are the M9 straps of the block's power grid, which cross
-the whole block. The chip's grid joins them from above. The block's static
-drop stays within 3% of the supply on each rail, measured from these pins.
-The drop of the chip's grid down to the pins adds to it, and the two
-together must fit the package budget.
+The supply pins are the M9 straps of the block's power grid, 1.6 um wide
+every 10.8 um, which cross the whole block. The chip's grid joins them
+from above. M8 and M9 over the block belong to its grid, and its signals
+use M2 to M7, so the chip routes nothing across the block. The block's
+static drop, measured from these pins with each pin an ideal source, is
+1.45% on VDD and 1.68% on VSS at 151.4 mW on the workload (sign-off run
+S6). The block therefore takes 1.7 points of the 3% static limit, and
+the chip's grid down to the pins has the other 1.3 points. The register
+files draw 131.9 mW of the total, a figure that rests on their abstract
+models and the specified 3 and 4 mW each, so the power and the drop are
+estimates.
+
+Hold margin
+-----------
+
+At the fast corner the block meets hold with 9.2 ps to spare beyond the
+8 ps hold uncertainty of its constraints (run S6), on the path from a
+queue's write address register to its register file. Flat timing of a
+chip reads hold inside a block some 4 to 6 ps worse than the block's own
+timing, which this margin covers. The chip should keep its own hold
+uncertainty on the block's ports, since the interface budgets count from
+the mean clock arrival with no hold margin.
+
+Bus plan
+--------
+
+The `bus plan <bus_plan.html>`_ is handed off with the views. The port,
+skid and flit registers sit under their pins in the top 36 um of the
+core, the long buses (header enqueue, beat slices and pool read-out) are
+routed on M4 to M7, and 40 BUFx4 repeaters stand on their longest nets.
+The worst station-to-station segment, a header enqueue from a port
+register to a queue, takes 42.7% of the period in wire and repeaters,
+against the specification's 60%.
 
 Hand-off views
 --------------
