@@ -131,8 +131,99 @@ that decided something is linked from its row.
      - 56,460
      - 214.8 x 119.6
      - `signoff_s2 <signoff_s2.rst>`_
+   * - R4
+     - a264f3c, long buses M6-M7
+     - detailed route (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 118,000 after six passes
+     - not counted
+     - 214.8 x 119.6
+     - `layers <layers.rst>`_
+   * - R5
+     - a264f3c, long buses M5-M7
+     - final
+     - +9.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not counted
+     - 214.8 x 119.6
+     - `layers <layers.rst>`_
+   * - R6
+     - a264f3c
+     - final
+     - +52.2
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - not counted
+     - 214.8 x 119.6
+     - `layers <layers.rst>`_
+   * - S4
+     - a264f3c, layout R6
+     - sign-off (stopped)
+     - passed
+     - 0
+     - passed
+     - 0
+     - 0
+     - not counted
+     - 214.8 x 119.6
+     - `signoff_s4_s6 <signoff_s4_s6.rst>`_
+   * - R7
+     - 156ac94
+     - final
+     - +87.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 59,154
+     - 214.8 x 119.6
+     - `signoff_s4_s6 <signoff_s4_s6.rst>`_
+   * - S5
+     - 156ac94, layout R7
+     - sign-off
+     - +98.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 59,154
+     - 214.8 x 119.6
+     - `signoff_s4_s6 <signoff_s4_s6.rst>`_
+   * - R8
+     - ce5536e
+     - final
+     - +87.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 59,154
+     - 214.8 x 119.6
+     - `signoff_s4_s6 <signoff_s4_s6.rst>`_
+   * - S6
+     - 82a4f74, layout R8
+     - sign-off
+     - +98.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 59,154
+     - 214.8 x 119.6
+     - `signoff_s4_s6 <signoff_s4_s6.rst>`_
 
 Placement rows show hold before any hold repair. Cells are standard
-cells without taps and fill. Rows R3 and L1 give the flow's own figures on
-extracted wires, after hold repair. Row S2 gives sign-off's figures (setup
-at SS, hold at FF).
+cells without taps and fill. Rows R3, L1 and R5 to R8 give the flow's own
+figures on extracted wires, after hold repair. Rows S2, S5 and S6 give
+sign-off's figures (setup at SS, hold at FF). Run S4 was stopped once its
+electrical check had failed, before its port audit. The global route
+trials G1 to G9 of the second bus plan are listed in the layer ranges
+record.
