@@ -17,3 +17,5 @@ iarb is the CXL.mem ingress arbiter of one x8 root port, in ASAP7 at
   that cover them.
 - `Integration <integration.html>`_: pins, clocks and resets, supply and
   hand-off views.
+- `Release <release.html>`_: release 1.0, its hand-off, sign-off runs
+  and known weaknesses.
