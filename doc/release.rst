@@ -1,13 +1,12 @@
 Release 1.0 of iarb
 ===================
 
-Release 1.0 is the flat hard block iarb at TRACKER_DEPTH 31, in the frozen
-outline of 216.972 x 121.770 um, built from commit 11129a9 (the layout itself is unchanged since commit
-ce5536e). It is the
-layout R8 of the second bus plan, signed off in run S6 and released by
-the release run S7. The block is signed off: both runs gave SIGNOFF PASS (S7 with 29 checks,
-the record check included),
-every own check passed on the layout, and signoff/pending is empty.
+Release 1.0 is the flat hard block iarb at TRACKER_DEPTH 31, in the
+frozen outline of 216.972 x 121.770 um, built from commit 11129a9. Its
+layout, R8 of the second bus plan, is unchanged since commit ce5536e. It
+was signed off in run S6 and released by the release run S7. Both runs
+gave SIGNOFF PASS (S7 with 29 checks, the record check included), every
+own check passed on the layout, and signoff/pending is empty.
 
 Hand-off
 --------
