@@ -25,6 +25,7 @@ include protocol/model.mk
 include tools/netsim.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/spares.mk
 
 SIGNOFF_CONFIG := signoff/iarb.toml
 

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-load_stage 7_detail_place
+load_stage 7_spares
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $platform_dir/setRC.tcl

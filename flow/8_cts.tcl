@@ -67,6 +67,9 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers
 run_hook cts
 
+# the spare flops are kept from repair only now, since a dont_touch flop stops the tree builder
+set_dont_touch [get_cells spare_i*_flop_*]
+
 # leaf buffers of the core tree: reached from clk through tree buffers alone, they drive register clock pins
 set leaves {}
 set nets [list [[$block findBTerm clk] getNet]]
@@ -145,7 +148,7 @@ set successor {}
 set scan_flops 0
 foreach inst [$block getInsts] {
     set scan_input [$inst findITerm SI]
-    if {$scan_input eq "NULL"} continue
+    if {$scan_input eq "NULL" || [string match spare_* [$inst getName]]} continue
     incr scan_flops
     set source [source_of $scan_input]
     if {[string match scan_in* $source]} {
@@ -263,7 +266,7 @@ set before [llength [$block getInsts]]
 repair_limits
 repair_timing -setup
 set after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+hold_repair
 set hold_cells [expr {[llength [$block getInsts]] - $after_setup}]
 detailed_placement
 global_connect

@@ -27,7 +27,7 @@ global_route -start_incremental
 repair_limits
 repair_timing -setup
 set after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+hold_repair
 set hold_cells [expr {[llength [$block getInsts]] - $after_setup}]
 detailed_placement
 global_connect

@@ -167,6 +167,13 @@ proc report_stage {stage {extra {}}} {
     puts [read_text ${prefix}_summary.rpt]
 }
 
+# hold cells go first only where every path through them keeps the setup guard, so that a net shared
+# with a near-critical path is not delayed for a branch that needs hold; a second pass mends the rest
+proc hold_repair {} {
+    repair_timing -hold -hold_margin $::hold_margin -setup_margin $::hold_setup_guard
+    repair_timing -hold -hold_margin $::hold_margin
+}
+
 # the functional constraints hold scan_en at 0, which hides the slew of its tree from the repair,
 # so the limits are repaired with it free
 proc repair_limits {} {

@@ -25,7 +25,7 @@ FLOW_LOGS = $(FLOW_BUILD)/logs
 FLOW_TAG = $(subst /,_,$(FLOW_BUILD))
 flow_stamp = $(call stamp,$(FLOW_TAG)_$(1))
 $(eval $(call content_stamp,$(FLOW_TAG)_1_floorplan,flow/1_floorplan.tcl $(FLOW_NETLIST) constraints/func.sdc $(FLOW_SCRIPTS),$(FLOW_NETLIST)))
-$(foreach stage,2_pins 3_macros 4_grid 5_taps_scan 7_detail_place 11_fill,\
+$(foreach stage,2_pins 3_macros 4_grid 5_taps_scan 7_detail_place 7_spares 11_fill,\
   $(eval $(call content_stamp,$(FLOW_TAG)_$(stage),flow/$(stage).tcl $(FLOW_SCRIPTS))))
 $(eval $(call content_stamp,$(FLOW_TAG)_6_global_place,flow/6_global_place.tcl flow/stations.tcl flow/selects.tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS),$(BUS_PLAN_TABLES)))
 $(foreach stage,7_repeaters 8_cts 9_global_route,\
@@ -54,7 +54,10 @@ $(FLOW_BUILD)/6_global_place.odb: $(call flow_stamp,6_global_place) $(FLOW_BUILD
 $(FLOW_BUILD)/7_detail_place.odb: $(call flow_stamp,7_detail_place) $(FLOW_BUILD)/6_global_place.odb
 	$(PNR) -log $(FLOW_LOGS)/7_detail_place.log flow/7_detail_place.tcl
 
-$(FLOW_BUILD)/7_repeaters.odb: $(call flow_stamp,7_repeaters) $(FLOW_BUILD)/7_detail_place.odb
+$(FLOW_BUILD)/7_spares.odb: $(call flow_stamp,7_spares) $(FLOW_BUILD)/7_detail_place.odb
+	$(PNR) -log $(FLOW_LOGS)/7_spares.log flow/7_spares.tcl
+
+$(FLOW_BUILD)/7_repeaters.odb: $(call flow_stamp,7_repeaters) $(FLOW_BUILD)/7_spares.odb
 	$(PNR) -log $(FLOW_LOGS)/7_repeaters.log flow/7_repeaters.tcl
 
 $(FLOW_BUILD)/reports/place_summary.rpt: flow/place_report.tcl $(FLOW_BUILD)/7_repeaters.odb

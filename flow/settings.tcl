@@ -79,6 +79,19 @@ set bus_plan_doc [expr {[info exists ::env(BUS_PLAN_DOC)] ? $::env(BUS_PLAN_DOC)
 set select_fence_height 14.0
 set station_density 0.25
 
+# spare cells, an island of each kind's count at every point of a grid over the core
+set spare_columns 7
+set spare_rows 5
+set spare_macro_clearance 3.0
+set spare_island_width 3.0
+set spare_max_shift 10.0
+set spare_mix {
+    INVx2_ASAP7_75t_R inv 2 BUFx2_ASAP7_75t_R buf 2 NAND2x1_ASAP7_75t_R nand2 2 NOR2x1_ASAP7_75t_R nor2 2
+    AOI22x1_ASAP7_75t_R aoi22 1 OAI22x1_ASAP7_75t_R oai22 1 XOR2x1_ASAP7_75t_R xor2 1
+    SDFHx1_ASAP7_75t_L flop 2 ICGx2_ASAP7_75t_L icg 1
+}
+set spare_tie {TIELOx1_ASAP7_75t_L tielo 2}
+
 # clock tree
 set clock_wire_layer M5
 set cts_root_buffer BUFx12f_ASAP7_75t_L
@@ -92,6 +105,7 @@ set port_buffer_reach 8.0
 
 # hold margins in ps, where the platform's bar on *xp* cells is lifted for its delay cells
 set hold_margin 10
+set hold_setup_guard 150
 set routed_hold_margin 5
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

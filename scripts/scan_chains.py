@@ -86,7 +86,10 @@ def main():
             if pin in outputs.get(stem, ()) or (stem.startswith("fakeregfile") and pin == "rdata_out"):
                 driver[net] = (name, pin)
 
-    scan_flops = {name for name, (master, _) in instances.items() if cell_kind(master) == "SDFH"}
+    # the layout's spare flops are tied off and belong to no chain
+    spares = {name for name, (master, _) in instances.items()
+              if cell_kind(master) == "SDFH" and re.fullmatch(r"spare_i\d+_flop_\d+", name)}
+    scan_flops = {name for name, (master, _) in instances.items() if cell_kind(master) == "SDFH"} - spares
     failed = False
     if sorted(report) != list(range(len(report))):
         print(f"scan_chains: the report numbers its chains {sorted(report)}")
@@ -147,7 +150,10 @@ def main():
     for entry in traced.values():
         on_chains.update(entry["flops"])
     off_chains = sorted(scan_flops - on_chains)
-    lines.append(f"{len(on_chains)} of {len(scan_flops)} scan flops traced on a chain")
+    lines.append(f"{len(on_chains)} of {len(scan_flops)} scan flops traced on a chain, {len(spares)} spare flops apart")
+    if spares & on_chains:
+        lines.append(f"{len(spares & on_chains)} spare flops on a chain, first " + " ".join(sorted(spares & on_chains)[:5]))
+        failed = True
     if off_chains:
         lines.append(f"{len(off_chains)} scan flops on no chain, first " + " ".join(off_chains[:5]))
         failed = True
