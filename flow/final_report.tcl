@@ -49,6 +49,20 @@ foreach net {VDD VSS} {
 }
 close $out
 
+# the same drop with the register files at the specified figure alone, without their abstracts' own power
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $macro_power $master]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+    }
+}
+set out [open ${prefix}_drop_specified.rpt w]
+foreach net {VDD VSS} {
+    with_output_to_variable drop { analyze_power_grid -net $net -corner slow -source_type FULL }
+    puts $out "$net\n[join [regexp -all -inline -line {^.*(?:drop|voltage).*$} $drop] \n]"
+}
+close $out
+
 # one line a stage, from the stages' own figures
 set columns {setup_wns_ps setup_tns_ps hold_wns_ps overflow router_violations area_um2 utilization_pct instances seconds}
 set out [open $build_dir/reports/run_record.rpt w]
