@@ -68,3 +68,55 @@ check_utilization_bad: $(UTILIZATION_INPUTS) tests/cases/utilization_small.v tes
 	@grep -q '^FAIL core' $(BUSPLAN_BUILD)/utilization_bad.log || { echo "the bad outline failed for another reason"; exit 1; }
 	@grep '^FAIL' $(BUSPLAN_BUILD)/utilization_bad.log | sed 's/^/bad: /'
 	@echo "check_utilization fails the bad outline"
+
+# bus delays estimated on the placed design, ahead of the clock tree and routing; the placed database is
+# read as it stands and is no prerequisite, so that an estimate never reruns the layout
+BUS_ESTIMATE_INPUTS = scripts/busplan/estimate.tcl scripts/busplan/buses.tcl scripts/busplan/plan.tcl scripts/busplan/nets.tcl doc/bus_plan.rst flow/settings.tcl
+BUS_COMPARE_INPUTS = scripts/busplan/compare_estimate.tcl scripts/busplan/plan.tcl doc/bus_plan.rst
+
+.PHONY: bus_estimate bus_estimate_compare bus_estimate_bad
+
+bus_estimate: PNR_THREADS = $(CHECK_THREADS)
+bus_estimate: $(BUS_ESTIMATE_INPUTS)
+	mkdir -p $(BUSPLAN_BUILD)
+	BUS_ESTIMATE_DESIGN=$(FLOW_BUILD)/7_repeaters.odb BUS_ESTIMATE_REPORT=$(BUSPLAN_BUILD)/estimate.txt \
+	    $(PNR) -log $(BUSPLAN_BUILD)/estimate.log scripts/busplan/estimate.tcl
+
+# the estimate against the routed check's report of the same layout, within the plan's bound
+bus_estimate_compare: bus_estimate $(BUS_COMPARE_INPUTS)
+	BUS_ESTIMATE_REPORT=$(BUSPLAN_BUILD)/estimate.txt BUS_ROUTED_REPORT=$(BUSPLAN_BUILD)/routed.rpt \
+	    BUS_COMPARE_REPORT=$(BUSPLAN_BUILD)/estimate_compare.txt tclsh scripts/busplan/compare_estimate.tcl
+
+# the small layout of the check's cases: the estimate fails on the buses it lacks, and the comparison
+# fails on a tightened bound and on a bus that one report lacks; the small check times no clock tree,
+# so the estimate takes no window either
+SMALL_ESTIMATE = BUS_ESTIMATE_DESIGN=tests/cases/bus_plan_small.def BUS_PLAN_SDC=tests/cases/bus_plan_small.sdc \
+    BUS_PLAN_DOC=tests/cases/bus_plan_doc_small.rst BUS_ESTIMATE_WINDOW_PS=0
+SMALL_COMPARE = BUS_ROUTED_REPORT=$(BUSPLAN_BUILD)/estimate_case_check.rpt
+
+define expect_estimate_failure
+	@if $(2) > $(BUSPLAN_BUILD)/estimate_case_$(1).log 2>&1; then echo "the $(1) case passed"; exit 1; fi
+	@grep -q -e '$(3)' $(BUSPLAN_BUILD)/estimate_case_$(1).log || { echo "the $(1) case failed for another reason"; grep '^FAIL' $(BUSPLAN_BUILD)/estimate_case_$(1).log; exit 1; }
+	@grep '^FAIL' $(BUSPLAN_BUILD)/estimate_case_$(1).log | sed 's/^/$(1): /'
+endef
+
+bus_estimate_bad: PNR_THREADS = $(CHECK_THREADS)
+bus_estimate_bad: $(BUS_ESTIMATE_INPUTS) $(BUS_COMPARE_INPUTS) $(BUS_PLAN_INPUTS) $(BUS_PLAN_CASES)
+	@mkdir -p $(BUSPLAN_BUILD)
+	@$(SMALL_PLAN) BUS_PLAN_ONLY="header enqueue" BUS_PLAN_DEF=tests/cases/bus_plan_small.def BUS_PLAN_REPORT=$(BUSPLAN_BUILD)/estimate_case_check.rpt \
+	    $(CHECK_RUN) scripts/check_bus_plan.tcl > $(BUSPLAN_BUILD)/estimate_case_check.log 2>&1 || \
+	    { echo "check_bus_plan fails the small bus as drawn"; exit 1; }
+	@$(SMALL_ESTIMATE) BUS_PLAN_ONLY="header enqueue" BUS_ESTIMATE_REPORT=$(BUSPLAN_BUILD)/estimate_case_small.txt \
+	    $(PNR) scripts/busplan/estimate.tcl > $(BUSPLAN_BUILD)/estimate_case_small.log 2>&1 || \
+	    { echo "the estimate fails the small bus as drawn"; grep '^FAIL' $(BUSPLAN_BUILD)/estimate_case_small.log; exit 1; }
+	@$(SMALL_COMPARE) BUS_ESTIMATE_REPORT=$(BUSPLAN_BUILD)/estimate_case_small.txt BUS_COMPARE_REPORT=$(BUSPLAN_BUILD)/estimate_case_compare.txt \
+	    tclsh scripts/busplan/compare_estimate.tcl > $(BUSPLAN_BUILD)/estimate_case_compare.log 2>&1 || \
+	    { echo "the small estimate is outside the bound"; grep '^FAIL' $(BUSPLAN_BUILD)/estimate_case_compare.log; exit 1; }
+	@echo "small: estimated and within the bound as drawn"
+	$(call expect_estimate_failure,missing,$(SMALL_ESTIMATE) BUS_ESTIMATE_REPORT=$(BUSPLAN_BUILD)/estimate_case_missing.txt $(PNR) scripts/busplan/estimate.tcl,no figure)
+	$(call expect_estimate_failure,bound,$(SMALL_COMPARE) BUS_ESTIMATE_BOUND_PCT=1 BUS_ESTIMATE_BOUND_PS=1 BUS_ESTIMATE_REPORT=$(BUSPLAN_BUILD)/estimate_case_small.txt \
+	    BUS_COMPARE_REPORT=$(BUSPLAN_BUILD)/estimate_case_bound.txt tclsh scripts/busplan/compare_estimate.tcl,more than 1 ps)
+	@grep -v '^header enqueue ' $(BUSPLAN_BUILD)/estimate_case_small.txt > $(BUSPLAN_BUILD)/estimate_case_dropped.txt
+	$(call expect_estimate_failure,dropped,$(SMALL_COMPARE) BUS_ESTIMATE_REPORT=$(BUSPLAN_BUILD)/estimate_case_dropped.txt \
+	    BUS_COMPARE_REPORT=$(BUSPLAN_BUILD)/estimate_case_dropped_compare.txt tclsh scripts/busplan/compare_estimate.tcl,no estimate in)
+	@echo "the estimate and its comparison fail each bad case"
