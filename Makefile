@@ -26,6 +26,8 @@ include tools/netsim.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/spares.mk
+include scripts/eco.mk
+include tools/eco.mk
 
 SIGNOFF_CONFIG := signoff/iarb.toml
 
