@@ -516,39 +516,130 @@ run R7), and the detailed route stage now routes such nets again.
 Estimate and routed figure
 --------------------------
 
-The routed segments take two to eight times the estimated delay, except
-the queue heads. The estimate is kept as the plan's first figure and the
-routed one stands beside it; the estimate method is not a predictor of
-the routed delay at this block's lengths, for the reasons below.
+The first estimate (Delay estimate above) treats a bus bit as one wire
+from a BUFx4 to one load, and the routed segments of run R8 take two to
+eight times its delay. In the layout most bus bits also feed compare, hash
+and select logic, so they run through trees of weak buffers and inverters
+of 25 to 100 ps a stage, and the pins gain a delay cell and hold buffers.
+The bus estimate (``scripts/busplan/estimate.tcl``) predicts the routed
+figure from the placed design of the repeater stage, before the clock tree
+and routing. It measures every segment as the bus plan check does, from
+the same start pins to the same end pins (``scripts/busplan/buses.tcl``),
+as the sum of net delays and buffer and inverter delays at the slow corner
+with the constraints' derates. It counts what the layout adds to a bus bit
+in four parts.
 
-========================= ========== ========== =================================
-Bus                       Estimate   Routed R8  Main cause of the difference
-========================= ========== ========== =================================
-header enqueue            174 ps     550 ps     fan-out tree of the header bit
-beat slices               166 ps     427 ps     fan-out tree, inverter after QN
-pool read-out             141 ps     429 ps     inverter pairs of the repair
-tracker ready and grant   138 ps     483 ps     grant fan-out to 31 entries
-queue heads               59 ps      54 ps      as planned
-granted header            42 ps      403 ps     inverter pairs of the repair
-line to flit              50 ps      198 ps     inverter pairs of the repair
-channel headers, beats    38 ps      223 ps     input delay cell and hold buffers
-flit                      36 ps      159 ps     output buffer, inverter after QN
-========================= ========== ========== =================================
+- Trees. The timing-driven global placement repairs the design while it
+  places it and keeps the buffers, 6.7% more cell area on R8 (6,853 cells
+  named rebuffer, 5,617 of which remain in the routed layout). The placed
+  design also holds the inverters behind the flops' QN pins, which the
+  netlist has because each register keeps its true value and the scan
+  flop has only QN, and the plan's repeaters. The estimate takes these as
+  they are placed. No other stage repairs the design before the clock
+  tree.
+- Port buffers. The clock tree stage puts the delay cell HB4xp67 on every
+  input and BUFx3 on every output, and the estimate inserts the same cells
+  at the pins.
+- Hold buffers, by the model below.
+- Wires. Every net is priced on the Steiner tree of its placed pins with
+  the platform's layer RC (``setRC.tcl``, whose resistance per micron on
+  M4 to M7 is that of the extraction rules), averaged over the bus's
+  planned layers, east-west and north-south apart. On M4 to M7 this gives
+  16.1 ohm/um and 0.183 fF/um east-west and 15.9 ohm/um and 0.159 fF/um
+  north-south, where the flow's placement estimate takes 32.3 ohm/um and
+  0.173 fF/um for every net.
 
-The estimate treats a bus bit as one wire from a BUFx4-strength driver to
-one load, with a BUFx4 every 150 um. In the layout most bus bits also feed
-compare, hash and select logic, so the repair builds buffer trees on them,
-and each stage is a weak buffer or inverter of 25 to 100 ps. The worst
-header enqueue path runs through six such stages: two INVx1 behind the
-scan flop's QN output (ASAP7's scan flop has no Q), then BUFx2, INVx1 and
-INVx2 up to the write select, and BUFx2 after it. The pool
-read-out and the packer buses run through pairs of INVx1 and INVx2 that
-the setup repair inserted to split their loads. On the two pin segments,
-the input's delay cell (130 ps) and the hold buffers take most of the
-223 ps, since the port registers now sit within a few um of their pins
-and the inputs count from the mean clock arrival. The queue heads are
-point-to-point wires from the macro pins to the head buffers, and there
-the estimate holds.
+The hold buffers come with the clock tree, which the placed design lacks.
+The estimate times the hold slack of each end pin at the fast corner with
+ideal clocks, and a pin below 68.8 ps is taken to need the difference. That
+is the flow's hold margin (10 ps) plus the window that the kit allows the
+tree around the mean clock arrival, 5% of the period (58.8 ps), as
+``scripts/check_clocks.tcl`` holds it. Every ps missing at the fast corner
+costs 2.64 ps at the slow corner, the ratio of slow to fast delay over the
+1,517 buffers of the placed design, derates included. The window stands
+for the skew because no tree exists yet, and because the flow's hold
+repair, which runs on estimated wires at the clock tree and global route
+stages, pads well beyond its margin. On R8, 1,248 of the 2,816 channel
+register inputs gained one to four hold buffers (up to 125 ps at the slow
+corner) and ended with a mean hold slack of 35 ps, and inputs were padded
+at every ideal slack from 25 to 55 ps on the placed design. With
+the 19.5 ps skew of R8's tree in place of the window, or with the input
+delay cells alone, the channel bus would be estimated at 131 ps against
+223 ps routed. The window pads far more end pins than the flow does (every
+channel input and 4,016 of the tracker bus's 4,279 end pins), which only
+matters where a padded pin ends the worst segment.
+
+The estimate must come within the bound below of the routed and extracted
+figure on every bus, whichever of the two is larger. The estimate is meant
+for placing the buses against the 706 ps limit when the outline or the
+clock changes. On the largest routed figure (550 ps) 15% is 83 ps, about
+half of what that segment leaves under the limit, and a bus estimated under
+600 ps then stays under the limit when routed. Below 267 ps the bound is
+40 ps instead, one stage of the trees that the repair after the clock tree
+resizes and rebuilds, which no estimate from the placed design resolves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bound
+     - Value
+   * - relative error (%)
+     - 15
+   * - absolute error (ps)
+     - 40
+
+The table gives the worst segment of every bus in ps. The estimate reads
+the placed design of R8 and the routed figures are those under Measured.
+
+========================= ======== ======== ======== ======== ====== ======
+Bus                       First    Estimate Routed   Error    Bound  Within
+                          estimate          R8
+========================= ======== ======== ======== ======== ====== ======
+channel headers and beats 38       211      223      -12      40     yes
+header enqueue            174      483      550      -67      82     yes
+beat slices               166      361      427      -66      64     no
+pool read-out             141      472      429      +43      64     yes
+tracker ready and grant   138      518      483      +35      72     yes
+queue heads               59       32       54       -22      40     yes
+granted header            42       437      403      +34      60     yes
+line to flit              50       271      198      +73      40     no
+flit                      36       269      159      +110     40     no
+========================= ======== ======== ======== ======== ====== ======
+
+Three buses miss the bound, all for the repair after the clock tree, which
+sizes every cell for slack and area (13,146 cells on R8) and rebuilds part
+of the placement's trees. The estimate can't foresee it without the tree.
+
+- Beat slices. The routed worst path runs through four INVx1, two of
+  which the repair added, where the estimate's worst has an INVx1, an
+  INVx2 and a BUFx3. The estimate's wires are also faster than the
+  extracted ones, and timed with them R8's routed netlist gives 342 ps on
+  this bus against 427 ps extracted.
+- Line to flit. The repair sized up the second inverter of the pairs that
+  feed the flit register. On the estimate's worst pair it went from INVx1
+  to INVx2, and from 132 ps to 65 ps.
+- Flit. The repair replaced the delay cell on flit_ready by BUFx3, which
+  takes 21 ps where the delay cell takes 83 ps, and the hold model adds
+  78 ps to the worst path, where the routed one has one delay cell of
+  54 ps.
+
+The estimate's wires lean fast on the long buses in general. The extracted
+resistance of R8's routed wires on M4 to M7, vias included, is 1.3 to 1.5
+times the layer RC, and timed with the estimate's wires the routed netlist
+gives 22 to 85 ps less than extracted on the header enqueue, beat slices,
+pool read-out, tracker and queue heads.
+
+``make bus_estimate`` runs the estimate on the repeater stage's database of
+``FLOW_BUILD`` and writes ``estimate.txt`` to ``BUSPLAN_BUILD``, in 8 s
+for R8 on four threads. It fails when a bus gets no figure.
+``make bus_estimate_compare`` holds that report to ``routed.rpt`` of
+``check_bus_plan_routed`` for the same layout, and fails for a bus outside
+the bound, for a bus that either report lacks and for reports of two
+different layouts. ``make bus_estimate_bad`` shows these failures on the
+small layout of the check's cases: the estimate of the buses that the
+layout lacks, the bound tightened to 1% and 1 ps, and an estimate without
+the bus.
 
 Figures that involve the register files rest on their abstracts, a LEF
 and a typical Liberty view with no layout, and are estimates: the macros'
