@@ -264,7 +264,7 @@ estimate_parasitics -placement
 # limits and setup at the slow corner, then hold at both with a margin for the routed wires
 set before [llength [$block getInsts]]
 repair_limits
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set after_setup [llength [$block getInsts]]
 hold_repair
 set hold_cells [expr {[llength [$block getInsts]] - $after_setup}]

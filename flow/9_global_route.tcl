@@ -25,7 +25,7 @@ set before_hold [last_number {report_worst_slack -min -digits 1}]
 set before [llength [$block getInsts]]
 global_route -start_incremental
 repair_limits
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set after_setup [llength [$block getInsts]]
 hold_repair
 set hold_cells [expr {[llength [$block getInsts]] - $after_setup}]

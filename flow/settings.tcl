@@ -106,6 +106,8 @@ set port_buffer_reach 8.0
 # hold margins in ps, where the platform's bar on *xp* cells is lifted for its delay cells
 set hold_margin 10
 set hold_setup_guard 150
+# setup repair aims at this much slack rather than zero plus its own allowance for the wires
+set setup_margin 60
 set routed_hold_margin 5
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
