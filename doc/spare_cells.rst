@@ -42,19 +42,20 @@ ICGx2_ASAP7_75t_L        1     a gated clock for new flops
 TIELOx1_ASAP7_75t_L      2     tie-off of every spare input
 ======================== ===== ==================================
 
-Every input of a spare cell is tied low: the gates' and the clock gate's
-inputs to one tie cell, and the flops' D, SI, SE and CLK to the other.
-Outputs stay open. A flop with its clock tied low never changes state,
-and no spare output drives anything, so the spares add leakage only.
-Tie-low rather than tie-high is used on every pin, so that the clock
-pins of the flops and the clock gate are held at a constant that the
-clock tree and the timing ignore.
+The inputs of the spare gates and the clock gate are tied low to one
+tie cell, and the flops' D, SI and SE to the other. The flops' clock
+pins are on clk from the start, so the clock tree builds them in as
+sinks and a flop taken by an ECO already has a balanced ungated clock.
+A flop tied low at its clock pin would stand in the timing as an
+unclocked register, which sign-off's constraint check does not accept.
+Outputs stay open. The spares add leakage and the clock load of 70
+flops, and no spare output drives anything.
 
 Spacing and count
 -----------------
 
-The islands stand on a grid of six columns and five rows over the core
-(35.8 um by 23.9 um). A grid point that falls on a register file or
+The islands stand on a grid of seven columns and five rows over the core
+(30.7 um by 23.9 um). A grid point that falls on a register file or
 within 3 um of one moves to the nearest point outside, which puts the
 points of the pool row and the queue column into the gaps between the
 macros. The spacing is chosen so that every standard cell of the core
@@ -63,25 +64,24 @@ strip, the beat-select fences, the trackers, the arbiter, the packer and
 the cells between the queue macros. A 30 um ECO wire on M2 to M4 adds
 under 10 ps at the slow corner.
 
-On the placed design of layout R8 this grid puts every one of its
-52,077 placed cells within 29.9 um of a grid point. Thirty islands of
-sixteen cells give 420 spare cells and 60 tie cells, 480 cells in all,
-0.8% of the block's 59,154 cells.
+A grid of six columns left only 0.1 um of that reach spare at the
+core's corners (29.9 um on the placed design of layout R8), so the grid
+has seven. Thirty-five islands of sixteen cells give 490 spare cells and
+70 tie cells, 560 cells in all, 1.0% of the block's cells.
 
 Placement and protection
 ------------------------
 
 A flow stage after detailed placement creates the islands, each cell
-named ``spare_<island>_<cell><n>`` (for example
-``spare_i07_nand2_1``) and each tie net ``spare_<island>_tie<n>``,
+named ``spare_<island>_<cell>_<n>`` (for example
+``spare_i07_nand2_1``) and each tie net ``spare_<island>_tie_<n>``,
 places each island's cells close together at its grid point, legalizes
 them with the rest of the design, and fixes them (status FIRM). The
 stage then marks the spare gates, the clock gate, the tie cells and the
 tie nets dont_touch, so that repair, hold fixing and the bus layer
 settings leave them alone. The spare flops are marked after the clock
 tree is built, because a dont_touch flop stops the clock tree builder.
-Their clock pins are on a tie net, so the builder does not take them as
-sinks. Fill goes only into empty sites.
+Fill goes only into empty sites.
 
 Scan chains are stitched after global placement, before the islands
 exist, so the spare flops are on no chain. The chain tracing of the
@@ -89,15 +89,16 @@ scan flush and the flow's chain count leave out flops named
 ``spare_*`` and report them apart.
 
 Timing and equivalence see the spares as constant logic with open
-outputs. A spare flop's clock pin carries no clock, so the constraint
-check of the flow lists its pins as unclocked; those lines are taken
-out by name, and any other unclocked pin still stops the flow.
+outputs, and the flops as registers whose outputs reach nothing.
 
 An own check (``make check_spares``) reads the routed database and the
 placed one and fails if a spare is missing, has another master, has
 moved, has an input that is not on its island's tie net, has an output
-that drives a net, or sits on a clock net or a scan chain, and if any
-standard cell lies farther than 30 um from an island.
+that drives a net, or is a flop whose clock pin is not on a net of the
+clock tree, and if any standard cell lies farther than 30 um from an
+island's centre. ``make check_spares_bad`` shows it failing on four
+copies of the routed design: a spare moved by one site, a spare of
+another size, a spare output on its tie net, and a reach of 10 um.
 
 ECO stage
 ---------
@@ -107,7 +108,7 @@ An ECO is a committed change list, a text file of lines of four kinds:
 ============================ ==========================================
 Line                         Effect
 ============================ ==========================================
-``take SPARE``               the spare leaves its tie net, all pins open
+``take SPARE``               the spare may be used; its pins stay tied
 ``net NAME``                 a new net
 ``connect INST PIN NET``     the pin joins the net (off its old net)
 ``disconnect INST PIN``      the pin leaves its net
@@ -116,28 +117,45 @@ Line                         Effect
 The stage ``eco`` reads the released routed database (``final.odb`` of
 the flow's build folder) and the change list named by ECO_CHANGES, and
 writes everything into its own folder (ECO_BUILD, ``build/eco/<name>``).
-It never writes into the flow's build folder. It applies the lines in
-order, checks that only spares named by ``take`` and existing nets are
-used, and that no instance is created, removed, resized or moved. The
-nets whose pins changed lose their wires, the global router routes them
-incrementally, and the detailed router routes them. It then extracts
-the wires, reports timing at the slow and fast corners and the router's
-check, and writes the routed database, DEF, GDS (merged as the flow
+It never writes into the flow's build folder, and it stops unless the
+base's DEF has the checksum that the release recorded. It lifts
+dont_touch from exactly the spares that the list takes and their tie
+nets, applies the lines in order, and sets dont_touch again. Every input
+of a taken spare stays on its tie net until a ``connect`` moves it, and
+the stage stops if any input pin of any instance is left without a net,
+if any instance was created, removed, resized or moved, or if a spare
+that was not taken lost its dont_touch. The nets whose pins changed lose
+their wires, the global router routes them incrementally with each bus
+on its planned layers, and the detailed router routes them. The routed
+repair of the flow is not run, since it resizes and adds cells. The
+stage then extracts the wires, reports timing at the slow and fast
+corners, the router's check and the nets rerouted beyond the changed
+ones, and writes the routed database, DEF, GDS (merged as the flow
 merges it), netlist and SPEF.
 
-A spare flop taken by an ECO gets its clock from the nearest leaf net of
-the clock tree, and its SE and SI stay tied low: it is then on no scan
-chain, and the change list states that the flop is not scanned.
+A spare flop keeps the clock that the tree gives it, and its SE and SI
+stay tied low: it is then on no scan chain, and the change list states
+that the flop is not scanned. A change on ring_clk moves the flop's
+clock pin to the leaf net of a named ring_clk register. A taken clock
+gate gets its SE from scan_en.
+
+An ECO has its own sign-off configuration with the block's limits and a
+[frozen] table whose start is the released layout. Its check of the
+database (the same cells in the same places, fill included) is
+sign-off's own, so the project does not write one.
 
 Base-layer check
 ----------------
 
-``make check_eco_base`` compares an ECO layout with the released one.
-Every GDS layer below M1 must hold the same shapes in both, and every
-instance of the database must have the same master, location and
-orientation. It is seen to fail on two bad cases made from the released
-database: one cell moved by one site, and one cell swapped for another
-size.
+``make check_eco_base`` compares the GDS of an ECO layout with the
+released one. Every layer below M1 (the wells, diffusion, gate, local
+interconnect and V0, the implant and threshold layers and the cell
+boundary) must hold the same shapes in both, compared flat in both
+directions, and a layer found in one file only fails. It is seen to
+fail on two bad copies of the released GDS: one cell moved by one site,
+and one cell swapped for another size. The comparison of masters,
+locations and orientations in the database is left to sign-off's
+[frozen] check, which the ECO's configuration runs.
 
 Trial
 -----
