@@ -6,7 +6,10 @@ part in it, each working concrete cases through it. Every finding below
 was checked against the plan, and the plan was changed. A second review
 of the plan later gave four more cases (SR-1 to SR-4), which were fixed in
 the same way. Rows LR-1 to LR-5 are findings on the first routed layout
-against its bus plan, each with the run that covers it. Each testbench run is named by its plusarg.
+against its bus plan, each with the run that covers it. Rows SC-1 to
+SC-5 come from a review of the spare-cell plan and the ECO stage before
+they were built, by a reviewer with no part in them, and rows RF-1 to
+RF-4 from reading release 1.0. Each testbench run is named by its plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +246,85 @@ against its bus plan, each with the run that covers it. Each testbench run is na
        and labelled, and long wires on M4 to M7 in four colours, with the
        bus plan check's excerpt beside it.
      - runs/layout.png and runs/bus_plan_check.txt from run R8
+   * - SC-1
+     - The plan tied the spare flops' clock pins low. The timer then
+       lists each as an unclocked register, and sign-off's constraint
+       check accepts no unclocked pin, so the base layout fails timing in
+       both modes.
+     - high
+     - The spare flops are on clk from the spare stage on, so the clock
+       tree takes them as sinks. D, SE and SI stay tied low.
+     - the flow's constraint check at every placed stage, sign-off
+       (constrained) on run R10
+   * - SC-2
+     - The spares, tie cells and tie nets carry dont_touch in the
+       database, and the router's tool refuses to connect or disconnect
+       a pin of a dont_touch instance or net, so no change list could be
+       applied.
+     - high
+     - The ECO stage lifts dont_touch from exactly the spares that the
+       change list takes and their tie nets, sets it again after the
+       edits, and stops if a spare that was not taken lost it.
+     - the ECO trial (runs/eco_trial.rst)
+   * - SC-3
+     - ``take`` opened every pin of a spare. A spare flop taken for a
+       status bit with only CLK, D and QN connected would have SE and SI
+       floating, so it would hold an unknown value, and a three-input
+       term on an AOI22 would leave a floating gate.
+     - high
+     - ``take`` frees nothing. Each input stays tied until a
+       ``connect`` moves it, and the stage stops if any input pin of any
+       instance is left without a net.
+     - the ECO trial
+   * - SC-4
+     - The ECO had no sign-off configuration, and the base-layer check
+       would have compared instances as sign-off's frozen check does.
+     - high
+     - The trial has its own configuration with the block's limits and
+       a [frozen] table whose start is the released layout. The own
+       check compares only the GDS layers below M1, which sign-off does
+       not.
+     - signoff/iarb_eco_trial.toml, the ECO trial
+   * - SC-5
+     - The ECO read whatever layout the current checkout rebuilds, which
+       after any flow edit is not the layout that was released.
+     - high
+     - The ECO stage stops unless the base's DEF and GDS match the
+       checksums recorded for the release.
+     - ``make eco``
+   * - RF-1
+     - The README and the bus plan gave the worst bus segment as 550 ps
+       (46.8%), the integration notes as 42.7%.
+     - low
+     - Every document gives the figure of one run, the bus plan check
+       on the released layout.
+     - bus plan check on run R10
+   * - RF-2
+     - The integration notes said that flat timing of a chip reads hold
+       inside the block 4 to 6 ps worse than the block's own timing. No
+       run of the project measured it.
+     - low
+     - The sentence is taken out. The notes give the measured hold
+       margin alone.
+     - doc/integration.rst, Hold margin
+   * - RF-3
+     - The worst setup path of R8 passed through two hold buffers (about
+       75 ps) on the launch flop's QN branch that also fed a register
+       file's write address, which needed the hold.
+     - medium
+     - Hold repair first keeps its cells off paths with under 150 ps of
+       setup slack, then mends the rest, and setup repair aims at 60 ps.
+       No hold cell remains on the 100 worst setup paths.
+     - runs/hold_placement.rst, runs R9 and R10
+   * - RF-4
+     - The register files' 131.9 mW is their abstracts' own Liberty
+       power plus the 56 mW that the specification gives them, and could
+       be read as the specification's figure.
+     - low
+     - The integration notes and the bus plan give the split, and say
+       that the drop is pessimistic by the abstracts' share.
+     - sign-off power figures, the flow's drop with the specified power
+       alone
 
 The budget review also found the area, pin and track counts, port
 budgets, the pool read path, the tracker row update and the six-cycle read
