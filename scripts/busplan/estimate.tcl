@@ -160,6 +160,11 @@ proc reach {object} {
     return $best
 }
 
+proc path_start {object} {
+    while {$::back($object) ne ""} { set object $::back($object) }
+    return $object
+}
+
 proc path_of {object} {
     set pins {}
     while {$object ne ""} {
@@ -221,17 +226,48 @@ buffer_ports -outputs -buffer_cell $output_port_buffer
 if {[llength $scan_enable]} { set_case_analysis 0 $scan_enable }
 bus_forget
 
-# hold repair after the clock tree: each end pin is taken to need the flow's margin against a capture
-# clock anywhere in the kit's window around the mean arrival, as wide as the tree may spread
+# hold repair after the clock tree: a segment from or to a port, whose budget counts from the mean
+# clock arrival, or into a register file, which is clocked from a buffer of its own beside the tree,
+# needs the flow's margin against a clock anywhere in the kit's window around the mean arrival;
+# between two registers the tree is balanced, so the margin alone is taken
 set window [setting BUS_ESTIMATE_WINDOW_PS [expr {max(0.05 * $period, 30.0)}]]
 set hold_target [expr {$hold_margin + $window}]
+
+# repair settings of the layout being judged; a layout built with other settings gives its own
+# (one hold pass and setup repair to zero slack are a guard and a margin of 0)
+set repair_margin [setting BUS_ESTIMATE_SETUP_MARGIN_PS $setup_margin]
+set hold_guard [setting BUS_ESTIMATE_HOLD_GUARD_PS $hold_setup_guard]
+
+# setup repair first, then the two hold passes, as each repair stage runs them: a path under the
+# margin is brought up to it in its bus segment, the first hold pass pads an end pin only while its
+# path keeps the guard, and the second mends what still misses the hold margin while setup stays met
+proc repaired {delay setup hold_slack target} {
+    set gain 0.0
+    if {$setup < $::repair_margin} {
+        set gain [expr {min($::repair_margin - $setup, $delay)}]
+        set setup [expr {$setup + $gain}]
+    }
+    set first 0.0
+    if {$hold_slack < $target} {
+        set first [expr {max(0.0, min(($target - $hold_slack) * $::hold_ratio, $setup - $::hold_guard))}]
+    }
+    set hold_slack [expr {$hold_slack + $first / $::hold_ratio}]
+    set second 0.0
+    if {$hold_slack < $::hold_margin} {
+        set second [expr {max(0.0, min(($::hold_margin - $hold_slack) * $::hold_ratio, $setup - $first))}]
+    }
+    list $gain $first $second
+}
 
 say "bus delay estimate of $design"
 say [format "slow corner with the constraints' derates, %.0f ps period of %s" $period [get_name $clock]]
 say "wire: placement estimate with the layer RC averaged over each bus's planned layers, east-west and north-south apart"
 say [format "cells: the placed design with %s on every input and %s on every output" $input_port_buffer $output_port_buffer]
-say [format "hold: end pins under %.1f ps of fast hold slack (margin %g ps, window %.1f ps) gain %.2f slow ps per fast ps missing (%d buffers)" \
-    $hold_target $hold_margin $window $hold_ratio $sampled]
+say [format "setup: end pins under %g ps of slow setup slack are brought up to it in the segment" $repair_margin]
+say [format "hold: end pins under %.1f ps of fast hold slack (margin %g ps, window %.1f ps) from or to a port or into a register file, under %g ps elsewhere," \
+    $hold_target $hold_margin $window $hold_margin]
+say [format "      gain %.2f slow ps per fast ps missing (%d buffers)" $hold_ratio $sampled]
+say [format "hold: the first pass pads while the path keeps %g ps of setup slack, the second up to the margin while it keeps 0" $hold_guard]
 say ""
 
 # buses by their planned layers, so that the wires are estimated once per layer range
@@ -245,6 +281,7 @@ foreach layers [lsort -unique [lmap name $buses { dict get $bus_plans $name laye
         set worst {}
         set segments 0
         set padded 0
+        set sped 0
         foreach leg [dict get $bus_queries $name] {
             array unset ::wire_delay
             array unset ::back
@@ -258,34 +295,41 @@ foreach layers [lsort -unique [lmap name $buses { dict get $bus_plans $name laye
                 if {$delay < 0} continue
                 incr segments
                 set slack [get_property [sta_object $end] slack_min]
-                set hold 0.0
-                if {[string is double -strict $slack] && abs($slack) < 1e9 && $slack < $hold_target} {
-                    set hold [expr {($hold_target - $slack) * $hold_ratio}]
-                    incr padded
-                }
-                if {$worst eq "" || $delay + $hold > [lindex $worst 0]} {
-                    set worst [list [expr {$delay + $hold}] $delay $hold $end [path_of $end]]
+                set setup [get_property [sta_object $end] slack_max]
+                if {![string is double -strict $slack] || abs($slack) >= 1e9} { set slack 1e9 }
+                if {![string is double -strict $setup] || abs($setup) >= 1e9} { set setup 1e9 }
+                set start [path_start $end]
+                set outside [expr {[is_port $start] || [is_port $end] || [[[$end getInst] getMaster] isBlock]}]
+                lassign [repaired $delay $setup $slack [expr {$outside ? $hold_target : $hold_margin}]] gain first second
+                set hold [expr {$first + $second}]
+                if {$gain > 0} { incr sped }
+                if {$hold > 0} { incr padded }
+                set total [expr {$delay - $gain + $hold}]
+                if {$worst eq "" || $total > [lindex $worst 0]} {
+                    set worst [list $total $delay $hold $end [path_of $end] $gain $setup $slack]
                 }
             }
         }
-        dict set results $name [list $worst $segments $padded]
+        dict set results $name [list $worst $segments $padded $sped]
     }
 }
 
 set rows {}
 foreach name $buses {
-    lassign [dict get $results $name] worst segments padded
+    lassign [dict get $results $name] worst segments padded sped
     if {$worst eq ""} {
         set patterns [concat {*}[lmap leg [dict get $bus_queries $name] { concat {*}[dict values [dict get $leg from]] }]]
         lappend failures "$name: no figure, since no start pin reaches an end pin (from [join $patterns { }])"
         continue
     }
-    lassign $worst total delay hold end path
+    lassign $worst total delay hold end path gain setup slack
     say "$name"
-    say [format "  %d segments, %d end pins padded for hold, layers %s" $segments $padded [join [dict get $bus_plans $name layers] " "]]
-    say [format "  worst: %.0f ps, %.0f of wire and cells and %.0f of hold buffers, into %s (plan %s ps)" $total $delay $hold [$end getName] [dict get $bus_plans $name delay]]
+    say [format "  %d segments, %d end pins sped up by setup repair, %d padded for hold, layers %s" $segments $sped $padded [join [dict get $bus_plans $name layers] " "]]
+    say [format "  worst: %.0f ps, %.0f of wire and cells, %.0f taken off by setup repair and %.0f of hold buffers, into %s (plan %s ps)" \
+        $total $delay $gain $hold [$end getName] [dict get $bus_plans $name delay]]
+    say [format "  end pin slack before repair: setup %.1f ps, hold %.1f ps at the fast corner" $setup $slack]
     foreach line $path { say "    $line" }
-    lappend rows [list $name $segments [format "%.0f" $delay] [format "%.0f" $hold] [format "%.0f" $total] \
+    lappend rows [list $name $segments [format "%.0f" $delay] [format "%.0f" [expr {$gain > 0 ? -$gain : 0}]] [format "%.0f" $hold] [format "%.0f" $total] \
         [format "%.1f%%" [expr {100.0 * $total / $period}]] [dict get $bus_plans $name delay]]
 }
 
@@ -306,6 +350,6 @@ proc table {header rows} {
 }
 
 say ""
-table {bus segments wire_ps hold_ps estimate_ps share plan_ps} $rows
+table {bus segments wire_ps setup_ps hold_ps estimate_ps share plan_ps} $rows
 say ""
 finish
