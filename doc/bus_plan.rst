@@ -549,25 +549,34 @@ in four parts.
   north-south, where the flow's placement estimate takes 32.3 ohm/um and
   0.173 fF/um for every net.
 
-The hold buffers come with the clock tree, which the placed design lacks.
-The estimate times the hold slack of each end pin at the fast corner with
-ideal clocks, and a pin below 68.8 ps is taken to need the difference. That
-is the flow's hold margin (10 ps) plus the window that the kit allows the
-tree around the mean clock arrival, 5% of the period (58.8 ps), as
-``scripts/check_clocks.tcl`` holds it. Every ps missing at the fast corner
-costs 2.64 ps at the slow corner, the ratio of slow to fast delay over the
-1,517 buffers of the placed design, derates included. The window stands
-for the skew because no tree exists yet, and because the flow's hold
-repair, which runs on estimated wires at the clock tree and global route
-stages, pads well beyond its margin. On R8, 1,248 of the 2,816 channel
-register inputs gained one to four hold buffers (up to 125 ps at the slow
-corner) and ended with a mean hold slack of 35 ps, and inputs were padded
-at every ideal slack from 25 to 55 ps on the placed design. With
-the 19.5 ps skew of R8's tree in place of the window, or with the input
-delay cells alone, the channel bus would be estimated at 131 ps against
-223 ps routed. The window pads far more end pins than the flow does (every
-channel input and 4,016 of the tracker bus's 4,279 end pins), which only
-matters where a padded pin ends the worst segment.
+The repair stages (clock tree and global route) each run setup repair
+first and then hold repair, and the estimate follows that order with the
+flow's own settings from ``flow/settings.tcl``. Every end pin is timed at
+both corners with ideal clocks, the port buffers in place.
+
+- Setup repair. A path whose setup slack is under ``setup_margin`` is
+  taken to be brought up to that margin, and the shortfall comes off its
+  bus segment.
+- Hold need. A segment that starts or ends at a port, or ends at a
+  register file input, needs the hold margin (``hold_margin``, 10 ps) plus
+  the window that the kit allows around the mean clock arrival, 5% of the
+  period (58.8 ps), as ``scripts/check_clocks.tcl`` holds it. A port's
+  budget counts from the mean arrival, and a register file is clocked from
+  a buffer of its own beside a leaf of the tree, so the estimate can't
+  bound their clock offset by less. Between two registers the tree is
+  balanced (19.5 ps of skew over all registers at the fast corner on
+  R10), and the margin alone is needed.
+- First hold pass. An end pin is padded by what it needs, but only as far
+  as its path keeps ``hold_setup_guard`` (150 ps) of setup slack.
+- Second hold pass. What still misses the hold margin itself is padded
+  while the path keeps setup slack.
+
+Every ps missing at the fast corner costs 2.64 ps at the slow corner, the
+ratio of slow to fast delay over the 1,517 buffers of the placed design,
+derates included. A layout built with other settings is estimated with
+its own through ``BUS_ESTIMATE_SETUP_MARGIN_PS`` and
+``BUS_ESTIMATE_HOLD_GUARD_PS``. R8 was built with one hold pass and setup
+repair to zero slack, which are a guard and a margin of 0.
 
 The estimate must come within the bound below of the routed and extracted
 figure on every bus, whichever of the two is larger. The estimate is meant
@@ -589,40 +598,58 @@ resizes and rebuilds, which no estimate from the placed design resolves.
    * - absolute error (ps)
      - 40
 
-The table gives the worst segment of every bus in ps. The estimate reads
-the placed design of R8 and the routed figures are those under Measured.
+The table gives the worst segment of every bus in ps. The first estimate
+column is the estimate before the repair order and settings were modelled
+(hold buffers by the window on every end pin, on R10's placed design). The
+new estimate reads each layout's placed design, R8's with R8's settings.
+The routed figures are those of ``check_bus_plan_routed`` on the final
+layouts, and each error is given with its bound.
 
-========================= ======== ======== ======== ======== ====== ======
-Bus                       First    Estimate Routed   Error    Bound  Within
-                          estimate          R8
-========================= ======== ======== ======== ======== ====== ======
-channel headers and beats 38       211      223      -12      40     yes
-header enqueue            174      483      550      -67      82     yes
-beat slices               166      361      427      -66      64     no
-pool read-out             141      472      429      +43      64     yes
-tracker ready and grant   138      518      483      +35      72     yes
-queue heads               59       32       54       -22      40     yes
-granted header            42       437      403      +34      60     yes
-line to flit              50       271      198      +73      40     no
-flit                      36       269      159      +110     40     no
-========================= ======== ======== ======== ======== ====== ======
+========================= ===== ====== ====== ====== ====== ============ ============
+Bus                       First New    New    Routed Routed Error R8     Error R10
+                                R8     R10    R8     R10
+========================= ===== ====== ====== ====== ====== ============ ============
+channel headers and beats 211   211    211    223    186    -12/40 yes   +25/40 yes
+header enqueue            483   483    483    550    586    -67/82 yes   -103/88 no
+beat slices               361   361    358    427    344    -66/64 no    +14/52 yes
+pool read-out             472   472    472    429    359    +43/64 yes   +113/54 no
+tracker ready and grant   518   457    457    483    413    -26/72 yes   +44/62 yes
+queue heads               32    32     32     54     52     -22/40 yes   -20/40 yes
+granted header            436   437    436    403    315    +34/60 yes   +121/47 no
+line to flit              271   271    271    198    189    +73/40 no    +82/40 no
+flit                      269   269    251    159    156    +110/40 no   +95/40 no
+========================= ===== ====== ====== ====== ====== ============ ============
 
-Three buses miss the bound, all for the repair after the clock tree, which
-sizes every cell for slack and area (13,146 cells on R8) and rebuilds part
-of the placement's trees. The estimate can't foresee it without the tree.
+Six buses are within the bound on R8 and four on R10. The model changes
+only the tracker bus, whose worst end pins lie between two registers and
+were padded by the window before, and the hold buffers of a few beat
+slices and flit pins. No estimated worst path lies under the setup margin,
+so setup repair takes nothing off any bus on either layout. The misses
+come from the repair's sizing after the clock tree, which sizes all cells
+for slack and area (13,438 cells on R10, 13,146 on R8) and which the
+estimate can't foresee. On R8 it also removed 1,231 of the placement's
+buffers and rebuilt their trees, while on R10 it kept them and sized them.
+The end pins of the missed segments keep 267 to 548 ps of setup slack on
+the routed R10, so the 60 ps margin does not reach them as path repair.
 
-- Beat slices. The routed worst path runs through four INVx1, two of
+- Header enqueue (R10). The routed worst segment (586 ps, into
+  ``u_q3.u_ram0`` ``wdata_in[2]``) is estimated at 449 ps. The repair
+  took ``rebuffer3633`` from BUFx3 to BUFx2 (83 to 107 ps), and the
+  inverter ``rebuffer3635`` takes 86 ps routed against 27 ps estimated.
+- Pool read-out (R10). The repair sized up the inverters behind the flit
+  register, ``_051314_`` and ``rebuffer4622`` from INVx1 to INVx2 (124 to
+  85 ps and 107 to 76 ps on the routed worst segment).
+- Granted header and line to flit (R10). Both end on the same inverter
+  pairs ahead of the flit register. The estimate's worst pair,
+  ``rebuffer4803`` and ``rebuffer4804`` (108 and 132 ps), became INVx3 and
+  INVx2. On R8 only the second was sized up, so line to flit missed there
+  too.
+- Beat slices (R8). The routed worst path runs through four INVx1, two of
   which the repair added, where the estimate's worst has an INVx1, an
-  INVx2 and a BUFx3. The estimate's wires are also faster than the
-  extracted ones, and timed with them R8's routed netlist gives 342 ps on
-  this bus against 427 ps extracted.
-- Line to flit. The repair sized up the second inverter of the pairs that
-  feed the flit register. On the estimate's worst pair it went from INVx1
-  to INVx2, and from 132 ps to 65 ps.
-- Flit. The repair replaced the delay cell on flit_ready by BUFx3, which
-  takes 21 ps where the delay cell takes 83 ps, and the hold model adds
-  78 ps to the worst path, where the routed one has one delay cell of
-  54 ps.
+  INVx2 and a BUFx3.
+- Flit (both). The repair replaced the delay cell on ``flit_ready``
+  (HB4xp67, 83 ps) by BUFx3, which takes 18 to 21 ps. The estimate keeps
+  the delay cell that the clock tree stage puts on every input.
 
 The estimate's wires lean fast on the long buses in general. The extracted
 resistance of R8's routed wires on M4 to M7, vias included, is 1.3 to 1.5
@@ -631,8 +658,8 @@ gives 22 to 85 ps less than extracted on the header enqueue, beat slices,
 pool read-out, tracker and queue heads.
 
 ``make bus_estimate`` runs the estimate on the repeater stage's database of
-``FLOW_BUILD`` and writes ``estimate.txt`` to ``BUSPLAN_BUILD``, in 8 s
-for R8 on four threads. It fails when a bus gets no figure.
+``FLOW_BUILD`` and writes ``estimate.txt`` to ``BUSPLAN_BUILD``, in 9 to
+11 s on four threads. It fails when a bus gets no figure.
 ``make bus_estimate_compare`` holds that report to ``routed.rpt`` of
 ``check_bus_plan_routed`` for the same layout, and fails for a bus outside
 the bound, for a bus that either report lacks and for reports of two
