@@ -2130,8 +2130,8 @@ module iarb_tb;
     entered = flowing_sent(stalled_write) - counted;
     $display("RESULT age: %s, %0d requests entered after the older head left, queue %0d's still waiting",
              label, entered, queue_of(stalled_write, !first_class));
-    if (entered > 2)
-      fail($sformatf("%s: %0d requests entered while queue %0d's head was 2,039 behind", label, entered,
+    if (entered != 1)
+      fail($sformatf("%s: %0d requests entered while queue %0d's head was 2,039 behind, expected exactly 1", label, entered,
                      queue_of(stalled_write, !first_class)));
     if (stalled_write)
       manual_rwd.push_back(1);
