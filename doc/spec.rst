@@ -428,6 +428,11 @@ The testbench measured these lags against the interface's limit of 16
 ring_clk cycles (68 core cycles). The core used the ring's STARVE_BOUND
 13 to 14 core cycles after rst_n rose, and 16 about 14 core cycles after
 ring_rst_n rose. A flit count read was 16 to 27 core cycles old.
+Because the snapshot passes the two synchronizer stages of the status
+toggle before the ring copy loads it, a read of FLIT_COUNT0 returns a count
+that the core held at least two ring_clk cycles before the edge that
+samples the frame's data byte. The testbench checks this bound on every
+count that it reads under traffic.
 
 Memories
 --------
