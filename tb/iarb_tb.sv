@@ -262,6 +262,7 @@ module iarb_tb;
   localparam int SYNC_EDGES = 2;
   localparam int READY_RISE_LIMIT = 5;
   localparam int RING_LAG_EDGES = 16;
+  localparam int RING_FRESH_EDGES = 2;
 
   typedef struct {
     bit valid;
@@ -986,7 +987,8 @@ module iarb_tb;
     end
   endfunction
 
-  // FLIT_COUNT read as software does it, byte 0 first
+  // FLIT_COUNT read as software does it, byte 0 first; the count is one that the pins showed
+  // between 16 and 2 ring cycles before the edge that samples the frame's data byte
   task automatic read_flit_count(output longint value, output longint low, output longint high);
     logic [7:0] bytes [4];
     ring_read_t records [4];
@@ -998,7 +1000,7 @@ module iarb_tb;
     end
     value = {bytes[3], bytes[2], bytes[1], bytes[0]};
     count_range(records[0].command_time + ring_period_ns - RING_LAG_EDGES * ring_period_ns,
-                records[0].command_time + ring_period_ns, low, high);
+                records[0].command_time + ring_period_ns - RING_FRESH_EDGES * ring_period_ns, low, high);
   endtask
 
   // prefilled queues, then every head eligible at once
