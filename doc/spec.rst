@@ -108,7 +108,13 @@ the value computed for it, which already leaves the released entry out. A
 request whose conflicting predecessor was granted in the previous cycle is
 therefore not yet eligible, and a dependent entry is granted two cycles
 after the entry it waits on at the earliest. This is the timing of the
-late-release run of the protocol models.
+late-release run of the protocol models. Two cycles is also the latest. An
+entry whose last dependency is granted is eligible from the second cycle
+after that grant, so at the head of its queue, with a credit of its kind
+and room in the packer, it is granted exactly two cycles after the entry it
+waited on, and with the link ready its header is sent two cycles after that
+entry's header. The testbench checks this for every ordered pair of entries
+of every tracker.
 
 The next free entry is the lowest free one, chosen a cycle ahead together
 with the tracker's room bit. A released entry can be taken from the cycle
