@@ -1636,6 +1636,232 @@ module iarb_tb;
         fail($sformatf("%s: channel %0d had nothing left to offer", label, c));
   endtask
 
+  // Pairs of tracker entries (waiting, awaited), grouped into rounds. The tracker hands out the
+  // lowest free entry, so the pairs of a round keep one order on both sides and use each entry
+  // once. Every ordered pair of entries is in exactly one round, and the rounds whose waiting
+  // entry lies below the awaited one mirror those above.
+  localparam int PAIR_ROUNDS_MAX = 128;
+  int pair_wait [PAIR_ROUNDS_MAX][DEPTH_MAX];
+  int pair_awaited [PAIR_ROUNDS_MAX][DEPTH_MAX];
+  int pair_count [PAIR_ROUNDS_MAX];
+  int pair_rounds = 0;
+
+  function automatic void plan_pairs(int depth);
+    bit covered [DEPTH_MAX][DEPTH_MAX];
+    int half;
+    foreach (covered[i, j])
+      covered[i][j] = 1'b0;
+    pair_rounds = 0;
+    while (pair_rounds < PAIR_ROUNDS_MAX / 2) begin
+      bit used [DEPTH_MAX];
+      int size;
+      size = 0;
+      foreach (used[i])
+        used[i] = 1'b0;
+      for (int span = 1; span < depth; span++)
+        for (int awaited = 0; awaited + span < depth; awaited++) begin
+          int waiting;
+          bit fits;
+          waiting = awaited + span;
+          fits = !covered[waiting][awaited] && !used[waiting] && !used[awaited];
+          for (int k = 0; k < size && fits; k++)
+            if ((waiting < pair_wait[pair_rounds][k]) != (awaited < pair_awaited[pair_rounds][k]))
+              fits = 1'b0;
+          if (fits) begin
+            // insert in order
+            int at;
+            at = size;
+            while (at > 0 && pair_awaited[pair_rounds][at - 1] > awaited) begin
+              pair_wait[pair_rounds][at] = pair_wait[pair_rounds][at - 1];
+              pair_awaited[pair_rounds][at] = pair_awaited[pair_rounds][at - 1];
+              at--;
+            end
+            pair_wait[pair_rounds][at] = waiting;
+            pair_awaited[pair_rounds][at] = awaited;
+            size++;
+            used[waiting] = 1'b1;
+            used[awaited] = 1'b1;
+            covered[waiting][awaited] = 1'b1;
+          end
+        end
+      if (size == 0)
+        break;
+      pair_count[pair_rounds] = size;
+      pair_rounds++;
+    end
+
+    half = pair_rounds;
+    for (int r = 0; r < half; r++) begin
+      pair_count[half + r] = pair_count[r];
+      for (int k = 0; k < pair_count[r]; k++) begin
+        pair_wait[half + r][pair_count[r] - 1 - k] = depth - 1 - pair_wait[r][k];
+        pair_awaited[half + r][pair_count[r] - 1 - k] = depth - 1 - pair_awaited[r][k];
+      end
+    end
+    pair_rounds = 2 * half;
+  endfunction
+
+  // a line whose hash no other line of the round has
+  function automatic logic [45:0] distinct_line(int channel, ref bit hashes [4096]);
+    logic [45:0] line;
+    do
+      line = fresh_line(channel);
+    while (hashes[line_hash(line)]);
+    hashes[line_hash(line)] = 1'b1;
+    return line;
+  endfunction
+
+  // One round on one channel. Writes of class 0 take the awaited entries and wait for RwD
+  // credits, and reads of their lines take the waiting entries, in both read queues by turns so
+  // that each read is at the head of its queue when its write is granted. The other entries hold
+  // reads ahead of every waiting read of their queue, or else more writes, so that no other read
+  // competes for a waiting read's grant. Where the reads must sit below their writes, placeholder
+  // reads keep the entries until the writes are in. One RwD credit every third cycle then grants
+  // the writes in order, and each read must be sent exactly two cycles after its write: earlier,
+  // it did not wait, and later, the release reached its row late.
+  task automatic pair_round(int channel, int round, int depth, ref int late);
+    int kind [DEPTH_MAX];
+    int pair_at [DEPTH_MAX];
+    int read_class [DEPTH_MAX];
+    logic [45:0] line [DEPTH_MAX];
+    int first_wait [2];
+    int unsigned write_ids [$];
+    int unsigned front_ids [$];
+    int unsigned read_id [DEPTH_MAX];
+    int unsigned awaited_id [DEPTH_MAX];
+    int unsigned last;
+    bit hashes [4096];
+    bit below;
+    string label;
+    label = $sformatf("tracker pairs channel %0d round %0d", channel, round);
+    below = pair_wait[round][0] < pair_awaited[round][0];
+
+    // entry kinds: 0 read that waits on nothing, 1 write, 2 write with a waiting read, 3 waiting read
+    foreach (kind[e]) begin
+      kind[e] = 0;
+      pair_at[e] = -1;
+      read_class[e] = 0;
+    end
+    first_wait = '{DEPTH_MAX, DEPTH_MAX};
+    for (int k = 0; k < pair_count[round]; k++) begin
+      int waiting;
+      waiting = pair_wait[round][k];
+      kind[pair_awaited[round][k]] = 2;
+      kind[waiting] = 3;
+      pair_at[waiting] = k;
+      pair_at[pair_awaited[round][k]] = k;
+      read_class[waiting] = k % 2;
+      if (first_wait[k % 2] == DEPTH_MAX)
+        first_wait[k % 2] = waiting;
+    end
+    for (int e = 0; e < depth; e++)
+      if (kind[e] == 0) begin
+        if (e < first_wait[0])
+          read_class[e] = 0;
+        else if (e < first_wait[1])
+          read_class[e] = 1;
+        else
+          kind[e] = 1;
+      end
+
+    // fill in entry order, nothing granted
+    credit_mode_req = CREDIT_NONE;
+    credit_mode_rwd = CREDIT_NONE;
+    for (int e = 0; e < depth; e++) begin
+      line[e] = distinct_line(channel, hashes);
+      if (kind[e] == 1 || kind[e] == 2) begin
+        last = send_request(channel, 1'b1, 1'b0, 1'b0, line[e], 0, 0);
+        write_ids.push_back(last);
+        awaited_id[e] = last;
+      end else if (below) begin
+        last = send_request(channel, 1'b0, e[0], 1'b0, distinct_line(channel, hashes), 0, 0);
+        front_ids.push_back(last);
+      end else begin
+        last = send_request(channel, 1'b0, read_class[e][0], 1'b0,
+                            kind[e] == 3 ? line[pair_awaited[round][pair_at[e]]] : line[e], 0, 0);
+        read_id[e] = last;
+      end
+    end
+    wait_accepted(last, 200, label);
+    wait_cycles(4);
+
+    // placeholders leave, and the reads take their entries in order
+    if (below) begin
+      credit_mode_req = CREDIT_EXACT;
+      wait_all_sent(front_ids, 400, label);
+      credit_mode_req = CREDIT_NONE;
+      front_ids.delete();
+      wait_cycles(4);
+      for (int e = 0; e < depth; e++)
+        if (kind[e] == 0 || kind[e] == 3) begin
+          last = send_request(channel, 1'b0, read_class[e][0], 1'b0,
+                              kind[e] == 3 ? line[pair_awaited[round][pair_at[e]]] : line[e], 0, 0);
+          read_id[e] = last;
+        end
+      wait_accepted(last, 200, label);
+      wait_cycles(4);
+    end
+
+    // reads ahead of the first waiting read of their queue go first
+    for (int e = 0; e < depth; e++)
+      if (kind[e] == 0 && e < first_wait[read_class[e]])
+        front_ids.push_back(read_id[e]);
+    credit_mode_req = CREDIT_EXACT;
+    wait_all_sent(front_ids, 400, label);
+    wait_cycles(3);
+
+    credit_mode_rwd = CREDIT_MANUAL;
+    manual_rwd.delete();
+    foreach (write_ids[i]) begin
+      manual_rwd.push_back(1);
+      manual_rwd.push_back(0);
+      manual_rwd.push_back(0);
+    end
+    drain(1000, label);
+    credit_mode_rwd = CREDIT_NONE;
+
+    for (int e = 0; e < depth; e++)
+      if (kind[e] == 3) begin
+        int unsigned awaited;
+        longint gap;
+        awaited = awaited_id[pair_awaited[round][pair_at[e]]];
+        if (!model.requests[read_id[e]].sent || !model.requests[awaited].sent)
+          continue;
+        gap = model.requests[read_id[e]].sent_cycle - model.requests[awaited].sent_cycle;
+        if (gap != 2) begin
+          late++;
+          fail($sformatf("%s: the read in entry %0d was sent %0d cycles after the write in entry %0d it waited on, expected 2",
+                         label, e, gap, pair_awaited[round][pair_at[e]]));
+        end
+      end
+  endtask
+
+  // every entry of every tracker waits on every other entry once
+  task automatic tracker_pairs(int depth);
+    int late;
+    int pairs;
+    if (errors != 0)
+      return;
+    late = 0;
+    pairs = 0;
+    plan_pairs(depth);
+    for (int r = 0; r < pair_rounds; r++)
+      pairs += pair_count[r];
+    drain(3000, "tracker pairs");
+    spend_credits();
+    spend_req_credits();
+    link_mode = LINK_ALWAYS;
+    stall_expected = 1'b1;
+    for (int c = 0; c < 4; c++)
+      for (int r = 0; r < pair_rounds && errors == 0; r++)
+        pair_round(c, r, depth, late);
+    stall_expected = 1'b0;
+    $display("RESULT fill: tracker pairs, %0d rounds of %0d pairs on each channel, %0d reads off the two-cycle release",
+             pair_rounds, pairs, late);
+    if (pairs != depth * (depth - 1))
+      fail($sformatf("tracker pairs: %0d pairs planned for %0d entries", pairs, depth));
+  endtask
+
   task automatic test_fill();
     longint accepted;
     longint transfers;
@@ -1753,6 +1979,8 @@ module iarb_tb;
     traffic_all(1'b1, 100, 70, 50, 0, 10, 0, 10, 1'b0);
     wait_cycles(1500);
     drain(4000, "fill reuse");
+
+    tracker_pairs(int'(depth));
   endtask
 
   task automatic test_starve();
