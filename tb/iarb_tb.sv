@@ -1862,6 +1862,56 @@ module iarb_tb;
       fail($sformatf("tracker pairs: %0d pairs planned for %0d entries", pairs, depth));
   endtask
 
+  // A fenced write waits for its credit in one entry of two channels at once, and a write and a
+  // read of other lines follow it on each channel, the read at the head of queue 0 on the first
+  // channel and of queue 1 on the second. Reads ahead of the fence fill the entries below it and
+  // leave once the fence is in. The read must wait for the fence whatever the fence's entry and
+  // whatever header the port register held in between.
+  task automatic fence_round(int first, int entry);
+    int unsigned fences [2];
+    int unsigned reads [2];
+    int unsigned ahead [$];
+    string label;
+    label = $sformatf("fence in entry %0d of channels %0d and %0d", entry, first, first + 1);
+    credit_mode_req = CREDIT_NONE;
+    credit_mode_rwd = CREDIT_NONE;
+    for (int k = 0; k < 2; k++) begin
+      int channel;
+      channel = first + k;
+      for (int i = 0; i < entry; i++)
+        ahead.push_back(send_request(channel, 1'b0, k[0], 1'b0, fresh_line(channel), 0, 0));
+      fences[k] = send_request(channel, 1'b1, below(2), 1'b1, fresh_line(channel), 0, 0);
+      void'(send_request(channel, 1'b1, below(2), 1'b0, fresh_line(channel), 0, 0));
+      reads[k] = send_request(channel, 1'b0, k[0], 1'b0, fresh_line(channel), 0, 0);
+    end
+    wait_accepted(reads[0], 200, label);
+    wait_accepted(reads[1], 200, label);
+    credit_mode_req = CREDIT_EXACT;
+    wait_all_sent(ahead, 400, label);
+    wait_cycles(20);
+    for (int k = 0; k < 2; k++)
+      if (model.requests[reads[k]].sent)
+        fail($sformatf("%s: read %0d sent while the fence %0d waited", label, reads[k], fences[k]));
+    credit_mode_rwd = CREDIT_EXACT;
+    drain(1000, label);
+  endtask
+
+  // a fence in every entry of every tracker
+  task automatic fence_entries(int depth);
+    if (errors != 0)
+      return;
+    drain(3000, "fence entries");
+    spend_credits();
+    spend_req_credits();
+    link_mode = LINK_ALWAYS;
+    stall_expected = 1'b1;
+    for (int first = 0; first < 4; first += 2)
+      for (int entry = 0; entry < depth && errors == 0; entry++)
+        fence_round(first, entry);
+    stall_expected = 1'b0;
+    $display("RESULT fill: a fence in each of the %0d entries of every tracker held the reads behind it", depth);
+  endtask
+
   task automatic test_fill();
     longint accepted;
     longint transfers;
@@ -1981,6 +2031,7 @@ module iarb_tb;
     drain(4000, "fill reuse");
 
     tracker_pairs(int'(depth));
+    fence_entries(int'(depth));
   endtask
 
   task automatic test_starve();
