@@ -157,7 +157,11 @@ so that beat 0 is written at an address that is already in a register.
 The release of a line comes from the packer through a register, so the
 free list sees a line one cycle after its data flit is sent, and a beat 0
 that waits on a full pool can take that line at the second edge after the
-flit is sent.
+flit is sent. The chosen line is kept until a beat 0 takes it, even when a
+lower line is freed in the meantime, and the lower line is then chosen for
+the next beat 0. No line is lost in this way, so after any traffic all 128
+lines can be taken again. The testbench checks this after a beat 0 has
+taken each line from 1 to 127 while every line below it was free.
 
 Arbiter
 ~~~~~~~
