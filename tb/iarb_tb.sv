@@ -1912,6 +1912,62 @@ module iarb_tb;
     $display("RESULT fill: a fence in each of the %0d entries of every tracker held the reads behind it", depth);
   endtask
 
+  // pool and trackers: channels 0-1 write TC0, 2-3 write TC1; with fewer than 128 tracker
+  // entries each channel also holds one write's beat 0 in a pool line
+  task automatic pool_fill(longint depth, longint buffer, string label);
+    longint accepted;
+    longint transfers;
+    longint expected;
+    longint lines;
+    credit_mode_rwd = CREDIT_NONE;
+    for (int c = 0; c < 4; c++)
+      set_traffic(c, 1'b1, 100, 100, c >= 2 ? 100 : 0, 0, 0, 0, 0, 1'b1);
+    fill_until_stuck(label, 4, accepted, transfers);
+    expected = 4 * depth >= POOL_LINES ? 2 * POOL_LINES + 4 * buffer : 8 * depth + 4 + 4 * buffer;
+    lines = 4 * depth >= POOL_LINES ? POOL_LINES : 4 * depth + 4;
+    $display("RESULT fill: %s: %0d transfers (%0d writes) held with RwD credits withheld, %0d of %0d pool lines in use",
+             label, transfers, accepted, lines, POOL_LINES);
+    if (transfers != expected)
+      fail($sformatf("%s fill took %0d transfers, expected %0d", label, transfers, expected));
+    stall_expected = 1'b0;
+    credit_mode_rwd = CREDIT_EXACT;
+    drain(4000, label);
+  endtask
+
+  // The free list chooses the next line a cycle ahead and keeps it until a write takes it. For
+  // every line, writes first take all the lines below it and leave again, and one more write then
+  // takes the chosen line while every line below it is free. No line below may be marked as taken
+  // with it, so the pool holds all its lines afterwards.
+  task automatic line_ladder();
+    if (errors != 0)
+      return;
+    drain(3000, "line ladder");
+    spend_credits();
+    credit_mode_req = CREDIT_EXACT;
+    credit_mode_rwd = CREDIT_NONE;
+    link_mode = LINK_ALWAYS;
+    stall_expected = 1'b1;
+    for (int top = 1; top < POOL_LINES && errors == 0; top++) begin
+      int unsigned last [4];
+      string label;
+      label = $sformatf("line ladder at line %0d", top);
+      for (int k = 0; k < top; k++)
+        last[k % 4] = send_request(k % 4, 1'b1, k[1], 1'b0, fresh_line(k % 4), 0, 0);
+      for (int c = 0; c < 4 && c < top; c++)
+        wait_accepted(last[c], 400, label);
+      wait_cycles(4);
+      credit_mode_rwd = CREDIT_EXACT;
+      drain(1000, label);
+      credit_mode_rwd = CREDIT_NONE;
+      void'(send_request(top % 4, 1'b1, below(2), 1'b0, fresh_line(top % 4), 0, 0));
+      credit_mode_rwd = CREDIT_EXACT;
+      drain(1000, label);
+      credit_mode_rwd = CREDIT_NONE;
+    end
+    stall_expected = 1'b0;
+    $display("RESULT fill: line ladder, lines 1 to %0d each taken while every line below was free", POOL_LINES - 1);
+  endtask
+
   task automatic test_fill();
     longint accepted;
     longint transfers;
@@ -1919,8 +1975,6 @@ module iarb_tb;
     longint buffer;
     longint capacity;
     longint depth;
-    longint expected;
-    longint lines;
     link_mode = LINK_ALWAYS;
     credit_mode_req = CREDIT_EXACT;
     credit_mode_rwd = CREDIT_EXACT;
@@ -1971,21 +2025,7 @@ module iarb_tb;
     credit_mode_req = CREDIT_EXACT;
     drain(3000, "one channel's tracker");
 
-    // pool and trackers: channels 0-1 write TC0, 2-3 write TC1; with fewer than 128 tracker
-    // entries each channel also holds one write's beat 0 in a pool line
-    credit_mode_rwd = CREDIT_NONE;
-    for (int c = 0; c < 4; c++)
-      set_traffic(c, 1'b1, 100, 100, c >= 2 ? 100 : 0, 0, 0, 0, 0, 1'b1);
-    fill_until_stuck("pool", 4, accepted, transfers);
-    expected = 4 * depth >= POOL_LINES ? 2 * POOL_LINES + 4 * buffer : 8 * depth + 4 + 4 * buffer;
-    lines = 4 * depth >= POOL_LINES ? POOL_LINES : 4 * depth + 4;
-    $display("RESULT fill: %0d transfers (%0d writes) held with RwD credits withheld, %0d of %0d pool lines in use",
-             transfers, accepted, lines, POOL_LINES);
-    if (transfers != expected)
-      fail($sformatf("pool fill took %0d transfers, expected %0d", transfers, expected));
-    stall_expected = 1'b0;
-    credit_mode_rwd = CREDIT_EXACT;
-    drain(4000, "pool");
+    pool_fill(depth, buffer, "pool");
 
     // write queue TC0
     credit_mode_rwd = CREDIT_NONE;
@@ -2030,6 +2070,8 @@ module iarb_tb;
     wait_cycles(1500);
     drain(4000, "fill reuse");
 
+    line_ladder();
+    pool_fill(depth, buffer, "pool after the line ladder");
     tracker_pairs(int'(depth));
     fence_entries(int'(depth));
   endtask
