@@ -58,8 +58,9 @@ bench: bench-build
 bench-clean:
 	rm -rf $(BENCH_CACHE) $(BENCH_LOGS) $(BENCH_CELLS)
 
-# mutated copies of the RTL: the design must pass the bench and every copy must fail a run
-MUTANT_DIR ?= build/mut
+# mutated copies of the RTL: the design must pass the bench, every copy under caught/ must fail a
+# run, every copy under equivalent/ must pass every run, and the proofs of those must hold
+MUTANT_DIR ?= build/mut3
 
 bench-mutants:
 	@mkdir -p $(MUTANT_DIR)
@@ -70,18 +71,22 @@ bench-mutants:
 	else \
 	    echo "FAIL design, see $(MUTANT_DIR)/design.log"; exit 1; \
 	fi
-	@survived=0; \
-	for dir in $(MUTANT_DIR)/rtl/*; do \
+	@wrong=0; \
+	for dir in $(MUTANT_DIR)/rtl/caught/* $(MUTANT_DIR)/rtl/equivalent/*; do \
 	    name=$$(basename $$dir); \
 	    log=$(MUTANT_DIR)/$$name.log; \
 	    $(MAKE) --no-print-directory bench BENCH_RTL=$$dir BENCH_DIR=$(MUTANT_DIR)/$$name > $$log 2>&1; \
 	    failed=$$(grep '^FAIL test=' $$log | awk '{print $$2}' | tr '\n' ' '); \
 	    if ! grep -q '^\(PASS\|FAIL\) test=' $$log; then \
-	        echo "BROKEN $$name, see $$log"; survived=1; \
+	        echo "BROKEN $$name, see $$log"; wrong=1; \
+	    elif [ $$(basename $$(dirname $$dir)) = equivalent ]; then \
+	        if [ -z "$$failed" ]; then echo "PASSES $$name, equivalent"; \
+	        else echo "FAILS $$name by $$failed though its proof says it changes no output"; wrong=1; fi; \
 	    elif [ -z "$$failed" ]; then \
-	        echo "SURVIVED $$name"; survived=1; \
+	        echo "SURVIVED $$name"; wrong=1; \
 	    else \
 	        echo "CAUGHT $$name by $$failed"; \
 	    fi; \
 	done; \
-	exit $$survived
+	python3 tb/proofs.py rtl $(MUTANT_DIR)/proofs || wrong=1; \
+	exit $$wrong
