@@ -12,7 +12,7 @@ FLOW_SCRIPTS = flow/settings.tcl flow/common.tcl $(wildcard tools/hooks/*.tcl)
 # read only the tables, so an edit of the plan's prose leaves the layout alone
 BUS_PLAN_DOC ?= doc/bus_plan.rst
 BUS_PLAN_TABLES = $(FLOW_BUILD)/bus_plan_tables.txt
-BUS_PLAN_SCRIPTS = $(BUS_PLAN_TABLES) $(wildcard scripts/busplan/*.tcl)
+BUS_PLAN_SCRIPTS = $(BUS_PLAN_TABLES) scripts/busplan/plan.tcl scripts/busplan/buses.tcl scripts/busplan/nets.tcl
 $(BUS_PLAN_TABLES): FORCE
 	@mkdir -p $(dir $@)
 	@printf '%s\n' 'source scripts/busplan/plan.tcl' 'puts [read_bus_plan $(BUS_PLAN_DOC)]' > $@.tcl
