@@ -196,6 +196,143 @@ RF-4 from reading release 1.0. Each testbench run is named by its plusarg.
        ``+test=age`` (hold-off on each queue), ``+test=ordering`` (every
        read entry passed by a read of its line), and ``make bench-mutants``
        on mutated copies
+   * - MS-2
+     - In the draw with seed 2, the release mask bit of entry 4 stuck at
+       0 in the ready term of row 25 of channel 0's tracker, so entry 25
+       turns ready while entry 4, which it waits on, is still held. A
+       read in entry 25 could pass the write in entry 4 of its line, but
+       no run held that pair at a queue head.
+     - medium
+     - Every entry of every tracker waits on every other entry once. In
+       90 rounds per channel a read of a held write's line heads its
+       queue while the write waits for its credit, with placeholder
+       reads where the read must sit below its write.
+     - bench ``+test=fill`` (tracker pairs)
+   * - MS-3
+     - In the draw with seed 2, the release bit of entry 0 inverted in
+       the row update of entry 5 of channel 0's tracker, so row 5
+       forgets entry 0 a cycle after it is written. A read in entry 5
+       could pass the write in entry 0 of its line.
+     - medium
+     - As MS-2.
+     - bench ``+test=fill`` (tracker pairs)
+   * - MS-4
+     - In the draw with seed 2, the fence bit of entry 28 in channel 2's
+       tracker reloaded in every cycle, so it follows the fence bit of
+       whatever header the port register holds. A fence in entry 28 is
+       forgotten once a plain request passes the port register, and the
+       next read can pass it.
+     - medium
+     - A fenced write waits for its credit in each entry of every
+       tracker in turn, with a write and then a read of other lines
+       behind it, the read at the head of its queue. The read must wait
+       for the fence.
+     - bench ``+test=fill`` (fence entries)
+   * - MS-5
+     - In the draw with seed 2, the write condition of the fence bit of
+       entry 14 in channel 0's tracker inverted, so the bit is loaded in
+       every cycle except the one that writes the entry. The failing
+       case is that of MS-4 in entry 14.
+     - medium
+     - As MS-4.
+     - bench ``+test=fill`` (fence entries)
+   * - MS-6
+     - In the draw with seed 2, the clock of slot 0 of queue 3's head
+       buffer inverted at its clock gate, so the slot is loaded at the
+       falling edge, half a cycle early. This changes no output. The
+       slot being loaded is never the valid head, and its enable and
+       data stand still through the cycle. Only a core reset that
+       asserts while the clock is high opens the gate early, and then
+       every register that reads the head is reset or is the grant
+       register, which nothing reads before the next grant.
+     - low
+     - No test can catch it. The formal proof ``head_slot_load`` in
+       tb/proofs.py shows that no head-buffer slot of a class queue is
+       loaded while it is the valid head.
+     - ``make bench-mutants`` (the proof, and the mutated copy passes
+       every run)
+   * - MS-7
+     - In the draw with seed 2, the condition that loads the beat of a
+       transfer leaving channel 0's skid register stuck at 1, so a read
+       loads a stale beat into the port register. This changes no
+       output, since the pool writes a channel's beat only while its
+       port register holds a beat of a write, and the register files
+       ignore write data while they are not written.
+     - low
+     - No test can catch it. The formal proof ``port_data_load`` shows
+       that both versions hold the same beat whenever it holds a
+       write's, and that the enqueue hands the pool a beat only then.
+     - ``make bench-mutants``
+   * - MS-8
+     - In the draw with seed 3, the 2,039 term of queue 3's age hold-off
+       stuck at 0. With heads held in queues 2 and 3, two writes entered
+       after the older head left, where the rule lets in exactly one,
+       and the age run allowed two.
+     - low
+     - The age run's hold-off pairs require exactly one enqueue cycle
+       after the older head leaves, for the read and the write queues.
+     - bench ``+test=age``
+   * - MS-9
+     - In the draw with seed 3, the clock of slot 2 of queue 0's head
+       buffer inverted at its clock gate. This is MS-6 in another slot
+       and queue, and changes no output for the same reasons.
+     - low
+     - As MS-6.
+     - ``make bench-mutants``
+   * - MS-10
+     - In the draw with seed 3, bit 3 of the free list's compare for
+       line 33 stuck at 0, so line 33 is also marked as taken when line
+       41 is written. If line 33 is freed while line 41 is the free
+       list's choice, the next write takes line 41, line 33 is lost and
+       the pool holds 127 lines.
+     - medium
+     - The specification settles that the chosen line is kept until a
+       beat 0 takes it and that no line is lost. For every line from 1
+       to 127, writes take the lines below it and leave, one more write
+       takes it, and the pool fill is repeated at the end and must hold
+       128 lines. This caught all 448 faults of its kind that were
+       tried.
+     - bench ``+test=fill`` (line ladder)
+   * - MS-11
+     - In the draw with seed 3, bit 18 of the release mask stuck at 1 in
+       the ready term of row 6 of channel 3's tracker, so entry 6 sees
+       the release of entry 18 a cycle late. Only the timing changes,
+       and every order check passed.
+     - low
+     - The specification settles that an entry whose last dependency is
+       granted is granted exactly two cycles later when it heads its
+       queue. The tracker pairs of MS-2 require each read's header two
+       cycles after its write's.
+     - bench ``+test=fill`` (tracker pairs)
+   * - MS-12
+     - In the draw with seed 3, the status toggle flips in every core
+       cycle (its hold term inverted), so the ring copy loads counts
+       without the acknowledge. FLIT_COUNT then read counts a few core
+       cycles old, which the handshake cannot deliver, and across the
+       clocks a multi-bit count could be taken while it changes.
+     - medium
+     - The specification settles that a read of FLIT_COUNT0 returns a
+       count at least two ring_clk cycles old. The ring run checks each
+       count it reads under traffic against that bound.
+     - bench ``+test=ring``
+   * - MS-13
+     - In the draw with seed 3, the fence bit of entry 16 stuck at 0 in
+       the conflict term of channel 3's tracker, so a new request
+       overlooks a fence there and can pass it.
+     - medium
+     - As MS-4.
+     - bench ``+test=fill`` (fence entries)
+   * - MS-14
+     - In the draw with seed 3, the reset term of the clock gate of slot
+       2 of the packer's data buffer stuck at 0, so the slot is not
+       clocked in a core reset. This changes no output. The slot has no
+       reset value, and after a reset it is read only after a pool read
+       has filled it.
+     - low
+     - No test can catch it. The formal proof ``data_slot_reset`` shows
+       that flit_data and the released line agree with and without the
+       fault.
+     - ``make bench-mutants``
    * - LR-1
      - The layout routed every bus on M2 to M7 against the plan's layers.
        The core grid put a VDD and a VSS strap on M5, M6 and M7 every
