@@ -82,7 +82,7 @@ TRIAL_SRC := $(TRIAL_DIR)/src
 TRIAL_PATCHES := eco/trial/rtl.patch eco/trial/tb.patch eco/trial/spec.patch
 TRIAL_COPIED := design.json rtl tb doc models
 
-.PHONY: eco_trial_src eco_trial_bench eco_trial_changes eco_trial
+.PHONY: eco_trial_src eco_trial_bench eco_trial_changes eco_trial eco_trial_signoff
 
 eco_trial_src: $(TRIAL_SRC)/.patched
 $(TRIAL_SRC)/.patched: $(TRIAL_PATCHES) $(RTL_FILES) design.json $(wildcard tb/*.sv) doc/interface.rst $(wildcard models/*.v)
@@ -102,3 +102,8 @@ eco_trial_changes: eco/map_spares.py eco/trial/logic.txt
 
 eco_trial: eco_trial_bench eco_trial_synth eco
 	$(MAKE) --no-print-directory eco_trial_equivalence check_eco_base
+
+# sign-off of the trial's layout, for the groups that an ECO changes
+eco_trial_signoff:
+	signoff run signoff/iarb_eco_trial.toml --only frozen,equiv,routing,slack --out $(ECO_DIR)/so_trial -j 4 \
+	    -D flow_build=$(FLOW_BUILD) -D eco_build=$(ECO_BUILD)
