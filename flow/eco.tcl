@@ -28,6 +28,21 @@ foreach corner {slow fast} {
     lappend figures setup_${corner}_before_ps [worst_slack max $corner] hold_${corner}_before_ps [worst_slack min $corner]
 }
 
+# pins of the design's own cells that the change moves, timed before and after
+set moved_pins {}
+foreach {match inst pin} [regexp -all -inline -line {^\s*connect\s+(\S+)\s+(\S+)\s+\S+} [read_text $change_list]] {
+    if {![string match spare_* $inst]} { lappend moved_pins [string map {[ \\[ ] \\]} $inst/$pin] }
+}
+proc time_moved_pins {when} {
+    if {![llength $::moved_pins]} return
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            lappend ::figures moved_pins_${delay}_${corner}_${when}_ps [worst_slack $delay $corner -to [get_pins $::moved_pins]]
+        }
+    }
+}
+time_moved_pins before
+
 # each net's wire as a sorted list of its shapes, to find the nets that the router moved
 proc wire_shapes {net} {
     set wire [$net getWire]
@@ -303,6 +318,7 @@ foreach corner {slow fast} {
 foreach corner {slow fast} {
     lappend figures setup_${corner}_after_ps [worst_slack max $corner] hold_${corner}_after_ps [worst_slack min $corner]
 }
+time_moved_pins after
 
 # paths through the new nets and through the existing nets that gained or lost pins
 set changed_nets [lmap name [dict keys $touched] {
