@@ -88,10 +88,10 @@ are not caught by any check:
 - Figures that involve the register files rest on their abstracts (a LEF
   and a typical Liberty view, no layout): the macros' power (131.9 mW of
   151.4 mW), the static drop, and the delays of paths that touch them.
-- Sign-off's mutants check caught all 30 and 20 mutants of its default
-  draw. A draw with another seed left six survivors, among them a tracker
-  fence bit and a clock gate's inverted clock, which no test was written
-  for.
+- Sign-off's mutants check caught 30 of 30 and 20 of 20 mutants of its
+  default draw, 28 of 30 and 20 of 20 with seed 2 and 29 of 30 and 19 of
+  20 with seed 3, and its four survivors change no output, as the proofs
+  that ``make bench-mutants`` runs show (runs/mutants.rst).
 - Equivalence takes an unknown of the RTL as either value, as sign-off's
   RTL check does. Without that the checker gave no answer on the read
   queues' head buffers.
