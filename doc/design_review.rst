@@ -244,7 +244,8 @@ RF-4 from reading release 1.0. Each testbench run is named by its plusarg.
        data stand still through the cycle. Only a core reset that
        asserts while the clock is high opens the gate early, and then
        every register that reads the head is reset or is the grant
-       register, which nothing reads before the next grant.
+       register, whose contents are not used before the next grant
+       replaces them.
      - low
      - No test can catch it. The formal proof ``head_slot_load`` in
        tb/proofs.py shows that no head-buffer slot of a class queue is
