@@ -58,6 +58,8 @@ def parse_logic(path):
             gates.append((words[1], terms))
         elif words[0] == "move" and len(words) == 4:
             moves.append(tuple(words[1:]))
+        elif words[0] == "register" and len(words) == 2 and gates and gates[-1][0] == "flop":
+            gates[-1][1]["register"] = words[1]
         else:
             sys.exit(f"{path}:{number}: cannot read '{line.strip()}'")
     return gates, moves
@@ -73,6 +75,10 @@ def main():
 
     gates, moves = parse_logic(args.logic)
     new_nets = []
+    registers = {}
+    for kind, terms in gates:
+        if "register" in terms:
+            registers[id(terms)] = terms.pop("register")
     for kind, terms in gates:
         for pin, net in terms.items():
             if pin in OUTPUTS and net not in new_nets:
@@ -132,6 +138,9 @@ def main():
              f"# centre of the logic joined: {centre_x / 1000.0:.1f} {centre_y / 1000.0:.1f} um"]
     for name, island, terms in takes:
         lines.append(f"take {name}  # island {island}, {distance[island]:.1f} um from the centre")
+    for name, island, terms in takes:
+        if id(terms) in registers:
+            lines.append(f"# register {name} {registers[id(terms)]}")
     for net in new_nets:
         lines.append(f"net {net}")
     for name, island, terms in takes:

@@ -9,6 +9,7 @@ take spare_i21_inv_0  # island spare_i21, 21.1 um from the centre
 take spare_i21_aoi22_0  # island spare_i21, 21.1 um from the centre
 take spare_i28_nor2_0  # island spare_i28, 21.2 um from the centre
 take spare_i21_flop_0  # island spare_i21, 21.1 um from the centre
+# register spare_i21_flop_0 u_ring.frame_error$_DFFE_PP_
 net eco_status_hit
 net eco_status_read_n
 net eco_out_data3_next

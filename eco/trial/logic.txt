@@ -18,4 +18,6 @@ gate aoi22 A1=eco_frame_error A2=eco_status_read_n B1=eco_frame_error_set B2=eco
 gate nor2 A=_013007_ B=eco_frame_error_next_n Y=eco_frame_error_next
 # on the ring clock leaf of the input stage; SE and SI stay tied low, so the bit is not scanned
 gate flop D=eco_frame_error_next CLK=u_ring.in_valid$_SDFF_PP0_/CLK QN=eco_frame_error_n
+# the RTL register that the flop stands for, which equivalence pairs it with
+register u_ring.frame_error$_DFFE_PP_
 move u_ring.out_data[3]$_DFF_P_ D eco_out_data3_next

@@ -13,7 +13,7 @@ diff -ru a/tb/iarb_ref.sv b/tb/iarb_ref.sv
 diff -ru a/tb/iarb_tb.sv b/tb/iarb_tb.sv
 --- a/tb/iarb_tb.sv
 +++ b/tb/iarb_tb.sv
-@@ -942,8 +942,8 @@
+@@ -943,8 +943,8 @@
      realtime oldest;
      sampled = record.command_time + ring_period_ns;
      oldest = sampled - RING_LAG_EDGES * ring_period_ns - 2.0 * period_ns;
@@ -24,7 +24,7 @@ diff -ru a/tb/iarb_tb.sv b/tb/iarb_tb.sv
      if (value[0] === 1'b1 && value[2:1] !== 2'b00)
        fail($sformatf("STATUS %h: overflow bits set while bit 0 says the core is in reset", value));
      if (!rst_n && core_fall_time >= 0 && core_fall_time < record.command_time) begin
-@@ -2400,6 +2400,18 @@
+@@ -2723,6 +2723,18 @@
      $display("RESULT core reset: FLIT_COUNT %0d and %0d flits at the pins since the last reset", count, pin_flits);
    endtask
  
@@ -43,7 +43,7 @@ diff -ru a/tb/iarb_tb.sv b/tb/iarb_tb.sv
    // frames a node must drop or may cut short
    task automatic odd_frames();
      logic [7:0] value;
-@@ -2407,6 +2419,12 @@
+@@ -2730,6 +2742,12 @@
      logic [7:0] command;
      command = command_byte(1'b1, node, REG_STARVE_BOUND);
  
@@ -56,7 +56,7 @@ diff -ru a/tb/iarb_tb.sv b/tb/iarb_tb.sv
      // one byte
      ring_read_checked(REG_STARVE_BOUND, earlier);
      ring_idle();
-@@ -2415,6 +2433,7 @@
+@@ -2738,6 +2756,7 @@
      ring_read_checked(REG_STARVE_BOUND, value);
      if (value !== earlier)
        fail($sformatf("a one-byte frame changed STARVE_BOUND from %0d to %0d", earlier, value));
@@ -64,7 +64,7 @@ diff -ru a/tb/iarb_tb.sv b/tb/iarb_tb.sv
  
      // three bytes: the data byte looks like a write command
      ring_idle();
-@@ -2425,6 +2444,7 @@
+@@ -2748,6 +2767,7 @@
      ring_read_checked(REG_STARVE_BOUND, value);
      if (value !== earlier)
        fail($sformatf("a three-byte frame changed STARVE_BOUND from %0d to %0d", earlier, value));
@@ -72,7 +72,7 @@ diff -ru a/tb/iarb_tb.sv b/tb/iarb_tb.sv
  
      // two frames with no idle between
      ring_idle();
-@@ -2436,6 +2456,7 @@
+@@ -2759,6 +2779,7 @@
      ring_read_checked(REG_STARVE_BOUND, value);
      if (value !== earlier)
        fail($sformatf("two frames without an idle between them changed STARVE_BOUND from %0d to %0d", earlier, value));
@@ -80,7 +80,7 @@ diff -ru a/tb/iarb_tb.sv b/tb/iarb_tb.sv
  
      // a long read frame, then a good one
      ring_idle();
-@@ -2444,6 +2465,7 @@
+@@ -2767,6 +2788,7 @@
        ring_queue.push_back('{valid: 1'b1, data: 8'(random32())});
      ring_queue.push_back('{valid: 1'b0, data: 8'h00});
      ring_read_checked(REG_ID, value);
