@@ -102,23 +102,33 @@ every 10.8 um, which cross the whole block. The chip's grid joins them
 from above. M8 and M9 over the block belong to its grid, and its signals
 use M2 to M7, so the chip routes nothing across the block. The block's
 static drop, measured from these pins with each pin an ideal source, is
-1.45% on VDD and 1.68% on VSS at 151.4 mW on the workload (sign-off run
-S6). The block therefore takes 1.7 points of the 3% static limit, and
-the chip's grid down to the pins has the other 1.3 points. The register
-files draw 131.9 mW of the total, a figure that rests on their abstract
-models and the specified 3 and 4 mW each, so the power and the drop are
+1.40% on VDD and 1.70% on VSS at 151.4 mW on the workload (sign-off run
+S9). The block therefore takes 1.7 points of the 3% static limit, and
+the chip's grid down to the pins has the other 1.3 points.
+
+Sign-off prices each register file at its abstract's own Liberty power
+plus the full-rate figure that the specification gives it, 3 mW for a
+64x64 queue file and 4 mW for a 128x64 pool file. Of the 151.4 mW on the
+workload, the register files take 131.9 mW: 75.9 mW from the abstracts'
+Liberty (73.3 mW internal, 2.1 mW leakage, 0.5 mW switching) and 56.0 mW
+from the specification. Only the 56.0 mW is the specification's figure.
+The drop above is computed with both, so it is pessimistic by the
+current of the abstracts' 75.9 mW. Its worst VDD point lies between the
+pool macros and its worst VSS point in the north strip. The flow's own
+drop analysis (vectorless, at the slow corner) reads the same worst drop
+with or without the abstracts' share, because its worst points lie at
+standard cells. The power and the drop rest on the abstracts and are
 estimates.
 
 Hold margin
 -----------
 
-At the fast corner the block meets hold with 9.2 ps to spare beyond the
-8 ps hold uncertainty of its constraints (run S6), on the path from a
-queue's write address register to its register file. Flat timing of a
-chip reads hold inside a block some 4 to 6 ps worse than the block's own
-timing, which this margin covers. The chip should keep its own hold
-uncertainty on the block's ports, since the interface budgets count from
-the mean clock arrival with no hold margin.
+At the fast corner the block meets hold with 8.5 ps to spare beyond the
+8 ps hold uncertainty of its constraints (run S9). The chip should keep
+its own hold uncertainty on the block's ports, since the interface
+budgets count from the mean clock arrival with no hold margin. The
+project has not timed the block flat inside a chip, so how much of the
+margin such timing would take is not known.
 
 Bus plan
 --------
@@ -128,8 +138,22 @@ skid and flit registers sit under their pins in the top 36 um of the
 core, the long buses (header enqueue, beat slices and pool read-out) are
 routed on M4 to M7, and 40 BUFx4 repeaters stand on their longest nets.
 The worst station-to-station segment, a header enqueue from a port
-register to a queue, takes 42.7% of the period in wire and repeaters,
-against the specification's 60%.
+register to a queue, takes 586 ps or 49.8% of the period in wire and
+repeaters on the released layout R10, against the specification's 60%
+(706 ps).
+
+Spare cells
+-----------
+
+The block carries 35 islands of spare cells, each with fourteen spare
+gates, flops and a clock gate tied off on two tie cells of its own,
+placed so that every standard cell lies within 30 um of one. The
+`spare-cell plan <spare_cells.html>`_ gives their mix, names and rules.
+The netlist, DEF and GDS hold them, and the views are written with them.
+The 70 spare flops are clocked by clk, so they load the clock tree like
+any register, and their outputs are open. A change after the masks is
+made by the block's ECO stage with metal and via changes only, and the
+chip receives a new GDS, netlist, SPEF and timing model of the block.
 
 Hand-off views
 --------------
