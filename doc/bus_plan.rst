@@ -58,10 +58,15 @@ pair into the north strip under channel 2.
 Power grid
 ----------
 
-The register files draw most of the block's current, 131.8 mW of the
-151.3 mW on the workload in run S2, and their own grids take it from their
+The register files draw most of the block's current, 131.9 mW of the
+151.4 mW on the workload in run S9, and their own grids take it from their
 M4 pins to M8 with M5 straps every 2.16 um, M6 straps every 5.4 um and M7
-straps every 4.32 um over each macro. The standard cells draw the rest. In
+straps every 4.32 um over each macro. Of the 131.9 mW, 56.0 mW is the
+specification's full-rate figure (3 mW for each queue file, 4 mW for each
+pool file) and 75.9 mW the abstracts' own Liberty power, which sign-off
+adds to it. The grid is therefore sized for more current than the
+specification gives, and the drop below is pessimistic by the abstracts'
+share. The standard cells draw the rest. In
 run S2 the drop at standard cells was under 0.1% and the worst drop of
 1.16% lay at the queue macros, so the core straps were denser than the
 static drop needs. They are now spaced for the tracks of the long buses.
