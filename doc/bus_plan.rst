@@ -18,7 +18,7 @@ that the repeater stage inserts, and the Layers column gives the layer
 range on which each bus is routed. The bus plan check reads the same
 tables and holds the routed design to them. Delays and lengths in the
 Buses table are the estimates of the first version of this plan, and the
-routed and extracted figures of run R8 stand beside them under Measured.
+routed and extracted figures of run R10 stand beside them under Measured.
 
 Floorplan
 ---------
@@ -421,9 +421,11 @@ its own reason: a tightened limit, a wire on M8 far from its pins, a
 register inserted before the queue macro, a bus that is not there, a
 repeater count outside its tolerance and a port register outside its box.
 
-The figures below are from the routed layout R8 (commit ce5536e, core
-214.812 x 119.610 um), checked with ``make check_bus_plan_routed`` in
-202 s on four threads. Every rule passes on every bus.
+The figures below are from the released layout R10 (commit 0432928 of
+the flow, core 214.812 x 119.610 um), checked by the bus plan check on its
+routed DEF with extracted parasitics in 182 s on four threads. Every rule
+passes on every bus. Layout R8, the layout of release 1.0, gave the same
+verdict with a worst segment of 550 ps (46.8%).
 
 .. list-table::
    :header-rows: 1
@@ -438,82 +440,82 @@ The figures below are from the routed layout R8 (commit ce5536e, core
      - Worst (ps)
      - Share
    * - channel headers and beats
-     - 43, 21
+     - 40, 21
      - 100.0%
      - 0.0
      - 0 (0)
-     - 3,184
-     - 223
+     - 2,443
+     - 186
      - of 551 ps
    * - header enqueue
-     - 398, 275
-     - 99.5%
-     - 0.5
+     - 405, 303
+     - 99.6%
+     - 0.6
      - 5 (5)
-     - 1,469
-     - 550
-     - 46.8%
+     - 1,246
+     - 586
+     - 49.8%
    * - beat slices
-     - 228, 168
-     - 99.7%
-     - 0.2
+     - 228, 167
+     - 99.8%
+     - 0.3
      - 0 (0)
-     - 2,102
-     - 427
-     - 36.3%
+     - 1,871
+     - 344
+     - 29.2%
    * - pool read-out
-     - 280, 163
+     - 281, 163
      - 99.9%
      - 0.2
      - 35 (35)
      - 1,145
-     - 429
-     - 36.4%
+     - 359
+     - 30.5%
    * - tracker ready and grant
-     - 218, 119
+     - 243, 120
      - 98.5%
-     - 0.5
+     - 0.4
      - 0 (0)
-     - 228
-     - 483
-     - 41.1%
+     - 211
+     - 413
+     - 35.1%
    * - queue heads
      - 136, 45
      - 99.9%
-     - 0.1
+     - 0.2
      - 0 (0)
      - 0
-     - 54
-     - 4.6%
+     - 52
+     - 4.4%
    * - granted header
-     - 219, 82
+     - 218, 82
      - 100.0%
      - 0.0
      - 0 (0)
-     - 433
-     - 403
-     - 34.3%
+     - 430
+     - 315
+     - 26.8%
    * - line to flit
-     - 159, 72
+     - 158, 71
      - 100.0%
      - 0.0
      - 0 (0)
-     - 265
-     - 198
-     - 16.9%
+     - 303
+     - 189
+     - 16.1%
    * - flit
-     - 159, 13
+     - 160, 13
      - 100.0%
      - 0.0
      - 0 (0)
      - 1,046
-     - 159
+     - 156
      - of 611 ps
 
 Every station register lies inside its box (2,832 channel registers and
-521 flit registers). The worst segment is the header enqueue, at 550 ps
-or 46.8% of the period, from a port register of channel 0 to queue 1.
-Every wire off a bus's planned layers lies within 0.5 um of a pin of its
+521 flit registers). The worst segment is the header enqueue, at 586 ps
+or 49.8% of the period, from a port register of channel 2 to queue 3.
+Every wire off a bus's planned layers lies within 0.6 um of a pin of its
 net, on M2 or M3. The router had first jogged 30 bus nets onto M2 and M3
 away from their pins (about 1 um of wire a bus, up to 29 um from a pin,
 run R7), and the detailed route stage now routes such nets again.
