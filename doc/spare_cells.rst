@@ -167,3 +167,17 @@ trial's build folder. The changed RTL passes the testbench, the ECO
 netlist is checked against the changed RTL by equivalence, and the ECO
 layout passes the base-layer check, timing and the router's check. The
 record is in runs/eco_trial.rst.
+
+The trial adds a sticky frame error bit to the ring node, read and
+cleared as STATUS bit 3. It took eight gates and a flop from island
+i21 and one NOR2 from island i28, both 21 um from the ring node, and
+touched 23 nets. The router moved the wires of two more nets and left no
+violation. Worst slack at both corners did not change, and the path
+through the new read-back gate kept 2.29 ns of setup slack on the ring
+clock. The base-layer check and sign-off's frozen check found no change
+below M1 and no cell moved or resized. The ECO netlist was proved equal
+to the changed RTL, by the project's equivalence run once the change
+list named the RTL register that the taken flop stands for, and by
+sign-off against the changed RTL's synthesis. The change needed three
+NOR2 cells where an island has two, so a third NOR2 in each island is
+proposed.
