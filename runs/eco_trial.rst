@@ -35,12 +35,13 @@ Mapping onto spares
 No tool writes the patch, so the change was mapped by hand onto nets of
 the base netlist, found by tracing the ring node's cones in
 ``final.v``. The decode of register address 2 already existed as a net
-(it serves STATUS bits 0 to 2), and so did the reset, the input stage's
+(the read multiplexer uses it), and so did the reset, the input stage's
 valid and skip bits, the good-data-byte term and the output stage's
 next valid. ``eco/trial/logic.txt`` lists the nine cells with the nets
 they join, and ``make eco_trial_changes`` (``eco/map_spares.py``) puts
 each on the free spare of its kind on the island nearest the centre of
-the cells it joins (6.9, 96.9 um, at the west edge) and writes
+all the cells that the change joins (6.9, 96.9 um, at the west edge)
+and writes
 ``eco/trial/changes.txt``.
 
 =================== ======= =================================== ============= ==============
