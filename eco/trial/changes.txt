@@ -1,4 +1,4 @@
-# written by eco/map_spares.py (make eco_trial_changes) from eco/trial/logic.txt on build/x_spare/final.def
+# written by eco/map_spares.py (make eco_trial_changes) from eco/trial/logic.txt on build/flow/final.def
 # centre of the logic joined: 6.9 96.9 um
 take spare_i21_nor2_0  # island spare_i21, 21.1 um from the centre
 take spare_i21_nand2_0  # island spare_i21, 21.1 um from the centre
