@@ -21,6 +21,8 @@ CELL_COLOUR = "#3a3d42"
 MACRO_COLOUR = "#23262b"
 FRAME_COLOUR = "#f2f2f2"
 WIRE_COLOURS = {"M4": "#009e73", "M5": "#56b4e9", "M6": "#e69f00", "M7": "#e26fd0"}
+SPARE_COLOUR = "#f0e442"
+SPARE_MARK = 1.5
 
 # drawn from the bottom up
 STYLE = [
@@ -28,6 +30,7 @@ STYLE = [
     ("macros", MACRO_COLOUR),
     *WIRE_COLOURS.items(),
     ("frames", FRAME_COLOUR),
+    ("spares", SPARE_COLOUR),
     ("label_background", BACKGROUND),
     ("labels", FRAME_COLOUR),
 ]
@@ -94,6 +97,7 @@ um = round(1 / layout.dbu)
 
 # placed cells and macros
 cells = db.Region()
+spares = db.Region()
 macros = []
 for instance in top.each_inst():
     master = instance.cell.name
@@ -101,6 +105,8 @@ for instance in top.each_inst():
         macros.append((instance.bbox(), instance.property("name")))
     elif master in standard_cells and not master.startswith(("FILLER", "TAPCELL")):
         cells.insert(instance.bbox())
+        if str(instance.property("name")).startswith("spare_"):
+            spares.insert(instance.bbox())
 
 # long signal wires of the bus layers
 wires = {}
@@ -110,7 +116,8 @@ for name in WIRE_COLOURS:
     region.merged_semantics = False
     wires[name] = region.with_bbox_max(round(LONG_WIRE * um), None, False)
 
-print(f"picture: {cells.count()} placed cells, {len(macros)} macros, long wires "
+islands = spares.merged().sized(round(SPARE_MARK * um)).merged()
+print(f"picture: {cells.count()} placed cells, {islands.count()} spare islands, {len(macros)} macros, long wires "
       + ", ".join(f"{name} {region.count()}" for name, region in wires.items()))
 if cells.is_empty() or not macros or any(region.is_empty() for region in wires.values()):
     fail(f"{def_file} lacks placed cells, macros or long wires on one of the bus layers")
@@ -144,6 +151,7 @@ for box, _ in macros:
     shapes["frames"].insert(frame(box, um // 3))
 for name, region in wires.items():
     shapes[name].insert(region)
+shapes["spares"].insert(islands)
 
 # one label per macro pair, north of the pair
 pairs = {}
@@ -161,6 +169,7 @@ x = die.left
 y = die.bottom - 2 * size
 legend = [("placed cells", ["cells"]), ("register-file macros", ["macros", "frames"])]
 legend += [(f"{name} signal wires", [name]) for name in WIRE_COLOURS]
+legend += [("spare-cell islands", ["spares"])]
 for string, names in legend:
     swatch = db.Box(x, y, x + round(1.5 * size), y + size)
     for name in names:
