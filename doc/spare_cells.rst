@@ -21,7 +21,7 @@ layers.
 Island
 ------
 
-Each island holds fourteen spare cells and two tie cells. The gate mix
+Each island holds sixteen spare cells and two tie cells. The gate mix
 covers the functions that a synthesized change of control logic takes
 on this kit, each in its smallest size that the flow does not bar. The
 flop is the design's scan flop, so that a spare flop can join a chain
@@ -32,8 +32,8 @@ Cell                     Count Use
 ======================== ===== ==================================
 INVx2_ASAP7_75t_R        2     inversion, a flop's QN to Q
 BUFx2_ASAP7_75t_R        2     a buffer on a longer ECO wire
-NAND2x1_ASAP7_75t_R      2     two-input logic
-NOR2x1_ASAP7_75t_R       2     two-input logic
+NAND2x1_ASAP7_75t_R      3     two-input logic
+NOR2x1_ASAP7_75t_R       3     two-input logic
 AOI22x1_ASAP7_75t_R      1     set and clear terms, a mux
 OAI22x1_ASAP7_75t_R      1     set and clear terms, a mux
 XOR2x1_ASAP7_75t_R       1     compare, parity, toggle
@@ -66,8 +66,11 @@ under 10 ps at the slow corner.
 
 A grid of six columns left only 0.1 um of that reach spare at the
 core's corners (29.9 um on the placed design of layout R8), so the grid
-has seven. Thirty-five islands of sixteen cells give 490 spare cells and
-70 tie cells, 560 cells in all, 1.0% of the block's cells.
+has seven. Thirty-five islands of eighteen cells give 560 spare cells and
+70 tie cells, 630 cells in all, 1.1% of the block's cells. The first
+islands had two NAND2 and two NOR2 cells. The trial below needed three
+NOR2 cells and both NAND2 cells of one island, so each island now has
+three of each.
 
 Placement and protection
 ------------------------
@@ -113,6 +116,11 @@ Line                         Effect
 ``connect INST PIN NET``     the pin joins the net (off its old net)
 ``disconnect INST PIN``      the pin leaves its net
 ============================ ==========================================
+
+A NET may also be given as ``INST/PIN``, the net on that pin (for
+example the clock leaf of a named register). A comment line
+``# register SPARE NAME`` names the RTL register that a taken spare
+flop stands for, so that equivalence can pair the two.
 
 The stage ``eco`` reads the released routed database (``final.odb`` of
 the flow's build folder) and the change list named by ECO_CHANGES, and
@@ -179,5 +187,5 @@ below M1 and no cell moved or resized. The ECO netlist was proved equal
 to the changed RTL, by the project's equivalence run once the change
 list named the RTL register that the taken flop stands for, and by
 sign-off against the changed RTL's synthesis. The change needed three
-NOR2 cells where an island has two, so a third NOR2 in each island is
-proposed.
+NOR2 cells where an island had two, so every island now has a third
+NOR2, and a third NAND2 since the trial used both of its NAND2 cells.

@@ -86,7 +86,7 @@ set spare_macro_clearance 3.0
 set spare_island_width 3.0
 set spare_max_shift 10.0
 set spare_mix {
-    INVx2_ASAP7_75t_R inv 2 BUFx2_ASAP7_75t_R buf 2 NAND2x1_ASAP7_75t_R nand2 2 NOR2x1_ASAP7_75t_R nor2 2
+    INVx2_ASAP7_75t_R inv 2 BUFx2_ASAP7_75t_R buf 2 NAND2x1_ASAP7_75t_R nand2 3 NOR2x1_ASAP7_75t_R nor2 3
     AOI22x1_ASAP7_75t_R aoi22 1 OAI22x1_ASAP7_75t_R oai22 1 XOR2x1_ASAP7_75t_R xor2 1
     SDFHx1_ASAP7_75t_L flop 2 ICGx2_ASAP7_75t_L icg 1
 }
