@@ -1,4 +1,4 @@
 # released base of the ECO stage, written by make eco_base_sum FLOW_BUILD=build/flow
-aa034c3f9592ce4645301bdc540fcafeeec693f48bafaf660d9a2c0b745d2047 final.def
-b73410cc2bd3d7f107e66afaa12ad3d4d414cc779bb7d152101cb24fadb481f8 final.odb
-620a4138e2a9fef1ca4ab62a38e513c099458e4dcc0234ad975006b4fe0df957 final.spef
+d0178d48ff58f48accda7d887fc7573784982930b02c0de93d9ddd5014efb5a4 final.def
+47c339fdad2e0a96b06dde0f20f30af5193d498c169ae36110ada31addcd4ce2 final.odb
+a7908dd47a9c3a9b277eb51b1bf7357dd0d29951d91dcd794871c53796b26973 final.spef
