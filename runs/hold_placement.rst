@@ -55,8 +55,9 @@ Runs
 All runs are the flow's final figures at the slow corner on extracted
 wires. Run R9 is the layout with spare cells and the two-pass hold
 repair (commit 822dc69), R10 adds the setup margin (commit 0432928),
-and runs A to C are trials in their own build folders from the same
-netlist.
+R11 is the released layout with a third NAND2 and NOR2 in each spare
+island (commit 578825b), and runs A to C are trials in their own build
+folders from the same netlist.
 
 ===== ====== ============================ =========== ============= ============ =========
 Run   Spares Hold repair                  Hold cells  Worst 100     alloc_line   Block WNS
@@ -68,6 +69,7 @@ B     no     two passes                   1622, 1101  30 (65 cells) +175.5 ps   
 C     yes    inputs padded, one pass      1407, 663   3 (6 cells)   +78.3 ps     +35.3 ps
 R9    yes    two passes                   1435, 768   0             +149.8 ps    +53.3 ps
 R10   yes    two passes, setup margin     1507, 479   0             +195.6 ps    +127.5 ps
+R11   yes    two passes, setup margin     1236, 1047  2 (2 cells)   +175.3 ps    +92.4 ps
 ===== ====== ============================ =========== ============= ============ =========
 
 On R9 the allocator path gained 62.7 ps over R8 and carries no hold cell,
@@ -94,3 +96,13 @@ that slack: the worst path is then ``u_trk1.index[1]`` at +127.5 ps,
 the allocator path gains 108.5 ps over R8, and one of the 300 worst
 setup paths carries hold cells, at +179 ps. Hold stays at +9.7 ps and
 the SLVT share falls from 3.52% to 2.79%.
+
+On R11 the two worst paths, from ``u_q2.drain[0]`` to the arbiter's
+``grant_hdr[53]`` and ``grant_hdr[73]`` (+92.4 and +96.2 ps), each end in
+one BUFx2 hold cell (about 33 ps) placed at the global route right at
+the endpoint's D pin. That cell delays only the branch to the endpoint
+that needs it, for a short path of its own, so it is the placement that
+the finding asked for; the endpoint's setup path pays for it because the
+two paths share the last net. Of the 300 worst setup paths, ten more
+carry hold cells, all at +170 ps or more, where one pair of hold cells
+on a port register's output serves several tracker endpoints.
