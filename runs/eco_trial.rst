@@ -4,9 +4,10 @@ ECO trial: frame error bit
 The trial rehearses the metal-only ECO stage on one change of a control
 unit. It is not released: the change lives as patches in ``eco/trial/``,
 and make applies them to a copy of the sources under
-``build/eco/trial/src``. The base was the spare-cell layout in
-``build/x_spare``, whose checksums ``eco/base.sha256`` holds until the
-released layout replaces them.
+``build/eco/trial/src``. It was first run on the spare-cell layout R9
+(``build/x_spare``), and then on the released layout R11 (commit
+578825b), whose checksums ``eco/base.sha256`` holds. The figures below
+are those of R11 unless they name R9.
 
 Change
 ------
@@ -44,20 +45,23 @@ all the cells that the change joins (6.9, 96.9 um, at the west edge)
 and writes
 ``eco/trial/changes.txt``.
 
-=================== ======= =================================== ============= ==============
-Spare               Island  Use                                 Island from   Farthest cell
-                                                                the centre    on its nets
-=================== ======= =================================== ============= ==============
-spare_i21_nor2_0    i21     read of this node at address 2      21.1 um       23.7 um
-spare_i21_nand2_0   i21     STATUS read, inverted               21.1 um       25.0 um
-spare_i21_oai22_0   i21     next value of out_data[3]           21.1 um       17.3 um
-spare_i21_nand2_1   i21     byte taken, inverted                21.1 um       27.8 um
-spare_i21_nor2_1    i21     set term                            21.1 um       26.0 um
-spare_i21_inv_0     i21     bit in true polarity                21.1 um       2.3 um
-spare_i21_aoi22_0   i21     held or set, inverted               21.1 um       24.9 um
-spare_i28_nor2_0    i28     next state with the ring reset      21.2 um       25.0 um
-spare_i21_flop_0    i21     the frame error bit                 21.1 um       23.8 um
-=================== ======= =================================== ============= ==============
+=================== ======= =================================== =============
+Spare               Island  Use                                 Island from
+                                                                the centre
+=================== ======= =================================== =============
+spare_i21_nor2_0    i21     read of this node at address 2      20.9 um
+spare_i21_nand2_0   i21     STATUS read, inverted               20.9 um
+spare_i21_oai22_0   i21     next value of out_data[3]           20.9 um
+spare_i21_nand2_1   i21     byte taken, inverted                20.9 um
+spare_i21_nor2_1    i21     set term                            20.9 um
+spare_i21_inv_0     i21     bit in true polarity                20.9 um
+spare_i21_aoi22_0   i21     held or set, inverted               20.9 um
+spare_i21_nor2_2    i21     next state with the ring reset      20.9 um
+spare_i21_flop_0    i21     the frame error bit                 20.9 um
+=================== ======= =================================== =============
+
+On R9, whose islands had two NOR2 cells, the third NOR2 came from island
+i28, and the farthest cell on a new net lay 27.8 um from its spare.
 
 The flop's clock pin moves from its clk leaf to the ring_clk leaf of
 ``u_ring.in_valid``. Its SE and SI stay on the tie net, so the bit is on
@@ -69,19 +73,16 @@ three-input gates with one net on two inputs.
 Layout
 ------
 
-``make eco FLOW_BUILD=build/x_spare`` checked the base against the sums,
+``make eco FLOW_BUILD=build/flow`` checked the base against the sums,
 applied the 49 lines of the list, rerouted and wrote everything into
-``build/eco/trial``. The stage took 17 to 40 s in the router's session
-and 59 s with the GDS merge.
+``build/eco/trial``. The stage took 23 s in the router's session.
 
-Twenty-three nets were touched: the 9 new nets, 9 nets of the design
-that gained a load or (``_018574_``) lost one, the two clock leaves
-that the flop left and joined, and the three tie nets that the taken
-spares left. Beyond them the detailed router moved the wires of two nets,
-``_013008_`` and ``_018542_``, both of the ring node. Sign-off's frozen
-check counts the same 25 nets as rerouted. The router ended with no
-violation (five after its first pass), and its check and the wiring
-check found none.
+Twenty-two nets were touched: the 9 new nets, 9 nets of the design that
+gained a load or (``_018574_``) lost one, the two clock leaves that the
+flop left and joined, and the two tie nets of island i21. Beyond them
+the detailed router moved the wires of three nets of the ring node,
+``_018558_``, ``_018567_`` and ``_018568_`` (two on R9). The router
+ended with no violation, and its check and the wiring check found none.
 
 Timing on the extracted wires, before (the base's own SPEF) and after,
 in ps:
@@ -89,91 +90,84 @@ in ps:
 ============================== ======= =======
 Slack                          Before  After
 ============================== ======= =======
-worst setup, slow              53.3    53.3
-worst hold, slow               25.6    25.6
-worst setup, fast              307.1   307.1
-worst hold, fast               9.2     9.2
-out_data[3] D, setup, slow     2407.2  2285.8
-out_data[3] D, hold, slow      102.3   77.0
-out_data[3] D, setup, fast     2691.6  2637.0
-out_data[3] D, hold, fast      44.7    33.7
+worst setup, slow              92.4    92.4
+worst hold, slow               19.9    19.9
+worst setup, fast              315.9   315.9
+worst hold, fast               9.0     9.0
+out_data[3] D, setup, slow     2410.5  2286.7
+out_data[3] D, hold, slow      99.9    73.4
+out_data[3] D, setup, fast     2693.5  2637.1
+out_data[3] D, hold, fast      42.8    32.0
 ============================== ======= =======
 
-Through the new nets, the worst setup slack is 2285.8 ps (slow, into
-out_data[3]) and 2367.4 ps into the new flop. The worst hold slack is
-33.7 ps (fast, from the new flop into out_data[3]) and 62.1 ps on the
-flop's own loop. The new gate and its wires of about 20 um cost the
-path into out_data[3] 121 ps at the slow corner, which the 5 ns ring
-clock absorbs.
+On the touched nets the worst setup slack is 2281.5 ps (slow) and the
+worst hold slack 30.1 ps (fast). The new gate and its wires of about
+20 um cost the path into out_data[3] 124 ps at the slow corner, which the
+5 ns ring clock absorbs.
 
 Checks
 ------
 
 The bench on the changed copy (``make eco_trial_bench``) passed all 12
-runs. The ring run printed the new checks::
+runs, on the testbench as it stands with the trial's patch. The ring run
+printed the new checks::
 
    RESULT ring: frame error bit set by a one-byte frame and cleared by its read
    RESULT ring: frame error bit set by a three-byte frame and cleared by its read
    RESULT ring: frame error bit set by two frames without an idle and cleared by its read
    RESULT ring: frame error bit set by a long read frame and cleared by its read
 
-The base-layer check (``make check_eco_base``) found all 18 layers below
-M1 equal, in 186 s and again in 218 s on the files of the last ECO run, for example 2,737,163 V0 shapes and 958,834 SDT
-shapes on each side and no shape in the XOR. Its bad cases
-(``make check_eco_base_bad``) each failed:
+The base-layer check (``make check_eco_base FLOW_BUILD=build/flow``)
+found all 18 layers below M1 equal in 229 s, for example 2,740,710 V0
+shapes and 961,572 SDT shapes on each side and no shape in the XOR. Its
+bad cases (``make check_eco_base_bad``) each failed:
 
 ============================= ===========================================================
 Case                          Result
 ============================= ===========================================================
-NAND2x1 at (116.424, 61.020)  FAIL on 12 layers, among them fin (10 shapes of the XOR),
-moved by 54 nm                V0 (18), LISD (8), SDT (4) and the cell boundary (1)
-INVx1 at (146.664, 61.020)    FAIL on 6 layers: GCut (1), active (2), LIG (1), LISD (2),
-swapped for INVx2             V0 (1) and SDT (2)
+NAND2x1 at (116.424, 61.020)  FAIL on 12 layers: well, fin (10 shapes of the XOR), gate,
+moved by 54 nm                GCut, active, N and P select, LIG, LISD, V0, SDT and the
+                              cell boundary
+INVx1 at (152.118, 61.020)    FAIL on 8 layers: GCut, active, N and P select, LIG, LISD,
+swapped for INVx2             V0 and SDT
 missing file                  FAIL, cannot read a layout
 file that is not a layout     FAIL, cannot read a layout
 ============================= ===========================================================
 
-The two layout cases took 240 s and 193 s, and the whole target 454 s.
-
 Equivalence of the ECO netlist with the changed RTL first gave no
-answer. The checker paired every register by name but the new one,
+answer on R9. The checker paired every register by name but the new one,
 reported "registers without partner (none found): golden _9248_[0],
 candidate spare_i21_flop_0", and stopped with exit 2 after 883 s. A
 second run with both resets named, as its verdict suggested, stopped the
-same way at its 900 s budget. The same job proved the base netlist of
-``build/x_spare`` equal to the unchanged RTL in 13 s, so the spare
-flop's name was the cause, since a metal-only change cannot rename the
-instance. The logic description now names the RTL register that the
-flop stands for, the change list carries that as a comment line
+same way at its 900 s budget. The same job proved the base netlist
+equal to the unchanged RTL in 13 s, so the spare flop's name was the
+cause, since a metal-only change cannot rename the instance. The logic
+description now names the RTL register that the flop stands for, the
+change list carries that as a comment line
 (``# register spare_i21_flop_0 u_ring.frame_error$_DFFE_PP_``), and
 ``make eco_trial_equivalence`` hands the checker a copy of the ECO
-netlist in which only that instance is renamed. The checker then proved
-it equal to the changed RTL in 10 s (exit 0, mode replace, scan_en held
-at 0, scan_out left out).
+netlist in which only that instance is renamed. On R11 the checker
+proved it equal to the changed RTL in 12 s (exit 0, mode replace,
+scan_en held at 0, scan_out left out).
 
-Sign-off's equivalence group proved the ECO netlist equal to the
-synthesis of the changed RTL (``build/eco/trial/synth/iarb.v``) without
-any name, as it pairs renamed registers by itself:
+Sign-off's groups on the ECO layout of R11
+(``make eco_trial_signoff FLOW_BUILD=build/flow``, four jobs):
 
 .. code-block:: text
 
-   PASS  frozen       5 of 5 items passed, 259 s
-   PASS  equiv        6 of 6 items passed, 415 s
-   PASS  slack        39 of 39 items passed, 503 s
-   PASS  routing      5 of 5 items passed, 589 s
-   figures: wire_length_um=6.7902e+05 period_ns=1.176 setup_slack_ns=0.074278 hold_slack_ns=0.009043
+   PASS  frozen       5 of 5 items passed, 177 s
+   PASS  equiv        6 of 6 items passed, 257 s
+   PASS  routing      5 of 5 items passed, 480 s
+   PASS  slack        39 of 39 items passed, 508 s
+   figures: wire_length_um=6.7611e+05 period_ns=1.176 setup_slack_ns=0.11726 hold_slack_ns=0.00836
    SIGNOFF PARTIAL iarb_eco_trial (not signed off): 4 passed
 
 The frozen items base_layers, placement, pins, pin_order and outline
-each found 0 changes (cells added, removed, resized and moved 0, nets
-rerouted 25) without an except list. Equivalence proved 535 outputs,
-13,329 registers' next states, clocks and resets and 2,320 macro inputs
-with scan_en at 0. Routing found 0 opens of 60,626 signal nets, 0
-violations and 0 shorts. The run was
-``make eco_trial_signoff FLOW_BUILD=build/x_spare``, 601 s with four
-jobs. Make ran the ECO stage once more before the base-layer check,
-since doc/bus_plan.rst had changed, and it gave the same summary. Two
-later runs of the stage wrote byte-identical DEF and netlist files.
+each found no change without an except list. Equivalence proved the ECO
+netlist equal to the synthesis of the changed RTL
+(``build/eco/trial/synth/iarb.v``), pairing the renamed register by
+itself. The other groups of a whole sign-off run (lvs, drc, gatesim and
+the rest) were not run on the ECO layout.
 
 Run times
 ---------
@@ -183,23 +177,24 @@ Step                                Time
 =================================== ===========
 synthesis of the changed copy       14 s
 bench, 12 runs                      6 s
-ECO stage with GDS merge            59 s
-base-layer check                    186 s and 218 s
-bad cases of the base-layer check   454 s
-equivalence, without the name       883 s and 779 s, no answer
-equivalence, with the name          10 s
-sign-off, four groups               601 s
+ECO stage                           23 s
+base-layer check                    229 s
+bad cases of the base-layer check   about 420 s
+equivalence, without the name (R9)  883 s and 779 s, no answer
+equivalence, with the name          12 s
+sign-off, four groups               about 600 s
 =================================== ===========
 
 Mix
 ---
 
-The change took three NOR2 cells where an island has two, so the
+On R9 the change took three NOR2 cells where an island had two, so the
 third came from island i28, 24 um from i21. A sticky bit with a set
 term, a clear term and a read-back took eight gates: three NOR2, two
 NAND2, one inverter, the AOI22 and the OAI22, all of them used as
 complex gates or inverters of the flop's QN. The buffers, the XOR2 and
-the clock gate stayed free. The trial suggests a third NOR2 in each
-island. A change that adds a register must name, beside its flop, the
-RTL register that it stands for, or the project's equivalence run finds
-no partner for it.
+the clock gate stayed free. Every island of R11 therefore has three
+NOR2 and three NAND2 cells, and the same change then fits one island. A
+change that adds a register must name, beside its flop, the RTL register
+that it stands for, or the project's equivalence run finds no partner
+for it.
