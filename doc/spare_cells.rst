@@ -177,15 +177,16 @@ layout passes the base-layer check, timing and the router's check. The
 record is in runs/eco_trial.rst.
 
 The trial adds a sticky frame error bit to the ring node, read and
-cleared as STATUS bit 3. It took eight gates and a flop from island
-i21 and one NOR2 from island i28, both 21 um from the ring node, and
-touched 23 nets. The router moved the wires of two more nets and left no
+cleared as STATUS bit 3. On the released layout R11 it took eight gates
+and a flop, all from island i21, 20.9 um from the ring node, and touched
+22 nets. The router moved the wires of three more nets and left no
 violation. Worst slack at both corners did not change, and the path
 through the new read-back gate kept 2.29 ns of setup slack on the ring
 clock. The base-layer check and sign-off's frozen check found no change
 below M1 and no cell moved or resized. The ECO netlist was proved equal
 to the changed RTL, by the project's equivalence run once the change
 list named the RTL register that the taken flop stands for, and by
-sign-off against the changed RTL's synthesis. The change needed three
-NOR2 cells where an island had two, so every island now has a third
-NOR2, and a third NAND2 since the trial used both of its NAND2 cells.
+sign-off against the changed RTL's synthesis. On the first spare-cell
+layout, whose islands had two NOR2 cells, the change needed a third NOR2
+from a second island, so every island now has three NOR2 and three
+NAND2 cells.
