@@ -427,8 +427,10 @@ RF-4 from reading release 1.0. Each testbench run is named by its plusarg.
      - The ECO read whatever layout the current checkout rebuilds, which
        after any flow edit is not the layout that was released.
      - high
-     - The ECO stage stops unless the base's DEF and GDS match the
-       checksums recorded for the release.
+     - The ECO stage stops unless the base's DEF, database and SPEF
+       match the checksums recorded for the release
+       (``eco/base.sha256``). The GDS is left out because its merge
+       writes a new date into it on every run.
      - ``make eco``
    * - RF-1
      - The README and the bus plan gave the worst bus segment as 550 ps
