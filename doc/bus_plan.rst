@@ -18,7 +18,7 @@ that the repeater stage inserts, and the Layers column gives the layer
 range on which each bus is routed. The bus plan check reads the same
 tables and holds the routed design to them. Delays and lengths in the
 Buses table are the estimates of the first version of this plan, and the
-routed and extracted figures of run R10 stand beside them under Measured.
+routed and extracted figures of run R11 stand beside them under Measured.
 
 Floorplan
 ---------
@@ -421,11 +421,11 @@ its own reason: a tightened limit, a wire on M8 far from its pins, a
 register inserted before the queue macro, a bus that is not there, a
 repeater count outside its tolerance and a port register outside its box.
 
-The figures below are from the released layout R10 (commit 0432928 of
-the flow, core 214.812 x 119.610 um), checked by the bus plan check on its
-routed DEF with extracted parasitics in 182 s on four threads. Every rule
-passes on every bus. Layout R8, the layout of release 1.0, gave the same
-verdict with a worst segment of 550 ps (46.8%).
+The figures below are from the released layout R11 (commit 578825b, core
+214.812 x 119.610 um), checked by the bus plan check on its routed DEF
+with extracted parasitics in 180 s on four threads. Every rule passes on
+every bus. Layout R8, the layout of release 1.0, gave the same verdict
+with a worst segment of 550 ps (46.8%, header enqueue).
 
 .. list-table::
    :header-rows: 1
@@ -444,81 +444,82 @@ verdict with a worst segment of 550 ps (46.8%).
      - 100.0%
      - 0.0
      - 0 (0)
-     - 2,443
-     - 186
+     - 2,623
+     - 202
      - of 551 ps
    * - header enqueue
-     - 405, 303
+     - 401, 309
      - 99.6%
      - 0.6
      - 5 (5)
-     - 1,246
-     - 586
-     - 49.8%
+     - 1,222
+     - 495
+     - 42.1%
    * - beat slices
-     - 228, 167
+     - 228, 166
      - 99.8%
-     - 0.3
+     - 0.2
      - 0 (0)
-     - 1,871
-     - 344
-     - 29.2%
+     - 1,930
+     - 366
+     - 31.1%
    * - pool read-out
      - 281, 163
      - 99.9%
      - 0.2
      - 35 (35)
-     - 1,145
-     - 359
-     - 30.5%
+     - 1,173
+     - 364
+     - 30.9%
    * - tracker ready and grant
-     - 243, 120
+     - 234, 120
      - 98.5%
      - 0.4
      - 0 (0)
-     - 211
-     - 413
-     - 35.1%
+     - 212
+     - 561
+     - 47.7%
    * - queue heads
      - 136, 45
      - 99.9%
-     - 0.2
+     - 0.1
      - 0 (0)
      - 0
-     - 52
-     - 4.4%
+     - 50
+     - 4.3%
    * - granted header
-     - 218, 82
+     - 218, 81
      - 100.0%
      - 0.0
      - 0 (0)
-     - 430
-     - 315
-     - 26.8%
+     - 456
+     - 316
+     - 26.9%
    * - line to flit
      - 158, 71
      - 100.0%
      - 0.0
      - 0 (0)
-     - 303
-     - 189
-     - 16.1%
+     - 329
+     - 200
+     - 17.0%
    * - flit
      - 160, 13
      - 100.0%
      - 0.0
      - 0 (0)
      - 1,046
-     - 156
+     - 185
      - of 611 ps
 
 Every station register lies inside its box (2,832 channel registers and
-521 flit registers). The worst segment is the header enqueue, at 586 ps
-or 49.8% of the period, from a port register of channel 2 to queue 3.
-Every wire off a bus's planned layers lies within 0.6 um of a pin of its
-net, on M2 or M3. The router had first jogged 30 bus nets onto M2 and M3
-away from their pins (about 1 um of wire a bus, up to 29 um from a pin,
-run R7), and the detailed route stage now routes such nets again.
+521 flit registers). The worst segment is on the tracker bus, at 561 ps
+or 47.7% of the period, from the arbiter's grant register to an entry of
+tracker 2. Every wire off a bus's planned layers lies within 0.6 um of a
+pin of its net, on M2 or M3. The router had first jogged 30 bus nets
+onto M2 and M3 away from their pins (about 1 um of wire a bus, up to
+29 um from a pin, run R7), and the detailed route stage now routes such
+nets again.
 
 Estimate and routed figure
 --------------------------
@@ -657,6 +658,30 @@ the routed R10, so the 60 ps margin does not reach them as path repair.
 - Flit (both). The repair replaced the delay cell on ``flit_ready``
   (HB4xp67, 83 ps) by BUFx3, which takes 18 to 21 ps. The estimate keeps
   the delay cell that the clock tree stage puts on every input.
+
+On the released layout R11, with a third NAND2 and NOR2 in each spare
+island, the estimate (``make bus_estimate bus_estimate_compare``) comes
+within the bound on four of nine buses:
+
+========================= ======== ====== ============
+Bus                       Estimate Routed Error R11
+                          R11      R11
+========================= ======== ====== ============
+channel headers and beats 211      202    +9/40 yes
+header enqueue            483      495    -12/74 yes
+beat slices               358      366    -8/55 yes
+pool read-out             472      364    +108/55 no
+tracker ready and grant   457      561    -104/84 no
+queue heads               32       50     -18/40 yes
+granted header            436      316    +120/47 no
+line to flit              271      200    +71/40 no
+flit                      251      185    +66/40 no
+========================= ======== ====== ============
+
+The pool read-out, granted header, line to flit and flit misses are the
+overestimates seen on R10. The tracker bus reads 104 ps under its routed
+figure, whose worst segment runs from the arbiter's ``grant_new`` to
+``u_trk2.waits_on[19][0]``; that path was not analysed.
 
 The estimate's wires lean fast on the long buses in general. The extracted
 resistance of R8's routed wires on M4 to M7, vias included, is 1.3 to 1.5

@@ -438,7 +438,7 @@ RF-4 from reading release 1.0. Each testbench run is named by its plusarg.
      - low
      - Every document gives the figure of one run, the bus plan check
        on the released layout.
-     - bus plan check on run R10
+     - bus plan check on run R11
    * - RF-2
      - The integration notes said that flat timing of a chip reads hold
        inside the block 4 to 6 ps worse than the block's own timing. No

@@ -137,9 +137,9 @@ The `bus plan <bus_plan.html>`_ is handed off with the views. The port,
 skid and flit registers sit under their pins in the top 36 um of the
 core, the long buses (header enqueue, beat slices and pool read-out) are
 routed on M4 to M7, and 40 BUFx4 repeaters stand on their longest nets.
-The worst station-to-station segment, a header enqueue from a port
-register to a queue, takes 586 ps or 49.8% of the period in wire and
-repeaters on the released layout R10, against the specification's 60%
+The worst station-to-station segment, from the arbiter's grant register
+to a tracker entry, takes 561 ps or 47.7% of the period in wire and
+repeaters on the released layout R11, against the specification's 60%
 (706 ps).
 
 Spare cells
