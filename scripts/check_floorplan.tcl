@@ -212,12 +212,18 @@ proc clock_root {net} {
         set net $next
     }
 }
+# the spare flops are tied off and must stay on no chain
 set scan_flops {}
+set spare_flops {}
 set stitched 0
 foreach inst [$block getInsts] {
     set scan_input [$inst findITerm SI]
     if {$scan_input eq "NULL"} continue
     dict set scan_flops [$inst getName] 0
+    if {[regexp {^spare_i\d+_flop_\d+$} [$inst getName]]} {
+        lappend spare_flops [$inst getName]
+        continue
+    }
     if {[$scan_input getNet] ne "NULL"} { incr stitched }
 }
 if {$stitched} {
@@ -245,9 +251,15 @@ if {$stitched} {
         judge [expr {$mixed == 0}] "chain $chain holds $mixed flops that are not on $domain"
         if {$chain < 16} { lappend lengths $length }
     }
+    set chained_spares 0
+    foreach name $spare_flops {
+        if {[dict get $scan_flops $name] > 0} { incr chained_spares }
+        dict unset scan_flops $name
+    }
     set unchained [llength [lsearch -all -exact [dict values $scan_flops] 0]]
     set doubled [llength [lsearch -all -regexp [dict values $scan_flops] {^([2-9]|\d\d+)$}]]
     judge [expr {$unchained == 0 && $doubled == 0}] "$unchained scan flops are in no chain, $doubled in more than one"
+    judge [expr {$chained_spares == 0}] "$chained_spares of [llength $spare_flops] spare flops are on a chain"
     judge [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 2}] "clk chains are uneven: $lengths"
 }
 
