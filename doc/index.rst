@@ -15,7 +15,9 @@ iarb is the CXL.mem ingress arbiter of one x8 root port, in ASAP7 at
   ordering protocol and the tracker pipeline.
 - `Design review <design_review.html>`_: findings, fixes and the runs
   that cover them.
-- `Integration <integration.html>`_: pins, clocks and resets, supply and
-  hand-off views.
-- `Release <release.html>`_: release 1.0, its hand-off, sign-off runs
-  and known weaknesses.
+- `Spare cells <spare_cells.html>`_: spare-cell islands, the metal-only
+  ECO stage, its base-layer check and its trial.
+- `Integration <integration.html>`_: pins, clocks and resets, supply,
+  spare cells and hand-off views.
+- `Release <release.html>`_: releases 1.1 and 1.0, their changes,
+  hand-off, sign-off runs and known weaknesses.
