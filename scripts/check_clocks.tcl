@@ -58,6 +58,8 @@ set_propagated_clock [all_clocks]
 set gated {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    # a spare clock gate drives nothing
+    if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
     set nets [list [[$inst findITerm GCLK] getNet]]
     while {[llength $nets]} {
         set next {}
