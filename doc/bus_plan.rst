@@ -59,7 +59,7 @@ Power grid
 ----------
 
 The register files draw most of the block's current, 131.9 mW of the
-151.4 mW on the workload in run S9, and their own grids take it from their
+151.5 mW on the workload in run S9, and their own grids take it from their
 M4 pins to M8 with M5 straps every 2.16 um, M6 straps every 5.4 um and M7
 straps every 4.32 um over each macro. Of the 131.9 mW, 56.0 mW is the
 specification's full-rate figure (3 mW for each queue file, 4 mW for each

@@ -219,11 +219,102 @@ that decided something is linked from its row.
      - 59,154
      - 214.8 x 119.6
      - `signoff_s4_s6 <signoff_s4_s6.rst>`_
+   * - R9
+     - 822dc69
+     - final
+     - +53.3
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 58,564
+     - 214.8 x 119.6
+     - `hold_placement <hold_placement.rst>`_
+   * - A
+     - 822dc69, one hold pass
+     - final
+     - +73.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 58,378
+     - 214.8 x 119.6
+     - `hold_placement <hold_placement.rst>`_
+   * - B
+     - 822dc69, no spares
+     - final
+     - +76.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 58,641
+     - 214.8 x 119.6
+     - `hold_placement <hold_placement.rst>`_
+   * - C
+     - 822dc69, inputs padded
+     - final
+     - +35.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 58,424
+     - 214.8 x 119.6
+     - `hold_placement <hold_placement.rst>`_
+   * - R10
+     - 0432928
+     - final
+     - +127.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 58,703
+     - 214.8 x 119.6
+     - `hold_placement <hold_placement.rst>`_
+   * - S8
+     - 0432928, layout R10
+     - sign-off
+     - +143.8
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 58,703
+     - 214.8 x 119.6
+     - `signoff_s8_s10 <signoff_s8_s10.rst>`_
+   * - R11
+     - 578825b
+     - final
+     - +92.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 58,916
+     - 214.8 x 119.6
+     - `hold_placement <hold_placement.rst>`_
+   * - S9
+     - 30020e7, layout R11
+     - sign-off
+     - +117.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 58,916
+     - 214.8 x 119.6
+     - `signoff_s8_s10 <signoff_s8_s10.rst>`_
 
 Placement rows show hold before any hold repair. Cells are standard
-cells without taps and fill. Rows R3, L1 and R5 to R8 give the flow's own
-figures on extracted wires, after hold repair. Rows S2, S5 and S6 give
-sign-off's figures (setup at SS, hold at FF). Run S4 was stopped once its
-electrical check had failed, before its port audit. The global route
-trials G1 to G9 of the second bus plan are listed in the layer ranges
-record.
+cells without taps and fill, and from R9 on they include the spare and
+tie cells of the spare islands (560 in R9 and R10, 630 from R11). Rows
+R3, L1, R5 to R11 and A to C give the flow's own figures on extracted
+wires, after hold repair. Rows A to C are trials in build folders of
+their own, from the same netlist as R9. Rows S2, S5, S6 and from S8 on
+give sign-off's figures (setup at SS, hold at FF). Run S4 was stopped
+once its electrical check had failed, before its port audit. The global
+route trials G1 to G9 of the second bus plan are listed in the layer
+ranges record.
