@@ -5,12 +5,14 @@ Release 1.1
 -----------
 
 Release 1.1 is the flat hard block iarb at TRACKER_DEPTH 31, in the
-frozen outline of 216.972 x 121.770 um, built from the commit that the
-release run S10 judges. Its
+frozen outline of 216.972 x 121.770 um, built from commit c61fa46. Its
 layout R11 carries 35 islands of spare cells, and a scripted ECO stage
 can use them with metal and via changes only. It was signed off in run
-S9, which gave SIGNOFF PASS, and signoff/pending is empty. The RTL is
-unchanged since release 1.0.
+S9 and released by the release run S10, ``make signoff
+SIGNOFF_ARGS=--release`` at c61fa46, which gave SIGNOFF PASS with 29
+checks, the record check included, and passed every own check in the
+same run. signoff/pending is empty. The RTL is unchanged since release
+1.0.
 
 Changes since 1.0
 ~~~~~~~~~~~~~~~~~
@@ -103,8 +105,8 @@ S9        ``make signoff SIGNOFF_ARGS=--record`` in a   PASS     58 min
           fresh clone of 30020e7, empty build folder    (one own
                                                         check
                                                         failed)
-S10       ``make signoff SIGNOFF_ARGS=--release`` in    pending  pending
-          the clone of S9, at the release commit
+S10       ``make signoff SIGNOFF_ARGS=--release`` in    PASS     53 min
+          the clone of S9, at c61fa46
 ========= ============================================= ======== =========
 
 S8 failed only its record check, since its figures differed from those

@@ -307,6 +307,17 @@ that decided something is linked from its row.
      - 58,916
      - 214.8 x 119.6
      - `signoff_s8_s10 <signoff_s8_s10.rst>`_
+   * - S10
+     - c61fa46, layout R11
+     - release sign-off
+     - +117.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 58,916
+     - 214.8 x 119.6
+     - `signoff_s8_s10 <signoff_s8_s10.rst>`_
 
 Placement rows show hold before any hold repair. Cells are standard
 cells without taps and fill, and from R9 on they include the spare and

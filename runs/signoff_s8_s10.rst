@@ -94,7 +94,26 @@ the sign-off and every own check.
 Run S10
 -------
 
-S10 is ``make signoff SIGNOFF_ARGS='--release -j 10'`` in the clone of
-S9, brought to the release commit. Its result is given in the release
-notes once it has run.
+S10 was ``make signoff SIGNOFF_ARGS='--release -j 12'`` in the clone of
+S9, brought to commit c61fa46. Make rebuilt no layout stage, since no
+stage's inputs had changed, and wrote the hand-off views again, since the
+bus plan document had. The sign-off run took 35 minutes and the whole
+make 53 minutes. Every release bar passed, the record check found the
+figures equal to those of S9 in runs/signoff.csv, and every own check
+passed, the timing model's with its bound of 11.8 ps below the block.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 301 s
+   PASS  slack        39 of 39 items passed, 309 s
+   PASS  drc          3 of 3 items passed, 812 s
+   PASS  ir           2 of 2 items passed, 849 s
+   PASS  clocks       16 of 16 items passed, 2087 s
+   PASS  constrained  19 of 19 items passed, 2087 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: power_mw=151.46 setup_slack_ns=0.11726 hold_slack_ns=0.00836
+            die_area_um2=26421 cell_area_um2=9001.2 wire_length_um=6.7589e+05
+   SIGNOFF PASS iarb: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
 
