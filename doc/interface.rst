@@ -505,7 +505,12 @@ Registers
      - read
      -
      - bit 0 core in reset, bit 1 Req credit overflow, bit 2 RwD credit
-       overflow, bits 7:3 zero
+       overflow, bit 3 IDLE, bits 7:4 zero
+   * - 3
+     - CTRL
+     - read/write
+     - 0
+     - bit 0 QUIESCE, bits 7:1 read 0 and ignore writes
    * - 4
      - FLIT_COUNT0
      - read
@@ -527,6 +532,11 @@ Registers
      - read
      - 0
      - flit count bits 31:24 from the holding register
+   * - 8
+     - REVISION
+     - read
+     - 0x01
+     - revision of the block
 
 Other addresses read 0 and ignore writes, and writes to read-only
 registers are ignored.
@@ -548,6 +558,52 @@ same lag. A write of STARVE_BOUND is used by the arbiter within 16
 ring_clk cycles after the edge that samples the frame's data byte, and
 the last value written always reaches the core, however quickly writes
 follow each other.
+
+Quiesce
+-------
+
+Power management stops new requests with QUIESCE (CTRL bit 0) and learns
+from IDLE (STATUS bit 3) when every accepted request has been sent, before
+it takes the link into a low-power state or resets the block.
+
+A write of CTRL reaches the core as a write of STARVE_BOUND does, within 16
+ring_clk cycles after the edge that samples the frame's data byte, and the
+last value written always reaches the core. The core keeps its own copy of
+QUIESCE, and the channels act on that copy one clk cycle after it changes.
+QUIESCE is in effect from the clk edge after the core's copy becomes 1 to
+the clk edge after it becomes 0.
+
+While QUIESCE is in effect, every reqN_ready is 0, except on a channel
+whose write has had its first transfer taken and not yet its second. On
+that channel reqN_ready behaves as usual until the second transfer is
+taken, so no write is left half taken. A transfer offered in the cycle in
+which the core's copy becomes 1 may still be taken. Requests already
+accepted are sent as usual, as credits and flit_ready permit, and QUIESCE
+changes no rule of order, credits or flits.
+
+IDLE is 1 in a clk cycle when the core's copy of QUIESCE is 1, every
+reqN_ready is 0 and the block holds no accepted request. That means no
+transfer in a port or skid register, no write waiting for its second
+transfer, no request in a class queue or its head buffer, no grant in the
+grant register, and nothing in the packer or the flit register (open
+headers, lines waiting for their pool read, data flits owed, a flit not
+yet sent). A tracker entry is held only by a queued or granted request, so
+the trackers are then empty too. IDLE therefore rises only after the link
+has taken the last flit of the accepted requests, which needs their
+credits and flit_ready.
+
+STATUS bit 3 returns IDLE with the lag of the overflow bits, a value that
+IDLE held within the 16 ring_clk cycles before the edge that samples the
+read frame's data byte. It reads 0 while STATUS bit 0 is 1. Because a
+write of CTRL and the status both take up to 16 ring_clk cycles to cross,
+a read of STATUS within 32 ring_clk cycles after a write of CTRL may
+return IDLE as it was before the write. Software waits 32 ring_clk cycles
+after it writes CTRL before it relies on IDLE.
+
+Once IDLE has been read as 1, no request is accepted until QUIESCE is
+cleared and the 0 reaches the core, unless a reset intervenes as described
+below. After a clear, the channels accept requests again within 16
+ring_clk cycles, and IDLE reads 0 once the clear has crossed back.
 
 Resets
 ------
@@ -579,6 +635,17 @@ edge. A transfer offered in the first cycle in which reqN_ready is 1 is
 accepted and handled like any other, and credits returned in the first
 cycle in which crd_ready is 1 are counted.
 
+A core reset clears the core's copy of QUIESCE, as it returns the bound to
+16, while the ring keeps CTRL. After rst_n rises, reqN_ready rises as
+above whatever CTRL holds, and the value of CTRL reaches the core within
+16 ring_clk cycles after rst_n rises, as STARVE_BOUND does. With QUIESCE 1
+in the ring, transfers offered between those two points are accepted. The
+release of reqN_ready after a core reset thus keeps its timing and never
+waits for the ring clock or the ring reset. A reading of IDLE from before
+a core reset says nothing about the block after it. IDLE reads 0 during
+the core reset and then until the core has QUIESCE again and the block
+is empty.
+
 Ring reset
 ~~~~~~~~~~
 
@@ -589,6 +656,12 @@ flits. It keeps its previous bound during the ring reset and uses 16
 within 16 ring_clk cycles after ring_rst_n rises. The flit count and the
 overflow bits are core state, so FLIT_COUNT0 and STATUS show them again
 after the ring reset.
+
+The ring reset returns CTRL to 0, which ends a quiesce. The core keeps
+its copy of QUIESCE during the ring reset, so the channels stay closed
+while ring_rst_n is 0, and takes QUIESCE 0 within 16 ring_clk cycles after
+ring_rst_n rises. The channels then accept requests again. IDLE is core
+state and is read again after the ring reset like the overflow bits.
 
 After ring_rst_n rises, the node waits for an idle cycle before it takes
 a frame. A frame whose command byte is sampled at the fifth ring_clk edge
@@ -602,4 +675,23 @@ Scan
 scan_en is 1 in the shift mode, in which both clocks run at 100 MHz and
 both resets are held inactive. Chains 0 to 15 are clocked by clk and
 chain 16 by ring_clk. In the RTL scan_out is tied to 0 and scan_in is
-unused. The chains are stitched after placement.
+unused. The chains are stitched after placement. The five registers that
+release 1.2 adds (CTRL, the core's copy of QUIESCE, the two registers that
+carry it and IDLE across the clock domains, and the ring's copy of IDLE)
+are not on the chains.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - Change
+   * - 1.1
+     - the block as first released, REVISION reads 0
+   * - 1.2
+     - CTRL, STATUS bit 3 and REVISION added, with the quiesce rules
+       above, by a metal-only ECO on the layout of release 1.1 that uses
+       its spare cells

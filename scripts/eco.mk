@@ -76,29 +76,38 @@ check_eco_base_bad: scripts/check_eco_base.py eco/bad_gds.py
 	done
 	@echo "check_eco_base fails each bad case"
 
-# trial change: patched copies of the sources, the bench on them, its change list on the spares
-TRIAL_DIR := $(ECO_DIR)/trial
-TRIAL_SRC := $(TRIAL_DIR)/src
-TRIAL_PATCHES := eco/trial/rtl.patch eco/trial/tb.patch eco/trial/spec.patch
-TRIAL_COPIED := design.json rtl tb doc models
+# each change: patched copies of the sources, the bench on them, its change list on the spares
+ECO_COPIED := design.json rtl tb doc models
 
-.PHONY: eco_trial_src eco_trial_bench eco_trial_changes eco_trial eco_trial_signoff
+define eco_change
+$(1)_DIR := $(ECO_DIR)/$(1)
+$(1)_SRC := $(ECO_DIR)/$(1)/src
+$(1)_PATCHES := $(2)
 
-eco_trial_src: $(TRIAL_SRC)/.patched
-$(TRIAL_SRC)/.patched: $(TRIAL_PATCHES) $(RTL_FILES) design.json $(wildcard tb/*.sv) doc/interface.rst $(wildcard models/*.v)
-	rm -rf $(TRIAL_SRC)
-	mkdir -p $(TRIAL_SRC)
-	cp -r $(TRIAL_COPIED) $(TRIAL_SRC)/
-	for patch in $(TRIAL_PATCHES); do patch -d $(TRIAL_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
+.PHONY: eco_$(1)_src eco_$(1)_bench eco_$(1)_changes
 
-eco_trial_bench: $(TRIAL_SRC)/.patched
-	$(MAKE) --no-print-directory -C $(TRIAL_SRC) -f $(CURDIR)/tools/bench.mk bench BENCH_DIR=$(abspath $(TRIAL_DIR))/bench
+eco_$(1)_src: $$($(1)_SRC)/.patched
+$$($(1)_SRC)/.patched: $$($(1)_PATCHES) eco/design_json.py $(RTL_FILES) design.json $(wildcard tb/*.sv) doc/interface.rst $(wildcard models/*.v)
+	rm -rf $$($(1)_SRC)
+	mkdir -p $$($(1)_SRC)
+	cp -r $(ECO_COPIED) $$($(1)_SRC)/
+	for patch in $$($(1)_PATCHES); do patch -d $$($(1)_SRC) -p1 --no-backup-if-mismatch < $$$$patch || exit 1; done
+	python3 eco/design_json.py --src $$($(1)_SRC) --out $$($(1)_DIR)/design.json
+	touch $$@
+
+eco_$(1)_bench: $$($(1)_SRC)/.patched
+	$$(MAKE) --no-print-directory -C $$($(1)_SRC) -f $$(CURDIR)/tools/bench.mk bench BENCH_DIR=$$(abspath $$($(1)_DIR))/bench
 
 # written once from the released DEF and committed; the ECO stage reads only the committed list
-eco_trial_changes: eco/map_spares.py eco/trial/logic.txt
-	$(eco_check_base)
-	python3 eco/map_spares.py --def $(FLOW_BUILD)/final.def --logic eco/trial/logic.txt --out eco/trial/changes.txt
+eco_$(1)_changes: eco/map_spares.py eco/$(1)/logic.txt
+	$$(eco_check_base)
+	python3 eco/map_spares.py --def $$(FLOW_BUILD)/final.def --logic eco/$(1)/logic.txt --out eco/$(1)/changes.txt
+endef
+
+# the trial's text for the interface described release 1.1 and no longer applies, so its copy keeps release 1.2's
+$(eval $(call eco_change,trial,eco/trial/rtl.patch eco/trial/tb.patch))
+$(eval $(call eco_change,quiesce,eco/quiesce/rtl.patch $(wildcard eco/quiesce/tb.patch)))
+TRIAL_DIR := $(trial_DIR)
 
 eco_trial: eco_trial_bench eco_trial_synth eco
 	$(MAKE) --no-print-directory eco_trial_equivalence check_eco_base
