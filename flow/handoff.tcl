@@ -46,4 +46,8 @@ foreach line [split [read_text $mode_sdc] \n] {
 }
 close $copy
 read_checked_sdc $model_sdc
+
+# the router's timer counts two inputs of one gate on the same net as switching together, which
+# sign-off's timer does not, so the hook has it time them one by one (5.1 ps on req2_valid)
+run_hook timing_model
 write_timing_model -library_name $model_name -cell_name iarb $handoff_dir/$model_name.lib
