@@ -16,8 +16,8 @@ check_handoff_pins_bad: $(HANDOFF_DIR)/iarb.lef $(HANDOFF_DIR)/iarb_slow.lib $(P
 # each corner's functional model in a wrapper against the routed block, both under the interface's budgets
 TIMING_CHECK = CHECK_VIEWS=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_CHECKS) CHECK_PORTS=$(HANDOFF_CHECKS)/ports.txt
 TIMING_TOLERANCE_PS = 2
-# a model below the block only costs the chip margin, here up to 1% of the period
-TIMING_PESSIMISM_PS = 11.8
+# a model below the block only costs the chip margin
+TIMING_PESSIMISM_PS = 2
 
 $(HANDOFF_CHECKS)/ports.txt: doc/interface.rst scripts/interface_table.py
 	mkdir -p $(HANDOFF_CHECKS)
