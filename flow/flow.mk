@@ -7,7 +7,9 @@ include tools/pnr.mk
 endif
 OPENROAD ?= openroad
 
-FLOW_SCRIPTS = flow/settings.tcl flow/common.tcl $(wildcard tools/hooks/*.tcl)
+# the timing model's hook acts at hand-off only, so the layout does not depend on it
+HANDOFF_HOOKS = tools/hooks/timing_model.tcl
+FLOW_SCRIPTS = flow/settings.tcl flow/common.tcl $(filter-out $(HANDOFF_HOOKS),$(wildcard tools/hooks/*.tcl))
 # the bus plan's tables and net queries set the stations, repeaters and layer ranges; the stages
 # read only the tables, so an edit of the plan's prose leaves the layout alone
 BUS_PLAN_DOC ?= doc/bus_plan.rst
@@ -138,7 +140,7 @@ handoff_session = HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOF
 sdc_names_files = grep -nE '(^|[[:space:]{"])~?/[^[:space:]]|(^|[[:space:];[])source[[:space:]]'
 
 handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/run_record.rpt \
-    flow/handoff.tcl constraints/func.sdc constraints/shift.sdc doc/bus_plan.rst scripts/handoff_manifest.py
+    flow/handoff.tcl $(HANDOFF_HOOKS) constraints/func.sdc constraints/shift.sdc doc/bus_plan.rst scripts/handoff_manifest.py
 	rm -rf $(HANDOFF_WORK) $(HANDOFF_DIR)/MANIFEST.txt $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	mkdir -p $(HANDOFF_WORK)
 	$(call handoff_session,extract,func,slow)
