@@ -30,7 +30,7 @@ def read_def(path, wanted_nets):
                 section = None
                 continue
             if section == "components":
-                match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\w+\s+)?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
                 if match:
                     places[def_name(match.group(1))] = (match.group(2), int(match.group(3)), int(match.group(4)))
             elif section == "nets":
@@ -65,12 +65,57 @@ def parse_logic(path):
     return gates, moves
 
 
+def take_per_gate(gates, moves, places, pins, islands, free, new_nets):
+    """Each gate in order on the nearest island with a free spare of its kind."""
+    centres = {}
+    for island, members in islands.items():
+        centres[island] = (sum(m[3] for m in members) / len(members), sum(m[4] for m in members) / len(members))
+    driven = {}
+    fed = {}
+    for inst, pin, net in moves:
+        fed.setdefault(net, []).append(places[inst][1:])
+    takes = []
+    distance = {}
+    for kind, terms in gates:
+        points = []
+        for pin, net in terms.items():
+            if pin in OUTPUTS:
+                points += fed.get(net, [])
+            elif pin == "CLK":
+                continue
+            elif net in driven:
+                points.append(driven[net])
+            elif net in pins:
+                points += [places[inst][1:] for inst, cell_pin in pins[net] if cell_pin in OUTPUTS and inst in places]
+        if not points:
+            sys.exit(f"map_spares: nothing placed is joined by the {kind} that drives {terms}")
+        x = sum(p[0] for p in points) / len(points)
+        y = sum(p[1] for p in points) / len(points)
+        ranked = sorted(centres, key=lambda island: abs(centres[island][0] - x) + abs(centres[island][1] - y))
+        for island in ranked:
+            found = [member for member in free[island] if member[0] == kind]
+            if found:
+                free[island].remove(found[0])
+                name = found[0][2]
+                takes.append((name, island, terms))
+                distance[name] = (abs(centres[island][0] - x) + abs(centres[island][1] - y)) / 1000.0
+                for pin, net in terms.items():
+                    if pin in OUTPUTS:
+                        driven[net] = centres[island]
+                break
+        else:
+            sys.exit(f"map_spares: no free {kind} spare")
+    return takes, distance
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="released routed DEF")
     parser.add_argument("--logic", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--reach", type=float, default=30.0, help="largest distance in um from the logic's centre")
+    parser.add_argument("--per-gate", action="store_true",
+                        help="take each gate's spare nearest the drivers of its inputs and the cells that it feeds")
     args = parser.parse_args()
 
     gates, moves = parse_logic(args.logic)
@@ -121,23 +166,31 @@ def main():
     free = {island: sorted(member[:3] for member in islands[island]) for island in order}
 
     takes = []
-    for kind, terms in gates:
-        for island in order:
-            found = [member for member in free[island] if member[0] == kind]
-            if found:
-                free[island].remove(found[0])
-                takes.append((found[0][2], island, terms))
-                break
-        else:
-            sys.exit(f"map_spares: no free {kind} spare")
-    far = [(name, distance[island]) for name, island, terms in takes if distance[island] > args.reach]
+    if args.per_gate:
+        takes, distance = take_per_gate(gates, moves, places, pins, islands, free, new_nets)
+    else:
+        for kind, terms in gates:
+            for island in order:
+                found = [member for member in free[island] if member[0] == kind]
+                if found:
+                    free[island].remove(found[0])
+                    takes.append((found[0][2], island, terms))
+                    break
+            else:
+                sys.exit(f"map_spares: no free {kind} spare")
+    far = [(name, distance[name if args.per_gate else island]) for name, island, terms in takes
+           if distance[name if args.per_gate else island] > args.reach]
     if far:
         sys.exit(f"map_spares: spares beyond {args.reach} um: {far}")
 
-    lines = [f"# written by eco/map_spares.py (make eco_trial_changes) from {args.logic} on {args.def_file}",
-             f"# centre of the logic joined: {centre_x / 1000.0:.1f} {centre_y / 1000.0:.1f} um"]
+    lines = [f"# written by eco/map_spares.py from {args.logic} on {args.def_file}"]
+    if args.per_gate:
+        lines.append("# each gate on the island nearest the drivers of its inputs and the cells that it feeds")
+    else:
+        lines.append(f"# centre of the logic joined: {centre_x / 1000.0:.1f} {centre_y / 1000.0:.1f} um")
     for name, island, terms in takes:
-        lines.append(f"take {name}  # island {island}, {distance[island]:.1f} um from the centre")
+        where = f"{distance[name]:.1f} um from its logic" if args.per_gate else f"{distance[island]:.1f} um from the centre"
+        lines.append(f"take {name}  # island {island}, {where}")
     for name, island, terms in takes:
         if id(terms) in registers:
             lines.append(f"# register {name} {registers[id(terms)]}")

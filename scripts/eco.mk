@@ -101,12 +101,18 @@ eco_$(1)_bench: $$($(1)_SRC)/.patched
 # written once from the released DEF and committed; the ECO stage reads only the committed list
 eco_$(1)_changes: eco/map_spares.py eco/$(1)/logic.txt
 	$$(eco_check_base)
-	python3 eco/map_spares.py --def $$(FLOW_BUILD)/final.def --logic eco/$(1)/logic.txt --out eco/$(1)/changes.txt
+	python3 eco/map_spares.py --def $$(FLOW_BUILD)/final.def --logic eco/$(1)/logic.txt --out eco/$(1)/changes.txt $(3)
 endef
 
 # the trial's text for the interface described release 1.1 and no longer applies, so its copy keeps release 1.2's
 $(eval $(call eco_change,trial,eco/trial/rtl.patch eco/trial/tb.patch))
-$(eval $(call eco_change,quiesce,eco/quiesce/rtl.patch $(wildcard eco/quiesce/tb.patch)))
+$(eval $(call eco_change,quiesce,eco/quiesce/rtl.patch $(wildcard eco/quiesce/tb.patch),--per-gate --reach 65))
+
+# the quiesce change's gates are written by a script that holds the meaning of each old net
+.PHONY: eco_quiesce_logic
+eco_quiesce_logic: eco/quiesce/logic.py
+	$(eco_check_base)
+	python3 eco/quiesce/logic.py --def $(FLOW_BUILD)/final.def --out eco/quiesce/logic.txt
 TRIAL_DIR := $(trial_DIR)
 
 eco_trial: eco_trial_bench eco_trial_synth eco

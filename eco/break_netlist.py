@@ -1,0 +1,33 @@
+#!/usr/bin/env python3
+"""Copy an ECO netlist with one input of one taken spare gate moved to another net of the change."""
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--changes", required=True)
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    text = open(args.changes).read()
+    inputs = re.findall(r"^connect (spare_\S+_(?:nand2|nor2)_\d+) (A|B) (\S+)$", text, re.M)
+    new_nets = re.findall(r"^net (\S+)$", text, re.M)
+    if not inputs or len(new_nets) < 2:
+        sys.exit("break_netlist: the change list has no gate input to move")
+    inst, pin, net = inputs[len(inputs) // 2]
+    other = next(name for name in new_nets if name != net)
+    netlist = open(args.netlist).read()
+    pattern = re.compile(r"(^\s*\w+\s+%s\s*\((?:[^;]*?))\.%s\(%s\)" % (re.escape(inst), pin, re.escape(net)), re.M | re.S)
+    netlist, count = pattern.subn(lambda m: f"{m.group(1)}.{pin}({other})", netlist)
+    if count != 1:
+        sys.exit(f"break_netlist: found {inst} pin {pin} on {net} {count} times")
+    with open(args.output, "w") as target:
+        target.write(netlist)
+    print(f"break_netlist: {inst}/{pin} moved from {net} to {other}")
+
+
+if __name__ == "__main__":
+    main()
