@@ -8,6 +8,7 @@ module reset_x_tb;
   localparam int IDLE_CYCLES = 400;
   localparam int DRAIN_CYCLES = 200;
   localparam logic [2:0] NODE_ID = 3'd5;
+  localparam logic [3:0] READ_ADDRESSES [4] = '{4'd0, 4'd2, 4'd3, 4'd8};
   localparam int REPORT_LIMIT = 10;
 
   logic         clk = 1'b0;
@@ -126,6 +127,7 @@ module reset_x_tb;
 
   int ring_bytes = 0;
   logic [7:0] ring_last = '0;
+  logic [7:0] ring_returned [$];
 
   always @(negedge ring_clk) begin
     if (checking) begin
@@ -135,6 +137,7 @@ module reset_x_tb;
       if (ring_out_valid === 1'b1) begin
         ring_bytes++;
         ring_last = ring_out_data;
+        if (ring_bytes % 2 == 0) ring_returned.push_back(ring_out_data);
       end
     end
   end
@@ -199,14 +202,17 @@ module reset_x_tb;
     end
     wait fork;
 
-    // a read of this node's identifier over the ring
-    @(negedge ring_clk);
-    ring_in_valid = 1'b1;
-    ring_in_data = {1'b0, NODE_ID, 4'd0};
-    @(negedge ring_clk);
-    ring_in_data = 8'd0;
-    @(negedge ring_clk);
-    ring_in_valid = 1'b0;
+    // reads of the identifier, STATUS, CTRL and REVISION over the ring
+    foreach (READ_ADDRESSES[i]) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = {1'b0, NODE_ID, READ_ADDRESSES[i]};
+      @(negedge ring_clk);
+      ring_in_data = 8'd0;
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      repeat (2) @(negedge ring_clk);
+    end
 
     repeat (DRAIN_CYCLES) @(negedge clk);
     checking = 1'b0;
@@ -223,9 +229,16 @@ module reset_x_tb;
              read_headers, write_headers, data_flits);
       failed = 1'b1;
     end
-    if (ring_bytes != 2 || ring_last !== 8'h4D) begin
-      $error("RESET X FAIL: the ring returned %0d bytes ending in %h, not the identifier", ring_bytes, ring_last);
+    if (ring_bytes != 2 * $size(READ_ADDRESSES) || ring_returned.size() == 0 || ring_returned[0] !== 8'h4D) begin
+      $error("RESET X FAIL: the ring returned %0d bytes, the first read %h, not the identifier", ring_bytes,
+             ring_returned.size() ? ring_returned[0] : 8'hxx);
       failed = 1'b1;
+    end
+    foreach (ring_returned[i]) begin
+      if ($isunknown(ring_returned[i])) begin
+        $error("RESET X FAIL: the read of register %0d returned %b", READ_ADDRESSES[i], ring_returned[i]);
+        failed = 1'b1;
+      end
     end
     if (!failed) begin
       $display("RESET X PASS");
