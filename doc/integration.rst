@@ -291,17 +291,20 @@ midway clock latency. The same budgets are then timed on the routed
 netlist with the corner's cell libraries and SPEF and the handed-off
 constraints without their driving cells. Both sides are timed without
 clock uncertainty. The model's worst setup and hold slack of each port
-group may lie at most 2 ps above the block's and at most 11.8 ps (1% of
-the period) below it, since a model that reads better than the block
-hides misses at the top, while one that reads worse only costs the chip
-margin. The first tolerance was 2 ps either way, taken from the first
-layout, where the largest difference was 0.7 ps. On layout R7 the model
-read 3.0 ps below the block in setup on the req2 inputs and 3.5 ps below
-in hold on the flit inputs, and the bound below was widened to 5 ps. On
-the released layout R11 (run S9) the model read 5.1 ps below the block
-in setup on the req2 inputs at the slow corner, so the bound below is
-now 1% of the period. The typical and fast corners read 3.6 ps and
-2.8 ps below on the same inputs. The slow corner gives:
+group may lie at most 2 ps above or below the block's. A model that
+reads better than the block hides misses at the top, and one that reads
+worse costs the chip margin. On layouts R7 and R11 the model read up to
+5.1 ps below the block (setup on the req2 inputs at the slow corner in
+run S9, 3.0 ps on R7, and 3.5 ps in hold on the flit inputs of R7), and
+the bound below was widened to 5 ps and then to 11.8 ps. The cause was
+the model writer's timer, which counts two inputs of one gate on the
+same net as switching together and adds delay for it (4.8 ps on an
+AO221 with A1 and B1 on one net, ahead of the req2 skid register's clock
+gate), while sign-off's timer does not. The router's hook
+tools/hooks/timing_model.tcl now has the writer time such inputs one by
+one, every port group of R11 then lies within 0.8 ps below and 0.1 ps
+above the block at all three corners, and the bound is back to 2 ps
+both ways. The slow corner of R11 as released gave, before the hook:
 
 ========== ========= ========= ======== ========= ========= ========
 Group      Setup,    Setup,    Diff     Hold,     Hold,     Diff

@@ -587,10 +587,12 @@ transfer in a port or skid register, no write waiting for its second
 transfer, no request in a class queue or its head buffer, no grant in the
 grant register, and nothing in the packer or the flit register (open
 headers, lines waiting for their pool read, data flits owed, a flit not
-yet sent). A tracker entry is held only by a queued or granted request, so
-the trackers are then empty too. IDLE therefore rises only after the link
-has taken the last flit of the accepted requests, which needs their
-credits and flit_ready.
+yet sent or a sent flit not yet in the flit count). A tracker entry is
+held only by a queued or granted request, so the trackers are then empty
+too. IDLE therefore rises only after the link has taken the last flit of
+the accepted requests, which needs their credits and flit_ready. Once a
+read of STATUS has returned IDLE as 1, a read of the flit count that
+follows it includes that flit.
 
 STATUS bit 3 returns IDLE with the lag of the overflow bits, a value that
 IDLE held within the 16 ring_clk cycles before the edge that samples the

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy an ECO netlist with one input of one taken spare gate moved to another net of the change."""
+"""Copy an ECO netlist with the B2 input of the first taken AOI22 or OAI22 moved to another net of the change."""
 import argparse
 import re
 import sys
@@ -13,11 +13,11 @@ def main():
     args = parser.parse_args()
 
     text = open(args.changes).read()
-    inputs = re.findall(r"^connect (spare_\S+_(?:nand2|nor2)_\d+) (A|B) (\S+)$", text, re.M)
+    inputs = re.findall(r"^connect (spare_\S+_(?:oai22|aoi22)_\d+) (B2) (\S+)$", text, re.M)
     new_nets = re.findall(r"^net (\S+)$", text, re.M)
     if not inputs or len(new_nets) < 2:
         sys.exit("break_netlist: the change list has no gate input to move")
-    inst, pin, net = inputs[len(inputs) // 2]
+    inst, pin, net = inputs[0]
     other = next(name for name in new_nets if name != net)
     netlist = open(args.netlist).read()
     pattern = re.compile(r"(^\s*\w+\s+%s\s*\((?:[^;]*?))\.%s\(%s\)" % (re.escape(inst), pin, re.escape(net)), re.M | re.S)

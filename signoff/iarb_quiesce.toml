@@ -61,10 +61,10 @@ reason = "request toggle of the status handshake and acknowledge toggle of the c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sync.cfg_hold"]
-reason = "starvation bound held from the request toggle until the acknowledge, loaded into the core only when the synchronized toggle changes"
+from = ["u_sync.cfg_hold", "eco_q_hold_n"]
+reason = "starvation bound and QUIESCE held from the request toggle until the acknowledge, loaded into the core only when the synchronized toggle changes; the ECO's held QUIESCE bit is a spare flop named by its output net"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sync.status_hold"]
-reason = "overflow bits and flit count held from the request toggle until the acknowledge, loaded into the ring copies only when the synchronized toggle changes"
+from = ["u_sync.status_hold", "eco_q_idle_hold_n"]
+reason = "overflow bits, flit count and IDLE held from the request toggle until the acknowledge, loaded into the ring copies only when the synchronized toggle changes; the ECO's held IDLE bit is a spare flop named by its output net"

@@ -56,6 +56,10 @@ take spare_i14_nor2_2  # island spare_i14, 42.9 um from its logic
 take spare_i22_nor2_0  # island spare_i22, 41.6 um from its logic
 take spare_i15_nand2_0  # island spare_i15, 27.3 um from its logic
 take spare_i22_nand2_0  # island spare_i22, 26.8 um from its logic
+take spare_i26_buf_0  # island spare_i26, 20.5 um from its logic
+take spare_i20_buf_0  # island spare_i20, 19.8 um from its logic
+take spare_i18_buf_0  # island spare_i18, 9.3 um from its logic
+take spare_i18_buf_1  # island spare_i18, 17.5 um from its logic
 take spare_i19_nand2_0  # island spare_i19, 15.5 um from its logic
 take spare_i18_nand2_0  # island spare_i18, 10.5 um from its logic
 take spare_i25_nand2_0  # island spare_i25, 12.4 um from its logic
@@ -64,29 +68,30 @@ take spare_i25_nand2_1  # island spare_i25, 17.0 um from its logic
 take spare_i26_nand2_0  # island spare_i26, 19.2 um from its logic
 take spare_i17_nand2_0  # island spare_i17, 10.6 um from its logic
 take spare_i25_nand2_2  # island spare_i25, 17.8 um from its logic
+take spare_i29_nand2_2  # island spare_i29, 1.9 um from its logic
 take spare_i20_nand2_0  # island spare_i20, 25.1 um from its logic
-take spare_i29_nand2_2  # island spare_i29, 15.4 um from its logic
 take spare_i30_nand2_2  # island spare_i30, 15.4 um from its logic
 take spare_i32_nand2_0  # island spare_i32, 25.5 um from its logic
-take spare_i19_nor2_0  # island spare_i19, 25.9 um from its logic
-take spare_i18_nor2_0  # island spare_i18, 19.0 um from its logic
-take spare_i23_nor2_0  # island spare_i23, 4.6 um from its logic
+take spare_i16_nand2_0  # island spare_i16, 14.8 um from its logic
+take spare_i19_nor2_0  # island spare_i19, 27.3 um from its logic
+take spare_i18_nor2_0  # island spare_i18, 10.2 um from its logic
+take spare_i23_nor2_0  # island spare_i23, 0.1 um from its logic
 take spare_i24_nand2_0  # island spare_i24, 11.9 um from its logic
-take spare_i11_nand2_0  # island spare_i11, 5.4 um from its logic
 take spare_i25_nor2_0  # island spare_i25, 0.0 um from its logic
 take spare_i18_nor2_1  # island spare_i18, 0.0 um from its logic
 take spare_i19_nor2_1  # island spare_i19, 12.0 um from its logic
 take spare_i24_nor2_0  # island spare_i24, 27.3 um from its logic
-take spare_i26_nor2_0  # island spare_i26, 0.2 um from its logic
 take spare_i29_nor2_1  # island spare_i29, 15.4 um from its logic
+take spare_i26_nor2_0  # island spare_i26, 0.2 um from its logic
 take spare_i24_nand2_1  # island spare_i24, 15.4 um from its logic
 take spare_i19_nand2_1  # island spare_i19, 12.0 um from its logic
-take spare_i23_nand2_0  # island spare_i23, 15.3 um from its logic
-take spare_i17_nor2_0  # island spare_i17, 15.3 um from its logic
-take spare_i18_nor2_2  # island spare_i18, 11.9 um from its logic
-take spare_i17_nand2_1  # island spare_i17, 15.4 um from its logic
-take spare_i24_nor2_1  # island spare_i24, 27.2 um from its logic
-take spare_i24_inv_0  # island spare_i24, 0.0 um from its logic
+take spare_i18_nand2_2  # island spare_i18, 15.3 um from its logic
+take spare_i23_nor2_1  # island spare_i23, 27.3 um from its logic
+take spare_i22_nand2_1  # island spare_i22, 27.4 um from its logic
+take spare_i18_nor2_2  # island spare_i18, 15.3 um from its logic
+take spare_i23_nor2_2  # island spare_i23, 0.1 um from its logic
+take spare_i24_nand2_2  # island spare_i24, 11.9 um from its logic
+take spare_i24_buf_0  # island spare_i24, 0.0 um from its logic
 # register spare_i21_flop_0 u_sync.cfg_hold[8]$_DFFE_PP_
 # register spare_i28_flop_0 u_sync.quiesce$_DFFE_PP_
 # register spare_i29_flop_0 u_sync.status_hold[34]$_DFFE_PP_
@@ -148,6 +153,10 @@ net eco_q_status_read
 net eco_q_status_idle
 net eco_q_idle_read_n
 net eco_q_data3_next
+net eco_q_queue0_stored
+net eco_q_queue1_stored
+net eco_q_queue2_stored
+net eco_q_queue3_stored
 net eco_q_idle_1
 net eco_q_idle_2
 net eco_q_idle_3
@@ -178,6 +187,7 @@ net eco_q_idle_27
 net eco_q_idle_28
 net eco_q_idle_29
 net eco_q_idle_30
+net eco_q_idle_31
 net eco_q_idle_n
 connect spare_i28_oai22_0 A1 _046070_
 connect spare_i28_oai22_0 A2 _046070_
@@ -270,7 +280,6 @@ connect spare_i28_nor2_1 A eco_q_quiesce_pick_n
 connect spare_i28_nor2_1 B _013020_
 connect spare_i28_nor2_1 Y eco_q_quiesce_next
 connect spare_i28_flop_0 D eco_q_quiesce_next
-connect spare_i28_flop_0 CLK u_sync.cfg_seen$_DFF_P_/CLK
 connect spare_i28_flop_0 QN eco_q_quiesce_n
 connect spare_i28_buf_0 A eco_q_quiesce_n
 connect spare_i28_buf_0 Y eco_q_quiesce_west_n
@@ -282,7 +291,6 @@ connect spare_i29_aoi22_0 B1 net3946
 connect spare_i29_aoi22_0 B2 eco_q_idle_hold_n
 connect spare_i29_aoi22_0 Y eco_q_idle_hold_next
 connect spare_i29_flop_0 D eco_q_idle_hold_next
-connect spare_i29_flop_0 CLK u_sync.status_hold[33]$_DFFE_PP_/CLK
 connect spare_i29_flop_0 QN eco_q_idle_hold_n
 connect spare_i28_nor2_2 A eco_q_idle_hold_n
 connect spare_i28_nor2_2 B _013011_
@@ -357,6 +365,14 @@ connect spare_i15_nand2_0 Y eco_q_idle_read_n
 connect spare_i22_nand2_0 A _018573_
 connect spare_i22_nand2_0 B eco_q_idle_read_n
 connect spare_i22_nand2_0 Y eco_q_data3_next
+connect spare_i26_buf_0 A _017891_
+connect spare_i26_buf_0 Y eco_q_queue0_stored
+connect spare_i20_buf_0 A _017524_
+connect spare_i20_buf_0 Y eco_q_queue1_stored
+connect spare_i18_buf_0 A _016381_
+connect spare_i18_buf_0 Y eco_q_queue2_stored
+connect spare_i18_buf_1 A _015876_
+connect spare_i18_buf_1 Y eco_q_queue3_stored
 connect spare_i19_nand2_0 A _012921_
 connect spare_i19_nand2_0 B _012922_
 connect spare_i19_nand2_0 Y eco_q_idle_1
@@ -381,33 +397,33 @@ connect spare_i17_nand2_0 Y eco_q_idle_7
 connect spare_i25_nand2_2 A _013050_
 connect spare_i25_nand2_2 B _000156_
 connect spare_i25_nand2_2 Y eco_q_idle_8
+connect spare_i29_nand2_2 A eco_q_ch1_empty
+connect spare_i29_nand2_2 B _013021_
+connect spare_i29_nand2_2 Y eco_q_idle_9
 connect spare_i20_nand2_0 A _013053_
 connect spare_i20_nand2_0 B _013052_
-connect spare_i20_nand2_0 Y eco_q_idle_9
-connect spare_i29_nand2_2 A eco_q_ch0_empty
-connect spare_i29_nand2_2 B eco_q_ch1_empty
-connect spare_i29_nand2_2 Y eco_q_idle_10
+connect spare_i20_nand2_0 Y eco_q_idle_10
 connect spare_i30_nand2_2 A eco_q_ch2_empty
 connect spare_i30_nand2_2 B eco_q_ch3_empty
 connect spare_i30_nand2_2 Y eco_q_idle_11
 connect spare_i32_nand2_0 A _013051_
 connect spare_i32_nand2_0 B _013028_
 connect spare_i32_nand2_0 Y eco_q_idle_12
-connect spare_i19_nor2_0 A _017891_
-connect spare_i19_nor2_0 B _017524_
-connect spare_i19_nor2_0 Y eco_q_idle_13
-connect spare_i18_nor2_0 A _015876_
+connect spare_i16_nand2_0 A eco_q_ch0_empty
+connect spare_i16_nand2_0 B _014657_
+connect spare_i16_nand2_0 Y eco_q_idle_13
+connect spare_i19_nor2_0 A eco_q_queue0_stored
+connect spare_i19_nor2_0 B eco_q_queue1_stored
+connect spare_i19_nor2_0 Y eco_q_idle_14
+connect spare_i18_nor2_0 A eco_q_queue3_stored
 connect spare_i18_nor2_0 B _018350_
-connect spare_i18_nor2_0 Y eco_q_idle_14
-connect spare_i23_nor2_0 A _016381_
+connect spare_i18_nor2_0 Y eco_q_idle_15
+connect spare_i23_nor2_0 A eco_q_queue2_stored
 connect spare_i23_nor2_0 B eco_q_quiesce_east_n
-connect spare_i23_nor2_0 Y eco_q_idle_15
-connect spare_i24_nand2_0 A eco_q_idle_14
-connect spare_i24_nand2_0 B eco_q_idle_15
-connect spare_i24_nand2_0 Y eco_q_idle_16
-connect spare_i11_nand2_0 A _014657_
-connect spare_i11_nand2_0 B eco_q_idle_13
-connect spare_i11_nand2_0 Y eco_q_idle_17
+connect spare_i23_nor2_0 Y eco_q_idle_16
+connect spare_i24_nand2_0 A eco_q_idle_15
+connect spare_i24_nand2_0 B eco_q_idle_16
+connect spare_i24_nand2_0 Y eco_q_idle_17
 connect spare_i25_nor2_0 A eco_q_idle_5
 connect spare_i25_nor2_0 B eco_q_idle_8
 connect spare_i25_nor2_0 Y eco_q_idle_18
@@ -420,35 +436,38 @@ connect spare_i19_nor2_1 Y eco_q_idle_20
 connect spare_i24_nor2_0 A eco_q_idle_3
 connect spare_i24_nor2_0 B eco_q_idle_7
 connect spare_i24_nor2_0 Y eco_q_idle_21
-connect spare_i26_nor2_0 A eco_q_idle_9
-connect spare_i26_nor2_0 B eco_q_idle_12
-connect spare_i26_nor2_0 Y eco_q_idle_22
-connect spare_i29_nor2_1 A eco_q_idle_10
+connect spare_i29_nor2_1 A eco_q_idle_9
 connect spare_i29_nor2_1 B eco_q_idle_11
-connect spare_i29_nor2_1 Y eco_q_idle_23
+connect spare_i29_nor2_1 Y eco_q_idle_22
+connect spare_i26_nor2_0 A eco_q_idle_10
+connect spare_i26_nor2_0 B eco_q_idle_12
+connect spare_i26_nor2_0 Y eco_q_idle_23
 connect spare_i24_nand2_1 A eco_q_idle_18
 connect spare_i24_nand2_1 B eco_q_idle_21
 connect spare_i24_nand2_1 Y eco_q_idle_24
 connect spare_i19_nand2_1 A eco_q_idle_20
-connect spare_i19_nand2_1 B eco_q_idle_22
+connect spare_i19_nand2_1 B eco_q_idle_23
 connect spare_i19_nand2_1 Y eco_q_idle_25
-connect spare_i23_nand2_0 A eco_q_idle_19
-connect spare_i23_nand2_0 B eco_q_idle_23
-connect spare_i23_nand2_0 Y eco_q_idle_26
-connect spare_i17_nor2_0 A eco_q_idle_16
-connect spare_i17_nor2_0 B eco_q_idle_17
-connect spare_i17_nor2_0 Y eco_q_idle_27
-connect spare_i18_nor2_2 A eco_q_idle_24
-connect spare_i18_nor2_2 B eco_q_idle_25
-connect spare_i18_nor2_2 Y eco_q_idle_28
-connect spare_i17_nand2_1 A eco_q_idle_27
-connect spare_i17_nand2_1 B eco_q_idle_28
-connect spare_i17_nand2_1 Y eco_q_idle_29
-connect spare_i24_nor2_1 A eco_q_idle_29
-connect spare_i24_nor2_1 B eco_q_idle_26
-connect spare_i24_nor2_1 Y eco_q_idle_30
-connect spare_i24_inv_0 A eco_q_idle_30
-connect spare_i24_inv_0 Y eco_q_idle_n
+connect spare_i18_nand2_2 A eco_q_idle_14
+connect spare_i18_nand2_2 B eco_q_idle_19
+connect spare_i18_nand2_2 Y eco_q_idle_26
+connect spare_i23_nor2_1 A eco_q_idle_17
+connect spare_i23_nor2_1 B eco_q_idle_13
+connect spare_i23_nor2_1 Y eco_q_idle_27
+connect spare_i22_nand2_1 A eco_q_idle_22
+connect spare_i22_nand2_1 B eco_q_idle_27
+connect spare_i22_nand2_1 Y eco_q_idle_28
+connect spare_i18_nor2_2 A eco_q_idle_25
+connect spare_i18_nor2_2 B eco_q_idle_26
+connect spare_i18_nor2_2 Y eco_q_idle_29
+connect spare_i23_nor2_2 A eco_q_idle_28
+connect spare_i23_nor2_2 B eco_q_idle_24
+connect spare_i23_nor2_2 Y eco_q_idle_30
+connect spare_i24_nand2_2 A eco_q_idle_29
+connect spare_i24_nand2_2 B eco_q_idle_30
+connect spare_i24_nand2_2 Y eco_q_idle_31
+connect spare_i24_buf_0 A eco_q_idle_31
+connect spare_i24_buf_0 Y eco_q_idle_n
 connect u_ing0.req_ready$_DFF_P_ D eco_q_ch0_ready_next
 connect u_ing1.req_ready$_DFF_P_ D eco_q_ch1_ready_next
 connect u_ing2.req_ready$_DFF_P_ D eco_q_ch2_ready_next

@@ -59,25 +59,26 @@ gate nor2 A=_025788_ B=eco_q_hold_differs Y=eco_q_compare_n
 gate inv A=eco_q_compare_n Y=eco_q_compare
 move _058027_ A2 eco_q_compare
 
-# configuration handshake, core side: the core's copy of QUIESCE
+# configuration handshake, core side: the core's copy of QUIESCE, on the spare's own clk leaf
 #   _027457_ _027458_  toggle changed or core reset, and its complement
 #   _013020_  core reset asserted
 gate aoi22 A1=_027457_ A2=eco_q_hold_n B1=_027458_ B2=eco_q_quiesce_n Y=eco_q_quiesce_pick
 gate inv A=eco_q_quiesce_pick Y=eco_q_quiesce_pick_n
 gate nor2 A=eco_q_quiesce_pick_n B=_013020_ Y=eco_q_quiesce_next
-gate flop D=eco_q_quiesce_next CLK=u_sync.cfg_seen$_DFF_P_/CLK QN=eco_q_quiesce_n
+gate flop D=eco_q_quiesce_next QN=eco_q_quiesce_n
 register u_sync.quiesce$_DFFE_PP_
 gate buf A=eco_q_quiesce_n Y=eco_q_quiesce_west_n
 gate buf A=eco_q_quiesce_n Y=eco_q_quiesce_east_n
 """
 
 STATUS = """
-# status handshake: IDLE joins the held value on the core side and gets a copy on the ring side
+# status handshake: IDLE joins the held value on the core side (on the spare's own clk leaf) and gets a
+# copy on the ring side
 #   _018787_ net3946  status send, and its complement
 #   _018687_ _018688_  ring copies keep their value (and no core reset), and its complement
 #   _013011_  core reset in the ring domain
 gate aoi22 A1=_018787_ A2=eco_q_idle_n B1=net3946 B2=eco_q_idle_hold_n Y=eco_q_idle_hold_next
-gate flop D=eco_q_idle_hold_next CLK=u_sync.status_hold[33]$_DFFE_PP_/CLK QN=eco_q_idle_hold_n
+gate flop D=eco_q_idle_hold_next QN=eco_q_idle_hold_n
 register u_sync.status_hold[34]$_DFFE_PP_
 gate nor2 A=eco_q_idle_hold_n B=_013011_ Y=eco_q_idle_take
 gate inv A=eco_q_idle_take Y=eco_q_idle_take_n
@@ -103,6 +104,7 @@ QUEUES = [
 ]
 PACKER = [
     ("_013028_", "empty", "flit register empty"),
+    ("_013021_", "empty", "the last flit sent is counted"),
     ("_014657_", "empty", "no line waits for its pool read"),
     ("_013043_", "empty", "no pool read in flight"),
     ("_018343_", "empty", "data buffer empty"),
@@ -138,8 +140,11 @@ def idle_tree(positions):
     lines = ["", "# IDLE: QUIESCE in the core and every term empty; a class queue is empty when it stores nothing,",
              "# its head buffer is empty and no read is in flight",
              "#   per queue: entries stored, then the complements of both buffered bits and of inflight"]
+    lines.append("#   the stored-count compare of each queue is a weak gate with loads of its own, so it is buffered")
     for queue, (stored, buffered0_n, buffered1_n, inflight_n) in enumerate(QUEUES):
-        terms += [(stored, "held"), (buffered0_n, "empty"), (buffered1_n, "empty"), (inflight_n, "empty")]
+        lines.append(f"gate buf A={stored} Y=eco_q_queue{queue}_stored")
+        positions[f"eco_q_queue{queue}_stored"] = positions[stored]
+        terms += [(f"eco_q_queue{queue}_stored", "held"), (buffered0_n, "empty"), (buffered1_n, "empty"), (inflight_n, "empty")]
     for net, kind, meaning in PACKER:
         lines.append(f"#   {net}  {meaning}")
         terms.append((net, kind))

@@ -40,23 +40,24 @@ gate nor2 A=_025788_ B=eco_q_hold_differs Y=eco_q_compare_n
 gate inv A=eco_q_compare_n Y=eco_q_compare
 move _058027_ A2 eco_q_compare
 
-# configuration handshake, core side: the core's copy of QUIESCE
+# configuration handshake, core side: the core's copy of QUIESCE, on the spare's own clk leaf
 #   _027457_ _027458_  toggle changed or core reset, and its complement
 #   _013020_  core reset asserted
 gate aoi22 A1=_027457_ A2=eco_q_hold_n B1=_027458_ B2=eco_q_quiesce_n Y=eco_q_quiesce_pick
 gate inv A=eco_q_quiesce_pick Y=eco_q_quiesce_pick_n
 gate nor2 A=eco_q_quiesce_pick_n B=_013020_ Y=eco_q_quiesce_next
-gate flop D=eco_q_quiesce_next CLK=u_sync.cfg_seen$_DFF_P_/CLK QN=eco_q_quiesce_n
+gate flop D=eco_q_quiesce_next QN=eco_q_quiesce_n
 register u_sync.quiesce$_DFFE_PP_
 gate buf A=eco_q_quiesce_n Y=eco_q_quiesce_west_n
 gate buf A=eco_q_quiesce_n Y=eco_q_quiesce_east_n
 
-# status handshake: IDLE joins the held value on the core side and gets a copy on the ring side
+# status handshake: IDLE joins the held value on the core side (on the spare's own clk leaf) and gets a
+# copy on the ring side
 #   _018787_ net3946  status send, and its complement
 #   _018687_ _018688_  ring copies keep their value (and no core reset), and its complement
 #   _013011_  core reset in the ring domain
 gate aoi22 A1=_018787_ A2=eco_q_idle_n B1=net3946 B2=eco_q_idle_hold_n Y=eco_q_idle_hold_next
-gate flop D=eco_q_idle_hold_next CLK=u_sync.status_hold[33]$_DFFE_PP_/CLK QN=eco_q_idle_hold_n
+gate flop D=eco_q_idle_hold_next QN=eco_q_idle_hold_n
 register u_sync.status_hold[34]$_DFFE_PP_
 gate nor2 A=eco_q_idle_hold_n B=_013011_ Y=eco_q_idle_take
 gate inv A=eco_q_idle_take Y=eco_q_idle_take_n
@@ -101,7 +102,13 @@ move u_ring.out_data[3]$_DFF_P_ D eco_q_data3_next
 # IDLE: QUIESCE in the core and every term empty; a class queue is empty when it stores nothing,
 # its head buffer is empty and no read is in flight
 #   per queue: entries stored, then the complements of both buffered bits and of inflight
+#   the stored-count compare of each queue is a weak gate with loads of its own, so it is buffered
+gate buf A=_017891_ Y=eco_q_queue0_stored
+gate buf A=_017524_ Y=eco_q_queue1_stored
+gate buf A=_016381_ Y=eco_q_queue2_stored
+gate buf A=_015876_ Y=eco_q_queue3_stored
 #   _013028_  flit register empty
+#   _013021_  the last flit sent is counted
 #   _014657_  no line waits for its pool read
 #   _013043_  no pool read in flight
 #   _018343_  data buffer empty
@@ -119,26 +126,27 @@ gate nand2 A=_007258_ B=_013022_ Y=eco_q_idle_5
 gate nand2 A=_012919_ B=_012920_ Y=eco_q_idle_6
 gate nand2 A=_013043_ B=_018343_ Y=eco_q_idle_7
 gate nand2 A=_013050_ B=_000156_ Y=eco_q_idle_8
-gate nand2 A=_013053_ B=_013052_ Y=eco_q_idle_9
-gate nand2 A=eco_q_ch0_empty B=eco_q_ch1_empty Y=eco_q_idle_10
+gate nand2 A=eco_q_ch1_empty B=_013021_ Y=eco_q_idle_9
+gate nand2 A=_013053_ B=_013052_ Y=eco_q_idle_10
 gate nand2 A=eco_q_ch2_empty B=eco_q_ch3_empty Y=eco_q_idle_11
 gate nand2 A=_013051_ B=_013028_ Y=eco_q_idle_12
-gate nor2 A=_017891_ B=_017524_ Y=eco_q_idle_13
-gate nor2 A=_015876_ B=_018350_ Y=eco_q_idle_14
-gate nor2 A=_016381_ B=eco_q_quiesce_east_n Y=eco_q_idle_15
-gate nand2 A=eco_q_idle_14 B=eco_q_idle_15 Y=eco_q_idle_16
-gate nand2 A=_014657_ B=eco_q_idle_13 Y=eco_q_idle_17
+gate nand2 A=eco_q_ch0_empty B=_014657_ Y=eco_q_idle_13
+gate nor2 A=eco_q_queue0_stored B=eco_q_queue1_stored Y=eco_q_idle_14
+gate nor2 A=eco_q_queue3_stored B=_018350_ Y=eco_q_idle_15
+gate nor2 A=eco_q_queue2_stored B=eco_q_quiesce_east_n Y=eco_q_idle_16
+gate nand2 A=eco_q_idle_15 B=eco_q_idle_16 Y=eco_q_idle_17
 gate nor2 A=eco_q_idle_5 B=eco_q_idle_8 Y=eco_q_idle_18
 gate nor2 A=eco_q_idle_2 B=eco_q_idle_4 Y=eco_q_idle_19
 gate nor2 A=eco_q_idle_1 B=eco_q_idle_6 Y=eco_q_idle_20
 gate nor2 A=eco_q_idle_3 B=eco_q_idle_7 Y=eco_q_idle_21
-gate nor2 A=eco_q_idle_9 B=eco_q_idle_12 Y=eco_q_idle_22
-gate nor2 A=eco_q_idle_10 B=eco_q_idle_11 Y=eco_q_idle_23
+gate nor2 A=eco_q_idle_9 B=eco_q_idle_11 Y=eco_q_idle_22
+gate nor2 A=eco_q_idle_10 B=eco_q_idle_12 Y=eco_q_idle_23
 gate nand2 A=eco_q_idle_18 B=eco_q_idle_21 Y=eco_q_idle_24
-gate nand2 A=eco_q_idle_20 B=eco_q_idle_22 Y=eco_q_idle_25
-gate nand2 A=eco_q_idle_19 B=eco_q_idle_23 Y=eco_q_idle_26
-gate nor2 A=eco_q_idle_16 B=eco_q_idle_17 Y=eco_q_idle_27
-gate nor2 A=eco_q_idle_24 B=eco_q_idle_25 Y=eco_q_idle_28
-gate nand2 A=eco_q_idle_27 B=eco_q_idle_28 Y=eco_q_idle_29
-gate nor2 A=eco_q_idle_29 B=eco_q_idle_26 Y=eco_q_idle_30
-gate inv A=eco_q_idle_30 Y=eco_q_idle_n
+gate nand2 A=eco_q_idle_20 B=eco_q_idle_23 Y=eco_q_idle_25
+gate nand2 A=eco_q_idle_14 B=eco_q_idle_19 Y=eco_q_idle_26
+gate nor2 A=eco_q_idle_17 B=eco_q_idle_13 Y=eco_q_idle_27
+gate nand2 A=eco_q_idle_22 B=eco_q_idle_27 Y=eco_q_idle_28
+gate nor2 A=eco_q_idle_25 B=eco_q_idle_26 Y=eco_q_idle_29
+gate nor2 A=eco_q_idle_28 B=eco_q_idle_24 Y=eco_q_idle_30
+gate nand2 A=eco_q_idle_29 B=eco_q_idle_30 Y=eco_q_idle_31
+gate buf A=eco_q_idle_31 Y=eco_q_idle_n

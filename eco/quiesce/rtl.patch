@@ -271,8 +271,8 @@ diff -ru a/rtl/iarb_packer.sv b/rtl/iarb_packer.sv
  
    assign release_valid = flit_valid && flit_ready && out_data_flit;
  
-+  // nothing granted is held, waiting for its line or for the link
-+  assign empty = !flit_valid && pending_empty && !inflight && buffered == '0 && open_count == '0 && owed == '0;
++  // nothing granted is held, waiting for its line or for the link, and the last flit sent is counted
++  assign empty = !flit_valid && !sent && pending_empty && !inflight && buffered == '0 && open_count == '0 && owed == '0;
 +
  endmodule
 diff -ru a/rtl/iarb_ring.sv b/rtl/iarb_ring.sv
