@@ -9,7 +9,11 @@ the same way. Rows LR-1 to LR-5 are findings on the first routed layout
 against its bus plan, each with the run that covers it. Rows SC-1 to
 SC-5 come from a review of the spare-cell plan and the ECO stage before
 they were built, by a reviewer with no part in them, and rows RF-1 to
-RF-4 from reading release 1.0. Each testbench run is named by its plusarg.
+RF-4 from reading release 1.0. Rows RF-5 and RF-6 come from reading
+release 1.1, and rows QE-1 to QE-5 from a review of the release 1.2
+change and its mapping onto the spares, by a reviewer with no part in
+them, before the ECO was signed off. Each testbench run is named by its
+plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -465,6 +469,80 @@ RF-4 from reading release 1.0. Each testbench run is named by its plusarg.
        that the drop is pessimistic by the abstracts' share.
      - sign-off power figures, the flow's drop with the specified power
        alone
+   * - RF-5
+     - The timing model read 5.1 ps below the routed block on the req2
+       inputs' setup at the slow corner in run S9, and its bound below
+       the block was raised to 11.8 ps after the failure, with no cause.
+     - medium
+     - The model writer's timer counts two inputs of one gate on one net
+       as switching together (an AO221 with A1 and B1 on one net ahead
+       of the req2 skid register's clock gate, 4.8 ps) and sign-off's
+       timer does not. A hook has the writer time them one by one, every
+       port group of R11 then lies within 0.8 ps, and the bound is 2 ps
+       both ways again.
+     - make check_timing_model on the 1.1 and 1.2 views
+   * - RF-6
+     - The ECO trial was judged by four sign-off groups only, so an ECO
+       could be released with a check that it breaks never run.
+     - medium
+     - An ECO release is judged by the whole run of its own
+       configuration (signoff/iarb_quiesce.toml), with the project's own
+       checks on the ECO layout, from make signoff.
+     - runs S11 and S12
+   * - QE-1
+     - The ECO's held QUIESCE and IDLE bits are spare flops, named
+       spare_i21_flop_0 and spare_i29_flop_0 in the layout, so the
+       qualified crossing entries that name u_sync.cfg_hold and
+       u_sync.status_hold do not cover them and the crossing check of
+       the ECO layout fails.
+     - high
+     - The ECO's configuration names both flops by their output nets in
+       the two qualified entries.
+     - sign-off crossings on the ECO layout (first preview run, then S11)
+   * - QE-2
+     - The five new flops keep SE and SI tied low, so in shift mode
+       their next-state paths stay live while every other register
+       shifts, and the new crossings appear in shift mode.
+     - low
+     - Kept. Sign-off searches crossings in the functional mode only,
+       where they pass, and the shift mode has no functional
+       requirement on these registers. They are listed as off the
+       chains in the interface and in the ECO's mapping.
+     - sign-off crossings on the ECO layout
+   * - QE-3
+     - make signoff ran only the 1.1 configuration and the own checks on
+       build/flow, so release 1.2 could be called signed off without its
+       own level, and the four-state reset check read only ID, so an
+       unknown bit in CTRL, STATUS bit 3 or REVISION would pass.
+     - medium
+     - make signoff runs both configurations and the own checks on both
+       layouts. The four-state check reads ID, STATUS, CTRL and REVISION
+       and fails on an unknown bit.
+     - runs S11 and S12, make reset_x on the RTL and both netlists
+   * - QE-4
+     - With CTRL at 1, a core reset clears the core's copy of QUIESCE, so
+       after rst_n rises the channels take transfers until the
+       configuration's resend arrives (13 cycles and 32 transfers in the
+       reviewer's run). A power manager that resets a quiesced port
+       before a low-power state sees requests accepted after the reset.
+     - medium
+     - Kept, and stated in the interface's Core reset section. The reset
+       release of reqN_ready keeps its timing, and the core never waits
+       for the ring clock or the ring reset to open its channels, which
+       a synchronizer of CTRL loaded during the reset would need. A core
+       reset also resets the bridge's request side, so the transfers
+       taken afterwards are new traffic.
+     - test=quiesce (core reset during quiesce, transfers counted until
+       CTRL arrives)
+   * - QE-5
+     - One status snapshot could carry IDLE at 1 with the last flit not
+       yet in the flit count, since the count is taken a cycle after the
+       send.
+     - low
+     - IDLE also waits for the send register, so a count read after
+       IDLE includes the last flit.
+     - equivalence of the ECO netlist with the changed RTL; no bench
+       check reads the flit count after IDLE
 
 The budget review also found the area, pin and track counts, port
 budgets, the pool read path, the tracker row update and the six-cycle read
