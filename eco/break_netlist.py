@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy an ECO netlist with the B2 input of the first taken AOI22 or OAI22 moved to another net of the change."""
+"""Copy an ECO netlist with the B2 input of the first taken AOI22 or OAI22 moved to the net of the second."""
 import argparse
 import re
 import sys
@@ -14,11 +14,10 @@ def main():
 
     text = open(args.changes).read()
     inputs = re.findall(r"^connect (spare_\S+_(?:oai22|aoi22)_\d+) (B2) (\S+)$", text, re.M)
-    new_nets = re.findall(r"^net (\S+)$", text, re.M)
-    if not inputs or len(new_nets) < 2:
-        sys.exit("break_netlist: the change list has no gate input to move")
+    if len(inputs) < 2:
+        sys.exit("break_netlist: the change list has fewer than two select cells")
     inst, pin, net = inputs[0]
-    other = next(name for name in new_nets if name != net)
+    other = next(name for cell, cell_pin, name in inputs[1:] if name != net)
     netlist = open(args.netlist).read()
     pattern = re.compile(r"(^\s*\w+\s+%s\s*\((?:[^;]*?))\.%s\(%s\)" % (re.escape(inst), pin, re.escape(net)), re.M | re.S)
     netlist, count = pattern.subn(lambda m: f"{m.group(1)}.{pin}({other})", netlist)
