@@ -37,7 +37,7 @@ eco_$(1)_equivalence_bad: $$(ECO_DIR)/$(1)/final.v $$($(1)_SYNTH)/iarb.v eco/nam
 	    EQ_RUN_DIR=$$($(1)_DIR)/eq_bad > $$($(1)_DIR)/eq_bad.log 2>&1; then \
 	    echo "equivalence passed a netlist with a gate on the wrong net"; exit 1; fi
 	@grep -m 1 'Verdict' $$($(1)_DIR)/eq_bad.log || { tail -5 $$($(1)_DIR)/eq_bad.log; exit 1; }
-	@grep -Eq 'Verdict: (NOT EQUIVALENT|INCONCLUSIVE)' $$($(1)_DIR)/eq_bad.log || { echo "equivalence failed for another reason"; exit 1; }
+	@grep -q 'Verdict: NOT-EQUIVALENT' $$($(1)_DIR)/eq_bad.log || { echo "equivalence failed for another reason"; exit 1; }
 
 eco_$(1)_equivalence_run: private SYNTH_RTL = $$($(1)_RTL)
 eco_$(1)_equivalence_run: private EQ_HINTS = $$($(1)_SYNTH)/stages
