@@ -8,7 +8,7 @@ iarb is the CXL.mem ingress arbiter of one x8 root port, in ASAP7 at
   sizes and margins, clocks and resets, ring and crossings, memories,
   floorplan, power grid, clocking and scan.
 - `Interface <interface.html>`_: ports, transfers, order, credits, flits,
-  ring registers and resets.
+  ring registers, quiesce, resets and revisions.
 - `Bus plan <bus_plan.html>`_: route, layers, repeaters and wire share of
   every bus wider than 64 bits.
 - `Protocol models <protocol_models.html>`_: model checking of the
@@ -17,7 +17,9 @@ iarb is the CXL.mem ingress arbiter of one x8 root port, in ASAP7 at
   that cover them.
 - `Spare cells <spare_cells.html>`_: spare-cell islands, the metal-only
   ECO stage, its base-layer check and its trial.
+- `Release 1.2 ECO <eco_quiesce.html>`_: the quiesce change, its mapping
+  onto the spares of layout R11 and its review.
 - `Integration <integration.html>`_: pins, clocks and resets, supply,
   spare cells and hand-off views.
-- `Release <release.html>`_: releases 1.1 and 1.0, their changes,
+- `Release <release.html>`_: releases 1.2, 1.1 and 1.0, their changes,
   hand-off, sign-off runs and known weaknesses.
