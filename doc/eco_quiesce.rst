@@ -120,7 +120,7 @@ configuration handshake) and are observed through them.
 Nets of R11
 -----------
 
-The change joins 75 nets of R11: the next-value nets of the four ready
+The change joins 76 nets of R11: the next-value nets of the four ready
 registers and of out_data[0] and out_data[3], the complements of the
 port, skid, expected-beat and ready registers, the queues' stored-count
 compare and buffer bits, the packer's and grant register's state, the

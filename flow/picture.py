@@ -22,6 +22,7 @@ MACRO_COLOUR = "#23262b"
 FRAME_COLOUR = "#f2f2f2"
 WIRE_COLOURS = {"M4": "#009e73", "M5": "#56b4e9", "M6": "#e69f00", "M7": "#e26fd0"}
 SPARE_COLOUR = "#f0e442"
+TAKEN_COLOUR = "#d55e00"
 SPARE_MARK = 1.5
 
 # drawn from the bottom up
@@ -31,6 +32,7 @@ STYLE = [
     *WIRE_COLOURS.items(),
     ("frames", FRAME_COLOUR),
     ("spares", SPARE_COLOUR),
+    ("taken", TAKEN_COLOUR),
     ("label_background", BACKGROUND),
     ("labels", FRAME_COLOUR),
 ]
@@ -58,9 +60,17 @@ def pair_label(instance):
     return name.removesuffix(".u_macro")
 
 
-if len(sys.argv) != 3:
-    fail("usage: picture.py ROUTED.def OUT.png")
-def_file, png_file = sys.argv[1:]
+if len(sys.argv) not in (3, 4):
+    fail("usage: picture.py ROUTED.def OUT.png [ECO_CHANGES.txt]")
+def_file, png_file = sys.argv[1:3]
+
+# spares that an ECO's change list takes, drawn apart from the free ones
+taken_names = set()
+if len(sys.argv) == 4:
+    with open(sys.argv[3]) as changes:
+        taken_names = set(re.findall(r"^take\s+(\S+)", changes.read(), re.MULTILINE))
+    if not taken_names:
+        fail(f"{sys.argv[3]} takes no spare")
 
 # inputs
 if "FLOW_HOME" not in os.environ:
@@ -98,6 +108,7 @@ um = round(1 / layout.dbu)
 # placed cells and macros
 cells = db.Region()
 spares = db.Region()
+taken = db.Region()
 macros = []
 for instance in top.each_inst():
     master = instance.cell.name
@@ -105,7 +116,10 @@ for instance in top.each_inst():
         macros.append((instance.bbox(), instance.property("name")))
     elif master in standard_cells and not master.startswith(("FILLER", "TAPCELL")):
         cells.insert(instance.bbox())
-        if str(instance.property("name")).startswith("spare_"):
+        name = str(instance.property("name"))
+        if name in taken_names:
+            taken.insert(instance.bbox())
+        elif name.startswith("spare_"):
             spares.insert(instance.bbox())
 
 # long signal wires of the bus layers
@@ -152,6 +166,9 @@ for box, _ in macros:
 for name, region in wires.items():
     shapes[name].insert(region)
 shapes["spares"].insert(islands)
+shapes["taken"].insert(taken.sized(round(SPARE_MARK * um / 2)))
+if taken_names and taken.count() != len(taken_names):
+    fail(f"{taken.count()} of the {len(taken_names)} spares taken are in {def_file}")
 
 # one label per macro pair, north of the pair
 pairs = {}
@@ -170,6 +187,8 @@ y = die.bottom - 2 * size
 legend = [("placed cells", ["cells"]), ("register-file macros", ["macros", "frames"])]
 legend += [(f"{name} signal wires", [name]) for name in WIRE_COLOURS]
 legend += [("spare-cell islands", ["spares"])]
+if taken_names:
+    legend += [("spares taken by the ECO", ["taken"])]
 for string, names in legend:
     swatch = db.Box(x, y, x + round(1.5 * size), y + size)
     for name in names:
