@@ -9,11 +9,18 @@ NETSIM_CUT ?= 5:423
 NETSIM_SWAP ?= 2:300,9:300
 NETSIM_BAD_RTL ?= tests/cases/reset_x_owed_no_reset.patch
 
-NETSIM_JSON := python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
-NETSIM_RTL := $(shell $(NETSIM_JSON) '" ".join(d["files"])')
+# a patched copy of the sources, such as an ECO change's, with its own design.json
+NETSIM_SRC ?=
+NETSIM_IN_SRC = $(if $(NETSIM_SRC),$(addprefix $(NETSIM_SRC)/,$(1)),$(1))
+NETSIM_JSON := python3 -c 'import json, sys; d = json.load(open("$(call NETSIM_IN_SRC,design.json)")); print(eval(sys.argv[1]))'
+NETSIM_RTL := $(call NETSIM_IN_SRC,$(shell $(NETSIM_JSON) '" ".join(d["files"])'))
 NETSIM_MACROS := $(shell $(NETSIM_JSON) '" ".join("models/" + m + ".v" for m in d["macros"])')
 NETSIM_CELLS := $(NETSIM_DIR)/cells/cells.f
 NETSIM_STAGE = $(basename $(notdir $(NETSIM_NETLIST)))
+
+# a netlist given as it stands, such as an ECO's, is read without a rule that could remake it
+NETSIM_GIVEN ?=
+NETSIM_INPUTS = $(if $(NETSIM_GIVEN),,$(NETSIM_NETLIST) $(NETSIM_CHAIN_REPORT))
 
 # four states, zero delay, the kit's models without their timing checks
 POPPY_NETSIM = poppy sim --timescale 1ns/1ps -nospecify --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS)
@@ -46,7 +53,7 @@ echo "scan flush of $(1): $$(( ($$(date +%s%N) - start) / 1000000 )) ms, log $(2
 [ $$traced -eq 0 ] && [ $$simulated -eq 0 ] && grep -q '^SCAN FLUSH PASS' $(2)/sim.log
 endef
 
-scan_flush: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(NETSIM_CHAIN_REPORT) scripts/scan_chains.py tests/scan_flush_tb.sv
+scan_flush: $(NETSIM_CELLS) $(NETSIM_INPUTS) scripts/scan_chains.py tests/scan_flush_tb.sv
 	@$(call netsim_scan_flush,$(NETSIM_NETLIST),$(NETSIM_DIR)/scan_flush/$(NETSIM_STAGE),$(NETSIM_CHAIN_REPORT))
 
 # each broken copy must fail in simulation on exactly the chains it broke; arguments: case, break option
@@ -70,10 +77,10 @@ endef
 
 scan_flush_bad: scan_flush_bad_cut scan_flush_bad_swap
 
-scan_flush_bad_cut: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(NETSIM_CHAIN_REPORT) scripts/scan_break.py
+scan_flush_bad_cut: $(NETSIM_CELLS) $(NETSIM_INPUTS) scripts/scan_break.py
 	$(call netsim_scan_flush_fails,cut,--cut $(NETSIM_CUT))
 
-scan_flush_bad_swap: $(NETSIM_CELLS) $(NETSIM_NETLIST) $(NETSIM_CHAIN_REPORT) scripts/scan_break.py
+scan_flush_bad_swap: $(NETSIM_CELLS) $(NETSIM_INPUTS) scripts/scan_break.py
 	$(call netsim_scan_flush_fails,swap,--swap $(NETSIM_SWAP))
 
 # resets, idle and a few transfers from an unknown start; arguments: sources, run folder, name
@@ -91,7 +98,7 @@ reset_x: reset_x_rtl reset_x_netlist
 reset_x_rtl: $(NETSIM_CELLS) $(NETSIM_RTL) tests/reset_x_tb.sv
 	@$(call netsim_reset_x,$(NETSIM_RTL),$(NETSIM_DIR)/reset_x/rtl,rtl)
 
-reset_x_netlist: $(NETSIM_CELLS) $(NETSIM_NETLIST) tests/reset_x_tb.sv
+reset_x_netlist: $(NETSIM_CELLS) $(if $(NETSIM_GIVEN),,$(NETSIM_NETLIST)) tests/reset_x_tb.sv
 	@$(call netsim_reset_x,$(NETSIM_NETLIST),$(NETSIM_DIR)/reset_x/$(NETSIM_STAGE),netlist $(NETSIM_NETLIST))
 
 # a copy of the rtl with one control register left without reset must show unknown outputs
@@ -100,7 +107,7 @@ NETSIM_BAD_DIR := $(NETSIM_DIR)/reset_x_bad
 reset_x_bad: $(NETSIM_CELLS) $(NETSIM_RTL) $(NETSIM_BAD_RTL) tests/reset_x_tb.sv
 	@rm -rf $(NETSIM_BAD_DIR); mkdir -p $(NETSIM_BAD_DIR); \
 	cp --parents $(NETSIM_RTL) $(NETSIM_BAD_DIR); \
-	patch -s -d $(NETSIM_BAD_DIR) -p1 --no-backup-if-mismatch < $(NETSIM_BAD_RTL) || exit 1; \
+	patch -s -d $(NETSIM_BAD_DIR)$(if $(NETSIM_SRC),/$(NETSIM_SRC)) -p1 --no-backup-if-mismatch < $(NETSIM_BAD_RTL) || exit 1; \
 	if ( $(call netsim_reset_x,$(addprefix $(NETSIM_BAD_DIR)/,$(NETSIM_RTL)),$(NETSIM_BAD_DIR),rtl patched by $(NETSIM_BAD_RTL)) ); then \
 	  echo "the reset check passed the patched rtl"; exit 1; \
 	fi; \
