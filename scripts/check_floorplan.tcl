@@ -186,13 +186,16 @@ judge [expr {$flit_west ne "" && abs($flit_west - $queue_west) < round(20 * $dbu
 
 # no signal wire above M7
 set high_wires 0
+set decoder [odb::dbWireDecoder]
+set segment_codes [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_routing} { incr high_wires }
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$code ni $segment_codes} continue
+        if {[[$decoder getLayer] getRoutingLevel] > $top_routing} { incr high_wires }
     }
 }
 judge [expr {$high_wires == 0}] "$high_wires signal wire shapes lie above $top_signal_layer"
@@ -211,6 +214,21 @@ proc clock_root {net} {
         if {$next eq ""} { return "" }
         set net $next
     }
+}
+# a net and those that it reaches through buffers and inverters, which the routed design adds at the
+# scan ports and for hold
+proc buffered_nets {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+    }
+    return $nets
 }
 # the spare flops are tied off and must stay on no chain
 set scan_flops {}
@@ -235,18 +253,23 @@ if {$stitched} {
         set mixed 0
         while {$length <= [dict size $scan_flops]} {
             set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] ne "SI"} continue
-                set inst [$iterm getInst]
-                dict incr scan_flops [$inst getName]
-                if {[clock_root [[$inst findITerm CLK] getNet]] ne $domain} { incr mixed }
-                set next [[$inst findITerm QN] getNet]
-                incr length
+            foreach reached [buffered_nets $net] {
+                foreach iterm [$reached getITerms] {
+                    if {[[$iterm getMTerm] getName] ne "SI"} continue
+                    set inst [$iterm getInst]
+                    dict incr scan_flops [$inst getName]
+                    if {[clock_root [[$inst findITerm CLK] getNet]] ne $domain} { incr mixed }
+                    set next [[$inst findITerm QN] getNet]
+                    incr length
+                }
             }
             if {$next eq "NULL"} break
             set net $next
         }
-        set ends [lmap bterm [$net getBTerms] { $bterm getName }]
+        set ends {}
+        foreach reached [buffered_nets $net] {
+            lappend ends {*}[lmap bterm [$reached getBTerms] { $bterm getName }]
+        }
         judge [expr {"scan_out\[$chain\]" in $ends}] "chain $chain does not end at scan_out\[$chain\]"
         judge [expr {$mixed == 0}] "chain $chain holds $mixed flops that are not on $domain"
         if {$chain < 16} { lappend lengths $length }
