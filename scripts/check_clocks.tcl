@@ -3,6 +3,7 @@ source flow/settings.tcl
 set def $::env(CHECK_DEF)
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
 set report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : ""}]
+set changes [expr {[info exists ::env(CHECK_CHANGES)] ? $::env(CHECK_CHANGES) : ""}]
 
 # the kit's window around the mean arrival, 5% of the period or 30 ps, whichever is wider
 set window_share 0.05
@@ -115,6 +116,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 say "clock arrivals at the $corner corner, [expr {$routed ? "extracted" : "estimated"}] wires, in ps"
+set means {}
 foreach clock [lsort [dict keys $arrivals]] {
     set sinks [dict get $arrivals $clock]
     set period [get_property [get_clocks $clock] period]
@@ -140,6 +142,7 @@ foreach clock [lsort [dict keys $arrivals]] {
     }
     set count [llength $sinks]
     set mean [expr {$total / $count}]
+    dict set means $clock $mean
     set free_count [expr {$count - $gated_count}]
     set free_mean [expr {$free_count ? ($total - $gated_total) / $free_count : 0.0}]
     set gated_mean [expr {$gated_count ? $gated_total / $gated_count : $free_mean}]
@@ -182,6 +185,52 @@ foreach clock [lsort [dict keys $arrivals]] {
     }
 }
 judge [expr {[dict size $arrivals] == 2}] "[dict size $arrivals] clocks reach registers, 2 expected"
+
+# flops that an ECO's change list takes, each on the clock of the register whose clock net it joins
+if {$changes ne ""} {
+    set taken_flops {}
+    set joined {}
+    if {[catch {open $changes} channel]} {
+        judge 0 "cannot read the change list $changes"
+    } else {
+        foreach line [split [read $channel] \n] {
+            set words [regexp -all -inline {\S+} [regsub {#.*$} $line {}]]
+            if {[llength $words] == 2 && [lindex $words 0] eq "take" && [regexp {^spare_i\d+_flop_\d+$} [lindex $words 1]]} {
+                lappend taken_flops [lindex $words 1]
+            }
+            if {[llength $words] == 4 && [lindex $words 0] eq "connect" && [lindex $words 2] eq "CLK"} {
+                dict set joined [lindex $words 1] [lindex $words 3]
+            }
+        }
+        close $channel
+    }
+    set clock_of {}
+    dict for {clock sinks} $arrivals {
+        foreach sink $sinks {
+            lassign $sink pin arrival pin_slew cell
+            dict set clock_of [string map {\\ {}} $cell] [list $clock $arrival]
+        }
+    }
+    set per_clock {}
+    foreach flop $taken_flops {
+        if {![dict exists $clock_of $flop]} {
+            judge 0 "the taken flop $flop is on no clock"
+            continue
+        }
+        lassign [dict get $clock_of $flop] clock arrival
+        dict incr per_clock $clock
+        set word [expr {[dict exists $joined $flop] ? [dict get $joined $flop] : ""}]
+        set partner ""
+        regexp {^(.+)/CLK$} $word -> partner
+        say [format "%-8s taken flop %s at %.1f, %+.1f from the mean, clock net %s" $clock $flop $arrival \
+            [expr {$arrival - [dict get $means $clock]}] [expr {$word eq "" ? "as placed" : "of $word"}]]
+        if {$partner ne ""} {
+            set wanted [expr {[dict exists $clock_of $partner] ? [lindex [dict get $clock_of $partner] 0] : "no clock"}]
+            judge [expr {$wanted eq $clock}] "the taken flop $flop is on $clock, but $partner, whose clock net it joins, is on $wanted"
+        }
+    }
+    say "taken flops of $changes: [llength $taken_flops], [join [lmap {clock count} $per_clock { list $count on $clock }] {, }]"
+}
 
 foreach failure $failures {
     say "FAIL $failure"
