@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-Ordering is one of the main jobs of iarb, so its ordering protocol is model-checked in Murphi. The message model follows requests from a channel to the link as a series of atomic steps and checks ownership, data, order and deadlock. The pipeline model follows one channel's tracker cycle by cycle, from the port register to the grant, and checks that the conflict rows it writes are exact. Both models are small, at the sizes where requests first collide, and take the rules of the specification as they stand. The checker is rumur 2025.02.02 (Debian package ``rumur``), whose generated C is compiled with ``-O2 -mcx16`` and run on two threads.
+Ordering is one of the main jobs of iarb, so its ordering protocol is model-checked in Murphi. The message model follows requests from a channel to the link as a series of atomic steps and checks ownership, data, order and deadlock, and since release 1.2 the quiesce rules and IDLE. The pipeline model follows one channel's tracker cycle by cycle, from the port register to the grant, and checks that the conflict rows it writes are exact. Both models are small, at the sizes where requests first collide, and take the rules of the specification as they stand. The checker is rumur 2025.02.02 (Debian package ``rumur``), whose generated C is compiled with ``-O2 -mcx16`` and run on two threads. The states are left unpacked (``--pack-state off``), which takes about a tenth off the run time and fits in memory at every size. Run side by side, message_two_channels took 90 s unpacked in 254 MB and 99 s packed in 183 MB.
 
 Message model
 -------------
@@ -29,6 +29,20 @@ The model is ``protocol/message.m``. A request is a read, a fence or a write of 
      - sends the line of the oldest owed write and frees the pool line
    * - credit return
      - the link returns one credit of a kind for a header it has received
+   * - raise quiesce
+     - sets QUIESCE, in any state
+   * - raise quiesce, transfers taken
+     - sets QUIESCE and puts one or two transfers of one channel in its port and skid registers, where they are accepted
+   * - taken transfer enters
+     - moves the oldest transfer waiting at the pins on as a read, a fence or a write beat 0 would
+   * - clear quiesce
+     - clears QUIESCE, in any state
+   * - read IDLE
+     - power management reads IDLE as 1
+
+QUIESCE is the core's copy and acts at once, so a step is taken either before or after it. While it is set, the read, fence and write beat 0 rules are closed, and a channel holding a write's beat 0 still takes its beat 1. Everything already accepted goes on as usual. IDLE is the specification's condition at the model's level: QUIESCE set, no channel ready, no held write, nothing waiting at the pins, every queue empty, and no open or owed flit.
+
+The port and skid registers appear only while QUIESCE is set. They hold the transfers taken at the pins before it took effect, such as one offered in the cycle in which the core's copy becomes 1, with at most two per channel and one behind a held write, and the two registers never hold a write's beat 0 ahead of another request. Outside quiesce a transfer waiting at the pins is no different from one not yet offered, so the clear hands such transfers back to the channel, which may offer them again. This keeps the open states as they were.
 
 The arbiter follows the specification: a head is eligible when its tracker row is zero, a credit of its kind is available and the open flit has a free slot. A starved head (passed-over count at least STARVE_BOUND) with the largest count wins, otherwise the oldest stamp wins. The age hold-off holds every transfer that writes a class queue while the counter is HOLD_OFF or more ahead of the oldest queued stamp.
 
@@ -51,10 +65,18 @@ The link is the checker. It keeps the order in which each channel sent its reque
      - no passed-over count exceeds STARVE_BOUND plus the number of queues less one
    * - credits
      - credits held, credits in return and granted unsent headers add up to the link's credits of each kind
-   * - deadlock
-     - from every state, with the channels silent, every request reaches the link
+   * - half-taken write
+     - a channel holding a write's beat 0 still takes its beat 1 while QUIESCE is set
+   * - IDLE complete
+     - when IDLE is 1, no request is held, waiting at the pins, unsent or owed a data flit, and every tracker entry and pool line is free
+   * - IDLE holds
+     - once IDLE has been read, no transfer is taken and IDLE stays 1 until QUIESCE is cleared
+   * - drain to IDLE
+     - from every state with QUIESCE set, with credits returned and the link taking flits, every run reaches IDLE
 
-The deadlock check uses a drain mode that can start in any state. In drain mode the channels offer nothing new, apart from the beat 1 of a held write, and every rule moves a request or a credit forward, so each run ends. A state in which no rule can fire and requests remain is reported as a deadlock.
+The drain check replaces the drain mode of release 1.1, since QUIESCE can be raised in any state and then leaves the channels silent apart from beat 1 and the transfers waiting at the pins. Every rule but the clear then moves a request or a credit forward, so each run ends. A state with QUIESCE set, short of IDLE, in which none of these rules can fire is a deadlock. The check is written as an invariant over the guards of those rules, because the clear can always fire and the checker's own deadlock search would never see such a state. Because QUIESCE can be raised in any state with nothing waiting at the pins, this check covers the old one, that every request reaches the link from every state.
+
+Three cover properties must each be reached, or the run fails: IDLE read, a write half taken while QUIESCE is set, and two transfers waiting at the pins (in the run that has them).
 
 The model is run at three sizes. Counts are per kind and per channel where that applies.
 
@@ -72,6 +94,7 @@ The model is run at three sizes. Counts are per kind and per channel where that 
      - ids
      - stamps, hold-off
      - STARVE_BOUND
+     - taken at the pins
    * - message_two_channels
      - 2
      - 2
@@ -83,6 +106,7 @@ The model is run at three sizes. Counts are per kind and per channel where that 
      - 4
      - 8, 3
      - 1
+     - 0
    * - message_one_channel
      - 1
      - 3
@@ -94,6 +118,7 @@ The model is run at three sizes. Counts are per kind and per channel where that 
      - 5
      - 8, 3
      - 1
+     - 2
    * - message_four_queues
      - 1
      - 3
@@ -105,8 +130,9 @@ The model is run at three sizes. Counts are per kind and per channel where that 
      - 4
      - 16, 7
      - 1
+     - 0
 
-The stamps are scaled down from 4,096 and 2,040. With a hold-off of 3, the hold-off stops a run of passed-over grants before the starvation bound is reached, so the four-queue run uses 16 stamps and a hold-off of 7.
+The stamps are scaled down from 4,096 and 2,040. With a hold-off of 3, the hold-off stops a run of passed-over grants before the starvation bound is reached, so the four-queue run uses 16 stamps and a hold-off of 7. Transfers waiting at the pins are modeled only in the one-channel run, which they take from 195,107 to 508,359 states. One waiting transfer in the two-channel run gave no result within 300 s, with 7.6 million states explored and a million more still queued.
 
 Pipeline model
 --------------
@@ -164,27 +190,27 @@ Results
      - check time (s)
      - result
    * - message_two_channels
-     - 2,484,349
-     - 76
+     - 2,492,218
+     - 88
      - no error
    * - message_one_channel
-     - 194,848
-     - 9
+     - 508,359
+     - 36
      - no error
    * - message_four_queues
-     - 2,050,200
-     - 65
+     - 2,052,455
+     - 86
      - no error
    * - pipeline
      - 127,349
-     - 20
+     - 19
      - no error
    * - pipeline_release_late
      - 318,113
      - 37
      - no error
 
-Compiling the five checkers adds about 80 s, and the whole ``make model`` took 4 min 34 s on two threads. ``make model-faults`` took 3 min 52 s. Every run stays under the five-minute limit.
+Compiling the five checkers adds about 76 s, and the whole ``make model`` took 5 min 42 s on two threads. ``make model-faults`` took 6 min 10 s, most of it compiling, and its longest check was message_fault7 at 36 s. Every run stays under the five-minute limit.
 
 Choices made in the models
 --------------------------
@@ -204,18 +230,20 @@ The specification leaves these points open. The models take the reading below, a
 What the models leave out
 -------------------------
 
-- Core and ring resets, the ring, ``crd_ready`` and credit overflow.
+- Core and ring resets, the ring, ``crd_ready`` and credit overflow, and with them the quiesce rules under reset.
+- The lags of QUIESCE and IDLE: the clk cycle before the channels act on the core's copy, the crossing of CTRL and the lag of STATUS. QUIESCE acts at once and IDLE is read at once.
+- Transfers waiting at the pins in the two-channel and four-queue runs, and in more than one channel at a time.
 - The rotating priority pointer of ``u_enq`` and its bound of three transfers. Any channel with room may go first in the message model, and ``u_enq`` is an input of the pipeline model.
 - The flit output register, the pool read-out and the three-entry data buffer. The message model sends each flit in one step. A pool line stays owned until its data flit is sent, so the time of the read-out cannot change the data.
 - False hash matches in the message model, where the hash is the line. The pipeline model covers them.
 - Latency and throughput.
 - Larger sizes. Two channels with two credits of each kind gave no result within 300 s and were cut to one credit of each kind. Two writes in one header flit are covered by the one-channel run, and four queues by the four-queue run.
-- The deadlock check relies on every drain-mode rule moving a request or a credit forward, so that no run in drain mode goes on forever.
+- The drain check relies on every rule but the clear moving a request or a credit forward while QUIESCE is set, so that no run with QUIESCE set goes on forever.
 
 Counterexamples
 ---------------
 
-Each counterexample became a directed test in ``tests/cases``. The first came from an early version of the pipeline model. The others come from the fault switches that ``make model-faults`` sets, one for each rule of the specification that the checks rest on. That target passes only when every fault is caught with its own error.
+Each counterexample of release 1.1 became a directed test in ``tests/cases``. The first came from an early version of the pipeline model. The others come from the fault switches that ``make model-faults`` sets, one for each rule of the specification that the checks rest on. That target passes only when every fault is caught with its own error. The quiesce faults (message_fault8 to message_fault12) are scenarios for the release 1.2 testbench and have no directed test yet.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +282,7 @@ Each counterexample became a directed test in ``tests/cases``. The first came fr
      - protocol_age_hold_off.txt
    * - message_fault4
      - grant leaves its column set
-     - A fence behind a granted read was never ready, a deadlock.
+     - A fence behind a granted read was never ready, so the drain under QUIESCE stopped short of IDLE.
      - protocol_column_clear.txt
    * - message_fault5
      - header flit sent while a data flit is owed
@@ -268,14 +296,34 @@ Each counterexample became a directed test in ``tests/cases``. The first came fr
      - starved head chosen by lowest queue alone (design review case DR-04)
      - With STARVE_BOUND = 1 the two read queues took turns and the write head's passed-over count reached 5, past the bound of 4.
      - protocol_starvation_three_heads.txt
+   * - message_fault8
+     - QUIESCE stops beat 1 as well
+     - A write's beat 0 was taken and QUIESCE was raised, after which the channel took nothing, so the write stayed half taken.
+     - none yet
+   * - message_fault9
+     - IDLE leaves out the port and skid registers
+     - QUIESCE was raised with a read waiting at the pins, and IDLE was 1 while the read was accepted and unsent.
+     - none yet
+   * - message_fault10
+     - IDLE leaves out owed data flits
+     - A write's header flit was sent with QUIESCE set, and IDLE was 1 while its data flit was owed and its pool line held.
+     - none yet
+   * - message_fault11
+     - QUIESCE leaves beat 0 open, as the age hold-off does
+     - With the block empty, QUIESCE was raised and IDLE read, and a write's beat 0 was then taken.
+     - none yet
+   * - message_fault12
+     - QUIESCE holds transfers already taken at the pins
+     - A read taken at the pins as QUIESCE was raised never entered its queue, and with every credit returned IDLE was never reached.
+     - none yet
    * - pipeline_drain6, pipeline_release_late_drain9
      - drain limits of 6 and 9 cycles
      - A full tracker with the port and skid registers occupied needs 7 cycles to drain, or 10 with the late release.
      - none, they set the bounds
 
-No run of the models as they stand found a fault in the specification.
+No run of the models as they stand found a fault in the specification, the quiesce rules of release 1.2 included.
 
 Running the models
 ------------------
 
-``make model`` builds and runs the four checks in ``build/protocol`` and stops at the first failure. ``make model-faults`` runs the fault switches. Each checker's log, with its counterexample trace, stays beside it as ``build/protocol/NAME.log``. ``make model-setup`` installs rumur. Neither target runs in CI.
+``make model`` builds and runs the five checks in ``build/protocol`` and stops at the first failure. ``make model-faults`` runs the fault switches. Each checker runs on two threads, and a check that gives no result within 300 s fails. Each checker's log, with its counterexample trace, stays beside it as ``build/protocol/NAME.log``. The search is shared between the threads, so the state count and trace of a fault run can differ from one run to the next. ``make model-setup`` installs rumur. Neither target runs in CI.

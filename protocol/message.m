@@ -11,6 +11,7 @@ const
   STARVE_BOUND: 1;
   STAMPS: 8;
   HOLD_OFF: 3;
+  TAKEN: 0;
   FAULT: 0;
 
   REQ: 0;
@@ -97,6 +98,11 @@ type
     slot: array [0..IDS-1] of header_t;
   end;
 
+  taken_t: record
+    count: 0..2;
+    slot: array [0..1] of header_t;
+  end;
+
 var
   ingress: array [channel_t] of ingress_t;
   tracker: array [channel_t] of array [entry_t] of tracker_entry_t;
@@ -109,11 +115,14 @@ var
   stamp_channel: array [channel_t] of boolean;
   open_flit: flit_t;
   owed: flit_t;
+  quiesce: boolean;
+  taken: array [channel_t] of taken_t;
 
-  -- reference only: what the link expects and the order of each channel
+  -- reference only: what the link expects, the order of each channel and
+  -- whether power management has read IDLE since QUIESCE was raised
   link_expect: expect_t;
   order: array [channel_t] of order_t;
-  draining: boolean;
+  idle_read: boolean;
 
 function class_of(kind: kind_t): class_t;
 begin
@@ -216,9 +225,29 @@ begin
     & credit[class_of(queue[q].slot[0].header.kind)] > 0 & open_flit.count < SLOTS;
 end;
 
+-- quiesce
+
+function taking(c: channel_t): boolean;
+begin
+  if FAULT = 8 then
+    return !quiesce;
+  endif;
+  return !quiesce | ingress[c].held;
+end;
+
+function idle(): boolean;
+begin
+  return quiesce
+    & forall c: channel_t do
+        !taking(c) & !ingress[c].held & (taken[c].count = 0 | FAULT = 9)
+      endforall
+    & forall q: queue_t do queue[q].count = 0 endforall
+    & open_flit.count = 0 & (owed.count = 0 | FAULT = 10);
+end;
+
 -- request ids
 
-function free_id(c: channel_t): boolean;
+function ids_used(c: channel_t): 0..IDS;
 var n: 0..IDS;
 begin
   n := order[c].count;
@@ -229,7 +258,12 @@ begin
       endif;
     endif;
   endfor;
-  return n < IDS;
+  return n;
+end;
+
+function free_id(c: channel_t): boolean;
+begin
+  return ids_used(c) < IDS;
 end;
 
 function busy(c: channel_t; i: id_t): boolean;
@@ -252,45 +286,59 @@ end;
 
 -- ownership counts
 
-function pool_references(p: pool_t): count_t;
-var n: count_t;
+function pool_owned_once(): boolean;
+var n: array [pool_t] of count_t;
 begin
-  n := 0;
+  for p: pool_t do
+    n[p] := 0;
+  endfor;
   for c: channel_t do
-    if ingress[c].held & ingress[c].pool = p then
-      n := n + 1;
+    if ingress[c].held then
+      n[ingress[c].pool] := n[ingress[c].pool] + 1;
     endif;
   endfor;
   for q: queue_t do
     for k := 0 to QUEUE_DEPTH - 1 do
-      if k < queue[q].count & queue[q].slot[k].header.kind = WRITE & queue[q].slot[k].pool = p then
-        n := n + 1;
+      if k < queue[q].count then
+        if queue[q].slot[k].header.kind = WRITE then
+          n[queue[q].slot[k].pool] := n[queue[q].slot[k].pool] + 1;
+        endif;
       endif;
     endfor;
   endfor;
   for k := 0 to SLOTS - 1 do
-    if k < open_flit.count & open_flit.slot[k].header.kind = WRITE & open_flit.slot[k].pool = p then
-      n := n + 1;
+    if k < open_flit.count then
+      if open_flit.slot[k].header.kind = WRITE then
+        n[open_flit.slot[k].pool] := n[open_flit.slot[k].pool] + 1;
+      endif;
     endif;
-    if k < owed.count & owed.slot[k].pool = p then
-      n := n + 1;
+    if k < owed.count then
+      n[owed.slot[k].pool] := n[owed.slot[k].pool] + 1;
     endif;
   endfor;
-  return n;
+  return forall p: pool_t do n[p] = (pool[p].allocated ? 1 : 0) endforall;
 end;
 
-function entry_references(c: channel_t; e: entry_t): count_t;
-var n: count_t;
+function entry_owned_once(): boolean;
+var n: array [channel_t] of array [entry_t] of count_t;
 begin
-  n := 0;
+  for c: channel_t do
+    for e: entry_t do
+      n[c][e] := 0;
+    endfor;
+  endfor;
   for q: queue_t do
     for k := 0 to QUEUE_DEPTH - 1 do
-      if k < queue[q].count & queue[q].slot[k].header.channel = c & queue[q].slot[k].entry = e then
-        n := n + 1;
+      if k < queue[q].count then
+        alias h: queue[q].slot[k] do
+          n[h.header.channel][h.entry] := n[h.header.channel][h.entry] + 1;
+        endalias;
       endif;
     endfor;
   endfor;
-  return n;
+  return forall c: channel_t do forall e: entry_t do
+    n[c][e] = (tracker[c][e].valid ? 1 : 0)
+  endforall endforall;
 end;
 
 function open_class(class: class_t): count_t;
@@ -355,9 +403,50 @@ end;
 procedure accept(header: header_t);
 var n: 0..IDS;
 begin
+  assert !idle_read "request accepted after IDLE was read";
   n := order[header.channel].count;
   order[header.channel].slot[n] := header;
   order[header.channel].count := n + 1;
+end;
+
+procedure write_beat0(header: header_t; p: pool_t);
+begin
+  pool[p].allocated := true;
+  pool[p].half0 := tag_of(header);
+  ingress[header.channel].held := true;
+  ingress[header.channel].header := header;
+  ingress[header.channel].pool := p;
+end;
+
+-- transfers taken at the pins before QUIESCE took effect wait in the port and
+-- skid registers, and are accepted there
+
+procedure take_at_pins(c: channel_t; kind: kind_t; tc: tc_t; l: line_t);
+var header: header_t; n: 0..2;
+begin
+  header.channel := c;
+  header.id := first_free_id(c);
+  header.kind := kind;
+  header.tc := tc;
+  if kind = FENCE then
+    undefine header.line;
+  else
+    header.line := l;
+  endif;
+  accept(header);
+  n := taken[c].count;
+  taken[c].slot[n] := header;
+  taken[c].count := n + 1;
+end;
+
+function taken_ready(c: channel_t; e: entry_t; p: pool_t): boolean;
+begin
+  if taken[c].count = 0 | ingress[c].held | FAULT = 12 & quiesce then
+    return false;
+  elsif taken[c].slot[0].kind = WRITE then
+    return !pool[p].allocated;
+  endif;
+  return can_enqueue(c, e, queue_of(taken[c].slot[0]));
 end;
 
 -- link side checks
@@ -412,6 +501,8 @@ begin
     endfor;
     order[c].count := 0;
     undefine order[c].slot;
+    taken[c].count := 0;
+    undefine taken[c].slot;
     stamp_channel[c] := false;
   endfor;
   for q: queue_t do
@@ -436,14 +527,16 @@ begin
   undefine owed.slot;
   link_expect.count := 0;
   undefine link_expect.slot;
-  draining := false;
+  quiesce := false;
+  idle_read := false;
 end;
 
 -- requests from the channels
 
 ruleset c: channel_t; e: entry_t; tc: tc_t; l: line_t do
   rule "read"
-    !draining & !ingress[c].held & can_enqueue(c, e, REQ * TRAFFIC_CLASSES + tc) & free_id(c)
+    taking(c) & !ingress[c].held & taken[c].count = 0
+    & can_enqueue(c, e, REQ * TRAFFIC_CLASSES + tc) & free_id(c)
   ==>
   var header: header_t; p: pool_t;
   begin
@@ -460,7 +553,8 @@ end;
 
 ruleset c: channel_t; e: entry_t; tc: tc_t do
   rule "fence"
-    !draining & !ingress[c].held & can_enqueue(c, e, REQ * TRAFFIC_CLASSES + tc) & free_id(c)
+    taking(c) & !ingress[c].held & taken[c].count = 0
+    & can_enqueue(c, e, REQ * TRAFFIC_CLASSES + tc) & free_id(c)
   ==>
   var header: header_t; p: pool_t;
   begin
@@ -477,7 +571,8 @@ end;
 
 ruleset c: channel_t; p: pool_t; tc: tc_t; l: line_t do
   rule "write beat 0"
-    !draining & !ingress[c].held & !pool[p].allocated & free_id(c)
+    (taking(c) | FAULT = 11) & !ingress[c].held & taken[c].count = 0 & !pool[p].allocated
+    & free_id(c)
   ==>
   var header: header_t;
   begin
@@ -487,19 +582,21 @@ ruleset c: channel_t; p: pool_t; tc: tc_t; l: line_t do
     header.tc := tc;
     header.line := l;
     accept(header);
-    pool[p].allocated := true;
-    pool[p].half0 := tag_of(header);
-    ingress[c].held := true;
-    ingress[c].header := header;
-    ingress[c].pool := p;
+    write_beat0(header, p);
   end;
+end;
+
+function beat1_ready(c: channel_t; e: entry_t): boolean;
+begin
+  return ingress[c].held & taking(c) & can_enqueue(c, e, queue_of(ingress[c].header));
 end;
 
 ruleset c: channel_t; e: entry_t do
   rule "write beat 1"
-    ingress[c].held & can_enqueue(c, e, queue_of(ingress[c].header))
+    beat1_ready(c, e)
   ==>
   begin
+    assert !idle_read "write beat 1 taken after IDLE was read";
     alias p: ingress[c].pool do
       assert pool[p].allocated & pool[p].half0 = tag_of(ingress[c].header) "beat 1 found its line taken";
       pool[p].half1 := tag_of(ingress[c].header);
@@ -511,10 +608,34 @@ ruleset c: channel_t; e: entry_t do
   end;
 end;
 
+ruleset c: channel_t; e: entry_t; p: pool_t do
+  rule "taken transfer enters"
+    taken_ready(c, e, p)
+  ==>
+  var header: header_t; none: pool_t;
+  begin
+    header := taken[c].slot[0];
+    taken[c].slot[0] := taken[c].slot[1];
+    undefine taken[c].slot[1];
+    taken[c].count := taken[c].count - 1;
+    if header.kind = WRITE then
+      write_beat0(header, p);
+    else
+      undefine none;
+      enqueue(header, e, none);
+    endif;
+  end;
+end;
+
+function stamp_open(): boolean;
+begin
+  return exists q: queue_t do stamp_queue[q] endexists;
+end;
+
 -- enqueues that share a stamp model one cycle, which takes one entry per
 -- queue and one transfer per channel
 rule "stamp advance"
-  exists q: queue_t do stamp_queue[q] endexists
+  stamp_open()
 ==>
 begin
   stamp := (stamp + 1) % STAMPS;
@@ -529,8 +650,13 @@ end;
 
 -- arbiter
 
+function grant_ready(): boolean;
+begin
+  return exists q: queue_t do eligible(q) endexists;
+end;
+
 rule "grant"
-  exists q: queue_t do eligible(q) endexists
+  grant_ready()
 ==>
 var winner: queue_t; found: boolean; head: queue_entry_t; n: 0..SLOTS;
 begin
@@ -601,8 +727,13 @@ end;
 
 -- packer and link
 
+function header_flit_ready(): boolean;
+begin
+  return open_flit.count > 0 & (owed.count = 0 | FAULT = 5);
+end;
+
 rule "send header flit"
-  open_flit.count > 0 & (owed.count = 0 | FAULT = 5)
+  header_flit_ready()
 ==>
 var n: 0..SLOTS;
 begin
@@ -673,14 +804,10 @@ end;
 -- ownership
 
 invariant "pool line owned by one request"
-  forall p: pool_t do
-    pool_references(p) = (pool[p].allocated ? 1 : 0)
-  endforall;
+  pool_owned_once();
 
 invariant "tracker entry owned by one request"
-  forall c: channel_t do forall e: entry_t do
-    entry_references(c, e) = (tracker[c][e].valid ? 1 : 0)
-  endforall endforall;
+  entry_owned_once();
 
 -- age, starvation and credits
 
@@ -697,27 +824,104 @@ invariant "credits conserved"
     credit[class] + returning[class] + open_class(class) = CREDITS
   endforall;
 
--- deadlock
+-- quiesce and IDLE
 
--- in drain mode the channels offer nothing new and every rule moves a request
--- forward, so a stuck state short of empty is a deadlock
-function drained(): boolean;
+rule "raise quiesce"
+  !quiesce
+==>
+begin
+  quiesce := true;
+end;
+
+ruleset c: channel_t; kind: kind_t; tc: tc_t; l: line_t do
+  rule "raise quiesce, one transfer taken"
+    TAKEN >= 1 & !quiesce & free_id(c)
+  ==>
+  begin
+    quiesce := true;
+    take_at_pins(c, kind, tc, l);
+  end;
+end;
+
+ruleset c: channel_t; kind0: kind_t; tc0: tc_t; l0: line_t; kind1: kind_t; tc1: tc_t; l1: line_t do
+  rule "raise quiesce, two transfers taken"
+    TAKEN >= 2 & !quiesce & !ingress[c].held & kind0 != WRITE & ids_used(c) + 2 <= IDS
+  ==>
+  begin
+    quiesce := true;
+    take_at_pins(c, kind0, tc0, l0);
+    take_at_pins(c, kind1, tc1, l1);
+  end;
+end;
+
+-- transfers still waiting at the pins are the youngest of their channel, and
+-- with the channel open they are no different from transfers not yet offered.
+-- The clear hands them back to the bridge, which may offer them again, so the
+-- open states stay as they were.
+rule "clear quiesce"
+  quiesce
+==>
+begin
+  quiesce := false;
+  idle_read := false;
+  for c: channel_t do
+    for k := 0 to 1 do
+      if k < taken[c].count then
+        undefine order[c].slot[order[c].count - 1];
+        order[c].count := order[c].count - 1;
+      endif;
+    endfor;
+    taken[c].count := 0;
+    undefine taken[c].slot;
+  endfor;
+end;
+
+rule "read IDLE"
+  idle() & !idle_read
+==>
+begin
+  idle_read := true;
+end;
+
+function nothing_accepted(): boolean;
 begin
   return forall c: channel_t do !ingress[c].held & order[c].count = 0 endforall
-    & forall q: queue_t do queue[q].count = 0 endforall
-    & open_flit.count = 0 & owed.count = 0;
+    & forall c: channel_t do forall e: entry_t do !tracker[c][e].valid endforall endforall
+    & forall p: pool_t do !pool[p].allocated endforall
+    & link_expect.count = 0;
 end;
 
-rule "start draining"
-  !draining
-==>
+invariant "IDLE only when nothing accepted is left"
+  idle() -> nothing_accepted();
+
+invariant "IDLE holds until QUIESCE is cleared"
+  idle_read -> idle();
+
+invariant "no write left half taken"
+  forall c: channel_t do ingress[c].held -> taking(c) endforall;
+
+-- while QUIESCE holds, every rule but its clear moves a request or a credit
+-- forward, so a state short of IDLE in which none of them can fire is a deadlock
+function drain_step(): boolean;
 begin
-  draining := true;
+  return exists c: channel_t do exists e: entry_t do beat1_ready(c, e) endexists endexists
+    | exists c: channel_t do exists e: entry_t do exists p: pool_t do
+        taken_ready(c, e, p)
+      endexists endexists endexists
+    | stamp_open() | grant_ready() | header_flit_ready() | owed.count > 0
+    | exists class: class_t do returning[class] > 0 endexists;
 end;
 
-rule "drained"
-  draining & drained()
-==>
-begin
-  draining := false;
-end;
+invariant "quiesce drains to IDLE"
+  quiesce & !idle() -> drain_step();
+
+-- the quiesce checks must reach their cases
+
+cover "IDLE read"
+  idle_read;
+
+cover "write half taken while QUIESCE holds"
+  quiesce & exists c: channel_t do ingress[c].held endexists;
+
+cover "two transfers waiting at the pins while QUIESCE holds"
+  TAKEN < 2 | quiesce & exists c: channel_t do taken[c].count = 2 endexists;

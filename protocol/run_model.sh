@@ -22,7 +22,9 @@ for setting in $settings; do
   sed -i "s/^  $key: .*;/  $key: $value;/" "$model"
 done
 
-rumur --quiet --threads "$threads" --deadlock-detection stuck --output "$build/$name.c" "$model"
+# the states fit in memory unpacked, which is about a tenth faster
+rumur --quiet --threads "$threads" --deadlock-detection stuck --pack-state off \
+  --output "$build/$name.c" "$model"
 ${CC:-gcc} -std=c11 -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
 
 start=$(date +%s)
