@@ -243,7 +243,7 @@ What the models leave out
 Counterexamples
 ---------------
 
-Each counterexample of release 1.1 became a directed test in ``tests/cases``. The first came from an early version of the pipeline model. The others come from the fault switches that ``make model-faults`` sets, one for each rule of the specification that the checks rest on. That target passes only when every fault is caught with its own error. The quiesce faults (message_fault8 to message_fault12) are scenarios for the release 1.2 testbench and have no directed test yet.
+Each counterexample of release 1.1 became a directed test in ``tests/cases``. The first came from an early version of the pipeline model. The others come from the fault switches that ``make model-faults`` sets, one for each rule of the specification that the checks rest on. That target passes only when every fault is caught with its own error. The quiesce faults (message_fault8 to message_fault12) are covered by steps of the quiesce run of the release 1.2 testbench (``eco/quiesce/tb.patch``, ``+test=quiesce``), named by their labels.
 
 .. list-table::
    :header-rows: 1
@@ -299,27 +299,53 @@ Each counterexample of release 1.1 became a directed test in ``tests/cases``. Th
    * - message_fault8
      - QUIESCE stops beat 1 as well
      - A write's beat 0 was taken and QUIESCE was raised, after which the channel took nothing, so the write stayed half taken.
-     - none yet
+     - ``quiesce``: "quiesce between the transfers of a write", where each channel's beat 1, offered 0 to 80 cycles after QUIESCE took effect, must be taken within 200 cycles
    * - message_fault9
      - IDLE leaves out the port and skid registers
      - QUIESCE was raised with a read waiting at the pins, and IDLE was 1 while the read was accepted and unsent.
-     - none yet
+     - ``quiesce``: "beat 1 under quiesce", where STATUS is read back to back while a beat 1 passes the port register of an otherwise empty block, and IDLE must read 0 (see below)
    * - message_fault10
      - IDLE leaves out owed data flits
      - A write's header flit was sent with QUIESCE set, and IDLE was 1 while its data flit was owed and its pool line held.
-     - none yet
+     - ``quiesce``: "IDLE with only a data flit owed", where the link holds the data flit of a lone write and IDLE must read 0
    * - message_fault11
      - QUIESCE leaves beat 0 open, as the age hold-off does
      - With the block empty, QUIESCE was raised and IDLE read, and a write's beat 0 was then taken.
-     - none yet
+     - ``quiesce``: "ring reset during quiesce", the 40 cycles of traffic, half of it writes, offered after IDLE was read as 1 with the block empty, in which every reqN_ready must be 0 at every edge
    * - message_fault12
      - QUIESCE holds transfers already taken at the pins
      - A read taken at the pins as QUIESCE was raised never entered its queue, and with every credit returned IDLE was never reached.
-     - none yet
+     - ``quiesce``: "quiesce in traffic", rounds 0 and 1, where every accepted request must be sent within 3000 cycles of QUIESCE taking effect and IDLE must then read 1, and "read taken as QUIESCE takes effect", where the read must be sent once it has a credit
    * - pipeline_drain6, pipeline_release_late_drain9
      - drain limits of 6 and 9 cycles
      - A full tracker with the port and skid registers occupied needs 7 cycles to drain, or 10 with the late release.
      - none, they set the bounds
+
+Each of these steps fails on a copy of the release 1.2 RTL with the fault put in, and passes on the RTL as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - fault in the RTL copy
+     - failures of the quiesce run
+   * - message_fault8
+     - ``reqN_ready`` held to 0 by QUIESCE on a half-taken write
+     - beat 1 not taken within 200 cycles on any of the four channels, and in none of the 128 beat 1 trials
+   * - message_fault9
+     - port and skid registers left out of the channel's empty term
+     - 19 STATUS reads with IDLE 1 in the beat 1 trials
+   * - message_fault10
+     - IDLE blind to the packer's data side (lines to read, data buffer, owed count, data flit in the flit register)
+     - IDLE read as 1 in all 12 STATUS reads made with the data flit held, three on each channel
+   * - message_fault11
+     - channels left open under QUIESCE, which holds reads, fences and beat 1 at the enqueue stage as the age hold-off does, and the ready register not counted in the empty term while QUIESCE is set
+     - ``reqN_ready`` 1 under QUIESCE in most steps, 10 times after IDLE was read in the ring reset step
+   * - message_fault12
+     - port register not emptied under QUIESCE unless it holds a beat 1
+     - requests still open 3000 cycles after QUIESCE took effect in both traffic rounds, and 51 reads of the edge step not sent within 100 cycles of their credit
+
+The read of message_fault9, taken in the clk cycle in which the core's copy of QUIESCE becomes 1, is what "read taken as QUIESCE takes effect" offers. The step aims at that cycle from the fall of ``reqN_ready`` in the trial before, takes the read there in 36 of its 64 trials, and fails if fewer than a quarter do. On the RTL fault the read leaves IDLE 1 for one clk cycle, but no STATUS read shows it, as the cycle and the status crossing's sampling edge are both fixed relative to the ``ring_clk`` edges and never coincide (no STATUS read showed it for any of the 300 reads taken at that edge in a run of 512 trials). The beat 1 trials time their transfer from the clk side and find the fault.
 
 No run of the models as they stand found a fault in the specification, the quiesce rules of release 1.2 included.
 

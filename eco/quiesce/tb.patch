@@ -377,7 +377,7 @@ diff -ru a/tb/iarb_tb.sv b/tb/iarb_tb.sv
  
      odd_frames();
  
-@@ -3129,6 +3250,702 @@
+@@ -3129,6 +3250,836 @@
      rotation_check(16);
    endtask
  
@@ -1060,6 +1060,138 @@ diff -ru a/tb/iarb_tb.sv b/tb/iarb_tb.sv
 +    $display("RESULT quiesce: %s, %0d writes with STATUS read around beat 1", label, trials);
 +  endtask
 +
++  // A read offered in the clk cycle in which the core's copy of QUIESCE becomes 1 is taken, and sits in
++  // the port register while the block holds nothing else. Without a Req credit it then stays open, so
++  // IDLE must read 0 in the STATUS reads queued behind the CTRL write. The cycle is aimed at from the
++  // fall of reqN_ready in the trial before, since the crossing's lag is known only to 16 ring cycles.
++  task automatic quiesce_edge_trials(int trials);
++    string label;
++    realtime written;
++    int lag;
++    int hits;
++    int early;
++    int late;
++    label = "read taken as QUIESCE takes effect";
++    link_mode = LINK_ALWAYS;
++    credit_mode_req = CREDIT_PLENTY;
++    credit_mode_rwd = CREDIT_PLENTY;
++    drain(2000, label);
++    spend_req_credits();
++    credit_mode_req = CREDIT_MANUAL;
++    manual_req.delete();
++    stall_expected = 1'b1;
++    lag = 8;
++    hits = 0;
++    early = 0;
++    late = 0;
++    for (int trial = 0; trial < trials; trial++) begin
++      int channel;
++      int unsigned id;
++      int unsigned seen;
++      longint start;
++      longint fall;
++      bit offered;
++      channel = trial % 4;
++      quick_quiesce(1'b0);
++      settle_quiesce();
++      if (!model.idle() || req_ready !== 4'b1111)
++        fail($sformatf("%s, trial %0d: block not empty and open before the CTRL write", label, trial));
++
++      seen = ctrl_writes_seen;
++      ring_frame(command_byte(1'b1, node, REG_CTRL), {7'(random32()), 1'b1});
++      for (int i = 0; i < 8; i++)
++        ring_frame(command_byte(1'b0, node, REG_STATUS), 8'(random32()));
++      while (ctrl_writes_seen == seen)
++        @(posedge ring_clk);
++      start = cycle;
++
++      // the read is offered after the edge before the one at which ready fell last time
++      offered = 1'b0;
++      fall = -1;
++      for (int waited = 0; waited < 200 && (fall < 0 || !offered); waited++) begin
++        @(posedge clk);
++        if (!offered && cycle >= start + lag - 1) begin
++          id = send_request(channel, 1'b0, below(2), 1'b0, fresh_line(channel), 0, 0);
++          offered = 1'b1;
++        end
++        @(negedge clk);
++        if (fall < 0 && req_ready === 4'b0000)
++          fall = cycle;
++      end
++      if (fall < 0 || !offered) begin
++        fail($sformatf("%s, trial %0d: ready did not fall in 200 cycles after the CTRL write", label, trial));
++        break;
++      end
++      lag = int'(fall - start);
++
++      while (ring_queue.size() != 0)
++        @(posedge ring_clk);
++      wait_ring(3);
++      if (model.requests.exists(id)) begin
++        if (model.requests[id].accept_cycle == fall)
++          hits++;
++        else
++          early++;
++        if (model.requests[id].sent)
++          fail($sformatf("%s, trial %0d: read %0d sent without a Req credit", label, trial, id));
++      end else begin
++        late++;
++        quick_quiesce(1'b0);
++        wait_accepted(id, 200, label);
++      end
++      manual_req.push_back(1);
++      wait_sent(id, 100, label);
++    end
++    stall_expected = 1'b0;
++    credit_mode_req = CREDIT_PLENTY;
++    set_quiesce(1'b0, written);
++    settle_quiesce();
++    if (hits < trials / 4)
++      fail($sformatf("%s: only %0d of %0d reads taken at the edge at which ready fell", label, hits, trials));
++    $display("RESULT quiesce: %s, %0d of %0d reads taken at the edge, %0d before it, %0d after",
++             label, hits, trials, early, late);
++  endtask
++
++  // A write's header flit is taken and the link holds off its data flit, which is then the only thing
++  // in the block that keeps IDLE at 0.
++  task automatic quiesce_data_owed();
++    string label;
++    realtime written;
++    label = "IDLE with only a data flit owed";
++    link_mode = LINK_ALWAYS;
++    credit_mode_req = CREDIT_PLENTY;
++    credit_mode_rwd = CREDIT_PLENTY;
++    drain(2000, label);
++    stall_expected = 1'b1;
++    for (int channel = 0; channel < 4; channel++) begin
++      int unsigned id;
++      int waited;
++      link_mode = LINK_STALL;
++      id = send_request(channel, 1'b1, below(2), 1'b0, fresh_line(channel), 0, 0);
++      wait_accepted(id, 100, label);
++      set_quiesce(1'b1, written);
++      settle_quiesce();
++      link_mode = LINK_ALWAYS;
++      waited = 0;
++      while (model.owed_data.size() == 0 && waited < 100) begin
++        @(posedge clk);
++        waited++;
++      end
++      link_mode = LINK_STALL;
++      wait_cycles(4);
++      if (model.owed_data.size() != 1 || model.open_count() != 0)
++        fail($sformatf("%s: %0d data flits owed and %0d requests open, expected the data flit of write %0d alone",
++                       label, model.owed_data.size(), model.open_count(), id));
++      expect_busy($sformatf("%s, channel %0d", label, channel), 3);
++      link_mode = LINK_ALWAYS;
++      await_idle(label, 20);
++      set_quiesce(1'b0, written);
++      settle_quiesce();
++    end
++    stall_expected = 1'b0;
++    $display("RESULT quiesce: %s, IDLE read 0 with the data flit held and 1 after it, on every channel", label);
++  endtask
++
 +  task automatic test_quiesce();
 +    link_mode = LINK_ALWAYS;
 +    credit_mode_req = CREDIT_PLENTY;
@@ -1070,7 +1202,9 @@ diff -ru a/tb/iarb_tb.sv b/tb/iarb_tb.sv
 +      quiesce_mid_traffic(round);
 +    quiesce_mid_write();
 +    quiesce_beat_trials(128);
++    quiesce_edge_trials(64);
 +    quiesce_held_idle();
++    quiesce_data_owed();
 +    quiesce_clear_early();
 +    quiesce_rapid_writes();
 +    quiesce_core_reset();
@@ -1080,7 +1214,7 @@ diff -ru a/tb/iarb_tb.sv b/tb/iarb_tb.sv
    // watchdog
    initial begin : watchdog
      wait (started);
-@@ -3198,6 +4015,7 @@
+@@ -3198,6 +4149,7 @@
        "core_reset": test_core_reset();
        "ring": test_ring();
        "fairness": test_fairness();
