@@ -19,6 +19,7 @@ $(eval $(call content_stamp,sdc,constraints/func.sdc constraints/shift.sdc))
 
 include tools/synth.mk
 include tools/pnr.mk
+include scripts/eco_checks.mk
 include flow/flow.mk
 include tools/bench.mk
 include protocol/model.mk
@@ -60,28 +61,39 @@ check_slvt_place: $(FLOW_BUILD)/7_repeaters.odb
 	python3 scripts/slvt_share.py $(FLOW_BUILD)/7_repeaters.def
 
 # SLVT share of the routed design
-check_slvt_final: $(FLOW_BUILD)/final.odb
-	python3 scripts/slvt_share.py $(FLOW_BUILD)/final.def
+check_slvt_final: $(call flow_output,$(FLOW_BUILD)/final.odb)
+	$(call eco_given,final.def)
+	python3 scripts/slvt_share.py $(CHECK_LAYOUT)/final.def
 
-# the project's own checks on the routed design, each with its failing case
-netsim-final: $(FLOW_BUILD)/final.v
-	$(MAKE) netsim NETSIM_NETLIST=$(FLOW_BUILD)/final.v
+# the project's own checks on the routed design, each with its failing case; an ECO's netlist keeps the
+# released chains, and its rtl is the change's patched copy of the sources
+ECO_NETSIM = NETSIM_GIVEN=1 NETSIM_CHAIN_REPORT=$(FLOW_BUILD)/reports/6_scan_chains.rpt NETSIM_DIR=$(ECO_CHECKS_DIR)/netsim \
+    NETSIM_SRC=build/eco/$(CHECK_ECO)/src
+netsim-final: $(call flow_output,$(FLOW_BUILD)/final.v)
+	$(call eco_given,final.v src/design.json)
+	$(MAKE) netsim NETSIM_NETLIST=$(CHECK_LAYOUT)/final.v$(if $(CHECK_ECO), $(ECO_NETSIM))
 
 own-checks: netsim-final check_clocks check_clocks_bad check_bus_plan_routed check_bus_plan_bad \
 	check_utilization check_utilization_bad check_slvt_final check_slvt_share_bad check_floorplan check_floorplan_bad handoff_checks \
 	check_spares check_spares_bad
 
-# every level from the sources to GDS and the hand-off views, then sign-off and
-# every own check, each run to its end so that one failure hides no other;
-# SIGNOFF_ARGS passes --record or --release to the sign-off run
+# every level from the sources to GDS and the hand-off views, then sign-off and every own check of
+# release 1.1, then the quiesce ECO on its layout with its own sign-off, own checks and hand-off views,
+# each run to its end so that one failure hides no other; SIGNOFF_ARGS passes --record or --release to
+# the sign-off of release 1.1 and ECO_SIGNOFF_ARGS to that of the ECO
+ECO_RELEASE := quiesce
 signoff: handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) eco_$(ECO_RELEASE)_src eco_$(ECO_RELEASE)_synth eco ECO_NAME=$(ECO_RELEASE) || status=1; \
+	signoff run signoff/iarb_$(ECO_RELEASE).toml $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco_$(ECO_RELEASE)_equivalence eco_$(ECO_RELEASE)_equivalence_bad ECO_NAME=$(ECO_RELEASE) || status=1; \
+	$(MAKE) eco_checks ECO_NAME=$(ECO_RELEASE) || status=1; \
 	exit $$status
 
 # the small picture of the routed layout that the README shows
 # the routed DEF is read as it stands and is no prerequisite, so that drawing never reruns the layout
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 readme_picture: flow/picture.py
-	$(PICTURE_PYTHON) flow/picture.py $(FLOW_BUILD)/final.def runs/layout.png
+	$(PICTURE_PYTHON) flow/picture.py build/eco/$(ECO_RELEASE)/final.def runs/layout.png eco/$(ECO_RELEASE)/changes.txt

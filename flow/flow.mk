@@ -113,34 +113,45 @@ $(FLOW_BUILD)/final.gds: scripts/merge_gds.py $(FLOW_BUILD)/final.def
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
 	    --gds $(CELL_GDS) --empty 'fakeregfile_.*' --out $@
 
-# skew and insertion delay at the port registers, at each corner
+# skew and insertion delay at the port registers, at each corner; on an ECO layout also the clock of
+# each flop that the change list takes
 CHECK_CORNERS = slow typical fast
-check_clocks: $(FLOW_BUILD)/final.def scripts/check_clocks.tcl
+CLOCK_REPORTS = $(if $(CHECK_ECO),$(ECO_CHECKS_DIR)/clocks,$(FLOW_BUILD)/reports)
+CLOCK_LOGS = $(if $(CHECK_ECO),$(ECO_CHECKS_DIR)/clocks,$(FLOW_LOGS))
+check_clocks: $(call flow_output,$(FLOW_BUILD)/final.def) scripts/check_clocks.tcl
+	$(call eco_given,final.def reports/eco_spares.rpt)
+	$(eco_same_list)
+	$(if $(CHECK_ECO),@mkdir -p $(CLOCK_REPORTS))
 	for corner in $(CHECK_CORNERS); do \
-	    CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_CORNER=$$corner CHECK_REPORT=$(FLOW_BUILD)/reports/check_clocks_$$corner.rpt \
-	        $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/check_clocks_$$corner.log scripts/check_clocks.tcl || exit 1; \
+	    $(if $(CHECK_ECO),CHECK_CHANGES=$(CHECK_CHANGES) )CHECK_DEF=$(CHECK_LAYOUT)/final.def CHECK_CORNER=$$corner CHECK_REPORT=$(CLOCK_REPORTS)/check_clocks_$$corner.rpt \
+	        $(OPENROAD) -exit -no_splash -log $(CLOCK_LOGS)/check_clocks_$$corner.log scripts/check_clocks.tcl || exit 1; \
 	done
 
 # the same check with its window narrowed to 1 ps must fail
-check_clocks_bad: $(FLOW_BUILD)/final.def scripts/check_clocks.tcl
-	if CHECK_DEF=$(FLOW_BUILD)/final.def CHECK_CORNER=slow CHECK_WINDOW_PS=1 \
-	    $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/check_clocks_bad.log scripts/check_clocks.tcl; then \
+check_clocks_bad: $(call flow_output,$(FLOW_BUILD)/final.def) scripts/check_clocks.tcl
+	$(call eco_given,final.def)
+	$(if $(CHECK_ECO),@mkdir -p $(CLOCK_LOGS))
+	if CHECK_DEF=$(CHECK_LAYOUT)/final.def CHECK_CORNER=slow CHECK_WINDOW_PS=1 \
+	    $(OPENROAD) -exit -no_splash -log $(CLOCK_LOGS)/check_clocks_bad.log scripts/check_clocks.tcl; then \
 	    echo "check_clocks passed a 1 ps window"; exit 1; fi
 
-# hand-off views, each timing model and each mode's constraints in a session of its own
-HANDOFF_DIR ?= build/handoff
+# hand-off views, each timing model and each mode's constraints in a session of its own; an ECO layout's
+# views come from its own database, with the ECO stage's summary as the run record
+HANDOFF_DIR ?= $(if $(CHECK_ECO),build/handoff_$(CHECK_ECO),build/handoff)
+HANDOFF_RECORD = $(if $(CHECK_ECO),$(CHECK_LAYOUT)/reports/eco_summary.rpt,$(FLOW_BUILD)/reports/run_record.rpt)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_VIEWS = iarb.odb iarb.def iarb.gds iarb.lef iarb.v iarb.sdc iarb_shift.sdc iarb_bus_plan.rst \
     $(foreach corner,$(HANDOFF_CORNERS),iarb_$(corner).spef iarb_$(corner).lib iarb_shift_$(corner).lib)
-handoff_session = HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+handoff_session = $(if $(CHECK_ECO),FLOW_BUILD=$(CHECK_LAYOUT) )HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
     $(PNR) -log $(HANDOFF_WORK)/$(1)_$(2)_$(3).log flow/handoff.tcl
 # handed-off constraints that name a path or source a file
 sdc_names_files = grep -nE '(^|[[:space:]{"])~?/[^[:space:]]|(^|[[:space:];[])source[[:space:]]'
 
-handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/run_record.rpt \
+handoff: $(call flow_output,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/run_record.rpt) \
     flow/handoff.tcl $(HANDOFF_HOOKS) constraints/func.sdc constraints/shift.sdc doc/bus_plan.rst scripts/handoff_manifest.py
+	$(call eco_given,final.odb final.def final.gds reports/eco_summary.rpt)
 	rm -rf $(HANDOFF_WORK) $(HANDOFF_DIR)/MANIFEST.txt $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	mkdir -p $(HANDOFF_WORK)
 	$(call handoff_session,extract,func,slow)
@@ -153,12 +164,12 @@ handoff: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 	done
 	@if $(sdc_names_files) $(HANDOFF_DIR)/iarb.sdc $(HANDOFF_DIR)/iarb_shift.sdc; then \
 	    echo "the handed-off constraints name a file or source one"; exit 1; fi
-	cp $(FLOW_BUILD)/final.odb $(HANDOFF_DIR)/iarb.odb
-	cp $(FLOW_BUILD)/final.def $(HANDOFF_DIR)/iarb.def
-	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/iarb.gds
+	cp $(CHECK_LAYOUT)/final.odb $(HANDOFF_DIR)/iarb.odb
+	cp $(CHECK_LAYOUT)/final.def $(HANDOFF_DIR)/iarb.def
+	cp $(CHECK_LAYOUT)/final.gds $(HANDOFF_DIR)/iarb.gds
 	cp doc/bus_plan.rst $(HANDOFF_DIR)/iarb_bus_plan.rst
-	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run-record $(FLOW_BUILD)/reports/run_record.rpt \
-	    --database $(FLOW_BUILD)/final.odb $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/MANIFEST.txt
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run-record $(HANDOFF_RECORD) \
+	    --database $(CHECK_LAYOUT)/final.odb $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/MANIFEST.txt
 	mv $(HANDOFF_WORK)/MANIFEST.txt $(HANDOFF_DIR)/MANIFEST.txt
 
 .PHONY: cts global_route detail_route fill final_report route_picture final_picture final_gds flow_route check_clocks check_clocks_bad handoff

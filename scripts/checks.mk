@@ -2,13 +2,13 @@ FLOW_BUILD ?= build/flow
 FLOW_NETLIST ?= build/synth/iarb.v
 OPENROAD ?= openroad
 CHECK_THREADS ?= 4
-BUSPLAN_BUILD ?= build/busplan
+BUSPLAN_BUILD ?= $(if $(CHECK_ECO),$(ECO_CHECKS_DIR)/checks,build/busplan)
 CHECK_RUN = $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS)
 
 BUS_PLAN_INPUTS = scripts/check_bus_plan.tcl scripts/busplan/buses.tcl scripts/busplan/plan.tcl scripts/busplan/nets.tcl doc/bus_plan.rst flow/settings.tcl
 UTILIZATION_INPUTS = scripts/check_utilization.tcl flow/settings.tcl
 
-.PHONY: check_bus_plan check_bus_plan_routed check_bus_plan_bad check_utilization check_utilization_bad
+.PHONY: check_bus_plan check_bus_plan_routed check_bus_plan_bad check_utilization check_utilization_bad check_floorplan_routed
 
 # bus plan on the placed design, with wire delays estimated from placement
 check_bus_plan: $(FLOW_BUILD)/7_repeaters.odb $(BUS_PLAN_INPUTS)
@@ -17,9 +17,10 @@ check_bus_plan: $(FLOW_BUILD)/7_repeaters.odb $(BUS_PLAN_INPUTS)
 	    $(CHECK_RUN) -log $(BUSPLAN_BUILD)/placed.log scripts/check_bus_plan.tcl
 
 # bus plan on the routed design, with extracted parasitics and the routed layers
-check_bus_plan_routed: $(FLOW_BUILD)/final.def $(BUS_PLAN_INPUTS)
+check_bus_plan_routed: $(call flow_output,$(FLOW_BUILD)/final.def) $(BUS_PLAN_INPUTS)
+	$(call eco_given,final.def)
 	mkdir -p $(BUSPLAN_BUILD)
-	BUS_PLAN_DEF=$(FLOW_BUILD)/final.def BUS_PLAN_PARASITICS=extract BUS_PLAN_REPORT=$(BUSPLAN_BUILD)/routed.rpt \
+	BUS_PLAN_DEF=$(CHECK_LAYOUT)/final.def BUS_PLAN_PARASITICS=extract BUS_PLAN_REPORT=$(BUSPLAN_BUILD)/routed.rpt \
 	    $(CHECK_RUN) -log $(BUSPLAN_BUILD)/routed.log scripts/check_bus_plan.tcl
 
 # a case must fail, and for the reason given
@@ -50,10 +51,14 @@ check_bus_plan_bad: $(BUS_PLAN_INPUTS) $(BUS_PLAN_CASES)
 	$(call expect_failure,table,$(SMALL_BUS) BUS_PLAN_DOC=tests/cases/bus_plan_doc_broken.rst BUS_PLAN_DEF=tests/cases/bus_plan_small.def,can.t read repeaters)
 	@echo "check_bus_plan fails each bad case"
 
-# placed utilization, and the outline against the one the floorplan computes from the netlist
-check_utilization: $(FLOW_BUILD)/7_repeaters.odb $(FLOW_NETLIST) $(UTILIZATION_INPUTS)
+# placed utilization, and the outline against the one the floorplan computes from the netlist; an ECO
+# places nothing, so its routed design and netlist are read
+UTILIZATION_DEF = $(if $(CHECK_ECO),$(CHECK_LAYOUT)/final.def,$(FLOW_BUILD)/7_repeaters.def)
+UTILIZATION_NETLIST = $(if $(CHECK_ECO),$(CHECK_LAYOUT)/final.v,$(FLOW_NETLIST))
+check_utilization: $(call flow_output,$(FLOW_BUILD)/7_repeaters.odb $(FLOW_NETLIST)) $(UTILIZATION_INPUTS)
+	$(call eco_given,final.def final.v)
 	mkdir -p $(BUSPLAN_BUILD)
-	CHECK_DEF=$(FLOW_BUILD)/7_repeaters.def CHECK_NETLIST=$(FLOW_NETLIST) CHECK_REPORT=$(BUSPLAN_BUILD)/utilization.rpt \
+	CHECK_DEF=$(UTILIZATION_DEF) CHECK_NETLIST=$(UTILIZATION_NETLIST) CHECK_REPORT=$(BUSPLAN_BUILD)/utilization.rpt \
 	    $(CHECK_RUN) -log $(BUSPLAN_BUILD)/utilization.log scripts/check_utilization.tcl
 
 check_utilization_bad: $(UTILIZATION_INPUTS) tests/cases/utilization_small.v tests/cases/utilization_small.def tests/cases/utilization_bad.def
@@ -68,6 +73,12 @@ check_utilization_bad: $(UTILIZATION_INPUTS) tests/cases/utilization_small.v tes
 	@grep -q '^FAIL core' $(BUSPLAN_BUILD)/utilization_bad.log || { echo "the bad outline failed for another reason"; exit 1; }
 	@grep '^FAIL' $(BUSPLAN_BUILD)/utilization_bad.log | sed 's/^/bad: /'
 	@echo "check_utilization fails the bad outline"
+
+# the floorplan check on the routed design, whose scan chains pass through port and hold buffers
+check_floorplan_routed: $(call flow_output,$(FLOW_BUILD)/final.def) scripts/check_floorplan.tcl
+	$(call eco_given,final.def)
+	mkdir -p $(BUSPLAN_BUILD)
+	CHECK_DEF=$(CHECK_LAYOUT)/final.def $(CHECK_RUN) -log $(BUSPLAN_BUILD)/floorplan_routed.log scripts/check_floorplan.tcl
 
 # bus delays estimated on the placed design, ahead of the clock tree and routing; the placed database is
 # read as it stands and is no prerequisite, so that an estimate never reruns the layout

@@ -2,7 +2,8 @@ HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
 HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iarb_$(corner).lib $(HANDOFF_DIR)/iarb_shift_$(corner).lib)
 PIN_CHECK_INPUTS = scripts/check_handoff_pins.py scripts/interface_table.py doc/interface.rst doc/integration.rst
 
-.PHONY: check_handoff_pins check_handoff_pins_bad check_timing_model check_timing_model_bad check_handoff_sdc_bad handoff_checks
+.PHONY: check_handoff_pins check_handoff_pins_bad check_handoff_lef check_handoff_lef_bad check_timing_model check_timing_model_bad \
+    check_handoff_sdc_bad handoff_checks
 
 # pins of the LEF abstract and of every Liberty model against the interface and the pin plan
 check_handoff_pins: $(HANDOFF_DIR)/iarb.lef $(HANDOFF_MODELS) $(PIN_CHECK_INPUTS)
@@ -12,6 +13,42 @@ check_handoff_pins: $(HANDOFF_DIR)/iarb.lef $(HANDOFF_MODELS) $(PIN_CHECK_INPUTS
 check_handoff_pins_bad: $(HANDOFF_DIR)/iarb.lef $(HANDOFF_DIR)/iarb_slow.lib $(PIN_CHECK_INPUTS) tests/cases/handoff_pins_cases.py
 	python3 tests/cases/handoff_pins_cases.py --lef $(HANDOFF_DIR)/iarb.lef --liberty $(HANDOFF_DIR)/iarb_slow.lib \
 	    --out $(HANDOFF_CHECKS)/pin_cases
+
+# the released abstract, written by the hand-off's extraction session from the released layout, which
+# the base's sums vouch for; the session's SPEF and netlist are not kept
+RELEASED_LEF_DIR = build/eco_checks/released
+$(RELEASED_LEF_DIR)/iarb.lef: eco/base.sha256 flow/handoff.tcl
+	$(eco_check_base)
+	rm -rf $(RELEASED_LEF_DIR)
+	mkdir -p $(RELEASED_LEF_DIR)/work
+	FLOW_BUILD=$(FLOW_BUILD) HANDOFF_VIEW=extract HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_DIR=$(RELEASED_LEF_DIR) \
+	    HANDOFF_WORK=$(RELEASED_LEF_DIR)/work $(PNR) -log $(RELEASED_LEF_DIR)/work/extract_func_slow.log flow/handoff.tcl
+	rm -f $(RELEASED_LEF_DIR)/iarb_slow.spef $(RELEASED_LEF_DIR)/iarb.v
+
+# the abstract's pins against the released abstract's, since a metal-only change must leave them alone
+check_handoff_lef: $(HANDOFF_DIR)/iarb.lef $(RELEASED_LEF_DIR)/iarb.lef scripts/compare_lef_pins.py
+	python3 scripts/compare_lef_pins.py --lef $(HANDOFF_DIR)/iarb.lef --released $(RELEASED_LEF_DIR)/iarb.lef
+
+# copies of the abstract with a pin moved by 36 nm, a pin on another layer, two pins swapped and a pin
+# renamed, each of which must fail for its own reason
+LEF_CASES = $(HANDOFF_CHECKS)/lef_cases
+check_handoff_lef_bad: $(HANDOFF_DIR)/iarb.lef $(RELEASED_LEF_DIR)/iarb.lef scripts/compare_lef_pins.py
+	@mkdir -p $(LEF_CASES)
+	@perl -0777 -pe 's/(^  PIN clk\n.*?RECT +\S+ +)(\S+)( +\S+ +)(\S+)/$$1 . ($$2 + 0.036) . $$3 . ($$4 + 0.036)/mse' \
+	    $(HANDOFF_DIR)/iarb.lef > $(LEF_CASES)/moved.lef
+	@perl -0777 -pe 's/(^  PIN rst_n\n.*?LAYER )M4/$${1}M6/ms' $(HANDOFF_DIR)/iarb.lef > $(LEF_CASES)/layer.lef
+	@perl -0777 -pe 's/(^  PIN clk\n.*?^  END clk\n)(^  PIN crd_ready\n.*?^  END crd_ready\n)/$$2$$1/ms' \
+	    $(HANDOFF_DIR)/iarb.lef > $(LEF_CASES)/order.lef
+	@perl -0777 -pe 's/^  (PIN|END) scan_en\n/  $$1 scan_enable\n/mg' $(HANDOFF_DIR)/iarb.lef > $(LEF_CASES)/renamed.lef
+	@for case in moved:differ.in.shape layer:differ.in.layer order:another.order renamed:missing; do \
+	    name=$${case%%:*}; reason=$${case#*:}; \
+	    if python3 scripts/compare_lef_pins.py --lef $(LEF_CASES)/$$name.lef --released $(RELEASED_LEF_DIR)/iarb.lef \
+	        > $(LEF_CASES)/$$name.log 2>&1; then echo "the pin comparison passed the $$name case"; exit 1; fi; \
+	    grep -E "^FAIL.*$$reason" $(LEF_CASES)/$$name.log > /dev/null || \
+	        { echo "the $$name case failed for another reason"; grep '^FAIL' $(LEF_CASES)/$$name.log; exit 1; }; \
+	    grep '^FAIL' $(LEF_CASES)/$$name.log | sed "s/^/$$name: /"; \
+	done
+	@echo "the pin comparison fails each bad case"
 
 # each corner's functional model in a wrapper against the routed block, both under the interface's budgets
 TIMING_CHECK = CHECK_VIEWS=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_CHECKS) CHECK_PORTS=$(HANDOFF_CHECKS)/ports.txt
