@@ -304,7 +304,7 @@ gate), while sign-off's timer does not. The router's hook
 tools/hooks/timing_model.tcl now has the writer time such inputs one by
 one, every port group of R11 then lies within 0.8 ps below and 0.1 ps
 above the block at all three corners, and the bound is back to 2 ps
-both ways. The slow corner of R11 as released gave, before the hook:
+both ways. The slow corner of R11 as released in 1.1 gave, before the hook:
 
 ========== ========= ========= ======== ========= ========= ========
 Group      Setup,    Setup,    Diff     Hold,     Hold,     Diff
@@ -332,3 +332,30 @@ period. ``make check_timing_model_bad`` requires the
 check of the slow model to fail with a tolerance of 0.1 ps, and with a
 model whose crd_ready has lost its arcs. ``make handoff_checks`` runs all five
 targets. The checks write into ``checks/`` of the hand-off folder.
+
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a metal-only ECO on R11, so its views come from the ECO
+database in ``build/eco/quiesce`` and go into ``build/handoff_quiesce``.
+``make eco_checks ECO_NAME=quiesce`` writes them with the same sessions
+as above (CHECK_ECO=quiesce on each target) and runs every check of this
+section on them. The manifest's run record is then the ECO stage's
+summary. ``make check_handoff_lef`` also compares the abstract's pins
+with those of an abstract written from the released layout R11 by the
+same extraction session, and requires the same pins in the same order,
+each with the same direction, use, layers and shapes, and the same
+outline. ``make check_handoff_lef_bad`` runs it on four broken copies (a
+pin moved by 36 nm, a pin on another layer, two pins swapped and a pin
+renamed), each of which must fail for its own reason. On the ECO layout
+all 2,009 pins (2,007 signal and two supply pins, with 2,047 shapes)
+match those of R11.
+
+Every port group of the 1.2 models lies within 0.8 ps below and 0.2 ps
+above the block at all three corners. The ECO costs the output groups
+18 to 28 ps of setup at the slow corner, since the change reads the core
+reset synchronizer's output, and the req2 and req3 inputs 37 and 52 ps
+through the ready gates that it moved onto spares. The ECO record gives
+each group's slack on R11 and on the ECO at the slow and fast corners.
+The chip's budgets are unchanged, and every group keeps more than 140
+ps of setup slack at the slow corner.

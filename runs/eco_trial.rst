@@ -30,6 +30,12 @@ Patch               Content
                     good frames (it must be 0)
 =================== ==============================================================
 
+Release 1.2 gives STATUS bit 3 to IDLE, so ``spec.patch`` no longer
+applies to doc/interface.rst and make leaves it out. The trial's copy of
+the sources keeps the release 1.2 interface, and its bit 3 there
+contradicts the copy's RTL. The trial stays as the record of the stage's
+rehearsal, and ``make signoff`` does not build it.
+
 Mapping onto spares
 -------------------
 
