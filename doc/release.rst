@@ -1,6 +1,158 @@
 Releases of iarb
 ================
 
+Release 1.2
+-----------
+
+Release 1.2 adds port quiesce to release 1.1. Power management must stop
+new requests into a port and learn when every request that the port has
+accepted has left in a flit, before it takes the link into a low-power
+state or resets it, and release 1.1 gave software no way to tell. A
+CTRL register at ring address 3 holds the QUIESCE bit, STATUS gains bit
+3 (IDLE), and a REVISION register at ring address 8 reads 0x01, as the
+`interface <interface.html>`_ specifies with the rules across core and
+ring resets. The change is made in metal and via layers only, on the
+released layout R11 of release 1.1, with 92 of its spare cells. The RTL,
+the layout scripts and R11 are unchanged: the RTL change and the bench
+change are patches in eco/quiesce/ that make applies to a copy of the
+sources, and the `ECO mapping <eco_quiesce.html>`_ gives the gates, the
+spares and the nets of R11 that they join. Release 1.1 stays buildable
+from commit c61fa46, and its layout R11, checked by its sums in
+eco/base.sha256, is the base of the ECO.
+
+The ECO was signed off in run S11, ``make signoff
+ECO_SIGNOFF_ARGS=--record`` in a fresh clone of commit 6b3580a with an
+empty build folder, which built R11 and the ECO and signed off both, and
+released by run S12, ``signoff run signoff/iarb_quiesce.toml
+--release`` in the same clone. S12 gave SIGNOFF PASS with the release
+bars and 30 checks, the record check included, and every own check
+passed in S11 on both layouts. signoff/pending is empty.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+- Quiesce. While the core's copy of QUIESCE is 1 no channel accepts a
+  new request, except the second transfer of a write whose first was
+  taken, and what was accepted is sent as usual. IDLE is 1 while
+  QUIESCE is in effect and nothing accepted is left in the block. A core
+  reset clears the core's copy, which the ring sends again from CTRL
+  within the lag of STARVE_BOUND, and a ring reset clears CTRL.
+- ECO layout. The ECO stage applies eco/quiesce/changes.txt to R11 in
+  build/eco/quiesce: 92 spares on 19 of the 35 islands (87 gates and 5
+  flops), 92 new nets, 76 nets of R11 joined and 23 tie nets of the
+  islands, with no router violation (runs/eco_quiesce.rst). Every layer
+  below M1, the placement, the pins and the outline are those of R11.
+- Equivalence. The ECO netlist is proved equal to the changed RTL, with
+  the scan enable held at 0, and a copy with one spare input on another
+  net of the change is found not equivalent (run S11).
+- Verification. The bench patch adds the quiesce run and the CTRL,
+  REVISION and IDLE checks, and every run of the bench passes on the
+  changed RTL, as the release 1.1 bench does on the unchanged RTL. The
+  message model checks quiesce raised and cleared in any state, and its
+  five quiesce faults are each found by a step of the quiesce run (the
+  `protocol models <protocol_models.html>`_). A review of the change
+  before layout found five faults (QE-1 to QE-5 in the `design review
+  <design_review.html>`_).
+- Own checks on an ECO layout. The spare, clock, bus plan, floorplan,
+  utilization, SLVT, scan flush and four-state reset checks read the
+  ECO's layout, and the spare and clock checks hold the taken spares to
+  the change list. ``make eco_checks ECO_NAME=quiesce`` runs them with
+  the base-layer check and the hand-off checks.
+- Timing model. The timing model's 5.1 ps below the block on the req2
+  inputs of R11 came from the model writer's timer, which counted two
+  inputs of one gate on one net as switching together. A hook now has it
+  time them one by one, and the model check's bound is back to 2 ps both
+  ways (row RF-5 of the design review).
+- ``make signoff`` builds R11 and the ECO and runs both sign-off
+  configurations and every own check on both layouts.
+
+Hand-off
+~~~~~~~~
+
+The views of release 1.2 are written from the ECO database into
+build/handoff_quiesce by ``make eco_checks ECO_NAME=quiesce``, with the
+files and manifest of release 1.1 (see the `integration notes
+<integration.html>`_). The LEF abstract's pins are those of release 1.1
+in name, order, layer and shape, so the chip's floorplan and routing to
+the block stand. The netlist, SPEF, GDS and timing models are new.
+
+Sign-off
+~~~~~~~~
+
+========= ============================================= ======== =========
+Run       Command                                       Verdict  Time
+========= ============================================= ======== =========
+S11       ``make signoff ECO_SIGNOFF_ARGS=--record`` in PASS     126 min
+          a fresh clone of 6b3580a, empty build folder
+          (sign-off of R11, then of the ECO)
+S12       ``signoff run signoff/iarb_quiesce.toml       PASS     33 min
+          --release`` in the clone of S11
+========= ============================================= ======== =========
+
+In S11 the sign-off of R11 gave SIGNOFF PASS with 29 checks, its figures
+equal to those of S9, and the sign-off of the ECO gave SIGNOFF PASS with
+29 checks, among them the frozen check (no change to the base layers,
+placement, pins, pin order or outline of R11), equivalence, crossings
+with the new held bits, timing in both modes at every corner, IR, DRC
+and LVS. The mutants of the changed RTL were all caught (30 of 30, and
+20 of 20 control mutants). Every own check passed on both layouts. The
+runs are recorded in runs/signoff_s11_s12.rst.
+
+Figures
+~~~~~~~
+
+From run S11. R11 is release 1.1's layout, signed off in the same run.
+
+=================================== ================= =================
+Figure                              ECO (1.2)         R11 (1.1)
+=================================== ================= =================
+setup slack, SS                     +101.8 ps         +117.3 ps
+hold slack, FF, 8 ps uncertainty    +8.3 ps           +8.4 ps
+static drop, VDD and VSS (estimate) 1.47%, 1.69%      1.47%, 1.69%
+power on the workload (estimate)    151.5 mW          151.5 mW
+wire length                         679,482 um        675,894 um
+placed cells (no taps and fill)     58,916            58,916
+spares taken                        92 of 560         none
+die, um                             216.972 x 121.770 216.972 x 121.770
+worst bus segment                   561 ps (47.7%)    561 ps (47.7%)
+read latency, flit rate             6 cycles, 100%    6 cycles, 100%
+=================================== ================= =================
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No item stands open in signoff/pending. Those of release 1.1 stand,
+except the timing model's wider bound and the trial's partial sign-off,
+which are gone. These weaknesses of
+the change are known and are not caught by any check:
+
+- A core reset with CTRL at 1 clears the core's copy of QUIESCE, so the
+  channels take transfers after rst_n rises until the ring's resend
+  arrives (review QE-4). The interface states it, and power management
+  must read IDLE again after a core reset.
+- The five new flops are unscanned spare flops, so 62 of the change's
+  87 gates are observed by scan only through them, and their own
+  stuck-at faults are not tested.
+- The change is ten times the eight gates and two flops for which each
+  island was sized, so seven gates lie 40 to 49 um from their logic,
+  on ring_clk paths or the status multiplexer with over 800 ps of
+  slack. A second change of this size would find the west islands
+  short of AOI22 and OAI22 cells.
+- The core reset synchronizer's output gained a load, which costs every
+  output group 18 to 28 ps of setup at SS (runs/eco_quiesce.rst).
+- The bench catches an IDLE that leaves out the port registers only
+  through the beat 1 trials, statistically, since a read's one-cycle
+  IDLE pulse falls where the status crossing never samples, and no step
+  reads the flit counts after IDLE.
+- The message model's check that no write is left half taken restates
+  its own rule, and transfers waiting at the pins are modeled only in
+  the one-channel run.
+- Equivalence takes an unknown of the RTL as either value.
+- The sign-off DRC deck runs on a draw of 58 of the die's 286 windows.
+  On the ECO layout the draw of S11 and two more (``--only drc --seed
+  2`` and ``--seed 3``, in the working folder) passed, and the router's
+  own rule check of the whole ECO layout found no violation.
+
 Release 1.1
 -----------
 
@@ -61,12 +213,6 @@ Hand-off
 MANIFEST.txt lists each file with its size and checksum, the commit and
 the layout run. The views are described in the `integration notes
 <integration.html>`_, and they hold the spare cells.
-
-
-``make`` builds the views from a clean checkout into build/handoff, where
-MANIFEST.txt lists each file with its size and checksum, the commit and
-the layout run. The views are described in the `integration notes
-<integration.html>`_.
 
 ========================== =============================================
 File                       Contents
@@ -129,9 +275,9 @@ hold slack, FF, 8 ps uncertainty    +8.4 ps
 static drop                         VDD 1.47%, VSS 1.69% (estimate)
 power on the workload               151.5 mW, 131.9 mW in the register files (estimate)
 placed cells (no taps and fill)     58,916, of them 630 spare and tie
-die                                 216.972 x 121.770 um, 26,420.7 um2
-worst bus segment                   561 ps, 47.7% of the period
-read latency, flit rate             6 cycles, 100%
+die, um                             216.972 x 121.770 216.972 x 121.770
+worst bus segment                   561 ps (47.7%)    561 ps (47.7%)
+read latency, flit rate             6 cycles, 100%    6 cycles, 100%
 =================================== ===================================
 
 Open items and weaknesses

@@ -318,6 +318,50 @@ that decided something is linked from its row.
      - 58,916
      - 214.8 x 119.6
      - `signoff_s8_s10 <signoff_s8_s10.rst>`_
+   * - E4
+     - 374eb16, ECO on R11
+     - quiesce ECO, routed
+     - +77.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 58,916
+     - 214.8 x 119.6
+     - `eco_quiesce <eco_quiesce.rst>`_
+   * - S11
+     - 6b3580a, R11
+     - sign-off of release 1.1
+     - +117.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 58,916
+     - 214.8 x 119.6
+     - `signoff_s11_s12 <signoff_s11_s12.rst>`_
+   * - S11
+     - 6b3580a, ECO on R11
+     - sign-off of the quiesce ECO
+     - +101.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 58,916
+     - 214.8 x 119.6
+     - `signoff_s11_s12 <signoff_s11_s12.rst>`_
+   * - S12
+     - 6b3580a, ECO on R11
+     - release sign-off of the ECO
+     - +101.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 58,916
+     - 214.8 x 119.6
+     - `signoff_s11_s12 <signoff_s11_s12.rst>`_
 
 Placement rows show hold before any hold repair. Cells are standard
 cells without taps and fill, and from R9 on they include the spare and
@@ -325,7 +369,9 @@ tie cells of the spare islands (560 in R9 and R10, 630 from R11). Rows
 R3, L1, R5 to R11 and A to C give the flow's own figures on extracted
 wires, after hold repair. Rows A to C are trials in build folders of
 their own, from the same netlist as R9. Rows S2, S5, S6 and from S8 on
-give sign-off's figures (setup at SS, hold at FF). Run S4 was stopped
+give sign-off's figures (setup at SS, hold at FF). Row E4 gives the ECO
+stage's own figures on its extraction, and the ECO runs E1 to E4 are
+listed in the ECO record. Run S4 was stopped
 once its electrical check had failed, before its port audit. The global
 route trials G1 to G9 of the second bus plan are listed in the layer
 ranges record.

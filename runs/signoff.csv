@@ -15,3 +15,19 @@ iarb,setup_slack_ns,0.117265
 iarb,synth_cells,45556
 iarb,timed_endpoints,56930
 iarb,wire_length_um,675894
+iarb_quiesce,bench_cycles,6402
+iarb_quiesce,bench_flit_rate_pct,100
+iarb_quiesce,bench_read_latency_cycles,6
+iarb_quiesce,cell_area_um2,9001.2
+iarb_quiesce,core_area_um2,25693.7
+iarb_quiesce,die_area_um2,26420.7
+iarb_quiesce,excepted_endpoints,204
+iarb_quiesce,exceptions,15
+iarb_quiesce,hold_slack_ns,0.008331
+iarb_quiesce,max_delays_ns,16.176
+iarb_quiesce,period_ns,1.176
+iarb_quiesce,power_mw,151.472
+iarb_quiesce,setup_slack_ns,0.10178
+iarb_quiesce,synth_cells,45150
+iarb_quiesce,timed_endpoints,56940
+iarb_quiesce,wire_length_um,679482
