@@ -58,6 +58,7 @@ module iarb
   logic [BEAT_WIDTH-1:0]   port_data [4];
   logic [LINE_WIDTH-1:0]   held_line [4];
   logic [LINE_WIDTH-1:0]   no_line [4];
+  logic [3:0]              port_empty;
 
   // enqueue
   logic [3:0]             enq_pop;
@@ -80,6 +81,7 @@ module iarb
   logic [3:0]             queue_room;
   logic [3:0]             head_valid;
   logic [ENTRY_WIDTH-1:0] head [4];
+  logic [3:0]             queue_empty;
 
   // pool
   logic                  line_ready;
@@ -109,9 +111,14 @@ module iarb
   logic        grant_taken;
   logic        packer_valid;
   logic [31:0] flit_count;
+  logic        packer_empty;
 
   // ring
   logic [7:0]  cfg_starve_bound;
+  logic        cfg_quiesce;
+  logic        quiesce;
+  logic        idle;
+  logic        status_idle;
   logic        status_core_in_reset;
   logic        status_req_overflow;
   logic        status_rwd_overflow;
@@ -145,6 +152,7 @@ module iarb
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
+    .quiesce    (quiesce),
     .req_valid  (req0_valid),
     .req_ready  (ready[0]),
     .req_hdr    (req0_hdr),
@@ -155,13 +163,15 @@ module iarb
     .port_beat1 (port_beat1[0]),
     .port_hdr   (port_hdr[0]),
     .port_data  (port_data[0]),
-    .held_line  (held_line[0])
+    .held_line  (held_line[0]),
+    .empty      (port_empty[0])
   );
 
   iarb_ingress u_ing1 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
+    .quiesce    (quiesce),
     .req_valid  (req1_valid),
     .req_ready  (ready[1]),
     .req_hdr    (req1_hdr),
@@ -172,13 +182,15 @@ module iarb
     .port_beat1 (port_beat1[1]),
     .port_hdr   (port_hdr[1]),
     .port_data  (port_data[1]),
-    .held_line  (held_line[1])
+    .held_line  (held_line[1]),
+    .empty      (port_empty[1])
   );
 
   iarb_ingress u_ing2 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
+    .quiesce    (quiesce),
     .req_valid  (req2_valid),
     .req_ready  (ready[2]),
     .req_hdr    (req2_hdr),
@@ -189,13 +201,15 @@ module iarb
     .port_beat1 (port_beat1[2]),
     .port_hdr   (port_hdr[2]),
     .port_data  (port_data[2]),
-    .held_line  (held_line[2])
+    .held_line  (held_line[2]),
+    .empty      (port_empty[2])
   );
 
   iarb_ingress u_ing3 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
+    .quiesce    (quiesce),
     .req_valid  (req3_valid),
     .req_ready  (ready[3]),
     .req_hdr    (req3_hdr),
@@ -206,7 +220,8 @@ module iarb
     .port_beat1 (port_beat1[3]),
     .port_hdr   (port_hdr[3]),
     .port_data  (port_data[3]),
-    .held_line  (held_line[3])
+    .held_line  (held_line[3]),
+    .empty      (port_empty[3])
   );
 
   always_comb begin
@@ -331,6 +346,7 @@ module iarb
     .pop           (arb_pop[0]),
     .room          (queue_room[0]),
     .head_valid    (head_valid[0]),
+    .empty         (queue_empty[0]),
     .head          (head[0])
   );
 
@@ -349,6 +365,7 @@ module iarb
     .pop           (arb_pop[1]),
     .room          (queue_room[1]),
     .head_valid    (head_valid[1]),
+    .empty         (queue_empty[1]),
     .head          (head[1])
   );
 
@@ -367,6 +384,7 @@ module iarb
     .pop           (arb_pop[2]),
     .room          (queue_room[2]),
     .head_valid    (head_valid[2]),
+    .empty         (queue_empty[2]),
     .head          (head[2])
   );
 
@@ -385,6 +403,7 @@ module iarb
     .pop           (arb_pop[3]),
     .room          (queue_room[3]),
     .head_valid    (head_valid[3]),
+    .empty         (queue_empty[3]),
     .head          (head[3])
   );
 
@@ -453,8 +472,13 @@ module iarb
     .flit_ready    (flit_ready),
     .flit_data     (flit_data),
     .flit_fmt      (flit_fmt),
-    .flit_count    (flit_count)
+    .flit_count    (flit_count),
+    .empty         (packer_empty)
   );
+
+  // quiesce
+  // A tracker entry is held only by a queued or granted request, so the trackers need no term here.
+  assign idle = quiesce && &port_empty && &queue_empty && !grant_valid && packer_empty;
 
   // ring and crossings
   iarb_ring u_ring (
@@ -466,9 +490,11 @@ module iarb
     .ring_out_valid       (ring_out_valid),
     .ring_out_data        (ring_out_data),
     .cfg_starve_bound     (cfg_starve_bound),
+    .cfg_quiesce          (cfg_quiesce),
     .status_core_in_reset (status_core_in_reset),
     .status_req_overflow  (status_req_overflow),
     .status_rwd_overflow  (status_rwd_overflow),
+    .status_idle          (status_idle),
     .status_flit_count    (status_flit_count)
   );
 
@@ -479,13 +505,17 @@ module iarb
     .ring_rst_n           (ring_sync_rst_n),
     .rst_n                (rst_n),
     .cfg_starve_bound     (cfg_starve_bound),
+    .cfg_quiesce          (cfg_quiesce),
     .starve_bound         (starve_bound),
+    .quiesce              (quiesce),
     .req_overflow         (req_overflow),
     .rwd_overflow         (rwd_overflow),
     .flit_count           (flit_count),
+    .idle                 (idle),
     .status_core_in_reset (status_core_in_reset),
     .status_req_overflow  (status_req_overflow),
     .status_rwd_overflow  (status_rwd_overflow),
+    .status_idle          (status_idle),
     .status_flit_count    (status_flit_count)
   );
 

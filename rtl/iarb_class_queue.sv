@@ -17,6 +17,7 @@ module iarb_class_queue
   input  logic                    pop,
   output logic                    room,
   output logic                    head_valid,
+  output logic                    empty,
   output logic [ENTRY_WIDTH-1:0]  head
 );
 
@@ -69,6 +70,7 @@ module iarb_class_queue
 
   assign room = !stored[6];
   assign head_valid = buffered != '0;
+  assign empty = stored == '0 && buffered == '0 && !inflight;
 
   // head buffer
   for (genvar i = 0; i < 3; i++) begin : g_buffer

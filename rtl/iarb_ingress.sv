@@ -4,6 +4,7 @@ module iarb_ingress
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
+  input  logic                    quiesce,
   input  logic                    req_valid,
   output logic                    req_ready,
   input  logic [HEADER_WIDTH-1:0] req_hdr,
@@ -14,7 +15,8 @@ module iarb_ingress
   output logic                    port_beat1,
   output logic [HEADER_WIDTH-1:0] port_hdr,
   output logic [BEAT_WIDTH-1:0]   port_data,
-  output logic [LINE_WIDTH-1:0]   held_line
+  output logic [LINE_WIDTH-1:0]   held_line,
+  output logic                    empty
 );
 
   logic                    expect_beat1;
@@ -33,6 +35,7 @@ module iarb_ingress
   logic skid_data_load;
   logic beat_in;
   logic skid_valid_next;
+  logic expect_beat1_next;
 
   logic port_hdr_clk;
   logic port_data_clk;
@@ -45,6 +48,7 @@ module iarb_ingress
   assign port_load = port_free && (skid_valid || take);
   assign skid_load = take && !port_free;
   assign skid_valid_next = skid_valid ? !port_free : skid_load;
+  assign expect_beat1_next = take ? !expect_beat1 && req_hdr[0] : expect_beat1;
 
   // a beat 1 keeps the header of its beat 0 in the port register
   assign port_hdr_load = port_load && (skid_valid ? !skid_beat1 : !expect_beat1);
@@ -62,7 +66,7 @@ module iarb_ingress
       port_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      req_ready <= !skid_valid_next;
+      req_ready <= !skid_valid_next && (!quiesce || expect_beat1_next);
       if (take) begin
         expect_beat1 <= !expect_beat1 && req_hdr[0];
       end
@@ -82,6 +86,9 @@ module iarb_ingress
       held_line <= alloc_line;
     end
   end
+
+  // a ready register that is set counts as not empty, since it can take a transfer in this cycle
+  assign empty = !port_valid && !skid_valid && !expect_beat1 && !req_ready;
 
   // wide registers
   iarb_clock_gate u_cg_port_hdr (

@@ -20,7 +20,8 @@ module iarb_packer
   input  logic                    flit_ready,
   output logic [511:0]            flit_data,
   output logic [7:0]              flit_fmt,
-  output logic [31:0]             flit_count
+  output logic [31:0]             flit_count,
+  output logic                    empty
 );
 
   // lines of granted writes waiting for their read
@@ -240,5 +241,8 @@ module iarb_packer
   assign room = open_count + {2'b0, grant_valid} <= 3'd4;
 
   assign release_valid = flit_valid && flit_ready && out_data_flit;
+
+  // nothing granted is held, waiting for its line or for the link, and the last flit sent is counted
+  assign empty = !flit_valid && !sent && pending_empty && !inflight && buffered == '0 && open_count == '0 && owed == '0;
 
 endmodule

@@ -7,9 +7,11 @@ module iarb_ring (
   output logic        ring_out_valid,
   output logic [7:0]  ring_out_data,
   output logic [7:0]  cfg_starve_bound,
+  output logic        cfg_quiesce,
   input  logic        status_core_in_reset,
   input  logic        status_req_overflow,
   input  logic        status_rwd_overflow,
+  input  logic        status_idle,
   input  logic [31:0] status_flit_count
 );
 
@@ -19,10 +21,14 @@ module iarb_ring (
   localparam logic [3:0] ADDR_ID = 4'd0;
   localparam logic [3:0] ADDR_STARVE_BOUND = 4'd1;
   localparam logic [3:0] ADDR_STATUS = 4'd2;
+  localparam logic [3:0] ADDR_CTRL = 4'd3;
   localparam logic [3:0] ADDR_FLIT_COUNT0 = 4'd4;
   localparam logic [3:0] ADDR_FLIT_COUNT1 = 4'd5;
   localparam logic [3:0] ADDR_FLIT_COUNT2 = 4'd6;
   localparam logic [3:0] ADDR_FLIT_COUNT3 = 4'd7;
+  localparam logic [3:0] ADDR_REVISION = 4'd8;
+
+  localparam logic [7:0] REVISION_VALUE = 8'h01;
 
   logic        in_valid;
   logic [7:0]  in_data;
@@ -32,6 +38,7 @@ module iarb_ring (
   logic [7:0]  out_data;
   logic [7:0]  starve_bound;
   logic [23:0] count_hold;
+  logic        quiesce;
 
   logic        command_ok;
   logic        data_ok;
@@ -86,11 +93,13 @@ module iarb_ring (
     case (address)
       ADDR_ID: read_data = ID_VALUE;
       ADDR_STARVE_BOUND: read_data = starve_bound;
-      ADDR_STATUS: read_data = {5'd0, status_rwd_overflow, status_req_overflow, status_core_in_reset};
+      ADDR_STATUS: read_data = {4'd0, status_idle, status_rwd_overflow, status_req_overflow, status_core_in_reset};
+      ADDR_CTRL: read_data = {7'd0, quiesce};
       ADDR_FLIT_COUNT0: read_data = status_flit_count[7:0];
       ADDR_FLIT_COUNT1: read_data = count_hold[7:0];
       ADDR_FLIT_COUNT2: read_data = count_hold[15:8];
       ADDR_FLIT_COUNT3: read_data = count_hold[23:16];
+      ADDR_REVISION: read_data = REVISION_VALUE;
       default: read_data = 8'd0;
     endcase
   end
@@ -106,6 +115,14 @@ module iarb_ring (
     end
   end
 
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      quiesce <= 1'b0;
+    end else if (write_access && address == ADDR_CTRL) begin
+      quiesce <= in_data[0];
+    end
+  end
+
   // reading the low byte freezes the upper three for the reads that follow
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -116,6 +133,7 @@ module iarb_ring (
   end
 
   assign cfg_starve_bound = starve_bound;
+  assign cfg_quiesce = quiesce;
 
   // output stage
   always_ff @(posedge ring_clk) begin

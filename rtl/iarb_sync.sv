@@ -6,12 +6,16 @@ module iarb_sync (
   input  logic        rst_n,
   input  logic [7:0]  cfg_starve_bound,
   output logic [7:0]  starve_bound,
+  input  logic        cfg_quiesce,
+  output logic        quiesce,
   input  logic        req_overflow,
   input  logic        rwd_overflow,
   input  logic [31:0] flit_count,
+  input  logic        idle,
   output logic        status_core_in_reset,
   output logic        status_req_overflow,
   output logic        status_rwd_overflow,
+  output logic        status_idle,
   output logic [31:0] status_flit_count
 );
 
@@ -20,7 +24,7 @@ module iarb_sync (
   logic        link_rst_n;
 
   logic        cfg_toggle;
-  logic [7:0]  cfg_hold;
+  logic [8:0]  cfg_hold;
   logic        cfg_resend;
   logic        cfg_ack;
   logic        cfg_busy;
@@ -29,13 +33,14 @@ module iarb_sync (
   logic        cfg_seen;
 
   logic        status_toggle;
-  logic [33:0] status_hold;
+  logic [34:0] status_hold;
   logic        status_ack;
   logic        status_send;
   logic        status_toggle_ring;
   logic        status_seen;
   logic        status_req_copy;
   logic        status_rwd_copy;
+  logic        status_idle_copy;
   logic [31:0] status_count_copy;
 
   // core reset in the ring domain
@@ -54,7 +59,7 @@ module iarb_sync (
   // out when the acknowledge returns. Nothing is sent in ring reset, so the core keeps
   // its bound until the reset value follows as a change after the release.
   assign cfg_busy = cfg_toggle ^ cfg_ack;
-  assign cfg_send = ring_rst_n & ~cfg_busy & (cfg_resend | (cfg_starve_bound != cfg_hold));
+  assign cfg_send = ring_rst_n & ~cfg_busy & (cfg_resend | ({cfg_quiesce, cfg_starve_bound} != cfg_hold));
 
   always_ff @(posedge ring_clk) begin
     if (!link_rst_n) begin
@@ -68,7 +73,7 @@ module iarb_sync (
 
   always_ff @(posedge ring_clk) begin
     if (cfg_send) begin
-      cfg_hold <= cfg_starve_bound;
+      cfg_hold <= {cfg_quiesce, cfg_starve_bound};
     end
   end
 
@@ -99,7 +104,15 @@ module iarb_sync (
     if (!core_rst_n) begin
       starve_bound <= STARVE_BOUND_RESET;
     end else if (cfg_toggle_core != cfg_seen) begin
-      starve_bound <= cfg_hold;
+      starve_bound <= cfg_hold[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      quiesce <= 1'b0;
+    end else if (cfg_toggle_core != cfg_seen) begin
+      quiesce <= cfg_hold[8];
     end
   end
 
@@ -123,7 +136,7 @@ module iarb_sync (
 
   always_ff @(posedge clk) begin
     if (status_send) begin
-      status_hold <= {rwd_overflow, req_overflow, flit_count};
+      status_hold <= {idle, rwd_overflow, req_overflow, flit_count};
     end
   end
 
@@ -148,7 +161,9 @@ module iarb_sync (
       status_rwd_copy <= 1'b0;
       status_req_copy <= 1'b0;
       status_count_copy <= 32'd0;
+      status_idle_copy <= 1'b0;
     end else if (status_toggle_ring != status_seen) begin
+      status_idle_copy <= status_hold[34];
       status_rwd_copy <= status_hold[33];
       status_req_copy <= status_hold[32];
       status_count_copy <= status_hold[31:0];
@@ -159,5 +174,6 @@ module iarb_sync (
   assign status_rwd_overflow = status_rwd_copy & link_rst_n;
   assign status_req_overflow = status_req_copy & link_rst_n;
   assign status_flit_count = status_count_copy & {32{link_rst_n}};
+  assign status_idle = status_idle_copy & link_rst_n;
 
 endmodule
