@@ -44,7 +44,7 @@
       "+test=core_reset +seed=5",
       "+test=ring +seed=7",
       "+test=fairness",
-      "+test=ordering +seed=11"
+      "+test=quiesce"
     ]
   },
   "spec": "doc/interface.rst",

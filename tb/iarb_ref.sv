@@ -12,10 +12,13 @@ package iarb_ref_pkg;
   localparam int REG_ID = 0;
   localparam int REG_STARVE_BOUND = 1;
   localparam int REG_STATUS = 2;
+  localparam int REG_CTRL = 3;
   localparam int REG_FLIT_COUNT0 = 4;
   localparam int REG_FLIT_COUNT3 = 7;
+  localparam int REG_REVISION = 8;
   localparam logic [7:0] ID_VALUE = 8'h4D;
   localparam logic [7:0] STARVE_BOUND_RESET = 8'd16;
+  localparam logic [7:0] REVISION_VALUE = 8'h01;
 
   typedef struct {
     int unsigned id;
@@ -436,6 +439,12 @@ package iarb_ref_pkg;
     realtime value_time;
   } ring_read_t;
 
+  // CTRL write performed by the node, its data byte sampled a ring cycle after command_time
+  typedef struct {
+    bit value;
+    realtime command_time;
+  } ctrl_write_t;
+
   class iarb_ring_ref;
     int node;
     longint edges;
@@ -451,6 +460,8 @@ package iarb_ref_pkg;
     realtime frame_command_time;
     bit first_forwarded;
     logic [7:0] starve_bound_allowed[$];
+    bit ctrl;
+    ctrl_write_t ctrl_writes[$];
     ring_read_t reads[$];
     longint frames_forwarded;
     longint frames_dropped;
@@ -472,6 +483,7 @@ package iarb_ref_pkg;
       early = idle_byte();
       late = idle_byte();
       starve_bound_allowed.push_back(STARVE_BOUND_RESET);
+      ctrl = 1'b0;
       frames_forwarded = 0;
       frames_dropped = 0;
       foreign_frames = 0;
@@ -512,6 +524,7 @@ package iarb_ref_pkg;
         since_release = 0;
         starve_bound_allowed.delete();
         starve_bound_allowed.push_back(STARVE_BOUND_RESET);
+        ctrl = 1'b0;
         early = idle_byte();
         late = idle_byte();
         frame_open = in_valid;
@@ -559,6 +572,12 @@ package iarb_ref_pkg;
           if (frame_command[7] && ours(frame_command) && frame_command[3:0] == REG_STARVE_BOUND) begin
             starve_bound_allowed.delete();
             starve_bound_allowed.push_back(early.data);
+          end else if (frame_command[7] && ours(frame_command) && frame_command[3:0] == REG_CTRL) begin
+            ctrl_write_t performed;
+            ctrl = early.data[0];
+            performed.value = early.data[0];
+            performed.command_time = frame_command_time;
+            ctrl_writes.push_back(performed);
           end
         frame_open = 1'b0;
         frame_broken = 1'b0;
@@ -642,8 +661,10 @@ package iarb_ref_pkg;
       case (register)
         REG_ID: expected = ID_VALUE;
         REG_STARVE_BOUND: expected = starve_bound_allowed[0];
-        REG_STATUS: expected = {5'b0, out_data[2:0]};
+        REG_STATUS: expected = {4'b0, out_data[3:0]};
+        REG_CTRL: expected = {7'b0, ctrl};
         4, 5, 6, 7: expected = out_data;
+        REG_REVISION: expected = REVISION_VALUE;
         default: expected = 8'h00;
       endcase
       if (register == REG_STARVE_BOUND) begin

@@ -139,8 +139,8 @@ MUTANTS = {
     # u_sync.cfg_resend inverted wherever it is read
     "cfg_resend_inverted": [
         ("iarb_sync.sv",
-         "(cfg_resend | (cfg_starve_bound != cfg_hold))",
-         "(~cfg_resend | (cfg_starve_bound != cfg_hold))"),
+         "(cfg_resend | ({cfg_quiesce, cfg_starve_bound} != cfg_hold))",
+         "(~cfg_resend | ({cfg_quiesce, cfg_starve_bound} != cfg_hold))"),
         ("iarb_sync.sv",
          "      cfg_resend <= 1'b0;\n    end\n",
          "      cfg_resend <= 1'b0;\n    end else begin\n      cfg_resend <= ~cfg_resend;\n    end\n"),

@@ -1,4 +1,4 @@
-include = "signoff/iarb.limits.toml"
+include = "signoff/iarb_compact.limits.toml"
 design = "design.json"
 # the timing audit walks 2,007 ports one at a time and took about 40 minutes a mode
 patience = 4
@@ -53,9 +53,9 @@ reason = "request toggle of the status handshake and acknowledge toggle of the c
 [[crossing]]
 scheme = "qualified"
 from = ["u_sync.cfg_hold"]
-reason = "starvation bound held from the request toggle until the acknowledge, loaded into the core only when the synchronized toggle changes"
+reason = "starvation bound and QUIESCE held from the request toggle until the acknowledge, loaded into the core only when the synchronized toggle changes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_sync.status_hold"]
-reason = "overflow bits and flit count held from the request toggle until the acknowledge, loaded into the ring copies only when the synchronized toggle changes"
+reason = "overflow bits, flit count and IDLE held from the request toggle until the acknowledge, loaded into the ring copies only when the synchronized toggle changes"

@@ -1,69 +1,0 @@
-include = "signoff/iarb.limits.toml"
-design = "eco/trial/design.json"
-patience = 4
-
-# the released layout and the ECO's own folder; -D flow_build=... for another base
-[vars]
-flow_build = "build/flow"
-eco_build = "build/eco/trial"
-
-[files]
-synth = "build/eco/trial/synth/iarb.v"
-def = "$eco_build/final.def"
-gds = "$eco_build/final.gds"
-
-[frozen]
-start = "$flow_build/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["models/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-model = ["models/fakeregfile_128x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout flow swaps flops for scan flops after the floorplan and stitches 17 chains after global placement; the RTL ties scan_out low and leaves scan_in unread"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets that reach only the two-stage reset synchronizers u_rst_core, u_rst_ring and u_sync.u_link_reset; shift mode holds both inactive"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_sync.cfg_toggle", "u_sync.status_seen"]
-reason = "request toggle of the configuration handshake and acknowledge toggle of the status handshake, each into clk through a two-stage synchronizer cell"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_sync.status_toggle", "u_sync.cfg_seen"]
-reason = "request toggle of the status handshake and acknowledge toggle of the configuration handshake, each into ring_clk through a two-stage synchronizer cell"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sync.cfg_hold"]
-reason = "starvation bound held from the request toggle until the acknowledge, loaded into the core only when the synchronized toggle changes"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sync.status_hold"]
-reason = "overflow bits and flit count held from the request toggle until the acknowledge, loaded into the ring copies only when the synchronized toggle changes"
