@@ -1,95 +1,0 @@
-{
-  "top": "iarb",
-  "files": [
-    "build/eco/trial/src/rtl/iarb_pkg.sv",
-    "build/eco/trial/src/rtl/iarb_clock_gate.sv",
-    "build/eco/trial/src/rtl/iarb_sync_cell.sv",
-    "build/eco/trial/src/rtl/iarb_reset_sync.sv",
-    "build/eco/trial/src/rtl/iarb_regfile_64x64.sv",
-    "build/eco/trial/src/rtl/iarb_regfile_128x64.sv",
-    "build/eco/trial/src/rtl/iarb_ring.sv",
-    "build/eco/trial/src/rtl/iarb_sync.sv",
-    "build/eco/trial/src/rtl/iarb_ingress.sv",
-    "build/eco/trial/src/rtl/iarb_tracker.sv",
-    "build/eco/trial/src/rtl/iarb_enqueue.sv",
-    "build/eco/trial/src/rtl/iarb_class_queue.sv",
-    "build/eco/trial/src/rtl/iarb_pool.sv",
-    "build/eco/trial/src/rtl/iarb_arbiter.sv",
-    "build/eco/trial/src/rtl/iarb_packer.sv",
-    "build/eco/trial/src/rtl/iarb.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
-    },
-    {
-      "port": "ring_clk",
-      "period_ns": 5.0,
-      "target_ns": 5.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "ring_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "iarb_tb",
-    "files": [
-      "build/eco/trial/src/tb/iarb_ref.sv",
-      "build/eco/trial/src/tb/iarb_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=ordering +seed=3",
-      "+test=flit_rate",
-      "+test=fill",
-      "+test=starve",
-      "+test=age",
-      "+test=credits",
-      "+test=core_reset +seed=5",
-      "+test=ring +seed=7",
-      "+test=fairness",
-      "+test=ordering +seed=11"
-    ]
-  },
-  "spec": "build/eco/trial/src/doc/interface.rst",
-  "model": "build/eco/trial/src/tb/iarb_ref.sv",
-  "macros": [
-    "fakeregfile_64x64",
-    "fakeregfile_128x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/settings.tcl",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_flit_rate_pct",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "New Strategies for High-Performance VLSI Physical Design",
-      "A Novel Metric for Interconnect Architecture Performance"
-    ]
-  }
-}
