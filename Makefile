@@ -30,7 +30,7 @@ include scripts/spares.mk
 include scripts/eco.mk
 include tools/eco.mk
 
-SIGNOFF_CONFIG := signoff/iarb.toml
+SIGNOFF_CONFIG := signoff/iarb_compact.toml
 
 .PHONY: all place ci ci-signoff ci-early docs signoff own-checks netsim-final readme_picture FORCE
 FORCE:
@@ -77,23 +77,16 @@ own-checks: netsim-final check_clocks check_clocks_bad check_bus_plan_routed che
 	check_utilization check_utilization_bad check_slvt_final check_slvt_share_bad check_floorplan check_floorplan_bad handoff_checks \
 	check_spares check_spares_bad
 
-# every level from the sources to GDS and the hand-off views, then sign-off and every own check of
-# release 1.1, then the quiesce ECO on its layout with its own sign-off, own checks and hand-off views,
-# each run to its end so that one failure hides no other; SIGNOFF_ARGS passes --record or --release to
-# the sign-off of release 1.1 and ECO_SIGNOFF_ARGS to that of the ECO
-ECO_RELEASE := quiesce
+# every level from the sources to GDS and the hand-off views, then sign-off and every own check, each run
+# to its end so that one failure hides no other; SIGNOFF_ARGS passes --record or --release to the sign-off
 signoff: handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) eco_$(ECO_RELEASE)_src eco_$(ECO_RELEASE)_synth eco ECO_NAME=$(ECO_RELEASE) || status=1; \
-	signoff run signoff/iarb_$(ECO_RELEASE).toml $(ECO_SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco_$(ECO_RELEASE)_equivalence eco_$(ECO_RELEASE)_equivalence_bad ECO_NAME=$(ECO_RELEASE) || status=1; \
-	$(MAKE) eco_checks ECO_NAME=$(ECO_RELEASE) || status=1; \
 	exit $$status
 
 # the small picture of the routed layout that the README shows
 # the routed DEF is read as it stands and is no prerequisite, so that drawing never reruns the layout
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 readme_picture: flow/picture.py
-	$(PICTURE_PYTHON) flow/picture.py build/eco/$(ECO_RELEASE)/final.def runs/layout.png eco/$(ECO_RELEASE)/changes.txt
+	$(PICTURE_PYTHON) flow/picture.py $(FLOW_BUILD)/final.def runs/layout.png

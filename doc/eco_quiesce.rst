@@ -12,7 +12,9 @@ the gates that implement it on R11 are written by eco/quiesce/logic.py
 into eco/quiesce/logic.txt, with the meaning of every net of R11 that
 they join. eco/map_spares.py turns that into the change list
 eco/quiesce/changes.txt, and the ECO stage (flow/eco.tcl) applies the
-list to a copy of R11 in build/eco/quiesce.
+list to a copy of R11 in build/eco/quiesce. Release 2.0 takes the change
+into the RTL itself, so these files are found in commit 6b3580a, from
+which run S11 built release 1.2, and not in later commits.
 
 RTL change
 ----------

@@ -338,9 +338,9 @@ Views of release 1.2
 
 Release 1.2 is a metal-only ECO on R11, so its views come from the ECO
 database in ``build/eco/quiesce`` and go into ``build/handoff_quiesce``.
-``make eco_checks ECO_NAME=quiesce`` writes them with the same sessions
-as above (CHECK_ECO=quiesce on each target) and runs every check of this
-section on them. The manifest's run record is then the ECO stage's
+In a worktree of commit 6b3580a, ``make eco_checks ECO_NAME=quiesce``
+writes them with the same sessions as above (CHECK_ECO=quiesce on each
+target) and runs every check of this section on them. The manifest's run record is then the ECO stage's
 summary. ``make check_handoff_lef`` also compares the abstract's pins
 with those of an abstract written from the released layout R11 by the
 same extraction session, and requires the same pins in the same order,

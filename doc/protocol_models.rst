@@ -243,7 +243,7 @@ What the models leave out
 Counterexamples
 ---------------
 
-Each counterexample of release 1.1 became a directed test in ``tests/cases``. The first came from an early version of the pipeline model. The others come from the fault switches that ``make model-faults`` sets, one for each rule of the specification that the checks rest on. That target passes only when every fault is caught with its own error. The quiesce faults (message_fault8 to message_fault12) are covered by steps of the quiesce run of the release 1.2 testbench (``eco/quiesce/tb.patch``, ``+test=quiesce``), named by their labels.
+Each counterexample of release 1.1 became a directed test in ``tests/cases``. The first came from an early version of the pipeline model. The others come from the fault switches that ``make model-faults`` sets, one for each rule of the specification that the checks rest on. That target passes only when every fault is caught with its own error. The quiesce faults (message_fault8 to message_fault12) are covered by steps of the quiesce run of the release 1.2 testbench (``+test=quiesce`` in tb/iarb_tb.sv), named by their labels.
 
 .. list-table::
    :header-rows: 1

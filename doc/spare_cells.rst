@@ -174,7 +174,9 @@ patches in ``eco/trial/`` and applied to a copy of the sources in the
 trial's build folder. The changed RTL passes the testbench, the ECO
 netlist is checked against the changed RTL by equivalence, and the ECO
 layout passes the base-layer check, timing and the router's check. The
-record is in runs/eco_trial.rst.
+record is in runs/eco_trial.rst. The trial's patches no longer apply to
+the RTL of release 2.0, so they, its change list and its sign-off
+configuration are kept only in the commits of releases 1.1 and 1.2.
 
 The trial adds a sticky frame error bit to the ring node, read and
 cleared as STATUS bit 3. On the released layout R11 it took eight gates

@@ -1,5 +1,5 @@
 # metal-only ECO on the released layout of FLOW_BUILD, each change into a folder of its own
-ECO_NAME ?= trial
+ECO_NAME ?=
 ECO_DIR := build/eco
 ECO_BUILD ?= $(ECO_DIR)/$(ECO_NAME)
 ECO_CHANGES ?= eco/$(ECO_NAME)/changes.txt
@@ -76,7 +76,9 @@ check_eco_base_bad: scripts/check_eco_base.py eco/bad_gds.py
 	done
 	@echo "check_eco_base fails each bad case"
 
-# each change: patched copies of the sources, the bench on them, its change list on the spares
+# each change: patched copies of the sources, the bench on them, its change list on the spares; a change
+# in eco/NAME is declared with $(eval $(call eco_change,NAME,PATCHES,MAP OPTIONS)) and, in tools/eco.mk,
+# $(eval $(call eco_synth,NAME))
 ECO_COPIED := design.json rtl tb doc models
 
 define eco_change
@@ -104,21 +106,9 @@ eco_$(1)_changes: eco/map_spares.py eco/$(1)/logic.txt
 	python3 eco/map_spares.py --def $$(FLOW_BUILD)/final.def --logic eco/$(1)/logic.txt --out eco/$(1)/changes.txt $(3)
 endef
 
-# the trial's text for the interface described release 1.1 and no longer applies, so its copy keeps release 1.2's
-$(eval $(call eco_change,trial,eco/trial/rtl.patch eco/trial/tb.patch))
-$(eval $(call eco_change,quiesce,eco/quiesce/rtl.patch $(wildcard eco/quiesce/tb.patch),--per-gate --reach 65))
-
-# the quiesce change's gates are written by a script that holds the meaning of each old net
-.PHONY: eco_quiesce_logic
-eco_quiesce_logic: eco/quiesce/logic.py
-	$(eco_check_base)
-	python3 eco/quiesce/logic.py --def $(FLOW_BUILD)/final.def --out eco/quiesce/logic.txt
-TRIAL_DIR := $(trial_DIR)
-
-eco_trial: eco_trial_bench eco_trial_synth eco
-	$(MAKE) --no-print-directory eco_trial_equivalence check_eco_base
-
-# sign-off of the trial's layout, for the groups that an ECO changes
-eco_trial_signoff:
-	signoff run signoff/iarb_eco_trial.toml --only frozen,equiv,routing,slack --out $(ECO_DIR)/so_trial -j 4 \
-	    -D flow_build=$(FLOW_BUILD) -D eco_build=$(ECO_BUILD)
+# the stage and its checks need the change named
+ifneq ($(filter eco eco_gds check_eco_base eco_checks,$(MAKECMDGOALS)),)
+ifeq ($(ECO_NAME),)
+$(error ECO_NAME must name the change, whose list is eco/ECO_NAME/changes.txt)
+endif
+endif
