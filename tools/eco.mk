@@ -45,6 +45,3 @@ eco_$(1)_equivalence_run: private SYNTH_THREADS = 8
 eco_$(1)_equivalence_run:
 	$$(call eqcheck_run,$$(EQ_RUN_NETLIST),$$(EQ_RUN_DIR),scan_out)
 endef
-
-$(eval $(call eco_synth,trial))
-$(eval $(call eco_synth,quiesce))
