@@ -80,18 +80,31 @@ check_floorplan_routed: $(call flow_output,$(FLOW_BUILD)/final.def) scripts/chec
 	mkdir -p $(BUSPLAN_BUILD)
 	CHECK_DEF=$(CHECK_LAYOUT)/final.def $(CHECK_RUN) -log $(BUSPLAN_BUILD)/floorplan_routed.log scripts/check_floorplan.tcl
 
-# bus delays estimated on the placed design, ahead of the clock tree and routing; the placed database is
-# read as it stands and is no prerequisite, so that an estimate never reruns the layout
-BUS_ESTIMATE_INPUTS = scripts/busplan/estimate.tcl scripts/busplan/buses.tcl scripts/busplan/plan.tcl scripts/busplan/nets.tcl doc/bus_plan.rst flow/settings.tcl
+# bus delays estimated from the placed design, which the clock tree and global route stages of the flow take
+# further in a folder of the estimate's own; the placed database is read as it stands and is no prerequisite,
+# so that an estimate never reruns the layout
+BUS_ESTIMATE_FLOW = $(BUSPLAN_BUILD)/estimate_flow
+BUS_ESTIMATE_STAGES = flow/common.tcl flow/8_cts.tcl flow/9_global_route.tcl
+BUS_ESTIMATE_INPUTS = scripts/busplan/estimate.tcl scripts/busplan/buses.tcl scripts/busplan/plan.tcl scripts/busplan/nets.tcl doc/bus_plan.rst flow/settings.tcl $(BUS_ESTIMATE_STAGES)
 BUS_COMPARE_INPUTS = scripts/busplan/compare_estimate.tcl scripts/busplan/plan.tcl doc/bus_plan.rst
+
+define estimate_stage
+	FLOW_BUILD=$(BUS_ESTIMATE_FLOW) $(PNR) -log $(BUS_ESTIMATE_FLOW)/$(1).log flow/$(1).tcl > /dev/null || \
+	    { grep -h 'FLOW STOP\|ERROR' $(BUS_ESTIMATE_FLOW)/$(1).log; echo "the $(1) stage of the estimate failed"; exit 1; }
+endef
 
 .PHONY: bus_estimate bus_estimate_compare bus_estimate_bad
 
 bus_estimate: PNR_THREADS = $(CHECK_THREADS)
 bus_estimate: $(BUS_ESTIMATE_INPUTS)
-	mkdir -p $(BUSPLAN_BUILD)
-	BUS_ESTIMATE_DESIGN=$(FLOW_BUILD)/7_repeaters.odb BUS_ESTIMATE_REPORT=$(BUSPLAN_BUILD)/estimate.txt \
-	    $(PNR) -log $(BUSPLAN_BUILD)/estimate.log scripts/busplan/estimate.tcl
+	@test -f $(FLOW_BUILD)/7_repeaters.odb -a -f $(FLOW_BUILD)/7_repeaters.def || { echo "no placed design in $(FLOW_BUILD)"; exit 1; }
+	rm -rf $(BUS_ESTIMATE_FLOW)
+	mkdir -p $(BUS_ESTIMATE_FLOW)
+	ln -s $(abspath $(FLOW_BUILD)/7_repeaters.odb) $(BUS_ESTIMATE_FLOW)/7_repeaters.odb
+	$(call estimate_stage,8_cts)
+	$(call estimate_stage,9_global_route)
+	BUS_ESTIMATE_DESIGN=$(BUS_ESTIMATE_FLOW)/9_global_route.odb BUS_ESTIMATE_PLACED=$(FLOW_BUILD)/7_repeaters.def \
+	    BUS_ESTIMATE_REPORT=$(BUSPLAN_BUILD)/estimate.txt $(PNR) -log $(BUSPLAN_BUILD)/estimate.log scripts/busplan/estimate.tcl
 
 # the estimate against the routed check's report of the same layout, within the plan's bound
 bus_estimate_compare: bus_estimate $(BUS_COMPARE_INPUTS)
@@ -99,10 +112,10 @@ bus_estimate_compare: bus_estimate $(BUS_COMPARE_INPUTS)
 	    BUS_COMPARE_REPORT=$(BUSPLAN_BUILD)/estimate_compare.txt tclsh scripts/busplan/compare_estimate.tcl
 
 # the small layout of the check's cases: the estimate fails on the buses it lacks, and the comparison
-# fails on a tightened bound and on a bus that one report lacks; the small check times no clock tree,
-# so the estimate takes no window either
+# fails on a tightened bound and on a bus that one report lacks; the layout has no rows, chains or grid
+# for the flow's stages, so it is timed as drawn on placement estimates, as the small check times it
 SMALL_ESTIMATE = BUS_ESTIMATE_DESIGN=tests/cases/bus_plan_small.def BUS_PLAN_SDC=tests/cases/bus_plan_small.sdc \
-    BUS_PLAN_DOC=tests/cases/bus_plan_doc_small.rst BUS_ESTIMATE_WINDOW_PS=0
+    BUS_PLAN_DOC=tests/cases/bus_plan_doc_small.rst BUS_ESTIMATE_WIRES=placement
 SMALL_COMPARE = BUS_ROUTED_REPORT=$(BUSPLAN_BUILD)/estimate_case_check.rpt
 
 define expect_estimate_failure
