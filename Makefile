@@ -75,7 +75,7 @@ netsim-final: $(call flow_output,$(FLOW_BUILD)/final.v)
 
 own-checks: netsim-final check_clocks check_clocks_bad check_bus_plan_routed check_bus_plan_bad \
 	check_utilization check_utilization_bad check_slvt_final check_slvt_share_bad check_floorplan check_floorplan_bad handoff_checks \
-	check_spares check_spares_bad
+	check_spares check_spares_bad check_macro_runs check_macro_runs_bad
 
 # every level from the sources to GDS and the hand-off views, then sign-off and every own check, each run
 # to its end so that one failure hides no other; SIGNOFF_ARGS passes --record or --release to the sign-off

@@ -21,8 +21,16 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
-set core [$block getCoreArea]
 proc um {value} { expr {double($value) / $::dbu} }
+
+# the DEF states no core, and the rows' extent, which the reader takes for it, ends above a macro row that
+# stands on the south edge, so the core is the die less its margin and every row must lie inside it
+set margin [expr {round($core_margin * $dbu)}]
+set core [odb::Rect]
+$core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
+set rows_box [$block getCoreArea]
+judge [expr {[$rows_box xMin] >= [$core xMin] && [$rows_box yMin] >= [$core yMin] && [$rows_box xMax] <= [$core xMax] && [$rows_box yMax] <= [$core yMax]}] \
+    "rows reach outside the core, [um [$rows_box xMin]] [um [$rows_box yMin]] [um [$rows_box xMax]] [um [$rows_box yMax]]"
 
 # signals up to M7 and the grid's pins on M9
 judge [expr {$top_signal_layer eq "M7" && [lindex [split $signal_layers -] end] eq "M7" && [lindex [split $clock_layers -] end] eq "M7"}] \
@@ -84,22 +92,24 @@ foreach macro $macros {
     foreach other $macros {
         set other_box [$other getBBox]
         if {[$other getOrient] eq "R0" && [$other_box yMin] == [$box yMin] && [$other_box xMin] > [$box xMax] \
-            && [$other_box xMin] - [$box xMax] <= round(($pool_channel + 0.1) * $dbu)} { set partner $other }
+            && [$other_box xMin] - [$box xMax] <= round(($macro_channel + 0.5) * $dbu)} { set partner $other }
     }
     judge [expr {$partner ne ""}] "[$macro getName] has no partner facing it across a channel"
 }
 
-# pool row on the south edge, queues east of it under the flit pins
+# one macro row on the south edge, pool pairs west and queue pairs east of them under the flit pins
 set pool_top 0
 set pool_east 0
 set queue_west [$core xMax]
+set queue_east [$core xMin]
 foreach macro $macros {
     set box [$macro getBBox]
+    judge [expr {[$box yMin] - [$core yMin] < round($macro_halo * $dbu)}] "[$macro getName] is not on the south edge"
     if {[string match u_pool* [$macro getName]]} {
-        judge [expr {[$box yMin] - [$core yMin] < round($macro_halo * $dbu)}] "[$macro getName] is not on the south edge"
         set pool_east [expr {max($pool_east, [$box xMax])}]
     } elseif {[string match u_q* [$macro getName]]} {
         set queue_west [expr {min($queue_west, [$box xMin])}]
+        set queue_east [expr {max($queue_east, [$box xMax])}]
     } else {
         judge 0 "[$macro getName] belongs to neither the pool nor a queue"
     }
@@ -179,10 +189,14 @@ foreach bterm [$block getBTerms] {
 }
 judge [expr {$placed_pins == $signal_ports}] "$signal_ports signal ports, but [llength $north] north and [llength $west] west"
 
-# the flit pins stand over the queue column
+# the flit pins stand over the queue pairs
 set flit_valid [$block findBTerm flit_valid]
 set flit_west [expr {$flit_valid eq "NULL" ? "" : [lindex [pin_place $flit_valid] 0]}]
-judge [expr {$flit_west ne "" && abs($flit_west - $queue_west) < round(20 * $dbu)}] "the flit pins do not stand over the queue column"
+set flit_east ""
+if {[dict exists $bits flit_fmt]} {
+    set flit_east [lindex [pin_place [lindex [lsort -integer -index 0 [dict get $bits flit_fmt]] end 1]] 0]
+}
+judge [expr {$flit_west ne "" && $flit_east ne "" && $flit_west >= $queue_west && $flit_east <= $queue_east}] "the flit pins do not stand over the queue pairs"
 
 # no signal wire above M7
 set high_wires 0

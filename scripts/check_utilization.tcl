@@ -79,10 +79,17 @@ proc box_text {box} {
     lassign $box x0 y0 x1 y1
     format "(%.3f %.3f) (%.3f %.3f)" $x0 $y0 $x1 $y1
 }
-set core [box_um [$block getCoreArea]]
+# the DEF states no core, and the rows' extent, which the reader takes for it, ends above a macro row that
+# stands on the south edge, so the rows must span the expected core from west to east and up to its north edge
 set die [box_um [$block getDieArea]]
-judge [same_box $core $expected_core] "core [box_text $core] is not [box_text $expected_core], computed from $netlist"
 judge [same_box $die $expected_die] "die [box_text $die] is not [box_text $expected_die], computed from $netlist"
+set rows [box_um [$block getCoreArea]]
+lassign $rows row_x0 row_y0 row_x1 row_y1
+lassign $expected_core core_x0 core_y0 core_x1 core_y1
+judge [same_box [list $row_x0 $core_y0 $row_x1 $row_y1] $expected_core] \
+    "rows span [box_text $rows], not the width and north edge of the core [box_text $expected_core], computed from $netlist"
+judge [expr {$row_y0 >= $core_y0 - 0.001}] "rows reach below the core's south edge to y $row_y0"
+set core $expected_core
 
 # placed area by kind
 set kinds {cells 0.0 taps 0.0 fill 0.0 macros 0.0}

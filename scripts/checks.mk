@@ -144,3 +144,23 @@ bus_estimate_bad: $(BUS_ESTIMATE_INPUTS) $(BUS_COMPARE_INPUTS) $(BUS_PLAN_INPUTS
 	$(call expect_estimate_failure,dropped,$(SMALL_COMPARE) BUS_ESTIMATE_REPORT=$(BUSPLAN_BUILD)/estimate_case_dropped.txt \
 	    BUS_COMPARE_REPORT=$(BUSPLAN_BUILD)/estimate_case_dropped_compare.txt tclsh scripts/busplan/compare_estimate.tcl,no estimate in)
 	@echo "the estimate and its comparison fail each bad case"
+
+.PHONY: check_macro_runs check_macro_runs_bad
+
+# the longest run of a net's wire over the macro row on the routed design
+check_macro_runs: $(call flow_output,$(FLOW_BUILD)/final.def) scripts/check_macro_runs.tcl flow/settings.tcl
+	$(call eco_given,final.def)
+	mkdir -p $(BUSPLAN_BUILD)
+	CHECK_DEF=$(CHECK_LAYOUT)/final.def CHECK_REPORT=$(BUSPLAN_BUILD)/macro_runs.rpt \
+	    $(CHECK_RUN) -log $(BUSPLAN_BUILD)/macro_runs.log scripts/check_macro_runs.tcl
+
+# a small layout: a net that runs along four register files and their channels must fail, one that drops
+# 21 um over a macro must not, and nor one whose two branches drop 21 um each over different macros
+check_macro_runs_bad: scripts/check_macro_runs.tcl flow/settings.tcl tests/cases/macro_run_long.def
+	@mkdir -p $(BUSPLAN_BUILD)
+	@if CHECK_DEF=tests/cases/macro_run_long.def $(CHECK_RUN) scripts/check_macro_runs.tcl > $(BUSPLAN_BUILD)/macro_runs_bad.log 2>&1; then \
+	    echo "check_macro_runs passed the long run"; exit 1; fi
+	@grep -q '^FAIL 1 nets run more than 40 um over the macro row.* on long_run' $(BUSPLAN_BUILD)/macro_runs_bad.log || \
+	    { echo "the long run failed for another reason"; grep '^FAIL' $(BUSPLAN_BUILD)/macro_runs_bad.log; exit 1; }
+	@grep '^FAIL' $(BUSPLAN_BUILD)/macro_runs_bad.log | sed 's/^/long: /'
+	@echo "check_macro_runs fails the long run"
