@@ -61,25 +61,22 @@ proc place_pair {left right x y width channel} {
     }
 }
 
-# east column, the queue pairs two by two, from the south edge up, flush with the east edge
-set queue_pair [expr {2 * $queue_width + $queue_channel}]
-set column_left [expr {$core_right - 2 * $queue_pair - 2 * $macro_halo}]
-set queue_low [snap_y $core_bottom]
-set queue_high [snap_y [expr {$queue_low + $queue_height + 2 * $macro_halo}]]
-foreach queue {0 1 2 3} {
-    set x [expr {$queue % 2 ? $core_right - $queue_pair : $column_left}]
-    set y [expr {$queue < 2 ? $queue_high : $queue_low}]
-    place_pair {*}[dict get $queues $queue] $x $y $queue_width $queue_channel
+# south row of facing pairs, from the west edge pool pairs 0 to 3, where pair p holds macros p and p + 4,
+# then from the east edge westwards queue pairs 3 to 0, so that what the row leaves over lies between the two groups
+set pool_pair [expr {2 * $pool_width + $macro_channel}]
+set queue_pair [expr {2 * $queue_width + $macro_channel}]
+set row_width [expr {4 * $pool_pair + 4 * $queue_pair + 7 * $pair_gap}]
+if {$row_width > $core_right - $core_left} {
+    stop [format "the macro row needs %.1f um, the core is %.1f um wide" $row_width [expr {$core_right - $core_left}]]
 }
-
-# south row, pool pair p holds macros p and p + 4, spread from the west edge to the east column
-set pool_pair [expr {2 * $pool_width + $pool_channel}]
-set pool_pitch [expr {($column_left - 2 * $macro_halo - $core_left - $pool_pair) / 3.0}]
-if {$pool_pitch < $pool_pair + 2 * $macro_halo} {
-    stop [format "the pool row needs %.1f um, the core leaves %.1f" [expr {4 * $pool_pair + 6 * $macro_halo}] [expr {$column_left - 2 * $macro_halo - $core_left}]]
-}
+set row_y [snap_y $core_bottom]
 foreach pair {0 1 2 3} {
-    place_pair [lindex $pool $pair] [lindex $pool [expr {$pair + 4}]] [expr {$core_left + $pair * $pool_pitch}] [snap_y $core_bottom] $pool_width $pool_channel
+    set x [expr {$core_left + $pair * ($pool_pair + $pair_gap)}]
+    place_pair [lindex $pool $pair] [lindex $pool [expr {$pair + 4}]] $x $row_y $pool_width $macro_channel
+}
+foreach queue {0 1 2 3} {
+    set x [expr {$core_right - (4 - $queue) * $queue_pair - (3 - $queue) * $pair_gap}]
+    place_pair {*}[dict get $queues $queue] $x $row_y $queue_width $macro_channel
 }
 
 # keep-outs, no rows within the halo of a macro

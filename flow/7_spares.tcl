@@ -30,12 +30,19 @@ proc inside_core {x y} {
           $y >= [$::core yMin] + $::edge && $y <= [$::core yMax] - $::edge}
 }
 
+# the grid spans the core above the macro row, since the row holds no standard cells
+set grid_bottom [$core yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set grid_bottom [expr {max($grid_bottom, [[$inst getBBox] yMax])}] }
+}
+set grid_height [expr {[$core yMax] - $grid_bottom}]
+
 # the nearest free point lies on a line through a box edge, or at the point itself
 set points {}
 for {set row 0} {$row < $spare_rows} {incr row} {
     for {set column 0} {$column < $spare_columns} {incr column} {
         set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $spare_columns)}]
-        set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $spare_rows)}]
+        set y [expr {$grid_bottom + round(($row + 0.5) * $grid_height / $spare_rows)}]
         if {[blocked $x $y]} {
             set xs [list $x]
             set ys [list $y]

@@ -28,9 +28,11 @@ foreach {corner name} {fast FF typical TT} {
 }
 
 # floorplan
-set utilization 0.48
-# outline frozen at RTL freeze from the trial placement at depth 31, whose placed
-# cells (without taps) took 8,214.6 um2 beside 4,119.8 um2 of macros
+# the compact outline starts from the same frozen placed area at 60.5%, the lowest start
+# whose 1.8:1 die stays within 21,137 um2 (at 60.0% the die would take 21,205 um2)
+set utilization 0.605
+# placed cells (without taps) of the trial placement at depth 31 took 8,214.6 um2
+# beside 4,119.8 um2 of macros
 set placed_cell_area 8214.6
 set aspect_ratio 1.8
 set core_margin 1.08
@@ -44,25 +46,26 @@ set north_layers {M5 M7}
 set west_layer M4
 set pin_corner_keepout 6.0
 
-# macros
+# macros, one row of facing pairs along the south edge, pool pairs west and queue pairs east
 set macro_halo 2.0
-set pool_channel 12.0
-set queue_channel 12.0
+set macro_channel 5.184
+set pair_gap 2.0
 set min_row_width 5.0
 
-# grid, sized from the static drop: the register files draw most of the current, so their own grids
-# keep dense straps, while the core straps are spaced to leave the long buses their upper tracks
+# grid, sized from the static drop: the core straps are spaced to leave the long buses their upper
+# tracks, M8 and M9 carry no signal and are dense so that both rails reach every register file of the
+# south row, and the macro straps leave room for the wires that rise from the macro pins
 set strap_m5_width 0.12
 set strap_m5_pitch 10.8
 set strap_m6_width 0.288
-set strap_m6_pitch 10.8
+set strap_m6_pitch 21.6
 set strap_m7_width 0.544
 set strap_m7_pitch 21.6
 set strap_top_width 1.6
-set strap_top_pitch 10.8
-set strap_macro_pitch 2.16
+set strap_top_pitch 5.4
+set strap_macro_pitch 4.32
 set strap_macro_m6_pitch 5.4
-set strap_macro_m7_pitch 4.32
+set strap_macro_m7_pitch 8.64
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L
@@ -71,17 +74,21 @@ set tap_distance 25
 # placement
 # the frozen core is larger than the netlist needs, and at 0.60 the hold buffers of the
 # input ports packed the north strip until the global route overflowed on M2
-set place_density 0.55
+set place_density 0.68
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # bus plan, whose tables give the stations' boxes, the repeaters and each bus's layers
 set bus_plan_doc [expr {[info exists ::env(BUS_PLAN_DOC)] ? $::env(BUS_PLAN_DOC) : "doc/bus_plan.rst"}]
-set select_fence_height 14.0
+set select_fence_height 10.0
+set select_fence_reach 5.0
+set read_fence_height 4.0
+set read_fence_reach 3.0
+set read_buffer BUFx3_ASAP7_75t_L
 set station_density 0.25
 
 # spare cells, an island of each kind's count at every point of a grid over the core
 set spare_columns 7
-set spare_rows 5
+set spare_rows 4
 set spare_macro_clearance 3.0
 set spare_island_width 3.0
 set spare_max_shift 10.0
@@ -111,9 +118,11 @@ set setup_margin 60
 set routed_hold_margin 5
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# routing, tracks held back for the detailed router: the platform's quarter on the vertical
-# layers, a tenth on the horizontal ones, which the input wires of the north strip fill
-set routing_adjustments {M2 0.0 M3 0.25 M4 0.10 M5 0.25 M6 0.10 M7 0.25}
+# routing, tracks held back for the detailed router: a fifth on the vertical layers, which
+# the north pins and the register file pins reach, and a twentieth on the horizontal ones
+set routing_adjustments {M2 0.0 M3 0.15 M4 0.0 M5 0.15 M6 0.0 M7 0.15}
+# the longest run of a net's wire over the macro row, which the plan allows without a repeater
+set macro_run_limit 40.0
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
