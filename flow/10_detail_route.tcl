@@ -29,7 +29,7 @@ for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
     set violations [route_violations ${prefix}_drc.rpt]
 }
 
-# each round leaves about a third of the nets off their layers, 86, 24, 10 and 6 on the compact layout
+# each round leaves about a third of the nets off their layers, 86, 24, 10, 6, 2 and 2 on the compact layout
 source flow/bus_reroute.tcl
 set plan [read_bus_plan $bus_plan_doc]
 for {set attempt 1} {$attempt <= 6} {incr attempt} {

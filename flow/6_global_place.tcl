@@ -7,50 +7,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 run_hook global_place
 
-# one tie cell for each register file's constant pins, such as the write masks; the synthesis gives all
-# of them to two tie cells, which repair then splits into a cell for each pin, and those 1,065 wires
-# overflowed the pin strips where they rise over the macros
-set db [ord::get_db]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set constants {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-        foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}} {
-                dict lappend constants [[$driver getInst] getMaster] $iterm
-            }
-        }
-    }
-    set index 0
-    dict for {master iterms} $constants {
-        set name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]_tie_$index
-        set tie [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
-        foreach pin [$tie getITerms] {
-            if {[$pin isOutputSignal]} { $pin connect $net }
-        }
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        $net setDoNotTouch 1
-        $tie setDoNotTouch 1
-        incr index
-    }
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L} || [$inst isDoNotTouch]} continue
-    set output [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
-    set net [$output getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
-        if {$net ne "NULL"} { odb::dbNet_destroy $net }
-        odb::dbInst_destroy $inst
-    }
-}
-global_connect
-
 # stations of the bus plan: port, skid and flit registers under their pins
 source flow/stations.tcl
 source scripts/busplan/plan.tcl
@@ -59,34 +15,22 @@ dict for {name station} [dict get [read_bus_plan $bus_plan_doc] stations] {
     place_station $name [station_registers $station] [dict get $station box] $station_density
 }
 
-# fences over each pair's channel: the read buffers just above the macros, and for a pool pair its beat
-# selects above them, so that no wire to or from a macro pin runs far along the macro row
+# beat selects at the north end of each pool pair's channel
 source flow/selects.tcl
 set dbu [$block getDefUnits]
-set pairs {}
+set pool_macros {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    if {[regexp {^u_pool\.g_ram\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
-        dict lappend pairs pool_[expr {$index % 4}] $inst
-    } elseif {[regexp {^u_q(\d)\.} [$inst getName] -> queue]} {
-        dict lappend pairs queue_$queue $inst
+    if {[[$inst getMaster] isBlock] && [regexp {^u_pool\.g_ram\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+        dict set pool_macros $index $inst
     }
 }
-dict for {pair macros} $pairs {
-    lassign [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $macros] left right
-    set channel_west [expr {double([[$left getBBox] xMax]) / $dbu}]
-    set channel_east [expr {double([[$right getBBox] xMin]) / $dbu}]
+foreach pair {0 1 2 3} {
+    set left [dict get $pool_macros $pair]
+    set right [dict get $pool_macros [expr {$pair + 4}]]
     set top [expr {double(max([[$left getBBox] yMax], [[$right getBBox] yMax])) / $dbu + 2 * $macro_halo}]
-    set group [fence_box read_$pair [list [expr {$channel_west - $read_fence_reach}] $top \
-        [expr {$channel_east + $read_fence_reach}] [expr {$top + $read_fence_height}]]]
-    puts "read buffers of $pair: [buffer_reads [list $left $right] $group]"
-    if {[string match pool_* $pair]} {
-        set bottom [expr {$top + $read_fence_height}]
-        fence_selects [string range $pair 5 end] [list $left $right] [list [expr {$channel_west - $select_fence_reach}] $bottom \
-            [expr {$channel_east + $select_fence_reach}] [expr {$bottom + $select_fence_height}]]
-    }
+    fence_selects $pair [list $left $right] [list [expr {double([[$left getBBox] xMin]) / $dbu}] $top \
+        [expr {double([[$right getBBox] xMax]) / $dbu}] [expr {$top + $select_fence_height}]]
 }
-global_connect
 
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -52,38 +52,33 @@ set macro_channel 5.184
 set pair_gap 2.0
 set min_row_width 5.0
 
-# grid, sized from the static drop: the core straps are spaced to leave the long buses their upper
-# tracks, M8 and M9 carry no signal and are dense so that both rails reach every register file of the
-# south row, and the macro straps leave room for the wires that rise from the macro pins
+# grid, sized from the static drop: the register files draw most of the current, so their own grids
+# keep dense straps, while the core straps are spaced to leave the long buses their upper tracks
 set strap_m5_width 0.12
 set strap_m5_pitch 10.8
 set strap_m6_width 0.288
-set strap_m6_pitch 21.6
+set strap_m6_pitch 10.8
 set strap_m7_width 0.544
 set strap_m7_pitch 21.6
 set strap_top_width 1.6
-set strap_top_pitch 5.4
-set strap_macro_pitch 4.32
+set strap_top_pitch 10.8
+set strap_macro_pitch 2.16
 set strap_macro_m6_pitch 5.4
-set strap_macro_m7_pitch 8.64
+set strap_macro_m7_pitch 4.32
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # placement
-# the frozen core is larger than the netlist needs, and at 0.60 the hold buffers of the
-# input ports packed the north strip until the global route overflowed on M2
+# the compact core leaves the cells 64% of its area, and a density near that spreads them evenly;
+# in the larger core of R11 the hold buffers of the input ports packed the north strip at 0.60
 set place_density 0.68
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # bus plan, whose tables give the stations' boxes, the repeaters and each bus's layers
 set bus_plan_doc [expr {[info exists ::env(BUS_PLAN_DOC)] ? $::env(BUS_PLAN_DOC) : "doc/bus_plan.rst"}]
-set select_fence_height 10.0
-set select_fence_reach 5.0
-set read_fence_height 4.0
-set read_fence_reach 3.0
-set read_buffer BUFx3_ASAP7_75t_L
+set select_fence_height 14.0
 set station_density 0.25
 
 # spare cells, an island of each kind's count at every point of a grid over the core
@@ -120,7 +115,7 @@ set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4
 
 # routing, tracks held back for the detailed router: a fifth on the vertical layers, which
 # the north pins and the register file pins reach, and a twentieth on the horizontal ones
-set routing_adjustments {M2 0.0 M3 0.15 M4 0.0 M5 0.15 M6 0.0 M7 0.15}
+set routing_adjustments {M2 0.0 M3 0.20 M4 0.05 M5 0.20 M6 0.05 M7 0.20}
 # the longest run of a net's wire over the macro row, which the plan allows without a repeater
 set macro_run_limit 40.0
 
