@@ -41,6 +41,20 @@ for {set attempt 1} {$attempt <= 6} {incr attempt} {
         -output_drc ${prefix}_drc.rpt -verbose 1
     set violations [route_violations ${prefix}_drc.rpt]
 }
+# nets that stay off their layers take their neighbours' wires with them, so that the router finds room
+# for the jog on the planned layers
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set nets [off_plan_nets $plan]
+    if {![llength $nets] || $violations > 0} break
+    set neighbours [nets_near $::off_plan_boxes [expr {round($reroute_margin * [$block getDefUnits])}]]
+    puts "bus nets off their layers: [llength $nets], routed again with [llength $neighbours] nets around them"
+    foreach net [lsort -unique [concat $nets $neighbours]] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc ${prefix}_drc.rpt -verbose 1
+    set violations [route_violations ${prefix}_drc.rpt]
+}
 set off_plan [llength [off_plan_nets $plan]]
 
 # the technology LEF states no antenna rules, so on this kit the check has nothing to find

@@ -6,6 +6,7 @@ source scripts/busplan/buses.tcl
 source scripts/busplan/nets.tcl
 
 proc off_plan_nets {plan} {
+    set ::off_plan_boxes {}
     set dbu [[ord::get_db_block] getDefUnits]
     set match [dict get $plan match]
     set reach [expr {[dict get $match access_distance] * $dbu}]
@@ -34,17 +35,57 @@ proc off_plan_nets {plan} {
                 set layer [[$shape getTechLayer] getName]
                 if {$layer in $layers} continue
                 if {$layer ni $access} { set off 1; break }
-                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                # both ends of the wire's centre line, as the bus plan check measures it
+                set dx [expr {[$shape xMax] - [$shape xMin]}]
+                set dy [expr {[$shape yMax] - [$shape yMin]}]
+                set half [expr {min($dx, $dy) / 2}]
+                set ends [list [expr {[$shape xMin] + $half}] [expr {[$shape yMin] + $half}] \
+                    [expr {$dx >= $dy ? [$shape xMax] - $half : [$shape xMin] + $half}] \
+                    [expr {$dx >= $dy ? [$shape yMin] + $half : [$shape yMax] - $half}]]
                 set near 0
                 foreach box $pins {
-                    set gap [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
-                    if {$gap <= $reach} { set near 1; break }
+                    set far 0
+                    foreach {x y} $ends {
+                        set far [expr {max($far, max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax]))}]
+                    }
+                    if {$far <= $reach} { set near 1; break }
                 }
-                if {!$near} { set off 1; break }
+                if {!$near} {
+                    lappend ::off_plan_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    set off 1
+                    break
+                }
             }
         }
         if {$off} { lappend found $net }
+    }
+    return $found
+}
+
+# signal nets, clocks left out, with a wire within the margin of one of the boxes
+proc nets_near {boxes margin} {
+    set found {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set routing [$net getWire]
+        if {$routing eq "NULL"} continue
+        $paths begin $routing
+        set hit 0
+        while {!$hit && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $item]} {
+                set shape [$item cget -shape]
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {[$shape xMax] >= $x0 - $margin && [$shape xMin] <= $x1 + $margin &&
+                        [$shape yMax] >= $y0 - $margin && [$shape yMin] <= $y1 + $margin} { set hit 1; break }
+                }
+                if {$hit} break
+            }
+        }
+        if {$hit} { lappend found $net }
     }
     return $found
 }

@@ -118,6 +118,8 @@ set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4
 set routing_adjustments {M2 0.0 M3 0.20 M4 0.05 M5 0.20 M6 0.05 M7 0.20}
 # the longest run of a net's wire over the macro row, which the plan allows without a repeater
 set macro_run_limit 40.0
+# nets that stay off their planned layers are routed again with every net whose wire lies this near
+set reroute_margin 2.0
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
