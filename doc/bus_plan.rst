@@ -3,13 +3,14 @@ Bus plan of iarb
 
 With every wide interface on the north edge, the write data of iarb
 crosses the block's depth twice. The 1,024 bits of channel beats run down
-to the pool row on the south edge, and the 512-bit pool read-out runs back
-up to the packer under the flit pins, in the tracks that the headers need
-on their way to the queues in the east column. This plan gives every bus
-wider than 64 bits its width, route, stations, layers and repeaters, and
-the share of the period that its worst station-to-station segment spends
-in wire and repeaters. The specification's limit for that share is 60% of
-the 1,176 ps period, 706 ps.
+to the pool pairs in the macro row along the south edge, and the 512-bit
+pool read-out runs back up to the packer under the flit pins, in the
+tracks that the headers need on their way to the queue pairs at the east
+end of the same row. This plan gives every bus wider than 64 bits its
+width, route, stations, layers and repeaters, and the share of the period
+that its worst station-to-station segment spends in wire and repeaters.
+The specification's limit for that share is 60% of the 1,176 ps period,
+706 ps.
 
 The layout flow builds the plan from three of its tables. The Stations
 table fixes the port, skid and flit registers under their pins, the
@@ -17,43 +18,75 @@ Repeaters column of the Buses table gives the repeater cell and spacing
 that the repeater stage inserts, and the Layers column gives the layer
 range on which each bus is routed. The bus plan check reads the same
 tables and holds the routed design to them. Delays and lengths in the
-Buses table are the estimates of the first version of this plan, and the
-routed and extracted figures of run R11 stand beside them under Measured.
+Buses table are the first-order estimates of the first version of this
+plan. The bus estimate of the placed compact layout and its routed and
+extracted figures stand beside each other under Estimate and routed
+figure.
 
 Floorplan
 ---------
 
-The die is 216.972 x 121.770 um, the outline frozen at RTL freeze, with
-the core 1.08 um inside it. Coordinates are in um from the south-west
-corner of the die. Routes are Manhattan, taken to the farthest pin of a
-bus.
+The die is 193.806 x 108.540 um (21,035.7 um2), with the core 1.08 um
+inside it. This is the compact outline of release 2.0, a 1.8:1 rectangle
+within 80% of the 26,421 um2 of releases 1.0 to 1.2. The floorplan keeps
+their rule, which sizes the core from the frozen placed area (8,214.6 um2
+of cells and 4,119.8 um2 of macros) at a starting utilization, and starts
+at 60.5%, the lowest whose die stays within 21,137 um2. Coordinates are
+in um from the south-west corner of the die. Routes are Manhattan, taken
+to the farthest pin of a bus.
+
+In R11 the queue pairs stood two rows high in an east column and took
+60 um of the die's height, which would leave 46 um for the arbiter and
+packer here. All 16 macros now stand in one row of facing pairs along the
+south edge, pool pairs 0 to 3 from the west edge and queue pairs 0 to 3
+up to the east edge, so that the logic has one band 70.8 um high over the
+whole width. A pair's two macros face each other across a 5.0 um channel
+that holds their M4 pins, and neighbouring pairs stand back to back,
+2.0 um apart. The row takes 189.2 um of the 191.6 um core (16 macros of
+8.36 um, eight channels and seven gaps), and what is left lies between
+pool pair 3 and queue pair 0. The channels hold no rows. Wires reach the
+macro pins on M4 in the channel and leave on M5 and M7 over the macros.
 
 ============================== =============================================
 Object                         Position
 ============================== =============================================
-channel N pins                 x 6.0 to 43.2 (N = 0) up to 117.9 to 155.1
-                               (N = 3), 37.2 um each, on the north edge
-port and skid registers        their channel's pin span, y 84.7 to 120.7
-flit pins, flit register       x 156.1 to 210.9, register y 84.7 to 120.7
+channel N pins                 x 6.0 to 39.0 (N = 0) up to 105.2 to 138.2
+                               (N = 3), 33.0 um each, on the north edge
+port and skid registers        their channel's pin span, y 74.5 to 107.5
+credit pins                    x 138.3 to 139.1
+flit pins, flit register       x 139.2 to 187.8, register y 74.5 to 107.5
 trackers                       under their channel, below the registers
-pool pair p                    macros at x 1.1 + 40.2 p to 29.7 + 40.2 p,
-                               y 1.1 to 34.7, pins on the 12 um channel
+pool pair p                    macros at x 1.1 + 23.8 p to 22.8 + 23.8 p,
+                               y 1.1 to 34.7, pins on the 5.0 um channel
 beat selects of pair p         fence over the pair, y 38.7 to 52.7
-queue pairs 2 and 3            x 154.4 to 215.5, y 1.1 to 29.1
-queue pairs 0 and 1            x 154.4 to 215.5, above queue pairs 2 and 3
-arbiter, head buffers          west of the queue column
+queue pair q                   macros at x 98.7 + 24.0 q to 120.9 + 24.0 q,
+                               y 1.1 to 29.1, pins on the 5.0 um channel
+arbiter, head buffers          above the queue pairs
 packer and data buffer         under the flit register
+ring node, crossings           beside the west pins, above the pool row
 ============================== =============================================
+
+The north edge carries 1,947 pins between x 6.0 and 187.8 um, 0.093 um
+apart on average. M5 offers 3,787 tracks there, fewer than the two tracks
+for each pin that the pin placement keeps, so the pins alternate between
+M5 and M7 (6,629 tracks together). Each layer then holds a pin every
+0.187 um, on every fourth M5 track and every third M7 track. The channel
+and flit buses are routed on M2 to M7 for that reason.
 
 Each channel's 708 port and skid registers are placed before global
 placement, in the order of their pins, column by column at 25% of the
-box's area, and stay fixed. At 35% and 50% in a box 24 um or 16 um deep,
-the global route overflowed by 117 to 215 gcells on M2 in the north
-strip (runs/layers.rst). The 4:1 beat selects of each pool pair (469
-cells, 55 um2) are held in a fence of 401 um2 over their pair, so that the
-slices cross sideways below the registers, as the first version of this
-plan intended. Without the fences the placer put the selects of every
-pair into the north strip under channel 2.
+box's area, and stay fixed. A box is 33 um deep, the least that holds 118
+rows of six registers across a channel's 33 um span. In R11, at 35% and
+50% in a box 24 um or 16 um deep, the global route overflowed by 117 to
+215 gcells on M2 in the north strip (runs/layers.rst). The 4:1 beat
+selects of each pool pair (469 cells, 55 um2) are held in a fence of
+305 um2 over their pair, so that the slices cross sideways below the
+registers. Without the fences the placer put the selects of every pair
+into the north strip under channel 2.
+
+Spare cells stand in 28 islands, seven columns and four rows over the
+band above the macro row, since the row holds no standard cells
+(doc/spare_cells.rst).
 
 Power grid
 ----------
@@ -80,8 +113,17 @@ M7    0.544 um     5.4 um, 23.7%                21.6 um, 5.9%
 ===== ============ =========================== ===========================
 
 A strap takes the tracks under it and one spacing on either side. The
-M8 and M9 straps and the macro grids are as before. The drop measured
-with this grid is given under Measured.
+M8 and M9 straps and the macro grids are as before.
+
+The compact outline keeps this grid. Its macros draw the same current in
+80% of the area, and all 16 now stand in the south row, so the drop
+gathers at the macros and at the row's ends, where M8 and M9 straps
+reach a macro from one side only. Sign-off fed each rail over its M9
+pins on the first routed compact layout (run C1) and found 2.21% on VDD
+and 1.22% on VSS, worst at the east queue macro ``u_q3.u_ram1`` (15.4 mV
+of 700 mV), against 1.47% and 1.69% on R11. Each rail keeps 0.8% or more
+of the 3% limit. The drop is an estimate, since the macro power rests on
+their abstracts.
 
 Layers
 ------
@@ -90,24 +132,26 @@ East-west wires use M4 and M6, north-south wires M5 and M7. Over a macro
 only M5 to M7 are free, since the macros block M1 to M4, and no run over
 a macro is longer than 40 um without a repeater. This bound follows the
 wire planning with bounded over-the-block wires of "New Strategies for
-High-Performance VLSI Physical Design" (Chapter 3). The pool buses reach
-their pins along the 12 um pair channels, and buses to the lower queue
-row cross the upper row's 28 um macros.
+High-Performance VLSI Physical Design" (Chapter 3). The pool and queue
+buses reach their pins in the 5.0 um pair channels, and no bus crosses
+the macro row, which ends every route that enters it.
 
 The first version of this plan put the three long buses on M6 and M7
 alone, whose resistance is about 60% of that of M4 and M5, following the
 assignment of "A Novel Metric for Interconnect Architecture Performance"
-(Sections 3 and 4). The long buses now take M4 to M7, because one
-east-west layer cannot carry their crossing. At x = 100 um, between
-channels 2 and 3, these wires must cross east-west: the header enqueue of
-channels 0 to 2 (369), the pool read-out of pairs 0 to 2 (384), the
-tracker buses of channels 0 to 2 (114) and the beat slices between
-channels and pairs on opposite sides of the line (about 1,280), in all
-about 2,150. Between the pool row and the north edge, M6 offers about
-1,590 tracks at that line once its straps and the router's 10% reserve
-are taken off (901 above the select fences and 685 over the pool row),
-and M4 another 1,294 above the fences. M6 alone falls short by a quarter,
-and M4 with M6 leaves a third spare. The three trials bear this out:
+(Sections 3 and 4). The long buses take M4 to M7, because one east-west
+layer could not carry their crossing in R11. In the compact floorplan the
+worst east-west cut lies at x = 96.6 um, between pool pair 3 and queue
+pair 0. There the header enqueue of channels 0 to 2 (369), the pool
+read-out (512), the tracker buses of channels 0 to 2 (114), the beat
+slices of channel 3 to the four pool pairs (256) and the part of channel
+2's slices whose registers lie east of the line (about 60) must cross,
+about 1,310 wires in all. Between the macro row and the north edge,
+70.8 um, M6 offers about 980 tracks once its straps and the router's 5%
+reserve are taken off and M4 about 1,400, 1.8 times the demand. In R11
+the worst cut needed 2,150 of 2,884 such tracks, because the pool pairs
+spread under every channel and most slices crossed sideways. The three
+trials of R11 that chose the layers were:
 
 ========================== =================================================
 Long buses on              Result (runs/layers.rst)
@@ -125,9 +169,9 @@ M4 to M7                   routed clean in 53 s; setup +52.2 ps, hold
 ========================== =================================================
 
 The tracker bus keeps M4 to M6 and the queue heads M4 to M7. The channel
-bus is routed on M2 to M7, since its pins alternate between M5 and M7 and
-its registers lie under them, and the three short buses around the packer
-(granted header, line to flit, flit) on M2 to M5. A net that two buses
+and flit buses are routed on M2 to M7, since their pins alternate between
+M5 and M7 and their registers lie under them, and the two short buses
+inside the packer (granted header, line to flit) on M2 to M5. A net that two buses
 share follows the later bus in the Buses table, as the flow applies the
 ranges in that order. This settles the 896 nets of the pool read-out that
 also belong to the line to flit through the packer's bypass.
@@ -242,7 +286,7 @@ flit), and the figure given for them includes the pin buffer.
      - 280
      - queue macro
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 5 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 8 (3)
      - 174
      - 14.8%
    * - beat slices
@@ -260,7 +304,7 @@ flit), and the figure given for them includes the pin buffer.
      - 251
      - data buffer, or the flit register when the buffer is empty
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 35 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 113 (3)
      - 141
      - 12.0%
    * - tracker ready and grant
@@ -304,7 +348,7 @@ flit), and the figure given for them includes the pin buffer.
      - flit register to pins
      - 13
      - (link)
-     - M2, M3, M4, M5
+     - M2, M3, M4, M5, M6, M7
      - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 36
      - of 611 ps
@@ -342,19 +386,19 @@ boxes before global placement (``flow/stations.tcl``).
      - Box (um)
    * - channel 0
      - u_ing0.port_*, u_ing0.skid_*
-     - 6.0 84.69 43.2 120.69
+     - 6.0 74.46 39.0 107.46
    * - channel 1
      - u_ing1.port_*, u_ing1.skid_*
-     - 43.3 84.69 80.5 120.69
+     - 39.1 74.46 72.1 107.46
    * - channel 2
      - u_ing2.port_*, u_ing2.skid_*
-     - 80.6 84.69 117.8 120.69
+     - 72.2 74.46 105.1 107.46
    * - channel 3
      - u_ing3.port_*, u_ing3.skid_*
-     - 117.9 84.69 155.1 120.69
+     - 105.2 74.46 138.2 107.46
    * - flit
      - u_pack.flit_data*, u_pack.flit_fmt*, u_pack.flit_valid*
-     - 156.1 84.69 210.9 120.69
+     - 139.2 74.46 187.8 107.46
 
 Match rule
 ----------

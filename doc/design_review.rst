@@ -12,8 +12,11 @@ they were built, by a reviewer with no part in them, and rows RF-1 to
 RF-4 from reading release 1.0. Rows RF-5 and RF-6 come from reading
 release 1.1, and rows QE-1 to QE-5 from a review of the release 1.2
 change and its mapping onto the spares, by a reviewer with no part in
-them, before the ECO was signed off. Each testbench run is named by its
-plusarg.
+them, before the ECO was signed off. Rows CR-1 to CR-5 come from a
+review of the compact plan of release 2.0 beside the requirements and
+the bus plan of R11, by a reviewer with no part in it, who worked its
+cases on the first routed compact layout (run C1). Each testbench run is
+named by its plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -543,6 +546,77 @@ plusarg.
        IDLE includes the last flit.
      - equivalence of the ECO netlist with the changed RTL; no bench
        check reads the flit count after IDLE
+   * - CR-1
+     - The plan allows no unbuffered run over a macro longer than 40 um,
+       but on C1 404 nets ran further, 281 of them pool read-out bits.
+       Net ``_013633_`` left ``u_pool.g_ram[4]`` rdata_out[43] on M6 at
+       y 11.3 um, crossed seven pool macros and ``u_q0.u_ram0`` and rose
+       on M5 over ``u_q0.u_ram1``, 97 um over macros, because M6 over the
+       macro row was nearly empty. No check measured it. R11 had 196 such
+       runs, up to 98 um.
+     - high
+     - A buffer on every read data pin, and for each pool pair its beat
+       selects, stand in fences over the pair's channel just above the
+       macros, so that a wire to or from a macro pin rises in its channel
+       and the long routes start above the row. Each register file's
+       constant pins share one tie cell. ``make check_macro_runs`` holds
+       the longest run of a net over the macro row (macros, channels and
+       gaps) to 40 um, with a failing case. Blocking M6 over the macros
+       while routing was tried and overflowed the global route at the
+       pair ends (runs/compact.rst).
+     - ``make check_macro_runs`` and ``check_macro_runs_bad`` on the
+       released layout
+   * - CR-2
+     - The plan put each tracker under its channel, but on C1 ``u_trk0``
+       stood at x 153 to 189 um, under the flit pins, and ``u_trk2``
+       under channel 0. Between the select fences (to y 52.7 um) and the
+       station boxes (from y 74.5 um) a channel had 718 um2, less than
+       one tracker's 533 um2 of registers at the placer's density.
+     - medium
+     - The select fences now stand over the pair channels only. The
+       trackers are left where the timing-driven placement puts them,
+       and the plan says so. Every tracker path meets timing at both
+       corners, the tracker bus keeps its share under the limit, and a
+       tracker held under its pins would add its 1,463 registers to the
+       north strip, whose 10 um windows already reach 0.89 of their area
+       in cells.
+     - sign-off slack; ``make check_bus_plan_routed`` (tracker ready and
+       grant)
+   * - CR-3
+     - The east queue macro ``u_q3.u_ram1`` (x 184.2 to 192.6 um) had no
+       VDD M9 strap over it, the last one ending at x 182.8 um, and it
+       gave the worst drop, 15.4 mV (2.21%) against 9.7 mV at the next
+       macro. The flow's own report read 3.97% and 3.20%, at the slow
+       corner's 0.63 V with default activity.
+     - medium
+     - M8 and M9 carry no signals, so their straps are now 5.4 um apart,
+       which puts both rails over every register file. Sign-off judges
+       the limit at the typical corner (0.7 V) with the workload's
+       activity. The flow's report stays a pessimistic bound.
+     - sign-off ir on the released layout
+   * - CR-4
+     - The compact plan raises the placement density to 0.68 and cuts the
+       router's reserve, and states neither. The first pass of a global
+       route overflowed by 21,902 tracks before its iterations cleared
+       it, and detailed routing took 587 s against 61 s on R11.
+     - medium
+     - runs/compact.rst records each global route trial, the reserve
+       chosen (a fifth on the vertical layers, a twentieth on the
+       horizontal ones) and why, with the routing time.
+     - runs G1 to G5 and C1 to C5 in runs/compact.rst
+   * - CR-5
+     - The compact layout failed five rules of the plan: the flit pins on
+       M7 lay off the flit bus's layers, the pool read-out had 113
+       repeaters against 35 planned, and 48 wires of three buses jogged
+       on M2 and M3 up to 22 um from a pin. The plan's text still gave
+       R11's counts and boxes.
+     - medium
+     - The flit bus takes M2 to M7 as the channel bus does, the repeater
+       counts are those of the compact placement, the detailed route
+       stage routes off-plan nets again for up to six rounds, and the
+       plan's text and tables give the compact figures.
+     - ``make check_bus_plan_routed`` and ``bus_estimate_compare`` on the
+       released layout
 
 The budget review also found the area, pin and track counts, port
 budgets, the pool read path, the tracker row update and the six-cycle read

@@ -2,10 +2,13 @@ Integration of iarb
 ===================
 
 iarb is delivered as a flat hard block, one for each x8 root port, placed
-in the slot beside the root-port controller. Its outline is a 1.8:1
-rectangle of 216.972 x 121.770 um (26,420.7 um2) at TRACKER_DEPTH 31,
-frozen at RTL freeze from the placed cells and macros at 48% utilization. It
-holds 16 SRAM macros and one supply pair, VDD and VSS. The ports and
+in the slot beside the root-port controller. Its outline in release 2.0
+is a 1.8:1 rectangle of 193.806 x 108.540 um (21,035.7 um2) at
+TRACKER_DEPTH 31, sized from the placed cells and macros frozen at RTL
+freeze at a starting utilization of 60.5%. Releases 1.0 to 1.2 had
+216.972 x 121.770 um (26,420.7 um2) at 48%. The block holds 16 SRAM
+macros in one row along the south edge, and one supply pair, VDD and
+VSS. The ports and
 their behaviour are specified in the `interface <interface.html>`_, and
 the design in the `specification <spec.html>`_.
 
@@ -34,11 +37,14 @@ West edge, from north to south, on M4, above the pool row: clk, ring_clk,
 rst_n, ring_rst_n, ring_in_valid, ring_in_data, ring_out_valid,
 ring_out_data, ring_node_id, scan_en, scan_in, scan_out (60 pins).
 
-The 1,947 north pins are spread evenly over the edge between corner
-keep-outs of 6 um, so each channel takes about 35 um and the flit output
-about 52 um. Each pin has a free M5 track on either side, and on an edge
-shorter than 199 um the pins alternate between M5 and M7. The exact
-positions are those of the LEF abstract.
+The 1,947 north pins are spread evenly between corner keep-outs of 6 um,
+from x 6.0 to 187.8 um, so each channel takes about 33 um and the flit
+output about 49 um (x 139.2 to 187.8 um). Each pin has a free track on
+either side, and on an edge shorter than 199 um the pins alternate
+between M5 and M7. The compact edge of 193.806 um is shorter, so its
+pins alternate and each layer holds a pin every 0.187 um. On R11, whose
+edge was 216.972 um long, all north pins were on M5. The exact positions
+are those of the LEF abstract.
 
 Timing at the ports
 -------------------
@@ -100,31 +106,35 @@ Supply
 The supply pins are the M9 straps of the block's power grid, 1.6 um wide
 every 10.8 um, which cross the whole block. The chip's grid joins them
 from above. M8 and M9 over the block belong to its grid, and its signals
-use M2 to M7, so the chip routes nothing across the block. The block's
-static drop, measured from these pins with each pin an ideal source, is
-1.47% on VDD and 1.69% on VSS at 151.5 mW on the workload (sign-off run
-S9). The block therefore takes 1.7 points of the 3% static limit, and
-the chip's grid down to the pins has the other 1.3 points.
+use M2 to M7, so the chip routes nothing across the block. Release 2.0
+keeps the grid of R11. The block's static drop is measured from these
+pins with each pin an ideal source. On R11 it was 1.47% on VDD and 1.69%
+on VSS at 151.5 mW on the workload (sign-off run S9), so the block took
+1.7 points of the 3% static limit and left the chip's grid down to the
+pins 1.3 points. On the first compact layout sign-off found 2.21% on VDD
+and 1.22% on VSS (typical corner, 0.7 V, workload activity), which
+leaves the chip's grid 0.8 points.
 
 Sign-off prices each register file at its abstract's own Liberty power
 plus the full-rate figure that the specification gives it, 3 mW for a
 64x64 queue file and 4 mW for a 128x64 pool file. Of the 151.5 mW on the
-workload, the register files take 131.9 mW: 75.9 mW from the abstracts'
-Liberty (73.3 mW internal, 2.1 mW leakage, 0.5 mW switching) and 56.0 mW
-from the specification. Only the 56.0 mW is the specification's figure.
-The drop above is computed with both, so it is pessimistic by the
-current of the abstracts' 75.9 mW. Its worst VDD point lies between the
-pool macros and its worst VSS point in the north strip. The flow's own
-drop analysis (vectorless, at the slow corner) reads the same worst drop
-with or without the abstracts' share, because its worst points lie at
-standard cells. The power and the drop rest on the abstracts and are
-estimates.
+workload on R11, the register files took 131.9 mW: 75.9 mW from the
+abstracts' Liberty (73.3 mW internal, 2.1 mW leakage, 0.5 mW switching)
+and 56.0 mW from the specification. Only the 56.0 mW is the
+specification's figure. The drops above are computed with both, so they
+are pessimistic by the current of the abstracts' share. On R11 the worst
+VDD point lay between the pool macros and the worst VSS point in the
+north strip, and the flow's own drop analysis (vectorless, at the slow
+corner) read the same worst drop with or without the abstracts' share,
+because its worst points lay at standard cells. On the first compact
+layout the worst drop lies at the east queue macro u_q3.u_ram1. The
+power and the drop rest on the abstracts and are estimates.
 
 Hold margin
 -----------
 
-At the fast corner the block meets hold with 8.4 ps to spare beyond the
-8 ps hold uncertainty of its constraints (run S9). The chip should keep
+On R11 the block met hold at the fast corner with 8.4 ps to spare beyond
+the 8 ps hold uncertainty of its constraints (run S9). The chip should keep
 its own hold uncertainty on the block's ports, since the interface
 budgets count from the mean clock arrival with no hold margin. The
 project has not timed the block flat inside a chip, so how much of the
@@ -134,23 +144,24 @@ Bus plan
 --------
 
 The `bus plan <bus_plan.html>`_ is handed off with the views. The port,
-skid and flit registers sit under their pins in the top 36 um of the
-core, the long buses (header enqueue, beat slices and pool read-out) are
-routed on M4 to M7, and 40 BUFx4 repeaters stand on their longest nets.
-The worst station-to-station segment, from the arbiter's grant register
-to a tracker entry, takes 561 ps or 47.7% of the period in wire and
+skid and flit registers sit under their pins in station boxes 33 um deep
+at the top of the core, and the long buses (header enqueue, beat slices
+and pool read-out) are routed on M4 to M7. On R11, 40 BUFx4 repeaters
+stood on their longest nets. The worst station-to-station segment, from
+the arbiter's grant register to a tracker entry, takes 561 ps or 47.7% of the period in wire and
 repeaters on the released layout R11, against the specification's 60%
 (706 ps).
 
 Spare cells
 -----------
 
-The block carries 35 islands of spare cells, each with fourteen spare
-gates, flops and a clock gate tied off on two tie cells of its own,
-placed so that every standard cell lies within 30 um of one. The
+The block carries 28 islands of spare cells (35 on R11), on a grid of
+seven columns and four rows over the band above the macro row. Each has
+fourteen spare gates, flops and a clock gate tied off on two tie cells
+of its own, and every standard cell lies within 30 um of one. The
 `spare-cell plan <spare_cells.html>`_ gives their mix, names and rules.
 The netlist, DEF and GDS hold them, and the views are written with them.
-The 70 spare flops are clocked by clk, so they load the clock tree like
+The 56 spare flops are clocked by clk, so they load the clock tree like
 any register, and their outputs are open. A change after the masks is
 made by the block's ECO stage with metal and via changes only, and the
 chip receives a new GDS, netlist, SPEF and timing model of the block.
@@ -274,9 +285,10 @@ on M4. Every model must have the same ports, with the same directions and
 bus widths and every bit of each bus. The check reads the port table of
 the `interface <interface.html>`_ and the Pins section of this document,
 and confirms that the north groups follow the interface's order. A file
-that is missing or cannot be parsed fails it. In the abstract of this
-layout all 1,947 north pins are on M5, since the edge is 216.972 um long,
-the 60 west pins are on M4, and VDD and VSS are on M9. ``make
+that is missing or cannot be parsed fails it. In the abstract of the
+compact layout the 1,947 north pins alternate between M5 and M7. On R11,
+whose edge was 216.972 um long, they were all on M5. The 60 west pins
+are on M4, and VDD and VSS are on M9. ``make
 check_handoff_pins_bad`` runs it on eight broken copies and requires each
 to fail for its own reason: two north pins swapped, a pin on the south
 edge, a pin on M3, clk and ring_clk swapped, a missing Liberty pin, a bus

@@ -48,26 +48,29 @@ pins are on clk from the start, so the clock tree builds them in as
 sinks and a flop taken by an ECO already has a balanced ungated clock.
 A flop tied low at its clock pin would stand in the timing as an
 unclocked register, which sign-off's constraint check does not accept.
-Outputs stay open. The spares add leakage and the clock load of 70
+Outputs stay open. The spares add leakage and the clock load of 56
 flops, and no spare output drives anything.
 
 Spacing and count
 -----------------
 
-The islands stand on a grid of seven columns and five rows over the core
-(30.7 um by 23.9 um). A grid point that falls on a register file or
-within 3 um of one moves to the nearest point outside, which puts the
-points of the pool row and the queue column into the gaps between the
-macros. The spacing is chosen so that every standard cell of the core
-lies within 30 um (Manhattan) of an island's centre, including the north
-strip, the beat-select fences, the trackers, the arbiter, the packer and
-the cells between the queue macros. A 30 um ECO wire on M2 to M4 adds
-under 10 ps at the slow corner.
+The islands stand on a grid of seven columns and four rows over the band
+of the core above the macro row (27.4 um by 17.7 um), since the row of
+register files along the south edge holds no standard cells. A grid
+point that falls on a register file or within 3 um of one moves to the
+nearest point outside. The spacing is chosen so that every standard cell
+of the core lies within 30 um (Manhattan) of an island's centre,
+including the north strip, the beat-select fences, the trackers, the
+arbiter, the packer and the cells over the queue pairs, which the lowest
+row reaches from 14.5 um above. A 30 um ECO wire on M2 to M4 adds under
+10 ps at the slow corner.
 
-A grid of six columns left only 0.1 um of that reach spare at the
-core's corners (29.9 um on the placed design of layout R8), so the grid
-has seven. Thirty-five islands of eighteen cells give 560 spare cells and
-70 tie cells, 630 cells in all, 1.1% of the block's cells. The first
+In R8 to R11 the islands stood on a grid of seven columns and five rows
+over the whole core (35 islands). A grid of six columns had left only
+0.1 um of the reach spare at the core's corners (29.9 um on the placed
+design of layout R8), so the grid has seven. On the compact outline four
+rows suffice, and 28 islands of eighteen cells give 448 spare cells and
+56 tie cells, 504 cells in all, 0.9% of the block's cells. The first
 islands had two NAND2 and two NOR2 cells. The trial below needed three
 NOR2 cells and both NAND2 cells of one island, so each island now has
 three of each.

@@ -97,8 +97,7 @@ after the port register. Bit j of row i is set when entry j is valid, is
 not being released in that cycle, and either the hashes match with one of
 the two a write, or either is a fence. An entry is ready when its row is
 zero. The new entry's hash fans out to all TRACKER_DEPTH comparators in
-that one cycle, so each tracker sits under its own channel's pins, next to
-the port register that drives it.
+that one cycle.
 
 A grant reaches the tracker from the grant register. In the first cycle
 that a grant sits there, its entry is being released, and at the next edge
@@ -208,17 +207,17 @@ The read latency is counted in clk edges, from the edge that samples the
 read at the input pins to the edge at which the link samples the flit
 that carries it.
 
-==== ================================= ====================================
+==== ================================= =========================================
 Edge Register loaded                   Place
-==== ================================= ====================================
+==== ================================= =========================================
 0    port register                     north strip, under the channel's pins
-1    tracker row, queue macro write    tracker band, queue macros
-2    queue macro read                  east column
-3    head buffer                       east column, beside the arbiter
+1    tracker row, queue macro write    trackers, queue macros
+2    queue macro read                  queue pairs, east end of the macro row
+3    head buffer                       above the queue pairs, beside the arbiter
 4    grant register                    arbiter
 5    flit register                     north strip, under the flit pins
 6    flit sampled by the link
-==== ================================= ====================================
+==== ================================= =========================================
 
 This gives 6 against the specification's limit of 7 for an uncontended
 read. The seventh cycle is kept for one pipeline station, to be spent only
@@ -478,64 +477,97 @@ Floorplan
 Outline
 ~~~~~~~
 
-The die is estimated at about 213 x 119 um. The cells are estimated at
-7,700 um2 and the macros take 8 x 8.36 x 28.0 + 8 x 8.36 x 33.6 =
-4,120 um2, so the core needs (7,700 + 4,120) / 0.48 = 24,600 um2 at the
-starting utilization of 48%, which is low because the block is bus-bound.
-At the 1.8:1 ratio of the slot beside the root-port controller this gives
-a core of 210.5 x 117.0 um, and a margin of 1.08 um on each side gives the
-die.
+The core is sized from the placed area of cells and macros at a starting
+utilization, at the 1.8:1 ratio of the slot beside the root-port
+controller, on whole rows (0.27 um) and sites (0.054 um). A margin of
+1.08 um on each side gives the die. Release 2.0 starts at 60.5%, which
+gives a core of 394 rows of 3,549 sites, 191.646 x 106.380 um, and a die
+of 193.806 x 108.540 um (21,035.7 um2).
+
+Before RTL freeze the die was estimated at about 213 x 119 um. The cells
+were estimated at 7,700 um2 and the macros take 8 x 8.36 x 28.0 + 8 x
+8.36 x 33.6 = 4,120 um2, so the core needed (7,700 + 4,120) / 0.48 =
+24,600 um2 at a starting utilization of 48%, which was set low because
+the block is bus-bound. At 1.8:1 this gave a core of 210.5 x 117.0 um.
 
 Cells counted at synthesis miss the pin buffers, repeaters and clock
 buffers. TRACKER_DEPTH is therefore set from the placed standard-cell
 count of a trial placement, to bring it nearest 50,000. Trial placements
 (without taps and fill) held 49,363 cells at depth 30, 50,400 at 31 and
 51,797 at 32, so TRACKER_DEPTH is 31. The outline was then frozen at RTL
-freeze from the placed area of the depth-31 trial: 8,214.6 um2 of cells
-and 4,119.8 um2 of macros at 48% need 25,697 um2, and at 1.8:1 on whole
-rows and sites that is a core of 443 rows of 3,978 sites, 214.812 x
-119.610 um. With the 1.08 um margin the die is 216.972 x 121.770 um
-(26,420.7 um2). The placed design fills 48.1% of this core with cells and
-macros, and the routed one 51% with its clock and hold buffers. The runs
-are recorded in runs/.
+freeze from the placed area of the depth-31 trial, 8,214.6 um2 of cells
+and 4,119.8 um2 of macros. At 48% these need 25,697 um2, a core of 443
+rows of 3,978 sites (214.812 x 119.610 um) and a die of 216.972 x
+121.770 um (26,420.7 um2). Releases 1.0 to 1.2 used this outline. Their
+placed design filled 48.1% of the core with cells and macros, and the
+routed one 51% with its clock and hold buffers.
+
+Release 2.0 keeps the rule and the frozen placed area, but the
+specification's compact outline allows at most 21,137 um2 of die, which
+is 80% of the 26,421 um2 of the earlier releases. The starting
+utilization is therefore the lowest whose die fits. At 60.5% the
+12,334.4 um2 of cells and macros need a core of 20,387 um2 and give the
+die above, while at 60.0% the die would take 21,205 um2. On the first
+compact placement 8,287 um2 of cells, 44 um2 of taps and 4,120 um2 of
+macros fill about 61% of the core. The runs are recorded in runs/.
 
 Regions
 ~~~~~~~
 
-The extents below were worked out on the depth-31 outline before the
-freeze, which was 4% smaller each way. The macro rows
-are placed by the floorplan script, and the other regions are where
-placement is expected to put their logic.
+All 16 macros stand in one row of facing pairs along the south edge, and
+the logic takes one band above the row over the whole width. The band is
+70.8 um high and reaches y 107.5 um, from y 36.7 um over the pool pairs
+and from y 31.3 um over the shorter queue pairs. In R11 the pool pairs
+stood in a south row and the queue pairs two rows high in an east
+column, which on this outline would take 60 of the 108 um of die height.
+
+The macro row is placed by the floorplan script. The port, skid and flit
+registers are fixed in the station boxes of the north strip before
+placement, and the beat selects are held in fences. The other regions
+are where placement put their logic on the first compact layout.
+Coordinates are in um from the south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 22 30 48
 
    * - Region
      - Extent (um, approximate)
      - Contents
    * - north strip
-     - y 100 to 115, full width
-     - port and skid registers under each channel's pins, credit
-       registers, flit register under the flit pins
-   * - tracker band
-     - y 63 to 100, x 0 to 141
-     - each channel's tracker under its own pins
-   * - crossing band
-     - y 37 to 63, x 0 to 141
-     - beat slices crossing to their pool pairs, pool read-out running
-       east
-   * - south row
-     - y 1 to 35, x 1 to 139
-     - the eight pool macros as four facing pairs
-   * - east column
-     - x 141 to 204, y 1 to 100
-     - the eight queue macros as four facing pairs in two rows, and above
-       them the head buffers, arbiter, enqueue selects, packer and data
-       buffer
+     - y 74.5 to 107.5, x 6.0 to 187.8
+     - port and skid registers in a station box 33 um deep under each
+       channel's pins, flit register in a box under the flit pins,
+       credit registers
+   * - beat-select fences
+     - y 38.7 to 52.7, over each pool pair
+     - the 4:1 beat selects of the pair
+   * - trackers
+     - in the band, not fenced
+     - each channel's tracker, where timing-driven placement puts it
+   * - east logic
+     - band above the queue pairs, under the flit pins
+     - head buffers, arbiter, packer and data buffer
    * - west
-     - x 0 to 15, y 40 to 110
-     - ring node, crossings and reset synchronizers, beside their pins
+     - beside the west pins, above the pool row
+     - ring node, crossings and reset synchronizers
+   * - spare cells
+     - the band, seven columns and four rows
+     - spare-cell islands
+   * - pool row
+     - y 1.1 to 34.7, x 1.1 to 94.2
+     - the eight pool macros as four facing pairs
+   * - queue row
+     - y 1.1 to 29.1, x 98.7 to the east edge
+     - the eight queue macros as four facing pairs
+
+The new entry's hash in a tracker fans out to all TRACKER_DEPTH
+comparators in one cycle, so the bus plan puts each tracker under its
+own channel's pins, next to the port register that drives it. The
+compact layout does not hold this. On the first compact layout tracker 0
+stood at x 153 to 189 um, tracker 1 at x 53 to 125, tracker 2 under
+channel 0 and tracker 3 at x 47 to 101, and every tracker path met
+timing.
 
 Pins
 ~~~~
@@ -547,38 +579,53 @@ credit return (crd_req, crd_rwd, crd_ready), then flit output
 clocks, resets, ring and scan. The south and east edges have no pins.
 
 The north edge carries 4 x (1 + 1 + 96 + 256) + 9 + 522 = 1,947 pins and
-the west edge 60. The pins are spread evenly over the north edge between
-corner keep-outs of 6 um, with a free track on either side of each pin. On
-M5 (48 nm pitch) this needs 2 x 1,947 tracks, or 187 um, so the edge must
-be at least 199 um long for the pins to stay on M5 alone. The estimated
-outline gives about 4,170 M5 tracks and the frozen outline (216.972 um)
-about 4,270, of which the pins use 91%. Below 199 um the pins alternate
-between M5 and M7 (64 nm pitch). Each channel's pins span about 35 um, and
-the flit pins about 52 um over the east column. The west pins are on M4
-above the pool row, where about 1,450 tracks serve 60 pins. Every port
-that switches has a buffer beside its pin.
+the west edge 60. The north pins are spread between corner keep-outs of
+6 um, from x 6.0 to 187.8 um, 0.093 um apart on average, with a free
+track on either side of each pin. On M5 (48 nm pitch) this needs 2 x
+1,947 = 3,894 tracks, or 187 um, so the edge must be at least 199 um
+long for the pins to stay on M5 alone. R11's edge of 216.972 um kept
+them all on M5. The compact edge gives only 3,787 M5 tracks, so the pins
+alternate between M5 and M7 (64 nm pitch), which give 6,629 tracks
+together. Each layer then holds a pin every 0.187 um.
+
+Each channel's pins span about 33 um, from x 6.0 to 39.0 for channel 0
+up to x 105.2 to 138.2 for channel 3. The credit pins take x 138.3 to
+139.1, and the flit pins x 139.2 to 187.8 over queue pairs 1 to 3. The
+west pins are on M4 above the pool row, where 1,331 tracks serve 60
+pins. Every port that switches has a buffer beside its pin.
 
 Macros
 ~~~~~~
 
 Each macro has its signal pins on M4 along its left edge. Macros are
-placed in facing pairs, the left one MY and the right one R0, so that both
-pin edges face a shared channel of 12 um. Only R0 and MY are used. Each
-macro has a halo of 2 um.
+placed in facing pairs, the left one MY and the right one R0, so that
+both pin edges face a shared channel. Only R0 and MY are used. Each
+macro has a halo of 2 um. From the west edge the row holds pool pairs 0
+to 3 and then queue pairs 0 to 3, which end flush with the east edge.
+
+=============== ================================= ===========
+Pair            x (um, approximate)               y (um)
+=============== ================================= ===========
+pool pair p     1.1 + 23.8 p to 22.8 + 23.8 p     1.1 to 34.7
+queue pair q    98.7 + 24.0 q to 120.9 + 24.0 q   1.1 to 29.1
+=============== ================================= ===========
+
+Macro positions snap to a step of 0.432 um in x, so a pair's channel is
+5.0 to 5.4 um wide. Neighbouring pairs stand back to back, 2.0 um apart,
+and 4.2 um lie between pool pair 3 and queue pair 0. The channels hold
+no rows.
 
 Pool pair p holds macros p and p+4, so it takes the same 64-bit slice
-(bits 64p+63 to 64p) of every channel's beat, for both halves of the line.
-Each channel's beat bus therefore splits into four 64-bit slices, one for
-each pair. The four pairs stand along the south edge from the west, about
-36.3 um apart, so pair p lies under channel p and the slices of other
-channels cross sideways above the row. The beat selects sit at the north
-end of each pair's channel, so that only the selected data, the read data
-and the addresses run along the channel.
+(bits 64p+63 to 64p) of every channel's beat, for both halves of the
+line. Each channel's beat bus therefore splits into four 64-bit slices,
+one for each pair, which cross sideways above the row. The pool pairs
+take the west half of the row, so every slice of channel 3 runs west to
+them. The beat selects of each pair stand in a fence just above it, so
+that only the selected data, the read data and the addresses run down
+into the channel.
 
-The queue pairs stand in two rows in the east column, queues 2 and 3 at
-the south edge and queues 0 and 1 above them, each pair on its own
-channel. Buses to and from the lower row cross the upper row's macros
-(28 um) or run in the pair channels.
+Queue pair q holds the two macros of queue q, and its head buffer stands
+in the band above the queue pairs.
 
 Layers
 ~~~~~~
@@ -586,15 +633,24 @@ Layers
 Signals use M1 to M7. M8 and M9 carry only the power grid, whose supply
 pins are on M9. M4 and M6 run east-west and M5 and M7 north-south. Over a
 macro only M5 to M7 may be used, since the macros block M1 to M4, and no
-unbuffered run over a macro may be longer than 40 um. The long buses take
-M6 and M7, whose resistance per micron is about 60% of that of M4 and M5.
+unbuffered run over a macro may be longer than 40 um. The released
+layouts do not meet this bound, and ``make check_macro_runs`` finds 196
+runs over 40 um on R11 and runs of up to about 100 um along M6 over the
+macro row on the compact layout. This is a known weakness and is listed
+in the `release notes <release.html>`_.
 
-The worst cut across the horizontal buses lies west of the east column,
-where about 1,200 wires (header enqueue, tracker, pool read-out and the
-crossings) pass against about 2,400 M4 and 1,800 M6 tracks over the die
-height at depth 31. Between pool pairs 1 and 2 about 1,140 wires pass
-against about 1,640 M4 tracks above the pool row and 1,800 M6 tracks. The
-bus plan gives each bus its layers and repeaters.
+The long buses are routed on M4 to M7, and the bus plan gives each bus
+its layers and repeaters. The worst east-west cut lies at x = 96.6 um,
+between pool pair 3 and queue pair 0, where about 1,310 wires cross:
+
+- the header enqueue of channels 0 to 2 (369),
+- the pool read-out (512),
+- the tracker buses of channels 0 to 2 (114),
+- the beat slices of channel 3 to the pool pairs (256),
+- part of channel 2's beat slices (about 60).
+
+Between the macro row and the north edge the cut has about 980 M6 tracks
+and 1,400 M4 tracks.
 
 Power grid
 ----------
@@ -609,10 +665,26 @@ macro's M4 supply pins and the core's M6 straps.
 
 The macros draw 3 mW (each 64x64) and 4 mW (each 128x64) at full rate,
 56 mW in all, or 80 mA at 0.7 V. These are estimates on the abstract
-models. Sign-off adds them to the macros' Liberty power. Their current is
-concentrated in the south row (32 mW) and the lower east column (24 mW).
-The cells' share comes from the activity of
-the sustained workload, and the drop is checked at the sum.
+models. Sign-off adds them to the macros' Liberty power. All 56 mW is
+drawn in the macro row along the south edge. The cells' share comes from
+the activity of the sustained workload, and the drop is checked at the
+sum.
+
+Release 2.0 keeps the grid of R11, with these strap pitches:
+
+===== ============ ===============
+Layer Core         Over each macro
+===== ============ ===============
+M5    10.8 um      2.16 um
+M6    10.8 um      5.4 um
+M7    21.6 um      4.32 um
+M8    10.8 um
+M9    10.8 um
+===== ============ ===============
+
+On the first compact layout sign-off found a static drop of 2.21% on VDD
+and 1.22% on VSS (typical corner, 0.7 V, workload activity), worst at the
+east queue macro u_q3.u_ram1, against 1.47% and 1.69% on R11.
 
 Clocking
 --------
