@@ -60,6 +60,8 @@ if {$row_site eq "NULL" || [$row_site getName] ne $site} {
 }
 # the small cases size their outline from their own netlist
 set sizing_cells [expr {[info exists ::env(CHECK_SIZE_FROM)] && $::env(CHECK_SIZE_FROM) eq "netlist" ? $netlist_cells : $placed_cell_area}]
+# the small cases were drawn at a start of their own
+if {[info exists ::env(CHECK_START_UTILIZATION)]} { set utilization $::env(CHECK_START_UTILIZATION) }
 set start_area [expr {($sizing_cells + $netlist_macros) / $utilization}]
 set rows [expr {round(sqrt($start_area / $aspect_ratio) / $row_height)}]
 set sites [expr {round($start_area / ($rows * $row_height) / $site_width)}]

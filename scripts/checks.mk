@@ -63,14 +63,14 @@ check_utilization: $(call flow_output,$(FLOW_BUILD)/7_repeaters.odb $(FLOW_NETLI
 
 check_utilization_bad: $(UTILIZATION_INPUTS) tests/cases/utilization_small.v tests/cases/utilization_small.def tests/cases/utilization_bad.def
 	@mkdir -p $(BUSPLAN_BUILD)
-	@CHECK_SIZE_FROM=netlist CHECK_DEF=tests/cases/utilization_small.def CHECK_NETLIST=tests/cases/utilization_small.v \
+	@CHECK_SIZE_FROM=netlist CHECK_START_UTILIZATION=0.48 CHECK_DEF=tests/cases/utilization_small.def CHECK_NETLIST=tests/cases/utilization_small.v \
 	    $(CHECK_RUN) scripts/check_utilization.tcl > $(BUSPLAN_BUILD)/utilization_small.log 2>&1 || \
 	    { echo "check_utilization fails the small outline"; grep '^FAIL' $(BUSPLAN_BUILD)/utilization_small.log; exit 1; }
 	@echo "small: passes"
-	@if CHECK_SIZE_FROM=netlist CHECK_DEF=tests/cases/utilization_bad.def CHECK_NETLIST=tests/cases/utilization_small.v \
+	@if CHECK_SIZE_FROM=netlist CHECK_START_UTILIZATION=0.48 CHECK_DEF=tests/cases/utilization_bad.def CHECK_NETLIST=tests/cases/utilization_small.v \
 	    $(CHECK_RUN) scripts/check_utilization.tcl > $(BUSPLAN_BUILD)/utilization_bad.log 2>&1; then \
 	    echo "check_utilization passed the bad outline"; exit 1; fi
-	@grep -q '^FAIL core' $(BUSPLAN_BUILD)/utilization_bad.log || { echo "the bad outline failed for another reason"; exit 1; }
+	@grep -q '^FAIL \(die\|rows\)' $(BUSPLAN_BUILD)/utilization_bad.log || { echo "the bad outline failed for another reason"; exit 1; }
 	@grep '^FAIL' $(BUSPLAN_BUILD)/utilization_bad.log | sed 's/^/bad: /'
 	@echo "check_utilization fails the bad outline"
 
