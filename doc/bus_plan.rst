@@ -133,8 +133,10 @@ only M5 to M7 are free, since the macros block M1 to M4, and no run over
 a macro is longer than 40 um without a repeater. This bound follows the
 wire planning with bounded over-the-block wires of "New Strategies for
 High-Performance VLSI Physical Design" (Chapter 3). The pool and queue
-buses reach their pins in the 5.0 um pair channels, and no bus crosses
-the macro row, which ends every route that enters it.
+buses reach their pins in the 5.0 um pair channels. The released layouts
+do not keep this bound: ``make check_macro_runs`` finds 798 nets of the
+compact layout that run further over the macro row, mostly along M6, up
+to 126 um, and 196 on R11 (design review CR-1).
 
 The first version of this plan put the three long buses on M6 and M7
 alone, whose resistance is about 60% of that of M4 and M5, following the
@@ -208,8 +210,10 @@ them.
 The first version of this plan counted one repeater for each long bit
 from the whole route, 1,298 in all. On the frozen floorplan the selects,
 the queue write muxes and the packer's bypass cut each long route into
-pieces. On the placed design, 5 of the 1,989 own nets of the header
-enqueue are longer than 150 um, and 35 of the 2,248 of the pool read-out.
+pieces. On the placed design of the first compact layout the repeater
+stage put 8 repeaters on the header enqueue and 113 on the pool
+read-out, whose pool pairs now all stand west of the packer (R11 had 5
+and 35), and on the released layout C6 it put 7 and 113.
 The counts in the Buses table are these, with a tolerance of 3 cells.
 
 Delay estimate
@@ -369,7 +373,7 @@ Stations
 
 The port and skid registers of each channel and the flit register are
 placed in boxes at the top of the core, under their pins. Every box takes
-the top 36 um of the core, whose north edge lies at y = 120.69 um, and
+the top 33 um of the core, whose north edge lies at y = 107.46 um, and
 spans the x-range of its pins: each channel's request pins, and the
 flit_data, flit_fmt and flit_valid pins for the flit register. Boxes are
 given as x0 y0 x1 y1 in um from the die's south-west corner. Every
@@ -465,11 +469,11 @@ its own reason: a tightened limit, a wire on M8 far from its pins, a
 register inserted before the queue macro, a bus that is not there, a
 repeater count outside its tolerance and a port register outside its box.
 
-The figures below are from the released layout R11 (commit 578825b, core
-214.812 x 119.610 um), checked by the bus plan check on its routed DEF
-with extracted parasitics in 180 s on four threads. Every rule passes on
-every bus. Layout R8, the layout of release 1.0, gave the same verdict
-with a worst segment of 550 ps (46.8%, header enqueue).
+The figures below are from the released compact layout (run C6, core
+191.646 x 106.380 um), checked by the bus plan check on its routed DEF
+with extracted parasitics in 147 s on four threads. Every rule passes on
+every bus. On R11 the worst segment was 561 ps (47.7%, tracker ready and
+grant).
 
 .. list-table::
    :header-rows: 1
@@ -484,160 +488,138 @@ with a worst segment of 550 ps (46.8%, header enqueue).
      - Worst (ps)
      - Share
    * - channel headers and beats
-     - 40, 21
+     - 40, 22
      - 100.0%
      - 0.0
      - 0 (0)
-     - 2,623
-     - 202
+     - 3,329
+     - 204
      - of 551 ps
    * - header enqueue
-     - 401, 309
-     - 99.6%
-     - 0.6
-     - 5 (5)
-     - 1,222
-     - 495
-     - 42.1%
+     - 290, 219
+     - 99.3%
+     - 0.9
+     - 7 (8)
+     - 1,182
+     - 595
+     - 50.6%
    * - beat slices
-     - 228, 166
-     - 99.8%
+     - 208, 148
+     - 99.7%
      - 0.2
      - 0 (0)
-     - 1,930
-     - 366
-     - 31.1%
+     - 2,088
+     - 412
+     - 35.0%
    * - pool read-out
-     - 281, 163
+     - 254, 182
      - 99.9%
      - 0.2
-     - 35 (35)
-     - 1,173
-     - 364
-     - 30.9%
+     - 113 (113)
+     - 1,168
+     - 268
+     - 22.8%
    * - tracker ready and grant
-     - 234, 120
-     - 98.5%
-     - 0.4
+     - 222, 122
+     - 98.3%
+     - 0.8
      - 0 (0)
-     - 212
-     - 561
-     - 47.7%
+     - 214
+     - 462
+     - 39.3%
    * - queue heads
-     - 136, 45
+     - 118, 61
      - 99.9%
      - 0.1
      - 0 (0)
      - 0
-     - 50
-     - 4.3%
+     - 34
+     - 2.9%
    * - granted header
-     - 218, 81
+     - 108, 49
      - 100.0%
      - 0.0
      - 0 (0)
-     - 456
-     - 316
-     - 26.9%
+     - 121
+     - 174
+     - 14.8%
    * - line to flit
-     - 158, 71
+     - 88, 38
      - 100.0%
      - 0.0
      - 0 (0)
-     - 329
-     - 200
-     - 17.0%
+     - 8
+     - 118
+     - 10.0%
    * - flit
-     - 160, 13
+     - 130, 13
      - 100.0%
      - 0.0
      - 0 (0)
      - 1,046
-     - 185
+     - 171
      - of 611 ps
 
 Every station register lies inside its box (2,832 channel registers and
-521 flit registers). The worst segment is on the tracker bus, at 561 ps
-or 47.7% of the period, from the arbiter's grant register to an entry of
-tracker 2. Every wire off a bus's planned layers lies within 0.6 um of a
-pin of its net, on M2 or M3. The router had first jogged 30 bus nets
-onto M2 and M3 away from their pins (about 1 um of wire a bus, up to
-29 um from a pin, run R7), and the detailed route stage now routes such
-nets again.
+521 flit registers). The worst segment is on the header enqueue, at
+595 ps or 50.6% of the period, from the channel 1 port register's
+header bit 2 to queue 3's first register file, over 236 um. Every wire
+off a bus's planned layers lies within 0.9 um of a pin of its net, on M2
+or M3. The detailed route stage routes again every bus net with a wire
+that strays further, for up to six rounds (91, 17, 4, 2, 2 and 1 nets on
+C6, none after the sixth).
 
 Estimate and routed figure
 --------------------------
 
 The first estimate (Delay estimate above) treats a bus bit as one wire
-from a BUFx4 to one load, and the routed segments of run R8 take two to
-eight times its delay. In the layout most bus bits also feed compare, hash
-and select logic, so they run through trees of weak buffers and inverters
-of 25 to 100 ps a stage, and the pins gain a delay cell and hold buffers.
-The bus estimate (``scripts/busplan/estimate.tcl``) predicts the routed
-figure from the placed design of the repeater stage, before the clock tree
-and routing. It measures every segment as the bus plan check does, from
-the same start pins to the same end pins (``scripts/busplan/buses.tcl``),
-as the sum of net delays and buffer and inverter delays at the slow corner
-with the constraints' derates. It counts what the layout adds to a bus bit
-in four parts.
+between two buffers. In the layout most bus bits also feed compare, hash
+and select logic through trees of weak buffers and inverters, and the two
+stages after placement change these trees. The clock tree stage puts
+HB4xp67 on every input and BUFx3 on every output, and its repair sizes
+every cell for slack and area. On R11 it sized up 89% of the inverters on
+bus nets whose output transition on the placed design lay between 180 and
+260 ps. It also changed the delay cell of flit_ready to HB1xp67, because
+flit_ready reaches the enables of the packer's clock gates, which the tree
+clocks about 145 ps ahead of the registers. After global routing the paths
+from the arbiter into tracker 1 fell under the setup margin (23 ps against
+60 ps), and the repair of the global route stage rebuilt the fan-out of
+grant_new, which delayed 133 tracker end pins by more than 60 ps. Both
+stages add hold buffers where the tree's clock arrivals need them. At the
+fast corner the port registers lie within 9 ps of the mean arrival and the
+register file clock pins 3 to 20 ps after it. The outcome of the repair
+cannot be told from the placed design, and small differences in its input
+move the worst segment of a bus by 100 ps or more.
 
-- Trees. The timing-driven global placement repairs the design while it
-  places it and keeps the buffers, 6.7% more cell area on R8 (6,853 cells
-  named rebuffer, 5,617 of which remain in the routed layout). The placed
-  design also holds the inverters behind the flops' QN pins, which the
-  netlist has because each register keeps its true value and the scan
-  flop has only QN, and the plan's repeaters. The estimate takes these as
-  they are placed. No other stage repairs the design before the clock
-  tree.
-- Port buffers. The clock tree stage puts the delay cell HB4xp67 on every
-  input and BUFx3 on every output, and the estimate inserts the same cells
-  at the pins.
-- Hold buffers, by the model below.
-- Wires. Every net is priced on the Steiner tree of its placed pins with
-  the platform's layer RC (``setRC.tcl``, whose resistance per micron on
-  M4 to M7 is that of the extraction rules), averaged over the bus's
-  planned layers, east-west and north-south apart. On M4 to M7 this gives
-  16.1 ohm/um and 0.183 fF/um east-west and 15.9 ohm/um and 0.159 fF/um
-  north-south, where the flow's placement estimate takes 32.3 ohm/um and
-  0.173 fF/um for every net.
+The bus estimate therefore takes the placed design through both stages.
+``make bus_estimate`` runs ``flow/8_cts.tcl`` and
+``flow/9_global_route.tcl`` on the placed design of ``FLOW_BUILD``, with
+the settings of ``flow/settings.tcl``, in the folder ``estimate_flow``
+under ``BUSPLAN_BUILD``, and so predicts the congestion of the global
+route too. The stages give the same design for any thread count, so the
+estimate rebuilds a layout's global route stage exactly when it runs with
+the settings that the layout was built with. A layout built with other
+settings must be estimated with its own. ``scripts/busplan/estimate.tcl``
+then times the buses on the design that the global route stage leaves.
+Every segment is measured as the bus plan check measures it, from the
+same start pins to the same end pins (``scripts/busplan/buses.tcl``), as
+the sum of net delays and buffer and inverter delays at the slow corner
+with the constraints' derates. Wires are priced on their global routes
+with the platform's layer and via RC (``setRC.tcl``), which counts their
+detours and vias. The estimate leaves out detailed routing, extraction and
+the repair on extracted wires, which changed no cell on the layouts below.
+It is thus a prediction before detailed routing, not before all routing.
 
-The repair stages (clock tree and global route) each run setup repair
-first and then hold repair, and the estimate follows that order with the
-flow's own settings from ``flow/settings.tcl``. Every end pin is timed at
-both corners with ideal clocks, the port buffers in place.
-
-- Setup repair. A path whose setup slack is under ``setup_margin`` is
-  taken to be brought up to that margin, and the shortfall comes off its
-  bus segment.
-- Hold need. A segment that starts or ends at a port, or ends at a
-  register file input, needs the hold margin (``hold_margin``, 10 ps) plus
-  the window that the kit allows around the mean clock arrival, 5% of the
-  period (58.8 ps), as ``scripts/check_clocks.tcl`` holds it. A port's
-  budget counts from the mean arrival, and a register file is clocked from
-  a buffer of its own beside a leaf of the tree, so the estimate can't
-  bound their clock offset by less. Between two registers the tree is
-  balanced (19.5 ps of skew over all registers at the fast corner on
-  R10), and the margin alone is needed.
-- First hold pass. An end pin is padded by what it needs, but only as far
-  as its path keeps ``hold_setup_guard`` (150 ps) of setup slack.
-- Second hold pass. What still misses the hold margin itself is padded
-  while the path keeps setup slack.
-
-Every ps missing at the fast corner costs 2.64 ps at the slow corner, the
-ratio of slow to fast delay over the 1,517 buffers of the placed design,
-derates included. A layout built with other settings is estimated with
-its own through ``BUS_ESTIMATE_SETUP_MARGIN_PS`` and
-``BUS_ESTIMATE_HOLD_GUARD_PS``. R8 was built with one hold pass and setup
-repair to zero slack, which are a guard and a margin of 0.
+The report gives the worst segment of every bus with its path. Each cell
+that the stages added or resized is marked, and the delay of the added
+cells on the path is given.
 
 The estimate must come within the bound below of the routed and extracted
 figure on every bus, whichever of the two is larger. The estimate is meant
 for placing the buses against the 706 ps limit when the outline or the
-clock changes. On the largest routed figure (550 ps) 15% is 83 ps, about
-half of what that segment leaves under the limit, and a bus estimated under
-600 ps then stays under the limit when routed. Below 267 ps the bound is
-40 ps instead, one stage of the trees that the repair after the clock tree
-resizes and rebuilds, which no estimate from the placed design resolves.
+clock changes, and a bus estimated under 600 ps then stays under the limit
+when routed. Below 267 ps the bound is 40 ps instead, about one stage of
+the weak inverter trees.
 
 .. list-table::
    :header-rows: 1
@@ -650,99 +632,47 @@ resizes and rebuilds, which no estimate from the placed design resolves.
    * - absolute error (ps)
      - 40
 
-The table gives the worst segment of every bus in ps. The first estimate
-column is the estimate before the repair order and settings were modelled
-(hold buffers by the window on every end pin, on R10's placed design). The
-new estimate reads each layout's placed design, R8's with R8's settings.
-The routed figures are those of ``check_bus_plan_routed`` on the final
-layouts, and each error is given with its bound.
+The table gives the worst segment of every bus in ps, on R11 and on the
+released compact layout (run C6). The placed column is the former
+estimate, which added the port buffers and a hold allowance to the placed
+design and priced its wires by placement. It missed its bound on five
+buses of R11 and on seven of the first compact layout C1. The routed
+figures are those of ``check_bus_plan_routed``, and each error is given
+with its bound.
 
-========================= ===== ====== ====== ====== ====== ============ ============
-Bus                       First New    New    Routed Routed Error R8     Error R10
-                                R8     R10    R8     R10
-========================= ===== ====== ====== ====== ====== ============ ============
-channel headers and beats 211   211    211    223    186    -12/40 yes   +25/40 yes
-header enqueue            483   483    483    550    586    -67/82 yes   -103/88 no
-beat slices               361   361    358    427    344    -66/64 no    +14/52 yes
-pool read-out             472   472    472    429    359    +43/64 yes   +113/54 no
-tracker ready and grant   518   457    457    483    413    -26/72 yes   +44/62 yes
-queue heads               32    32     32     54     52     -22/40 yes   -20/40 yes
-granted header            436   437    436    403    315    +34/60 yes   +121/47 no
-line to flit              271   271    271    198    189    +73/40 no    +82/40 no
-flit                      269   269    251    159    156    +110/40 no   +95/40 no
-========================= ===== ====== ====== ====== ====== ============ ============
+========================= ====== ======== ====== ======== ======== ====== ========
+Bus                       Placed Estimate Routed Error    Estimate Routed Error
+                          R11    R11      R11    R11      C6       C6     C6
+========================= ====== ======== ====== ======== ======== ====== ========
+channel headers and beats 211    193      202    -9/40    203      204    -1/40
+header enqueue            483    518      495    +23/74   571      595    -24/89
+beat slices               358    349      366    -17/55   400      412    -12/62
+pool read-out             472    367      364    +3/55    266      268    -2/40
+tracker ready and grant   457    577      561    +16/84   464      462    +2/69
+queue heads               32     44       50     -6/40    33       34     -1/40
+granted header            436    345      316    +29/47   176      174    +2/40
+line to flit              271    191      200    -9/40    120      118    +2/40
+flit                      251    219      185    +34/40   172      171    +1/40
+========================= ====== ======== ====== ======== ======== ====== ========
 
-Six buses are within the bound on R8 and four on R10. The model changes
-only the tracker bus, whose worst end pins lie between two registers and
-were padded by the window before, and the hold buffers of a few beat
-slices and flit pins. No estimated worst path lies under the setup margin,
-so setup repair takes nothing off any bus on either layout. The misses
-come from the repair's sizing after the clock tree, which sizes all cells
-for slack and area (13,438 cells on R10, 13,146 on R8) and which the
-estimate can't foresee. On R8 it also removed 1,231 of the placement's
-buffers and rebuilt their trees, while on R10 it kept them and sized them.
-The end pins of the missed segments keep 267 to 548 ps of setup slack on
-the routed R10, so the 60 ps margin does not reach them as path repair.
+The estimate comes within its bound on every bus of both layouts. The
+closest is the flit of R11, whose short wires around the packer the
+global routes price higher than extraction does. On C6 the estimate's
+global route used 34.9% of the routing resources with no overflow, as the
+flow's own global route did.
 
-- Header enqueue (R10). The routed worst segment (586 ps, into
-  ``u_q3.u_ram0`` ``wdata_in[2]``) is estimated at 449 ps. The repair
-  took ``rebuffer3633`` from BUFx3 to BUFx2 (83 to 107 ps), and the
-  inverter ``rebuffer3635`` takes 86 ps routed against 27 ps estimated.
-- Pool read-out (R10). The repair sized up the inverters behind the flit
-  register, ``_051314_`` and ``rebuffer4622`` from INVx1 to INVx2 (124 to
-  85 ps and 107 to 76 ps on the routed worst segment).
-- Granted header and line to flit (R10). Both end on the same inverter
-  pairs ahead of the flit register. The estimate's worst pair,
-  ``rebuffer4803`` and ``rebuffer4804`` (108 and 132 ps), became INVx3 and
-  INVx2. On R8 only the second was sized up, so line to flit missed there
-  too.
-- Beat slices (R8). The routed worst path runs through four INVx1, two of
-  which the repair added, where the estimate's worst has an INVx1, an
-  INVx2 and a BUFx3.
-- Flit (both). The repair replaced the delay cell on ``flit_ready``
-  (HB4xp67, 83 ps) by BUFx3, which takes 18 to 21 ps. The estimate keeps
-  the delay cell that the clock tree stage puts on every input.
-
-On the released layout R11, with a third NAND2 and NOR2 in each spare
-island, the estimate (``make bus_estimate bus_estimate_compare``) comes
-within the bound on four of nine buses:
-
-========================= ======== ====== ============
-Bus                       Estimate Routed Error R11
-                          R11      R11
-========================= ======== ====== ============
-channel headers and beats 211      202    +9/40 yes
-header enqueue            483      495    -12/74 yes
-beat slices               358      366    -8/55 yes
-pool read-out             472      364    +108/55 no
-tracker ready and grant   457      561    -104/84 no
-queue heads               32       50     -18/40 yes
-granted header            436      316    +120/47 no
-line to flit              271      200    +71/40 no
-flit                      251      185    +66/40 no
-========================= ======== ====== ============
-
-The pool read-out, granted header, line to flit and flit misses are the
-overestimates seen on R10. The tracker bus reads 104 ps under its routed
-figure, whose worst segment runs from the arbiter's ``grant_new`` to
-``u_trk2.waits_on[19][0]``; that path was not analysed.
-
-The estimate's wires lean fast on the long buses in general. The extracted
-resistance of R8's routed wires on M4 to M7, vias included, is 1.3 to 1.5
-times the layer RC, and timed with the estimate's wires the routed netlist
-gives 22 to 85 ps less than extracted on the header enqueue, beat slices,
-pool read-out, tracker and queue heads.
-
-``make bus_estimate`` runs the estimate on the repeater stage's database of
-``FLOW_BUILD`` and writes ``estimate.txt`` to ``BUSPLAN_BUILD``, in 9 to
-11 s on four threads. It fails when a bus gets no figure.
-``make bus_estimate_compare`` holds that report to ``routed.rpt`` of
-``check_bus_plan_routed`` for the same layout, and fails for a bus outside
-the bound, for a bus that either report lacks and for reports of two
-different layouts. ``make bus_estimate_bad`` shows these failures on the
-small layout of the check's cases: the estimate of the buses that the
-layout lacks, the bound tightened to 1% and 1 ps, and an estimate without
-the bus.
+``make bus_estimate`` writes ``estimate.txt`` to ``BUSPLAN_BUILD`` in
+about one minute on four threads, and keeps the databases and reports of
+both stages in ``estimate_flow``. It fails when a stage stops or a bus
+gets no figure. ``make bus_estimate_compare`` holds that report to
+``routed.rpt`` of ``check_bus_plan_routed`` for the same layout. It fails
+for a bus outside the bound, for a bus that either report lacks and for
+reports of two different layouts. ``make bus_estimate_bad`` shows these
+failures on the small layout of the check's cases, which has no rows,
+scan chains or grid for the stages. That layout is timed as drawn, on
+placement estimates with the layer RC of each bus's planned layers. The
+cases are the estimate of the buses that the layout lacks, the bound
+tightened to 1% and 1 ps, and an estimate without the bus.
 
 Figures that involve the register files rest on their abstracts, a LEF
 and a typical Liberty view with no layout, and are estimates: the macros'

@@ -548,24 +548,23 @@ named by its plusarg.
        check reads the flit count after IDLE
    * - CR-1
      - The plan allows no unbuffered run over a macro longer than 40 um,
-       but on C1 404 nets ran further, 281 of them pool read-out bits.
-       Net ``_013633_`` left ``u_pool.g_ram[4]`` rdata_out[43] on M6 at
-       y 11.3 um, crossed seven pool macros and ``u_q0.u_ram0`` and rose
-       on M5 over ``u_q0.u_ram1``, 97 um over macros, because M6 over the
-       macro row was nearly empty. No check measured it. R11 had 196 such
-       runs, up to 98 um.
+       but on C1 404 nets ran further over the register files, 281 of
+       them pool read-out bits. Net ``_013633_`` left ``u_pool.g_ram[4]``
+       rdata_out[43] on M6 at y 11.3 um, crossed seven pool macros and
+       ``u_q0.u_ram0`` and rose on M5 over ``u_q0.u_ram1``, 97 um over
+       macros, because M6 over the macro row was nearly empty. No check
+       measured it.
      - high
-     - A buffer on every read data pin, and for each pool pair its beat
-       selects, stand in fences over the pair's channel just above the
-       macros, so that a wire to or from a macro pin rises in its channel
-       and the long routes start above the row. Each register file's
-       constant pins share one tie cell. ``make check_macro_runs`` holds
-       the longest run of a net over the macro row (macros, channels and
-       gaps) to 40 um, with a failing case. Blocking M6 over the macros
-       while routing was tried and overflowed the global route at the
-       pair ends (runs/compact.rst).
-     - ``make check_macro_runs`` and ``check_macro_runs_bad`` on the
-       released layout
+     - Not fixed. ``make check_macro_runs`` now measures the longest run
+       of each net over the macro row and fails beyond 40 um, with a
+       failing case. It finds 798 such nets on the released layout C6,
+       up to 126 um, and 196 on R11, up to 98 um. M6 blocked over the
+       macros overflowed the global route at the pair ends (G6 to G16),
+       and read buffers fenced over the pairs cut the runs to 139 but
+       left 177 to 276 bus nets off their layers (C4, C5). The item
+       stands open in tb/pending with these figures.
+     - ``make check_macro_runs`` (fails on C6), ``check_macro_runs_bad``,
+       runs/compact.rst
    * - CR-2
      - The plan put each tracker under its channel, but on C1 ``u_trk0``
        stood at x 153 to 189 um, under the flit pins, and ``u_trk2``
@@ -573,26 +572,27 @@ named by its plusarg.
        station boxes (from y 74.5 um) a channel had 718 um2, less than
        one tracker's 533 um2 of registers at the placer's density.
      - medium
-     - The select fences now stand over the pair channels only. The
-       trackers are left where the timing-driven placement puts them,
-       and the plan says so. Every tracker path meets timing at both
-       corners, the tracker bus keeps its share under the limit, and a
-       tracker held under its pins would add its 1,463 registers to the
-       north strip, whose 10 um windows already reach 0.89 of their area
-       in cells.
+     - No fix. The trackers are left where the timing-driven placement
+       puts them, and the plan now says so. Every tracker path meets
+       timing at both corners, the tracker bus keeps 39.3% of the period
+       on C6, and a tracker held under its pins would add its 1,463
+       registers to the north strip, whose 10 um windows already reach
+       0.89 of their area in cells.
      - sign-off slack; ``make check_bus_plan_routed`` (tracker ready and
        grant)
    * - CR-3
-     - The east queue macro ``u_q3.u_ram1`` (x 184.2 to 192.6 um) had no
+     - The east queue macro ``u_q3.u_ram1`` (x 184.2 to 192.6 um) has no
        VDD M9 strap over it, the last one ending at x 182.8 um, and it
-       gave the worst drop, 15.4 mV (2.21%) against 9.7 mV at the next
-       macro. The flow's own report read 3.97% and 3.20%, at the slow
-       corner's 0.63 V with default activity.
+       gave the worst drop on C1, 15.4 mV (2.21%) against 9.7 mV at the
+       next macro. The flow's own report read 3.97% and 3.20%, at the
+       slow corner's 0.63 V with default activity.
      - medium
-     - M8 and M9 carry no signals, so their straps are now 5.4 um apart,
-       which puts both rails over every register file. Sign-off judges
-       the limit at the typical corner (0.7 V) with the workload's
-       activity. The flow's report stays a pessimistic bound.
+     - No change to the released grid, which keeps 0.8% of the limit on
+       each rail at sign-off. Sign-off judges the limit at the typical
+       corner (0.7 V) with the workload's activity, and the flow's report
+       stays a pessimistic bound. M8 and M9 straps every 5.4 um, which
+       put both rails over every macro, were built in C4 and C5 and left
+       with them.
      - sign-off ir on the released layout
    * - CR-4
      - The compact plan raises the placement density to 0.68 and cuts the
@@ -602,8 +602,8 @@ named by its plusarg.
      - medium
      - runs/compact.rst records each global route trial, the reserve
        chosen (a fifth on the vertical layers, a twentieth on the
-       horizontal ones) and why, with the routing time.
-     - runs G1 to G5 and C1 to C5 in runs/compact.rst
+       horizontal ones) and why, and the routing times.
+     - runs G1 to G5 and C1 to C6 in runs/compact.rst
    * - CR-5
      - The compact layout failed five rules of the plan: the flit pins on
        M7 lay off the flit bus's layers, the pool read-out had 113
@@ -613,10 +613,11 @@ named by its plusarg.
      - medium
      - The flit bus takes M2 to M7 as the channel bus does, the repeater
        counts are those of the compact placement, the detailed route
-       stage routes off-plan nets again for up to six rounds, and the
-       plan's text and tables give the compact figures.
-     - ``make check_bus_plan_routed`` and ``bus_estimate_compare`` on the
-       released layout
+       stage measures stray wires as the check does and routes them again
+       for up to six rounds, and the plan's text and tables give the
+       compact figures.
+     - ``make check_bus_plan_routed`` and ``bus_estimate_compare`` on C6
+       (pass)
 
 The budget review also found the area, pin and track counts, port
 budgets, the pool read path, the tracker row update and the six-cycle read

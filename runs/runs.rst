@@ -363,6 +363,106 @@ that decided something is linked from its row.
      - 214.8 x 119.6
      - `signoff_s11_s12 <signoff_s11_s12.rst>`_
 
+   * - G1
+     - 8cb03e9, working tree
+     - global route (stopped)
+     - +74.1
+     - 0
+     - +9.8
+     - 1
+     - not routed
+     - not counted
+     - 191.6 x 106.4
+     - `compact <compact.rst>`_
+   * - G5
+     - working tree, reserve 0.20 / 0.05
+     - global route
+     - +82.3
+     - 0
+     - +9.8
+     - 0
+     - not routed
+     - not counted
+     - 191.6 x 106.4
+     - `compact <compact.rst>`_
+   * - C1
+     - working tree (G5)
+     - final
+     - +90.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `compact <compact.rst>`_
+   * - T1
+     - C1
+     - sign-off, timing, IR and layout groups
+     - +105.5
+     - 0
+     - +8.5
+     - 0
+     - not run
+     - not counted
+     - 191.6 x 106.4
+     - `compact <compact.rst>`_
+   * - C2
+     - working tree, flit on M2 to M7
+     - final
+     - +79.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `compact <compact.rst>`_
+   * - C3
+     - working tree, six reroute rounds
+     - final
+     - +80.1
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `compact <compact.rst>`_
+   * - C4
+     - working tree, M6 blocked at macro backs, read buffers
+     - final
+     - +84.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `compact <compact.rst>`_
+   * - C5
+     - d2d7873
+     - detailed route (stopped)
+     - +105.9 (global route)
+     - 0
+     - +9.4 (global route)
+     - 0
+     - not counted
+     - not counted
+     - 191.6 x 106.4
+     - `compact <compact.rst>`_
+   * - C6
+     - c29d729
+     - final
+     - +80.1
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `compact <compact.rst>`_
+
 Placement rows show hold before any hold repair. Cells are standard
 cells without taps and fill, and from R9 on they include the spare and
 tie cells of the spare islands (560 in R9 and R10, 630 from R11). Rows
@@ -374,4 +474,6 @@ stage's own figures on its extraction, and the ECO runs E1 to E4 are
 listed in the ECO record. Run S4 was stopped
 once its electrical check had failed, before its port audit. The global
 route trials G1 to G9 of the second bus plan are listed in the layer
-ranges record.
+ranges record. Rows G1 to C6 are the compact outline of release 2.0,
+whose global route trials G1 to G17 are listed in its record, and T1 is
+a sign-off run of its timing, IR and layout groups on C1.
