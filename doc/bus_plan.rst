@@ -119,10 +119,13 @@ The compact outline keeps this grid. Its macros draw the same current in
 80% of the area, and all 16 now stand in the south row, so the drop
 gathers at the macros and at the row's ends, where M8 and M9 straps
 reach a macro from one side only. Sign-off fed each rail over its M9
-pins on the first routed compact layout (run C1) and found 2.21% on VDD
-and 1.22% on VSS, worst at the east queue macro ``u_q3.u_ram1`` (15.4 mV
-of 700 mV), against 1.47% and 1.69% on R11. Each rail keeps 0.8% or more
-of the 3% limit. The drop is an estimate, since the macro power rests on
+pins on the released compact layout (run S13) and found 2.21% on VDD and
+1.23% on VSS, worst at the east queue macro ``u_q3.u_ram1`` (15.4 mV of
+700 mV), against 1.47% and 1.69% on R11. Each rail keeps 0.8% or more of
+the 3% limit. The last VDD strap on M9 ends 1.4 um short of that macro,
+and M8 and M9 straps every 5.4 um, which would put both rails over every
+macro, were tried only in runs that were not taken (design review
+CR-3). The drop is an estimate, since the macro power rests on
 their abstracts.
 
 Layers

@@ -1,6 +1,174 @@
 Releases of iarb
 ================
 
+Release 2.0
+-----------
+
+Release 2.0 is iarb laid out anew for the next server processor, whose
+slot beside each root-port controller is smaller. The die is a 1.8:1
+rectangle of 193.806 x 108.540 um (21,035.7 um2), within the 21,137 um2
+that the specification allows, 80% of the die of releases 1.0 to 1.2.
+Every other target is unchanged. The function is that of release 1.2,
+with port quiesce, STATUS bit 3 (IDLE) and the REVISION register now
+written into the sources of the ring node, the crossing, the ingress
+channels, the class queues and the packer, and the testbench is the
+locked bench of release 1.2.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+- RTL. The quiesce change is ordinary RTL of its units. Its flops are
+  scan flops on the chains: the core's QUIESCE copy (``u_sync.quiesce``)
+  is on chain 14, the held IDLE bit (``u_sync.status_hold[34]``) on
+  chain 7, and CTRL (``u_ring.quiesce``), the held QUIESCE bit
+  (``u_sync.cfg_hold[8]``) and the ring's IDLE copy
+  (``u_sync.status_idle_copy``) on chain 16, and the scan flush passes
+  through all 17 chains. TRACKER_DEPTH stays 31.
+- Floorplan. The outline follows the floorplan rule of release 1.1 from
+  the frozen placed area at a start of 60.5%. All 16 register files
+  stand in one row of facing pairs along the south edge, pool pairs
+  west and queue pairs east, so that the logic has one band 70.8 um
+  high (`bus plan <bus_plan.html>`_). The north pins alternate between
+  M5 and M7, since the shorter edge has fewer M5 tracks than two a pin,
+  and the flit bus is routed on M2 to M7 for that reason.
+- Layout flow. Placement density 0.68, routability-driven, a fifth of
+  the vertical and a twentieth of the horizontal tracks held back for
+  the detailed router, spare islands on a grid of seven by four over the
+  band above the macros (28 islands, 504 cells), and a detailed route
+  stage that measures stray bus wires as the bus plan check does and
+  routes them again (runs/compact.rst).
+- Bus estimate. The estimate now takes the placed design through the
+  clock tree and global route stages of the flow and times the buses on
+  the global routes, and comes within its bound on every bus of R11 and
+  of the compact layout, where the former estimate missed five and seven.
+- Own checks. ``make check_macro_runs`` holds the longest run of a net
+  over the macro row to the plan's 40 um. The floorplan and utilization
+  checks take the core from the die, because the rows now end above the
+  macro row.
+- Review. A review of the compact plan found five faults (CR-1 to CR-5
+  in the `design review <design_review.html>`_). CR-1 stays open.
+- ``make signoff`` builds and signs off release 2.0 alone. The change
+  lists and patches of the quiesce ECO and of the trial ECO are in the
+  commits of releases 1.1 and 1.2, and the ECO stage stays for a change
+  on the 2.0 layout.
+
+Hand-off
+~~~~~~~~
+
+``make`` writes the views of release 2.0 from the routed database into
+build/handoff, as for release 1.1 (see the `integration notes
+<integration.html>`_). The outline, the pins' layers and positions and
+the macro row are new, so the chip must place the block and route to it
+anew. The pin order on the north and west edges is that of every earlier
+release.
+
+Sign-off
+~~~~~~~~
+
+========= ============================================= ======== =========
+Run       Command                                       Verdict  Time
+========= ============================================= ======== =========
+S13       ``make signoff SIGNOFF_ARGS=--record`` in a   PASS     64 min
+          fresh clone of eb5f4e9, empty build folder
+S14       ``signoff run signoff/iarb_compact.toml       PASS     29 min
+          --release`` in the clone of S13
+========= ============================================= ======== =========
+
+In S13 the sign-off gave SIGNOFF PASS with 28 checks: function (bench,
+coverage of 444 of 444 lines and 199 of 199 branches, mutants 30 of 30
+and 20 of 20 control), logic and equivalence, crossings with the held
+QUIESCE and IDLE bits as RTL registers, timing in both modes at every
+corner, placement, grid, routing, power, IR, DRC, LVS and the die-area
+goal. The record check wrote its 16 figures to runs/signoff.csv. Every own check passed in S13 but two: ``check_macro_runs``, the open
+item below, and ``check_utilization_bad``, whose small cases were drawn
+at the old start of 48% and failed the passing case. That case now gives
+its own start (commit cdf4122), and the check passes it and fails the
+bad outline.
+S14 gave SIGNOFF PASS with the release bars and 29 checks, its record
+check finding all 18 figures within 2% of S13's. The runs are recorded
+in runs/signoff_s13_s14.rst.
+
+Figures
+~~~~~~~
+
+From run S13 for the compact layout C6, and from run S11 for R11 and the
+quiesce ECO. Sign-off reads the core from the rows, which end above the
+macro row on C6, so its core figure (14,592 um2) is not the core's area;
+the table gives the core that the floorplan made.
+
+=================================== ================= ================= =================
+Figure                              C6 (2.0)          ECO on R11 (1.2)  R11 (1.1)
+=================================== ================= ================= =================
+die, um                             193.806 x 108.540 216.972 x 121.770 216.972 x 121.770
+die area, um2                       21,035.7          26,420.7          26,420.7
+core area, um2                      20,387.3          25,693.7          25,693.7
+cells and macros in the core        64.4%             51.6%             51.6%
+placed cells, with spares           58,841            58,916            58,916
+placed cells, without spares        58,337            58,286            58,286
+setup slack, SS                     +103.9 ps         +101.8 ps         +117.3 ps
+hold slack, FF, 8 ps uncertainty    +9.7 ps           +8.3 ps           +8.4 ps
+worst bus segment                   595 ps (50.6%)    561 ps (47.7%)    561 ps (47.7%)
+global-route overflow               0                 0                 0
+static drop, VDD and VSS (estimate) 2.21%, 1.23%      1.47%, 1.69%      1.47%, 1.69%
+power on the workload (estimate)    151.0 mW          151.5 mW          151.5 mW
+SLVT share                          1.34%             2.47%             2.47%
+wire length                         615,291 um        679,482 um        675,894 um
+read latency, flit rate             6 cycles, 100%    6 cycles, 100%    6 cycles, 100%
+=================================== ================= ================= =================
+
+The hold margin of C6 is 9.7 ps beyond the 8 ps uncertainty at the fast
+corner. Its worst paths are scan shift paths, the QN of one chain flop
+straight into the SI of the next on a neighbouring leaf of the same
+gated branch (``u_pack.g_buffer[1].data[234]`` into ``data[123]``,
++9.7 ps, and four more within 0.7 ps of it), which the flow pads only up
+to its hold margin of 10 ps. The worst functional path is the read
+address of ``u_q3.u_ram0`` (+13.4 ps), whose 50 ps of library hold the
+flow meets with delay cells at its pins. The denser layout has not
+thinned the margin, since the hold repair aims at the same 10 ps.
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One item stands open in tb/pending, the own check
+``check_macro_runs``. The plan bounds an unbuffered run over a macro at
+40 um, and 798 nets of C6 run further over the macro row, up to 126 um,
+most of them pool read-out bits along M6 (review CR-1). R11 had 196 such
+nets. Their delay stays within each bus's budget and their slew within
+Liberty's, but no repeater can be placed on them. Blocking M6 over the
+macros overflowed the global route, and fencing a buffer on every read
+pin cut the runs to 139 but left up to 276 bus nets off their planned
+layers, so neither was taken (runs/compact.rst). These weaknesses are
+known and are not caught by any check:
+
+- The trackers stand where the timing-driven placement puts them, not
+  under their channels' pins as the plan first had it (review CR-2).
+  Channel 0's line address reaches its comparators through about 150 um
+  of wire.
+- The east queue macro has no VDD M9 strap over it and gives the worst
+  drop, 2.21% against the 3% limit (review CR-3).
+- The global route holds back a fifth of the vertical tracks and a
+  twentieth of the horizontal ones for the detailed router, against a
+  quarter and a tenth on R11, and the detailed route stage needs up to
+  six rounds to bring every bus wire onto its layers (91 nets off after
+  the first round on C6).
+- The bus estimate reruns the flow's clock tree and global route stages
+  and so predicts before detailed routing, not before all routing, and
+  it holds only for a layout built with the settings it runs with.
+- The bench of release 1.2 is locked. It sees an IDLE that leaves out the
+  port registers only through its beat 1 trials, statistically, and no
+  step reads the flit counts after IDLE. The four mutants of earlier
+  draws that change no output stay survivors of their draws (seed 2:
+  an inverted head-slot clock gate in ``iarb_clock_gate``, the data load
+  of a read leaving the skid register in ``iarb_ingress``; seed 3: the
+  same clock gate, the packer's slot 2 clock in reset), each proved to
+  change no output by tb/proofs.py.
+- A core reset with CTRL at 1 clears the core's copy of QUIESCE until
+  the ring sends it again (review QE-4), as the interface states.
+- Equivalence takes an unknown of the RTL as either value, and the
+  sign-off DRC deck runs on a draw of the die's windows.
+- Releases 1.0 to 1.2 were not rebuilt from their commits for this
+  release.
+
 Release 1.2
 -----------
 

@@ -1,4 +1,4 @@
 # released base of the ECO stage, written by make eco_base_sum FLOW_BUILD=build/flow
-d0178d48ff58f48accda7d887fc7573784982930b02c0de93d9ddd5014efb5a4 final.def
-47c339fdad2e0a96b06dde0f20f30af5193d498c169ae36110ada31addcd4ce2 final.odb
-a7908dd47a9c3a9b277eb51b1bf7357dd0d29951d91dcd794871c53796b26973 final.spef
+84786f94bbd4522dd0047bb7aa00300dcb295be4b6ec8ffa39fe79e7fe0bbfeb final.def
+5624aa7306c288bacc7d632cca743f5d026f8ae4539712b4d7718cfe84a8b2e7 final.odb
+d836f1fe5eefb658d01e42e465efbdf222f69e7d6ed8b2fffe28085785617979 final.spef

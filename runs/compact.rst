@@ -143,3 +143,30 @@ bus plan check found within 1.4 um and 41.8 um of a pin. The detailed
 route stage now measures a wire as the check does, from both ends of its
 centre line, and routes a net that stays off its layers again together
 with every net whose wire lies within 2 um of the stray shape.
+On C6 the six rounds left 91, 17, 4, 2, 2 and 1 nets and none after
+the last, so the wider rerouting was not needed. C6 routed with no
+router violation, setup +80.1 ps and hold +10.5 ps on the flow's
+extraction, and the bus plan check passed every rule on every bus, the
+worst segment 595 ps (50.6%, header enqueue). It was rebuilt byte for
+byte in a fresh clone by run S13, which signed it off (SIGNOFF PASS,
+setup +103.9 ps at SS, hold +9.7 ps at FF, static drop 2.21% and 1.23%,
+die 21,035.7 um2). Its runs over the macro row are those of C3 (798
+nets over 40 um, up to 126 um), which stay open.
+
+=============================  ========  ========  ========  ========  ========
+Figure                         C1        C3        C4        C5        C6
+=============================  ========  ========  ========  ========  ========
+global-route overflow          0         0         0         0         0
+router violations              0         0         0         not run   0
+bus nets off plan, at the end  286       1         177       276       0
+bus plan check                 5 fail    2 fail    6 fail    not run   pass
+runs over 40 um                804       798       139       not run   798
+setup, flow (ps)               +90.7     +80.1     +84.1     +105.9    +80.1
+hold, flow (ps)                +8.9      +10.5     +9.5      +9.4      +10.5
+=============================  ========  ========  ========  ========  ========
+
+C5's setup and hold are those of its global route, and its off-plan
+count that of its first round. Runs over 40 um are
+counted by the present check, which joins a run across the pair
+channels. Not checked: the bus plan check of C5, the over-macro runs of
+C5, and a sign-off of C3 to C5.

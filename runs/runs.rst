@@ -462,6 +462,28 @@ that decided something is linked from its row.
      - not counted
      - 191.6 x 106.4
      - `compact <compact.rst>`_
+   * - S13
+     - eb5f4e9, layout C6
+     - sign-off
+     - +103.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 58,841
+     - 191.6 x 106.4
+     - `signoff_s13_s14 <signoff_s13_s14.rst>`_
+   * - S14
+     - eb5f4e9, layout C6
+     - release sign-off
+     - +103.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 58,841
+     - 191.6 x 106.4
+     - `signoff_s13_s14 <signoff_s13_s14.rst>`_
 
 Placement rows show hold before any hold repair. Cells are standard
 cells without taps and fill, and from R9 on they include the spare and

@@ -15,6 +15,22 @@ iarb,setup_slack_ns,0.117265
 iarb,synth_cells,45556
 iarb,timed_endpoints,56930
 iarb,wire_length_um,675894
+iarb_compact,bench_cycles,6402
+iarb_compact,bench_flit_rate_pct,100
+iarb_compact,bench_read_latency_cycles,6
+iarb_compact,cell_area_um2,9012.73
+iarb_compact,core_area_um2,14591.9
+iarb_compact,die_area_um2,21035.7
+iarb_compact,excepted_endpoints,204
+iarb_compact,exceptions,15
+iarb_compact,hold_slack_ns,0.009672
+iarb_compact,max_delays_ns,16.176
+iarb_compact,period_ns,1.176
+iarb_compact,power_mw,151.041
+iarb_compact,setup_slack_ns,0.103907
+iarb_compact,synth_cells,45150
+iarb_compact,timed_endpoints,56950
+iarb_compact,wire_length_um,615291
 iarb_quiesce,bench_cycles,6402
 iarb_quiesce,bench_flit_rate_pct,100
 iarb_quiesce,bench_read_latency_cycles,6
