@@ -30,7 +30,7 @@ include scripts/spares.mk
 include scripts/eco.mk
 include tools/eco.mk
 
-SIGNOFF_CONFIG := signoff/iarb_compact.toml
+SIGNOFF_CONFIG := signoff/iarb_fast.toml
 
 .PHONY: all place ci ci-signoff ci-early docs signoff own-checks netsim-final readme_picture FORCE
 FORCE:

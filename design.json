@@ -20,7 +20,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -1,7 +1,7 @@
 # times in ps, loads in fF
 
 # clocks
-set core_period 1176
+set core_period 1000
 set ring_period 5000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

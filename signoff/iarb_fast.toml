@@ -1,4 +1,4 @@
-include = "signoff/iarb_compact.limits.toml"
+include = "signoff/iarb_fast.limits.toml"
 design = "design.json"
 # the timing audit walks 2,007 ports one at a time and took about 40 minutes a mode
 patience = 4
