@@ -64,7 +64,9 @@ proc place_station {name insts box density} {
         lappend keyed [list $x [$inst getName] $inst]
     }
     set ordered [lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] { lindex $entry 2 }]
-    set width [[[lindex $ordered 0] getMaster] getWidth]
+    # rows are counted at the registers' median width, since synthesis may give a few of them a stronger drive
+    set widths [lsort -integer [lmap inst $ordered { [$inst getMaster] getWidth }]]
+    set width [lindex $widths [expr {[llength $widths] / 2}]]
     set site_width [[[lindex $rows 0] getSite] getWidth]
     set per_row [expr {int(($x1 - $x0) * $density / $width)}]
     set needed [expr {int(ceil(double([llength $ordered]) / $per_row))}]
@@ -77,6 +79,7 @@ proc place_station {name insts box density} {
 
     set index 0
     foreach inst $ordered {
+        set width [[$inst getMaster] getWidth]
         set column [expr {$index / $needed}]
         set row [lindex $used_rows [expr {$needed - 1 - $index % $needed}]]
         set row_box [$row getBBox]
