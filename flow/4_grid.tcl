@@ -43,4 +43,27 @@ if {[file exists $failed_vias]} {
 }
 check_supplies 4_grid -floorplanning
 
+# both rails on M9 over every register file
+set block [ord::get_db_block]
+set bare {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach net {VDD VSS} {
+        set over 0
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+                if {[$wire xMin] < [$box xMax] && [$wire xMax] > [$box xMin] && [$wire yMin] < [$box yMax] && [$wire yMax] > [$box yMin]} {
+                    set over 1
+                }
+            }
+        }
+        if {!$over} { lappend bare "[$inst getName] $net" }
+    }
+}
+if {[llength $bare]} {
+    stop "register files without an M9 strap of a rail over them: $bare"
+}
+
 save_stage 4_grid

@@ -33,7 +33,6 @@ report_stage final [list scan_enable_arrival_ps $scan_enable_ps]
 # the platform leaves M8 and M9 without resistance, so they get the extraction rules' values
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set macro_power {fakeregfile_64x64 0.003 fakeregfile_128x64 0.004}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $macro_power $master]} {

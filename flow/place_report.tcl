@@ -27,7 +27,6 @@ set overflow [lrange [split [string range $routing $final end] \n] 0 12]
 # the platform leaves M8 and M9 without resistance, so they get the extraction rules' values
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set macro_power {fakeregfile_64x64 0.003 fakeregfile_128x64 0.004}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $macro_power $master]} {

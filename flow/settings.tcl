@@ -61,10 +61,15 @@ set strap_m6_pitch 10.8
 set strap_m7_width 0.544
 set strap_m7_pitch 21.6
 set strap_top_width 1.6
-set strap_top_pitch 10.8
+# M8 and M9 carry no signals, and at 5.4 um both rails cross every 8.36 um register file
+set strap_top_pitch 5.4
 set strap_macro_pitch 2.16
 set strap_macro_m6_pitch 5.4
 set strap_macro_m7_pitch 4.32
+
+# full-rate power of each register file in W, 3 and 4 mW at 850 MHz scaled with the clock to 1 GHz,
+# which the drop analysis adds to their Liberty power as sign-off does
+set macro_power {fakeregfile_64x64 0.00353 fakeregfile_128x64 0.00471}
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L
@@ -110,6 +115,9 @@ set hold_margin 10
 set hold_setup_guard 150
 # setup repair aims at this much slack rather than zero plus its own allowance for the wires
 set setup_margin 60
+# threshold voltage, chosen ahead of sizing on every path under the setup margin (common.tcl, assign_slvt)
+set slvt_slack_ps 60
+set slvt_share_cap 0.15
 set routed_hold_margin 5
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
