@@ -264,6 +264,7 @@ estimate_parasitics -placement
 # limits and setup at the slow corner, then hold at both with a margin for the routed wires
 set before [llength [$block getInsts]]
 repair_limits
+set slvt [assign_slvt 8_cts]
 repair_timing -setup -setup_margin $setup_margin
 set after_setup [llength [$block getInsts]]
 hold_repair
@@ -274,5 +275,5 @@ check_legal 8_cts
 check_supplies 8_cts
 
 report_clock_tree 8_cts
-report_stage 8_cts [list design_and_setup_cells [expr {$after_setup - $before}] hold_cells $hold_cells]
+report_stage 8_cts [list design_and_setup_cells [expr {$after_setup - $before}] hold_cells $hold_cells {*}$slvt]
 save_stage 8_cts

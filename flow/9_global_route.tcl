@@ -25,6 +25,7 @@ set before_hold [last_number {report_worst_slack -min -digits 1}]
 set before [llength [$block getInsts]]
 global_route -start_incremental
 repair_limits
+set slvt [assign_slvt 9_global_route]
 repair_timing -setup -setup_margin $setup_margin
 set after_setup [llength [$block getInsts]]
 hold_repair
@@ -52,7 +53,7 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\
 report_clock_tree 9_global_route
 report_stage 9_global_route [list \
     setup_wns_before_repair_ps $before_setup hold_wns_before_repair_ps $before_hold \
-    design_and_setup_cells [expr {$after_setup - $before}] hold_cells $hold_cells \
+    design_and_setup_cells [expr {$after_setup - $before}] hold_cells $hold_cells {*}$slvt \
     routing_usage_pct $usage overflow $overflow]
 if {$overflow > 0} {
     write_db ${prefix}_overflow.odb

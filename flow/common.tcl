@@ -181,3 +181,66 @@ proc repair_limits {} {
     repair_design
     set_case_analysis 0 [get_ports scan_en]
 }
+
+# threshold voltage ahead of sizing: every cell on a path under slvt_slack_ps at the slow corner takes the
+# SLVT flavor of its own footprint, worst paths first, until no such path has a cell left to change or the
+# share reaches slvt_share_cap. A flavor change moves no cell and adds no wire, where sizing and buffering
+# add area in the crowded band above the macro row; it costs leakage, which the stage reports.
+# Clock tree cells, clock gates and the bus plan's marked repeaters keep their flavor.
+proc assign_slvt {stage} {
+    set block [ord::get_db_block]
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavor] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        incr cells
+        if {$flavor eq "SL"} { incr slvt }
+    }
+    set cap [expr {int($::slvt_share_cap * $cells)}]
+    set leakage_before [total_leakage]
+    set slack_before [last_number {report_worst_slack -max -digits 1}]
+    set changed 0
+    set rounds 0
+    while {$slvt < $cap && $rounds < 20} {
+        incr rounds
+        set round_changed 0
+        foreach path [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max [expr {$::slvt_slack_ps * 1e-12}]] {
+            foreach point [$path points] {
+                set inst [[$point pin] instance]
+                if {$inst eq "NULL" || $inst eq ""} continue
+                set name [get_full_name $inst]
+                set db_inst [$block findInst $name]
+                if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || [regexp {^clk(buf|load)} $name]} continue
+                set master [[$db_inst getMaster] getName]
+                if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] || [string match ICG* $master]} continue
+                if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
+                replace_cell [get_cells $name] ${stem}SL
+                incr slvt
+                incr changed
+                incr round_changed
+                if {$slvt >= $cap} break
+            }
+            if {$slvt >= $cap} break
+        }
+        if {$round_changed == 0} break
+    }
+    set leakage_after [total_leakage]
+    set out [open $::build_dir/reports/${stage}_slvt.rpt w]
+    puts $out [format "cells %d, SLVT %d (%.2f%%, cap %.0f%%), changed %d in %d rounds" $cells $slvt \
+        [expr {100.0 * $slvt / $cells}] [expr {100.0 * $::slvt_share_cap}] $changed $rounds]
+    puts $out [format "setup WNS %s ps before, %s ps after" $slack_before [last_number {report_worst_slack -max -digits 1}]]
+    puts $out [format "leakage at the slow corner %.3f mW before, %.3f mW after" [expr {$leakage_before * 1e3}] [expr {$leakage_after * 1e3}]]
+    close $out
+    puts [read_text $::build_dir/reports/${stage}_slvt.rpt]
+    return [list slvt_changed $changed slvt_share_pct [format %.2f [expr {100.0 * $slvt / $cells}]]]
+}
+
+proc total_leakage {} {
+    with_output_to_variable power { report_power -scene slow }
+    if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power -> internal switching leakage total]} {
+        stop "report_power printed no total"
+    }
+    return $leakage
+}
