@@ -17,6 +17,7 @@ add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitc
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset [expr {$strap_m7_pitch / 4}]
 add_pdn_stripe -grid core -layer M8 -width $strap_top_width -pitch $strap_top_pitch -offset [expr {$strap_top_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $strap_top_width -pitch $strap_top_pitch -offset [expr {$strap_top_pitch / 4}]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -41,10 +42,85 @@ pdngen -failed_via_report $failed_vias
 if {[file exists $failed_vias]} {
     stop "pdngen left vias out, see $failed_vias"
 }
+
+# a register file that the M9 pattern crosses with one rail only gets a strap of the other rail over it,
+# drawn into the database after pdngen, which takes a single strap beside a pattern on one layer without
+# drawing it; the pattern, and with it the supply pins that the chip's grid lands on, stays that of release 2.0
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set m8 [[ord::get_db_tech] findLayer M8]
+set m9 [[ord::get_db_tech] findLayer M9]
+proc rail_wires {net layer} {
+    set found {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [$wire getTechLayer] eq $layer} { lappend found $wire }
+        }
+    }
+    return $found
+}
+set half [expr {round($strap_top_width * $dbu / 2)}]
+set extra_straps {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set x0 [[$inst getBBox] xMin]
+    set x1 [[$inst getBBox] xMax]
+    foreach rail {VDD VSS} {
+        set over 0
+        foreach wire [rail_wires $rail $m9] {
+            if {[$wire xMin] < $x1 && [$wire xMax] > $x0} { set over 1 }
+        }
+        if {$over} continue
+
+        # the middle of the widest gap between the straps over the file
+        set edges [list $x0]
+        foreach wire [lsort -command {apply {{a b} { expr {[$a xMin] - [$b xMin]} }}} [concat [rail_wires VDD $m9] [rail_wires VSS $m9]]] {
+            if {[$wire xMin] < $x1 && [$wire xMax] > $x0} { lappend edges [$wire xMin] [$wire xMax] }
+        }
+        lappend edges $x1
+        set best_gap 0
+        foreach {low high} $edges {
+            if {$high - $low > $best_gap} { set best_gap [expr {$high - $low}]; set centre [expr {($low + $high) / 2}] }
+        }
+        if {$best_gap < 4 * $half} { stop "no room for a $rail strap on M9 over [$inst getName]" }
+
+        # the strap spans the pattern's straps, with a via at every M8 strap of its rail that it crosses
+        set pattern [lindex [rail_wires $rail $m9] 0]
+        set swire [lindex [[$block findNet $rail] getSWires] 0]
+        odb::dbSBox_create $swire $m9 [expr {$centre - $half}] [$pattern yMin] [expr {$centre + $half}] [$pattern yMax] STRIPE
+        set via ""
+        foreach wire [[lindex [[$block findNet $rail] getSWires] 0] getWires] {
+            if {[$wire isVia] && [$wire getBlockVia] ne "NULL" && [[[$wire getBlockVia] getBottomLayer] getName] eq "M8"} {
+                set via [$wire getBlockVia]
+                break
+            }
+        }
+        if {$via eq ""} { stop "no M8 to M9 via on $rail to copy" }
+        # pdngen ends an M8 strap at the last M9 strap that it meets, so a short one is drawn on to the new strap
+        set vias 0
+        foreach wire [rail_wires $rail $m8] {
+            if {[$wire xMax] < $centre + $half && [$wire xMax] > $centre - 20 * $half} {
+                odb::dbSBox_create $swire $m8 [$wire xMin] [$wire yMin] [expr {$centre + $half}] [$wire yMax] STRIPE
+            } elseif {[$wire xMin] > $centre - $half && [$wire xMin] < $centre + 20 * $half} {
+                odb::dbSBox_create $swire $m8 [expr {$centre - $half}] [$wire yMin] [$wire xMax] [$wire yMax] STRIPE
+            } elseif {[$wire xMin] > $centre - $half || [$wire xMax] < $centre + $half} {
+                continue
+            }
+            odb::dbSBox_create $swire $via $centre [expr {([$wire yMin] + [$wire yMax]) / 2}] STRIPE
+            incr vias
+        }
+
+        # and is a supply pin like the pattern's
+        set bpin [odb::dbBPin_create [$block findBTerm $rail]]
+        odb::dbBox_create $bpin $m9 [expr {$centre - $half}] [$pattern yMin] [expr {$centre + $half}] [$pattern yMax]
+        $bpin setPlacementStatus FIRM
+        lappend extra_straps [format "%s %s x %.3f um, %d vias" [$inst getName] $rail [expr {double($centre) / $dbu}] $vias]
+    }
+}
+puts "extra M9 straps: [join $extra_straps {; }]"
 check_supplies 4_grid -floorplanning
 
 # both rails on M9 over every register file
-set block [ord::get_db_block]
 set bare {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

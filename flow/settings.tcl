@@ -61,8 +61,7 @@ set strap_m6_pitch 10.8
 set strap_m7_width 0.544
 set strap_m7_pitch 21.6
 set strap_top_width 1.6
-# M8 and M9 carry no signals, and at 5.4 um both rails cross every 8.36 um register file
-set strap_top_pitch 5.4
+set strap_top_pitch 10.8
 set strap_macro_pitch 2.16
 set strap_macro_m6_pitch 5.4
 set strap_macro_m7_pitch 4.32
