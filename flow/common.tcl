@@ -205,8 +205,9 @@ proc assign_slvt {stage} {
     while {$slvt < $cap && $rounds < 20} {
         incr rounds
         set round_changed 0
+        # the command takes the library's time unit, ps
         foreach path [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max [expr {$::slvt_slack_ps * 1e-12}]] {
+                -slack_max $::slvt_slack_ps] {
             foreach point [$path points] {
                 set inst [[$point pin] instance]
                 if {$inst eq "NULL" || $inst eq ""} continue
