@@ -27,6 +27,17 @@ def layers(lines):
     return [line.split()[1] for line in lines if line.startswith("LAYER ")]
 
 
+def placed_shapes(lines):
+    """Each shape with its layer, in any order."""
+    found, layer = [], None
+    for line in lines:
+        if line.startswith("LAYER "):
+            layer = line.split()[1]
+        elif line.startswith(("RECT ", "POLYGON ")):
+            found.append(f"{layer} {line}")
+    return found
+
+
 def shapes(lines):
     return [line for line in lines if not line.startswith(("DIRECTION ", "USE "))]
 
@@ -35,6 +46,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract to check")
     parser.add_argument("--released", required=True, help="abstract of the released layout")
+    parser.add_argument("--supply-superset", action="store_true",
+                        help="supply pins may add shapes, but keep every released one")
     args = parser.parse_args()
 
     failures = []
@@ -66,7 +79,8 @@ def main():
 
     # each pin against the released pin of its name
     released_by_name = dict(released_pins)
-    counts = {"direction": 0, "layer": 0, "shape": 0}
+    counts = {"direction": 0, "layer": 0, "shape": 0, "supply shape": 0}
+    added = {}
     for name, lines in pins:
         if name not in released_by_name:
             continue
@@ -81,6 +95,13 @@ def main():
             counts["layer"] += 1
             if counts["layer"] <= 5:
                 failures.append(f"{name} is on {' '.join(layers(lines))}, released on {' '.join(layers(released_lines))}")
+        elif args.supply_superset and ("USE POWER ;" in head or "USE GROUND ;" in head):
+            missing_shapes = set(placed_shapes(released_lines)) - set(placed_shapes(lines))
+            if missing_shapes:
+                counts["supply shape"] += 1
+                failures.append(f"{name} lacks {len(missing_shapes)} released shapes, first {sorted(missing_shapes)[0]}")
+            else:
+                added[name] = len(set(placed_shapes(lines)) - set(placed_shapes(released_lines)))
         elif shapes(lines) != shapes(released_lines):
             counts["shape"] += 1
             if counts["shape"] <= 5:
@@ -95,6 +116,8 @@ def main():
         print(f"FAIL {failure}")
     if failures:
         sys.exit(1)
+    for name, count in added.items():
+        print(f"{name} keeps every released shape and adds {count}")
     print(f"PASS the pins of {args.lef} match the released abstract in name, order, direction, layer and shape")
 
 

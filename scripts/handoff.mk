@@ -3,7 +3,7 @@ HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iarb_$(corne
 PIN_CHECK_INPUTS = scripts/check_handoff_pins.py scripts/interface_table.py doc/interface.rst doc/integration.rst
 
 .PHONY: check_handoff_pins check_handoff_pins_bad check_handoff_lef check_handoff_lef_bad check_timing_model check_timing_model_bad \
-    check_handoff_sdc_bad handoff_checks
+    check_handoff_sdc_bad check_abstract_release check_abstract_release_bad handoff_checks
 
 # pins of the LEF abstract and of every Liberty model against the interface and the pin plan
 check_handoff_pins: $(HANDOFF_DIR)/iarb.lef $(HANDOFF_MODELS) $(PIN_CHECK_INPUTS)
@@ -49,6 +49,33 @@ check_handoff_lef_bad: $(HANDOFF_DIR)/iarb.lef $(RELEASED_LEF_DIR)/iarb.lef scri
 	    grep '^FAIL' $(LEF_CASES)/$$name.log | sed "s/^/$$name: /"; \
 	done
 	@echo "the pin comparison fails each bad case"
+
+# the abstract against that of release 2.0, whose slot the chip keeps for both speed grades: the outline and
+# every signal pin alike, and each supply pin with every shape of 2.0, to which it may add straps
+RELEASE_ABSTRACT = tests/golden/iarb_2.0_abstract.lef
+check_abstract_release: $(HANDOFF_DIR)/iarb.lef $(RELEASE_ABSTRACT) scripts/compare_lef_pins.py
+	python3 scripts/compare_lef_pins.py --supply-superset --lef $(HANDOFF_DIR)/iarb.lef --released $(RELEASE_ABSTRACT)
+
+# the moved, relayered, swapped and renamed pins of check_handoff_lef_bad, and a VDD strap of 2.0 taken out
+RELEASE_CASES = $(HANDOFF_CHECKS)/release_cases
+check_abstract_release_bad: $(HANDOFF_DIR)/iarb.lef $(RELEASE_ABSTRACT) scripts/compare_lef_pins.py
+	@mkdir -p $(RELEASE_CASES)
+	@perl -0777 -pe 's/(^  PIN clk\n.*?RECT +\S+ +)(\S+)( +\S+ +)(\S+)/$$1 . ($$2 + 0.036) . $$3 . ($$4 + 0.036)/mse' \
+	    $(HANDOFF_DIR)/iarb.lef > $(RELEASE_CASES)/moved.lef
+	@perl -0777 -pe 's/(^  PIN rst_n\n.*?LAYER )M4/$${1}M6/ms' $(HANDOFF_DIR)/iarb.lef > $(RELEASE_CASES)/layer.lef
+	@perl -0777 -pe 's/(^  PIN clk\n.*?^  END clk\n)(^  PIN crd_ready\n.*?^  END crd_ready\n)/$$2$$1/ms' \
+	    $(HANDOFF_DIR)/iarb.lef > $(RELEASE_CASES)/order.lef
+	@perl -0777 -pe 's/^  (PIN|END) scan_en\n/  $$1 scan_enable\n/mg' $(HANDOFF_DIR)/iarb.lef > $(RELEASE_CASES)/renamed.lef
+	@perl -0777 -pe 's/(^  PIN VDD\n.*?LAYER M9 ;\n)\s*RECT[^\n]*\n/$$1/ms' $(HANDOFF_DIR)/iarb.lef > $(RELEASE_CASES)/supply.lef
+	@for case in moved:differ.in.shape layer:differ.in.layer order:another.order renamed:missing supply:VDD.lacks; do \
+	    name=$${case%%:*}; reason=$${case#*:}; \
+	    if python3 scripts/compare_lef_pins.py --supply-superset --lef $(RELEASE_CASES)/$$name.lef --released $(RELEASE_ABSTRACT) \
+	        > $(RELEASE_CASES)/$$name.log 2>&1; then echo "the release pin comparison passed the $$name case"; exit 1; fi; \
+	    grep -E "^FAIL.*$$reason" $(RELEASE_CASES)/$$name.log > /dev/null || \
+	        { echo "the $$name case failed for another reason"; grep '^FAIL' $(RELEASE_CASES)/$$name.log; exit 1; }; \
+	    grep '^FAIL' $(RELEASE_CASES)/$$name.log | sed "s/^/$$name: /"; \
+	done
+	@echo "the release pin comparison fails each bad case"
 
 # each corner's functional model in a wrapper against the routed block, both under the interface's budgets
 TIMING_CHECK = CHECK_VIEWS=$(HANDOFF_DIR) CHECK_WORK=$(HANDOFF_CHECKS) CHECK_PORTS=$(HANDOFF_CHECKS)/ports.txt
@@ -96,4 +123,5 @@ check_handoff_sdc_bad: constraints/func.sdc constraints/shift.sdc
 	    echo "the constraint grep misses the source lines"; exit 1; fi
 	@echo "the constraint grep catches both sources"
 
-handoff_checks: check_handoff_pins check_handoff_pins_bad check_timing_model check_timing_model_bad check_handoff_sdc_bad
+handoff_checks: check_handoff_pins check_handoff_pins_bad check_timing_model check_timing_model_bad check_handoff_sdc_bad \
+    check_abstract_release check_abstract_release_bad
