@@ -1,6 +1,6 @@
 BENCH_DIR ?= build/tb
 BENCH_THREADS ?= 4
-BENCH_PERIOD_NS ?= 1.176
+BENCH_PERIOD_NS ?= 1.0
 BENCH_CACHE := $(BENCH_DIR)/poppy-cache
 BENCH_LOGS := $(BENCH_DIR)/logs
 BENCH_RTL ?= rtl
