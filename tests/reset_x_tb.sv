@@ -2,7 +2,7 @@
 
 module reset_x_tb;
 
-  localparam real CLK_PERIOD_NS = 1.176;
+  localparam real CLK_PERIOD_NS = 1.0;
   localparam real RING_PERIOD_NS = 5.0;
   localparam int RESET_RING_CYCLES = 4;
   localparam int IDLE_CYCLES = 400;
