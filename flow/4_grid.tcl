@@ -72,17 +72,23 @@ foreach inst [$block getInsts] {
         }
         if {$over} continue
 
-        # the middle of the widest gap between the straps over the file
-        set edges [list $x0]
+        # the middle of the widest gap between straps over the file, at least the wide-metal spacing of
+        # M9 (1.0 um beside a strap wider than 1 um) from either neighbour or inside the core's edge
+        set spacing [expr {round(1.08 * $dbu)}]
+        set edges [list [[$block getCoreArea] xMin]]
         foreach wire [lsort -command {apply {{a b} { expr {[$a xMin] - [$b xMin]} }}} [concat [rail_wires VDD $m9] [rail_wires VSS $m9]]] {
-            if {[$wire xMin] < $x1 && [$wire xMax] > $x0} { lappend edges [$wire xMin] [$wire xMax] }
+            lappend edges [expr {[$wire xMin] - $spacing}] [expr {[$wire xMax] + $spacing}]
         }
-        lappend edges $x1
-        set best_gap 0
+        lappend edges [[$block getCoreArea] xMax]
+        set best_room -1
         foreach {low high} $edges {
-            if {$high - $low > $best_gap} { set best_gap [expr {$high - $low}]; set centre [expr {($low + $high) / 2}] }
+            set middle [expr {($low + $high) / 2}]
+            if {$high - $low - 2 * $half > $best_room && $middle > $x0 && $middle < $x1} {
+                set best_room [expr {$high - $low - 2 * $half}]
+                set centre $middle
+            }
         }
-        if {$best_gap < 4 * $half} { stop "no room for a $rail strap on M9 over [$inst getName]" }
+        if {$best_room < 0} { stop "no room for a $rail strap on M9 over [$inst getName]" }
 
         # the strap spans the pattern's straps, with a via at every M8 strap of its rail that it crosses
         set pattern [lindex [rail_wires $rail $m9] 0]
