@@ -1,0 +1,77 @@
+Speed grade runs
+================
+
+Layouts F1 to F5 take the compact layout of release 2.0 to 1,000 ps
+(doc/speed_grade.rst). Each was built with ``make`` from the netlist that
+synthesis gives at 1,000 ps (46,126 cells, 2.97% SLVT, against 45,150 at
+1,176 ps), at 8 threads, each in a build folder of its own. Figures at the
+clock tree and global route stages are the flow's own, on placement and
+global-route parasitics at the slow corner. Routed figures are those of
+the detailed route stage on its extracted wires.
+
+Release 2.0's layout C6 at 1,000 ps
+-----------------------------------
+
+``scripts/timing/period_report.tcl`` timed C6 with the constraints at
+1,000 ps and the extracted parasitics of run S14, one corner a session,
+and ``scripts/timing/path_groups.py`` sorted the endpoints by cause
+(``speed_grade/c6_1ns_groups.txt``, worst paths in
+``speed_grade/c6_1ns_worst_paths_slow.rpt``). Sign-off's own timing of the
+same layout (``signoff run signoff/iarb_fast.toml --only slack``) gave
+-72.1 ps at SS, against -78.4 ps here. Its reference for the port budgets
+and its reading of the parasitics differ slightly, and the worst path is
+the same. The bus plan check at 1,000 ps found the header enqueue at
+614 ps, over the 600 ps limit (``speed_grade/c6_1ns_bus_segments.txt``)::
+
+    setup  pool line allocation     287 endpoints   4 failing   -78.4 ps
+    setup  tracker row update     11694            45           -75.1
+    setup  request ports           2860            16           -54.8
+    setup  queue write and heads   1671             6           -50.6
+    setup  arbiter grant            336           113           -45.2
+    FAIL header enqueue: 1 segments over 600 ps, worst 614 ps
+
+Layouts
+-------
+
+== ============================================== ============= ========== ========== ==========
+Run Change                                        Setup at CTS  Setup at   SLVT       Outcome
+                                                  and GR (ps)   routing
+== ============================================== ============= ========== ========== ==========
+F1 constraints at 1,000 ps, nothing else           +61.2, +58.1  -          -          global route 1 track over
+F2 stations at the median width, M8 and M9 every   +54.8, +50.8  +57.6      5.25%      routed, not taken
+   5.4 um, the threshold voltage step with its
+   bound in seconds
+F3 the step's bound in ps                          +54.5, +50.1  -          6.07%      judged at GR
+F4 M8 and M9 of 2.0 with a strap of the missing    +54.5, +45.0  +59.4      6.91%      1 M9 spacing
+   rail over three files                                                               violation
+F5 the added straps 1.0 um clear of neighbours     +54.5, +45.0
+== ============================================== ============= ========== ========== ==========
+
+F1. The first run stopped at the floorplan's stations: three port
+registers of channel 1 came out of synthesis as a stronger flop, and
+the first register's width set the rows of the box. Counted at the median
+width, the run reached the global route with the setup margin met, and
+stopped on one track over the adjusted capacity of M5 at (114.0, 34.8)
+um, above queue pair 0, with free tracks left.
+
+F2. The threshold voltage step took its slack bound in seconds, where the
+path search takes ps, so it changed only cells on failing paths: 53 at
+the clock tree stage and none at the global route. Repair alone still met
+the margin, with 5.25% SLVT cells, and the route closed with 0
+violations.
+
+F3. With the bound in ps, the step changed 501 cells at the clock tree
+stage (-39.8 to -21.8 ps before repair) and 335 at the global route (+7.9
+to +40.6 ps), for 6.07% SLVT cells. The leakage at the slow corner rose
+from 2.64 to 2.74 mW across both stages.
+
+F4. The denser M8 and M9 grid of F2 and F3 would have moved the supply
+pins on which the chip's grid lands, so F4 keeps release 2.0's straps
+and draws a strap of the missing rail over each file that lacks one.
+The grid stage found three: VSS over pool file 2, and VDD over pool file 7
+and over the east queue file (design review CR-3). The strap over pool
+file 7 stood at the middle of the file's widest gap, 0.98 um from the VSS
+strap beside it, and M9 wants 1.0 um beside a strap over 1 um wide. The
+router left that one violation.
+
+F5. The added straps keep 1.08 um from their neighbours.
