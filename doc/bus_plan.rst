@@ -9,8 +9,8 @@ tracks that the headers need on their way to the queue pairs at the east
 end of the same row. This plan gives every bus wider than 64 bits its
 width, route, stations, layers and repeaters, and the share of the period
 that its worst station-to-station segment spends in wire and repeaters.
-The specification's limit for that share is 60% of the 1,176 ps period,
-706 ps.
+The specification's limit for that share is 60% of the 1,000 ps period,
+600 ps.
 
 The layout flow builds the plan from three of its tables. The Stations
 table fixes the port, skid and flit registers under their pins, the
@@ -187,21 +187,27 @@ Repeaters
 At the lengths in this block a repeater saves little delay, because the
 wire's own RC delay is small beside a buffer's intrinsic delay.
 Repeaters are placed to hold the transition at the far end of each piece
-under 118 ps (10% of the period) and to keep runs over macros short. The
-repeater is BUFx4 of the LVT library, which reaches the following lengths
-within 118 ps from a 60 ps input transition.
+under 100 ps (10% of the period) and to keep runs over macros short. The
+repeater is BUFx4 of the LVT library. The table gives the length that
+BUFx4, and BUFx8 driving another BUFx8, reach within 100 ps from a 60 ps
+input transition, and the far-end transition of a 150 um piece driven by
+BUFx4, by the method under Delay estimate.
 
-===== =============== ===============
-Layer BUFx4 reach     BUFx8 reach
-===== =============== ===============
-M4    136 um          152 um
-M5    148 um          164 um
-M6    168 um          202 um
-M7    188 um          218 um
-===== =============== ===============
+===== =============== =============== =====================
+Layer BUFx4 reach     BUFx8 reach     BUFx4 over 150 um
+===== =============== =============== =====================
+M4    121 um          139 um          135 ps
+M5    131 um          150 um          120 ps
+M6    148 um          183 um          102 ps
+M7    167 um          198 um          88 ps
+===== =============== =============== =====================
 
-The plan spaces repeaters at most 150 um apart, within the reach on M5 to
-M7. The repeater stage of the flow (``flow/7_repeaters.tcl``) looks at
+The Buses table spaces repeaters at most 150 um apart, which lies within
+the reach of BUFx4 on M7 alone. BUFx4 holds 100 ps on M5 to M7 at a
+spacing of 130 um, and on M4 to M7 at 120 um. BUFx8 holds it at 150 um
+on M5 to M7.
+
+The repeater stage of the flow (``flow/7_repeaters.tcl``) looks at
 every own net of a bus on the placed design, a net that carries a bit
 from its start pin or to its end pin through buffers and inverters alone.
 Where the farthest load lies more than 150 um from the driver, it places
@@ -242,7 +248,9 @@ buffer's delay and output transition are read from the SS tables of
 BUFx4_ASAP7_75t_L (the worse of rise and fall) at its input transition
 and at the load c l + C\ :sub:`in`. The transition at the far end is the
 root of the sum of squares of the buffer's output transition and 2.2
-times the line's Elmore delay. Cells and wires are derated by 5%.
+times the line's Elmore delay. Cell and wire delays are derated by 5%, as
+in the constraints, and transitions are not, so the reach does not
+depend on the derate.
 
 For example, a 150 um piece on M6 has R = 1.78 kOhm and C = 26.4 fF. Its
 wire delay is 0.38 x 1.78 x 26.4 + 0.69 x 1.78 x 0.53 = 18.5 ps, and BUFx4
@@ -261,8 +269,8 @@ Buses
 -----
 
 The share is that of the worst segment of each bus, as a part of the
-1,176 ps period. The two pin segments are held to their port budgets
-instead (551 ps inside the block for the channels and 611 ps for the
+1,000 ps period. The two pin segments are held to their port budgets
+instead (410 ps inside the block for the channels and 470 ps for the
 flit), and the figure given for them includes the pin buffer.
 
 .. list-table::
@@ -286,7 +294,7 @@ flit), and the figure given for them includes the pin buffer.
      - M2, M3, M4, M5, M6, M7
      - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 38
-     - of 551 ps
+     - of 410 ps
    * - header enqueue
      - 4 x 123
      - port registers to queue macros
@@ -295,7 +303,7 @@ flit), and the figure given for them includes the pin buffer.
      - M4, M5, M6, M7
      - BUFx4_ASAP7_75t_L every 150 um, 8 (3)
      - 174
-     - 14.8%
+     - 17.4%
    * - beat slices
      - 4 x 256
      - port registers to pool pairs
@@ -304,7 +312,7 @@ flit), and the figure given for them includes the pin buffer.
      - M4, M5, M6, M7
      - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 166
-     - 14.1%
+     - 16.6%
    * - pool read-out
      - 512
      - pool pairs to packer
@@ -313,7 +321,7 @@ flit), and the figure given for them includes the pin buffer.
      - M4, M5, M6, M7
      - BUFx4_ASAP7_75t_L every 150 um, 113 (3)
      - 141
-     - 12.0%
+     - 14.1%
    * - tracker ready and grant
      - 4 x 38
      - trackers to arbiter and back
@@ -322,7 +330,7 @@ flit), and the figure given for them includes the pin buffer.
      - M4, M5, M6
      - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 138
-     - 11.7%
+     - 13.8%
    * - queue heads
      - 4 x 128
      - queue macros to head buffers
@@ -331,7 +339,7 @@ flit), and the figure given for them includes the pin buffer.
      - M4, M5, M6, M7
      - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 59
-     - 5.0%
+     - 5.9%
    * - granted header
      - 128
      - grant register to packer
@@ -340,7 +348,7 @@ flit), and the figure given for them includes the pin buffer.
      - M2, M3, M4, M5
      - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 42
-     - 3.6%
+     - 4.2%
    * - line to flit
      - 512
      - data buffer to flit register
@@ -349,7 +357,7 @@ flit), and the figure given for them includes the pin buffer.
      - M2, M3, M4, M5
      - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 50
-     - 4.2%
+     - 5.0%
    * - flit
      - 522
      - flit register to pins
@@ -358,7 +366,7 @@ flit), and the figure given for them includes the pin buffer.
      - M2, M3, M4, M5, M6, M7
      - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 36
-     - of 611 ps
+     - of 470 ps
 
 The tracker bus of a channel carries its 32 ready bits to the arbiter and
 a grant valid bit and 5-bit entry index back (38 wires, 43 at a depth of
@@ -439,7 +447,7 @@ combinational cells alone, it adds the net delays and the delays of the
 buffers and inverters, at the slow corner with the 5% derates. The
 launching cell's own delay is left out, whereas the estimate above counts
 the source driver. The worst sum of each bus is held to 60% of the period
-(706 ps), and the two pin segments to their port budgets. Lengths are
+(600 ps), and the two pin segments to their port budgets. Lengths are
 Manhattan, from pin to pin along the worst path into each capturing pin.
 
 A bus also fails when one of its start bits does not reach the planned
@@ -474,8 +482,9 @@ repeater count outside its tolerance and a port register outside its box.
 
 The figures below are from the released compact layout (run C6, core
 191.646 x 106.380 um), checked by the bus plan check on its routed DEF
-with extracted parasitics in 147 s on four threads. Every rule passes on
-every bus. On R11 the worst segment was 561 ps (47.7%, tracker ready and
+with extracted parasitics in 147 s on four threads, against release 2.0's
+period of 1,176 ps and its port budgets of 551 ps and 611 ps. Every rule
+passes on every bus. On R11 the worst segment was 561 ps (47.7%, tracker ready and
 grant).
 
 .. list-table::
@@ -619,8 +628,8 @@ cells on the path is given.
 
 The estimate must come within the bound below of the routed and extracted
 figure on every bus, whichever of the two is larger. The estimate is meant
-for placing the buses against the 706 ps limit when the outline or the
-clock changes, and a bus estimated under 600 ps then stays under the limit
+for placing the buses against the 600 ps limit when the outline or the
+clock changes, and a bus estimated under 520 ps then stays under the limit
 when routed. Below 267 ps the bound is 40 ps instead, about one stage of
 the weak inverter trees.
 
