@@ -17,7 +17,8 @@ table fixes the port, skid and flit registers under their pins, the
 Repeaters column of the Buses table gives the repeater cell and spacing
 that the repeater stage inserts, and the Layers column gives the layer
 range on which each bus is routed. The bus plan check reads the same
-tables and holds the routed design to them. Delays and lengths in the
+tables and holds the routed design to them. The repeater estimate reads
+the areas of the Floorplan section as well. Delays and lengths in the
 Buses table are the first-order estimates of the first version of this
 plan. The bus estimate of the placed compact layout and its routed and
 extracted figures stand beside each other under Estimate and routed
@@ -55,16 +56,74 @@ channel N pins                 x 6.0 to 39.0 (N = 0) up to 105.2 to 138.2
 port and skid registers        their channel's pin span, y 74.5 to 107.5
 credit pins                    x 138.3 to 139.1
 flit pins, flit register       x 139.2 to 187.8, register y 74.5 to 107.5
-trackers                       under their channel, below the registers
 pool pair p                    macros at x 1.1 + 23.8 p to 22.8 + 23.8 p,
                                y 1.1 to 34.7, pins on the 5.0 um channel
 beat selects of pair p         fence over the pair, y 38.7 to 52.7
 queue pair q                   macros at x 98.7 + 24.0 q to 120.9 + 24.0 q,
                                y 1.1 to 29.1, pins on the 5.0 um channel
-arbiter, head buffers          above the queue pairs
-packer and data buffer         under the flit register
-ring node, crossings           beside the west pins, above the pool row
 ============================== =============================================
+
+The placer is free to put the other cells anywhere in the core. Each unit
+has an area in the plan, given below as x0 y0 x1 y1 in um. The rest of
+each ingress stays with its registers, the trackers lie under their
+channel below the registers, the queues and the arbiter above the queue
+pairs, the packer and its data buffer under the flit register, and the
+ring node and crossings beside the west pins above the pool row. The
+repeater estimate (Repeaters below) takes every cell of a unit to lie at
+the centre of its area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Area
+     - Cells
+     - Box (um)
+   * - ingress 0
+     - u_ing0.*
+     - 6.0 74.46 39.0 107.46
+   * - ingress 1
+     - u_ing1.*
+     - 39.1 74.46 72.1 107.46
+   * - ingress 2
+     - u_ing2.*
+     - 72.2 74.46 105.1 107.46
+   * - ingress 3
+     - u_ing3.*
+     - 105.2 74.46 138.2 107.46
+   * - tracker 0
+     - u_trk0.*
+     - 6.0 52.7 39.0 74.46
+   * - tracker 1
+     - u_trk1.*
+     - 39.1 52.7 72.1 74.46
+   * - tracker 2
+     - u_trk2.*
+     - 72.2 52.7 105.1 74.46
+   * - tracker 3
+     - u_trk3.*
+     - 105.2 52.7 138.2 74.46
+   * - queue 0 and its head buffers
+     - u_q0.*
+     - 98.7 31.1 120.9 52.7
+   * - queue 1 and its head buffers
+     - u_q1.*
+     - 122.7 31.1 144.9 52.7
+   * - queue 2 and its head buffers
+     - u_q2.*
+     - 146.7 31.1 168.9 52.7
+   * - queue 3 and its head buffers
+     - u_q3.*
+     - 170.7 31.1 192.9 52.7
+   * - arbiter
+     - u_arb.*
+     - 98.7 31.1 192.9 52.7
+   * - packer and data buffer
+     - u_pack.*
+     - 139.2 52.7 187.8 74.46
+   * - ring node and crossings
+     - u_ring.*, u_sync.*
+     - 1.08 38.7 6.0 107.46
 
 The north edge carries 1,947 pins between x 6.0 and 187.8 um, 0.093 um
 apart on average. M5 offers 3,787 tracks there, fewer than the two tracks
@@ -216,14 +275,51 @@ every 150 um or less, hangs each load on the nearest point of the chain,
 and marks the repeaters so that later repair neither sizes nor removes
 them.
 
-The first version of this plan counted one repeater for each long bit
-from the whole route, 1,298 in all. On the frozen floorplan the selects,
-the queue write muxes and the packer's bypass cut each long route into
-pieces. On the placed design of the first compact layout the repeater
-stage put 8 repeaters on the header enqueue and 113 on the pool
-read-out, whose pool pairs now all stand west of the packer (R11 had 5
-and 35), and on the released layout C6 it put 7 and 113.
-The counts in the Buses table are these, with a tolerance of 3 cells.
+The counts in the Buses table are estimated from the floorplan, before
+any placement. ``make bus_repeater_estimate`` reads the floorplan
+database (``3_macros.odb``), finds the own nets of each bus in its
+netlist as the stage finds them, and applies the stage's rule to them.
+Pins and macros stand where the floorplan puts them. A station register
+stands under the pin that it serves, at the middle height of its box, and
+any other register at the centre of its unit's area in the Floorplan
+section. The data buffer of the pool read-out thus stands at x 163.5 um,
+y 63.6 um. A logic cell stands halfway between the mean position of the
+cells that drive it and that of the cells that it drives, found through
+other logic over nets of 16 pins or fewer, or over wider nets where
+these find none. Run on a placed design, where every cell has its place,
+the estimate gives exactly the stage's counts.
+
+========================= ========== ==== ==== ====
+Bus                       Estimate   C6   F1   F2
+========================= ========== ==== ==== ====
+header enqueue            8          7    0    0
+pool read-out             384        113  118  115
+every other bus           0          0    0    0
+========================= ========== ==== ==== ====
+
+The estimate is that of the 1,000 ps netlist. The other columns give the
+repeaters that the stage placed on the released compact layout C6 and on
+the first two placements at 1,000 ps (F1 and F2). On C6's own floorplan
+and netlist the estimate gives 15 and 384.
+
+On the pool read-out the estimate counts every bit whose route from its
+macro pin to the data buffer exceeds 150 um, those of the pool macros 0,
+1, 2, 4, 5 and 6. The placements had 365 (C6) and 348 (F2) such bits,
+but the timing repair of global placement had already buffered 256 and
+269 of them, so the stage found 113 and 115 long nets. The floorplan
+cannot tell which bits the repair takes, so the tolerance of the pool
+read-out is 75% of the estimate, which passes 96 to 672 repeaters. On the
+header enqueue the long pieces run between logic cells, whose places
+decide the count, and the tolerance is 8 cells. The other buses keep
+3 cells, since the longest own net that the estimate finds on them is
+123 um (tracker ready and grant). The bus plan check holds the layout to
+these counts (Measured below). ``make bus_repeater_estimate`` writes
+``repeater_estimate.txt`` to ``build/busplan`` and fails for a bus
+without own nets, for a floorplan whose macros are not all placed and
+for a count in the Buses table that differs from the estimate.
+``make bus_repeater_estimate_bad`` shows it failing on a small
+floorplan, for a bus that the floorplan lacks and for a count that
+differs.
 
 Delay estimate
 --------------
@@ -301,7 +397,7 @@ flit), and the figure given for them includes the pin buffer.
      - 280
      - queue macro
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 8 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 8 (8)
      - 174
      - 17.4%
    * - beat slices
@@ -319,7 +415,7 @@ flit), and the figure given for them includes the pin buffer.
      - 251
      - data buffer, or the flit register when the buffer is empty
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 113 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 384 (75%)
      - 141
      - 14.1%
    * - tracker ready and grant
@@ -484,7 +580,8 @@ The figures below are from the released compact layout (run C6, core
 191.646 x 106.380 um), checked by the bus plan check on its routed DEF
 with extracted parasitics in 147 s on four threads, against release 2.0's
 period of 1,176 ps and its port budgets of 551 ps and 611 ps. Every rule
-passes on every bus. On R11 the worst segment was 561 ps (47.7%, tracker ready and
+passes on every bus. The repeater counts are given against the present
+plan. On R11 the worst segment was 561 ps (47.7%, tracker ready and
 grant).
 
 .. list-table::
@@ -527,7 +624,7 @@ grant).
      - 254, 182
      - 99.9%
      - 0.2
-     - 113 (113)
+     - 113 (384)
      - 1,168
      - 268
      - 22.8%

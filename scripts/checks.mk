@@ -145,6 +145,36 @@ bus_estimate_bad: $(BUS_ESTIMATE_INPUTS) $(BUS_COMPARE_INPUTS) $(BUS_PLAN_INPUTS
 	    BUS_COMPARE_REPORT=$(BUSPLAN_BUILD)/estimate_case_dropped_compare.txt tclsh scripts/busplan/compare_estimate.tcl,no estimate in)
 	@echo "the estimate and its comparison fail each bad case"
 
+# repeaters that the repeater stage will place, estimated on the floorplan with the cells that it leaves
+# unplaced at the plan's positions; the Buses table must plan the estimated count
+BUS_REPEATER_INPUTS = scripts/busplan/repeater_estimate.tcl scripts/busplan/buses.tcl scripts/busplan/plan.tcl scripts/busplan/nets.tcl \
+    flow/stations.tcl doc/bus_plan.rst flow/settings.tcl
+SMALL_FLOORPLAN = BUS_REPEATER_DESIGN=tests/cases/bus_plan_floorplan.def BUS_PLAN_DOC=tests/cases/bus_plan_doc_small.rst
+
+.PHONY: bus_repeater_estimate bus_repeater_estimate_bad
+
+bus_repeater_estimate: PNR_THREADS = $(CHECK_THREADS)
+bus_repeater_estimate: $(FLOW_BUILD)/3_macros.odb $(BUS_REPEATER_INPUTS)
+	mkdir -p $(BUSPLAN_BUILD)
+	BUS_REPEATER_DESIGN=$(FLOW_BUILD)/3_macros.odb BUS_REPEATER_REPORT=$(BUSPLAN_BUILD)/repeater_estimate.txt \
+	    $(PNR) -log $(BUSPLAN_BUILD)/repeater_estimate.log scripts/busplan/repeater_estimate.tcl
+
+# the small floorplan: its one header bit runs 188 um and takes the one planned repeater, and the estimate
+# fails for a bus that the floorplan lacks and for a plan whose count differs
+bus_repeater_estimate_bad: PNR_THREADS = $(CHECK_THREADS)
+bus_repeater_estimate_bad: $(BUS_REPEATER_INPUTS) tests/cases/bus_plan_floorplan.def tests/cases/bus_plan_doc_small.rst
+	@mkdir -p $(BUSPLAN_BUILD)
+	@$(SMALL_FLOORPLAN) BUS_PLAN_ONLY="header enqueue" BUS_REPEATER_REPORT=$(BUSPLAN_BUILD)/repeater_case_small.txt \
+	    $(PNR) scripts/busplan/repeater_estimate.tcl > $(BUSPLAN_BUILD)/repeater_case_small.log 2>&1 || \
+	    { echo "the repeater estimate fails the small floorplan as drawn"; grep '^FAIL' $(BUSPLAN_BUILD)/repeater_case_small.log; exit 1; }
+	@echo "small: 1 repeater estimated and planned"
+	$(call expect_estimate_failure,repeater_missing,$(SMALL_FLOORPLAN) BUS_PLAN_ONLY="pool read-out" \
+	    BUS_REPEATER_REPORT=$(BUSPLAN_BUILD)/repeater_case_missing.txt $(PNR) scripts/busplan/repeater_estimate.tcl,no own net to estimate)
+	@sed 's/every 150 um, 1 (0)/every 150 um, 0 (0)/' tests/cases/bus_plan_doc_small.rst > $(BUSPLAN_BUILD)/repeater_case_count.rst
+	$(call expect_estimate_failure,repeater_count,$(SMALL_FLOORPLAN) BUS_PLAN_DOC=$(BUSPLAN_BUILD)/repeater_case_count.rst BUS_PLAN_ONLY="header enqueue" \
+	    BUS_REPEATER_REPORT=$(BUSPLAN_BUILD)/repeater_case_count.txt $(PNR) scripts/busplan/repeater_estimate.tcl,the estimate gives 1)
+	@echo "the repeater estimate fails each bad case"
+
 .PHONY: check_macro_runs check_macro_runs_bad
 
 # the longest run of a net's wire over the macro row on the routed design

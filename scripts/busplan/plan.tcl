@@ -143,3 +143,24 @@ proc read_bus_plan {doc} {
 
     dict create buses $buses stations $stations match $match
 }
+
+# areas of the cells that the floorplan does not place, from the Floorplan section
+proc read_plan_areas {doc} {
+    if {[catch {open $doc} channel]} { plan_fail $doc "can't open it" }
+    set text [read $channel]
+    close $channel
+
+    set areas {}
+    foreach row [plan_table $doc $text Floorplan {Area Cells {Box (um)}}] {
+        lassign $row name cells box
+        if {[dict exists $areas $name]} { plan_fail $doc "area '$name' is listed twice" }
+        set patterns [lmap pattern [split $cells ,] { string trim $pattern }]
+        if {![llength $patterns] || "" in $patterns} { plan_fail $doc "area '$name' has an empty cell pattern" }
+        set coordinates [lmap value [regexp -all -inline {\S+} $box] { plan_number $doc $value "area '$name' box" }]
+        if {[llength $coordinates] != 4} { plan_fail $doc "area '$name' box '$box' is not x0 y0 x1 y1" }
+        lassign $coordinates x0 y0 x1 y1
+        if {$x0 >= $x1 || $y0 >= $y1} { plan_fail $doc "area '$name' box '$box' is empty" }
+        dict set areas $name [dict create cells $patterns box $coordinates]
+    }
+    return $areas
+}
