@@ -289,17 +289,17 @@ other logic over nets of 16 pins or fewer, or over wider nets where
 these find none. Run on a placed design, where every cell has its place,
 the estimate gives exactly the stage's counts.
 
-========================= ========== ==== ==== ====
-Bus                       Estimate   C6   F1   F2
-========================= ========== ==== ==== ====
-header enqueue            8          7    0    0
-pool read-out             384        113  118  115
-every other bus           0          0    0    0
-========================= ========== ==== ==== ====
+========================= ========== ==== ==== ==== ==== ==== ====
+Bus                       Estimate   C6   F1   F2   F3   F4   F5
+========================= ========== ==== ==== ==== ==== ==== ====
+header enqueue            8          7    0    0    0    0    0
+pool read-out             384        113  118  115  115  118  118
+every other bus           0          0    0    0    0    0    0
+========================= ========== ==== ==== ==== ==== ==== ====
 
 The estimate is that of the 1,000 ps netlist. The other columns give the
 repeaters that the stage placed on the released compact layout C6 and on
-the first two placements at 1,000 ps (F1 and F2). On C6's own floorplan
+the first five placements at 1,000 ps (F1 to F5). On C6's own floorplan
 and netlist the estimate gives 15 and 384.
 
 On the pool read-out the estimate counts every bit whose route from its
@@ -741,34 +741,58 @@ the weak inverter trees.
    * - absolute error (ps)
      - 40
 
-The table gives the worst segment of every bus in ps, on R11 and on the
-released compact layout (run C6). The placed column is the former
-estimate, which added the port buffers and a hold allowance to the placed
-design and priced its wires by placement. It missed its bound on five
-buses of R11 and on seven of the first compact layout C1. The routed
-figures are those of ``check_bus_plan_routed``, and each error is given
-with its bound.
+The table gives the worst segment of every bus in ps, on R11, on the
+released compact layout (run C6) and, as a prediction, on layout F2, the
+second placement at 1,000 ps. The placed column is the former estimate,
+which added the port buffers and a hold allowance to the placed design
+and priced its wires by placement. It missed its bound on five buses of
+R11 and on seven of the first compact layout C1. The routed figures are
+those of ``check_bus_plan_routed``, and each error is given with its
+bound.
 
-========================= ====== ======== ====== ======== ======== ====== ========
-Bus                       Placed Estimate Routed Error    Estimate Routed Error
-                          R11    R11      R11    R11      C6       C6     C6
-========================= ====== ======== ====== ======== ======== ====== ========
-channel headers and beats 211    193      202    -9/40    203      204    -1/40
-header enqueue            483    518      495    +23/74   571      595    -24/89
-beat slices               358    349      366    -17/55   400      412    -12/62
-pool read-out             472    367      364    +3/55    266      268    -2/40
-tracker ready and grant   457    577      561    +16/84   464      462    +2/69
-queue heads               32     44       50     -6/40    33       34     -1/40
-granted header            436    345      316    +29/47   176      174    +2/40
-line to flit              271    191      200    -9/40    120      118    +2/40
-flit                      251    219      185    +34/40   172      171    +1/40
-========================= ====== ======== ====== ======== ======== ====== ========
+========================= ====== ======== ====== ======== ======== ====== ======== ========
+Bus                       Placed Estimate Routed Error    Estimate Routed Error    Estimate
+                          R11    R11      R11    R11      C6       C6     C6       E21, F2
+========================= ====== ======== ====== ======== ======== ====== ======== ========
+channel headers and beats 211    193      202    -9/40    203      204    -1/40    183
+header enqueue            483    518      495    +23/74   571      595    -24/89   471
+beat slices               358    349      366    -17/55   400      412    -12/62   391
+pool read-out             472    367      364    +3/55    266      268    -2/40    357
+tracker ready and grant   457    577      561    +16/84   464      462    +2/69    374
+queue heads               32     44       50     -6/40    33       34     -1/40    27
+granted header            436    345      316    +29/47   176      174    +2/40    231
+line to flit              271    191      200    -9/40    120      118    +2/40    151
+flit                      251    219      185    +34/40   172      171    +1/40    106
+========================= ====== ======== ====== ======== ======== ====== ======== ========
 
 The estimate comes within its bound on every bus of both layouts. The
 closest is the flit of R11, whose short wires around the packer the
 global routes price higher than extraction does. On C6 the estimate's
 global route used 34.9% of the routing resources with no overflow, as the
 flow's own global route did.
+
+Estimate E21 took F2's placed design through the clock tree and global
+route stages on four threads, with the settings that F2 was built with
+(M8 and M9 straps every 5.4 um), and gave the figures of F2's own stages
+(setup +50.8 ps and hold +10.2 ps after global routing, 34.72% of the
+routing resources and no overflow). Every bus comes within its limit at
+1,000 ps by more than its bound, so each should stay within it when
+routed. The header enqueue is the closest, 129 ps under the 600 ps limit
+and 58 ps under it at its bound of 15% (542 ps).
+
+========================= ========== ========== ===========
+Bus                       E21 (ps)   Limit (ps) Margin (ps)
+========================= ========== ========== ===========
+channel headers and beats 183        410        227
+header enqueue            471        600        129
+beat slices               391        600        209
+pool read-out             357        600        243
+tracker ready and grant   374        600        226
+queue heads               27         600        573
+granted header            231        600        369
+line to flit              151        600        449
+flit                      106        470        364
+========================= ========== ========== ===========
 
 ``make bus_estimate`` writes ``estimate.txt`` to ``BUSPLAN_BUILD`` in
 about one minute on four threads, and keeps the databases and reports of
