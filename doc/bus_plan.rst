@@ -264,7 +264,7 @@ M7    167 um          198 um          88 ps
 The Buses table spaces repeaters at most 150 um apart, which lies within
 the reach of BUFx4 on M7 alone. BUFx4 holds 100 ps on M5 to M7 at a
 spacing of 130 um, and on M4 to M7 at 120 um. BUFx8 holds it at 150 um
-on M5 to M7.
+on M5 to M7, with no margin on M5.
 
 The repeater stage of the flow (``flow/7_repeaters.tcl``) looks at
 every own net of a bus on the placed design, a net that carries a bit
