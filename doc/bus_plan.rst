@@ -261,17 +261,17 @@ M6    148 um          183 um          102 ps
 M7    167 um          198 um          88 ps
 ===== =============== =============== =====================
 
-The Buses table spaces repeaters at most 150 um apart, which lies within
-the reach of BUFx4 on M7 alone. BUFx4 holds 100 ps on M5 to M7 at a
-spacing of 130 um, and on M4 to M7 at 120 um. BUFx8 holds it at 150 um
-on M5 to M7, with no margin on M5.
+The Buses table spaces repeaters at most 130 um apart, within the reach
+of BUFx4 on M5 to M7. At 1,176 ps the spacing was 150 um, which now lies
+within the reach on M7 alone. BUFx8 would hold 150 um on M5 to M7, with
+no margin on M5.
 
 The repeater stage of the flow (``flow/7_repeaters.tcl``) looks at
 every own net of a bus on the placed design, a net that carries a bit
 from its start pin or to its end pin through buffers and inverters alone.
-Where the farthest load lies more than 150 um from the driver, it places
-BUFx4 repeaters along the route to that load, north-south first, one
-every 150 um or less, hangs each load on the nearest point of the chain,
+Where the farthest load lies more than the spacing from the driver, it
+places BUFx4 repeaters along the route to that load, north-south first,
+one every 130 um or less, hangs each load on the nearest point of the chain,
 and marks the repeaters so that later repair neither sizes nor removes
 them.
 
@@ -289,31 +289,36 @@ other logic over nets of 16 pins or fewer, or over wider nets where
 these find none. Run on a placed design, where every cell has its place,
 the estimate gives exactly the stage's counts.
 
-========================= ========== ==== ==== ==== ==== ==== ====
-Bus                       Estimate   C6   F1   F2   F3   F4   F5
-========================= ========== ==== ==== ==== ==== ==== ====
-header enqueue            8          7    0    0    0    0    0
-pool read-out             384        113  118  115  115  118  118
-every other bus           0          0    0    0    0    0    0
-========================= ========== ==== ==== ==== ==== ==== ====
+========================= ======== ======== ==== ==== ==== ==== ==== ==== ====
+Bus                       Estimate Estimate C6   F1   F2   F3   F4   F5   F6
+                          130 um   150 um
+========================= ======== ======== ==== ==== ==== ==== ==== ==== ====
+header enqueue            42       8        7    0    0    0    0    0    5
+pool read-out             512      384      113  118  115  115  118  118  190
+every other bus           0        0        0    0    0    0    0    0    0
+========================= ======== ======== ==== ==== ==== ==== ==== ==== ====
 
-The estimate is that of the 1,000 ps netlist. The other columns give the
-repeaters that the stage placed on the released compact layout C6 and on
-the first five placements at 1,000 ps (F1 to F5). On C6's own floorplan
-and netlist the estimate gives 15 and 384.
+The estimates are those of the 1,000 ps netlist at the spacing of the
+column. The other columns give the repeaters that the stage placed on the
+released compact layout C6 and on the placements at 1,000 ps, F1 to F5
+at 150 um and F6 at 130 um (runs/speed_grade.rst). On C6's own floorplan
+and netlist the estimate at 150 um gives 15 and 384.
 
 On the pool read-out the estimate counts every bit whose route from its
-macro pin to the data buffer exceeds 150 um, those of the pool macros 0,
-1, 2, 4, 5 and 6. The placements had 365 (C6) and 348 (F2) such bits,
-but the timing repair of global placement had already buffered 256 and
-269 of them, so the stage found 113 and 115 long nets. The floorplan
-cannot tell which bits the repair takes, so the tolerance of the pool
-read-out is 75% of the estimate, which passes 96 to 672 repeaters. On the
-header enqueue the long pieces run between logic cells, whose places
-decide the count, and the tolerance is 8 cells. The other buses keep
-3 cells, since the longest own net that the estimate finds on them is
-123 um (tracker ready and grant). The bus plan check holds the layout to
-these counts (Measured below). ``make bus_repeater_estimate`` writes
+macro pin to the data buffer exceeds the spacing, all 512 at 130 um. At
+150 um the placements had 365 (C6) and 348 (F2) such bits, but the timing
+repair of global placement had already buffered 256 and 269 of them, so
+the stage found 113 and 115 long nets. The floorplan cannot tell which
+bits the repair takes, so the tolerance of the pool read-out is 75% of
+the estimate, which passes 128 to 896 repeaters. On the header enqueue
+the long pieces run between the port registers and the queues' write
+select, whose places decide the count, and the repair takes most of
+them: 5 of the 42 were left to the stage on F6. Its tolerance is 100%,
+so the check holds that bus only to at most twice the estimate and
+cannot see a stage that places none there. The other buses keep 3 cells,
+since the longest own net that the estimate finds on them is 123 um
+(tracker ready and grant). The bus plan check holds the layout to these
+counts (Measured below). ``make bus_repeater_estimate`` writes
 ``repeater_estimate.txt`` to ``build/busplan`` and fails for a bus
 without own nets, for a floorplan whose macros are not all placed and
 for a count in the Buses table that differs from the estimate.
@@ -388,7 +393,7 @@ flit), and the figure given for them includes the pin buffer.
      - 18
      - port register
      - M2, M3, M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 130 um, 0 (3)
      - 38
      - of 410 ps
    * - header enqueue
@@ -397,7 +402,7 @@ flit), and the figure given for them includes the pin buffer.
      - 280
      - queue macro
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 8 (8)
+     - BUFx4_ASAP7_75t_L every 130 um, 42 (100%)
      - 174
      - 17.4%
    * - beat slices
@@ -406,7 +411,7 @@ flit), and the figure given for them includes the pin buffer.
      - 226
      - pool macro
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 130 um, 0 (3)
      - 166
      - 16.6%
    * - pool read-out
@@ -415,7 +420,7 @@ flit), and the figure given for them includes the pin buffer.
      - 251
      - data buffer, or the flit register when the buffer is empty
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 384 (75%)
+     - BUFx4_ASAP7_75t_L every 130 um, 512 (75%)
      - 141
      - 14.1%
    * - tracker ready and grant
@@ -424,7 +429,7 @@ flit), and the figure given for them includes the pin buffer.
      - 187
      - grant register, tracker row
      - M4, M5, M6
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 130 um, 0 (3)
      - 138
      - 13.8%
    * - queue heads
@@ -433,7 +438,7 @@ flit), and the figure given for them includes the pin buffer.
      - 91
      - head buffer
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 130 um, 0 (3)
      - 59
      - 5.9%
    * - granted header
@@ -442,7 +447,7 @@ flit), and the figure given for them includes the pin buffer.
      - 30
      - flit register
      - M2, M3, M4, M5
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 130 um, 0 (3)
      - 42
      - 4.2%
    * - line to flit
@@ -451,7 +456,7 @@ flit), and the figure given for them includes the pin buffer.
      - 50
      - flit register
      - M2, M3, M4, M5
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 130 um, 0 (3)
      - 50
      - 5.0%
    * - flit
@@ -460,7 +465,7 @@ flit), and the figure given for them includes the pin buffer.
      - 13
      - (link)
      - M2, M3, M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 130 um, 0 (3)
      - 36
      - of 470 ps
 
