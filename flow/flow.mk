@@ -10,14 +10,15 @@ OPENROAD ?= openroad
 # the timing model's hook acts at hand-off only, so the layout does not depend on it
 HANDOFF_HOOKS = tools/hooks/timing_model.tcl
 FLOW_SCRIPTS = flow/settings.tcl flow/common.tcl $(filter-out $(HANDOFF_HOOKS),$(wildcard tools/hooks/*.tcl))
-# the bus plan's tables and net queries set the stations, repeaters and layer ranges; the stages
-# read only the tables, so an edit of the plan's prose leaves the layout alone
+# the bus plan's tables and net queries set the stations, repeaters and layer ranges; the stamp takes only
+# the part of the tables that the stages read, so an edit of the prose, of a planned count or of a share
+# leaves the layout alone
 BUS_PLAN_DOC ?= doc/bus_plan.rst
 BUS_PLAN_TABLES = $(FLOW_BUILD)/bus_plan_tables.txt
 BUS_PLAN_SCRIPTS = $(BUS_PLAN_TABLES) scripts/busplan/plan.tcl scripts/busplan/buses.tcl scripts/busplan/nets.tcl
 $(BUS_PLAN_TABLES): FORCE
 	@mkdir -p $(dir $@)
-	@printf '%s\n' 'source scripts/busplan/plan.tcl' 'puts [read_bus_plan $(BUS_PLAN_DOC)]' > $@.tcl
+	@printf '%s\n' 'source scripts/busplan/plan.tcl' 'puts [bus_plan_layout [read_bus_plan $(BUS_PLAN_DOC)]]' > $@.tcl
 	@tclsh $@.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FLOW_LOGS = $(FLOW_BUILD)/logs

@@ -164,3 +164,14 @@ proc read_plan_areas {doc} {
     }
     return $areas
 }
+
+# the part of the plan that the layout stages read: stations, match rule, and each bus's layers and repeater cell
+# and spacing; the planned counts, delays and shares are for the checks alone
+proc bus_plan_layout {plan} {
+    set buses {}
+    dict for {name bus} [dict get $plan buses] {
+        dict set buses $name [dict filter $bus key layers repeater_cell repeater_spacing]
+    }
+    dict set plan buses $buses
+    return $plan
+}
