@@ -247,7 +247,7 @@ At the lengths in this block a repeater saves little delay, because the
 wire's own RC delay is small beside a buffer's intrinsic delay.
 Repeaters are placed to hold the transition at the far end of each piece
 under 100 ps (10% of the period) and to keep runs over macros short. The
-repeater is BUFx4 of the LVT library. The table gives the length that
+repeater is BUFx8 of the LVT library. The table gives the length that
 BUFx4, and BUFx8 driving another BUFx8, reach within 100 ps from a 60 ps
 input transition, and the far-end transition of a 150 um piece driven by
 BUFx4, by the method under Delay estimate.
@@ -261,17 +261,20 @@ M6    148 um          183 um          102 ps
 M7    167 um          198 um          88 ps
 ===== =============== =============== =====================
 
-The Buses table spaces repeaters at most 130 um apart, within the reach
-of BUFx4 on M5 to M7. At 1,176 ps the spacing was 150 um, which now lies
-within the reach on M7 alone. BUFx8 would hold 150 um on M5 to M7, with
-no margin on M5.
+The Buses table spaces repeaters at most 150 um apart and takes BUFx8,
+which holds 100 ps at that spacing on M5 to M7, with no margin on M5.
+At 1,176 ps BUFx4 held 118 ps at 150 um, but at 100 ps it reaches 150 um
+on M7 alone. BUFx4 every 130 um (placement F6) left 190 repeaters to the
+stage on the pool read-out instead of 118, and its global route
+overflowed by one track at the same M5 edge above queue pair 0 as F1's
+(runs/speed_grade.rst), so the spacing stays and the cell grows.
 
 The repeater stage of the flow (``flow/7_repeaters.tcl``) looks at
 every own net of a bus on the placed design, a net that carries a bit
 from its start pin or to its end pin through buffers and inverters alone.
 Where the farthest load lies more than the spacing from the driver, it
-places BUFx4 repeaters along the route to that load, north-south first,
-one every 130 um or less, hangs each load on the nearest point of the chain,
+places repeaters of the table's cell along the route to that load,
+north-south first, one every spacing or less, hangs each load on the nearest point of the chain,
 and marks the repeaters so that later repair neither sizes nor removes
 them.
 
@@ -301,19 +304,20 @@ every other bus           0        0        0    0    0    0    0    0    0
 The estimates are those of the 1,000 ps netlist at the spacing of the
 column. The other columns give the repeaters that the stage placed on the
 released compact layout C6 and on the placements at 1,000 ps, F1 to F5
-at 150 um and F6 at 130 um (runs/speed_grade.rst). On C6's own floorplan
+with BUFx4 at 150 um and F6 with BUFx4 at 130 um (runs/speed_grade.rst). On C6's own floorplan
 and netlist the estimate at 150 um gives 15 and 384.
 
 On the pool read-out the estimate counts every bit whose route from its
-macro pin to the data buffer exceeds the spacing, all 512 at 130 um. At
-150 um the placements had 365 (C6) and 348 (F2) such bits, but the timing
+macro pin to the data buffer exceeds the spacing, 384 at 150 um and all
+512 at 130 um. At 150 um the placements had 365 (C6) and 348 (F2) such bits, but the timing
 repair of global placement had already buffered 256 and 269 of them, so
 the stage found 113 and 115 long nets. The floorplan cannot tell which
 bits the repair takes, so the tolerance of the pool read-out is 75% of
-the estimate, which passes 128 to 896 repeaters. On the header enqueue
+the estimate, which passes 96 to 672 repeaters. On the header enqueue
 the long pieces run between the port registers and the queues' write
 select, whose places decide the count, and the repair takes most of
-them: 5 of the 42 were left to the stage on F6. Its tolerance is 100%,
+them: 0 of 8 were left to the stage on F1 to F5, and 5 of 42 on F6.
+Its tolerance is 100%,
 so the check holds that bus only to at most twice the estimate and
 cannot see a stage that places none there. The other buses keep 3 cells,
 since the longest own net that the estimate finds on them is 123 um
@@ -393,7 +397,7 @@ flit), and the figure given for them includes the pin buffer.
      - 18
      - port register
      - M2, M3, M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 130 um, 0 (3)
+     - BUFx8_ASAP7_75t_L every 150 um, 0 (3)
      - 38
      - of 410 ps
    * - header enqueue
@@ -402,7 +406,7 @@ flit), and the figure given for them includes the pin buffer.
      - 280
      - queue macro
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 130 um, 42 (100%)
+     - BUFx8_ASAP7_75t_L every 150 um, 8 (100%)
      - 174
      - 17.4%
    * - beat slices
@@ -411,7 +415,7 @@ flit), and the figure given for them includes the pin buffer.
      - 226
      - pool macro
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 130 um, 0 (3)
+     - BUFx8_ASAP7_75t_L every 150 um, 0 (3)
      - 166
      - 16.6%
    * - pool read-out
@@ -420,7 +424,7 @@ flit), and the figure given for them includes the pin buffer.
      - 251
      - data buffer, or the flit register when the buffer is empty
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 130 um, 512 (75%)
+     - BUFx8_ASAP7_75t_L every 150 um, 384 (75%)
      - 141
      - 14.1%
    * - tracker ready and grant
@@ -429,7 +433,7 @@ flit), and the figure given for them includes the pin buffer.
      - 187
      - grant register, tracker row
      - M4, M5, M6
-     - BUFx4_ASAP7_75t_L every 130 um, 0 (3)
+     - BUFx8_ASAP7_75t_L every 150 um, 0 (3)
      - 138
      - 13.8%
    * - queue heads
@@ -438,7 +442,7 @@ flit), and the figure given for them includes the pin buffer.
      - 91
      - head buffer
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 130 um, 0 (3)
+     - BUFx8_ASAP7_75t_L every 150 um, 0 (3)
      - 59
      - 5.9%
    * - granted header
@@ -447,7 +451,7 @@ flit), and the figure given for them includes the pin buffer.
      - 30
      - flit register
      - M2, M3, M4, M5
-     - BUFx4_ASAP7_75t_L every 130 um, 0 (3)
+     - BUFx8_ASAP7_75t_L every 150 um, 0 (3)
      - 42
      - 4.2%
    * - line to flit
@@ -456,7 +460,7 @@ flit), and the figure given for them includes the pin buffer.
      - 50
      - flit register
      - M2, M3, M4, M5
-     - BUFx4_ASAP7_75t_L every 130 um, 0 (3)
+     - BUFx8_ASAP7_75t_L every 150 um, 0 (3)
      - 50
      - 5.0%
    * - flit
@@ -465,7 +469,7 @@ flit), and the figure given for them includes the pin buffer.
      - 13
      - (link)
      - M2, M3, M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 130 um, 0 (3)
+     - BUFx8_ASAP7_75t_L every 150 um, 0 (3)
      - 36
      - of 470 ps
 
