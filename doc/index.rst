@@ -2,7 +2,7 @@ iarb documents
 ==============
 
 iarb is the CXL.mem ingress arbiter of one x8 root port, in ASAP7 at
-850 MHz.
+1 GHz.
 
 - `Specification <spec.html>`_: function, units and pipeline, derived
   sizes and margins, clocks and resets, ring and crossings, memories,
@@ -11,6 +11,9 @@ iarb is the CXL.mem ingress arbiter of one x8 root port, in ASAP7 at
   ring registers, quiesce, resets and revisions.
 - `Bus plan <bus_plan.html>`_: route, layers, repeaters and wire share of
   every bus wider than 64 bits.
+- `Speed grade <speed_grade.html>`_: release 2.0's layout at 1 GHz, the
+  plan for each group of failing paths, the threshold voltage step and
+  the grid.
 - `Protocol models <protocol_models.html>`_: model checking of the
   ordering protocol and the tracker pipeline.
 - `Design review <design_review.html>`_: findings, fixes and the runs

@@ -75,7 +75,9 @@ the difference between the block's models and flat timing.
 Clocks and resets
 -----------------
 
-clk is the root port's core clock, 1.176 ns (850 MHz). ring_clk is the
+clk is the root port's core clock, 1.000 ns (1 GHz) from release 2.1
+and 1.176 ns (850 MHz) in release 2.0, which has the same outline and
+pins. ring_clk is the
 register ring's clock, 5.0 ns (200 MHz), asynchronous to clk. In the
 shift mode both run at 100 MHz.
 

@@ -46,7 +46,7 @@ shift mode every port has 40% of the 10 ns period.
      - 1
      -
      -
-     - core clock, 1.176 ns (850 MHz)
+     - core clock, 1.000 ns (1 GHz)
    * - rst_n
      - in
      - 1

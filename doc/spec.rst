@@ -5,7 +5,9 @@ iarb is the CXL.mem ingress arbiter of one x8 root port. It takes M2S
 requests from the home-agent bridge on four channels, orders them per
 channel, queues them by class, and packs headers and write data into
 512-bit flits for the link layer. The block is one flat level in ASAP7 at
-850 MHz (1.176 ns), with about 50,000 standard cells and 16 SRAM macros.
+1 GHz (1.000 ns), with about 50,000 standard cells and 16 SRAM macros.
+Release 2.0 ran at 850 MHz (1.176 ns) in the same outline, and releases
+1.0 to 1.2 at 850 MHz in a larger one.
 The server processor carries eight of them, one for each x8 port.
 
 What is seen at the ports and registers is specified in the
@@ -304,8 +306,9 @@ Throughput
 ~~~~~~~~~~
 
 The block can send one flit in every cycle with the link always ready.
-The x8 link at 32 GT/s takes a flit about every 1.8 cycles on average, so
-the block can offer flits 1.8 times as fast as the link takes them, and
+The x8 link at 32 GT/s takes a flit about every 2.1 ns, 2.1 cycles of
+the 1 GHz clock on average, so the block can offer flits 2.1 times as
+fast as the link takes them, and
 the link never waits for the block while requests are queued.
 
 Port budgets
@@ -319,11 +322,11 @@ setup or clock-to-output time.
 ============= ============= ========= =============================
 Ports         Period        Outside   Inside, after 35 ps uncertainty
 ============= ============= ========= =============================
-req*          1,176 ps      590 ps    551 ps
-crd*          1,176 ps      470 ps    671 ps
-flit*         1,176 ps      530 ps    611 ps
+req*          1,000 ps      590 ps    375 ps
+crd*          1,000 ps      470 ps    495 ps
+flit*         1,000 ps      530 ps    435 ps
 ring*         5,000 ps      2,000 ps  2,965 ps
-scan* (func)  1,176 ps      40%       671 ps (chain 16: 2,965 ps)
+scan* (func)  1,000 ps      40%       565 ps (chain 16: 2,965 ps)
 all (shift)   10,000 ps     40%       5,965 ps
 ============= ============= ========= =============================
 
@@ -334,13 +337,10 @@ Wire share
 ~~~~~~~~~~
 
 No station-to-station segment may spend more than 60% of the period in
-wire and repeaters, which is 0.6 x 1,176 ps = 706 ps. The rest of the
+wire and repeaters, which is 0.6 x 1,000 ps = 600 ps. The rest of the
 period holds the clock-to-output time, the logic (or a macro's 218 ps read
-access), the setup time and the 35 ps uncertainty. The bus plan estimated
-174 ps for the worst segment, the header enqueue from channel 0 to queue
-3. On the placed design at depth 31 the same bus is still the worst, at
-516 ps (43.9% of the period), and every segment is within the limit. The
-routed design has not yet been checked against the plan.
+access), the setup time and the 35 ps uncertainty. The `bus plan
+<bus_plan.html>`_ gives the estimate and the routed figure of every bus.
 
 Clocks, resets and modes
 ------------------------
@@ -348,7 +348,7 @@ Clocks, resets and modes
 ============ ======== ========== ========== =============================
 Clock        Port     func       shift      Relation
 ============ ======== ========== ========== =============================
-core         clk      1.176 ns   10 ns      asynchronous to the ring clock
+core         clk      1.000 ns   10 ns      asynchronous to the ring clock
 ring         ring_clk 5.0 ns     10 ns      asynchronous to the core clock
 ============ ======== ========== ========== =============================
 
