@@ -32,7 +32,7 @@ include tools/eco.mk
 
 SIGNOFF_CONFIG := signoff/iarb_fast.toml
 
-.PHONY: all place ci ci-signoff ci-early docs signoff own-checks netsim-final readme_picture FORCE
+.PHONY: all place ci ci-signoff ci-early docs signoff own-checks own-checks-table netsim-final readme_picture FORCE
 FORCE:
 
 all: handoff
@@ -73,16 +73,29 @@ netsim-final: $(call flow_output,$(FLOW_BUILD)/final.v)
 	$(call eco_given,final.v src/design.json)
 	$(MAKE) netsim NETSIM_NETLIST=$(CHECK_LAYOUT)/final.v$(if $(CHECK_ECO), $(ECO_NETSIM))
 
-own-checks: netsim-final check_clocks check_clocks_bad check_bus_plan_routed check_bus_plan_bad \
-	check_utilization check_utilization_bad check_slvt_final check_slvt_share_bad check_floorplan check_floorplan_bad handoff_checks \
-	check_spares check_spares_bad check_macro_runs check_macro_runs_bad
+OWN_CHECKS = netsim-final check_clocks check_clocks_bad bus_repeater_estimate bus_repeater_estimate_bad \
+	check_bus_plan_routed check_bus_plan_bad check_utilization check_utilization_bad check_slvt_final check_slvt_share_bad \
+	check_floorplan check_floorplan_bad check_handoff_pins check_handoff_pins_bad check_timing_model check_timing_model_bad \
+	check_handoff_sdc_bad check_abstract_release check_abstract_release_bad check_spares check_spares_bad \
+	check_macro_runs check_macro_runs_bad
+own-checks: $(OWN_CHECKS)
+
+# every own check run to its end, with a line for each in build/own_checks.txt
+own-checks-table:
+	@mkdir -p build/own_checks
+	@: > build/own_checks.txt
+	@status=0; for check in $(OWN_CHECKS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) $$check > build/own_checks/$$check.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
+	    printf '%-28s %-5s %5d s\n' $$check $$result $$(( $$(date +%s) - start )) | tee -a build/own_checks.txt; \
+	done; exit $$status
 
 # every level from the sources to GDS and the hand-off views, then sign-off and every own check, each run
 # to its end so that one failure hides no other; SIGNOFF_ARGS passes --record or --release to the sign-off
 signoff: handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) own-checks-table || status=1; \
 	exit $$status
 
 # the small picture of the routed layout that the README shows
