@@ -19,6 +19,17 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -buffer_cell $input_port_buffer
 buffer_ports -outputs -buffer_cell $output_port_buffer
 
+# inputs that reach clock gate enables take a plain buffer instead, since the tree clocks those gates
+# over 110 ps ahead of the registers; hold repair then adds delay only where one of their paths needs it
+foreach port [get_ports $gate_enable_inputs] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] eq [$db findMaster $input_port_buffer]} {
+            replace_cell [get_cells [[$iterm getInst] getName]] $gate_enable_input_buffer
+        }
+    }
+}
+
 # the buffers start halfway to the cells that they serve, at most a few microns in from their
 # pins, since 2,000 of them packed into the rows under the north pins overflow the routing there
 set reach [expr {round($port_buffer_reach * [$block getDefUnits])}]
@@ -26,7 +37,7 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
     set buffer [[lindex [$net getITerms] 0] getInst]
-    if {[[$buffer getMaster] getName] ni [list $input_port_buffer $output_port_buffer]} continue
+    if {[[$buffer getMaster] getName] ni [list $input_port_buffer $gate_enable_input_buffer $output_port_buffer]} continue
     set inner [$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]]
     set served [lsearch -all -inline -not -exact [[$inner getNet] getITerms] $inner]
     if {![llength $served]} continue

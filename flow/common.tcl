@@ -186,7 +186,8 @@ proc repair_limits {} {
 # SLVT flavor of its own footprint, worst paths first, until no such path has a cell left to change or the
 # share reaches slvt_share_cap. A flavor change moves no cell and adds no wire, where sizing and buffering
 # add area in the crowded band above the macro row; it costs leakage, which the stage reports.
-# Clock tree cells, clock gates and the bus plan's marked repeaters keep their flavor.
+# Clock tree cells, clock gates, flops and latches and the bus plan's marked repeaters keep their flavor: a faster
+# flop also speeds every hold path from it, its scan link to the next flop included.
 proc assign_slvt {stage} {
     set block [ord::get_db_block]
     set cells 0
@@ -215,7 +216,7 @@ proc assign_slvt {stage} {
                 set db_inst [$block findInst $name]
                 if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || [regexp {^clk(buf|load)} $name]} continue
                 set master [[$db_inst getMaster] getName]
-                if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] || [string match ICG* $master]} continue
+                if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] || [regexp {^(ICG|SDF|DFF|DHL|DLL)} $master]} continue
                 if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
                 replace_cell [get_cells $name] ${stem}SL
                 incr slvt

@@ -107,6 +107,8 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 # port buffers, set in from the pins by at most the reach in um
 set input_port_buffer HB4xp67_ASAP7_75t_L
 set output_port_buffer BUFx3_ASAP7_75t_L
+set gate_enable_inputs {req0_valid req1_valid req2_valid req3_valid flit_ready}
+set gate_enable_input_buffer BUFx2_ASAP7_75t_L
 set port_buffer_reach 8.0
 
 # hold margins in ps, where the platform's bar on *xp* cells is lifted for its delay cells
@@ -117,7 +119,8 @@ set setup_margin 60
 # threshold voltage, chosen ahead of sizing on every path under the setup margin (common.tcl, assign_slvt)
 set slvt_slack_ps 60
 set slvt_share_cap 0.15
-set routed_hold_margin 5
+# the routed block keeps 10 ps of hold, since flat timing at a top can read hold inside a block 4 to 6 ps worse
+set routed_hold_margin 10
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing, tracks held back for the detailed router: a fifth on the vertical layers, which
