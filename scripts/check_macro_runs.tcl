@@ -22,6 +22,26 @@ foreach inst [$block getInsts] {
     lappend row [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
 }
 
+# the widened boxes overlap in the gaps and at the middle of each channel, where a wire would count twice,
+# so the row is cut into bands between the boxes' y edges with the boxes merged along x in each band
+set edges [lsort -integer -unique [concat {*}[lmap box $row { list [lindex $box 1] [lindex $box 3] }]]]
+set bands {}
+foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+    set spans [lsort -integer -index 0 [lmap box $row {
+        expr {[lindex $box 1] <= $bottom && [lindex $box 3] >= $top ? [list [lindex $box 0] [lindex $box 2]] : [continue]}
+    }]]
+    set open {}
+    foreach span $spans {
+        if {[llength $open] && [lindex $span 0] <= [lindex $open 1]} {
+            lset open 1 [expr {max([lindex $open 1], [lindex $span 1])}]
+            continue
+        }
+        if {[llength $open]} { lappend bands [list [lindex $open 0] $bottom [lindex $open 1] $top] }
+        set open $span
+    }
+    if {[llength $open]} { lappend bands [list [lindex $open 0] $bottom [lindex $open 1] $top] }
+}
+
 proc find {parent node} {
     while {[dict get $parent $node] != $node} { set node [dict get $parent $node] }
     return $node
@@ -44,7 +64,7 @@ foreach net [$block getNets] {
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $item]} {
             set shape [$item cget -shape]
-            foreach box $row {
+            foreach box $bands {
                 lassign $box bx0 by0 bx1 by1
                 set x0 [expr {max([$shape xMin], $bx0)}]
                 set y0 [expr {max([$shape yMin], $by0)}]

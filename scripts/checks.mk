@@ -185,7 +185,8 @@ check_macro_runs: $(call flow_output,$(FLOW_BUILD)/final.def) scripts/check_macr
 	    $(CHECK_RUN) -log $(BUSPLAN_BUILD)/macro_runs.log scripts/check_macro_runs.tcl
 
 # a small layout: a net that runs along four register files and their channels must fail, one that drops
-# 21 um over a macro must not, and nor one whose two branches drop 21 um each over different macros
+# 21 um over a macro must not, nor one whose two branches drop 21 um each over different macros, nor one
+# that climbs 31.6 um in the gap between two pairs, which both widened boxes cover
 check_macro_runs_bad: scripts/check_macro_runs.tcl flow/settings.tcl tests/cases/macro_run_long.def
 	@mkdir -p $(BUSPLAN_BUILD)
 	@if CHECK_DEF=tests/cases/macro_run_long.def $(CHECK_RUN) scripts/check_macro_runs.tcl > $(BUSPLAN_BUILD)/macro_runs_bad.log 2>&1; then \
