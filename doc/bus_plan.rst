@@ -247,7 +247,7 @@ At the lengths in this block a repeater saves little delay, because the
 wire's own RC delay is small beside a buffer's intrinsic delay.
 Repeaters are placed to hold the transition at the far end of each piece
 under 100 ps (10% of the period) and to keep runs over macros short. The
-repeater is BUFx8 of the LVT library. The table gives the length that
+repeater is BUFx4 of the LVT library. The table gives the length that
 BUFx4, and BUFx8 driving another BUFx8, reach within 100 ps from a 60 ps
 input transition, and the far-end transition of a 150 um piece driven by
 BUFx4, by the method under Delay estimate.
@@ -261,13 +261,19 @@ M6    148 um          183 um          102 ps
 M7    167 um          198 um          88 ps
 ===== =============== =============== =====================
 
-The Buses table spaces repeaters at most 150 um apart and takes BUFx8,
-which holds 100 ps at that spacing on M5 to M7, with no margin on M5.
-At 1,176 ps BUFx4 held 118 ps at 150 um, but at 100 ps it reaches 150 um
-on M7 alone. BUFx4 every 130 um (placement F6) left 190 repeaters to the
-stage on the pool read-out instead of 118, and its global route
-overflowed by one track at the same M5 edge above queue pair 0 as F1's
-(runs/speed_grade.rst), so the spacing stays and the cell grows.
+The Buses table spaces BUFx4 repeaters at most 150 um apart, as at
+1,176 ps, where BUFx4 held 118 ps at that spacing. At 100 ps it reaches
+150 um on M7 alone, so a piece between 131 and 150 um long on M5, or
+between 148 and 150 um on M6, ends with up to 120 ps or 102 ps of
+transition. The two changes that would hold 100 ps everywhere were both
+built and left. BUFx4 every 130 um (placement F6) left 190 repeaters to
+the stage on the pool read-out instead of 118, and its global route
+overflowed by one track on M5 above queue pair 0. BUFx8 every 150 um
+(layout F8) kept 118 repeaters, but its detailed route left 169 bus nets
+off their planned layers after six reroute rounds and 265 after the
+first neighbour round, where the same layout with BUFx4 (F9) ended with
+none (runs/speed_grade.rst). The transition stays within the limits of
+Liberty and of the constraints, which sign-off checks on every net.
 
 The repeater stage of the flow (``flow/7_repeaters.tcl``) looks at
 every own net of a bus on the placed design, a net that carries a bit
@@ -397,7 +403,7 @@ flit), and the figure given for them includes the pin buffer.
      - 18
      - port register
      - M2, M3, M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 38
      - of 410 ps
    * - header enqueue
@@ -406,7 +412,7 @@ flit), and the figure given for them includes the pin buffer.
      - 280
      - queue macro
      - M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 150 um, 8 (100%)
+     - BUFx4_ASAP7_75t_L every 150 um, 8 (100%)
      - 174
      - 17.4%
    * - beat slices
@@ -415,7 +421,7 @@ flit), and the figure given for them includes the pin buffer.
      - 226
      - pool macro
      - M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 166
      - 16.6%
    * - pool read-out
@@ -424,7 +430,7 @@ flit), and the figure given for them includes the pin buffer.
      - 251
      - data buffer, or the flit register when the buffer is empty
      - M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 150 um, 384 (75%)
+     - BUFx4_ASAP7_75t_L every 150 um, 384 (75%)
      - 141
      - 14.1%
    * - tracker ready and grant
@@ -433,7 +439,7 @@ flit), and the figure given for them includes the pin buffer.
      - 187
      - grant register, tracker row
      - M4, M5, M6
-     - BUFx8_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 138
      - 13.8%
    * - queue heads
@@ -442,7 +448,7 @@ flit), and the figure given for them includes the pin buffer.
      - 91
      - head buffer
      - M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 59
      - 5.9%
    * - granted header
@@ -451,7 +457,7 @@ flit), and the figure given for them includes the pin buffer.
      - 30
      - flit register
      - M2, M3, M4, M5
-     - BUFx8_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 42
      - 4.2%
    * - line to flit
@@ -460,7 +466,7 @@ flit), and the figure given for them includes the pin buffer.
      - 50
      - flit register
      - M2, M3, M4, M5
-     - BUFx8_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 50
      - 5.0%
    * - flit
@@ -469,7 +475,7 @@ flit), and the figure given for them includes the pin buffer.
      - 13
      - (link)
      - M2, M3, M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
      - 36
      - of 470 ps
 

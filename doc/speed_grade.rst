@@ -68,8 +68,8 @@ not depend on the period and stays +24.8 ps at the slow corner.
      - 16
      - -54.8
      - ``req3_valid`` to the enable of the port data clock gate, through
-       the HB4xp67 input delay cell; the gate is clocked about 60 ps
-       ahead of the registers, so its enable has less than 410 ps
+       the HB4xp67 input delay cell; the gate is clocked 115 ps ahead of
+       the registers' mean arrival, from which the 410 ps count
    * - queue write and head buffers
      - 6
      - -50.6
@@ -92,7 +92,8 @@ not depend on the period and stays +24.8 ps at the slow corner.
    * - credit ports
      - 1
      - -2.2
-     - the core reset synchronizer to ``crd_ready``
+     - the core reset synchronizer to ``crd_ready`` (and to
+       ``req0_ready``, -40.5 ps, counted under request ports)
    * - bus segments
      - 1
      - 614 ps
@@ -117,16 +118,19 @@ Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
 An SLVT cell of the kit is faster than its LVT twin and has the same
-footprint, so a flavor change moves no cell
-and adds no wire, while sizing and buffering add area in the band above
-the macro row, where the global route is densest. The flow therefore
-chooses the threshold voltage as a step of its own ahead of setup repair
-in the clock tree and global route stages (``assign_slvt`` in
-``flow/common.tcl``). Every cell on a path whose slack at the slow corner
-is under the 60 ps setup margin takes the SLVT flavor of its footprint,
-worst paths first, until no such path has a cell left to change or SLVT
-cells reach 15% of the cells. Clock tree cells, clock gates and the
-marked repeaters of the bus plan keep their flavor. Repair then sizes and
+footprint, so a flavor change moves no cell and adds no wire, while
+sizing and buffering add area in the band above the macro row, where the
+global route is densest. The flow therefore chooses the threshold
+voltage as a step of its own ahead of setup repair in the clock tree and
+global route stages (``assign_slvt`` in ``flow/common.tcl``). Every cell
+on a path whose slack at the slow corner is under the 60 ps setup margin
+takes the SLVT flavor of its footprint, worst paths first, until no such
+path has a cell left to change or SLVT cells reach 15% of the cells.
+Clock tree cells, clock gates, flops and latches and the marked
+repeaters of the bus plan keep their flavor. A faster flop would also
+speed every hold path from it, its scan link to the next flop included,
+and on layout F5 nine of the twelve worst hold paths at the fast corner
+started at flops that the step had changed. Repair then sizes and
 buffers what is left.
 
 This mainly serves the pool line allocation, the tracker row update and
@@ -139,9 +143,15 @@ Sizing and repair
 ~~~~~~~~~~~~~~~~~
 
 Setup repair keeps its 60 ps margin and the hold repair its 10 ps margin
-and setup guard, at the slow and fast corners. The last violations of
-the routed layout are fixed by the scripted ECO stage on the routed
-database.
+and setup guard, at the slow and fast corners. The detailed route stage
+repairs the routed database on its extracted wires, routes each change
+and extracts again, to the same setup margin and, since release 2.1, to
+10 ps of hold instead of 5 ps. A top's flat timing can read hold inside a
+block 4 to 6 ps worse than the block alone, so the block keeps that
+margin. This routed repair is the last timing step. The ECO stage
+(`spare cells <spare_cells.html>`_) is metal-only, works on a released
+base and cannot resize a cell or change its flavor, so it serves a
+functional change on a released layout and not timing closure.
 
 Placement and stations
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -167,8 +177,14 @@ The tree is built as for release 2.0. The port registers must stay near
 their mean clock arrival, which the port budgets count from
 (``make check_clocks`` at three corners). The clock gates of the port
 registers and of the flit register are clocked ahead of their registers,
-which costs their enables part of the 410 ps and 470 ps, and the
-threshold voltage step covers those enable paths too.
+113 to 131 ps at the slow corner on C6, F3 and F5, since the tree
+balances the gated registers behind them. A request valid input then has
+about 410 - 113 - 35 = 262 ps to its gate's enable, less the gate's own
+setup. On C6 the HB4xp67 input delay cell that every input takes for
+hold cost 54 ps of it, and on F5 every other cell of that path was
+already SLVT. The four request valid inputs and flit_ready, which reach
+gate enables, therefore take a plain BUFx2 in place of the delay cell,
+and hold repair adds delay only where one of their paths needs it.
 
 RTL
 ~~~
@@ -189,18 +205,43 @@ the east queue file ``u_q3.u_ram1``, where the last VDD strap on M9
 ended 1.4 um short of the file (design review CR-3). The register files
 draw most of the current, and at 1 GHz their power and the cells'
 switching power rise with the clock, by 17.6%. On the grid of release
-2.0 the drop would then rise in proportion to about 2.6% on VDD and
-1.45% on VSS, within the 3% limit by 0.4%.
+2.0 the drop would then rise in proportion to at most 2.6% on VDD and
+1.45% on VSS, within the 3% limit by 0.4%. The flow's own analysis, at
+the slow corner's 0.63 V with default activity, read 3.99% and 3.16% on
+C6 at 850 MHz, and 4.22% and 3.63% on layout F5 at 1 GHz, a rise of 1.06
+and 1.15 times. It stays a pessimistic bound, since sign-off judges the
+limit at the typical corner with the workload's activity.
 
-The M8 and M9 straps now stand every 5.4 um instead of 10.8 um, so that
-both rails cross every 8.36 um register file. These layers carry no
-signals, so the change costs no routing track. The grid stage stops if a
-file lacks a strap of either rail on M9.
+The M8 and M9 straps of release 2.0 stay every 10.8 um, since the
+chip's grid lands on the M9 supply pins. Straps every 5.4 um would have
+put both rails over every register file, but they move those pins, and
+on layout F2 they took 1.2% of the M7 tracks through their vias and left
+146 bus nets off their planned layers after six reroute rounds. The
+grid stage instead draws a strap of the missing rail over each file that
+the M9 pattern crosses with one rail only: VSS over pool file 2, and VDD
+over pool file 7 and over the east queue file, 1.08 um clear of the
+neighbouring straps, with vias to M8 and a supply pin shape each. The
+stage stops if a file still lacks a strap of either rail on M9, and
+``make check_abstract_release`` holds every supply pin shape of release
+2.0 in the abstract.
 
 Hold at the fast corner
 -----------------------
 
 The faster cells thin the hold margin. On C6 the worst hold paths at the
-fast corner were scan shift links between neighbouring leaves (+9.7 ps),
-and hold repair keeps its 10 ps margin at both corners after the
-threshold voltage step, which runs first.
+fast corner were scan shift links between neighbouring leaves (+9.7 ps).
+On F5, whose step still changed flops, sign-off read +6.7 ps on such a
+link, from ``u_trk0.waits_on[11][14]``, an SLVT flop, to
+``u_trk0.waits_on[1][0]``. Flops now keep their flavor, and the routed
+repair keeps 10 ps of hold.
+
+Crossing above queue pair 0
+---------------------------
+
+The band above the macro row is densest where the east-west buses pass
+queue pair 0. Layouts F1 and F6 stopped at the global route with one
+track over the adjusted capacity of M5 at (114.0, 34.8) um, with free
+tracks left, and F2 to F5 and F7 passed with the same settings but for
+their repair. The pool read-out keeps 118 repeaters with BUFx8 every
+150 um (F6 had 190 with BUFx4 every 130 um), and the global route stage
+stops on any overflow, so a layout that crowds this edge is not routed.

@@ -1,7 +1,7 @@
 Speed grade runs
 ================
 
-Layouts F1 to F5 take the compact layout of release 2.0 to 1,000 ps
+Layouts F1 to F8 take the compact layout of release 2.0 to 1,000 ps
 (doc/speed_grade.rst). Each was built with ``make`` from the netlist that
 synthesis gives at 1,000 ps (46,126 cells, 2.97% SLVT, against 45,150 at
 1,176 ps), at 8 threads, each in a build folder of its own. Figures at the
@@ -38,13 +38,20 @@ Run Change                                        Setup at CTS  Setup at   SLVT 
                                                   and GR (ps)   routing
 == ============================================== ============= ========== ========== ==========
 F1 constraints at 1,000 ps, nothing else           +61.2, +58.1  -          -          global route 1 track over
-F2 stations at the median width, M8 and M9 every   +54.8, +50.8  +57.6      5.25%      routed, not taken
-   5.4 um, the threshold voltage step with its
+F2 stations at the median width, M8 and M9 every   +54.8, +50.8  +57.6      5.25%      stopped in the
+   5.4 um, the threshold voltage step with its                                      reroute rounds
    bound in seconds
 F3 the step's bound in ps                          +54.5, +50.1  -          6.07%      judged at GR
 F4 M8 and M9 of 2.0 with a strap of the missing    +54.5, +45.0  +59.4      6.91%      1 M9 spacing
    rail over three files                                                               violation
-F5 the added straps 1.0 um clear of neighbours     +54.5, +45.0
+F5 the added straps 1.08 um clear of neighbours    +54.5, +45.0  +59.4      6.91%      signed off
+                                                                                       at 1 GHz
+F6 repeaters BUFx4 every 130 um                    -, +39.5      -          6.96%      global route 1
+                                                                                       track over
+F7 repeaters BUFx8 every 150 um                    +52.9, +48.9  -          6.84%      judged at GR
+F8 BUFx2 on the gate enable inputs, flops keep     +51.8, +63.3  +63.1      4.59%      169 bus nets off
+   their flavor, routed hold margin 10 ps                                               plan, stopped
+F9 F8 with BUFx4 every 150 um, as F5               +60.5, +68.5  +75.3      4.73%      released
 == ============================================== ============= ========== ========== ==========
 
 F1. The first run stopped at the floorplan's stations: three port
@@ -58,7 +65,11 @@ F2. The threshold voltage step took its slack bound in seconds, where the
 path search takes ps, so it changed only cells on failing paths: 53 at
 the clock tree stage and none at the global route. Repair alone still met
 the margin, with 5.25% SLVT cells, and the route closed with 0
-violations.
+violations. The M8 and M9 straps every 5.4 um took 1.2% of the M7
+tracks of the global route (389,464 against 394,090) through their vias,
+and the reroute rounds of the detailed route stage left 165, 147, 141,
+150, 154 and 146 bus nets off their planned layers, where C6 ended at 0.
+The run was stopped in its neighbour rounds.
 
 F3. With the bound in ps, the step changed 501 cells at the clock tree
 stage (-39.8 to -21.8 ps before repair) and 335 at the global route (+7.9
@@ -74,4 +85,37 @@ file 7 stood at the middle of the file's widest gap, 0.98 um from the VSS
 strap beside it, and M9 wants 1.0 um beside a strap over 1 um wide. The
 router left that one violation.
 
-F5. The added straps keep 1.08 um from their neighbours.
+F5. The added straps keep 1.08 um from their neighbours. The reroute
+rounds took the bus nets off their layers from 109 to 0. A whole sign-off
+of F5 (``signoff run signoff/iarb_fast.toml``, in the working folder)
+passed every check it ran to the end: setup +63.4 ps at SS on
+``req0_valid`` to the port data clock gate's enable, hold +6.7 ps at FF
+on a scan link from an SLVT flop, drop 1.62% on VDD and 1.43% on VSS,
+177.2 mW on the workload. The review of the plan (design review SG-1 to
+SG-5) read F5 and found the gate enables and the flops' hold.
+
+F6. Repeaters of BUFx4 every 130 um, within the reach at the 100 ps
+transition, left 190 repeaters to the stage on the pool read-out instead
+of 118, and the global route overflowed by one track at F1's M5 edge.
+
+F7. BUFx8 every 150 um holds the same transition and left the stage 118
+repeaters. The global route ended with no overflow at +48.9 ps. It was
+stopped in detailed routing when the review's fixes came in.
+
+F8. The request valid inputs and flit_ready take a plain BUFx2, since
+the tree clocks the gates that they enable 113 to 131 ps early; flops
+keep their flavor in the threshold voltage step; the routed repair keeps
+10 ps of hold. Before repair at the clock tree stage the worst slack was
+-12.8 ps, against -47.2 ps on F5, and the step changed 580 cells. The
+detailed route left 192 bus nets off their planned layers, and the
+reroute rounds went 153, 149, 167, 157 and 169, then 161 and 265 in the
+neighbour rounds, where F5 went from 109 to 0. The run was stopped.
+
+F9. F8 with the BUFx4 repeaters of F5. The reroute rounds went from 3 to
+0, and the layout routed with 0 violations, setup +75.3 ps and hold
++10.3 ps on the flow's extracted wires. BUFx8 was thus the cause of F8's
+stray bus nets, and the bus plan keeps BUFx4 every 150 um with the
+transition that it gives on M5 and M6 (doc/bus_plan.rst). The threshold
+voltage step changed 461 cells at the clock tree stage (-15.5 to -0.8 ps
+before repair) and 7 at the global route, for 4.73% SLVT cells, and the
+leakage at the slow corner went from 2.64 to 2.68 mW.
