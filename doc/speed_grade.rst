@@ -241,7 +241,8 @@ Crossing above queue pair 0
 The band above the macro row is densest where the east-west buses pass
 queue pair 0. Layouts F1 and F6 stopped at the global route with one
 track over the adjusted capacity of M5 at (114.0, 34.8) um, with free
-tracks left, and F2 to F5 and F7 passed with the same settings but for
-their repair. The pool read-out keeps 118 repeaters with BUFx8 every
-150 um (F6 had 190 with BUFx4 every 130 um), and the global route stage
-stops on any overflow, so a layout that crowds this edge is not routed.
+tracks left, and F2 to F5 and F7 to F9 passed with the same settings but
+for their repair and their repeaters. F6 had 190 repeaters of BUFx4
+every 130 um on the pool read-out, the others 115 to 118 every 150 um.
+The global route stage stops on any overflow, so a layout that crowds
+this edge is not routed.
