@@ -1,2 +1,2 @@
-PNR_THREADS ?= 8
+PNR_THREADS ?= 6
 PNR ?= laypnr -exit -no_splash -threads $(PNR_THREADS)
