@@ -15,8 +15,11 @@ change and its mapping onto the spares, by a reviewer with no part in
 them, before the ECO was signed off. Rows CR-1 to CR-5 come from a
 review of the compact plan of release 2.0 beside the requirements and
 the bus plan of R11, by a reviewer with no part in it, who worked its
-cases on the first routed compact layout (run C1). Each testbench run is
-named by its plusarg.
+cases on the first routed compact layout (run C1). Rows SG-1 to SG-5 come
+from a review of the speed grade plan of release 2.1 beside the
+requirements and the bus plan of release 2.0, by a reviewer with no part
+in it, who worked its cases on C6 at 1,000 ps and on layouts F1 to F6.
+Each testbench run is named by its plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -618,6 +621,67 @@ named by its plusarg.
        compact figures.
      - ``make check_bus_plan_routed`` and ``bus_estimate_compare`` on C6
        (pass)
+   * - SG-1
+     - The plan gave no figure for the band above queue pair 0, where
+       the east-west buses pass. Layouts F1 and F6 stopped at the global
+       route with one track over the adjusted capacity of M5 at (114.0,
+       34.8) um, F6 with 190 repeaters of BUFx4 every 130 um on the pool
+       read-out.
+     - high
+     - The repeaters are BUFx8 every 150 um, which holds the 100 ps
+       transition and leaves the stage 118 on the pool read-out, and the
+       speed grade plan gives the crossing and its runs. The global route
+       stage still stops on any overflow.
+     - global routes of F7, F8 and F9 (0 overflow), and F9 in S16,
+       35.3% of the tracks in use
+   * - SG-2
+     - The plan put the port clock gates 60 ps ahead of the registers.
+       On C6, F3 and F5 they were clocked 113 to 131 ps ahead, which left
+       a request valid input about 212 ps to its gate's enable after the
+       uncertainty and the gate's setup. On F5 this path set the worst
+       routed slack (+59.4 ps) with every cell but the gate already SLVT.
+     - high
+     - The request valid inputs and flit_ready take a plain BUFx2 in
+       place of the HB4xp67 input delay cell, and hold repair adds delay
+       only where a path needs it. The plan gives the lead.
+     - S16: setup +77.0 ps at SS on ``req2_valid`` to its gate's enable,
+       against +63.4 ps on F5 with the delay cell
+   * - SG-3
+     - The threshold voltage step changed flops, whose faster
+       clock-to-output speeds every hold path from them, and the routed
+       repair kept only 5 ps of hold. On F5 sign-off read +6.7 ps at the
+       fast corner on the scan link from the SLVT flop
+       ``u_trk0.waits_on[11][14]``, and nine of its twelve worst hold
+       paths started at flops that the step had changed.
+     - medium
+     - Flops and latches keep their flavor in the step, and the routed
+       repair keeps 10 ps of hold.
+     - F9's stage reports (the step changed no flop, and its 26 SLVT
+       flops are synthesis's own); S16: hold +9.4 ps at FF on a scan
+       link between tracker flops
+   * - SG-4
+     - The plan put M8 and M9 straps every 5.4 um, which moves the M9
+       supply pins on which the chip's grid lands, and its 2.6% drop was
+       C6's figure scaled by the clock, not a measurement. On F2 the
+       denser grid took 1.2% of the M7 tracks and left 146 bus nets off
+       their planned layers after six reroute rounds.
+     - medium
+     - Release 2.0's straps stay, with a strap of the missing rail over
+       three files (CR-3), and ``make check_abstract_release`` holds every
+       supply pin shape of 2.0. The plan gives the flow's measured drop.
+     - S16: drop 1.73% on VDD and 1.48% on VSS; ``make
+       check_abstract_release`` in S16
+   * - SG-5
+     - The plan named the ECO stage for the last violations, but that
+       stage is metal-only, works on the released base of eco/base.sha256
+       and cannot resize a cell or change its flavor, so it could not
+       have helped the worst path of F5.
+     - medium
+     - The detailed route stage's repair on extracted wires is the last
+       timing step, with its margins stated in the plan. The ECO stage
+       stays for functional changes on a released layout.
+     - F9's detailed route stage (0 violations, setup +75.3 ps and hold
+       +10.3 ps on its extraction) and S16's slack check, with no ECO
 
 The budget review also found the area, pin and track counts, port
 budgets, the pool read path, the tracker row update and the six-cycle read
