@@ -91,10 +91,6 @@ def main():
             counts["direction"] += 1
             if counts["direction"] <= 5:
                 failures.append(f"{name} is {' '.join(head)}, released {' '.join(released_head)}")
-        elif layers(lines) != layers(released_lines):
-            counts["layer"] += 1
-            if counts["layer"] <= 5:
-                failures.append(f"{name} is on {' '.join(layers(lines))}, released on {' '.join(layers(released_lines))}")
         elif args.supply_superset and ("USE POWER ;" in head or "USE GROUND ;" in head):
             missing_shapes = set(placed_shapes(released_lines)) - set(placed_shapes(lines))
             if missing_shapes:
@@ -102,6 +98,10 @@ def main():
                 failures.append(f"{name} lacks {len(missing_shapes)} released shapes, first {sorted(missing_shapes)[0]}")
             else:
                 added[name] = len(set(placed_shapes(lines)) - set(placed_shapes(released_lines)))
+        elif layers(lines) != layers(released_lines):
+            counts["layer"] += 1
+            if counts["layer"] <= 5:
+                failures.append(f"{name} is on {' '.join(layers(lines))}, released on {' '.join(layers(released_lines))}")
         elif shapes(lines) != shapes(released_lines):
             counts["shape"] += 1
             if counts["shape"] <= 5:
