@@ -195,3 +195,18 @@ check_macro_runs_bad: scripts/check_macro_runs.tcl flow/settings.tcl tests/cases
 	    { echo "the long run failed for another reason"; grep '^FAIL' $(BUSPLAN_BUILD)/macro_runs_bad.log; exit 1; }
 	@grep '^FAIL' $(BUSPLAN_BUILD)/macro_runs_bad.log | sed 's/^/long: /'
 	@echo "check_macro_runs fails the long run"
+
+# every endpoint of the routed layout at each corner, on sign-off's extracted parasitics, sorted by cause
+PERIOD_DIR ?= build/period
+PERIOD_SPEF_DIR ?= build/signoff/iarb_fast/parasitics
+.PHONY: period_report
+period_report: PNR_THREADS = $(CHECK_THREADS)
+period_report: $(call flow_output,$(FLOW_BUILD)/final.odb) scripts/timing/period_report.tcl scripts/timing/path_groups.py
+	mkdir -p $(PERIOD_DIR)
+	for pair in slow:SS typical:TT fast:FF; do \
+	    corner=$${pair%%:*}; spef=$(PERIOD_SPEF_DIR)/$${pair##*:}.spef; \
+	    [ -r $$spef ] || { echo "period_report: $$spef is missing"; exit 1; }; \
+	    PERIOD_DB=$(FLOW_BUILD)/final.odb PERIOD_SPEF=$$spef PERIOD_CORNER=$$corner PERIOD_OUT=$(PERIOD_DIR) \
+	        $(PNR) -log $(PERIOD_DIR)/$$corner.log scripts/timing/period_report.tcl || exit 1; \
+	done
+	python3 scripts/timing/path_groups.py $(PERIOD_DIR)
