@@ -1,4 +1,4 @@
 # released base of the ECO stage, written by make eco_base_sum FLOW_BUILD=build/flow
-84786f94bbd4522dd0047bb7aa00300dcb295be4b6ec8ffa39fe79e7fe0bbfeb final.def
-5624aa7306c288bacc7d632cca743f5d026f8ae4539712b4d7718cfe84a8b2e7 final.odb
-d836f1fe5eefb658d01e42e465efbdf222f69e7d6ed8b2fffe28085785617979 final.spef
+65bff714e0c1d9e047cf2a418ec062e27dcd85917ac47065312d2d1651e96195 final.def
+c4912aa129b555094e5a4ffaeb13afc493908bddd0db78cb6521cab711cdcca7 final.odb
+17aaa3c6b1f1d9ac0ad82f3ddae75f1b36c8009b1f7452792b7f7b7d2a459df5 final.spef
