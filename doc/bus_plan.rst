@@ -693,6 +693,25 @@ or M3. The detailed route stage routes again every bus net with a wire
 that strays further, for up to six rounds (91, 17, 4, 2, 2 and 1 nets on
 C6, none after the sixth).
 
+On layout F9 of release 2.1, checked in run S16 against the period of
+1,000 ps, every rule passes on every bus as well. The repeater stage
+placed 118 BUFx4 on the pool read-out and none elsewhere, and every
+wire off a bus's planned layers lies within 1.0 um of a pin.
+
+========================= =========== ======== ========== ============
+Bus                       Worst (ps)  Share    Repeaters  Limit (ps)
+========================= =========== ======== ========== ============
+channel headers and beats 179         17.9%    0          410
+header enqueue            523         52.3%    0          600
+beat slices               438         43.8%    0          600
+pool read-out             269         26.9%    118        600
+tracker ready and grant   385         38.5%    1          600
+queue heads               44          4.4%     0          600
+granted header            226         22.6%    0          600
+line to flit              118         11.8%    0          600
+flit                      129         12.9%    0          470
+========================= =========== ======== ========== ============
+
 Estimate and routed figure
 --------------------------
 

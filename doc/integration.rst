@@ -2,8 +2,8 @@ Integration of iarb
 ===================
 
 iarb is delivered as a flat hard block, one for each x8 root port, placed
-in the slot beside the root-port controller. Its outline in release 2.0
-is a 1.8:1 rectangle of 193.806 x 108.540 um (21,035.7 um2) at
+in the slot beside the root-port controller. Its outline in releases 2.0
+and 2.1 is a 1.8:1 rectangle of 193.806 x 108.540 um (21,035.7 um2) at
 TRACKER_DEPTH 31, sized from the placed cells and macros frozen at RTL
 freeze at a starting utilization of 60.5%. Releases 1.0 to 1.2 had
 216.972 x 121.770 um (26,420.7 um2) at 48%. The block holds 16 SRAM
@@ -117,6 +117,15 @@ pins 1.3 points. On the first compact layout sign-off found 2.21% on VDD
 and 1.22% on VSS (typical corner, 0.7 V, workload activity), which
 leaves the chip's grid 0.8 points.
 
+Release 2.1 keeps every M9 strap of release 2.0, so the chip's grid lands
+on the same pins for either speed grade, and adds three straps where the
+pattern crossed a register file with one rail only: VSS at x 49.68 um
+over pool file 2, and VDD at x 87.48 um over pool file 7 and at x 190.99
+um over the east queue file. ``make check_abstract_release`` holds the
+abstract to every signal pin and supply pin shape of release 2.0. At
+1 GHz, with the register files at 3.53 and 4.71 mW, sign-off found
+1.73% on VDD and 1.48% on VSS at 177.3 mW on the workload (run S16).
+
 Sign-off prices each register file at its abstract's own Liberty power
 plus the full-rate figure that the specification gives it, 3 mW for a
 64x64 queue file and 4 mW for a 128x64 pool file. Of the 151.5 mW on the
@@ -148,11 +157,11 @@ Bus plan
 The `bus plan <bus_plan.html>`_ is handed off with the views. The port,
 skid and flit registers sit under their pins in station boxes 33 um deep
 at the top of the core, and the long buses (header enqueue, beat slices
-and pool read-out) are routed on M4 to M7. On R11, 40 BUFx4 repeaters
-stood on their longest nets. The worst station-to-station segment, from
-the arbiter's grant register to a tracker entry, takes 561 ps or 47.7% of the period in wire and
-repeaters on the released layout R11, against the specification's 60%
-(706 ps).
+and pool read-out) are routed on M4 to M7. On the layout of release 2.1,
+118 BUFx4 repeaters stand on the pool read-out. The worst
+station-to-station segment, from a port register's header bit to a
+queue's register file, takes 523 ps or 52.3% of the 1,000 ps period in
+wire and repeaters, against the specification's 60% (600 ps).
 
 Spare cells
 -----------

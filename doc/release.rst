@@ -1,6 +1,234 @@
 Releases of iarb
 ================
 
+Release 2.1
+-----------
+
+Release 2.1 is the 1 GHz speed grade of release 2.0: iarb with its core
+clock at 1,000 ps, in the outline, pins and macro row of 2.0, so that
+the chip takes either grade into the same slot without a change to its
+own layout. The function, the RTL and the locked bench are those of 2.0,
+and the read latency stays 6 cycles. The port budgets keep their length
+in ps, so a request input has 410 ps inside the block and a flit output
+470 ps, against 586 ps and 646 ps at 850 MHz. The `speed grade plan
+<speed_grade.html>`_ gives release 2.0's layout at 1,000 ps, the cause
+of each failing group and the plan for it, and the run record is
+runs/speed_grade.rst.
+
+Changes since 2.0
+~~~~~~~~~~~~~~~~~
+
+- Constraints and limits. The core clock is 1,000 ps in the constraints
+  and design.json, signoff/iarb_fast.toml takes the locked limits of the
+  speed grade, and the drop analysis takes the register files'
+  full-rate power at 1 GHz (3.53 and 4.71 mW).
+- Threshold voltage. A step of the flow ahead of setup repair gives
+  every cell on a path under the 60 ps setup margin the SLVT flavor of
+  its footprint, flops, latches, clock gates, clock tree cells and bus
+  repeaters left out, up to 15% of the cells. It changed 461 cells at
+  the clock tree stage and 7 at the global route of the released layout.
+- Port inputs. The four request valid inputs and flit_ready reach clock
+  gate enables, which the tree clocks 113 to 131 ps ahead of the
+  registers, and take a plain BUFx2 in place of the HB4xp67 delay cell.
+- Hold. The routed repair keeps 10 ps of hold instead of 5 ps.
+- Grid. The M8 and M9 straps of 2.0 stay, and the grid stage draws a
+  strap of the missing rail over each register file that the M9
+  pattern crosses with one rail only: VSS over pool file 2, and VDD
+  over pool file 7 and over the east queue file (review CR-3, which had
+  found only the last). The abstract keeps every supply pin shape of
+  2.0 and adds these three.
+- Bus plan. The limit is 600 ps, the pin segments keep 410 and 470 ps,
+  and the repeater counts come from an estimate on the floorplan
+  (``make bus_repeater_estimate``), held with a stated tolerance. The
+  repeaters stay BUFx4 every 150 um, which reaches the plan's 100 ps
+  transition on M7 alone (`bus plan <bus_plan.html>`_).
+- Stations count their rows at the registers' median width.
+- Own checks. ``make check_abstract_release`` compares the abstract
+  with that of 2.0, ``make own-checks-table`` runs every own check to
+  its end and writes a table, and check_macro_runs counts a wire once
+  where the widened macro boxes overlapped.
+- Review. A review of the speed grade plan found five faults (SG-1 to
+  SG-5 in the `design review <design_review.html>`_), each fixed.
+- The RTL is unchanged, so the bench, mutants, coverage and
+  equivalence of 2.0 hold for it, and sign-off ran them again.
+
+Sign-off
+~~~~~~~~
+
+========= ============================================= ======== =========
+Run       Command                                       Verdict  Time
+========= ============================================= ======== =========
+S16       ``make signoff SIGNOFF_ARGS=--record`` in a   PASS     55 min
+          fresh clone of 7824279, empty build folder
+S17       ``signoff run signoff/iarb_fast.toml          PASS     27 min
+          --release`` in the clone of S16
+========= ============================================= ======== =========
+
+S16 rebuilt layout F9 of the working folder byte for byte (DEF 65bff714,
+database c4912aa1, SPEF 17aaa3c6), and its sign-off gave SIGNOFF PASS
+with 27 checks: function (bench, coverage of every line and branch,
+mutants 30 of 30 and 20 of 20 control), logic and equivalence,
+crossings, timing in both modes at every corner, placement, grid,
+routing, power, IR, DRC, LVS, sdc, constrained, exceptions, clocks and
+the goals (die area, flit rate 100%, read latency 6 cycles). The lock
+check had no copy of the locked files beside the clone and was not
+applicable there; S17 ran it. The record check wrote its 16 figures to
+runs/signoff.csv. Every own check ran in S16 to its end. All passed but
+``check_abstract_release`` and its bad cases, which compared a supply
+pin's layers before its shapes and so failed on the added straps (fixed
+in commit 1c0bfa0), and ``check_macro_runs``, the open item below. After
+that fix every own check ran again in the same clone on the released
+tree 55252a6, and every one passed but ``check_macro_runs``. The runs are recorded in
+runs/signoff_s16_s17.rst.
+
+Figures
+~~~~~~~
+
+From run S16 for the 2.1 layout F9 and from run S13 for the 2.0 layout
+C6. Cells are placed cells without taps and fill, with the 504 spare and
+tie cells. The flavor shares are those of ``scripts/slvt_share.py`` on
+the routed DEF.
+
+=================================== ================== ==================
+Figure                              F9 (2.1, run S16)  C6 (2.0, run S13)
+=================================== ================== ==================
+core clock                          1,000 ps (1 GHz)   1,176 ps (850 MHz)
+setup slack, SS                     +77.0 ps           +103.9 ps
+hold slack, FF, 8 ps uncertainty    +9.4 ps            +9.7 ps
+SLVT, LVT and RVT share             6.40%, 36.6%,      1.34%, 32.9%,
+                                    57.0%              65.8%
+placed cells, with spares           59,478             58,841
+cell area                           9,019.2 um2        9,012.7 um2
+cells and macros in the core        64.4%              64.4%
+power on the workload (estimate)    177.3 mW           151.0 mW
+leakage (TT)                        2.15 mW            2.12 mW
+static drop, VDD and VSS (estimate) 1.73%, 1.48%       2.21%, 1.23%
+worst bus segment                   523 ps (52.3%),    595 ps (50.6%),
+                                    header enqueue     header enqueue
+global-route overflow               0                  0
+wire length                         621,585 um         615,291 um
+read latency, flit rate             6 cycles, 100%     6 cycles, 100%
+=================================== ================== ==================
+
+The power rises by 17.4%, nearly all of it in the register files, whose
+full-rate figure rises with the clock. The drop on VDD falls from 2.21%
+to 1.73% and now lies at the east edge of the core, at a tracker flop,
+since the strap over the east queue file took away C6's worst point.
+The cell area is within 0.1% of C6's: the threshold voltage step closed
+most paths without sizing or buffering. The worst bus segment is that of
+the bus plan check on the routed layout (``make check_bus_plan_routed``
+in S16).
+
+Plan and result
+~~~~~~~~~~~~~~~
+
+Each group of the speed grade plan, with its worst setup slack at the
+slow corner on C6 at 1,000 ps and on F9 (period report on the
+parasitics of S16, runs/speed_grade/f9_groups.txt), and what closed it.
+
+========================== ========= ======== ===========================================
+Group                      C6 (ps)   F9 (ps)  Closed by
+========================== ========= ======== ===========================================
+pool line allocation       -78.4     +123.2   threshold voltage step
+tracker row update         -75.1     +148.1   threshold voltage step and sizing
+request ports              -54.8     +77.6    plain buffer on the valid inputs, step
+queue write and heads      -50.6     +121.3   threshold voltage step and sizing
+arbiter grant              -45.2     +112.3   threshold voltage step and sizing
+register file setup        -23.0     +143.9   threshold voltage step and sizing
+flit ports                 -21.1     +106.4   plain buffer on flit_ready
+credit ports               -2.2      +176.2   sizing
+header enqueue bus         614 ps    523 ps   repair on the bus's paths (``make
+                                              check_bus_plan_routed``, limit 600 ps)
+========================== ========= ======== ===========================================
+
+The plan expected the threshold voltage step and repair to close every
+group without a change of the RTL, and they did. The step took 4.73% of
+the cells to SLVT ahead of the global route's repair, and the setup and
+hold repair after it took the share to 6.40%. The plan did not foresee the clock gates' lead (review
+SG-2), the flops' hold (SG-3) or the supply pins (SG-4), which the review
+found and the flow now handles.
+
+Worst paths
+~~~~~~~~~~~
+
+The worst setup path of C6, at 1,176 ps (+103.9 ps in S13) and at
+1,000 ps alike (-72.1 ps in sign-off's timing, -78.4 ps in the period
+report), is the pool line allocation, ``u_pool.returned_line[4]`` to
+``u_pool.alloc_line[1]``. The decode of the returned line and the
+128-bit find-first of the free list are mapped as a ripple of 25 AO and
+OA cells, 1,014 ps of logic, mostly LVT. On the 2.1 layout the threshold
+voltage step took that chain to SLVT, and the group's worst path has
++123.2 ps in the period report.
+
+The worst setup path of the 2.1 layout is ``req2_valid`` to the enable
+of channel 2's port data clock gate, +77.0 ps at the slow corner in
+sign-off. The gate is clocked 113 ps ahead of the registers' mean
+arrival, from which the 590 ps outside the block count, and its own
+setup is 50 ps. The input buffer (which repair made a BUFx4) and four
+SLVT gates take 134 ps of the rest (runs/speed_grade/f9_worst_paths.rpt).
+
+The worst hold paths at the fast corner are scan shift links, the QN of
+one flop straight into the SI of the next on a neighbouring leaf of the
+clock tree, as on 2.0: ``u_trk3.waits_on[30][16]`` into
+``u_trk3.entry_hash[10][10]``, +9.4 ps in sign-off, with shift
+links of the ingress, queue and packer flops within 1 ps of it. The
+flops keep their flavor now, and the routed repair pads such links to
+its 10 ps on its own extraction, which reads them slightly longer than
+sign-off's.
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One item stands open in tb/pending, the own check
+``check_macro_runs`` (review CR-1). The plan bounds an unbuffered run
+over a macro at 40 um, and 549 nets of F9 run further over the macro
+row, up to 114 um, most of them pool read-out bits. The check now counts
+a wire once where the widened macro boxes overlapped, and by the
+former count C6 had 798 such nets. Their delay stays within each bus's
+budget and their slew within Liberty's. For 2.1 one attempt at the cause was built on F5's settings (layout
+V1 in runs/speed_grade.rst). Every read data pin of a register file,
+and every write data pin of a queue file, took a BUFx3 of its own, fixed
+in the first rows above its pair within 11.5 um of the channel, so that
+its wire climbs out of the macro row instead of running along it to a
+cell at the row's edge. Its global route was clean (setup +49.1 ps, hold
++9.5 ps), and it cut the nets over 40 um to 71, worst 62.6 um, against
+564 and 111.8 um on F5. Its detailed route, however, left 537 bus nets
+off their planned layers, where F5 left none, so it was not taken. On
+release 2.0 the blocking of M6 over the macros and the fenced read
+buffers missed as well (runs/compact.rst). These weaknesses are
+known and are not caught by any check:
+
+- The repeater counts of the Buses table come from the floorplan, but
+  placement's timing repair buffers most long bits before the repeater
+  stage, so the check holds the pool read-out to 75% of the estimate
+  (96 to 672, 118 placed) and the header enqueue only to at most twice
+  its estimate of 8 (0 placed). A repeater stage that placed none on the
+  header enqueue would pass.
+- BUFx4 every 150 um reaches the plan's 100 ps transition on M7 alone;
+  pieces longer than 131 um on M5 or 148 um on M6 end with up to 120 ps
+  and 102 ps.
+- The port clock gates are clocked about 113 ps ahead of the registers'
+  mean arrival, and no check bounds that lead. The worst setup path of
+  the block, +77.0 ps, runs into such a gate's enable.
+- The hold margin at the fast corner is 9.4 ps, on scan shift links. The
+  routed repair pads to 10 ps on its own extraction, which reads these
+  links slightly longer than sign-off does.
+- The bus estimate at 1,000 ps (E21) was run on layout F2, whose M8 and
+  M9 straps stood every 5.4 um, and not again on F9. Beside F9's routed
+  figures it lies within its bound on eight buses and misses it on the
+  pool read-out, 357 ps against 269 ps, over the 54 ps that 15% allows.
+- The trackers stand where the timing-driven placement puts them (review
+  CR-2), and the global route holds back a fifth of the vertical and a
+  twentieth of the horizontal tracks (review CR-4), as on 2.0.
+- The flow's own drop analysis, at the slow corner with default
+  activity, reads 4.22% and 3.63% on a layout like F9, against sign-off's
+  1.73% and 1.48% at the typical corner with the workload's activity.
+- The bench is the locked bench of release 2.0, with the weaknesses
+  listed for it below, and a core reset with CTRL at 1 clears the core's
+  copy of QUIESCE until the ring sends it again (review QE-4).
+- Releases 1.0 to 2.0 were not rebuilt from their commits for this
+  release.
+
 Release 2.0
 -----------
 

@@ -484,6 +484,138 @@ that decided something is linked from its row.
      - 58,841
      - 191.6 x 106.4
      - `signoff_s13_s14 <signoff_s13_s14.rst>`_
+   * - F1
+     - 3f2496d
+     - global route, stopped
+     - +58.1
+     - 0
+     - +10.1
+     - 1
+     - not routed
+     - 60,452
+     - 191.6 x 106.4
+     - `speed_grade <speed_grade.rst>`_
+   * - F2
+     - ae1b7fb
+     - detailed route, stopped in its reroute rounds
+     - +57.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `speed_grade <speed_grade.rst>`_
+   * - F3
+     - ae1b7fb with the fix of 58102ae
+     - global route
+     - +50.1
+     - 0
+     - +9.2
+     - 0
+     - not routed
+     - 60,650
+     - 191.6 x 106.4
+     - `speed_grade <speed_grade.rst>`_
+   * - F4
+     - 58102ae
+     - detailed route, stopped
+     - +59.4
+     - 0
+     - +7.0
+     - 0
+     - 1
+     - not counted
+     - 191.6 x 106.4
+     - `speed_grade <speed_grade.rst>`_
+   * - F5
+     - 5523edf
+     - final
+     - +59.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `speed_grade <speed_grade.rst>`_
+   * - S15
+     - 5523edf, layout F5
+     - sign-off in the working folder
+     - +63.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `speed_grade <speed_grade.rst>`_
+   * - F6
+     - 3eab8ec
+     - global route, stopped
+     - +39.5
+     - 0
+     - -
+     - 1
+     - not routed
+     - not counted
+     - 191.6 x 106.4
+     - `speed_grade <speed_grade.rst>`_
+   * - F7
+     - 130ca50
+     - detailed route, stopped
+     - +48.9
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - not counted
+     - 191.6 x 106.4
+     - `speed_grade <speed_grade.rst>`_
+   * - F8
+     - 11f3255
+     - detailed route, stopped in its reroute rounds
+     - +63.1
+     - 0
+     - +9.7
+     - 0
+     - not counted
+     - not counted
+     - 191.6 x 106.4
+     - `speed_grade <speed_grade.rst>`_
+   * - F9
+     - faee16a
+     - final
+     - +75.3
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 59,478
+     - 191.6 x 106.4
+     - `speed_grade <speed_grade.rst>`_
+   * - S16
+     - 7824279, layout F9
+     - sign-off
+     - +77.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 59,478
+     - 191.6 x 106.4
+     - `signoff_s16_s17 <signoff_s16_s17.rst>`_
+   * - S17
+     - 55252a6, layout F9
+     - release sign-off
+     - +77.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 59,478
+     - 191.6 x 106.4
+     - `signoff_s16_s17 <signoff_s16_s17.rst>`_
 
 Placement rows show hold before any hold repair. Cells are standard
 cells without taps and fill, and from R9 on they include the spare and
@@ -498,4 +630,9 @@ once its electrical check had failed, before its port audit. The global
 route trials G1 to G9 of the second bus plan are listed in the layer
 ranges record. Rows G1 to C6 are the compact outline of release 2.0,
 whose global route trials G1 to G17 are listed in its record, and T1 is
-a sign-off run of its timing, IR and layout groups on C1.
+a sign-off run of its timing, IR and layout groups on C1. Rows F1 to F9
+are the 1 GHz layouts of release 2.1, with the flow's own figures at the
+last stage that they reached (at the global route for F1, F3, F6 and
+F7), and S15 a whole sign-off of F5 in the working folder, whose only
+failure was its record check, since no figures of the speed grade had
+been recorded yet.

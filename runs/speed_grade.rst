@@ -33,26 +33,71 @@ the same. The bus plan check at 1,000 ps found the header enqueue at
 Layouts
 -------
 
-== ============================================== ============= ========== ========== ==========
-Run Change                                        Setup at CTS  Setup at   SLVT       Outcome
-                                                  and GR (ps)   routing
-== ============================================== ============= ========== ========== ==========
-F1 constraints at 1,000 ps, nothing else           +61.2, +58.1  -          -          global route 1 track over
-F2 stations at the median width, M8 and M9 every   +54.8, +50.8  +57.6      5.25%      stopped in the
-   5.4 um, the threshold voltage step with its                                      reroute rounds
-   bound in seconds
-F3 the step's bound in ps                          +54.5, +50.1  -          6.07%      judged at GR
-F4 M8 and M9 of 2.0 with a strap of the missing    +54.5, +45.0  +59.4      6.91%      1 M9 spacing
-   rail over three files                                                               violation
-F5 the added straps 1.08 um clear of neighbours    +54.5, +45.0  +59.4      6.91%      signed off
-                                                                                       at 1 GHz
-F6 repeaters BUFx4 every 130 um                    -, +39.5      -          6.96%      global route 1
-                                                                                       track over
-F7 repeaters BUFx8 every 150 um                    +52.9, +48.9  -          6.84%      judged at GR
-F8 BUFx2 on the gate enable inputs, flops keep     +51.8, +63.3  +63.1      4.59%      169 bus nets off
-   their flavor, routed hold margin 10 ps                                               plan, stopped
-F9 F8 with BUFx4 every 150 um, as F5               +60.5, +68.5  +75.3      4.73%      released
-== ============================================== ============= ========== ========== ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 14 12 10 18
+
+   * - Run
+     - Change
+     - Setup at CTS and GR (ps)
+     - Setup routed (ps)
+     - SLVT at GR
+     - Outcome
+   * - F1
+     - constraints at 1,000 ps, nothing else
+     - +61.2, +58.1
+     - -
+     - -
+     - global route 1 track over
+   * - F2
+     - stations at the median width, M8 and M9 every 5.4 um, the threshold voltage step with its bound in seconds
+     - +54.8, +50.8
+     - +57.6
+     - 5.25%
+     - stopped in the reroute rounds
+   * - F3
+     - the step's bound in ps
+     - +54.5, +50.1
+     - -
+     - 6.07%
+     - judged at GR
+   * - F4
+     - M8 and M9 of 2.0 with a strap of the missing rail over three files
+     - +37.3, +45.0
+     - +59.4
+     - 6.91%
+     - 1 M9 spacing violation
+   * - F5
+     - the added straps 1.08 um clear of neighbours
+     - +37.3, +45.0
+     - +59.4
+     - 6.91%
+     - S15, all but record passed
+   * - F6
+     - repeaters BUFx4 every 130 um
+     - -, +39.5
+     - -
+     - 6.96%
+     - global route 1 track over
+   * - F7
+     - repeaters BUFx8 every 150 um
+     - +52.9, +48.9
+     - -
+     - 6.84%
+     - judged at GR
+   * - F8
+     - BUFx2 on the gate enable inputs, flops keep their flavor, routed hold margin 10 ps
+     - +51.8, +63.3
+     - +63.1
+     - 4.59%
+     - 169 bus nets off plan, stopped
+   * - F9
+     - F8 with BUFx4 every 150 um, as F5
+     - +60.5, +68.5
+     - +75.3
+     - 4.73%
+     - released
+
 
 F1. The first run stopped at the floorplan's stations: three port
 registers of channel 1 came out of synthesis as a stronger flop, and
@@ -87,11 +132,12 @@ router left that one violation.
 
 F5. The added straps keep 1.08 um from their neighbours. The reroute
 rounds took the bus nets off their layers from 109 to 0. A whole sign-off
-of F5 (``signoff run signoff/iarb_fast.toml``, in the working folder)
-passed every check it ran to the end: setup +63.4 ps at SS on
-``req0_valid`` to the port data clock gate's enable, hold +6.7 ps at FF
-on a scan link from an SLVT flop, drop 1.62% on VDD and 1.43% on VSS,
-177.2 mW on the workload. The review of the plan (design review SG-1 to
+of F5 in the working folder (run S15, ``signoff run
+signoff/iarb_fast.toml``) passed 28 checks and failed only its record
+check, since runs/signoff.csv held no figures of the speed grade yet:
+setup +63.4 ps at SS on ``req0_valid`` to the port data clock gate's
+enable, hold +6.7 ps at FF on a scan link from an SLVT flop, drop 1.62%
+on VDD and 1.43% on VSS, 177.2 mW on the workload. The review of the plan (design review SG-1 to
 SG-5) read F5 and found the gate enables and the flops' hold.
 
 F6. Repeaters of BUFx4 every 130 um, within the reach at the 100 ps
@@ -119,3 +165,23 @@ transition that it gives on M5 and M6 (doc/bus_plan.rst). The threshold
 voltage step changed 461 cells at the clock tree stage (-15.5 to -0.8 ps
 before repair) and 7 at the global route, for 4.73% SLVT cells, and the
 leakage at the slow corner went from 2.64 to 2.68 mW.
+
+V1. One attempt at the runs over the macro row (design review CR-1),
+built on F5's settings in a folder of its own, gave every read data pin
+of a register file and every write data pin of a queue file a BUFx3 of
+its own after global placement, fixed in the first rows above its pair
+within 11.5 um of the channel, so that the pin's wire climbs out of the
+row instead of running along it. The global route was clean at setup
++49.1 ps and hold +9.5 ps. On the routed layout 71 nets ran more than
+40 um over the row, worst 62.6 um, against 564 and 111.8 um on F5 by the
+same count, but the detailed route left 537 bus nets off their planned
+layers, where F5 left none. It was not taken, and the change is not in
+the released flow.
+
+Release
+-------
+
+F9 is the released layout. Run S16 rebuilt it from a fresh clone at six
+threads byte for byte and signed it off, and run S17 released it
+(runs/signoff_s16_s17.rst).
+
