@@ -684,7 +684,12 @@ M9    10.8 um
 
 On the first compact layout sign-off found a static drop of 2.21% on VDD
 and 1.22% on VSS (typical corner, 0.7 V, workload activity), worst at the
-east queue macro u_q3.u_ram1, against 1.47% and 1.69% on R11.
+east queue macro u_q3.u_ram1, against 1.47% and 1.69% on R11. Release 2.1
+keeps these straps and adds an M9 strap of the missing rail over each
+register file that the pattern crosses with one rail only (pool files 2
+and 7 and the east queue file). At 1 GHz, with the register files at
+3.53 and 4.71 mW, sign-off found 1.73% on VDD and 1.48% on VSS (run
+S16).
 
 Clocking
 --------
