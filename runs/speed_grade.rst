@@ -178,6 +178,28 @@ same count, but the detailed route left 537 bus nets off their planned
 layers, where F5 left none. It was not taken, and the change is not in
 the released flow.
 
+The diagnosis on F5, counted once (564 nets over 40 um): 313 are pool
+read-out bits, 125 queue heads, 89 header enqueue bits, 25 pool
+addresses and enables and 12 queue write data nets, and most of each run
+lies on M6 (405 nets) or M5 (156). Each run starts at a macro pin deep in
+a pair channel and ends at a cell in the first rows above the row, far
+along it: the first load of a pool read pin lies a median 56.5 um east,
+and the write selects of all four queues stand together at x 107 to
+111 um. M6 over the macros is nearly empty, and at x = 96.6 um 216 wires
+cross on M6 inside the row against 144 on M6 and 135 on M4 in the band
+above it up to y = 50 um. Three variants of V1 were routed: buffers on
+every read and queue write pin placed after global placement (55 nets,
+627 bus nets off plan), the same with the flow's later placement (V1 as
+above), and read pins alone (202 nets, 510 off plan); with the buffers
+placed before global placement the global route overflowed by 2 to 7
+tracks. In each routed variant about 400 of the stray bus nets lay at x
+96 to 122 um, y 30 to 52 um, where the crossing that the row had carried
+now ran on M4 (135 to 217 wires) and pushed bus nets onto M3. Meeting the
+40 um bound thus needs room for that crossing above queue pair 0 first,
+by moving the queues' write selects and the read-out's first loads away
+from it. Counted once, C6 of release 2.0 had 583 nets over 40 um, up to
+101.0 um.
+
 Release
 -------
 
