@@ -1,4 +1,4 @@
-# iarb at 1 GHz, the speed grade of the compact outline (release 2.1): limits from the specification
+# iarb at 1 GHz, the speed grade of the compact outline (releases 2.1 and 2.2): limits from the specification
 kind = "block"
 kit = "asap7"
 
@@ -74,9 +74,12 @@ ir_drop_pct = 3
 [routing]
 top_layer = "M7"
 
-# full-rate macro power, an estimate on the abstract models: 3 and 4 mW at 850 MHz, scaled with the clock to 1 GHz
+# full-rate macro power, an estimate on the abstract models: 3 and 4 mW at 850 MHz, scaled with the clock to 1 GHz;
+# power is measured on the bench's workload run, in functional mode at the typical corner
 [power]
 macro_mw = { fakeregfile_64x64 = 3.53, fakeregfile_128x64 = 4.71 }
+workload = "test=workload"
+mode = "func"
 
 # one flit per cycle with the link always ready
 [[goal]]
@@ -92,3 +95,9 @@ max = 7
 [[goal]]
 figure = "die_area_um2"
 max = 21137
+
+# power on the workload at 1 GHz: at most that of the 850 MHz grade (release 2.0, 151.0 mW),
+# so that the faster part fits the package's power budget for eight ports
+[[goal]]
+figure = "power_mw"
+max = 151.0
