@@ -410,6 +410,7 @@ module iarb
   iarb_pool u_pool (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .half0_write   (half0_write),
     .half0_select  (half0_select),
     .half1_write   (half1_write),

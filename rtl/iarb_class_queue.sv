@@ -98,23 +98,25 @@ module iarb_class_queue
   end
 
   iarb_regfile_64x64 u_ram0 (
-    .clk   (clk),
-    .wen   (write),
-    .waddr (write_address),
-    .wdata (write_data[63:0]),
-    .ren   (read),
-    .raddr (read_address),
-    .rdata (read_data[63:0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (write),
+    .waddr   (write_address),
+    .wdata   (write_data[63:0]),
+    .ren     (read),
+    .raddr   (read_address),
+    .rdata   (read_data[63:0])
   );
 
   iarb_regfile_64x64 u_ram1 (
-    .clk   (clk),
-    .wen   (write),
-    .waddr (write_address),
-    .wdata (write_data[127:64]),
-    .ren   (read),
-    .raddr (read_address),
-    .rdata (read_data[127:64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (write),
+    .waddr   (write_address),
+    .wdata   (write_data[127:64]),
+    .ren     (read),
+    .raddr   (read_address),
+    .rdata   (read_data[127:64])
   );
 
 endmodule

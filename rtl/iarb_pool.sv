@@ -3,6 +3,7 @@ module iarb_pool
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  half0_write,
   input  logic [1:0]            half0_select,
   input  logic                  half1_write,
@@ -77,13 +78,14 @@ module iarb_pool
   // macro k holds line bits 64k+63 to 64k
   for (genvar k = 0; k < 8; k++) begin : g_ram
     iarb_regfile_128x64 u_ram (
-      .clk   (clk),
-      .wen   (k < 4 ? half0_write : half1_write),
-      .waddr (write_line[k / 4]),
-      .wdata (beat[k / 4][64 * (k % 4) +: 64]),
-      .ren   (read),
-      .raddr (read_line),
-      .rdata (read_data[64 * k +: 64])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .wen     (k < 4 ? half0_write : half1_write),
+      .waddr   (write_line[k / 4]),
+      .wdata   (beat[k / 4][64 * (k % 4) +: 64]),
+      .ren     (read),
+      .raddr   (read_line),
+      .rdata   (read_data[64 * k +: 64])
     );
   end
 

@@ -1,5 +1,6 @@
 module iarb_regfile_64x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        wen,
   input  logic [5:0]  waddr,
   input  logic [63:0] wdata,
@@ -7,6 +8,25 @@ module iarb_regfile_64x64 (
   input  logic [5:0]  raddr,
   output logic [63:0] rdata
 );
+
+  logic write_clk;
+  logic read_clk;
+
+  // the file's clocks run only in cycles that write or read it, since each edge
+  // costs the macro's clock-pin energy whether or not it is enabled
+  iarb_clock_gate u_cg_write (
+    .clk         (clk),
+    .enable      (wen),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  iarb_clock_gate u_cg_read (
+    .clk         (clk),
+    .enable      (ren),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
 
   fakeregfile_64x64 u_macro (
     .rdata_out (rdata),
@@ -16,8 +36,8 @@ module iarb_regfile_64x64 (
     .wmask_in  ({64{1'b1}}),
     .wen_in    (wen),
     .ren_in    (ren),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clk),
+    .rclk      (read_clk)
   );
 
 endmodule
