@@ -14,6 +14,9 @@ iarb is the CXL.mem ingress arbiter of one x8 root port, in ASAP7 at
 - `Speed grade <speed_grade.html>`_: release 2.0's layout at 1 GHz, the
   plan for each group of failing paths, the threshold voltage step and
   the grid.
+- `Power recovery <power_recovery.html>`_: where the 1 GHz grade's power
+  goes, the activity behind it, the measures weighed and the register
+  files' clock gates.
 - `Protocol models <protocol_models.html>`_: model checking of the
   ordering protocol and the tracker pipeline.
 - `Design review <design_review.html>`_: findings, fixes and the runs

@@ -62,16 +62,24 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
-# register file clock pins stay off the tree while it is built, since the builder would give
+# the register files' clock gates stay off the tree while it is built, since the builder would give
 # the 16 macros a tree of their own, clocked well ahead of the registers around them
-set macro_clock_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin {rclk wclk} {
-        set iterm [$inst findITerm $pin]
-        if {[[$iterm getNet] getName] ne "clk"} { stop "[$inst getName]/$pin is not on clk" }
-        $iterm disconnect
-        dict lappend macro_clock_pins $inst $iterm
+        set net [[$inst findITerm $pin] getNet]
+        set gate ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "" || [llength [$net getITerms]] != 2} { stop "[$inst getName]/$pin is not driven by a clock gate of its own" }
+        set clock_pin [$gate findITerm CLK]
+        if {[[$clock_pin getNet] getName] ne "clk"} { stop "[$gate getName] is not on clk" }
+        $clock_pin disconnect
+        dict lappend macro_gates $inst [list $gate [$inst findITerm $pin]]
     }
 }
 
@@ -103,13 +111,12 @@ while {[llength $nets]} {
     set nets $next
 }
 
-# each macro gets a buffer of its own on the net that feeds the leaf buffer nearest its clock pins,
-# so that it is clocked as one more leaf of the register tree
+# each register file's two gates hang on the net that feeds the leaf buffer nearest its clock pins,
+# beside the pins, so that the gate takes the place of a leaf buffer and the macro is clocked as
+# the registers around it are
 if {![llength $leaves]} { stop "the clk tree has no leaf buffers" }
-set buffer_master [$db findMaster $macro_clock_buffer]
-set count 0
-dict for {inst iterms} $macro_clock_pins {
-    set box [[lindex $iterms 0] getBBox]
+dict for {inst gates} $macro_gates {
+    set box [[lindex $gates 0 1] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set nearest ""
@@ -122,16 +129,14 @@ dict for {inst iterms} $macro_clock_pins {
         }
     }
     set feed [[$nearest findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$count]
-    set net [odb::dbNet_create $block macro_clock_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms { $iterm connect $net }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "%s on %s, beside leaf %s at %.1f um" [$inst getName] [$feed getName] [$nearest getName] [expr {double($best) / [$block getDefUnits]}]]
-    incr count
+    foreach entry $gates {
+        lassign $entry gate pin
+        set box [$pin getBBox]
+        [$gate findITerm CLK] connect $feed
+        $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $gate setPlacementStatus PLACED
+    }
+    puts [format "%s gates on %s, beside leaf %s at %.1f um" [$inst getName] [$feed getName] [$nearest getName] [expr {double($best) / [$block getDefUnits]}]]
 }
 
 # the flop or port behind a pin, through buffers and inverters
