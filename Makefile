@@ -22,6 +22,7 @@ include tools/pnr.mk
 include scripts/eco_checks.mk
 include flow/flow.mk
 include tools/bench.mk
+include tools/activity.mk
 include protocol/model.mk
 include tools/netsim.mk
 include scripts/checks.mk
@@ -77,7 +78,7 @@ OWN_CHECKS = netsim-final check_clocks check_clocks_bad bus_repeater_estimate bu
 	check_bus_plan_routed check_bus_plan_bad check_utilization check_utilization_bad check_slvt_final check_slvt_share_bad \
 	check_floorplan check_floorplan_bad check_handoff_pins check_handoff_pins_bad check_timing_model check_timing_model_bad \
 	check_handoff_sdc_bad check_abstract_release check_abstract_release_bad check_spares check_spares_bad \
-	check_macro_runs check_macro_runs_bad
+	check_macro_runs check_macro_runs_bad activity activity_bad
 own-checks: $(OWN_CHECKS)
 
 # every own check run to its end, with a line for each in build/own_checks.txt
