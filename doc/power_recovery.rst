@@ -68,9 +68,30 @@ queue 2                          21.0%          21.0%
 queue 3                          19.9%          19.9%
 ================================ ============== ==============
 
-The register-file activity test (below) counts the same figures from
-the RTL, with the clock pulses, and the load shares of the large flop
-groups (runs/power/activity_rtl.txt).
+The register-file activity test (``make activity``) binds monitors into
+every register file and the large flop groups while the testbench runs.
+It fails a run when a file's gated write or read clock misses a cycle
+whose enable is set at the edge, or pulses in a cycle whose enable is
+low. On the RTL workload run (6,459 core clock cycles) the files are
+enabled in fewer cycles than the gate-level activity shows, because the
+gate-level runs start from random and all-ones states and their window
+differs. The estimates below use the gate-level figures, which are the
+ones that sign-off reads (runs/power/activity_rtl.txt).
+
+=========================== =============== ============ ==============
+Files or flops              Bits            Clock (2.1)  Load share
+=========================== =============== ============ ==============
+pool files, write and read  8 x 8,192       every cycle  37.34%
+queue files                 8 x 4,096       every cycle  18.64 to 18.76%
+tracker entries             124 x 14        every cycle  0.60%
+tracker wait rows           124 x 31        every cycle  0.68% (changes)
+queue head buffers          12 x 122        gated        6.55%
+packer line buffers         3 x 519         gated        9.60%
+packer open flit slots      4 x 97          gated        10.32%
+packer output register      528             gated        73.34%
+ingress port header, data   4 x 96, 4 x 256 gated        19.02%, 18.98%
+ingress skid header, data   4 x 96, 4 x 256 gated        14.60%, 7.97%
+=========================== =============== ============ ==============
 
 Measures
 --------
@@ -91,8 +112,9 @@ the figures above, and by its cost at 1 GHz.
        files 2.69 mW x 2 x 79% to 80%. The 16 macro clock buffers
        (0.50 mW) give way to the gates. Taken.
    * - Clock gates on the tracker's wait matrix rows and entries
-     - about -3 mW
-     - 124 gates whose enables come from the enqueue select, which
+     - about -5 mW
+     - The tracker flops draw 7.2 mW and load in under 1% of cycles, so
+       most of it is their clock pins. 124 gates whose enables come from the enqueue select, which
        arrives late in the tracker row update, the group that failed
        by 75 ps on release 2.0's layout at 1 GHz. Not needed for the
        goal, and it costs the tightest group. Not taken.
