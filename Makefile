@@ -73,7 +73,7 @@ netsim-final: $(call flow_output,$(FLOW_BUILD)/final.v)
 	$(call eco_given,final.v src/design.json)
 	$(MAKE) netsim NETSIM_NETLIST=$(CHECK_LAYOUT)/final.v$(if $(CHECK_ECO), $(ECO_NETSIM))
 
-OWN_CHECKS = netsim-final check_clocks check_clocks_bad bus_repeater_estimate bus_repeater_estimate_bad \
+OWN_CHECKS = netsim-final check_clocks check_clocks_bad check_gate_lead check_gate_lead_bad bus_repeater_estimate bus_repeater_estimate_bad \
 	check_bus_plan_routed check_bus_plan_bad check_utilization check_utilization_bad check_slvt_final check_slvt_share_bad \
 	check_floorplan check_floorplan_bad check_handoff_pins check_handoff_pins_bad check_timing_model check_timing_model_bad \
 	check_handoff_sdc_bad check_abstract_release check_abstract_release_bad check_spares check_spares_bad \

@@ -210,3 +210,46 @@ period_report: $(call flow_output,$(FLOW_BUILD)/final.odb) scripts/timing/period
 	        $(PNR) -log $(PERIOD_DIR)/$$corner.log scripts/timing/period_report.tcl || exit 1; \
 	done
 	python3 scripts/timing/path_groups.py $(PERIOD_DIR)
+
+# each clock gate's lead over the registers that it feeds, at the slow corner; sign-off's parasitics are
+# taken where they are not older than the layout, else those that the flow wrote beside it
+GATE_LEAD_DIR ?= build/checks
+GATE_LEAD_BAD_GATE ?= u_ing0.u_cg_port_data.u_icg
+gate_lead_layout = $(or $(GATE_LEAD_LAYOUT),$(FLOW_BUILD)/final.odb)
+gate_lead_spef = $(or $(GATE_LEAD_SPEF),$(firstword $(shell for spef in $(if $(GATE_LEAD_LAYOUT),,$(PERIOD_SPEF_DIR)/SS.spef) \
+    $(dir $(gate_lead_layout))final.spef; do [ -r $$spef ] && [ ! $$spef -ot $(gate_lead_layout) ] && echo $$spef; done)))
+gate_lead_run = GATE_LEAD_LAYOUT=$(gate_lead_layout) GATE_LEAD_SPEF=$(gate_lead_spef) GATE_LEAD_REPORT=$(GATE_LEAD_DIR)/$(1).txt \
+    $(PNR) scripts/check_gate_lead.tcl
+GATE_LEAD_INPUTS = $(if $(GATE_LEAD_LAYOUT),,$(FLOW_BUILD)/final.odb) scripts/check_gate_lead.tcl flow/settings.tcl constraints/func.sdc
+
+.PHONY: check_gate_lead check_gate_lead_bad
+
+check_gate_lead: PNR_THREADS = $(CHECK_THREADS)
+check_gate_lead: $(GATE_LEAD_INPUTS)
+	@[ -n "$(gate_lead_spef)" ] || { echo "check_gate_lead: no readable parasitics for $(gate_lead_layout)"; exit 1; }
+	@mkdir -p $(GATE_LEAD_DIR)
+	@set -o pipefail; $(call gate_lead_run,gate_lead) 2>&1 | tee $(GATE_LEAD_DIR)/gate_lead.log | grep '^FAIL\|^gate lead'
+
+# a case must fail for the gate that it edits, and for the reason given
+define gate_lead_case
+	@if GATE_LEAD_EDIT=tests/cases/gate_lead_$(1).tcl GATE_LEAD_EDIT_GATE='$(GATE_LEAD_BAD_GATE)' \
+	    $(call gate_lead_run,case_$(1)) > $(GATE_LEAD_DIR)/case_$(1).log 2>&1; then \
+	    echo "check_gate_lead passed the $(1) case"; exit 1; fi
+	@grep -qF 'FAIL $(GATE_LEAD_BAD_GATE)$(2)' $(GATE_LEAD_DIR)/case_$(1).log || \
+	    { echo "the $(1) case failed for another reason"; grep '^FAIL' $(GATE_LEAD_DIR)/case_$(1).log; exit 1; }
+	@grep -F 'FAIL $(GATE_LEAD_BAD_GATE)' $(GATE_LEAD_DIR)/case_$(1).log | sed 's/^/$(1): /'
+endef
+
+# the edited gate must pass as laid out, or its cases would prove nothing; then a chain of eight buffers
+# behind its output, its output open and its clock input open must each fail it
+check_gate_lead_bad: PNR_THREADS = $(CHECK_THREADS)
+check_gate_lead_bad: $(GATE_LEAD_INPUTS) tests/cases/gate_lead_branch.tcl tests/cases/gate_lead_open.tcl tests/cases/gate_lead_unclocked.tcl
+	@[ -n "$(gate_lead_spef)" ] || { echo "check_gate_lead: no readable parasitics for $(gate_lead_layout)"; exit 1; }
+	@mkdir -p $(GATE_LEAD_DIR)
+	@$(call gate_lead_run,case_plain) > $(GATE_LEAD_DIR)/case_plain.log 2>&1; \
+	    awk -v gate='$(GATE_LEAD_BAD_GATE)' '$$1 == gate && $$NF == "pass" { found = 1; print "plain: " $$0 } END { exit !found }' \
+	    $(GATE_LEAD_DIR)/case_plain.txt || { echo "$(GATE_LEAD_BAD_GATE) does not pass as laid out"; exit 1; }
+	$(call gate_lead_case,branch, leads its)
+	$(call gate_lead_case,open, feeds no register)
+	$(call gate_lead_case,unclocked,: cannot read the clock arrival at its CLK pin)
+	@echo "check_gate_lead fails $(GATE_LEAD_BAD_GATE) in each bad case"
