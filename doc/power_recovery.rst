@@ -183,12 +183,17 @@ Clock gate lead
 
 A gate's enable must arrive a setup time before the gate's clock, and
 the tree brings that clock ahead of the registers that it feeds. The
-lead is paid from the enable's path. It must stay within 150 ps (15% of
-the period) for every gate: the port gates of release 2.1 led their
-registers by 113 to 131 ps, and their enables left the worst setup
-path of the block at +77 ps. ``make check_gate_lead`` measures every
-gate's lead at the slow corner against the mean clock arrival of the
-registers and macro pins behind it.
+lead is paid from the enable's path, so it must stay within 150 ps (15%
+of the period) for every gate. ``make check_gate_lead`` measures each
+gate's lead at the slow corner as the mean late clock arrival of the
+registers and macro clock pins behind it less the gate's own late
+arrival. On F9 the port gates lead by 77.6 to 94.3 ps and the packer's
+buffer and output gates by 111.9 to 116.1 ps (runs/power/gate_lead_f9.txt).
+A path into a gate is captured at the gate's early arrival, 16 to 24 ps
+before its late one, which is why the setup paths of release 2.1 show
+the port gates 113 to 131 ps ahead of the reference register. Each
+register-file gate leads only its own macro pin, by the gate's delay and
+its short output wire.
 
 Checks and runs
 ---------------
