@@ -99,6 +99,7 @@ module iarb_class_queue
 
   iarb_regfile_64x64 u_ram0 (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
     .wen     (write),
     .waddr   (write_address),
@@ -110,6 +111,7 @@ module iarb_class_queue
 
   iarb_regfile_64x64 u_ram1 (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
     .wen     (write),
     .waddr   (write_address),

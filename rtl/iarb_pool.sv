@@ -79,6 +79,7 @@ module iarb_pool
   for (genvar k = 0; k < 8; k++) begin : g_ram
     iarb_regfile_128x64 u_ram (
       .clk     (clk),
+      .rst_n   (rst_n),
       .scan_en (scan_en),
       .wen     (k < 4 ? half0_write : half1_write),
       .waddr   (write_line[k / 4]),

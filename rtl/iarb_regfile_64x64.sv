@@ -1,5 +1,6 @@
 module iarb_regfile_64x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        wen,
   input  logic [5:0]  waddr,
@@ -12,18 +13,18 @@ module iarb_regfile_64x64 (
   logic write_clk;
   logic read_clk;
 
-  // the file's clocks run only in cycles that write or read it, since each edge
-  // costs the macro's clock-pin energy whether or not it is enabled
+  // the file's clocks run only in cycles that write or read it, and in reset as every
+  // gate does, since each edge costs the macro's clock-pin energy whether or not it is enabled
   iarb_clock_gate u_cg_write (
     .clk         (clk),
-    .enable      (wen),
+    .enable      (wen || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   iarb_clock_gate u_cg_read (
     .clk         (clk),
-    .enable      (ren),
+    .enable      (ren || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );

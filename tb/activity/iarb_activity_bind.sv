@@ -2,6 +2,7 @@ bind iarb iarb_activity_report u_activity (.clk(clk));
 
 bind iarb_regfile_64x64 iarb_regfile_activity #(.WORDS(64)) u_activity (
   .clk       (clk),
+  .rst_n     (rst_n),
   .scan_en   (scan_en),
   .wen       (wen),
   .ren       (ren),
@@ -11,6 +12,7 @@ bind iarb_regfile_64x64 iarb_regfile_activity #(.WORDS(64)) u_activity (
 
 bind iarb_regfile_128x64 iarb_regfile_activity #(.WORDS(128)) u_activity (
   .clk       (clk),
+  .rst_n     (rst_n),
   .scan_en   (scan_en),
   .wen       (wen),
   .ren       (ren),

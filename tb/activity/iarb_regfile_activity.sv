@@ -4,6 +4,7 @@ module iarb_regfile_activity
   parameter int WORDS = 64
 ) (
   input logic clk,
+  input logic rst_n,
   input logic scan_en,
   input logic wen,
   input logic ren,
@@ -28,15 +29,15 @@ module iarb_regfile_activity
     read_port = file_counts(file, 1'b0, 64 * WORDS);
   end
 
-  // enables as the gates latched them, just before the edge
+  // enables as the gates latched them, just before the edge; the gates also open in reset
   always @(posedge clk) begin
     cycle++;
-    write_due = wen === 1'b1 && scan_en === 1'b0;
-    write_off = wen === 1'b0 && scan_en === 1'b0;
-    read_due = ren === 1'b1 && scan_en === 1'b0;
-    read_off = ren === 1'b0 && scan_en === 1'b0;
-    write_port.loading += write_due;
-    read_port.loading += read_due;
+    write_due = (wen === 1'b1 || rst_n === 1'b0) && scan_en === 1'b0;
+    write_off = wen === 1'b0 && rst_n === 1'b1 && scan_en === 1'b0;
+    read_due = (ren === 1'b1 || rst_n === 1'b0) && scan_en === 1'b0;
+    read_off = ren === 1'b0 && rst_n === 1'b1 && scan_en === 1'b0;
+    write_port.loading += wen === 1'b1 && scan_en === 1'b0;
+    read_port.loading += ren === 1'b1 && scan_en === 1'b0;
   end
 
   always @(posedge write_clk) begin
