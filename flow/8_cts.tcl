@@ -112,8 +112,9 @@ while {[llength $nets]} {
 }
 
 # each register file's two gates hang on the net that feeds the leaf buffer nearest its clock pins,
-# beside the pins, so that the gate takes the place of a leaf buffer and the macro is clocked as
-# the registers around it are
+# beside the pins, so that a gate takes the place of a leaf buffer; a macro clock pin loads its gate
+# with 25 fF, which the RTL's ICGx2 drives in about 76 ps at the slow corner, and clocked the macros
+# about 30 ps after the buffers of release 2.1 did, so each gate is swapped for ICGx5 (about 49 ps)
 if {![llength $leaves]} { stop "the clk tree has no leaf buffers" }
 dict for {inst gates} $macro_gates {
     set box [[lindex $gates 0 1] getBBox]
@@ -131,6 +132,7 @@ dict for {inst gates} $macro_gates {
     set feed [[$nearest findITerm A] getNet]
     foreach entry $gates {
         lassign $entry gate pin
+        replace_cell [get_cells [$gate getName]] $macro_gate_cell
         set box [$pin getBBox]
         [$gate findITerm CLK] connect $feed
         $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

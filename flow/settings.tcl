@@ -102,6 +102,7 @@ set spare_tie {TIELOx1_ASAP7_75t_L tielo 2}
 set clock_wire_layer M5
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_gate_cell ICGx5_ASAP7_75t_L
 
 # port buffers, set in from the pins by at most the reach in um
 set input_port_buffer HB4xp67_ASAP7_75t_L
