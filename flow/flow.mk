@@ -128,13 +128,18 @@ check_clocks: $(call flow_output,$(FLOW_BUILD)/final.def) scripts/check_clocks.t
 	        $(OPENROAD) -exit -no_splash -log $(CLOCK_LOGS)/check_clocks_$$corner.log scripts/check_clocks.tcl || exit 1; \
 	done
 
-# the same check with its window narrowed to 1 ps must fail
-check_clocks_bad: $(call flow_output,$(FLOW_BUILD)/final.def) scripts/check_clocks.tcl
+# the same check with its window narrowed to 1 ps must fail, and with one register file clocked late
+check_clocks_bad: $(call flow_output,$(FLOW_BUILD)/final.def) scripts/check_clocks.tcl tests/cases/clocks_macro_late.tcl
 	$(call eco_given,final.def)
 	$(if $(CHECK_ECO),@mkdir -p $(CLOCK_LOGS))
 	if CHECK_DEF=$(CHECK_LAYOUT)/final.def CHECK_CORNER=slow CHECK_WINDOW_PS=1 \
 	    $(OPENROAD) -exit -no_splash -log $(CLOCK_LOGS)/check_clocks_bad.log scripts/check_clocks.tcl; then \
 	    echo "check_clocks passed a 1 ps window"; exit 1; fi
+	if CHECK_DEF=$(CHECK_LAYOUT)/final.def CHECK_CORNER=slow CHECK_EDIT=tests/cases/clocks_macro_late.tcl \
+	    $(OPENROAD) -exit -no_splash -log $(CLOCK_LOGS)/check_clocks_macro_bad.log scripts/check_clocks.tcl; then \
+	    echo "check_clocks passed a register file clocked six buffers late"; exit 1; fi
+	grep -q 'FAIL clk: macro clock pin u_q2.u_ram1.u_macro/rclk lies' $(CLOCK_LOGS)/check_clocks_macro_bad.log || \
+	    { echo "the late register file failed for another reason"; grep FAIL $(CLOCK_LOGS)/check_clocks_macro_bad.log; exit 1; }
 
 # hand-off views, each timing model and each mode's constraints in a session of its own; an ECO layout's
 # views come from its own database, with the ECO stage's summary as the run record

@@ -30,6 +30,7 @@ foreach lib [concat [set ${corner}_libs] $macro_libs] {
     read_liberty $lib
 }
 set block [ord::get_db_block]
+if {[info exists ::env(CHECK_EDIT)]} { source $::env(CHECK_EDIT) }
 
 # routed wires are extracted, a placement gets estimates
 set routed 0
@@ -108,11 +109,21 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     set arrival [expr {($late + $early) / 2.0}]
-    if {[[$inst getMaster] isBlock]} {
-        dict lappend macro_pins $clock [list [get_full_name $pin] $arrival]
-        continue
-    }
+    if {[[$inst getMaster] isBlock]} continue
     dict lappend arrivals $clock [list [get_full_name $pin] $arrival [get_property $pin slew_max_rise] [$inst getName]]
+}
+
+# both clock pins of every register file, which the timer does not all count as register clocks
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name {rclk wclk} {
+        set pin [get_pins -quiet "[$inst getName]/$name"]
+        if {$pin eq ""} { judge 0 "[$inst getName] has no pin $name"; continue }
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks]} { judge 0 "no clock reaches [get_full_name $pin]"; continue }
+        set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+        dict lappend macro_pins [get_name [lindex $clocks 0]] [list [get_full_name $pin] $arrival [get_property $pin slew_max_rise]]
+    }
 }
 
 say "clock arrivals at the $corner corner, [expr {$routed ? "extracted" : "estimated"}] wires, in ps"
@@ -171,12 +182,26 @@ foreach clock [lsort [dict keys $arrivals]] {
     if {[dict exists $macro_pins $clock]} {
         set macro_low ""
         set macro_high ""
+        set macro_slew 0.0
+        set macro_worst 0.0
+        set macro_worst_pin ""
         foreach entry [dict get $macro_pins $clock] {
-            set arrival [lindex $entry 1]
+            lassign $entry pin arrival pin_slew
             if {$macro_low eq "" || $arrival < $macro_low} { set macro_low $arrival }
             if {$macro_high eq "" || $arrival > $macro_high} { set macro_high $arrival }
+            set macro_slew [expr {max($macro_slew, $pin_slew)}]
+            if {abs($arrival - $mean) > $macro_worst} {
+                set macro_worst [expr {abs($arrival - $mean)}]
+                set macro_worst_pin $pin
+            }
         }
-        say [format "%-8s %6d macro clock pins at %.1f to %.1f" $clock [llength [dict get $macro_pins $clock]] $macro_low $macro_high]
+        say [format "%-8s %6d macro clock pins at %.1f to %.1f, farthest %.1f from the mean (%s), largest slew %.1f" \
+            $clock [llength [dict get $macro_pins $clock]] $macro_low $macro_high $macro_worst $macro_worst_pin $macro_slew]
+        # the register files are clocked as the registers that feed and read them
+        judge [expr {$macro_worst <= $window}] [format "%s: macro clock pin %s lies %.1f ps from the mean, over %.1f" $clock $macro_worst_pin $macro_worst $window]
+        if {$corner eq "typical"} {
+            judge [expr {$macro_slew <= $slew_limit}] [format "%s: macro clock pin slew %.1f ps over %.0f ps" $clock $macro_slew $slew_limit]
+        }
     }
     judge [expr {$port_count > 0}] "$clock reaches no port register"
     judge [expr {$outside == 0}] [format "%s: %d port registers lie more than %.1f ps from the mean, farthest %s at %.1f" $clock $outside $window $worst_pin $worst]
