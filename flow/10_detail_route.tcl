@@ -29,26 +29,30 @@ for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
     set violations [route_violations ${prefix}_drc.rpt]
 }
 
-# each round leaves about a third of the nets off their layers, 86, 24, 10, 6, 2 and 2 on the compact layout
+# each plain round routes the bus nets that left their layers again, and leaves about a third
+# of them off (86, 24, 10, 6, 2 and 2 on the compact layout); where a plain round gains nothing,
+# the next one takes the neighbours' wires too, so that the router finds room for the jog on the
+# planned layers, and plain rounds follow it, since a neighbour round often moves a few other
+# bus nets off (1 to 11 on layout P6)
 source flow/bus_reroute.tcl
 set plan [read_bus_plan $bus_plan_doc]
-for {set attempt 1} {$attempt <= 6} {incr attempt} {
+set previous ""
+set widened 0
+for {set round 1} {$round <= $reroute_rounds} {incr round} {
     set nets [off_plan_nets $plan]
-    puts "bus nets off their planned layers away from a pin: [llength $nets]"
-    if {![llength $nets] || $violations > 0} break
-    foreach net $nets { odb::dbWire_destroy [$net getWire] }
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc ${prefix}_drc.rpt -verbose 1
-    set violations [route_violations ${prefix}_drc.rpt]
-}
-# nets that stay off their layers take their neighbours' wires with them, so that the router finds room
-# for the jog on the planned layers
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set nets [off_plan_nets $plan]
-    if {![llength $nets] || $violations > 0} break
-    set neighbours [nets_near $::off_plan_boxes [expr {round($reroute_margin * [$block getDefUnits])}]]
-    puts "bus nets off their layers: [llength $nets], routed again with [llength $neighbours] nets around them"
-    foreach net [lsort -unique [concat $nets $neighbours]] {
+    set count [llength $nets]
+    if {!$count || $violations > 0} break
+    set widen [expr {!$widened && $previous ne "" && $count >= $previous}]
+    if {$widen} {
+        set neighbours [nets_near $::off_plan_boxes [expr {round($reroute_margin * [$block getDefUnits])}]]
+        puts "round $round: bus nets off their layers: $count, routed again with [llength $neighbours] nets around them"
+        set nets [lsort -unique [concat $nets $neighbours]]
+    } else {
+        puts "round $round: bus nets off their planned layers away from a pin: $count"
+    }
+    set previous $count
+    set widened $widen
+    foreach net $nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

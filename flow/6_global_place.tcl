@@ -32,7 +32,27 @@ foreach pair {0 1 2 3} {
         [expr {double([[$right getBBox] xMax]) / $dbu}] [expr {$top + $select_fence_height}]]
 }
 
+# the band above queue pair 0 is where the east-west buses cross the macro row, so its cells are
+# held to a lower density there to leave the buses their planned layers
+set crossing {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_q0.* [$inst getName]]} { lappend crossing [$inst getBBox] }
+}
+if {[llength $crossing] != 2} { stop "queue pair 0 has [llength $crossing] macros" }
+set crossing_x0 [tcl::mathfunc::min {*}[lmap box $crossing { $box xMin }]]
+set crossing_x1 [tcl::mathfunc::max {*}[lmap box $crossing { $box xMax }]]
+set crossing_y0 [expr {[tcl::mathfunc::max {*}[lmap box $crossing { $box yMax }]] + round($macro_halo * $dbu)}]
+set crossing_y1 [expr {$crossing_y0 + round($crossing_height * $dbu)}]
+set blockage [odb::dbBlockage_create $block $crossing_x0 $crossing_y0 $crossing_x1 $crossing_y1]
+$blockage setMaxDensity $crossing_density
+puts [format "crossing above queue pair 0: %.1f to %.1f um by %.1f to %.1f um, density %.0f%%" \
+    [expr {double($crossing_x0) / $dbu}] [expr {double($crossing_x1) / $dbu}] \
+    [expr {double($crossing_y0) / $dbu}] [expr {double($crossing_y1) / $dbu}] $crossing_density]
+
 global_placement -timing_driven -routability_driven -density $place_density
+
+# the legalizer would take the blockage as a hard one, with taps under it
+odb::dbBlockage_destroy $blockage
 
 # clock source of a net, through clock gates, buffers and inverters
 proc clock_root {net} {

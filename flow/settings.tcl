@@ -84,6 +84,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set bus_plan_doc [expr {[info exists ::env(BUS_PLAN_DOC)] ? $::env(BUS_PLAN_DOC) : "doc/bus_plan.rst"}]
 set select_fence_height 14.0
 set station_density 0.25
+# the band above queue pair 0, where the east-west buses cross the macro row, at the density of F9 there
+set crossing_height 14.0
+set crossing_density 40.0
 
 # spare cells, an island of each kind's count at every point of a grid over the core
 set spare_columns 7
@@ -130,6 +133,7 @@ set routing_adjustments {M2 0.0 M3 0.20 M4 0.05 M5 0.20 M6 0.05 M7 0.20}
 set macro_run_limit 40.0
 # nets that stay off their planned layers are routed again with every net whose wire lies this near
 set reroute_margin 2.0
+set reroute_rounds 14
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
