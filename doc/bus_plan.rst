@@ -280,61 +280,90 @@ every own net of a bus on the placed design, a net that carries a bit
 from its start pin or to its end pin through buffers and inverters alone.
 Where the farthest load lies more than the spacing from the driver, it
 places repeaters of the table's cell along the route to that load,
-north-south first, one every spacing or less, hangs each load on the nearest point of the chain,
-and marks the repeaters so that later repair neither sizes nor removes
-them.
+north-south first, one every spacing or less, hangs each load on the
+nearest point of the chain, and marks the repeaters so that later repair
+neither sizes nor removes them.
 
-The counts in the Buses table are estimated from the floorplan, before
-any placement. ``make bus_repeater_estimate`` reads the floorplan
-database (``3_macros.odb``), finds the own nets of each bus in its
-netlist as the stage finds them, and applies the stage's rule to them.
-Pins and macros stand where the floorplan puts them. A station register
-stands under the pin that it serves, at the middle height of its box, and
-any other register at the centre of its unit's area in the Floorplan
-section. The data buffer of the pool read-out thus stands at x 163.5 um,
-y 63.6 um. A logic cell stands halfway between the mean position of the
-cells that drive it and that of the cells that it drives, found through
-other logic over nets of 16 pins or fewer, or over wider nets where
-these find none. Run on a placed design, where every cell has its place,
-the estimate gives exactly the stage's counts.
+Placement's timing repair runs before the stage and buffers most long
+bits first, so the stage's own count says little about a bus: 118 of the
+366 repeaters of F9's pool read-out. The counts in the Buses table are
+therefore those that the long bits take from either. A bit is a driver
+that is no buffer or inverter, with the loads that its own nets reach
+through buffers and inverters. It asks for the repeaters that the stage's
+rule gives it towards its farthest load. The bus plan check counts, for
+every bit that asks for repeaters, the planned cells and other buffers on
+the way to its farthest load, an inverter pair as one, up to what the bit
+asks, and holds their sum to the table.
 
-========================= ======== ======== ==== ==== ==== ==== ==== ==== ====
-Bus                       Estimate Estimate C6   F1   F2   F3   F4   F5   F6
-                          130 um   150 um
-========================= ======== ======== ==== ==== ==== ==== ==== ==== ====
-header enqueue            42       8        7    0    0    0    0    0    5
-pool read-out             512      384      113  118  115  115  118  118  190
-every other bus           0        0        0    0    0    0    0    0    0
-========================= ======== ======== ==== ==== ==== ==== ==== ==== ====
+``make bus_repeater_estimate`` gives the same count on the floorplan
+database (``3_macros.odb``), before any placement. Pins and macros stand
+where the floorplan puts them. Station registers are placed in their
+boxes as global placement places them (``flow/stations.tcl``), and the
+beat selects stand at the centre of the fences that global placement
+draws over their pool pairs (``flow/selects.tcl``). Any other register
+stands at the centre of its unit's area in the Floorplan section. The
+data buffer of the pool read-out thus stands at x 163.5 um, y 63.6 um. A
+logic cell stands halfway between the mean position of the cells that
+drive it and that of the cells that it drives, found through other logic
+over nets of 16 pins or fewer, or over wider nets where these find none.
+On the present netlist's floorplan the estimate gives 10 repeaters on the
+header enqueue, 38 on the beat slices and 384 on the pool read-out, and
+none elsewhere. On F9's own floorplan it gives 11, 38 and 384.
 
-The estimates are those of the 1,000 ps netlist at the spacing of the
-column. The other columns give the repeaters that the stage placed on the
-released compact layout C6 and on the placements at 1,000 ps, F1 to F5
-with BUFx4 at 150 um and F6 with BUFx4 at 130 um (runs/speed_grade.rst). On C6's own floorplan
-and netlist the estimate at 150 um gives 15 and 384.
+Each layout below was estimated on its own floorplan database with the
+Buses and Stations tables of its release. The bus plan of release 1.1
+places its units in words, so the areas of R11 were taken from that text,
+and its queues, head buffers and arbiter, which it places "west of the
+queue column", were walked as logic. The counts of the routed layouts
+are those of ``check_bus_plan_routed``.
 
-On the pool read-out the estimate counts every bit whose route from its
-macro pin to the data buffer exceeds the spacing, 384 at 150 um and all
-512 at 130 um. At 150 um the placements had 365 (C6) and 348 (F2) such bits, but the timing
-repair of global placement had already buffered 256 and 269 of them, so
-the stage found 113 and 115 long nets. The floorplan cannot tell which
-bits the repair takes, so the tolerance of the pool read-out is 75% of
-the estimate, which passes 96 to 672 repeaters. On the header enqueue
-the long pieces run between the port registers and the queues' write
-select, whose places decide the count, and the repair takes most of
-them: 0 of 8 were left to the stage on F1 to F5, and 5 of 42 on F6.
-Its tolerance is 100%,
-so the check holds that bus only to at most twice the estimate and
-cannot see a stage that places none there. The other buses keep 3 cells,
-since the longest own net that the estimate finds on them is 123 um
-(tracker ready and grant). The bus plan check holds the layout to these
-counts (Measured below). ``make bus_repeater_estimate`` writes
-``repeater_estimate.txt`` to ``build/busplan`` and fails for a bus
-without own nets, for a floorplan whose macros are not all placed and
-for a count in the Buses table that differs from the estimate.
-``make bus_repeater_estimate_bad`` shows it failing on a small
-floorplan, for a bus that the floorplan lacks and for a count that
-differs.
+========================= ======== ====== ======== ====== ======== ======
+Bus                       Estimate Routed Estimate Routed Estimate Routed
+                          R11      R11    C6       C6     F9       F9
+========================= ======== ====== ======== ====== ======== ======
+header enqueue            112      112    28       45     11       58
+beat slices               150      95     38       11     38       33
+pool read-out             352      206    384      369    384      366
+tracker ready and grant   2        0      0        0      0        0
+granted header            0        1      0        0      0        0
+line to flit              0        1      0        0      0        0
+every other bus           0        0      0        0      0        0
+========================= ======== ====== ======== ====== ======== ======
+
+The placed designs give the same counts, but for F9 with 61, 12 and 352.
+On R11, C6 and F9 the planned cells took 35, 113 and 118 of the pool
+read-out's repeaters, and placement's repair the rest. A long bit that
+takes no repeater is reported. On the routed layouts this happened on
+the pool read-out alone, to 1 of 370 long bits on C6 and to 13 of 379 on
+F9, where the placed design had 1 of 353.
+
+The tolerance of each bus covers the largest difference between its
+planned count and the count of C6 and F9, placed or routed, rounded up
+to 5 cells or 5%.
+
+========================= ==== ================================ =========
+Bus                       Plan Largest difference on C6 and F9  Tolerance
+========================= ==== ================================ =========
+header enqueue            10   +51 (F9 placed, 61)              55
+beat slices               38   -27 (C6, 11)                     30
+pool read-out             384  -8.3% (F9 placed, 352)           10%
+========================= ==== ================================ =========
+
+The other buses keep 3 cells. R11 is left out of the bound, because
+its plan gives the packer no box and the estimate stands its data buffer
+where the text puts it, which gives 146 repeaters (41%) more on the pool
+read-out than the layout took. On the header enqueue and the beat slices
+the estimate misses by more than the count itself. Their long bits run
+from the port registers to logic that placement puts near the far end,
+the queues' write selects and the fenced beat selects, where the
+estimate puts it halfway or at the fence's centre. Their tolerances pass
+a layout with none of these repeaters, and both buses stand open in
+tb/pending. The target writes ``repeater_estimate.txt`` to
+``build/busplan`` and fails for a bus without own nets, for a floorplan
+whose macros are not all placed and for a count in the Buses table that
+differs from the estimate. ``make bus_repeater_estimate_bad`` shows it
+failing on a small floorplan, for a bus that the floorplan lacks and for
+a count that differs.
 
 Delay estimate
 --------------
@@ -412,7 +441,7 @@ flit), and the figure given for them includes the pin buffer.
      - 280
      - queue macro
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 8 (100%)
+     - BUFx4_ASAP7_75t_L every 150 um, 10 (55)
      - 174
      - 17.4%
    * - beat slices
@@ -421,7 +450,7 @@ flit), and the figure given for them includes the pin buffer.
      - 226
      - pool macro
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 38 (30)
      - 166
      - 16.6%
    * - pool read-out
@@ -430,7 +459,7 @@ flit), and the figure given for them includes the pin buffer.
      - 251
      - data buffer, or the flit register when the buffer is empty
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 384 (75%)
+     - BUFx4_ASAP7_75t_L every 150 um, 384 (10%)
      - 141
      - 14.1%
    * - tracker ready and grant
@@ -575,10 +604,11 @@ sets. Three rules hold the layout to the plan:
   wire on its planned layers, the length outside them and the greatest
   distance from a pin. The placed design has no routed wires, and the
   report says that this rule was skipped.
-- Repeaters. The instances of the planned repeater cell whose input and
-  output nets are both own nets of the bus are counted and held to the
-  planned count within its tolerance. Other buffers and inverters on the
-  own nets are reported without a limit.
+- Repeaters. The repeaters that the bus's long bits take, from the
+  planned cell or from other buffers and inverter pairs (Repeaters
+  above), are counted and held to the planned count within its
+  tolerance. The report also gives the planned cells between own nets
+  and the other buffers and inverters there, without a limit.
 - Stations. Every register of a station must lie inside its box. The
   report gives the number outside and the greatest distance from the box.
 
@@ -589,15 +619,16 @@ extracted parasitics. Both write their report to ``build/busplan``.
 ``check_bus_plan_bad`` shows the check failing on small layouts, each for
 its own reason: a tightened limit, a wire on M8 far from its pins, a
 register inserted before the queue macro, a bus that is not there, a
-repeater count outside its tolerance and a port register outside its box.
+long bit without its repeater and a port register outside its box.
 
 The figures below are from the released compact layout (run C6, core
 191.646 x 106.380 um), checked by the bus plan check on its routed DEF
 with extracted parasitics in 147 s on four threads, against release 2.0's
 period of 1,176 ps and its port budgets of 551 ps and 611 ps. Every rule
-passes on every bus. The repeater counts are given against the present
-plan. On R11 the worst segment was 561 ps (47.7%, tracker ready and
-grant).
+passes on every bus. The repeater counts of this table and of F9's
+below are those of the planned cell between own nets, which the check
+held to the plan before it counted the long bits. On R11 the worst
+segment was 561 ps (47.7%, tracker ready and grant).
 
 .. list-table::
    :header-rows: 1

@@ -37,6 +37,7 @@ proc finish {} {
 # plan and queries
 source scripts/busplan/plan.tcl
 source scripts/busplan/nets.tcl
+source scripts/busplan/bits.tcl
 if {[catch {read_bus_plan $plan_file} plan]} {
     judge 0 $plan
     finish
@@ -113,6 +114,8 @@ say "bus plan check of $def"
 say [format "parasitics %s, worst setup slack %s ps, limit %.0f ps (%.0f%% of the %.0f ps period of %s)" $parasitics [lindex $worst_slack end] $limit [expr {100.0 * $limit / $period}] $period [get_name $clock]]
 say "wire and repeater delay: the largest sum of net delays and buffer or inverter delays on any path from a"
 say "launching pin's output to a capturing pin, at the slow corner with the constraints' derates"
+say "repeaters: the stage's rule on every bit of a bus, a driver and the loads that it reaches through buffers and inverters,"
+say "against the planned repeaters and other buffers, or inverter pairs, on the way to its farthest load"
 if {$routed} {
     say [format "layers: wires off the planned layers must lie on %s within %.1f um of a pin of their net" [join $access_layers " "] $access_distance]
 } else {
@@ -321,6 +324,11 @@ proc wire_shapes {routing} {
 
 proc fmt_list {items} { expr {[llength $items] ? [join $items ", "] : "none"} }
 
+proc pin_centre {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc add {dictionary key value} {
     upvar $dictionary target
     dict set target $key [expr {[dict exists $target $key] ? [dict get $target $key] + $value : $value}]
@@ -498,11 +506,46 @@ foreach name $buses {
             }
         }
     }
+    # long bits: what the stage's rule asks on the layout, and what the planned repeaters and other buffers,
+    # an inverter pair counted once, give on the way to the farthest load
+    set spacing [expr {round([dict get $bus_plan repeater_spacing] * $dbu)}]
+    set long_bits 0
+    set needed 0
+    set repeated 0
+    set by_plan 0
+    set bare 0
+    set bare_worst ""
+    foreach bit [bus_bits $name] {
+        lassign $bit driver loads
+        lassign [bus_rule [pin_centre $driver] [lmap load $loads { pin_centre [lindex $load 0] }] $spacing] count far longest
+        if {!$count} continue
+        incr long_bits
+        incr needed $count
+        set planned_cells 0
+        set buffers 0
+        set inverters 0
+        foreach inst [lindex $loads $far 1] {
+            if {[[$inst getMaster] getName] eq $repeater_cell} {
+                incr planned_cells
+            } elseif {[bus_cell_kind $inst] eq "buffer"} {
+                incr buffers
+            } else {
+                incr inverters
+            }
+        }
+        set given [expr {min($count, $planned_cells + $buffers + $inverters / 2)}]
+        incr repeated $given
+        incr by_plan [expr {min($given, $planned_cells)}]
+        if {$given < $count} {
+            incr bare
+            if {$bare_worst eq "" || $longest > [lindex $bare_worst 0]} { set bare_worst [list $longest [[$driver getNet] getName]] }
+        }
+    }
     set low [dict get $bus_plan repeater_min]
     set high_count [dict get $bus_plan repeater_max]
     set tolerance [format %g [dict get $bus_plan repeater_tolerance]][expr {[dict get $bus_plan repeater_tolerance_unit] eq "percent" ? "%" : ""}]
-    judge [expr {$repeaters >= $low && $repeaters <= $high_count}] \
-        "$name: $repeaters $repeater_cell repeaters on its own nets, plan [dict get $bus_plan repeater_count] ($tolerance, $low to $high_count)"
+    judge [expr {$repeated >= $low && $repeated <= $high_count}] \
+        "$name: $repeated repeaters on its long bits ($by_plan $repeater_cell, [expr {$repeated - $by_plan}] other buffers or inverter pairs), plan [dict get $bus_plan repeater_count] ($tolerance, $low to $high_count)"
     set other_count [tcl::mathop::+ 0 {*}[dict values $others]]
     set other_text [join [lmap {master count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $others] 0 11] { format "%d %s" $count $master }] ", "]
     if {[dict size $others] > 6} { append other_text ", [expr {[dict size $others] - 6}] more masters" }
@@ -528,7 +571,7 @@ foreach name $buses {
         if {[string first "$name: " $failure] == 0} { set failed 1 }
     }
     lappend rows [list $name [dict get $bus_plan width] $bits [format "%.0f/%.0f" $length_max $length_mean] [dict get $bus_plan route] \
-        [join $planned_layers " "] $layer_short $off_short $stray_short $distance_short $repeaters [dict get $bus_plan repeater_count] $other_count \
+        [join $planned_layers " "] $layer_short $off_short $stray_short $distance_short $long_bits $repeated [dict get $bus_plan repeater_count] $other_count \
         [format "%.0f" $worst_delay] [format "%.1f%%" [expr {100.0 * $worst_delay / $period}]] [dict get $bus_plan delay] \
         [format "%.0f" $bus_limit] [expr {$failed ? "FAIL" : "pass"}]]
 
@@ -547,8 +590,11 @@ foreach name $buses {
         say [format "  off the planned layers: %.0f um, %.1f%% on them, farthest %.1f um from a pin; outside the match rule %d wires, %.0f um" \
             $off_length $planned_share $off_worst $strays $stray_length]
     }
-    say [format "  repeaters: %d %s on own nets (plan %d within %s, so %d to %d, one every %g um)" $repeaters $repeater_cell \
-        [dict get $bus_plan repeater_count] $tolerance $low $high_count [dict get $bus_plan repeater_spacing]]
+    say [format "  repeaters: %d long bits ask %d, which take %d, %d of them %s and %d other buffers or inverter pairs (plan %d within %s, so %d to %d, one every %g um)" \
+        $long_bits $needed $repeated $by_plan $repeater_cell [expr {$repeated - $by_plan}] [dict get $bus_plan repeater_count] $tolerance $low $high_count \
+        [dict get $bus_plan repeater_spacing]]
+    if {$bare} { say [format "  long bits short of repeaters: %d, longest %.0f um on %s" $bare [expr {[lindex $bare_worst 0] / double($dbu)}] [lindex $bare_worst 1]] }
+    say "  $repeaters $repeater_cell between own nets"
     say "  other buffers and inverters on own nets: $other_count[expr {$other_count ? " ($other_text)" : ""}]"
     if {$worst_start ne ""} {
         say [format "  worst: %.0f ps, %.1f%% of the period, %.0f um, from %s to %s (plan %s ps, %s)" $worst_delay \
@@ -603,6 +649,6 @@ proc table {header rows} {
 # summary
 table {station registers box_um outside worst_um result} $station_rows
 say ""
-table {bus width bits length_um plan_um plan_layers on_plan off_um stray_um pin_um repeaters plan_rep other_bufinv worst_ps share plan_ps limit_ps result} $rows
+table {bus width bits length_um plan_um plan_layers on_plan off_um stray_um pin_um long_bits repeaters plan_rep other_bufinv worst_ps share plan_ps limit_ps result} $rows
 say ""
 finish

@@ -5,7 +5,8 @@ CHECK_THREADS ?= 4
 BUSPLAN_BUILD ?= $(if $(CHECK_ECO),$(ECO_CHECKS_DIR)/checks,build/busplan)
 CHECK_RUN = $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS)
 
-BUS_PLAN_INPUTS = scripts/check_bus_plan.tcl scripts/busplan/buses.tcl scripts/busplan/plan.tcl scripts/busplan/nets.tcl doc/bus_plan.rst flow/settings.tcl
+BUS_PLAN_INPUTS = scripts/check_bus_plan.tcl scripts/busplan/buses.tcl scripts/busplan/plan.tcl scripts/busplan/nets.tcl scripts/busplan/bits.tcl \
+    doc/bus_plan.rst flow/settings.tcl
 UTILIZATION_INPUTS = scripts/check_utilization.tcl flow/settings.tcl
 
 .PHONY: check_bus_plan check_bus_plan_routed check_bus_plan_bad check_utilization check_utilization_bad check_floorplan_routed
@@ -46,7 +47,7 @@ check_bus_plan_bad: $(BUS_PLAN_INPUTS) $(BUS_PLAN_CASES)
 	$(call expect_failure,layer,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_layer.def,lie off the planned layers)
 	$(call expect_failure,station,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_station.def,without passing another station)
 	$(call expect_failure,missing,$(SMALL_PLAN) BUS_PLAN_ONLY="pool read-out" BUS_PLAN_DEF=tests/cases/bus_plan_small.def,0 start pins)
-	$(call expect_failure,repeater,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_repeater.def,repeaters on its own nets)
+	$(call expect_failure,repeater,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_repeater.def,0 repeaters on its long bits)
 	$(call expect_failure,box,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_box.def,registers outside its box)
 	$(call expect_failure,table,$(SMALL_BUS) BUS_PLAN_DOC=tests/cases/bus_plan_doc_broken.rst BUS_PLAN_DEF=tests/cases/bus_plan_small.def,can.t read repeaters)
 	@echo "check_bus_plan fails each bad case"
@@ -145,16 +146,19 @@ bus_estimate_bad: $(BUS_ESTIMATE_INPUTS) $(BUS_COMPARE_INPUTS) $(BUS_PLAN_INPUTS
 	    BUS_COMPARE_REPORT=$(BUSPLAN_BUILD)/estimate_case_dropped_compare.txt tclsh scripts/busplan/compare_estimate.tcl,no estimate in)
 	@echo "the estimate and its comparison fail each bad case"
 
-# repeaters that the repeater stage will place, estimated on the floorplan with the cells that it leaves
-# unplaced at the plan's positions; the Buses table must plan the estimated count
-BUS_REPEATER_INPUTS = scripts/busplan/repeater_estimate.tcl scripts/busplan/buses.tcl scripts/busplan/plan.tcl scripts/busplan/nets.tcl \
-    flow/stations.tcl doc/bus_plan.rst flow/settings.tcl
+# repeaters that the long bits take, from the repeater stage or from placement's repair, estimated on the
+# floorplan with the cells that it leaves unplaced at the plan's positions; the Buses table must plan the
+# estimated count; the floorplan is read as it stands and is no prerequisite, so that an estimate of
+# another layout's floorplan never rebuilds it
+BUS_REPEATER_INPUTS = scripts/busplan/repeater_estimate.tcl scripts/busplan/bits.tcl scripts/busplan/buses.tcl scripts/busplan/plan.tcl \
+    scripts/busplan/nets.tcl flow/stations.tcl flow/selects.tcl doc/bus_plan.rst flow/settings.tcl
 SMALL_FLOORPLAN = BUS_REPEATER_DESIGN=tests/cases/bus_plan_floorplan.def BUS_PLAN_DOC=tests/cases/bus_plan_doc_small.rst
 
 .PHONY: bus_repeater_estimate bus_repeater_estimate_bad
 
 bus_repeater_estimate: PNR_THREADS = $(CHECK_THREADS)
-bus_repeater_estimate: $(FLOW_BUILD)/3_macros.odb $(BUS_REPEATER_INPUTS)
+bus_repeater_estimate: $(BUS_REPEATER_INPUTS)
+	@test -f $(FLOW_BUILD)/3_macros.odb || { echo "no floorplan in $(FLOW_BUILD)"; exit 1; }
 	mkdir -p $(BUSPLAN_BUILD)
 	BUS_REPEATER_DESIGN=$(FLOW_BUILD)/3_macros.odb BUS_REPEATER_REPORT=$(BUSPLAN_BUILD)/repeater_estimate.txt \
 	    $(PNR) -log $(BUSPLAN_BUILD)/repeater_estimate.log scripts/busplan/repeater_estimate.tcl

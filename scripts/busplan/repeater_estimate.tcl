@@ -5,6 +5,7 @@ proc setting {name default} {
 }
 set design [setting BUS_REPEATER_DESIGN build/flow/3_macros.odb]
 set plan_file [setting BUS_PLAN_DOC doc/bus_plan.rst]
+set areas_file [setting BUS_PLAN_AREAS $plan_file]
 set query_file [setting BUS_PLAN_QUERIES scripts/busplan/buses.tcl]
 set only [setting BUS_PLAN_ONLY {}]
 set report [setting BUS_REPEATER_REPORT build/busplan/repeater_estimate.txt]
@@ -35,9 +36,10 @@ proc give_up {message} {
 # plan and queries
 source scripts/busplan/plan.tcl
 source scripts/busplan/nets.tcl
+source scripts/busplan/bits.tcl
 source flow/stations.tcl
 if {[catch {read_bus_plan $plan_file} plan]} { give_up $plan }
-if {[catch {read_plan_areas $plan_file} areas]} { give_up $areas }
+if {[catch {read_plan_areas $areas_file} areas]} { give_up $areas }
 set bus_plans [dict get $plan buses]
 set bus_queries {}
 if {[catch {source $query_file} message]} { give_up "can't read the queries in $query_file: $message" }
@@ -76,16 +78,55 @@ foreach inst [$block getInsts] {
 }
 if {$macros == 0 || $placed_macros < $macros} { give_up "$placed_macros of $macros macros are placed in $design, so it is no floorplan" }
 
-# station registers by instance, with their boxes in dbu
+# station registers by instance, with their boxes in dbu; where the floorplan leaves them unplaced, they
+# are placed as global placement places them first, in the order of their pins (flow/stations.tcl)
+proc stop {message} { give_up "station placement: $message" }
 set station_box {}
+set stations_placed 0
 dict for {station_name station} [dict get $plan stations] {
     set box [lmap value [dict get $station box] { expr {round($value * $dbu)} }]
+    set unplaced {}
     foreach inst [station_registers $station] {
         dict set station_box [$inst getName] $box
+        if {![$inst isPlaced]} { lappend unplaced $inst }
+    }
+    if {[llength $unplaced] && [llength [$block getRows]]} {
+        with_output_to_variable placing { place_station $station_name $unplaced [dict get $station box] $station_density }
+        incr stations_placed [llength $unplaced]
     }
 }
 dict for {area_name area} $areas {
     dict set areas $area_name box [lmap value [dict get $area box] { expr {round($value * $dbu)} }]
+}
+
+# fences of the beat selects over each pool pair, drawn as global placement draws them (flow/selects.tcl)
+source flow/selects.tcl
+set pool_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_pool\.g_ram\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+        dict set pool_macros $index $inst
+    }
+}
+if {![llength [$block getRegions]] && [dict size $pool_macros] == 8} {
+    foreach pair {0 1 2 3} {
+        set left [dict get $pool_macros $pair]
+        set right [dict get $pool_macros [expr {$pair + 4}]]
+        set top [expr {double(max([[$left getBBox] yMax], [[$right getBBox] yMax])) / $dbu + 2 * $macro_halo}]
+        with_output_to_variable fencing {
+            fence_selects $pair [list $left $right] [list [expr {double([[$left getBBox] xMin]) / $dbu}] $top \
+                [expr {double([[$right getBBox] xMax]) / $dbu}] [expr {$top + $select_fence_height}]]
+        }
+    }
+}
+set fence_box {}
+foreach region [$block getRegions] {
+    set boxes [$region getBoundaries]
+    if {![llength $boxes]} continue
+    set box [lindex $boxes 0]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] { dict set fence_box [$inst getName] [list [$region getName] $corners] }
+    }
 }
 
 proc centre {box} {
@@ -98,10 +139,12 @@ proc source_of {inst} {
     if {[info exists ::source_cache($inst)]} { return $::source_cache($inst) }
     set name [$inst getName]
     set kind logic
-    if {[$inst isPlaced]} {
-        set kind placed
-    } elseif {[dict exists $::station_box $name]} {
+    if {[dict exists $::station_box $name]} {
         set kind station
+    } elseif {[$inst isPlaced]} {
+        set kind placed
+    } elseif {[dict exists $::fence_box $name]} {
+        set kind [list fence [lindex [dict get $::fence_box $name] 0]]
     } else {
         dict for {area_name area} $::areas {
             foreach pattern [dict get $area cells] {
@@ -125,6 +168,11 @@ proc position {inst} {
             set point [centre [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
         }
         station {
+            if {[$inst isPlaced]} {
+                set box [$inst getBBox]
+                set ::position_cache($inst) [centre [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+                return $::position_cache($inst)
+            }
             lassign [dict get $::station_box [$inst getName]] x0 y0 x1 y1
             set x [station_pin_x $inst]
             set x [expr {$x eq "" ? ($x0 + $x1) / 2 : min(max($x, $x0), $x1)}]
@@ -132,6 +180,9 @@ proc position {inst} {
         }
         area {
             set point [centre [dict get $::areas [lindex $kind 1] box]]
+        }
+        fence {
+            set point [centre [lindex [dict get $::fence_box [$inst getName]] 1]]
         }
         default {
             set point [logic_position $inst]
@@ -221,32 +272,18 @@ proc pin_point {iterm} {
     position $inst
 }
 
-proc distance {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-# a point on the route from a to b, north-south first, as the repeater stage takes it
-proc along {a b fraction} {
-    lassign $a ax ay
-    lassign $b bx by
-    set vertical [expr {abs($by - $ay)}]
-    set total [expr {$vertical + abs($bx - $ax)}]
-    set walked [expr {$fraction * $total}]
-    if {$walked <= $vertical} {
-        return [list $ax [expr {round($ay + ($by > $ay ? 1 : -1) * $walked)}]]
-    }
-    return [list [expr {round($ax + ($bx > $ax ? 1 : -1) * ($walked - $vertical))}] $by]
-}
-
 proc kind_name {iterm} {
     set kind [source_of [$iterm getInst]]
-    expr {[lindex $kind 0] eq "area" ? "area [lindex $kind 1]" : [lindex $kind 0]}
+    expr {[lindex $kind 0] in {area fence} ? $kind : [lindex $kind 0]}
 }
 
 say "repeater estimate of $design"
 say [format "%d of %d macros placed, %d other cells placed, the rest at the plan's positions" $placed_macros $macros $placed_cells]
-say "the repeater stage's rule on every own net of each bus: a chain every spacing or less towards the farthest load,"
-say "north-south first, each load on the nearest point of the chain, and no repeater past the last point that serves one"
+if {$stations_placed} { say "$stations_placed station registers placed in their boxes as global placement places them" }
+if {$areas_file ne $plan_file} { say "areas of $areas_file" }
+say "the repeater stage's rule on every bit of each bus, a driver with the loads that it reaches through buffers and"
+say "inverters: a chain every spacing or less towards the farthest load, north-south first, each load on the nearest"
+say "point of the chain, and no repeater past the last point that serves one"
 say ""
 
 set rows {}
@@ -254,70 +291,39 @@ foreach name $buses {
     set bus_plan [dict get $bus_plans $name]
     set spacing [expr {round([dict get $bus_plan repeater_spacing] * $dbu)}]
     set estimate 0
-    set long_nets 0
-    set nets 0
+    set long_bits 0
+    set bits 0
     set lengths {}
     set ends {}
-    set longest_nets {}
+    set longest_bits {}
     bus_forget
-    foreach net [bus_bit_nets $name] {
-        if {[llength [$net getBTerms]] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-        set driver ""
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
-        }
-        if {$driver eq "" || ![llength $loads]} continue
-        incr nets
-        set origin [pin_point $driver]
-        set far ""
-        set far_load ""
-        set longest 0
-        foreach load $loads {
-            set point [pin_point $load]
-            set length [distance $origin $point]
-            if {$far eq "" || $length > $longest} {
-                set longest $length
-                set far $point
-                set far_load $load
-            }
-        }
+    foreach bit [bus_bits $name] {
+        lassign $bit driver loads
+        incr bits
+        set points [lmap load $loads { pin_point [lindex $load 0] }]
+        lassign [bus_rule [pin_point $driver] $points $spacing] count far longest
+        set far_load [lindex $loads $far 0]
         dict incr lengths [expr {min(int($longest / $dbu / 25) * 25, 250)}]
         dict incr ends "[kind_name $driver] to [kind_name $far_load]"
-        lappend longest_nets [list $longest [$net getName] [$driver getName] [$far_load getName]]
-        set stages [expr {int(ceil(double($longest) / $spacing)) - 1}]
-        if {$stages < 1} continue
-        set points [list $origin]
-        for {set stage 1} {$stage <= $stages} {incr stage} {
-            lappend points [along $origin $far [expr {double($stage) / ($stages + 1)}]]
-        }
-        set last 0
-        foreach load $loads {
-            set where [pin_point $load]
-            set best 0
-            for {set point 1} {$point < [llength $points]} {incr point} {
-                if {[distance $where [lindex $points $point]] < [distance $where [lindex $points $best]]} { set best $point }
-            }
-            set last [expr {max($last, $best)}]
-        }
-        incr estimate $last
-        if {$last} { incr long_nets }
+        lappend longest_bits [list $longest [[$driver getNet] getName] [$driver getName] [$far_load getName]]
+        incr estimate $count
+        if {$count} { incr long_bits }
     }
-    if {$nets == 0} { lappend failures "$name: no own net to estimate, so the bus is missing from $design" }
+    if {$bits == 0} { lappend failures "$name: no own net to estimate, so the bus is missing from $design" }
 
     set planned [dict get $bus_plan repeater_count]
     set tolerance [format %g [dict get $bus_plan repeater_tolerance]][expr {[dict get $bus_plan repeater_tolerance_unit] eq "percent" ? "%" : ""}]
-    set longest_nets [lsort -integer -decreasing -index 0 $longest_nets]
-    set longest_um [expr {[llength $longest_nets] ? [lindex $longest_nets 0 0] / double($dbu) : 0}]
-    lappend rows [list $name $nets [format "%.0f" $longest_um] $long_nets $estimate $planned $tolerance \
+    set longest_bits [lsort -real -decreasing -index 0 $longest_bits]
+    set longest_um [expr {[llength $longest_bits] ? [lindex $longest_bits 0 0] / double($dbu) : 0}]
+    lappend rows [list $name $bits [format "%.0f" $longest_um] $long_bits $estimate $planned $tolerance \
         [expr {$estimate == $planned ? "same" : "differs"}]]
 
     say "$name"
-    say [format "  %d own nets, %d of them longer than %g um, %d %s" $nets $long_nets [dict get $bus_plan repeater_spacing] \
+    say [format "  %d bits, %d of them longer than %g um, %d %s" $bits $long_bits [dict get $bus_plan repeater_spacing] \
         $estimate [dict get $bus_plan repeater_cell]]
-    say "  own nets by longest driver-to-load distance, in 25 um steps: [lsort -integer -stride 2 $lengths]"
+    say "  bits by longest driver-to-load distance, in 25 um steps: [lsort -integer -stride 2 $lengths]"
     say "  driver to farthest load, by position: [join [lmap {pair count} [lsort -stride 2 -index 1 -integer -decreasing $ends] { format "%d %s" $count $pair }] ", "]"
-    foreach entry [lrange $longest_nets 0 2] {
+    foreach entry [lrange $longest_bits 0 2] {
         lassign $entry length net_name from to
         say [format "  %.0f um on %s, from %s to %s" [expr {$length / double($dbu)}] $net_name $from $to]
     }
@@ -327,7 +333,7 @@ say ""
 say [format "%d unplaced logic cells reach no positioned cell and stand at the die's centre%s" \
     [llength $unplaceable] [expr {[llength $unplaceable] ? ", first [lrange $unplaceable 0 4]" : ""}]]
 say ""
-set header {bus own_nets longest_um long_nets estimate plan tolerance table}
+set header {bus bits longest_um long_bits estimate plan tolerance table}
 set widths [lmap cell $header { string length $cell }]
 foreach row $rows {
     set index 0
@@ -342,7 +348,7 @@ foreach row [concat [list $header] $rows] {
     say [string trimright [join $cells "  "]]
 }
 foreach row $rows {
-    lassign $row name nets longest long_nets estimate planned
+    lassign $row name bits longest long_bits estimate planned
     if {$estimate != $planned} { lappend failures "$name: the Buses table plans $planned repeaters, the estimate gives $estimate" }
 }
 finish

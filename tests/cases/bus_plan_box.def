@@ -3,11 +3,11 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN bus_plan_box ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 60000 40000 ) ;
+DIEAREA ( 0 0 ) ( 200000 40000 ) ;
 COMPONENTS 3 ;
-    - u_ing0.port_hdr\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_L + PLACED ( 4968 15120 ) N ;
-    - u_rep0 BUFx4_ASAP7_75t_L + PLACED ( 29970 30240 ) N ;
-    - u_q0.u_ram0.u_macro fakeregfile_64x64 + FIXED ( 50004 2016 ) N ;
+    - u_ing0.port_hdr\[0\]$_DFF_P_ DFFHQNx3_ASAP7_75t_L + PLACED ( 24968 30240 ) N ;
+    - u_rep0 BUFx4_ASAP7_75t_L + PLACED ( 87970 30240 ) N ;
+    - u_q0.u_ram0.u_macro fakeregfile_64x64 + FIXED ( 170004 2016 ) N ;
 END COMPONENTS
 PINS 2 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -19,15 +19,14 @@ NETS 4 ;
     - clk ( PIN clk ) ( u_ing0.port_hdr\[0\]$_DFF_P_ CLK ) ( u_q0.u_ram0.u_macro wclk ) ( u_q0.u_ram0.u_macro rclk ) ;
     - req0_hdr[0] ( PIN req0_hdr[0] ) ( u_ing0.port_hdr\[0\]$_DFF_P_ D ) ;
     - hdr_0 ( u_ing0.port_hdr\[0\]$_DFF_P_ QN ) ( u_rep0 A )
-      + ROUTED M2 ( 5400 15255 ) ( 5500 * )
-      NEW M3 ( 5500 15255 ) ( * 15480 )
-      NEW M7 ( 5500 15480 ) ( * 30600 )
-      NEW M6 ( 5500 30600 ) ( 30100 * )
-      NEW M3 ( 30100 30600 ) ( * 30375 ) ;
+      + ROUTED M2 ( 25400 30375 ) ( 25500 * )
+      NEW M3 ( 25500 30375 ) ( * 30600 )
+      NEW M6 ( 25500 30600 ) ( 88100 * )
+      NEW M3 ( 88100 30600 ) ( * 30375 ) ;
     - wdata_0 ( u_rep0 Y ) ( u_q0.u_ram0.u_macro wdata_in[0] )
-      + ROUTED M3 ( 30400 30375 ) ( * 30600 )
-      NEW M6 ( 30400 30600 ) ( 47700 * )
-      NEW M7 ( 47700 30600 ) ( * 9420 )
-      NEW M4 ( 47700 9420 ) ( 50016 * ) ;
+      + ROUTED M3 ( 88400 30375 ) ( * 30600 )
+      NEW M6 ( 88400 30600 ) ( 167700 * )
+      NEW M7 ( 167700 30600 ) ( * 9420 )
+      NEW M4 ( 167700 9420 ) ( 170016 * ) ;
 END NETS
 END DESIGN

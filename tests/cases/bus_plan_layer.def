@@ -3,11 +3,11 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN bus_plan_small ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 60000 40000 ) ;
+DIEAREA ( 0 0 ) ( 200000 40000 ) ;
 COMPONENTS 3 ;
-    - u_ing0.port_hdr\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_L + PLACED ( 4968 30240 ) N ;
-    - u_rep0 BUFx4_ASAP7_75t_L + PLACED ( 29970 30240 ) N ;
-    - u_q0.u_ram0.u_macro fakeregfile_64x64 + FIXED ( 50004 2016 ) N ;
+    - u_ing0.port_hdr\[0\]$_DFF_P_ DFFHQNx3_ASAP7_75t_L + PLACED ( 4968 30240 ) N ;
+    - u_rep0 BUFx4_ASAP7_75t_L + PLACED ( 87970 30240 ) N ;
+    - u_q0.u_ram0.u_macro fakeregfile_64x64 + FIXED ( 170004 2016 ) N ;
 END COMPONENTS
 PINS 2 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -21,12 +21,12 @@ NETS 4 ;
     - hdr_0 ( u_ing0.port_hdr\[0\]$_DFF_P_ QN ) ( u_rep0 A )
       + ROUTED M2 ( 5400 30375 ) ( 5500 * )
       NEW M3 ( 5500 30375 ) ( * 30600 )
-      NEW M6 ( 5500 30600 ) ( 30100 * )
-      NEW M3 ( 30100 30600 ) ( * 30375 ) ;
+      NEW M6 ( 5500 30600 ) ( 88100 * )
+      NEW M3 ( 88100 30600 ) ( * 30375 ) ;
     - wdata_0 ( u_rep0 Y ) ( u_q0.u_ram0.u_macro wdata_in[0] )
-      + ROUTED M3 ( 30400 30375 ) ( * 30600 )
-      NEW M8 ( 30400 30600 ) ( 47700 * )
-      NEW M5 ( 47700 30600 ) ( * 9420 )
-      NEW M4 ( 47700 9420 ) ( 50016 * ) ;
+      + ROUTED M3 ( 88400 30375 ) ( * 30600 )
+      NEW M8 ( 88400 30600 ) ( 167700 * )
+      NEW M5 ( 167700 30600 ) ( * 9420 )
+      NEW M4 ( 167700 9420 ) ( 170016 * ) ;
 END NETS
 END DESIGN

@@ -3,12 +3,12 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN bus_plan_small ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 60000 40000 ) ;
+DIEAREA ( 0 0 ) ( 200000 40000 ) ;
 COMPONENTS 4 ;
-    - u_ing0.port_hdr\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_L + PLACED ( 4968 30240 ) N ;
-    - u_rep0 BUFx4_ASAP7_75t_L + PLACED ( 29970 30240 ) N ;
-    - u_q0.u_ram0.u_macro fakeregfile_64x64 + FIXED ( 50004 2016 ) N ;
-    - u_q0.wdata_stage\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_L + PLACED ( 45036 9180 ) N ;
+    - u_ing0.port_hdr\[0\]$_DFF_P_ DFFHQNx3_ASAP7_75t_L + PLACED ( 4968 30240 ) N ;
+    - u_rep0 BUFx4_ASAP7_75t_L + PLACED ( 87970 30240 ) N ;
+    - u_q0.u_ram0.u_macro fakeregfile_64x64 + FIXED ( 170004 2016 ) N ;
+    - u_q0.wdata_stage\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_L + PLACED ( 165036 9180 ) N ;
 END COMPONENTS
 PINS 2 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -22,13 +22,13 @@ NETS 5 ;
     - hdr_0 ( u_ing0.port_hdr\[0\]$_DFF_P_ QN ) ( u_rep0 A )
       + ROUTED M2 ( 5400 30375 ) ( 5500 * )
       NEW M3 ( 5500 30375 ) ( * 30600 )
-      NEW M6 ( 5500 30600 ) ( 30100 * )
-      NEW M3 ( 30100 30600 ) ( * 30375 ) ;
+      NEW M6 ( 5500 30600 ) ( 88100 * )
+      NEW M3 ( 88100 30600 ) ( * 30375 ) ;
     - wdata_0 ( u_rep0 Y ) ( u_q0.wdata_stage\[0\]$_DFF_P_ D )
-      + ROUTED M3 ( 30400 30375 ) ( * 30600 )
-      NEW M6 ( 30400 30600 ) ( 45500 * )
-      NEW M7 ( 45500 30600 ) ( * 9400 ) ;
+      + ROUTED M3 ( 88400 30375 ) ( * 30600 )
+      NEW M6 ( 88400 30600 ) ( 165500 * )
+      NEW M7 ( 165500 30600 ) ( * 9400 ) ;
     - wdata_late_0 ( u_q0.wdata_stage\[0\]$_DFF_P_ QN ) ( u_q0.u_ram0.u_macro wdata_in[0] )
-      + ROUTED M4 ( 45800 9420 ) ( 50016 * ) ;
+      + ROUTED M4 ( 165800 9420 ) ( 170016 * ) ;
 END NETS
 END DESIGN
