@@ -609,6 +609,12 @@ sets. Three rules hold the layout to the plan:
   above), are counted and held to the planned count within its
   tolerance. The report also gives the planned cells between own nets
   and the other buffers and inverters there, without a limit.
+- Far-end transition. Every piece that the planned repeater drives must
+  end within 10% of the period, 100 ps, at each of its loads, at the
+  slow corner. The report gives the pieces of each layer, their worst
+  and how many are over, and the same for the other own nets without a
+  limit. The placed design has no routed wires, and this rule is skipped
+  there as the layer rule is.
 - Stations. Every register of a station must lie inside its box. The
   report gives the number outside and the greatest distance from the box.
 
@@ -619,7 +625,8 @@ extracted parasitics. Both write their report to ``build/busplan``.
 ``check_bus_plan_bad`` shows the check failing on small layouts, each for
 its own reason: a tightened limit, a wire on M8 far from its pins, a
 register inserted before the queue macro, a bus that is not there, a
-long bit without its repeater and a port register outside its box.
+long bit without its repeater, a transition bound tightened to 60 ps and
+a port register outside its box.
 
 The figures below are from the released compact layout (run C6, core
 191.646 x 106.380 um), checked by the bus plan check on its routed DEF

@@ -106,6 +106,7 @@ foreach candidate [all_clocks] {
 }
 set period [get_property $clock period]
 set limit [setting BUS_PLAN_LIMIT_PS [expr {0.60 * $period}]]
+set transition_bound [setting BUS_PLAN_TRANSITION_PS [expr {0.10 * $period}]]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set access_layers [dict get $match access_layers]
 set access_distance [dict get $match access_distance]
@@ -118,8 +119,9 @@ say "repeaters: the stage's rule on every bit of a bus, a driver and the loads t
 say "against the planned repeaters and other buffers, or inverter pairs, on the way to its farthest load"
 if {$routed} {
     say [format "layers: wires off the planned layers must lie on %s within %.1f um of a pin of their net" [join $access_layers " "] $access_distance]
+    say [format "far-end transition: at most %.0f ps at every load of a piece that the planned repeater drives, at the slow corner" $transition_bound]
 } else {
-    say "layers: not checked, the design has no routed wires"
+    say "layers and far-end transition: not checked, the design has no routed wires"
 }
 say ""
 
@@ -329,6 +331,33 @@ proc pin_centre {object} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# worst transition at the loads of a net, in ps
+proc far_transition {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL"} continue
+        foreach edge {rise fall} {
+            set slew [get_property $pin slew_max_$edge]
+            if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+        }
+    }
+    return $worst
+}
+set layer_transitions {}
+
+# count, worst, how many over the bound, and the worst entry's bus, net and wire of a layer's entries
+proc layer_worst {entries bound} {
+    if {![llength $entries]} { return {0 - 0 - - -} }
+    set over 0
+    foreach entry $entries {
+        if {[lindex $entry 0] > $bound} { incr over }
+    }
+    lassign [lindex [lsort -real -decreasing -index 0 $entries] 0] slew net_name cell wire bus
+    list [llength $entries] [format "%.0f" $slew] $over $bus $net_name [format "%.0f" $wire]
+}
+
 proc add {dictionary key value} {
     upvar $dictionary target
     dict set target $key [expr {[dict exists $target $key] ? [dict get $target $key] + $value : $value}]
@@ -421,6 +450,8 @@ foreach name $buses {
     set stray_worst ""
     set off_worst 0.0
     set shared 0
+    set own_wire {}
+    foreach net $own_nets { dict set own_wire $net {} }
     foreach net $nets {
         set routing [$net getWire]
         if {$routing eq "NULL"} {
@@ -442,6 +473,11 @@ foreach name $buses {
             }
             set layer_name [$layer getName]
             add layer_length $layer_name $length
+            if {[dict exists $own_wire $net]} {
+                set net_wire [dict get $own_wire $net]
+                add net_wire $layer_name $length
+                dict set own_wire $net $net_wire
+            }
             if {[$layer getRoutingLevel] > $top_level} { incr high }
             if {$layer_name in $net_layers} continue
             if {$boxes eq ""} { set boxes [pin_boxes $net] }
@@ -546,6 +582,38 @@ foreach name $buses {
     set tolerance [format %g [dict get $bus_plan repeater_tolerance]][expr {[dict get $bus_plan repeater_tolerance_unit] eq "percent" ? "%" : ""}]
     judge [expr {$repeated >= $low && $repeated <= $high_count}] \
         "$name: $repeated repeaters on its long bits ($by_plan $repeater_cell, [expr {$repeated - $by_plan}] other buffers or inverter pairs), plan [dict get $bus_plan repeater_count] ($tolerance, $low to $high_count)"
+
+    # far-end transition of the repeater pieces, the own nets that the planned cell drives, and of the other
+    # own nets beside them, each by the layer that carries most of its wire
+    set transitions {}
+    set pieces 0
+    set over_bound 0
+    set transition_worst ""
+    if {$routed} {
+        dict for {net net_wire} $own_wire {
+            if {![dict size $net_wire]} continue
+            set layer [lindex [lsort -stride 2 -index 1 -real -decreasing $net_wire] 0]
+            set slew [far_transition $net]
+            set driver [driver_of $net]
+            set cell [expr {$driver eq "" || [is_port $driver] ? "port" : [[[$driver getInst] getMaster] getName]}]
+            set wire [tcl::mathop::+ 0.0 {*}[dict values $net_wire]]
+            set entry [list $slew [$net getName] $cell $wire $name]
+            set kind [expr {$cell eq $repeater_cell ? "pieces" : "others"}]
+            if {![dict exists $layer_transitions $kind $layer $net]} { dict set layer_transitions $kind $layer $net $entry }
+            if {$kind ne "pieces"} continue
+            incr pieces
+            if {![dict exists $transitions $layer] || $slew > [lindex [dict get $transitions $layer] 0]} { dict set transitions $layer $entry }
+            if {$slew > $transition_bound} {
+                incr over_bound
+                if {$transition_worst eq "" || $slew > [lindex $transition_worst 0]} { set transition_worst [concat $entry [list $layer]] }
+            }
+        }
+        if {$over_bound} {
+            lassign $transition_worst slew net_name cell wire bus layer
+            judge 0 [format "%s: %d of %d repeater pieces end with more than %.0f ps of transition, worst %.0f ps on %s (%s, %.0f um of wire)" \
+                $name $over_bound $pieces $transition_bound $slew $layer $net_name $wire]
+        }
+    }
     set other_count [tcl::mathop::+ 0 {*}[dict values $others]]
     set other_text [join [lmap {master count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $others] 0 11] { format "%d %s" $count $master }] ", "]
     if {[dict size $others] > 6} { append other_text ", [expr {[dict size $others] - 6}] more masters" }
@@ -573,7 +641,8 @@ foreach name $buses {
     lappend rows [list $name [dict get $bus_plan width] $bits [format "%.0f/%.0f" $length_max $length_mean] [dict get $bus_plan route] \
         [join $planned_layers " "] $layer_short $off_short $stray_short $distance_short $long_bits $repeated [dict get $bus_plan repeater_count] $other_count \
         [format "%.0f" $worst_delay] [format "%.1f%%" [expr {100.0 * $worst_delay / $period}]] [dict get $bus_plan delay] \
-        [format "%.0f" $bus_limit] [expr {$failed ? "FAIL" : "pass"}]]
+        [format "%.0f" $bus_limit] [expr {$pieces ? [format "%.0f" [tcl::mathfunc::max {*}[lmap entry [dict values $transitions] { lindex $entry 0 }]]] : "-"}] \
+        [expr {$failed ? "FAIL" : "pass"}]]
 
     say "$name"
     say "  plan: [dict get $bus_plan from], station [dict get $bus_plan station]"
@@ -595,6 +664,9 @@ foreach name $buses {
         [dict get $bus_plan repeater_spacing]]
     if {$bare} { say [format "  long bits short of repeaters: %d, longest %.0f um on %s" $bare [expr {[lindex $bare_worst 0] / double($dbu)}] [lindex $bare_worst 1]] }
     say "  $repeaters $repeater_cell between own nets"
+    if {$routed} {
+        say "  far-end transition of $pieces repeater pieces by layer: [fmt_list [lmap layer [lsort -dictionary [dict keys $transitions]] { format "%s %.0f ps (%s)" $layer [lindex [dict get $transitions $layer] 0] [lindex [dict get $transitions $layer] 1] }]], $over_bound over [format %.0f $transition_bound] ps"
+    }
     say "  other buffers and inverters on own nets: $other_count[expr {$other_count ? " ($other_text)" : ""}]"
     if {$worst_start ne ""} {
         say [format "  worst: %.0f ps, %.1f%% of the period, %.0f um, from %s to %s (plan %s ps, %s)" $worst_delay \
@@ -649,6 +721,26 @@ proc table {header rows} {
 # summary
 table {station registers box_um outside worst_um result} $station_rows
 say ""
-table {bus width bits length_um plan_um plan_layers on_plan off_um stray_um pin_um long_bits repeaters plan_rep other_bufinv worst_ps share plan_ps limit_ps result} $rows
+table {bus width bits length_um plan_um plan_layers on_plan off_um stray_um pin_um long_bits repeaters plan_rep other_bufinv worst_ps share plan_ps limit_ps transition_ps result} $rows
 say ""
+if {$routed} {
+    set layer_rows {}
+    set layers {}
+    foreach kind {pieces others} {
+        if {[dict exists $layer_transitions $kind]} { lappend layers {*}[dict keys [dict get $layer_transitions $kind]] }
+    }
+    foreach layer [lsort -dictionary -unique $layers] {
+        set row [list $layer]
+        foreach kind {pieces others} {
+            set entries [expr {[dict exists $layer_transitions $kind $layer] ? [dict values [dict get $layer_transitions $kind $layer]] : {}}]
+            lassign [layer_worst $entries $transition_bound] count worst over bus net_name wire
+            lappend row $count $worst $over
+            if {$kind eq "pieces"} { lappend row $net_name $wire }
+        }
+        lappend layer_rows $row
+    }
+    say [format "far-end transition by layer at the slow corner, against %.0f ps: pieces that the planned repeater drives, and the other own nets" $transition_bound]
+    table {layer pieces worst_ps over net wire_um other_nets other_worst_ps other_over} $layer_rows
+    say ""
+}
 finish

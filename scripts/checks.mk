@@ -48,6 +48,7 @@ check_bus_plan_bad: $(BUS_PLAN_INPUTS) $(BUS_PLAN_CASES)
 	$(call expect_failure,station,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_station.def,without passing another station)
 	$(call expect_failure,missing,$(SMALL_PLAN) BUS_PLAN_ONLY="pool read-out" BUS_PLAN_DEF=tests/cases/bus_plan_small.def,0 start pins)
 	$(call expect_failure,repeater,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_repeater.def,0 repeaters on its long bits)
+	$(call expect_failure,transition,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_small.def BUS_PLAN_TRANSITION_PS=60,repeater pieces end with more than 60 ps)
 	$(call expect_failure,box,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_box.def,registers outside its box)
 	$(call expect_failure,table,$(SMALL_BUS) BUS_PLAN_DOC=tests/cases/bus_plan_doc_broken.rst BUS_PLAN_DEF=tests/cases/bus_plan_small.def,can.t read repeaters)
 	@echo "check_bus_plan fails each bad case"
