@@ -262,18 +262,67 @@ M7    167 um          198 um          88 ps
 ===== =============== =============== =====================
 
 The Buses table spaces BUFx4 repeaters at most 150 um apart, as at
-1,176 ps, where BUFx4 held 118 ps at that spacing. At 100 ps it reaches
-150 um on M7 alone, so a piece between 131 and 150 um long on M5, or
-between 148 and 150 um on M6, ends with up to 120 ps or 102 ps of
-transition. The two changes that would hold 100 ps everywhere were both
-built and left. BUFx4 every 130 um (placement F6) left 190 repeaters to
-the stage on the pool read-out instead of 118, and its global route
-overflowed by one track on M5 above queue pair 0. BUFx8 every 150 um
-(layout F8) kept 118 repeaters, but its detailed route left 169 bus nets
-off their planned layers after six reroute rounds and 265 after the
-first neighbour round, where the same layout with BUFx4 (F9) ended with
-none (runs/speed_grade.rst). The transition stays within the limits of
-Liberty and of the constraints, which sign-off checks on every net.
+1,176 ps, where BUFx4 held 118 ps at that spacing. By the table above
+150 um lies within reach on M7 alone, and the routed pieces fall further
+short. ``check_bus_plan_routed`` measures the far-end transition of every
+piece that the planned repeater drives, at the slow corner on extracted
+wires, and gives each piece the layer that carries most of its wire. On
+layout F9 it finds 119 such pieces, the 118 repeaters of the pool
+read-out and one BUFx4 that the repair put on the tracker bus, and 100 of
+them end over 100 ps.
+
+===== ====== ========== =========== ===========================
+Layer Pieces Worst (ps) Over 100 ps Other own nets, worst (ps)
+===== ====== ========== =========== ===========================
+M4    5      171        5           231
+M5    0      \-         0           202
+M6    114    183        95          238
+M7    0      \-         0           224
+===== ====== ========== =========== ===========================
+
+The pieces run 79 to 142 um of wire from their repeater to the data
+buffer. Three things make them slower than the estimate under Delay
+estimate. A piece reaches M6 over M4 and M5 with its vias, and
+extraction gives the 113 pieces that lie mostly on M6 a median of
+20.8 ohm/um and 0.218 fF/um, where the layer table gives 11.9 ohm/um and
+0.176 fF/um. Its far end carries three data buffer flops and a select
+gate. Its repeater takes its input from placement's repair cells, whose
+pieces end at up to 143 ps where the table assumes 60 ps. Priced on the global routes with the
+layer table, the same pieces end at a median of 0.90 times their
+extracted figure. M5 and M7 carry no repeater piece, because the stage
+stands a bit's one repeater halfway along its route, north-south first,
+and the pool read-out runs further east-west than north-south. The other own nets, driven by registers and repair cells,
+are given without a limit.
+
+Four changes were tried on copies of F9's flow from its placed design,
+through the repeater stage, the clock tree and the global route at four
+threads. Unchanged, the copy rebuilt F9's global route byte for byte. A
+trial version of the repeater stage counted a piece's east-west run at
+1.5 or 2 times its length, so that a piece could run 100 um or 75 um
+east-west, on M4 and M6, and 150 um north-south. At global route a piece
+takes the layer that holds most of its route guides.
+
+===================== ========= ============ ======== ============ ============ =========
+Trial                 Repeaters Setup, hold  Overflow Pieces M4,   Routed       Bus nets
+                                at global             M6 at global pieces M4,   off their
+                                route (ps)            route (ps)   M6 (ps)      layers
+===================== ========= ============ ======== ============ ============ =========
+F9, BUFx4, 150 um     118       +68.5, +10.4 0        172, 153     171, 183     0
+X1, BUFx4, 100 um e-w 375       +61.2, +10.5 0        117, 97      183, 149     224
+X2, BUFx4, 75 um e-w  711       +71.6, +10.1 0        124, 97      not routed
+X3, BUFx8, 150 um     118       +63.3, +10.1 0        96, 86       not routed   169 (F8)
+X4, BUFx8, 100 um e-w 375       +56.8, +10.2 0        98, 88       132, 129     192
+===================== ========= ============ ======== ============ ============ =========
+
+Every global route closed without overflow, where BUFx4 every 130 um
+(placement F6) had overflowed by one track on M5 above queue pair 0. X3
+is the setting of layout F8, whose detailed route left 169 bus nets off
+their planned layers. X1 and X4 were routed, and their reroute rounds
+left 224 and 192, where F9 left none. No trial holds 100 ps on M4 and M6 with the bus nets on their
+layers, so the flow keeps BUFx4 every 150 um and the bound stands open in
+tb/pending. The transition stays within the limits of Liberty and of the
+constraints, which sign-off checks on every net. The runs are recorded
+in the speed grade runs (section Repeaters and far-end transition).
 
 The repeater stage of the flow (``flow/7_repeaters.tcl``) looks at
 every own net of a bus on the placed design, a net that carries a bit

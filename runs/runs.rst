@@ -616,6 +616,50 @@ that decided something is linked from its row.
      - 59,478
      - 191.6 x 106.4
      - `signoff_s16_s17 <signoff_s16_s17.rst>`_
+   * - X1
+     - 7824279, F9 placed
+     - final, 224 bus nets off plan
+     - +61.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `speed_grade <speed_grade.rst>`_
+   * - X2
+     - 7824279, F9 placed
+     - global route
+     - +71.6
+     - 0
+     - +10.1
+     - 0
+     - not routed
+     - not counted
+     - 191.6 x 106.4
+     - `speed_grade <speed_grade.rst>`_
+   * - X3
+     - 7824279, F9 placed
+     - global route
+     - +63.3
+     - 0
+     - +10.1
+     - 0
+     - not routed
+     - not counted
+     - 191.6 x 106.4
+     - `speed_grade <speed_grade.rst>`_
+   * - X4
+     - 7824279, F9 placed
+     - final, 192 bus nets off plan
+     - +66.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `speed_grade <speed_grade.rst>`_
 
 Placement rows show hold before any hold repair. Cells are standard
 cells without taps and fill, and from R9 on they include the spare and

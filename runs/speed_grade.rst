@@ -200,6 +200,67 @@ by moving the queues' write selects and the read-out's first loads away
 from it. Counted once, C6 of release 2.0 had 583 nets over 40 um, up to
 101.0 um.
 
+Repeaters and far-end transition
+--------------------------------
+
+Two findings of release 2.1 were taken up on F9. The repeater check held
+118 planned cells on the pool read-out to 384 within 75%, and the
+estimate behind the 384 had been run on F2's floorplan. The check now
+counts what the long bits take from the planned cells and from
+placement's repair together, and the estimate positions the floorplan's
+cells as global placement starts them (Bus plan, section Repeaters).
+Each layout was estimated on its own floorplan database with the tables
+of its release, R11 with the areas that its plan gives in words (Areas
+of layout R11 for the repeater estimate). Estimates and counts are in
+``speed_grade/repeater_counts.txt``.
+
+================= ========================== ===========================
+Pool read-out, F9 before                     after
+================= ========================== ===========================
+counted           118 planned cells          366 repeaters on long bits
+plan              384 within 75%, 96 to 672  384 within 10%, 346 to 422
+estimate          on F2's floorplan          on F9's, 384
+================= ========================== ===========================
+
+On the pool read-out the estimate came within 3.9% of C6 and 4.7% of F9
+routed, 8.3% of F9 placed, and 41% of R11, whose packer it stood where
+the text of R11's plan puts it. On the header enqueue it gave 11 against
+58 on F9 and 28 against 45 on C6, on the beat slices 38 against 33 and
+11. Both stand open in tb/pending.
+
+The far-end transition of the pieces that the planned repeater drives is
+now measured by ``check_bus_plan_routed``. On F9, 100 of 119 pieces end
+over 100 ps, worst 183 ps on M6 and 171 ps on M4, and M5 and M7 carry
+none. Four trials (X1 to X4) took copies of F9's flow from its placed
+design through the repeater stage, the clock tree and the global route
+at four threads. Unchanged, the copy rebuilt F9's global route byte for
+byte. X1 and X2 ran a trial version of the repeater stage that counted a
+piece's east-west run at 1.5 and 2 times its length, X3 took BUFx8 every
+150 um and X4 both BUFx8 and the 1.5 count. Each global route closed
+without overflow. X1 and X4 were routed, in 1,159 s and 1,185 s. Their
+first detailed routes were ended by a termination signal after 18
+minutes and were run again with the same rounds. The figures are in
+``speed_grade/far_end_transition.txt``.
+
+===== ========= ============ ============= ============== =========
+Trial Repeaters Setup, hold  Worst piece   Worst piece    Bus nets
+                at global    at global     routed, M4 and off their
+                route (ps)   route, M4 and M6 (ps)        layers
+                             M6 (ps)
+===== ========= ============ ============= ============== =========
+F9    118       +68.5, +10.4 172, 153      171, 183       0
+X1    375       +61.2, +10.5 117, 97       183, 149       224
+X2    711       +71.6, +10.1 124, 97       not routed
+X3    118       +63.3, +10.1 96, 86        not routed     169 on F8
+X4    375       +56.8, +10.2 98, 88        132, 129       192
+===== ========= ============ ============= ============== =========
+
+X1 routed at +61.6 ps and +10.4 ps, X4 at +66.2 ps and +9.7 ps, both
+with no router violation. Their reroute rounds went 162, 124, 128, 113,
+95 and 114, then 138, 234 and 208 in the neighbour rounds (X1), and 195,
+124, 120, 107, 95 and 55, then 41, 170 and 182 (X4). X3 is F8's setting.
+None was taken, and the trial version of the stage is not in the flow.
+
 Release
 -------
 
