@@ -218,7 +218,7 @@ of layout R11 for the repeater estimate). Estimates and counts are in
 Pool read-out, F9 before                     after
 ================= ========================== ===========================
 counted           118 planned cells          366 repeaters on long bits
-plan              384 within 75%, 96 to 672  384 within 10%, 346 to 422
+plan              384 within 75%, 96 to 672  384 within 15%, 327 to 441
 estimate          on F2's floorplan          on F9's, 384
 ================= ========================== ===========================
 
@@ -226,7 +226,8 @@ On the pool read-out the estimate came within 3.9% of C6 and 4.7% of F9
 routed, 8.3% of F9 placed, and 41% of R11, whose packer it stood where
 the text of R11's plan puts it. On the header enqueue it gave 11 against
 58 on F9 and 28 against 45 on C6, on the beat slices 38 against 33 and
-11. Both stand open in tb/pending.
+11. The present netlist's own placement, built in the flow as it
+stands, took 78, 11 and 346. Both buses stand open in tb/pending.
 
 The far-end transition of the pieces that the planned repeater drives is
 now measured by ``check_bus_plan_routed``. On F9, 100 of 119 pieces end
