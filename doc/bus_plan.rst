@@ -405,12 +405,15 @@ The other buses keep 3 cells. R11 is left out of the bound, because
 its plan gives the packer no box and the estimate stands its data buffer
 where the text puts it, which gives 146 repeaters (41%) more on the pool
 read-out than the layout took. On the header enqueue and the beat slices
-the estimate misses by more than the count itself. Their long bits run
-from the port registers to logic that placement puts near the far end,
-the queues' write selects and the fenced beat selects, where the
-estimate puts it halfway or at the fence's centre. Their tolerances pass
-0 to 85 and 3 to 73 repeaters, which holds the two buses only loosely,
-and both stand open in tb/pending. The target writes ``repeater_estimate.txt`` to
+the estimate misses by more than the count itself. It stands the queues'
+write selects halfway between the port registers and the queue files,
+where placement puts them near the files, and the beat selects at their
+fence's centre, where placement spreads them over the fence. On F9 and
+its floorplan, 66 to 114 bits of each bus lie within 25 um below the
+spacing, and most long bits within 25 um above it, so a small move takes
+many of them across. Their tolerances pass 0 to 85 and 3 to 73 repeaters,
+which holds the two buses only loosely, and both stand open in
+tb/pending. The target writes ``repeater_estimate.txt`` to
 ``build/busplan`` and fails for a bus without own nets, for a floorplan
 whose macros are not all placed and for a count in the Buses table that
 differs from the estimate. ``make bus_repeater_estimate_bad`` shows it
