@@ -262,79 +262,163 @@ M7    167 um          198 um          88 ps
 ===== =============== =============== =====================
 
 The Buses table spaces BUFx4 repeaters at most 150 um apart, as at
-1,176 ps, where BUFx4 held 118 ps at that spacing. At 100 ps it reaches
-150 um on M7 alone, so a piece between 131 and 150 um long on M5, or
-between 148 and 150 um on M6, ends with up to 120 ps or 102 ps of
-transition. The two changes that would hold 100 ps everywhere were both
-built and left. BUFx4 every 130 um (placement F6) left 190 repeaters to
-the stage on the pool read-out instead of 118, and its global route
-overflowed by one track on M5 above queue pair 0. BUFx8 every 150 um
-(layout F8) kept 118 repeaters, but its detailed route left 169 bus nets
-off their planned layers after six reroute rounds and 265 after the
-first neighbour round, where the same layout with BUFx4 (F9) ended with
-none (runs/speed_grade.rst). The transition stays within the limits of
-Liberty and of the constraints, which sign-off checks on every net.
+1,176 ps, where BUFx4 held 118 ps at that spacing. By the table above
+150 um lies within reach on M7 alone, and the routed pieces fall further
+short. ``check_bus_plan_routed`` measures the far-end transition of every
+piece that the planned repeater drives, at the slow corner on extracted
+wires, and gives each piece the layer that carries most of its wire. On
+layout F9 it finds 119 such pieces, the 118 repeaters of the pool
+read-out and one BUFx4 that the repair put on the tracker bus, and 100 of
+them end over 100 ps.
+
+===== ====== ========== =========== ===========================
+Layer Pieces Worst (ps) Over 100 ps Other own nets, worst (ps)
+===== ====== ========== =========== ===========================
+M4    5      171        5           231
+M5    0      \-         0           202
+M6    114    183        95          238
+M7    0      \-         0           224
+===== ====== ========== =========== ===========================
+
+The pieces run 79 to 142 um of wire from their repeater to the data
+buffer. Three things make them slower than the estimate under Delay
+estimate. A piece reaches M6 over M4 and M5 with its vias, and
+extraction gives the 113 pieces that lie mostly on M6 a median of
+20.8 ohm/um and 0.218 fF/um, where the layer table gives 11.9 ohm/um and
+0.176 fF/um. Its far end carries three data buffer flops and a select
+gate. Its repeater takes its input from placement's repair cells, whose
+pieces end at up to 143 ps where the table assumes 60 ps. Priced on the global routes with the
+layer table, the same pieces end at a median of 0.90 times their
+extracted figure. M5 and M7 carry no repeater piece, because the stage
+stands a bit's one repeater halfway along its route, north-south first,
+and the pool read-out runs further east-west than north-south. The other own nets, driven by registers and repair cells,
+are given without a limit.
+
+Four changes were tried on copies of F9's flow from its placed design,
+through the repeater stage, the clock tree and the global route at four
+threads. Unchanged, the copy rebuilt F9's global route byte for byte. A
+trial version of the repeater stage counted a piece's east-west run at
+1.5 or 2 times its length, so that a piece could run 100 um or 75 um
+east-west, on M4 and M6, and 150 um north-south. At global route a piece
+takes the layer that holds most of its route guides.
+
+===================== ========= ============ ======== ============ ============ =========
+Trial                 Repeaters Setup, hold  Overflow Pieces M4,   Routed       Bus nets
+                                at global             M6 at global pieces M4,   off their
+                                route (ps)            route (ps)   M6 (ps)      layers
+===================== ========= ============ ======== ============ ============ =========
+F9, BUFx4, 150 um     118       +68.5, +10.4 0        172, 153     171, 183     0
+X1, BUFx4, 100 um e-w 375       +61.2, +10.5 0        117, 97      183, 149     224
+X2, BUFx4, 75 um e-w  711       +71.6, +10.1 0        124, 97      not routed
+X3, BUFx8, 150 um     118       +63.3, +10.1 0        96, 86       not routed   169 (F8)
+X4, BUFx8, 100 um e-w 375       +56.8, +10.2 0        98, 88       132, 129     192
+===================== ========= ============ ======== ============ ============ =========
+
+Every global route closed without overflow, where BUFx4 every 130 um
+(placement F6) had overflowed by one track on M5 above queue pair 0. X3
+is the setting of layout F8, whose detailed route left 169 bus nets off
+their planned layers. X1 and X4 were routed, and their reroute rounds
+left 224 and 192, where F9 left none. No trial holds 100 ps on M4 and M6 with the bus nets on their
+layers, so the flow keeps BUFx4 every 150 um and the bound stands open in
+tb/pending. The transition stays within the limits of Liberty and of the
+constraints, which sign-off checks on every net. The runs are recorded
+in the speed grade runs (section Repeaters and far-end transition).
 
 The repeater stage of the flow (``flow/7_repeaters.tcl``) looks at
 every own net of a bus on the placed design, a net that carries a bit
 from its start pin or to its end pin through buffers and inverters alone.
 Where the farthest load lies more than the spacing from the driver, it
 places repeaters of the table's cell along the route to that load,
-north-south first, one every spacing or less, hangs each load on the nearest point of the chain,
-and marks the repeaters so that later repair neither sizes nor removes
-them.
+north-south first, one every spacing or less, hangs each load on the
+nearest point of the chain, and marks the repeaters so that later repair
+neither sizes nor removes them.
 
-The counts in the Buses table are estimated from the floorplan, before
-any placement. ``make bus_repeater_estimate`` reads the floorplan
-database (``3_macros.odb``), finds the own nets of each bus in its
-netlist as the stage finds them, and applies the stage's rule to them.
-Pins and macros stand where the floorplan puts them. A station register
-stands under the pin that it serves, at the middle height of its box, and
-any other register at the centre of its unit's area in the Floorplan
-section. The data buffer of the pool read-out thus stands at x 163.5 um,
-y 63.6 um. A logic cell stands halfway between the mean position of the
-cells that drive it and that of the cells that it drives, found through
-other logic over nets of 16 pins or fewer, or over wider nets where
-these find none. Run on a placed design, where every cell has its place,
-the estimate gives exactly the stage's counts.
+Placement's timing repair runs before the stage and buffers most long
+bits first, so the stage's own count says little about a bus: 118 of the
+366 repeaters of F9's pool read-out. The counts in the Buses table are
+therefore those that the long bits take from either. A bit is a driver
+that is no buffer or inverter, with the loads that its own nets reach
+through buffers and inverters. It asks for the repeaters that the stage's
+rule gives it towards its farthest load. The bus plan check counts, for
+every bit that asks for repeaters, the planned cells and other buffers on
+the way to its farthest load, an inverter pair as one, up to what the bit
+asks, and holds their sum to the table.
 
-========================= ======== ======== ==== ==== ==== ==== ==== ==== ====
-Bus                       Estimate Estimate C6   F1   F2   F3   F4   F5   F6
-                          130 um   150 um
-========================= ======== ======== ==== ==== ==== ==== ==== ==== ====
-header enqueue            42       8        7    0    0    0    0    0    5
-pool read-out             512      384      113  118  115  115  118  118  190
-every other bus           0        0        0    0    0    0    0    0    0
-========================= ======== ======== ==== ==== ==== ==== ==== ==== ====
+``make bus_repeater_estimate`` gives the same count on the floorplan
+database (``3_macros.odb``), before any placement. Pins and macros stand
+where the floorplan puts them. Station registers are placed in their
+boxes as global placement places them (``flow/stations.tcl``), and the
+beat selects stand at the centre of the fences that global placement
+draws over their pool pairs (``flow/selects.tcl``). Any other register
+stands at the centre of its unit's area in the Floorplan section. The
+data buffer of the pool read-out thus stands at x 163.5 um, y 63.6 um. A
+logic cell stands halfway between the mean position of the cells that
+drive it and that of the cells that it drives, found through other logic
+over nets of 16 pins or fewer, or over wider nets where these find none.
+On the present netlist's floorplan the estimate gives 10 repeaters on the
+header enqueue, 38 on the beat slices and 384 on the pool read-out, and
+none elsewhere. On F9's own floorplan it gives 11, 38 and 384.
 
-The estimates are those of the 1,000 ps netlist at the spacing of the
-column. The other columns give the repeaters that the stage placed on the
-released compact layout C6 and on the placements at 1,000 ps, F1 to F5
-with BUFx4 at 150 um and F6 with BUFx4 at 130 um (runs/speed_grade.rst). On C6's own floorplan
-and netlist the estimate at 150 um gives 15 and 384.
+Each layout below was estimated on its own floorplan database with the
+Buses and Stations tables of its release. The bus plan of release 1.1
+places its units in words, so the areas of R11 were taken from that text,
+and its queues, head buffers and arbiter, which it places "west of the
+queue column", were walked as logic. The counts of the routed layouts
+are those of ``check_bus_plan_routed``.
 
-On the pool read-out the estimate counts every bit whose route from its
-macro pin to the data buffer exceeds the spacing, 384 at 150 um and all
-512 at 130 um. At 150 um the placements had 365 (C6) and 348 (F2) such bits, but the timing
-repair of global placement had already buffered 256 and 269 of them, so
-the stage found 113 and 115 long nets. The floorplan cannot tell which
-bits the repair takes, so the tolerance of the pool read-out is 75% of
-the estimate, which passes 96 to 672 repeaters. On the header enqueue
-the long pieces run between the port registers and the queues' write
-select, whose places decide the count, and the repair takes most of
-them: 0 of 8 were left to the stage on F1 to F5, and 5 of 42 on F6.
-Its tolerance is 100%,
-so the check holds that bus only to at most twice the estimate and
-cannot see a stage that places none there. The other buses keep 3 cells,
-since the longest own net that the estimate finds on them is 123 um
-(tracker ready and grant). The bus plan check holds the layout to these
-counts (Measured below). ``make bus_repeater_estimate`` writes
-``repeater_estimate.txt`` to ``build/busplan`` and fails for a bus
-without own nets, for a floorplan whose macros are not all placed and
-for a count in the Buses table that differs from the estimate.
-``make bus_repeater_estimate_bad`` shows it failing on a small
-floorplan, for a bus that the floorplan lacks and for a count that
-differs.
+========================= ======== ====== ======== ====== ======== ======
+Bus                       Estimate Routed Estimate Routed Estimate Routed
+                          R11      R11    C6       C6     F9       F9
+========================= ======== ====== ======== ====== ======== ======
+header enqueue            112      112    28       45     11       58
+beat slices               150      95     38       11     38       33
+pool read-out             352      206    384      369    384      366
+tracker ready and grant   2        0      0        0      0        0
+granted header            0        1      0        0      0        0
+line to flit              0        1      0        0      0        0
+every other bus           0        0      0        0      0        0
+========================= ======== ====== ======== ====== ======== ======
+
+The placed designs give the same counts, but for F9 with 61, 12 and 352.
+On R11, C6 and F9 the planned cells took 35, 113 and 118 of the pool
+read-out's repeaters, and placement's repair the rest. A long bit that
+takes no repeater is reported. On the routed layouts this happened on
+the pool read-out alone, to 1 of 370 long bits on C6 and to 13 of 379 on
+F9, where the placed design had 1 of 353.
+
+The present netlist's own placement, built in the flow as it stands,
+gives 78 on the header enqueue, 11 on the beat slices and 346 on the pool
+read-out. The tolerance of each bus covers the largest difference
+between its planned count and the count of C6, F9 or that placement,
+placed or routed, rounded up to 5 cells or 5% with one such step to
+spare.
+
+========================= ==== =================================== =========
+Bus                       Plan Largest difference                  Tolerance
+========================= ==== =================================== =========
+header enqueue            10   +68 (present netlist placed, 78)    75
+beat slices               38   -27 (C6 and present netlist, 11)    35
+pool read-out             384  -9.9% (present netlist placed, 346) 15%
+========================= ==== =================================== =========
+
+The other buses keep 3 cells. R11 is left out of the bound, because
+its plan gives the packer no box and the estimate stands its data buffer
+where the text puts it, which gives 146 repeaters (41%) more on the pool
+read-out than the layout took. On the header enqueue and the beat slices
+the estimate misses by more than the count itself. It stands the queues'
+write selects halfway between the port registers and the queue files,
+where placement puts them near the files, and the beat selects at their
+fence's centre, where placement spreads them over the fence. On F9 and
+its floorplan, 66 to 114 bits of each bus lie within 25 um below the
+spacing, and most long bits within 25 um above it, so a small move takes
+many of them across. Their tolerances pass 0 to 85 and 3 to 73 repeaters,
+which holds the two buses only loosely, and both stand open in
+tb/pending. The target writes ``repeater_estimate.txt`` to
+``build/busplan`` and fails for a bus without own nets, for a floorplan
+whose macros are not all placed and for a count in the Buses table that
+differs from the estimate. ``make bus_repeater_estimate_bad`` shows it
+failing on a small floorplan, for a bus that the floorplan lacks and for
+a count that differs.
 
 Delay estimate
 --------------
@@ -412,7 +496,7 @@ flit), and the figure given for them includes the pin buffer.
      - 280
      - queue macro
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 8 (100%)
+     - BUFx4_ASAP7_75t_L every 150 um, 10 (75)
      - 174
      - 17.4%
    * - beat slices
@@ -421,7 +505,7 @@ flit), and the figure given for them includes the pin buffer.
      - 226
      - pool macro
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 38 (35)
      - 166
      - 16.6%
    * - pool read-out
@@ -430,7 +514,7 @@ flit), and the figure given for them includes the pin buffer.
      - 251
      - data buffer, or the flit register when the buffer is empty
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 384 (75%)
+     - BUFx4_ASAP7_75t_L every 150 um, 384 (15%)
      - 141
      - 14.1%
    * - tracker ready and grant
@@ -575,10 +659,17 @@ sets. Three rules hold the layout to the plan:
   wire on its planned layers, the length outside them and the greatest
   distance from a pin. The placed design has no routed wires, and the
   report says that this rule was skipped.
-- Repeaters. The instances of the planned repeater cell whose input and
-  output nets are both own nets of the bus are counted and held to the
-  planned count within its tolerance. Other buffers and inverters on the
-  own nets are reported without a limit.
+- Repeaters. The repeaters that the bus's long bits take, from the
+  planned cell or from other buffers and inverter pairs (Repeaters
+  above), are counted and held to the planned count within its
+  tolerance. The report also gives the planned cells between own nets
+  and the other buffers and inverters there, without a limit.
+- Far-end transition. Every piece that the planned repeater drives must
+  end within 10% of the period, 100 ps, at each of its loads, at the
+  slow corner. The report gives the pieces of each layer, their worst
+  and how many are over, and the same for the other own nets without a
+  limit. The placed design has no routed wires, and this rule is skipped
+  there as the layer rule is.
 - Stations. Every register of a station must lie inside its box. The
   report gives the number outside and the greatest distance from the box.
 
@@ -589,15 +680,17 @@ extracted parasitics. Both write their report to ``build/busplan``.
 ``check_bus_plan_bad`` shows the check failing on small layouts, each for
 its own reason: a tightened limit, a wire on M8 far from its pins, a
 register inserted before the queue macro, a bus that is not there, a
-repeater count outside its tolerance and a port register outside its box.
+long bit without its repeater, a transition bound tightened to 60 ps and
+a port register outside its box.
 
 The figures below are from the released compact layout (run C6, core
 191.646 x 106.380 um), checked by the bus plan check on its routed DEF
 with extracted parasitics in 147 s on four threads, against release 2.0's
 period of 1,176 ps and its port budgets of 551 ps and 611 ps. Every rule
-passes on every bus. The repeater counts are given against the present
-plan. On R11 the worst segment was 561 ps (47.7%, tracker ready and
-grant).
+passes on every bus. The repeater counts of this table and of F9's
+below are those of the planned cell between own nets, which the check
+held to the plan before it counted the long bits. On R11 the worst
+segment was 561 ps (47.7%, tracker ready and grant).
 
 .. list-table::
    :header-rows: 1
