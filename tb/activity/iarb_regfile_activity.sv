@@ -22,6 +22,7 @@ module iarb_regfile_activity
   bit     read_off;
   bit     write_pulsed;
   bit     read_pulsed;
+  bit     in_reset;
 
   initial begin
     file = parent($sformatf("%m"));
@@ -32,6 +33,7 @@ module iarb_regfile_activity
   // enables as the gates latched them, just before the edge; the gates also open in reset
   always @(posedge clk) begin
     cycle++;
+    in_reset = rst_n === 1'b0;
     write_due = (wen === 1'b1 || rst_n === 1'b0) && scan_en === 1'b0;
     write_off = wen === 1'b0 && rst_n === 1'b1 && scan_en === 1'b0;
     read_due = (ren === 1'b1 || rst_n === 1'b0) && scan_en === 1'b0;
@@ -59,7 +61,7 @@ module iarb_regfile_activity
       port.missed++;
       errors++;
       if (port.missed <= MESSAGE_LIMIT)
-        $error("activity: %s: no %s clock pulse in cycle %0d with %s set", file, clock, cycle, enable);
+        $error("activity: %s: no %s clock pulse in cycle %0d %s", file, clock, cycle, in_reset ? "in reset" : {"with ", enable, " set"});
     end
     if (off && pulsed) begin
       port.stray++;
