@@ -30,7 +30,6 @@ foreach lib [concat [set ${corner}_libs] $macro_libs] {
     read_liberty $lib
 }
 set block [ord::get_db_block]
-if {[info exists ::env(CHECK_EDIT)]} { source $::env(CHECK_EDIT) }
 
 # routed wires are extracted, a placement gets estimates
 set routed 0
@@ -54,6 +53,8 @@ if {$routed} {
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
 }
+# a bad case edits the design once its wires are read, so that the new nets stand without parasitics
+if {[info exists ::env(CHECK_EDIT)]} { source $::env(CHECK_EDIT) }
 set_propagated_clock [all_clocks]
 
 # registers under a clock gate, found through the gate's buffers
