@@ -19,7 +19,10 @@ cases on the first routed compact layout (run C1). Rows SG-1 to SG-5 come
 from a review of the speed grade plan of release 2.1 beside the
 requirements and the bus plan of release 2.0, by a reviewer with no part
 in it, who worked its cases on C6 at 1,000 ps and on layouts F1 to F6.
-Each testbench run is named by its plusarg.
+Rows PR-1 to PR-3 come from a review of the power recovery plan of
+release 2.2 and its RTL change beside the requirements, by a reviewer
+with no part in them, who worked its cases on layout F9 and on the first
+2.2 layout (P1). Each testbench run is named by its plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -682,6 +685,46 @@ Each testbench run is named by its plusarg.
        stays for functional changes on a released layout.
      - F9's detailed route stage (0 violations, setup +75.3 ps and hold
        +10.3 ps on its extraction) and S16's slack check, with no ECO
+   * - PR-1
+     - The plan judged the layout at placement and global route only and
+       named no bus check. P1 had 0 overflow at the global route, but its
+       detailed route left 374 bus nets off their planned layers (F9: 0),
+       354 of them above queue pair 0 (x 100 to 130 um, y 30 to 60 um),
+       the header enqueue reached 665 ps against 600 ps, and nine pins
+       broke the 320 ps slew limit. That band held 1,599 cells at 52%
+       against 1,245 at 41.5% on F9.
+     - high
+     - The band above queue pair 0, where the east-west buses cross the
+       macro row, is held to 40% cell density during global placement
+       (flow/6_global_place.tcl). The plan names the bus plan checks on
+       the placed and routed design among its runs.
+     - COVER-PR1
+   * - PR-2
+     - The register-file gates were the RTL's ICGx2, which drive a
+       25 fF macro clock pin in 93 to 97 ps at the slow corner against
+       53 to 59 ps for release 2.1's BUFx12f. P1 clocked the files 21 to
+       59 ps after the latest register at the slow corner, the clock tree
+       stage's hold repair started from -30.9 ps (-3,750 ps in total,
+       F9 -758 ps), and no check looked at the macro clock pins.
+     - high
+     - The clock tree stage swaps each register-file gate for ICGx5. The
+       clock check bounds both clock pins of every file to the registers'
+       window of the mean and to 60 ps of slew, and fails on P1 (80.7 ps
+       from the mean, 81 ps of slew) and on a layout with one file's read
+       clock six buffers late.
+     - COVER-PR2
+   * - PR-3
+     - Every macro still takes its enables, so a gate held open changes
+       no output. A copy of the RTL with all 32 gate enables tied to 1
+       passed all 12 testbench runs, and only sign-off's power would have
+       shown it.
+     - medium
+     - The activity test fails a gated clock that pulses in a cycle whose
+       enable and reset are low, as well as one that misses an enabled
+       cycle, and runs in CI.
+     - ``make activity`` on the released RTL and ``make activity_bad``
+       (a read gate held shut and a write gate held open each fail on
+       their own file), CI step activity
 
 The budget review also found the area, pin and track counts, port
 budgets, the pool read path, the tracker row update and the six-cycle read

@@ -39,7 +39,7 @@ Of the 88.93 mW of the register files' Liberty part, 86.08 mW is their
 clock pins. The view charges 1.345 pJ on each rising and each falling
 edge of ``wclk`` and of ``rclk``, enabled or not, so a file whose two
 clocks run every cycle costs 5.38 mW at 1 GHz. The data, address and
-enable pins and the outputs add 0.2 mW a file, and leakage 0.13 mW.
+enable pins and the outputs add 0.05 mW a file, and leakage 0.13 mW.
 Leakage of the standard cells is 0.09 mW at the typical corner, since
 2.06 mW of the 2.15 mW is the register files' own.
 
@@ -110,7 +110,8 @@ the figures above, and by its cost at 1 GHz.
      - -59.6 mW
      - 32 clock gates. Pool files save 2.69 mW x 2 x 59.1% each, queue
        files 2.69 mW x 2 x 79% to 80%. The 16 macro clock buffers
-       (0.50 mW) give way to the gates. Taken.
+       (0.50 mW) give way to the gates, which draw about 0.15 mW.
+       Taken.
    * - Clock gates on the tracker's wait matrix rows and entries
      - about -5 mW
      - The tracker flops draw 7.2 mW and load in under 1% of cycles, so
@@ -132,14 +133,16 @@ the figures above, and by its cost at 1 GHz.
      - The 118 bus repeaters draw 0.18 mW. Not taken.
 
 With the register files gated, the estimate is 177.26 - 59.6 - 0.50
-+ 0.05 (the gates) = 117.2 mW, 33.8 mW under the goal.
++ 0.15 (the gates) = 117.3 mW, 33.7 mW under the goal.
 
 Register-file clock gates
 -------------------------
 
 Each register-file wrapper gates its own two clocks with the kit's
-clock gate (ICGx2), enabled by the file's write enable and read enable,
-with ``scan_en`` as test enable. The macro writes only with ``wen_in``
+clock gate, enabled by the file's write enable and read enable, with
+``scan_en`` as test enable. As in every other gate of the design, the
+synchronized reset is ORed into both enables, so the files are clocked
+in reset cycles too, with their enables low. The macro writes only with ``wen_in``
 high and reads only with ``ren_in`` high, and holds its contents and its
 output otherwise, so a cycle without a clock edge behaves as a cycle
 with the enable low. The read data stays on ``rdata_out`` until the next
@@ -161,22 +164,28 @@ queue read, 2 files a queue      ``read``                          the queue's r
 ================================ ================================= =============================
 
 On F9 these enables reach the macro pins with 224 ps (pool write) to
-394 ps (queue read) of setup slack at the slow corner. The gate takes
+493 ps (queue read) of setup slack at the slow corner. The gate takes
 its clock where the macro clock buffer was, on the net that feeds the
-nearest leaf buffer of the tree, beside the macro's clock pins. Its
-clock therefore comes about one leaf buffer (25 to 40 ps) ahead of the
-registers, and its setup time comes on top, so the enables keep well
-over 100 ps.
+nearest leaf buffer of the tree, beside the macro's clock pins, and it
+must drive the 25 fF of a macro clock pin about as fast as that buffer
+did. The RTL's ICGx2 takes about 76 ps there at the slow corner, and in
+the first 2.2 layout it clocked the files about 30 ps after release
+2.1's buffers, which cost hold buffers above the macro row (review
+finding PR-2). The clock tree stage therefore swaps each register-file
+gate for ICGx5 (62 to 68 ps with its wire, against 53 to 59 ps for the
+buffer). An enable then loses the gate's delay and its setup time
+against the macro pin, and keeps over 150 ps at the global route.
 
-Hold at the gates is held by the launch registers' clock coming a leaf
-buffer after the gate's. The macros' own 50 ps of hold on their inputs
-is unchanged, because the gate's delay takes the place of the buffer's.
+The launch registers of the enables are clocked by leaf buffers of the
+same feed, so they are clocked after the gate, which holds hold at the
+gates. The macros' own 50 ps of hold on their inputs is unchanged as
+long as the gates clock the files as release 2.1's buffers did.
 
 Scan shift clocks every file through the gates' test enable, so the
 shift mode sees the same clocks as release 2.1, and capture with
-``scan_en`` low gates the files as in functional mode. Before reset the
-enables are those of the reset state (no write, no read), so the files
-take no clock edge until traffic starts.
+``scan_en`` low gates the files as in functional mode. After the first
+reset edge every enable is low, since the port valid registers, the
+queues' counts and the packer's pending count are reset.
 
 Clock gate lead
 ---------------
@@ -198,9 +207,13 @@ its short output wire.
 Checks and runs
 ---------------
 
-- The register-file activity test runs the workload in RTL and asserts
-  that every gated clock pulses in each cycle that its enable needs.
+- The register-file activity test runs every testbench run in RTL and
+  asserts that every gated clock pulses in each cycle that its enable
+  or reset needs and in no other, so a gate that is held open fails it
+  as one that is held shut does.
 - The clock gate lead check, on the routed layout.
+- The clock check with the macro clock pins against the registers'
+  arrivals, and the bus plan on the placed and the routed design.
 - The flow from synthesis to hand-off views at 1,000 ps, judged at
   placement and global route, then sign-off with the power goal.
 - The testbench, gate-level simulation, mutants, coverage and

@@ -446,12 +446,12 @@ count that it reads under traffic.
 Memories
 --------
 
-============== ==================== ===== ============ =====================
+============== ==================== ===== ============ ==============================
 Use            Macro                Count Size (um)    Ports
-============== ==================== ===== ============ =====================
-class queues   fakeregfile_64x64    8     8.36 x 28.0  1R1W, rclk, wclk on clk
-data pool      fakeregfile_128x64   8     8.36 x 33.6  1R1W, rclk, wclk on clk
-============== ==================== ===== ============ =====================
+============== ==================== ===== ============ ==============================
+class queues   fakeregfile_64x64    8     8.36 x 28.0  1R1W, rclk and wclk gated from clk
+data pool      fakeregfile_128x64   8     8.36 x 33.6  1R1W, rclk and wclk gated from clk
+============== ==================== ===== ============ ==============================
 
 The kit ships only abstracts of these macros, a LEF and a typical Liberty,
 with no GDS and no usable model, so the project writes their behavioural
@@ -459,7 +459,11 @@ models and the macros are black boxes in LVS. Their read data follows
 rclk by 218 ps in that Liberty, and every input has a setup time of 50 ps.
 The 10% derate on them stands in for the missing slow view. Each macro sits
 behind a wrapper (iarb_regfile_64x64, iarb_regfile_128x64) that ties the
-write mask to all ones. A read at the edge that writes the same address
+write mask to all ones and gates the macro's write and read clocks by its
+write and read enables (release 2.2), because each clock edge costs the
+macro's clock-pin energy whether it is enabled or not. The macro holds its
+contents and its read data without an edge, as it does with the enable
+low. A read at the edge that writes the same address
 returns the old data, and the design never relies on such a read.
 
 The pool stores line bits 64k+63 to 64k in macro k. Beat 0 goes to macros
@@ -698,7 +702,10 @@ clk enters on the west edge and its tree spans the whole die. Port budgets
 count from the mean clock arrival, so the tree is balanced with the port
 registers in the north strip close to the mean. The macros' rclk and wclk
 pins are clocked from the register tree, not from a tree of their own, to
-keep them within the skew of the registers that feed them. The wide
+keep them within the skew of the registers that feed them. Each pin has
+its own clock gate, which takes the place of a leaf buffer beside the pin
+and is an ICGx5 in the layout, because the RTL's ICGx2 drives the 25 fF
+pin too slowly (`Power recovery <power_recovery.html>`_). The wide
 registers (port and skid registers, head buffers, grant register, open
 flit slots, data buffer, flit register) are clock-gated by ICG cells
 behind the wrapper iarb_clock_gate, whose test enable is scan_en. Clock
