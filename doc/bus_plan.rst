@@ -355,9 +355,10 @@ data buffer of the pool read-out thus stands at x 163.5 um, y 63.6 um. A
 logic cell stands halfway between the mean position of the cells that
 drive it and that of the cells that it drives, found through other logic
 over nets of 16 pins or fewer, or over wider nets where these find none.
-On the present netlist's floorplan the estimate gives 10 repeaters on the
-header enqueue, 38 on the beat slices and 384 on the pool read-out, and
-none elsewhere. On F9's own floorplan it gives 11, 38 and 384.
+On the floorplan of release 2.2 (layout P6) the estimate gives 52
+repeaters on the header enqueue, 39 on the beat slices and 384 on the
+pool read-out, and none elsewhere, and the Buses table plans these
+counts. On F9's own floorplan it gives 11, 38 and 384.
 
 Each layout below was estimated on its own floorplan database with the
 Buses and Stations tables of its release. The bus plan of release 1.1
@@ -386,34 +387,35 @@ takes no repeater is reported. On the routed layouts this happened on
 the pool read-out alone, to 1 of 370 long bits on C6 and to 13 of 379 on
 F9, where the placed design had 1 of 353.
 
-The present netlist's own placement, built in the flow as it stands,
-gives 78 on the header enqueue, 11 on the beat slices and 346 on the pool
-read-out. The tolerance of each bus covers the largest difference
-between its planned count and the count of C6, F9 or that placement,
-placed or routed, rounded up to 5 cells or 5% with one such step to
-spare.
+The tolerance of each bus covers the largest error of the estimate
+against the routed or placed count of R11, C6 and F9, rounded up to 5
+cells or 5% with one such step to spare.
 
 ========================= ==== =================================== =========
-Bus                       Plan Largest difference                  Tolerance
+Bus                       Plan Largest error of the estimate       Tolerance
 ========================= ==== =================================== =========
-header enqueue            10   +68 (present netlist placed, 78)    75
-beat slices               38   -27 (C6 and present netlist, 11)    35
-pool read-out             384  -9.9% (present netlist placed, 346) 15%
+header enqueue            52   +50 (F9 placed, 61 against 11)      55
+beat slices               39   -55 (R11 routed, 95 against 150)    60
+pool read-out             384  -8.3% (F9 placed, 352 against 384)  15%
 ========================= ==== =================================== =========
 
-The other buses keep 3 cells. R11 is left out of the bound, because
-its plan gives the packer no box and the estimate stands its data buffer
-where the text puts it, which gives 146 repeaters (41%) more on the pool
-read-out than the layout took. On the header enqueue and the beat slices
+The other buses keep 3 cells. R11 is left out of the pool read-out's
+bound, because its plan gives the packer no box and the estimate stands
+its data buffer where the text puts it, which gives 146 repeaters (41%)
+more on the pool read-out than the layout took. On layout P6 the header
+enqueue takes 108 repeaters routed, one over its bound of 0 to 107, so
+the bus plan check fails there and the item stands open in tb/pending;
+the beat slices take 30 (0 to 99) and the pool read-out 392 (327 to
+441). On the header enqueue and the beat slices
 the estimate misses by more than the count itself. It stands the queues'
 write selects halfway between the port registers and the queue files,
 where placement puts them near the files, and the beat selects at their
 fence's centre, where placement spreads them over the fence. On F9 and
 its floorplan, 66 to 114 bits of each bus lie within 25 um below the
 spacing, and most long bits within 25 um above it, so a small move takes
-many of them across. Their tolerances pass 0 to 85 and 3 to 73 repeaters,
-which holds the two buses only loosely, and both stand open in
-tb/pending. The target writes ``repeater_estimate.txt`` to
+many of them across. Their tolerances pass 0 to 107 and 0 to 99
+repeaters, which holds the two buses only loosely, and both stand open
+in tb/pending. The target writes ``repeater_estimate.txt`` to
 ``build/busplan`` and fails for a bus without own nets, for a floorplan
 whose macros are not all placed and for a count in the Buses table that
 differs from the estimate. ``make bus_repeater_estimate_bad`` shows it
@@ -496,7 +498,7 @@ flit), and the figure given for them includes the pin buffer.
      - 280
      - queue macro
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 10 (75)
+     - BUFx4_ASAP7_75t_L every 150 um, 52 (55)
      - 174
      - 17.4%
    * - beat slices
@@ -505,7 +507,7 @@ flit), and the figure given for them includes the pin buffer.
      - 226
      - pool macro
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 38 (35)
+     - BUFx4_ASAP7_75t_L every 150 um, 39 (60)
      - 166
      - 16.6%
    * - pool read-out
