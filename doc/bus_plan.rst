@@ -355,7 +355,7 @@ data buffer of the pool read-out thus stands at x 163.5 um, y 63.6 um. A
 logic cell stands halfway between the mean position of the cells that
 drive it and that of the cells that it drives, found through other logic
 over nets of 16 pins or fewer, or over wider nets where these find none.
-On the floorplan of release 2.2 (layout P6) the estimate gives 52
+On the floorplan of release 2.2 (layout W6) the estimate gives 52
 repeaters on the header enqueue, 39 on the beat slices and 384 on the
 pool read-out, and none elsewhere, and the Buses table plans these
 counts. On F9's own floorplan it gives 11, 38 and 384.
@@ -402,7 +402,7 @@ pool read-out             384  -8.3% (F9 placed, 352 against 384)  15%
 The other buses keep 3 cells. R11 is left out of the pool read-out's
 bound, because its plan gives the packer no box and the estimate stands
 its data buffer where the text puts it, which gives 146 repeaters (41%)
-more on the pool read-out than the layout took. On layout P6 the header
+more on the pool read-out than the layout took. On layout W6 the header
 enqueue takes 108 repeaters routed, one over its bound of 0 to 107, so
 the bus plan check fails there and the item stands open in tb/pending;
 the beat slices take 30 (0 to 99) and the pool read-out 392 (327 to

@@ -22,7 +22,7 @@ in it, who worked its cases on C6 at 1,000 ps and on layouts F1 to F6.
 Rows PR-1 to PR-3 come from a review of the power recovery plan of
 release 2.2 and its RTL change beside the requirements, by a reviewer
 with no part in them, who worked its cases on layout F9 and on the first
-2.2 layout (P1). Each testbench run is named by its plusarg.
+2.2 layout (W1). Each testbench run is named by its plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -687,7 +687,7 @@ with no part in them, who worked its cases on layout F9 and on the first
        +10.3 ps on its extraction) and S16's slack check, with no ECO
    * - PR-1
      - The plan judged the layout at placement and global route only and
-       named no bus check. P1 had 0 overflow at the global route, but its
+       named no bus check. W1 had 0 overflow at the global route, but its
        detailed route left 374 bus nets off their planned layers (F9: 0),
        354 of them above queue pair 0 (x 100 to 130 um, y 30 to 60 um),
        the header enqueue reached 665 ps against 600 ps, and nine pins
@@ -702,14 +702,14 @@ with no part in them, who worked its cases on layout F9 and on the first
    * - PR-2
      - The register-file gates were the RTL's ICGx2, which drive a
        25 fF macro clock pin in 93 to 97 ps at the slow corner against
-       53 to 59 ps for release 2.1's BUFx12f. P1 clocked the files 21 to
+       53 to 59 ps for release 2.1's BUFx12f. W1 clocked the files 21 to
        59 ps after the latest register at the slow corner, the clock tree
        stage's hold repair started from -30.9 ps (-3,750 ps in total,
        F9 -758 ps), and no check looked at the macro clock pins.
      - high
      - The clock tree stage swaps each register-file gate for ICGx5. The
        clock check bounds both clock pins of every file to the registers'
-       window of the mean and to 60 ps of slew, and fails on P1 (80.7 ps
+       window of the mean and to 60 ps of slew, and fails on W1 (80.7 ps
        from the mean, 81 ps of slew) and on a layout with one file's read
        clock six buffers late.
      - COVER-PR2

@@ -19,10 +19,10 @@ register files' figures are estimates on abstract models.
 Where the power goes
 --------------------
 
-Run P0 is sign-off's power check alone on layout F9 (release 2.1), with
+Run W0 is sign-off's power check alone on layout F9 (release 2.1), with
 the limits of release 2.2. It gives 177.26 mW over a workload of
 6,449.5 ns. ``scripts/power/breakdown.py`` splits the figure by kind,
-unit and register-file pin (runs/power/breakdown_p0.txt).
+unit and register-file pin (runs/power/breakdown_w0.txt).
 
 ============================ ======== =======
 Part                         mW       Share
@@ -53,7 +53,7 @@ repair carry no unit name and stand as one line.
 Activity
 --------
 
-The workload's activity in P0 gives each file's enables. Every line
+The workload's activity in W0 gives each file's enables. Every line
 written to the pool is read once and every queue entry is popped once,
 so over the whole run the write and read enables of a file are high in
 the same share of cycles.
@@ -219,3 +219,13 @@ Checks and runs
 - The testbench, gate-level simulation, mutants, coverage and
   equivalence as sign-off runs them, and every own check, on the
   recovered layout.
+
+Result
+------
+
+Layout W6 draws 117.49 mW on the workload (run S19), against the plan's
+estimate of 117.3 mW. The register files' clock pins take 26.75 mW of
+their former 86.08 mW, with the pool files clocked in 41.2% of the cycles
+and the queue files in 20.2% to 21.3% (runs/power/breakdown_s19.txt).
+The release notes give the figures beside releases 2.1 and 2.0, and
+runs/power_recovery.rst the layouts W1 to W6.

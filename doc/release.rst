@@ -1,6 +1,205 @@
 Releases of iarb
 ================
 
+Release 2.2
+-----------
+
+Release 2.2 replaces release 2.1 as the 1 GHz grade of iarb. It draws
+117.5 mW on the testbench's workload, within the 151.0 mW that the
+package budgets for each of the processor's eight ports, against
+177.3 mW for release 2.1. Every other target of 2.1 holds: the period
+and corners, the port budgets, the outline, pins and macro row of
+release 2.0, the locked testbench, the read latency of 6 cycles and the
+flit rate of 100%. The `power recovery plan <power_recovery.html>`_
+gives where 2.1's power went, the activity behind it and the measures
+weighed, and the run record is runs/power_recovery.rst.
+
+Changes since 2.1
+~~~~~~~~~~~~~~~~~
+
+- RTL. Each register-file wrapper gates the macro's write and read
+  clocks with a clock gate enabled by the file's write or read enable,
+  with the synchronized reset ORed in as in every gate and ``scan_en``
+  as test enable. The macro holds its contents and read data without an
+  edge, so the function is unchanged, and on the workload the 32 gates
+  stop 68.9% of the files' clock edges (26.75 mW of clock-pin power
+  left of 86.08 mW).
+- Clock tree. The gates are kept off the tree while it is built and are
+  then hung, each beside its macro clock pin, on the net that feeds the
+  nearest leaf buffer, where release 2.1 had one buffer a file. They are
+  swapped there for ICGx5, because the RTL's ICGx2 drives the 25 fF pin
+  in about 76 ps at the slow corner and clocked the files about 30 ps
+  late (review PR-2).
+- Placement. The band above queue pair 0, where the east-west buses
+  cross the macro row, is held to 40% cell density during global
+  placement, which took the crossing from 3,910 cells to 3,079 and the
+  bus nets left off their planned layers from 152 and more to 0
+  (review PR-1).
+- Detailed route. The bus reroute rounds take the neighbours' wires only
+  after a plain round gains nothing, and go back to plain rounds after
+  such a round.
+- Limits and constraints. signoff/iarb_fast.toml takes the locked limits
+  of 2.2, with power on the workload run in functional mode and a goal
+  of at most 151.0 mW. The constraints are those of 2.1.
+- Own checks. ``make activity`` runs every testbench run with monitors
+  bound into the register files and the large flop groups, and fails a
+  gated clock that misses a cycle that its enable or reset needs or
+  pulses in any other; ``make activity_bad`` and ``make
+  activity_mutants`` show it failing. ``make check_gate_lead`` bounds
+  each clock gate's lead at 150 ps. The clock check bounds both clock
+  pins of every register file to the registers' window and slew. The bus
+  plan check counts the repeaters of each long bit, the planned ones and
+  placement's repair buffers together, and measures the far-end
+  transition of every planned repeater's piece.
+- Review. A review of the power recovery plan and its RTL change found
+  three faults (PR-1 to PR-3 in the `design review
+  <design_review.html>`_), each fixed.
+
+Sign-off
+~~~~~~~~
+
+========= ============================================= ============ =========
+Run       Command                                       Verdict      Time
+========= ============================================= ============ =========
+S18       ``signoff run signoff/iarb_fast.toml`` in the FAIL: record 35 min
+          working folder on layout W6
+S19       ``make signoff SIGNOFF_ARGS=--record`` in a   S19_VERDICT  S19_TIME
+          fresh clone of 541c45b, empty build folder
+S20       ``signoff run signoff/iarb_fast.toml          S20_VERDICT  S20_TIME
+          --release`` in the clone of S19
+========= ============================================= ============ =========
+
+S18 passed every check but record, which found the power 33.7% under
+2.1's recorded 177.26 mW, as a release with a new power goal must. S19
+records the new figures.
+
+S19_TEXT
+
+Figures
+~~~~~~~
+
+From run S19 for layout W6, run S16 for F9 (2.1) and run S14 for C6
+(2.0). Power is sign-off's, on the workload at the typical corner, and
+the register files' part is an estimate on their abstract models: the
+Liberty part is what their views give, the locked part the 3.53 or
+4.71 mW a file that the limits add (3 and 4 mW at 850 MHz). Cells are
+placed cells without taps and fill, with the spare and tie cells.
+
+=================================== ================== ================== ==================
+Figure                              W6 (2.2, S19)      F9 (2.1, S16)      C6 (2.0, S14)
+=================================== ================== ================== ==================
+core clock                          1,000 ps           1,000 ps           1,176 ps
+power on the workload               117.49 mW          177.26 mW          151.04 mW
+register files, Liberty part        29.65 mW           88.93 mW           75.92 mW
+register files, locked part         65.92 mW           65.92 mW           56.00 mW
+clock tree and gates                4.37 mW            4.67 mW            3.98 mW
+sequential cells                    11.49 mW           11.47 mW           9.76 mW
+combinational cells                 6.07 mW            6.27 mW            5.38 mW
+leakage (TT), included above        2.15 mW            2.15 mW            2.12 mW
+clock gates, spares included        97                 65                 65
+placed cells                        58,539             59,478             58,841
+cell area                           8,961.2 um2        9,019.2 um2        9,012.7 um2
+setup slack, SS                     +74.8 ps           +77.0 ps           +103.9 ps
+hold slack, FF                      +9.7 ps            +9.4 ps            +9.7 ps
+static drop, VDD and VSS            2.11%, 1.45%       1.73%, 1.48%       2.21%, 1.23%
+SLVT share                          7.00%              6.40%              1.34%
+skew at the port registers, SS      10.5 ps            15.9 ps            13.2 ps
+insertion delay, SS (mean)          217.6 ps           219.3 ps           227.6 ps
+worst bus segment                   507 ps (50.7%)     523 ps (52.3%)     595 ps (50.6%)
+global-route overflow               0                  0                  0
+wire length                         626,877 um         621,585 um         615,291 um
+read latency, flit rate             6 cycles, 100%     6 cycles, 100%     6 cycles, 100%
+=================================== ================== ================== ==================
+
+The register files' Liberty part falls by 59.3 mW, two thirds of it on
+the queue files, whose clocks now run in 21% of the cycles. The drop on
+VDD rises from 1.73% to 2.11% although every cell draws the same or
+less: its worst point moved to a clock buffer of the tree at the west
+edge of the core (x 1.7 um, y 68.9 um), where W6's tree places a
+BUFx12f near the clk pin, and it stays under the 3% limit. The worst bus
+segment is the header enqueue's, from the routed bus plan check.
+
+Plan and result
+~~~~~~~~~~~~~~~
+
+================================== ============= ===============================
+Measure                            Estimate      Result (S19 against S16)
+================================== ============= ===============================
+register files' clock gates        -59.6 mW      -59.3 mW on the files' Liberty
+                                                 part, -59.8 mW in all
+macro clock buffers given up       -0.50 mW      clock tree -0.31 mW with the
+                                                 gates' own power
+tracker clock gates                about -5 mW   not taken
+threshold voltage back to LVT/RVT  -0.09 mW      not taken, leakage 2.15 mW
+                                                 as on 2.1
+clock tree, repeaters and wires    under -1 mW   not taken
+================================== ============= ===============================
+
+The plan's estimate was 117.3 mW and the layout draws 117.49 mW.
+
+Worst paths
+~~~~~~~~~~~
+
+The worst setup path is ``req2_hdr[0]`` to the enable of channel 2's
+port data clock gate, +74.8 ps at the slow corner, as on 2.1: the 590 ps
+outside the block count from the registers' mean arrival, the gate is
+clocked 111 ps before the reference register that the path's budget
+counts from, and its setup is 52 ps. No register-file gate enable is
+among the worst paths. The register-file gates lead their macro pins by
+63.0 to 68.8 ps, and the worst lead of any gate is 119.1 ps, at the
+packer's data buffer gate (``make check_gate_lead``).
+
+The worst hold path at the fast corner is a scan shift link between two
+tracker flops, ``u_trk2.waits_on[5][2]`` into ``u_trk2.waits_on[4][17]``,
++9.7 ps, with the capture flop on a leaf buffer 20 ps later than the
+launch flop's, as on 2.1. The register-file gates add no hold path of
+their own, since the tracker keeps its flops ungated.
+
+Building 2.1 and 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+Each release builds from its own commit in a worktree with an empty
+build folder, release 2.1 (layout F9) from 705c54a and release 2.0
+(layout C6) from d7dfc85::
+
+    git worktree add ../iarb-2.1 705c54a
+    cd ../iarb-2.1 && make signoff
+
+Neither was rebuilt for this release.
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two own checks fail and stand open in tb/pending:
+
+- ``check_macro_runs`` (review CR-1): 562 nets of W6 run more than the
+  plan's 40 um over the macro row, up to 113.3 um (549 on F9). None is a
+  register-file gate's net, whose runs over the row are 4.4 um at most.
+- ``check_bus_plan_routed``: the header enqueue takes 108 repeaters, all
+  of them placement's repair buffers, one over the bound of 0 to 107
+  that the estimate's largest error on R11, C6 and F9 sets; and 79 of
+  the 111 pieces of the pool read-out's planned BUFx4 end over the plan's
+  100 ps far-end transition, up to 198 ps on M4 and 176 ps on M6, since
+  the routed pieces take about 1.75 times the layer table's resistance.
+  Shorter spacing or BUFx8 lowered the transition but left 169 to 224
+  bus nets off their planned layers (runs/speed_grade.rst).
+
+Weaknesses that no check catches:
+
+- The repeater estimate misses the header enqueue and the beat slices by
+  more than their counts, so their tolerances (0 to 107 and 0 to 99)
+  hold them loosely (`bus plan <bus_plan.html>`_).
+- The hold margin at the fast corner is 9.7 ps, on scan shift links
+  between leaves of the tree.
+- The tracker's flops stay ungated. They draw about 7 mW and load in
+  under 1% of the cycles, which a later release can take.
+- The power figure is an estimate on the register files' abstract
+  models, and the first 2.2 layout (W1) was started before the plan was
+  committed, although the plan and its review came before the released
+  layout.
+- The weaknesses of 2.1 on CR-2, CR-4, the flow's own drop analysis, the
+  locked bench and QE-4 stand.
+
 Release 2.1
 -----------
 
