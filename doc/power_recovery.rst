@@ -73,10 +73,11 @@ every register file and the large flop groups while the testbench runs.
 It fails a run when a file's gated write or read clock misses a cycle
 whose enable is set at the edge, or pulses in a cycle whose enable is
 low. On the RTL workload run (6,459 core clock cycles) the files are
-enabled in fewer cycles than the gate-level activity shows, because the
-gate-level runs start from random and all-ones states and their window
-differs. The estimates below use the gate-level figures, which are the
-ones that sign-off reads (runs/power/activity_rtl.txt).
+enabled at fewer edges than the gate-level figures above, which give the
+share of time that each enable pin is high over sign-off's run of the
+final netlist (37.34% against 40.9% on the pool files). The difference
+was not traced. The estimates below use the gate-level figures, which
+are the ones that sign-off reads (runs/power/activity_rtl.txt).
 
 =========================== =============== ============ ==============
 Files or flops              Bits            Clock (2.1)  Load share
@@ -115,15 +116,17 @@ the figures above, and by its cost at 1 GHz.
    * - Clock gates on the tracker's wait matrix rows and entries
      - about -5 mW
      - The tracker flops draw 7.2 mW and load in under 1% of cycles, so
-       most of it is their clock pins. 124 gates whose enables come from the enqueue select, which
+       most of that is likely their clock pins (not split by pin). It
+       takes 124 gates whose enables come from the enqueue select, which
        arrives late in the tracker row update, the group that failed
        by 75 ps on release 2.0's layout at 1 GHz. Not needed for the
        goal, and it costs the tightest group. Not taken.
    * - Threshold voltage back to LVT or RVT
      - at most -0.09 mW
-     - Standard-cell leakage is 0.09 mW at the typical corner (about
-       0.6 mW at the slow corner). SLVT is 6.4% of the cells. Not
-       taken as a power measure.
+     - Standard-cell leakage is 0.09 mW at the typical corner, where
+       power is measured. It was not measured at the slow corner, where
+       leakage is several times higher but power is not judged. SLVT is
+       6.4% of the cells. Not taken as a power measure.
    * - Clock tree: levels, buffer sizes, gates near their loads
      - under -1 mW
      - The tree is 4.67 mW in all. Not taken beyond the register
@@ -174,12 +177,13 @@ the first 2.2 layout it clocked the files about 30 ps after release
 finding PR-2). The clock tree stage therefore swaps each register-file
 gate for ICGx5 (62 to 68 ps with its wire, against 53 to 59 ps for the
 buffer). An enable then loses the gate's delay and its setup time
-against the macro pin, and keeps over 150 ps at the global route.
-
-The launch registers of the enables are clocked by leaf buffers of the
-same feed, so they are clocked after the gate, which holds hold at the
-gates. The macros' own 50 ps of hold on their inputs is unchanged as
-long as the gates clock the files as release 2.1's buffers did.
+against the macro pin. On the released layout W6 the 32 enables keep
+214.4 ps of setup at the slow corner and 113.9 ps of hold at the fast
+corner (period report on the parasitics of run S18,
+runs/power/w6_groups.txt), since they are launched by registers that a
+leaf buffer below the gate's feed clocks. The macros' own 50 ps of hold
+on their inputs needs the gates to clock the files as release 2.1's
+buffers did, which the clock check bounds.
 
 Scan shift clocks every file through the gates' test enable, so the
 shift mode sees the same clocks as release 2.1, and capture with

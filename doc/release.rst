@@ -63,9 +63,9 @@ Run       Command                                       Verdict      Time
 ========= ============================================= ============ =========
 S18       ``signoff run signoff/iarb_fast.toml`` in the FAIL: record 35 min
           working folder on layout W6
-S19       ``make signoff SIGNOFF_ARGS=--record`` in a   S19_VERDICT  S19_TIME
+S19       ``make signoff SIGNOFF_ARGS=--record`` in a   PASS         43 min
           fresh clone of 541c45b, empty build folder
-S20       ``signoff run signoff/iarb_fast.toml          S20_VERDICT  S20_TIME
+S20       ``signoff run signoff/iarb_fast.toml          PASS         25 min
           --release`` in the clone of S19
 ========= ============================================= ============ =========
 
@@ -73,7 +73,26 @@ S18 passed every check but record, which found the power 33.7% under
 2.1's recorded 177.26 mW, as a release with a new power goal must. S19
 records the new figures.
 
-S19_TEXT
+S19 rebuilt layout W6 of the working folder byte for byte (DEF 5c2a2b9e,
+database f42f02e3, SPEF 4217b446), and its sign-off gave SIGNOFF PASS
+with 28 checks, lock included: function (bench, coverage of every line
+and branch, mutants 30 of 30 and 18 of 20 control), logic and
+equivalence, gate-level simulation, crossings, timing in both modes at
+every corner, placement, grid, routing, power, IR, DRC, LVS, sdc,
+constrained, exceptions, clocks and the goals (die area, flit rate 100%,
+read latency 6 cycles, power 117.49 mW). The record check wrote its 16
+figures to runs/signoff.csv. The two surviving control mutants are gate
+enables, which change no output since a register file ignores its clock
+with its enable low, and the activity monitors catch both (``make
+activity_mutants``). Every own check ran in S19 to its end and all
+passed but ``check_macro_runs`` and ``check_bus_plan_routed``, the open
+items below. The scan flush passed through all 17 chains with the new
+gates' test enables (``make netsim-final``). The runs are recorded in
+runs/signoff_s18_s20.rst.
+
+S20 ran in the same clone once it had taken the records of S19 (commit
+316c404) and gave SIGNOFF PASS with the release bars and 29 checks, its
+record check finding all 18 figures within 2% of S19's.
 
 Figures
 ~~~~~~~

@@ -616,6 +616,116 @@ that decided something is linked from its row.
      - 59,478
      - 191.6 x 106.4
      - `signoff_s16_s17 <signoff_s16_s17.rst>`_
+   * - W0
+     - 3a5e759, layout F9
+     - power check alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 59,478
+     - 191.6 x 106.4
+     - `power_recovery <power_recovery.rst>`_
+   * - W1
+     - 9651fa6 and the clock tree stage of 6f9cbcc
+     - final, 374 bus nets off plan
+     - +64.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `power_recovery <power_recovery.rst>`_
+   * - W2
+     - W1 with the gates one level up
+     - detailed route, stopped
+     - +56.5 (global route)
+     - 0
+     - +10.1
+     - 0
+     - not routed
+     - not counted
+     - 191.6 x 106.4
+     - `power_recovery <power_recovery.rst>`_
+   * - W3
+     - W1 with ICGx8DC
+     - global route
+     - +64.3
+     - 0
+     - +5.9
+     - 0
+     - not routed
+     - not counted
+     - 191.6 x 106.4
+     - `power_recovery <power_recovery.rst>`_
+   * - W4
+     - 40f7284
+     - detailed route, stopped in its reroute rounds
+     - +63.5 (global route)
+     - 0
+     - +9.5
+     - 0
+     - not counted
+     - not counted
+     - 191.6 x 106.4
+     - `power_recovery <power_recovery.rst>`_
+   * - W5
+     - W4 with the gates one level up
+     - global route
+     - +64.4
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - not counted
+     - 191.6 x 106.4
+     - `power_recovery <power_recovery.rst>`_
+   * - W6
+     - a63fd50
+     - final
+     - +73.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 58,539
+     - 191.6 x 106.4
+     - `power_recovery <power_recovery.rst>`_
+   * - S18
+     - a63fd50, layout W6
+     - sign-off
+     - +74.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 58,539
+     - 191.6 x 106.4
+     - `signoff_s18_s20 <signoff_s18_s20.rst>`_
+   * - S19
+     - 541c45b, layout W6
+     - sign-off
+     - +74.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 58,539
+     - 191.6 x 106.4
+     - `signoff_s18_s20 <signoff_s18_s20.rst>`_
+   * - S20
+     - 316c404, layout W6
+     - release sign-off
+     - +74.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 58,539
+     - 191.6 x 106.4
+     - `signoff_s18_s20 <signoff_s18_s20.rst>`_
    * - X1
      - 7824279, F9 placed
      - final, 224 bus nets off plan
@@ -680,3 +790,9 @@ last stage that they reached (at the global route for F1, F3, F6 and
 F7), and S15 a whole sign-off of F5 in the working folder, whose only
 failure was its record check, since no figures of the speed grade had
 been recorded yet.
+Rows W0 to W6 are the power recovery of release 2.2: W0 a sign-off power
+check of F9 with the limits of 2.2, and W1 to W6 the layouts with the
+register files' clock gates, with the flow's own figures at the last
+stage that they reached. S18 is a whole sign-off of W6 in the working
+folder, whose only failure was its record check, since the new power
+had not been recorded.
