@@ -125,6 +125,11 @@ um over the east queue file. ``make check_abstract_release`` holds the
 abstract to every signal pin and supply pin shape of release 2.0. At
 1 GHz, with the register files at 3.53 and 4.71 mW, sign-off found
 1.73% on VDD and 1.48% on VSS at 177.3 mW on the workload (run S16).
+Release 2.2 keeps the grid and pins of 2.1 and gates the register files'
+clocks by their enables. It draws 117.49 mW on the workload, within the
+151.0 mW that the package allows each port, and sign-off found 2.11% on
+VDD, at a clock buffer at the west edge of the core, and 1.45% on VSS
+(run S19).
 
 Sign-off prices each register file at its abstract's own Liberty power
 plus the full-rate figure that the specification gives it, 3 mW for a
