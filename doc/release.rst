@@ -196,7 +196,9 @@ Two own checks fail and stand open in tb/pending:
   register-file gate's net, whose runs over the row are 4.4 um at most.
 - ``check_bus_plan_routed``: the header enqueue takes 108 repeaters, all
   of them placement's repair buffers, one over the bound of 0 to 107
-  that the estimate's largest error on R11, C6 and F9 sets; and 79 of
+  that the estimate's largest error on R11, C6 and F9 sets (116 on the
+  placed design, a failure of the placed check that the CI's bus plan
+  step takes as this item and no other); and 79 of
   the 111 pieces of the pool read-out's planned BUFx4 end over the plan's
   100 ps far-end transition, up to 198 ps on M4 and 176 ps on M6, since
   the routed pieces take about 1.75 times the layer table's resistance.
