@@ -422,21 +422,153 @@ differs from the estimate. ``make bus_repeater_estimate_bad`` shows it
 failing on a small floorplan, for a bus that the floorplan lacks and for
 a count that differs.
 
+Closure of the bus rules
+------------------------
+
+Layout W6 of release 2.2 failed three rules of this plan. Its header
+enqueue took 108 repeaters on its long bits, every one a repair buffer and
+none a planned cell. Of the 111 pieces that the planned BUFx4 drove on the
+pool read-out, 79 ended over 100 ps, up to 198 ps. And 562 nets ran more
+than 40 um over the macro row without a repeater, up to 113.3 um. This
+section gives the cause of each on W6 and the change that the flow makes
+for it, planned before the first routed layout of release 2.3. The
+figures of W6 are in ``runs/bus_closure`` (each file names its
+generator).
+
+Repeaters held to the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause. Timing-driven global placement keeps the buffers of its own repair,
+6,017 cells on W6. It cut most long bus bits before the repeater stage
+saw them, so the stage found no own net of the header enqueue or beat
+slices over 150 um and placed its 111 cells on the pool read-out alone.
+The Buses table's 52 for the header enqueue was an estimate of what that
+repair would do.
+
+Change. Global placement holds every own net of every bus out of its
+repair (the nets are marked don't-touch for the placement and released
+after it). The repeater stage then finds each long bit whole and places
+the planned chain on it. Later repair may still buffer a bus net. The
+check counts, on every long bit, the planned cells that it takes towards
+its farthest load, and holds their sum to the planned count. The
+repeaters that the long bits take from other buffers and inverter pairs,
+where the planned cells fall short, are held to the repair figure of the
+Repeaters column.
+
+Expected figure. The estimate on the release 2.3 floorplan gives 638
+planned repeaters on the header enqueue, 551 on the beat slices and 858
+on the pool read-out. The tolerance is 15% on each, the estimate's
+largest error on the pool read-out before (8.3% on F9), with one step to
+spare, since the queues' write selects now stand in fences and the
+estimate places them at their fence's centre as it does the beat selects.
+Repair may give at most 5% of the plan.
+
+Far-end transition
+~~~~~~~~~~~~~~~~~~
+
+Cause. The routed pieces of W6 take 20.6 ohm/um on M6 against the layer
+table's 11.9. Detours add 5% (median 1.05). The router zig-zags the
+east-west runs between M6 and M4 through short M5 and M7 jogs, so a piece
+that lies mostly on M6 has 20% of its length on M4, and a median of 60
+vias, 5.7 every 10 um. Of the resistance of the M6 pieces, 66% lies in
+wire and 33% in vias. Single extracted test wires of 100 um give 18.0,
+19.0, 11.9 and 12.5 ohm/um on M4 to M7, so the layer table is right for
+M5 to M7 and pessimistic on M4. The pieces' capacitance is 0.217 to
+0.228 fF/um with both neighbours routed, against 0.176 in the table. The
+far end carries three data buffer flops and one gate within 9 um, which
+is not the cause. The far-end transition on the static timer agrees with
+the line model within 8% on every piece.
+
+Change. The Delay estimate section now takes the extracted figures with
+the vias at W6's density. At those figures BUFx4 reaches 85 to 93 um on
+any layer within 100 ps at the data buffer's load, and BUFx8 103 to 116
+um. BUFx12f gains almost nothing on BUFx8, since the wire sets the limit.
+The header enqueue, beat slices and pool read-out take BUFx8 every 75 um
+east-west, at M4's reach of 92 um less the detour, and every 90 um
+north-south. The repeater stage counts a route's east-west run at the
+ratio of the two spacings. By the line model every piece of W6's routes
+would end at 85 ps or less at these spacings (runs/bus_closure,
+pieces_whatif_w6.txt).
+
+Expected figure. Every planned piece within 100 ps, with about 15 ps of
+margin. The chains take about 2.2 times as many repeaters as 150 um of
+BUFx4 would on the pool read-out.
+
+Runs over the macro row
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause. A run along the row starts at a macro pin deep in a pair's channel
+and ends at a cell far along the row: the first load of a pool read pin,
+the write selects of all four queues, which placement put together above
+queue pair 0, and the drivers of the pool's addresses and enables, whose
+nets reach all four pool pairs. M6 over the macros is nearly free, so the
+router takes these runs there (runs/speed_grade.rst, V1, and
+runs/bus_closure for W6).
+
+Change. Three changes remove the far ends from the row.
+
+- The write selects of each queue stand in a fence over its own pair,
+  8 um high and 12 um above the halo (y 45.1 to 53.1 um), as the beat
+  selects of each pool pair do. The header bits then run east in the
+  band, and only the drops to the write pins enter the row, down their
+  channel.
+- A macro read pin whose loads lie more than 10 um beyond its pair takes
+  its first planned repeater at the mouth of the channel, 1 um above the
+  halo, inside the pool pair's select fence or just above the queue
+  pair. The pool read-out and the queue heads both start this way.
+- A net that reaches the macro pins of more than one pair (the pool's
+  read and write addresses and enables) takes a BUFx4 at the mouth of
+  each pair for that pair's pins, so that its trunk lies in the band.
+
+The band above queue pair 0 keeps the density cap of W6 (40% over
+14 um), so that the crossing keeps its tracks. Cutting M6 over the row
+for the global route instead was judged at global route on a trial
+placement with these changes: at a 90% cut the row's M6 overflowed by
+1,436 gcells, nearly all at pin escapes, since a pin on the channel's
+M4 reaches the band over the macro beside it on M5, M6 and M7. The cut
+is not in the flow.
+
+Expected figure. No run over 40 um but on nets that the changes do not
+reach. V1 gave the read and queue write pins buffers of their own and
+left 71 nets over 40 um, up to 62.6 um.
+
+Cost
+~~~~
+
+On the trial placement the repeater stage placed 686 BUFx8 on the
+header enqueue, 474 on the beat slices and 1,080 on the pool read-out (452
+of them at a mouth), 262 BUFx4 at the mouths of the queue heads and 131
+row buffers on 38 address and enable nets. The queue fences hold 794 to
+869 select cells each, 61 to 72 um2 in 174 to 177 um2. The global route
+closed with no overflow, 38.9% of the resources in use against 35.5% on
+W6, at setup +52.8 ps and hold +9.8 ps (W6: +66.1 ps and +9.1 ps), with
+67% utilization against 64% and 9.1% SLVT cells against 4.8%. The fence
+of queue 0 lies within the crossing above queue pair 0, at the same 40%
+as the band below it.
+
 Delay estimate
 --------------
 
-Resistance and capacitance per micron are those of the platform's layer
-RC table (setRC.tcl), and the pitches those of the technology LEF. Vias
-add 8 to 12 ohm each, which is negligible beside the wire.
+Resistance and capacitance per micron are those that extraction gives the
+routed pieces of layout W6, vias included at their density there
+(section Closure of the bus rules), and the pitches those of the
+technology LEF. The platform's layer RC table (setRC.tcl) is given
+beside them. It leaves out the vias, which take a third of a piece's
+resistance where the router moves between M4 and M6.
 
-===== ========= ============ ============
-Layer Pitch     r (ohm/um)   c (fF/um)
-===== ========= ============ ============
-M4    48 nm     20.3         0.189
-M5    48 nm     19.3         0.172
-M6    64 nm     11.9         0.176
-M7    64 nm     12.5         0.147
-===== ========= ============ ============
+===== ========= ============== ============== ============== ==============
+Layer Pitch     r, table       c, table       r, extracted   c, extracted
+                (ohm/um)       (fF/um)        (ohm/um)       (fF/um)
+===== ========= ============== ============== ============== ==============
+M4    48 nm     20.3           0.189          24.8           0.217
+M5    48 nm     19.3           0.172          25.8           0.210
+M6    64 nm     11.9           0.176          18.7           0.228
+M7    64 nm     12.5           0.147          19.3           0.220
+===== ========= ============== ============== ============== ==============
+
+The extracted M5 and M7 figures are scaled from test wires as M4 and M6
+are, since the pieces of W6 carry too little wire on those layers to fit
+them.
 
 Each piece of length l between two buffers is a distributed line with
 delay 0.38 r c l\ :sup:`2` + 0.69 r l C\ :sub:`in`, where C\ :sub:`in` is
@@ -452,7 +584,10 @@ depend on the derate.
 For example, a 150 um piece on M6 has R = 1.78 kOhm and C = 26.4 fF. Its
 wire delay is 0.38 x 1.78 x 26.4 + 0.69 x 1.78 x 0.53 = 18.5 ps, and BUFx4
 drives it in 73.8 ps from a 60 ps input transition. The far-end transition
-is 102 ps.
+is 102 ps. The static timer, on the same line cut into 2 um sections
+(``scripts/busplan/reach_table.tcl``), gives that piece 114.8 ps, and
+reaches about 10% shorter than this arithmetic on every layer. The reach
+figures of section Closure of the bus rules are the timer's.
 
 The source register of a bus drives its wire through a BUFx4 or a flop of
 equal drive, and that driver's delay counts in the share. A macro's read
@@ -498,7 +633,7 @@ flit), and the figure given for them includes the pin buffer.
      - 280
      - queue macro
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 52 (55)
+     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 638 (15%), repair 32
      - 174
      - 17.4%
    * - beat slices
@@ -507,7 +642,7 @@ flit), and the figure given for them includes the pin buffer.
      - 226
      - pool macro
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 39 (60)
+     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 551 (15%), repair 28
      - 166
      - 16.6%
    * - pool read-out
@@ -516,7 +651,7 @@ flit), and the figure given for them includes the pin buffer.
      - 251
      - data buffer, or the flit register when the buffer is empty
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 384 (15%)
+     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 858 (15%), repair 43
      - 141
      - 14.1%
    * - tracker ready and grant

@@ -15,22 +15,10 @@ dict for {name station} [dict get [read_bus_plan $bus_plan_doc] stations] {
     place_station $name [station_registers $station] [dict get $station box] $station_density
 }
 
-# beat selects at the north end of each pool pair's channel
+# write selects at the north end of each pair's channel
 source flow/selects.tcl
 set dbu [$block getDefUnits]
-set pool_macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp {^u_pool\.g_ram\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
-        dict set pool_macros $index $inst
-    }
-}
-foreach pair {0 1 2 3} {
-    set left [dict get $pool_macros $pair]
-    set right [dict get $pool_macros [expr {$pair + 4}]]
-    set top [expr {double(max([[$left getBBox] yMax], [[$right getBBox] yMax])) / $dbu + 2 * $macro_halo}]
-    fence_selects $pair [list $left $right] [list [expr {double([[$left getBBox] xMin]) / $dbu}] $top \
-        [expr {double([[$right getBBox] xMax]) / $dbu}] [expr {$top + $select_fence_height}]]
-}
+fence_pairs
 
 # the band above queue pair 0 is where the east-west buses cross the macro row, so its cells are
 # held to a lower density there to leave the buses their planned layers
@@ -49,7 +37,21 @@ puts [format "crossing above queue pair 0: %.1f to %.1f um by %.1f to %.1f um, d
     [expr {double($crossing_x0) / $dbu}] [expr {double($crossing_x1) / $dbu}] \
     [expr {double($crossing_y0) / $dbu}] [expr {double($crossing_y1) / $dbu}] $crossing_density]
 
+# the buses' own nets are left whole by the placer's repair, so that the repeater stage places the
+# planned repeaters on them rather than counting what the repair put there
+source scripts/busplan/buses.tcl
+set held {}
+dict for {name bus} [dict get [read_bus_plan $bus_plan_doc] buses] {
+    foreach net [bus_bit_nets $name] {
+        if {[llength [$net getBTerms]] || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+puts "bus nets held from the placer's repair: [llength $held]"
+
 global_placement -timing_driven -routability_driven -density $place_density
+foreach net $held { $net setDoNotTouch 0 }
 
 # the legalizer would take the blockage as a hard one, with taps under it
 odb::dbBlockage_destroy $blockage

@@ -17,36 +17,108 @@ set plan [read_bus_plan $bus_plan_doc]
 estimate_parasitics -placement
 set before_setup [last_number {report_worst_slack -max -digits 1}]
 
+source scripts/busplan/bits.tcl
+
 proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-proc distance {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
 
-# a point on the route from a to b, north-south first as the plan routes the long buses
-proc along {a b fraction} {
-    lassign $a ax ay
-    lassign $b bx by
-    set vertical [expr {abs($by - $ay)}]
-    set total [expr {$vertical + abs($bx - $ax)}]
-    set walked [expr {$fraction * $total}]
-    if {$walked <= $vertical} {
-        return [list $ax [expr {round($ay + ($by > $ay ? 1 : -1) * $walked)}]]
+# each macro's pair: its box over both macros, its fence, and the mouth of its channel above the halo
+set pair_of {}
+set pairs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {^u_pool\.g_ram\\?\[(\d+)\\?\]} $name -> macro]} {
+        set pair pool_pair_[expr {$macro % 4}]
+    } elseif {[regexp {^u_q(\d+)\.} $name -> queue]} {
+        set pair queue_$queue
+    } else {
+        stop "$name belongs to no pair"
     }
-    return [list [expr {round($ax + ($bx > $ax ? 1 : -1) * ($walked - $vertical))}] $by]
+    dict set pair_of $name $pair
+    dict lappend pairs $pair $inst
+}
+set pair_box {}
+foreach {pair macros} $pairs {
+    set boxes [lmap macro $macros { $macro getBBox }]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+    set group [$block findGroup select_$pair]
+    if {$group eq "NULL"} { stop "$pair has no fence" }
+    set fence [lindex [[$group getRegion] getBoundaries] 0]
+    dict set pair_box $pair [list $x0 $x1 [expr {$y1 + round((2 * $macro_halo + $mouth_depth) * $dbu)}] $group \
+        [$fence yMin] [$fence yMax]]
+}
+set reach [expr {round($mouth_reach * $dbu)}]
+
+# the mouth of a pair, and its fence's group where the mouth lies in the fence
+proc mouth {pair x} {
+    lassign [dict get $::pair_box $pair] x0 x1 y group fence_y0 fence_y1
+    list [list $x $y] [expr {$y >= $fence_y0 && $y <= $fence_y1 ? $group : ""}]
 }
 
-# a chain of repeaters from the driver towards the farthest load, every spacing or less;
-# each load then hangs on the nearest point of the chain, and repeaters that serve none go
+proc place_buffer {master name x y group} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    if {$group ne ""} { $group addInst $buffer }
+    return $buffer
+}
+
+# a net that reaches the macro pins of several pairs, an address or enable, takes a buffer at the mouth
+# of each pair for that pair's pins, so that its trunk runs in the band and not along the row
+set row_buffer_master [$db findMaster $row_buffer_cell]
+set row_buffers 0
+set shared_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set by_pair {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        set name [[$iterm getInst] getName]
+        if {[dict exists $pair_of $name]} { dict lappend by_pair [dict get $pair_of $name] $iterm }
+    }
+    if {[dict size $by_pair] < 2 || $driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    incr shared_nets
+    dict for {pair pins} $by_pair {
+        set x [expr {round([tcl::mathop::+ {*}[lmap pin $pins { lindex [centre [$pin getBBox]] 0 }]] / double([llength $pins]))}]
+        lassign [mouth $pair $x] point group
+        set name row_buffer_$row_buffers
+        set buffer [place_buffer $row_buffer_master $name {*}$point $group]
+        set output [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $output
+        }
+        incr row_buffers
+    }
+}
+puts "row buffers: $row_buffers on $shared_nets nets that reach the macros of several pairs"
+
+# a chain of repeaters from the driver towards the farthest load, every spacing or less, east-west runs
+# counted at the ratio of the two spacings; each load then hangs on the nearest point of the chain, and
+# repeaters that serve none go. A macro pin whose loads lie beyond its pair's fence takes its first
+# repeater at the mouth of the channel, inside the fence, so that its wire climbs out of the row there.
 set count 0
+set mouths 0
 set summary {}
 dict for {bus entry} [dict get $plan buses] {
     set cell [dict get $entry repeater_cell]
     set spacing [expr {round([dict get $entry repeater_spacing] * $dbu)}]
+    set weight [expr {[dict get $entry repeater_spacing] / [dict get $entry repeater_spacing_ew]}]
     set master [$db findMaster $cell]
     if {$master eq "NULL"} { stop "$bus: no cell $cell" }
     set inserted 0
+    set at_mouth 0
     set nets 0
     set lengths {}
     bus_forget
@@ -59,45 +131,35 @@ dict for {bus entry} [dict get $plan buses] {
         }
         if {$driver eq "" || ![llength $loads]} continue
         set origin [centre [$driver getBBox]]
-        set far ""
-        set longest 0
-        foreach load $loads {
-            set length [distance $origin [centre [$load getBBox]]]
-            if {$length > $longest} {
-                set longest $length
-                set far [centre [$load getBBox]]
+        set points [lmap load $loads { centre [$load getBBox] }]
+        set mouth ""
+        set group ""
+        set macro [[$driver getInst] getName]
+        if {[dict exists $pair_of $macro]} {
+            set pair [dict get $pair_of $macro]
+            lassign [dict get $pair_box $pair] x0 x1
+            foreach point $points {
+                set x [lindex $point 0]
+                if {$x < $x0 - $reach || $x > $x1 + $reach} {
+                    lassign [mouth $pair [lindex $origin 0]] mouth group
+                    break
+                }
             }
         }
+        lassign [bus_chain $origin $points $spacing $weight $mouth] last far longest chain served
         dict incr lengths [expr {min(int($longest / $dbu / 25) * 25, 250)}]
-        set stages [expr {int(ceil(double($longest) / $spacing)) - 1}]
-        if {$stages < 1} continue
-        set points [list $origin]
-        for {set stage 1} {$stage <= $stages} {incr stage} {
-            lappend points [along $origin $far [expr {double($stage) / ($stages + 1)}]]
-        }
-        set served {}
-        foreach load $loads {
-            set best 0
-            set where [centre [$load getBBox]]
-            for {set point 1} {$point < [llength $points]} {incr point} {
-                if {[distance $where [lindex $points $point]] < [distance $where [lindex $points $best]]} { set best $point }
-            }
-            dict lappend served $best $load
-        }
-        set last 0
-        dict for {point group} $served { if {$point > $last} { set last $point } }
+        if {$last < 1} continue
         set feed $net
         for {set point 1} {$point <= $last} {incr point} {
             set name bus_repeater_$count
-            set repeater [odb::dbInst_create $block $master $name]
+            set at_first [expr {$point == 1 && $mouth ne ""}]
+            set repeater [place_buffer $master $name {*}[lindex $chain $point] [expr {$at_first ? $group : ""}]]
             set output [odb::dbNet_create $block ${name}_net]
             [$repeater findITerm A] connect $feed
             [$repeater findITerm Y] connect $output
-            lassign [lindex $points $point] x y
-            $repeater setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-            $repeater setPlacementStatus PLACED
-            if {[dict exists $served $point]} {
-                foreach load [dict get $served $point] {
+            if {$at_first} { incr at_mouth }
+            foreach load $loads link $served {
+                if {$link == $point} {
                     $load disconnect
                     $load connect $output
                 }
@@ -108,13 +170,14 @@ dict for {bus entry} [dict get $plan buses] {
         }
         incr nets
     }
-    dict set summary $bus [list $nets $inserted]
-    puts [format "repeaters: %-26s %5d %s on %d nets" $bus $inserted $cell $nets]
+    incr mouths $at_mouth
+    dict set summary $bus [list $nets $inserted $at_mouth]
+    puts [format "repeaters: %-26s %5d %s on %d nets, %d at a channel's mouth" $bus $inserted $cell $nets $at_mouth]
     puts "own nets by longest driver-to-load distance, in 25 um steps: [lsort -integer -stride 2 $lengths]"
 }
 
 # the repeaters are the plan's, so later repair may neither size nor remove them
-set repeaters [get_cells -quiet bus_repeater_*]
+set repeaters [get_cells -quiet {bus_repeater_* row_buffer_*}]
 if {[llength $repeaters]} { set_dont_touch $repeaters }
 
 global_connect
@@ -131,6 +194,8 @@ set out [open $build_dir/reports/7_repeaters_summary.rpt w]
 puts $out [format "%-34s %s" setup_wns_before_repeaters_ps $before_setup]
 puts $out [format "%-34s %s" setup_wns_ps [last_number {report_worst_slack -max -digits 1}]]
 puts $out [format "%-34s %s" repeaters $count]
+puts $out [format "%-34s %s" repeaters_at_mouths $mouths]
+puts $out [format "%-34s %s" row_buffers $row_buffers]
 dict for {bus figures} $summary {
     puts $out [format "%-34s %s" "repeaters_[string map {" " _ "-" _} $bus]" [lindex $figures 1]]
 }

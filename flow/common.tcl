@@ -246,3 +246,4 @@ proc total_leakage {} {
     }
     return $leakage
 }
+

@@ -83,6 +83,15 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # bus plan, whose tables give the stations' boxes, the repeaters and each bus's layers
 set bus_plan_doc [expr {[info exists ::env(BUS_PLAN_DOC)] ? $::env(BUS_PLAN_DOC) : "doc/bus_plan.rst"}]
 set select_fence_height 14.0
+# the write selects of a queue, over its own pair but clear of the row, so that the headers' east-west
+# runs to the four queues lie in the band and only the drops to the write pins enter the row
+set queue_select_fence_offset 12.0
+set queue_select_fence_height 8.0
+# a macro pin whose loads lie beyond its pair by more than the reach takes its first repeater at the
+# mouth of the pair's channel, this far above the halo
+set mouth_reach 10.0
+set mouth_depth 1.0
+set row_buffer_cell BUFx4_ASAP7_75t_L
 set station_density 0.25
 # the band above queue pair 0, where the east-west buses cross the macro row, at the density of F9 there
 set crossing_height 14.0

@@ -553,7 +553,8 @@ foreach name $buses {
     set bare_worst ""
     foreach bit [bus_bits $name] {
         lassign $bit driver loads
-        lassign [bus_rule [pin_centre $driver] [lmap load $loads { pin_centre [lindex $load 0] }] $spacing] count far longest
+        lassign [bus_rule [pin_centre $driver] [lmap load $loads { pin_centre [lindex $load 0] }] $spacing \
+            [dict get $bus_plan repeater_weight]] count far longest
         if {!$count} continue
         incr long_bits
         incr needed $count
@@ -580,8 +581,11 @@ foreach name $buses {
     set low [dict get $bus_plan repeater_min]
     set high_count [dict get $bus_plan repeater_max]
     set tolerance [format %g [dict get $bus_plan repeater_tolerance]][expr {[dict get $bus_plan repeater_tolerance_unit] eq "percent" ? "%" : ""}]
-    judge [expr {$repeated >= $low && $repeated <= $high_count}] \
-        "$name: $repeated repeaters on its long bits ($by_plan $repeater_cell, [expr {$repeated - $by_plan}] other buffers or inverter pairs), plan [dict get $bus_plan repeater_count] ($tolerance, $low to $high_count)"
+    set repair [dict get $bus_plan repeater_repair]
+    judge [expr {$by_plan >= $low && $by_plan <= $high_count}] \
+        "$name: its long bits take $by_plan planned $repeater_cell, plan [dict get $bus_plan repeater_count] ($tolerance, $low to $high_count)"
+    judge [expr {$repeated - $by_plan <= $repair}] \
+        "$name: its long bits take [expr {$repeated - $by_plan}] repeaters from other buffers or inverter pairs, where the plan allows $repair"
 
     # far-end transition of the repeater pieces, the own nets that the planned cell drives, and of the other
     # own nets beside them, each by the layer that carries most of its wire
@@ -659,9 +663,9 @@ foreach name $buses {
         say [format "  off the planned layers: %.0f um, %.1f%% on them, farthest %.1f um from a pin; outside the match rule %d wires, %.0f um" \
             $off_length $planned_share $off_worst $strays $stray_length]
     }
-    say [format "  repeaters: %d long bits ask %d, which take %d, %d of them %s and %d other buffers or inverter pairs (plan %d within %s, so %d to %d, one every %g um)" \
+    say [format "  repeaters: %d long bits ask %d, which take %d, %d of them %s and %d other buffers or inverter pairs (plan %d within %s, so %d to %d, and at most %d others, one every %g um east-west and %g um north-south)" \
         $long_bits $needed $repeated $by_plan $repeater_cell [expr {$repeated - $by_plan}] [dict get $bus_plan repeater_count] $tolerance $low $high_count \
-        [dict get $bus_plan repeater_spacing]]
+        $repair [dict get $bus_plan repeater_spacing_ew] [dict get $bus_plan repeater_spacing]]
     if {$bare} { say [format "  long bits short of repeaters: %d, longest %.0f um on %s" $bare [expr {[lindex $bare_worst 0] / double($dbu)}] [lindex $bare_worst 1]] }
     say "  $repeaters $repeater_cell between own nets"
     if {$routed} {

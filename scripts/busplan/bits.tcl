@@ -37,50 +37,64 @@ proc bus_bit_loads {net own path} {
     return $loads
 }
 
-proc bus_distance {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+# a route's length for the repeaters, east-west runs weighted by the ratio of the north-south spacing
+# to the east-west one, since they lie on the more resistive layers
+proc bus_distance {a b {weight 1.0}} {
+    expr {abs([lindex $a 1] - [lindex $b 1]) + $weight * abs([lindex $a 0] - [lindex $b 0])}
 }
 
 # a point on the route from a to b, north-south first, as the repeater stage takes it
-proc bus_along {a b fraction} {
+proc bus_along {a b fraction {weight 1.0}} {
     lassign $a ax ay
     lassign $b bx by
     set vertical [expr {abs($by - $ay)}]
-    set walked [expr {$fraction * [bus_distance $a $b]}]
+    set walked [expr {$fraction * [bus_distance $a $b $weight]}]
     if {$walked <= $vertical} {
         return [list $ax [expr {round($ay + ($by > $ay ? 1 : -1) * $walked)}]]
     }
-    return [list [expr {round($ax + ($bx > $ax ? 1 : -1) * ($walked - $vertical))}] $by]
+    return [list [expr {round($ax + ($bx > $ax ? 1 : -1) * ($walked - $vertical) / $weight)}] $by]
 }
 
 # the repeater stage's rule on one driver and its loads: a chain every spacing or less towards the
 # farthest load, each load on the nearest point of the chain, and no repeater past the last point that
-# serves one; gives the count, the index of the farthest load and its distance
-proc bus_rule {origin points spacing} {
+# serves one. A chain may start at a given first point (the mouth of a pair's channel) and go on from
+# there. Gives the count, the index of the farthest load, its distance and the chain's points.
+proc bus_chain {origin points spacing {weight 1.0} {first ""}} {
     set longest -1
     set far 0
     set index 0
     foreach point $points {
-        set length [bus_distance $origin $point]
+        set length [bus_distance $origin $point $weight]
         if {$length > $longest} {
             set longest $length
             set far $index
         }
         incr index
     }
-    set stages [expr {int(ceil(double($longest) / $spacing)) - 1}]
-    if {$stages < 1} { return [list 0 $far $longest] }
     set chain [list $origin]
+    set start $origin
+    if {$first ne ""} {
+        lappend chain $first
+        set start $first
+    }
+    set rest [bus_distance $start [lindex $points $far] $weight]
+    set stages [expr {int(ceil(double($rest) / $spacing)) - 1}]
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        lappend chain [bus_along $origin [lindex $points $far] [expr {double($stage) / ($stages + 1)}]]
+        lappend chain [bus_along $start [lindex $points $far] [expr {double($stage) / ($stages + 1)}] $weight]
     }
     set last 0
+    set served {}
     foreach point $points {
         set best 0
         for {set link 1} {$link < [llength $chain]} {incr link} {
-            if {[bus_distance $point [lindex $chain $link]] < [bus_distance $point [lindex $chain $best]]} { set best $link }
+            if {[bus_distance $point [lindex $chain $link] $weight] < [bus_distance $point [lindex $chain $best] $weight]} { set best $link }
         }
+        lappend served $best
         set last [expr {max($last, $best)}]
     }
-    list $last $far $longest
+    list $last $far $longest [lrange $chain 0 $last] $served
+}
+
+proc bus_rule {origin points spacing {weight 1.0}} {
+    lrange [bus_chain $origin $points $spacing $weight] 0 2
 }

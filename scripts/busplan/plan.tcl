@@ -83,17 +83,28 @@ proc plan_number {doc text what} {
     expr {double($text)}
 }
 
-# "BUFx4_ASAP7_75t_L every 150 um, 492 (10%)", the tolerance in percent or in cells
+# "BUFx4_ASAP7_75t_L every 150 um, 492 (10%)", the tolerance in percent or in cells, or with a spacing
+# for each direction, "BUFx4_ASAP7_75t_L every 100 um east-west and 150 um north-south, 492 (10%)";
+# a trailing "repair R" bounds what other buffers may give the long bits
 proc plan_repeaters {doc text} {
-    if {![regexp {^(\S+) every ([0-9.]+) um, ([0-9,]+) \(([0-9.]+)(%?)\)$} [string trim $text] -> cell spacing count tolerance percent]} {
-        plan_fail $doc "can't read repeaters '$text', expected 'CELL every S um, N (T%)' or 'CELL every S um, N (T)'"
+    set text [string trim $text]
+    set repair 0
+    regexp {^(.*), repair ([0-9,]+)$} $text -> text repair
+    if {[regexp {^(\S+) every ([0-9.]+) um east-west and ([0-9.]+) um north-south, ([0-9,]+) \(([0-9.]+)(%?)\)$} $text -> cell east_west spacing count tolerance percent]} {
+    } elseif {[regexp {^(\S+) every ([0-9.]+) um, ([0-9,]+) \(([0-9.]+)(%?)\)$} $text -> cell spacing count tolerance percent]} {
+        set east_west $spacing
+    } else {
+        plan_fail $doc "can't read repeaters '$text', expected 'CELL every S um, N (T%)', 'CELL every S um, N (T)' or 'CELL every E um east-west and S um north-south, N (T)', each with an optional ', repair R'"
     }
     set spacing [plan_number $doc $spacing "repeater spacing"]
+    set east_west [plan_number $doc $east_west "east-west repeater spacing"]
     set count [string map {, ""} $count]
+    set repair [string map {, ""} $repair]
     set tolerance [plan_number $doc $tolerance "repeater tolerance"]
-    if {$spacing <= 0} { plan_fail $doc "repeater spacing in '$text' is zero" }
+    if {$spacing <= 0 || $east_west <= 0} { plan_fail $doc "repeater spacing in '$text' is zero" }
     set slack [expr {$percent eq "%" ? $count * $tolerance / 100.0 : $tolerance}]
-    dict create repeater_cell $cell repeater_spacing $spacing repeater_count $count \
+    dict create repeater_cell $cell repeater_spacing $spacing repeater_spacing_ew $east_west \
+        repeater_weight [expr {$spacing / $east_west}] repeater_count $count repeater_repair $repair \
         repeater_tolerance $tolerance repeater_tolerance_unit [expr {$percent eq "%" ? "percent" : "absolute"}] \
         repeater_min [expr {max(0, int(ceil($count - $slack - 1e-9)))}] repeater_max [expr {int(floor($count + $slack + 1e-9))}]
 }
@@ -170,7 +181,7 @@ proc read_plan_areas {doc} {
 proc bus_plan_layout {plan} {
     set buses {}
     dict for {name bus} [dict get $plan buses] {
-        dict set buses $name [dict filter $bus key layers repeater_cell repeater_spacing]
+        dict set buses $name [dict filter $bus key layers repeater_cell repeater_spacing repeater_spacing_ew]
     }
     dict set plan buses $buses
     return $plan

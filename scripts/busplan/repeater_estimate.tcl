@@ -99,24 +99,11 @@ dict for {area_name area} $areas {
     dict set areas $area_name box [lmap value [dict get $area box] { expr {round($value * $dbu)} }]
 }
 
-# fences of the beat selects over each pool pair, drawn as global placement draws them (flow/selects.tcl)
+# fences of the write selects over each pair, drawn as global placement draws them (flow/selects.tcl)
 source flow/selects.tcl
-set pool_macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp {^u_pool\.g_ram\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
-        dict set pool_macros $index $inst
-    }
-}
-if {![llength [$block getRegions]] && [dict size $pool_macros] == 8} {
-    foreach pair {0 1 2 3} {
-        set left [dict get $pool_macros $pair]
-        set right [dict get $pool_macros [expr {$pair + 4}]]
-        set top [expr {double(max([[$left getBBox] yMax], [[$right getBBox] yMax])) / $dbu + 2 * $macro_halo}]
-        with_output_to_variable fencing {
-            fence_selects $pair [list $left $right] [list [expr {double([[$left getBBox] xMin]) / $dbu}] $top \
-                [expr {double([[$right getBBox] xMax]) / $dbu}] [expr {$top + $select_fence_height}]]
-        }
-    }
+set macro_count [llength [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]]
+if {![llength [$block getRegions]] && $macro_count == 16} {
+    with_output_to_variable fencing { fence_pairs }
 }
 set fence_box {}
 foreach region [$block getRegions] {
@@ -282,7 +269,8 @@ say [format "%d of %d macros placed, %d other cells placed, the rest at the plan
 if {$stations_placed} { say "$stations_placed station registers placed in their boxes as global placement places them" }
 if {$areas_file ne $plan_file} { say "areas of $areas_file" }
 say "the repeater stage's rule on every bit of each bus, a driver with the loads that it reaches through buffers and"
-say "inverters: a chain every spacing or less towards the farthest load, north-south first, each load on the nearest"
+say "inverters: a chain every spacing or less towards the farthest load, north-south first and east-west runs weighted by"
+say "the ratio of the spacings, each load on the nearest"
 say "point of the chain, and no repeater past the last point that serves one"
 say ""
 
@@ -301,7 +289,7 @@ foreach name $buses {
         lassign $bit driver loads
         incr bits
         set points [lmap load $loads { pin_point [lindex $load 0] }]
-        lassign [bus_rule [pin_point $driver] $points $spacing] count far longest
+        lassign [bus_rule [pin_point $driver] $points $spacing [dict get $bus_plan repeater_weight]] count far longest
         set far_load [lindex $loads $far 0]
         dict incr lengths [expr {min(int($longest / $dbu / 25) * 25, 250)}]
         dict incr ends "[kind_name $driver] to [kind_name $far_load]"
