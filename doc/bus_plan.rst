@@ -624,7 +624,7 @@ flit), and the figure given for them includes the pin buffer.
      - 18
      - port register
      - M2, M3, M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 3
      - 38
      - of 410 ps
    * - header enqueue
@@ -660,7 +660,7 @@ flit), and the figure given for them includes the pin buffer.
      - 187
      - grant register, tracker row
      - M4, M5, M6
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 3
      - 138
      - 13.8%
    * - queue heads
@@ -669,7 +669,7 @@ flit), and the figure given for them includes the pin buffer.
      - 91
      - head buffer
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 3
      - 59
      - 5.9%
    * - granted header
@@ -678,7 +678,7 @@ flit), and the figure given for them includes the pin buffer.
      - 30
      - flit register
      - M2, M3, M4, M5
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 3
      - 42
      - 4.2%
    * - line to flit
@@ -687,7 +687,7 @@ flit), and the figure given for them includes the pin buffer.
      - 50
      - flit register
      - M2, M3, M4, M5
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 3
      - 50
      - 5.0%
    * - flit
@@ -696,7 +696,7 @@ flit), and the figure given for them includes the pin buffer.
      - 13
      - (link)
      - M2, M3, M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3)
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 3
      - 36
      - of 470 ps
 
