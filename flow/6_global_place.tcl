@@ -37,11 +37,12 @@ puts [format "crossing above queue pair 0: %.1f to %.1f um by %.1f to %.1f um, d
     [expr {double($crossing_x0) / $dbu}] [expr {double($crossing_x1) / $dbu}] \
     [expr {double($crossing_y0) / $dbu}] [expr {double($crossing_y1) / $dbu}] $crossing_density]
 
-# the buses' own nets are left whole by the placer's repair, so that the repeater stage places the
-# planned repeaters on them rather than counting what the repair put there
+# the own nets of the buses with planned repeaters, and of the queue heads whose chains start at the
+# macro row, are left whole by the placer's repair, so that the repeater stage places the planned
+# repeaters on them rather than counting what the repair put there
 source scripts/busplan/buses.tcl
 set held {}
-dict for {name bus} [dict get [read_bus_plan $bus_plan_doc] buses] {
+foreach name $held_buses {
     foreach net [bus_bit_nets $name] {
         if {[llength [$net getBTerms]] || [$net isDoNotTouch]} continue
         $net setDoNotTouch 1

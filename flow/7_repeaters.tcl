@@ -183,6 +183,11 @@ if {[llength $repeaters]} { set_dont_touch $repeaters }
 global_connect
 detailed_placement
 optimize_mirroring
+
+# the planned cells stay where the stage put them, since later repair places the design again
+foreach inst [$block getInsts] {
+    if {[regexp {^(bus_repeater|row_buffer)_\d+$} [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 check_legal 7_repeaters
 check_constraints 7_repeaters
 check_supplies 7_repeaters

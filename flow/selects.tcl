@@ -55,11 +55,13 @@ proc fence_pairs {} {
         lassign $macros left right
         set top [expr {double(max([[$left getBBox] yMax], [[$right getBBox] yMax])) / $dbu + 2 * $::macro_halo}]
         set height $::select_fence_height
+        set inset 0.0
         if {[string match queue* $name]} {
             set top [expr {$top + $::queue_select_fence_offset}]
             set height $::queue_select_fence_height
+            set inset $::queue_select_fence_inset
         }
-        fence_selects $name $macros [list [expr {double([[$left getBBox] xMin]) / $dbu}] $top \
-            [expr {double([[$right getBBox] xMax]) / $dbu}] [expr {$top + $height}]]
+        fence_selects $name $macros [list [expr {double([[$left getBBox] xMin]) / $dbu + $inset}] $top \
+            [expr {double([[$right getBBox] xMax]) / $dbu - $inset}] [expr {$top + $height}]]
     }
 }

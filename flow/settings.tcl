@@ -86,13 +86,16 @@ set select_fence_height 14.0
 # the write selects of a queue, over its own pair but clear of the row, so that the headers' east-west
 # runs to the four queues lie in the band and only the drops to the write pins enter the row
 set queue_select_fence_offset 12.0
-set queue_select_fence_height 8.0
+set queue_select_fence_height 12.0
+set queue_select_fence_inset 2.0
 # a macro pin whose loads lie beyond its pair by more than the reach takes its first repeater at the
 # mouth of the pair's channel, this far above the halo
 set mouth_reach 10.0
 set mouth_depth 1.0
 set row_buffer_cell BUFx4_ASAP7_75t_L
 set station_density 0.25
+# buses whose own nets global placement leaves to the repeater stage
+set held_buses {{header enqueue} {beat slices} {pool read-out} {queue heads}}
 # the band above queue pair 0, where the east-west buses cross the macro row, at the density of F9 there
 set crossing_height 14.0
 set crossing_density 40.0
