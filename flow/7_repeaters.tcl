@@ -23,39 +23,24 @@ proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# each macro's pair: its box over both macros, its fence, and the mouth of its channel above the halo
-set pair_of {}
-set pairs {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    if {[regexp {^u_pool\.g_ram\\?\[(\d+)\\?\]} $name -> macro]} {
-        set pair pool_pair_[expr {$macro % 4}]
-    } elseif {[regexp {^u_q(\d+)\.} $name -> queue]} {
-        set pair queue_$queue
-    } else {
-        stop "$name belongs to no pair"
-    }
-    dict set pair_of $name $pair
-    dict lappend pairs $pair $inst
-}
-set pair_box {}
-foreach {pair macros} $pairs {
-    set boxes [lmap macro $macros { $macro getBBox }]
-    set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
-    set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
-    set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+# each macro's pair, with the mouth of its channel above the halo, and the pair's fence
+set pair_of [bus_pairs [expr {2 * $macro_halo + $mouth_depth}]]
+set fence_of {}
+dict for {macro entry} $pair_of {
+    lassign $entry pair x0 x1 y
     set group [$block findGroup select_$pair]
-    if {$group eq "NULL"} { stop "$pair has no fence" }
+    if {$group eq "NULL"} {
+        dict set fence_of $pair [list $y "" 0 -1]
+        continue
+    }
     set fence [lindex [[$group getRegion] getBoundaries] 0]
-    dict set pair_box $pair [list $x0 $x1 [expr {$y1 + round((2 * $macro_halo + $mouth_depth) * $dbu)}] $group \
-        [$fence yMin] [$fence yMax]]
+    dict set fence_of $pair [list $y $group [$fence yMin] [$fence yMax]]
 }
 set reach [expr {round($mouth_reach * $dbu)}]
 
-# the mouth of a pair, and its fence's group where the mouth lies in the fence
+# the mouth of a pair at a given x, and its fence's group where the mouth lies in the fence
 proc mouth {pair x} {
-    lassign [dict get $::pair_box $pair] x0 x1 y group fence_y0 fence_y1
+    lassign [dict get $::fence_of $pair] y group fence_y0 fence_y1
     list [list $x $y] [expr {$y >= $fence_y0 && $y <= $fence_y1 ? $group : ""}]
 }
 
@@ -83,7 +68,7 @@ foreach net [$block getNets] {
             continue
         }
         set name [[$iterm getInst] getName]
-        if {[dict exists $pair_of $name]} { dict lappend by_pair [dict get $pair_of $name] $iterm }
+        if {[dict exists $pair_of $name]} { dict lappend by_pair [lindex [dict get $pair_of $name] 0] $iterm }
     }
     if {[dict size $by_pair] < 2 || $driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
     incr shared_nets
@@ -132,21 +117,11 @@ dict for {bus entry} [dict get $plan buses] {
         if {$driver eq "" || ![llength $loads]} continue
         set origin [centre [$driver getBBox]]
         set points [lmap load $loads { centre [$load getBBox] }]
-        set mouth ""
-        set group ""
         set macro [[$driver getInst] getName]
-        if {[dict exists $pair_of $macro]} {
-            set pair [dict get $pair_of $macro]
-            lassign [dict get $pair_box $pair] x0 x1
-            foreach point $points {
-                set x [lindex $point 0]
-                if {$x < $x0 - $reach || $x > $x1 + $reach} {
-                    lassign [mouth $pair [lindex $origin 0]] mouth group
-                    break
-                }
-            }
-        }
-        lassign [bus_chain $origin $points $spacing $weight $mouth] last far longest chain served
+        set mouth [bus_mouth $pair_of $macro $origin $points $reach]
+        set group ""
+        if {$mouth ne ""} { lassign [mouth [lindex [dict get $pair_of $macro] 0] [lindex $origin 0]] mouth group }
+        lassign [bus_chain $origin $points $spacing $weight $mouth [dict get $entry repeater_order]] last far longest chain served
         dict incr lengths [expr {min(int($longest / $dbu / 25) * 25, 250)}]
         if {$last < 1} continue
         set feed $net

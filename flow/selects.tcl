@@ -51,6 +51,7 @@ proc fence_pairs {} {
     if {[dict size $pairs] != 8} { error "the macro row has [dict size $pairs] pairs, not 8" }
     dict for {name macros} $pairs {
         if {[llength $macros] != 2} { error "$name has [llength $macros] macros" }
+        if {[lindex [split $name _] 0] ni $::fenced_selects} continue
         set macros [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $macros]
         lassign $macros left right
         set top [expr {double(max([[$left getBBox] yMax], [[$right getBBox] yMax])) / $dbu + 2 * $::macro_halo}]

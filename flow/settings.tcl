@@ -83,6 +83,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # bus plan, whose tables give the stations' boxes, the repeaters and each bus's layers
 set bus_plan_doc [expr {[info exists ::env(BUS_PLAN_DOC)] ? $::env(BUS_PLAN_DOC) : "doc/bus_plan.rst"}]
 set select_fence_height 14.0
+# pairs whose write selects stand in a fence over the pair
+set fenced_selects {pool}
 # the write selects of a queue, over its own pair but clear of the row, so that the headers' east-west
 # runs to the four queues lie in the band and only the drops to the write pins enter the row
 set queue_select_fence_offset 12.0

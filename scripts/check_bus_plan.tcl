@@ -115,8 +115,9 @@ say "bus plan check of $def"
 say [format "parasitics %s, worst setup slack %s ps, limit %.0f ps (%.0f%% of the %.0f ps period of %s)" $parasitics [lindex $worst_slack end] $limit [expr {100.0 * $limit / $period}] $period [get_name $clock]]
 say "wire and repeater delay: the largest sum of net delays and buffer or inverter delays on any path from a"
 say "launching pin's output to a capturing pin, at the slow corner with the constraints' derates"
-say "repeaters: the stage's rule on every bit of a bus, a driver and the loads that it reaches through buffers and inverters,"
-say "against the planned repeaters and other buffers, or inverter pairs, on the way to its farthest load"
+say "repeaters: the planned cells between own nets against the planned count; and the stage's rule on every bit of a bus,"
+say "a driver and the loads that it reaches through buffers and inverters, where other buffers or inverter pairs on the way"
+say "to its farthest load stand in for planned cells at most the plan's repair figure of times"
 if {$routed} {
     say [format "layers: wires off the planned layers must lie on %s within %.1f um of a pin of their net" [join $access_layers " "] $access_distance]
     say [format "far-end transition: at most %.0f ps at every load of a piece that the planned repeater drives, at the slow corner" $transition_bound]
@@ -554,7 +555,7 @@ foreach name $buses {
     foreach bit [bus_bits $name] {
         lassign $bit driver loads
         lassign [bus_rule [pin_centre $driver] [lmap load $loads { pin_centre [lindex $load 0] }] $spacing \
-            [dict get $bus_plan repeater_weight]] count far longest
+            [dict get $bus_plan repeater_weight] [dict get $bus_plan repeater_order]] count far longest
         if {!$count} continue
         incr long_bits
         incr needed $count
@@ -582,8 +583,8 @@ foreach name $buses {
     set high_count [dict get $bus_plan repeater_max]
     set tolerance [format %g [dict get $bus_plan repeater_tolerance]][expr {[dict get $bus_plan repeater_tolerance_unit] eq "percent" ? "%" : ""}]
     set repair [dict get $bus_plan repeater_repair]
-    judge [expr {$by_plan >= $low && $by_plan <= $high_count}] \
-        "$name: its long bits take $by_plan planned $repeater_cell, plan [dict get $bus_plan repeater_count] ($tolerance, $low to $high_count)"
+    judge [expr {$repeaters >= $low && $repeaters <= $high_count}] \
+        "$name: $repeaters planned $repeater_cell between its own nets, plan [dict get $bus_plan repeater_count] ($tolerance, $low to $high_count)"
     judge [expr {$repeated - $by_plan <= $repair}] \
         "$name: its long bits take [expr {$repeated - $by_plan}] repeaters from other buffers or inverter pairs, where the plan allows $repair"
 
@@ -643,7 +644,7 @@ foreach name $buses {
         if {[string first "$name: " $failure] == 0} { set failed 1 }
     }
     lappend rows [list $name [dict get $bus_plan width] $bits [format "%.0f/%.0f" $length_max $length_mean] [dict get $bus_plan route] \
-        [join $planned_layers " "] $layer_short $off_short $stray_short $distance_short $long_bits $repeated [dict get $bus_plan repeater_count] $other_count \
+        [join $planned_layers " "] $layer_short $off_short $stray_short $distance_short $long_bits $repeaters [dict get $bus_plan repeater_count] $other_count \
         [format "%.0f" $worst_delay] [format "%.1f%%" [expr {100.0 * $worst_delay / $period}]] [dict get $bus_plan delay] \
         [format "%.0f" $bus_limit] [expr {$pieces ? [format "%.0f" [tcl::mathfunc::max {*}[lmap entry [dict values $transitions] { lindex $entry 0 }]]] : "-"}] \
         [expr {$failed ? "FAIL" : "pass"}]]
@@ -663,11 +664,12 @@ foreach name $buses {
         say [format "  off the planned layers: %.0f um, %.1f%% on them, farthest %.1f um from a pin; outside the match rule %d wires, %.0f um" \
             $off_length $planned_share $off_worst $strays $stray_length]
     }
-    say [format "  repeaters: %d long bits ask %d, which take %d, %d of them %s and %d other buffers or inverter pairs (plan %d within %s, so %d to %d, and at most %d others, one every %g um east-west and %g um north-south)" \
-        $long_bits $needed $repeated $by_plan $repeater_cell [expr {$repeated - $by_plan}] [dict get $bus_plan repeater_count] $tolerance $low $high_count \
-        $repair [dict get $bus_plan repeater_spacing_ew] [dict get $bus_plan repeater_spacing]]
+    say [format "  repeaters: %d %s between own nets (plan %d within %s, so %d to %d, one every %g um east-west and %g um north-south)" \
+        $repeaters $repeater_cell [dict get $bus_plan repeater_count] $tolerance $low $high_count \
+        [dict get $bus_plan repeater_spacing_ew] [dict get $bus_plan repeater_spacing]]
+    say [format "  long bits: %d ask %d by the stage's rule and take %d, %d of them %s and %d other buffers or inverter pairs (at most %d others)" \
+        $long_bits $needed $repeated $by_plan $repeater_cell [expr {$repeated - $by_plan}] $repair]
     if {$bare} { say [format "  long bits short of repeaters: %d, longest %.0f um on %s" $bare [expr {[lindex $bare_worst 0] / double($dbu)}] [lindex $bare_worst 1]] }
-    say "  $repeaters $repeater_cell between own nets"
     if {$routed} {
         say "  far-end transition of $pieces repeater pieces by layer: [fmt_list [lmap layer [lsort -dictionary [dict keys $transitions]] { format "%s %.0f ps (%s)" $layer [lindex [dict get $transitions $layer] 0] [lindex [dict get $transitions $layer] 1] }]], $over_bound over [format %.0f $transition_bound] ps"
     }

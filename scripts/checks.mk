@@ -47,7 +47,7 @@ check_bus_plan_bad: $(BUS_PLAN_INPUTS) $(BUS_PLAN_CASES)
 	$(call expect_failure,layer,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_layer.def,lie off the planned layers)
 	$(call expect_failure,station,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_station.def,without passing another station)
 	$(call expect_failure,missing,$(SMALL_PLAN) BUS_PLAN_ONLY="pool read-out" BUS_PLAN_DEF=tests/cases/bus_plan_small.def,0 start pins)
-	$(call expect_failure,repeater,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_repeater.def,long bits take 0 planned)
+	$(call expect_failure,repeater,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_repeater.def,0 planned BUFx4_ASAP7_75t_L between its own nets)
 	@sed '52s/BUFx4_ASAP7_75t_L every 150 um, 1 (0)/BUFx2_ASAP7_75t_R every 150 um, 1 (0)/' tests/cases/bus_plan_doc_small.rst \
 	    > $(BUSPLAN_BUILD)/case_repair.rst
 	$(call expect_failure,repair,$(SMALL_PLAN) BUS_PLAN_ONLY="header enqueue" BUS_PLAN_DOC=$(BUSPLAN_BUILD)/case_repair.rst \

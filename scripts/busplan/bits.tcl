@@ -43,12 +43,20 @@ proc bus_distance {a b {weight 1.0}} {
     expr {abs([lindex $a 1] - [lindex $b 1]) + $weight * abs([lindex $a 0] - [lindex $b 0])}
 }
 
-# a point on the route from a to b, north-south first, as the repeater stage takes it
-proc bus_along {a b fraction {weight 1.0}} {
+# a point on the route from a to b, north-south first unless the plan routes the bus east-west first,
+# as the repeater stage takes it
+proc bus_along {a b fraction {weight 1.0} {order north-south}} {
     lassign $a ax ay
     lassign $b bx by
-    set vertical [expr {abs($by - $ay)}]
     set walked [expr {$fraction * [bus_distance $a $b $weight]}]
+    if {$order eq "east-west"} {
+        set across [expr {$weight * abs($bx - $ax)}]
+        if {$walked <= $across} {
+            return [list [expr {round($ax + ($bx > $ax ? 1 : -1) * $walked / $weight)}] $ay]
+        }
+        return [list $bx [expr {round($ay + ($by > $ay ? 1 : -1) * ($walked - $across))}]]
+    }
+    set vertical [expr {abs($by - $ay)}]
     if {$walked <= $vertical} {
         return [list $ax [expr {round($ay + ($by > $ay ? 1 : -1) * $walked)}]]
     }
@@ -59,7 +67,7 @@ proc bus_along {a b fraction {weight 1.0}} {
 # farthest load, each load on the nearest point of the chain, and no repeater past the last point that
 # serves one. A chain may start at a given first point (the mouth of a pair's channel) and go on from
 # there. Gives the count, the index of the farthest load, its distance and the chain's points.
-proc bus_chain {origin points spacing {weight 1.0} {first ""}} {
+proc bus_chain {origin points spacing {weight 1.0} {first ""} {order north-south}} {
     set longest -1
     set far 0
     set index 0
@@ -80,7 +88,7 @@ proc bus_chain {origin points spacing {weight 1.0} {first ""}} {
     set rest [bus_distance $start [lindex $points $far] $weight]
     set stages [expr {int(ceil(double($rest) / $spacing)) - 1}]
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        lappend chain [bus_along $start [lindex $points $far] [expr {double($stage) / ($stages + 1)}] $weight]
+        lappend chain [bus_along $start [lindex $points $far] [expr {double($stage) / ($stages + 1)}] $weight $order]
     }
     set last 0
     set served {}
@@ -95,6 +103,45 @@ proc bus_chain {origin points spacing {weight 1.0} {first ""}} {
     list $last $far $longest [lrange $chain 0 $last] $served
 }
 
-proc bus_rule {origin points spacing {weight 1.0}} {
-    lrange [bus_chain $origin $points $spacing $weight] 0 2
+proc bus_rule {origin points spacing {weight 1.0} {order north-south}} {
+    lrange [bus_chain $origin $points $spacing $weight "" $order] 0 2
+}
+
+# each macro's pair: the x span of its two macros and the height of the mouth of their channel, a given
+# height above the pair
+proc bus_pairs {above} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set members {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[regexp {^u_pool\.g_ram\\?\[(\d+)\\?\]} $name -> macro]} {
+            dict lappend members pool_pair_[expr {$macro % 4}] $inst
+        } elseif {[regexp {^u_q(\d+)\.} $name -> queue]} {
+            dict lappend members queue_$queue $inst
+        } else {
+            error "$name belongs to no pair"
+        }
+    }
+    set pairs {}
+    dict for {pair insts} $members {
+        set boxes [lmap inst $insts { $inst getBBox }]
+        set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+        set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+        set y [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + round($above * $dbu)}]
+        foreach inst $insts { dict set pairs [$inst getName] [list $pair $x0 $x1 $y] }
+    }
+    return $pairs
+}
+
+# the mouth of a macro driver's pair, where one of its loads lies beyond the pair by more than the reach
+proc bus_mouth {pairs macro origin points reach} {
+    if {![dict exists $pairs $macro]} { return "" }
+    lassign [dict get $pairs $macro] pair x0 x1 y
+    foreach point $points {
+        set x [lindex $point 0]
+        if {$x < $x0 - $reach || $x > $x1 + $reach} { return [list [lindex $origin 0] $y] }
+    }
+    return ""
 }

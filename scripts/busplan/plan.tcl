@@ -85,11 +85,14 @@ proc plan_number {doc text what} {
 
 # "BUFx4_ASAP7_75t_L every 150 um, 492 (10%)", the tolerance in percent or in cells, or with a spacing
 # for each direction, "BUFx4_ASAP7_75t_L every 100 um east-west and 150 um north-south, 492 (10%)";
-# a trailing "repair R" bounds what other buffers may give the long bits
+# a trailing "repair R" bounds what other buffers may give the long bits, and "east-west first" after the
+# spacings places a chain along its east-west run before its north-south one
 proc plan_repeaters {doc text} {
     set text [string trim $text]
     set repair 0
     regexp {^(.*), repair ([0-9,]+)$} $text -> text repair
+    set order north-south
+    if {[regexp {^(.*), (east-west|north-south) first(, .*)$} $text -> head order tail]} { set text $head$tail }
     if {[regexp {^(\S+) every ([0-9.]+) um east-west and ([0-9.]+) um north-south, ([0-9,]+) \(([0-9.]+)(%?)\)$} $text -> cell east_west spacing count tolerance percent]} {
     } elseif {[regexp {^(\S+) every ([0-9.]+) um, ([0-9,]+) \(([0-9.]+)(%?)\)$} $text -> cell spacing count tolerance percent]} {
         set east_west $spacing
@@ -103,7 +106,7 @@ proc plan_repeaters {doc text} {
     set tolerance [plan_number $doc $tolerance "repeater tolerance"]
     if {$spacing <= 0 || $east_west <= 0} { plan_fail $doc "repeater spacing in '$text' is zero" }
     set slack [expr {$percent eq "%" ? $count * $tolerance / 100.0 : $tolerance}]
-    dict create repeater_cell $cell repeater_spacing $spacing repeater_spacing_ew $east_west \
+    dict create repeater_cell $cell repeater_spacing $spacing repeater_spacing_ew $east_west repeater_order $order \
         repeater_weight [expr {$spacing / $east_west}] repeater_count $count repeater_repair $repair \
         repeater_tolerance $tolerance repeater_tolerance_unit [expr {$percent eq "%" ? "percent" : "absolute"}] \
         repeater_min [expr {max(0, int(ceil($count - $slack - 1e-9)))}] repeater_max [expr {int(floor($count + $slack + 1e-9))}]
@@ -181,7 +184,7 @@ proc read_plan_areas {doc} {
 proc bus_plan_layout {plan} {
     set buses {}
     dict for {name bus} [dict get $plan buses] {
-        dict set buses $name [dict filter $bus key layers repeater_cell repeater_spacing repeater_spacing_ew]
+        dict set buses $name [dict filter $bus key layers repeater_cell repeater_spacing repeater_spacing_ew repeater_order]
     }
     dict set plan buses $buses
     return $plan

@@ -270,9 +270,13 @@ if {$stations_placed} { say "$stations_placed station registers placed in their 
 if {$areas_file ne $plan_file} { say "areas of $areas_file" }
 say "the repeater stage's rule on every bit of each bus, a driver with the loads that it reaches through buffers and"
 say "inverters: a chain every spacing or less towards the farthest load, north-south first and east-west runs weighted by"
-say "the ratio of the spacings, each load on the nearest"
-say "point of the chain, and no repeater past the last point that serves one"
+say "the ratio of the spacings, each load on the nearest point of the chain, and no repeater past the last point that"
+say "serves one; a macro driver whose loads lie beyond its pair starts its chain at the mouth of the pair's channel"
 say ""
+
+# the mouths of the pairs' channels, where a macro read pin's chain starts when its loads lie beyond the pair
+set pairs [expr {$macro_count == 16 ? [bus_pairs [expr {2 * $macro_halo + $mouth_depth}]] : {}}]
+set reach [expr {round($mouth_reach * $dbu)}]
 
 set rows {}
 foreach name $buses {
@@ -289,7 +293,10 @@ foreach name $buses {
         lassign $bit driver loads
         incr bits
         set points [lmap load $loads { pin_point [lindex $load 0] }]
-        lassign [bus_rule [pin_point $driver] $points $spacing [dict get $bus_plan repeater_weight]] count far longest
+        set origin [pin_point $driver]
+        set mouth [bus_mouth $pairs [[$driver getInst] getName] $origin $points $reach]
+        lassign [bus_chain $origin $points $spacing [dict get $bus_plan repeater_weight] $mouth \
+            [dict get $bus_plan repeater_order]] count far longest
         set far_load [lindex $loads $far 0]
         dict incr lengths [expr {min(int($longest / $dbu / 25) * 25, 250)}]
         dict incr ends "[kind_name $driver] to [kind_name $far_load]"
@@ -307,8 +314,7 @@ foreach name $buses {
         [expr {$estimate == $planned ? "same" : "differs"}]]
 
     say "$name"
-    say [format "  %d bits, %d of them longer than %g um, %d %s" $bits $long_bits [dict get $bus_plan repeater_spacing] \
-        $estimate [dict get $bus_plan repeater_cell]]
+    say [format "  %d bits, %d of them with repeaters, %d %s" $bits $long_bits $estimate [dict get $bus_plan repeater_cell]]
     say "  bits by longest driver-to-load distance, in 25 um steps: [lsort -integer -stride 2 $lengths]"
     say "  driver to farthest load, by position: [join [lmap {pair count} [lsort -stride 2 -index 1 -integer -decreasing $ends] { format "%d %s" $count $pair }] ", "]"
     foreach entry [lrange $longest_bits 0 2] {
@@ -321,7 +327,7 @@ say ""
 say [format "%d unplaced logic cells reach no positioned cell and stand at the die's centre%s" \
     [llength $unplaceable] [expr {[llength $unplaceable] ? ", first [lrange $unplaceable 0 4]" : ""}]]
 say ""
-set header {bus bits longest_um long_bits estimate plan tolerance table}
+set header {bus bits longest_um repeated_bits estimate plan tolerance table}
 set widths [lmap cell $header { string length $cell }]
 foreach row $rows {
     set index 0
