@@ -633,7 +633,7 @@ flit), and the figure given for them includes the pin buffer.
      - 280
      - queue macro
      - M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, east-west first, 638 (15%), repair 32
+     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 638 (15%), repair 32
      - 174
      - 17.4%
    * - beat slices
