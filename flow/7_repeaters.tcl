@@ -116,9 +116,39 @@ dict for {bus entry} [dict get $plan buses] {
         }
         if {$driver eq "" || ![llength $loads]} continue
         set origin [centre [$driver getBBox]]
+
+        # the write pins of a pair that the driver reaches from beyond the pair take a repeater at its mouth
+        if {[llength $mouth_write_pins]} {
+            set by_pair {}
+            foreach load $loads {
+                set name [[$load getInst] getName]
+                if {[dict exists $pair_of $name]} { dict lappend by_pair [lindex [dict get $pair_of $name] 0] $load }
+            }
+            dict for {pair pins} $by_pair {
+                lassign [dict get $pair_of [[[lindex $pins 0] getInst] getName]] pair x0 x1
+                if {[lindex [split $pair _] 0] ni $mouth_write_pins} continue
+                if {!$mouth_every_pin && [lindex $origin 0] >= $x0 - $reach && [lindex $origin 0] <= $x1 + $reach} continue
+                set x [expr {round([tcl::mathop::+ {*}[lmap pin $pins { lindex [centre [$pin getBBox]] 0 }]] / double([llength $pins]))}]
+                lassign [mouth $pair $x] point group
+                set name bus_repeater_$count
+                set repeater [place_buffer $master $name {*}$point $group]
+                set output [odb::dbNet_create $block ${name}_net]
+                [$repeater findITerm A] connect $net
+                [$repeater findITerm Y] connect $output
+                foreach pin $pins {
+                    $pin disconnect
+                    $pin connect $output
+                }
+                set loads [concat [lmap load $loads { expr {$load in $pins ? [continue] : $load} }] [list [$repeater findITerm A]]]
+                incr count
+                incr inserted
+                incr at_mouth
+            }
+        }
+
         set points [lmap load $loads { centre [$load getBBox] }]
         set macro [[$driver getInst] getName]
-        set mouth [bus_mouth $pair_of $macro $origin $points $reach]
+        set mouth [bus_mouth $pair_of $macro $origin $points $reach $mouth_every_pin]
         set group ""
         if {$mouth ne ""} { lassign [mouth [lindex [dict get $pair_of $macro] 0] [lindex $origin 0]] mouth group }
         lassign [bus_chain $origin $points $spacing $weight $mouth [dict get $entry repeater_order]] last far longest chain served

@@ -135,10 +135,12 @@ proc bus_pairs {above} {
     return $pairs
 }
 
-# the mouth of a macro driver's pair, where one of its loads lies beyond the pair by more than the reach
-proc bus_mouth {pairs macro origin points reach} {
+# the mouth of a macro driver's pair, where one of its loads lies beyond the pair by more than the reach,
+# or always
+proc bus_mouth {pairs macro origin points reach {always 0}} {
     if {![dict exists $pairs $macro]} { return "" }
     lassign [dict get $pairs $macro] pair x0 x1 y
+    if {$always} { return [list [lindex $origin 0] $y] }
     foreach point $points {
         set x [lindex $point 0]
         if {$x < $x0 - $reach || $x > $x1 + $reach} { return [list [lindex $origin 0] $y] }

@@ -294,9 +294,27 @@ foreach name $buses {
         incr bits
         set points [lmap load $loads { pin_point [lindex $load 0] }]
         set origin [pin_point $driver]
-        set mouth [bus_mouth $pairs [[$driver getInst] getName] $origin $points $reach]
+        set mouths 0
+        if {[llength $mouth_write_pins] && [dict size $pairs]} {
+            set by_pair {}
+            foreach load $loads point $points {
+                set name [[[lindex $load 0] getInst] getName]
+                if {[dict exists $pairs $name]} { dict lappend by_pair [lindex [dict get $pairs $name] 0] $point }
+            }
+            dict for {pair pin_points} $by_pair {
+                set entry [lindex [dict values [dict filter $pairs script {macro entry} { expr {[lindex $entry 0] eq $pair} }]] 0]
+                lassign $entry pair x0 x1 y
+                if {[lindex [split $pair _] 0] ni $mouth_write_pins} continue
+                if {!$mouth_every_pin && [lindex $origin 0] >= $x0 - $reach && [lindex $origin 0] <= $x1 + $reach} continue
+                set x [expr {round([tcl::mathop::+ {*}[lmap point $pin_points { lindex $point 0 }]] / double([llength $pin_points]))}]
+                set points [lmap point $points { expr {$point in $pin_points ? [list $x $y] : $point} }]
+                incr mouths
+            }
+        }
+        set mouth [bus_mouth $pairs [[$driver getInst] getName] $origin $points $reach $mouth_every_pin]
         lassign [bus_chain $origin $points $spacing [dict get $bus_plan repeater_weight] $mouth \
             [dict get $bus_plan repeater_order]] count far longest
+        incr count $mouths
         set far_load [lindex $loads $far 0]
         dict incr lengths [expr {min(int($longest / $dbu / 25) * 25, 250)}]
         dict incr ends "[kind_name $driver] to [kind_name $far_load]"
