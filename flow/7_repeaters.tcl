@@ -38,6 +38,11 @@ dict for {macro entry} $pair_of {
 }
 set reach [expr {round($mouth_reach * $dbu)}]
 
+# no chain point in the crossing above queue pair 0, which the buses' wires need
+if {$repeater_keepout_height > 0} {
+    set ::bus_keepout [list [bus_crossing_box 0 $repeater_keepout_height]]
+}
+
 # the mouth of a pair at a given x, and its fence's group where the mouth lies in the fence
 proc mouth {pair x} {
     lassign [dict get $::fence_of $pair] y group fence_y0 fence_y1

@@ -87,8 +87,10 @@ proc bus_chain {origin points spacing {weight 1.0} {first ""} {order north-south
     }
     set rest [bus_distance $start [lindex $points $far] $weight]
     set stages [expr {int(ceil(double($rest) / $spacing)) - 1}]
+    lassign [lindex $points $far] far_x far_y
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        lappend chain [bus_along $start [lindex $points $far] [expr {double($stage) / ($stages + 1)}] $weight $order]
+        set point [bus_along $start [lindex $points $far] [expr {double($stage) / ($stages + 1)}] $weight $order]
+        lappend chain [bus_clear $point [expr {$order eq "east-west" ? [lindex $point 0] != $far_x : [lindex $point 1] == $far_y}]]
     }
     set last 0
     set served {}
@@ -101,6 +103,22 @@ proc bus_chain {origin points spacing {weight 1.0} {first ""} {order north-south
         set last [expr {max($last, $best)}]
     }
     list $last $far $longest [lrange $chain 0 $last] $served
+}
+
+# a chain point inside a keep-out box moves along its leg of the route to the nearer side of the box
+set ::bus_keepout {}
+proc bus_clear {point across} {
+    lassign $point x y
+    foreach box $::bus_keepout {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        if {$across} {
+            set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+        } else {
+            set y [expr {$y - $y0 < $y1 - $y ? $y0 : $y1}]
+        }
+    }
+    list $x $y
 }
 
 proc bus_rule {origin points spacing {weight 1.0} {order north-south}} {
@@ -146,4 +164,19 @@ proc bus_mouth {pairs macro origin points reach {always 0}} {
         if {$x < $x0 - $reach || $x > $x1 + $reach} { return [list [lindex $origin 0] $y] }
     }
     return ""
+}
+
+# the band above queue pair 0, where the east-west buses cross the macro row, from a height above the
+# pair's macros, in database units
+proc bus_crossing_box {above height} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match u_q0.* [$inst getName]]} { lappend boxes [$inst getBBox] }
+    }
+    if {[llength $boxes] != 2} { error "queue pair 0 has [llength $boxes] macros" }
+    set y0 [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + round($above * $dbu)}]
+    list [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] $y0 \
+        [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] [expr {$y0 + round($height * $dbu)}]
 }

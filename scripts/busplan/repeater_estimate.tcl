@@ -277,6 +277,9 @@ say ""
 # the mouths of the pairs' channels, where a macro read pin's chain starts when its loads lie beyond the pair
 set pairs [expr {$macro_count == 16 ? [bus_pairs [expr {2 * $macro_halo + $mouth_depth}]] : {}}]
 set reach [expr {round($mouth_reach * $dbu)}]
+if {$repeater_keepout_height > 0 && $macro_count == 16} {
+    set ::bus_keepout [list [bus_crossing_box 0 $repeater_keepout_height]]
+}
 
 set rows {}
 foreach name $buses {
