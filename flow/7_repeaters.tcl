@@ -43,6 +43,16 @@ if {$repeater_keepout_height > 0} {
     set ::bus_keepout [list [bus_crossing_box 0 $repeater_keepout_height]]
 }
 
+# nor in a select fence, from which the legalizer would push the chains' cells into lines at its edges;
+# they stand north of it instead, a net's cells at one of several heights so that they spread over rows
+if {$repeater_fence_lift > 0} {
+    foreach group [$block getGroups] {
+        if {[$group getRegion] eq "NULL"} continue
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        lappend ::bus_fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 # the mouth of a pair at a given x, and its fence's group where the mouth lies in the fence
 proc mouth {pair x} {
     lassign [dict get $::fence_of $pair] y group fence_y0 fence_y1
@@ -156,6 +166,7 @@ dict for {bus entry} [dict get $plan buses] {
         set mouth [bus_mouth $pair_of $macro $origin $points $reach $mouth_every_pin]
         set group ""
         if {$mouth ne ""} { lassign [mouth [lindex [dict get $pair_of $macro] 0] [lindex $origin 0]] mouth group }
+        set ::bus_lift [expr {round(($nets % $repeater_fence_levels) * $repeater_fence_lift * $dbu)}]
         lassign [bus_chain $origin $points $spacing $weight $mouth [dict get $entry repeater_order]] last far longest chain served
         dict incr lengths [expr {min(int($longest / $dbu / 25) * 25, 250)}]
         if {$last < 1} continue

@@ -107,6 +107,9 @@ set crossing_height 14.0
 set crossing_density 40.0
 # and no planned repeater stands over queue pair 0 up to this height above its macros
 set repeater_keepout_height 0
+# nor in a select fence: a chain point there moves north of it, by one of so many steps of this height
+set repeater_fence_lift 0
+set repeater_fence_levels 6
 
 # spare cells, an island of each kind's count at every point of a grid over the core
 set spare_columns 7

@@ -105,8 +105,11 @@ proc bus_chain {origin points spacing {weight 1.0} {first ""} {order north-south
     list $last $far $longest [lrange $chain 0 $last] $served
 }
 
-# a chain point inside a keep-out box moves along its leg of the route to the nearer side of the box
+# a chain point inside a keep-out box moves along its leg of the route to the nearer side of the box,
+# and one inside a fence, where it could not stand, to the fence's north side and the given lift beyond
 set ::bus_keepout {}
+set ::bus_fences {}
+set ::bus_lift 0
 proc bus_clear {point across} {
     lassign $point x y
     foreach box $::bus_keepout {
@@ -117,6 +120,10 @@ proc bus_clear {point across} {
         } else {
             set y [expr {$y - $y0 < $y1 - $y ? $y0 : $y1}]
         }
+    }
+    foreach box $::bus_fences {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set y [expr {$y1 + $::bus_lift}] }
     }
     list $x $y
 }

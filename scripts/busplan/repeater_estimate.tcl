@@ -280,6 +280,12 @@ set reach [expr {round($mouth_reach * $dbu)}]
 if {$repeater_keepout_height > 0 && $macro_count == 16} {
     set ::bus_keepout [list [bus_crossing_box 0 $repeater_keepout_height]]
 }
+if {$repeater_fence_lift > 0} {
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        if {$box ne ""} { lappend ::bus_fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+}
 
 set rows {}
 foreach name $buses {
