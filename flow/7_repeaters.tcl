@@ -167,7 +167,9 @@ dict for {bus entry} [dict get $plan buses] {
         set group ""
         if {$mouth ne ""} { lassign [mouth [lindex [dict get $pair_of $macro] 0] [lindex $origin 0]] mouth group }
         set ::bus_lift [expr {round(($nets % $repeater_fence_levels) * $repeater_fence_lift * $dbu)}]
-        lassign [bus_chain $origin $points $spacing $weight $mouth [dict get $entry repeater_order]] last far longest chain served
+        set order [dict get $entry repeater_order]
+        if {$write_chains_east_west && [bus_far_is_macro $origin $loads $points $weight]} { set order east-west }
+        lassign [bus_chain $origin $points $spacing $weight $mouth $order] last far longest chain served
         dict incr lengths [expr {min(int($longest / $dbu / 25) * 25, 250)}]
         if {$last < 1} continue
         set feed $net

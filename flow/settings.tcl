@@ -110,6 +110,9 @@ set repeater_keepout_height 0
 # nor in a select fence: a chain point there moves north of it, by one of so many steps of this height
 set repeater_fence_lift 0
 set repeater_fence_levels 6
+# a chain whose farthest load is a macro write pin runs east-west first, above the row, and drops into
+# the pair's channel last
+set write_chains_east_west 0
 
 # spare cells, an island of each kind's count at every point of a grid over the core
 set spare_columns 7

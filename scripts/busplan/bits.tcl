@@ -187,3 +187,18 @@ proc bus_crossing_box {above height} {
     list [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] $y0 \
         [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] [expr {$y0 + round($height * $dbu)}]
 }
+
+# whether the farthest load is a macro pin, whose chain then runs east-west above the row and drops into
+# the pair's channel last
+proc bus_far_is_macro {origin loads points weight} {
+    set longest -1
+    set far ""
+    foreach load $loads point $points {
+        set length [bus_distance $origin $point $weight]
+        if {$length > $longest} {
+            set longest $length
+            set far $load
+        }
+    }
+    expr {$far ne "" && [[[$far getInst] getMaster] isBlock]}
+}

@@ -321,8 +321,10 @@ foreach name $buses {
             }
         }
         set mouth [bus_mouth $pairs [[$driver getInst] getName] $origin $points $reach $mouth_every_pin]
-        lassign [bus_chain $origin $points $spacing [dict get $bus_plan repeater_weight] $mouth \
-            [dict get $bus_plan repeater_order]] count far longest
+        set order [dict get $bus_plan repeater_order]
+        if {$write_chains_east_west && [bus_far_is_macro $origin [lmap load $loads { lindex $load 0 }] $points \
+                [dict get $bus_plan repeater_weight]]} { set order east-west }
+        lassign [bus_chain $origin $points $spacing [dict get $bus_plan repeater_weight] $mouth $order] count far longest
         incr count $mouths
         set far_load [lindex $loads $far 0]
         dict incr lengths [expr {min(int($longest / $dbu / 25) * 25, 250)}]
