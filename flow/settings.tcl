@@ -103,12 +103,12 @@ set station_density 0.25
 # buses whose own nets global placement leaves to the repeater stage
 set held_buses {{header enqueue} {beat slices} {pool read-out} {queue heads}}
 # the band above queue pair 0, where the east-west buses cross the macro row, at the density of F9 there
-set crossing_height 14.0
+set crossing_height 30.0
 set crossing_density 40.0
 # and no planned repeater stands over queue pair 0 up to this height above its macros
-set repeater_keepout_height 0
+set repeater_keepout_height 31.0
 # nor in a select fence: a chain point there moves north of it, by one of so many steps of this height
-set repeater_fence_lift 0
+set repeater_fence_lift 2.0
 set repeater_fence_levels 6
 # a chain whose farthest load is a macro write pin runs east-west first, above the row, and drops into
 # the pair's channel last
@@ -158,7 +158,7 @@ set routing_adjustments {M2 0.0 M3 0.20 M4 0.05 M5 0.20 M6 0.05 M7 0.20}
 # the longest run of a net's wire over the macro row, which the plan allows without a repeater
 set macro_run_limit 40.0
 # nets that stay off their planned layers are routed again with every net whose wire lies this near
-set reroute_margin 2.0
+set reroute_margin 0.5
 set reroute_rounds 14
 
 # fill
