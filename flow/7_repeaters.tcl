@@ -142,7 +142,7 @@ dict for {bus entry} [dict get $plan buses] {
             dict for {pair pins} $by_pair {
                 lassign [dict get $pair_of [[[lindex $pins 0] getInst] getName]] pair x0 x1
                 if {[lindex [split $pair _] 0] ni $mouth_write_pins} continue
-                if {!$mouth_every_pin && [lindex $origin 0] >= $x0 - $reach && [lindex $origin 0] <= $x1 + $reach} continue
+                if {[lindex $origin 0] >= $x0 - $reach && [lindex $origin 0] <= $x1 + $reach} continue
                 set x [expr {round([tcl::mathop::+ {*}[lmap pin $pins { lindex [centre [$pin getBBox]] 0 }]] / double([llength $pins]))}]
                 lassign [mouth $pair $x] point group
                 set name bus_repeater_$count
@@ -163,7 +163,8 @@ dict for {bus entry} [dict get $plan buses] {
 
         set points [lmap load $loads { centre [$load getBBox] }]
         set macro [[$driver getInst] getName]
-        set mouth [bus_mouth $pair_of $macro $origin $points $reach $mouth_every_pin]
+        set always [expr {[dict exists $pair_of $macro] && [lindex [split [lindex [dict get $pair_of $macro] 0] _] 0] in $mouth_always}]
+        set mouth [bus_mouth $pair_of $macro $origin $points $reach $always]
         set group ""
         if {$mouth ne ""} { lassign [mouth [lindex [dict get $pair_of $macro] 0] [lindex $origin 0]] mouth group }
         set ::bus_lift [expr {round(($nets % $repeater_fence_levels) * $repeater_fence_lift * $dbu)}]

@@ -314,13 +314,15 @@ foreach name $buses {
                 set entry [lindex [dict values [dict filter $pairs script {macro entry} { expr {[lindex $entry 0] eq $pair} }]] 0]
                 lassign $entry pair x0 x1 y
                 if {[lindex [split $pair _] 0] ni $mouth_write_pins} continue
-                if {!$mouth_every_pin && [lindex $origin 0] >= $x0 - $reach && [lindex $origin 0] <= $x1 + $reach} continue
+                if {[lindex $origin 0] >= $x0 - $reach && [lindex $origin 0] <= $x1 + $reach} continue
                 set x [expr {round([tcl::mathop::+ {*}[lmap point $pin_points { lindex $point 0 }]] / double([llength $pin_points]))}]
                 set points [lmap point $points { expr {$point in $pin_points ? [list $x $y] : $point} }]
                 incr mouths
             }
         }
-        set mouth [bus_mouth $pairs [[$driver getInst] getName] $origin $points $reach $mouth_every_pin]
+        set macro [[$driver getInst] getName]
+        set always [expr {[dict exists $pairs $macro] && [lindex [split [lindex [dict get $pairs $macro] 0] _] 0] in $mouth_always}]
+        set mouth [bus_mouth $pairs $macro $origin $points $reach $always]
         set order [dict get $bus_plan repeater_order]
         if {$write_chains_east_west && [bus_far_is_macro $origin [lmap load $loads { lindex $load 0 }] $points \
                 [dict get $bus_plan repeater_weight]]} { set order east-west }
