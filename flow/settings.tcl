@@ -112,7 +112,7 @@ set repeater_fence_lift 2.0
 set repeater_fence_levels 6
 # a chain whose farthest load is a macro write pin runs east-west first, above the row, and drops into
 # the pair's channel last
-set write_chains_east_west 0
+set write_chains_east_west 1
 
 # spare cells, an island of each kind's count at every point of a grid over the core
 set spare_columns 7
