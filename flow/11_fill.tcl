@@ -21,9 +21,6 @@ if {$violations > 0} {
 }
 
 save_stage 11_fill
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells $fill_cells $build_dir/final.v
 set fillers 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr fillers }

@@ -15,7 +15,7 @@ FLOW_SCRIPTS = flow/settings.tcl flow/common.tcl $(filter-out $(HANDOFF_HOOKS),$
 # leaves the layout alone
 BUS_PLAN_DOC ?= doc/bus_plan.rst
 BUS_PLAN_TABLES = $(FLOW_BUILD)/bus_plan_tables.txt
-BUS_PLAN_SCRIPTS = $(BUS_PLAN_TABLES) scripts/busplan/plan.tcl scripts/busplan/buses.tcl scripts/busplan/nets.tcl
+BUS_PLAN_SCRIPTS = $(BUS_PLAN_TABLES) scripts/busplan/plan.tcl scripts/busplan/buses.tcl scripts/busplan/nets.tcl scripts/busplan/bits.tcl
 $(BUS_PLAN_TABLES): FORCE
 	@mkdir -p $(dir $@)
 	@printf '%s\n' 'source scripts/busplan/plan.tcl' 'puts [bus_plan_layout [read_bus_plan $(BUS_PLAN_DOC)]]' > $@.tcl
@@ -34,6 +34,7 @@ $(eval $(call content_stamp,$(FLOW_TAG)_6_global_place,flow/6_global_place.tcl f
 $(foreach stage,7_repeaters 8_cts 9_global_route,\
   $(eval $(call content_stamp,$(FLOW_TAG)_$(stage),flow/$(stage).tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS),$(BUS_PLAN_TABLES))))
 $(eval $(call content_stamp,$(FLOW_TAG)_10_detail_route,flow/10_detail_route.tcl flow/bus_reroute.tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS),$(BUS_PLAN_TABLES)))
+$(eval $(call content_stamp,$(FLOW_TAG)_12_repeater_eco,flow/12_repeater_eco.tcl flow/bus_reroute.tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS),$(BUS_PLAN_TABLES)))
 
 $(FLOW_BUILD)/1_floorplan.odb: $(call flow_stamp,1_floorplan)
 	mkdir -p $(FLOW_LOGS)
@@ -92,8 +93,17 @@ $(FLOW_BUILD)/9_global_route.odb: $(call flow_stamp,9_global_route) $(FLOW_BUILD
 $(FLOW_BUILD)/10_detail_route.odb: $(call flow_stamp,10_detail_route) $(FLOW_BUILD)/9_global_route.odb
 	$(PNR) -log $(FLOW_LOGS)/10_detail_route.log flow/10_detail_route.tcl
 
-$(FLOW_BUILD)/11_fill.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(call flow_stamp,11_fill) $(FLOW_BUILD)/10_detail_route.odb
+$(FLOW_BUILD)/11_fill.odb $(FLOW_BUILD)/11_fill.def &: $(call flow_stamp,11_fill) $(FLOW_BUILD)/10_detail_route.odb
 	$(PNR) -log $(FLOW_LOGS)/11_fill.log flow/11_fill.tcl
+
+# the repeater ECO reads the filled layout's wires as the bus plan check extracts them
+$(FLOW_BUILD)/11_fill.spef: flow/extract.tcl $(FLOW_BUILD)/11_fill.odb
+	EXTRACT_DEF=$(FLOW_BUILD)/11_fill.def EXTRACT_SPEF=$@ $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS) \
+	    -log $(FLOW_LOGS)/11_fill_extract.log flow/extract.tcl
+
+$(FLOW_BUILD)/12_repeater_eco.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: \
+    $(call flow_stamp,12_repeater_eco) $(FLOW_BUILD)/11_fill.spef
+	$(PNR) -log $(FLOW_LOGS)/12_repeater_eco.log flow/12_repeater_eco.tcl
 
 $(FLOW_BUILD)/reports/run_record.rpt: flow/final_report.tcl $(FLOW_BUILD)/final.odb
 	$(PNR) -log $(FLOW_LOGS)/final_report.log flow/final_report.tcl
@@ -178,11 +188,12 @@ handoff: $(call flow_output,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FL
 	    --database $(CHECK_LAYOUT)/final.odb $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/MANIFEST.txt
 	mv $(HANDOFF_WORK)/MANIFEST.txt $(HANDOFF_DIR)/MANIFEST.txt
 
-.PHONY: cts global_route detail_route fill final_report route_picture final_picture final_gds flow_route check_clocks check_clocks_bad handoff
+.PHONY: cts global_route detail_route fill repeater_eco final_report route_picture final_picture final_gds flow_route check_clocks check_clocks_bad handoff
 cts: $(FLOW_BUILD)/8_cts.odb
 global_route: $(FLOW_BUILD)/9_global_route.odb
 detail_route: $(FLOW_BUILD)/10_detail_route.odb
 fill: $(FLOW_BUILD)/11_fill.odb
+repeater_eco: $(FLOW_BUILD)/final.odb
 final_report: $(FLOW_BUILD)/reports/run_record.rpt
 route_picture: $(FLOW_BUILD)/9_global_route.png
 final_picture: $(FLOW_BUILD)/final.png

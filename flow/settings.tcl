@@ -160,6 +160,9 @@ set macro_run_limit 40.0
 # nets that stay off their planned layers are routed again with every net whose wire lies this near
 set reroute_margin 0.5
 set reroute_rounds 14
+# the repeater ECO gives a piece of a planned repeater another repeater where it ends over this transition,
+# 5 ps inside the bus plan's bound
+set eco_transition_ps 95
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,178 @@
+source flow/common.tcl
+
+load_tree_stage 11_fill
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set prefix $build_dir/reports/12_repeater_eco
+lassign [split $signal_layers -] bottom_layer top_layer
+
+source scripts/busplan/plan.tcl
+source scripts/busplan/buses.tcl
+source scripts/busplan/nets.tcl
+source scripts/busplan/bits.tcl
+source flow/bus_reroute.tcl
+set plan [read_bus_plan $bus_plan_doc]
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# worst transition at a net's loads on the extracted wires
+proc load_slews {net} {
+    set slews {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin [$iterm getName]]
+        set worst 0.0
+        foreach edge {rise fall} {
+            set slew [get_property $pin slew_max_$edge]
+            if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+        }
+        lappend slews $iterm $worst
+    }
+    return $slews
+}
+
+# pieces of the planned repeaters that end over the bound, on the filled and repaired layout's wires as
+# the bus plan check extracts them (flow/extract.tcl), since the repair on extracted wires reroutes some
+read_spef $build_dir/11_fill.spef
+set long {}
+dict for {bus entry} [dict get $plan buses] {
+    set cell [dict get $entry repeater_cell]
+    bus_forget
+    foreach net [bus_bit_nets $bus] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $cell} continue
+        set slews [load_slews $net]
+        set worst [tcl::mathfunc::max 0.0 {*}[dict values $slews]]
+        if {$worst > $eco_transition_ps} { lappend long [list $bus $net $driver $slews $worst] }
+    }
+}
+puts "repeater pieces over $eco_transition_ps ps: [llength $long]"
+
+# a new repeater stands neither in the crossing above queue pair 0 nor in a select fence, as the stage's chains
+if {$repeater_keepout_height > 0} {
+    set ::bus_keepout [list [bus_crossing_box 0 $repeater_keepout_height]]
+}
+foreach group [$block getGroups] {
+    if {[$group getRegion] eq "NULL"} continue
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    lappend ::bus_fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# the incremental router learns of changed nets through the database, so it starts before the edits
+run_hook bus_layers
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# each such piece takes one more repeater of its cell halfway to its slowest load, and the loads nearer
+# to that point than to the driver move onto it
+set added {}
+set touched {}
+set out [open ${prefix}_pieces.rpt w]
+foreach entry $long {
+    lassign $entry bus net driver slews worst
+    set master [[$driver getInst] getMaster]
+    set origin [centre [$driver getBBox]]
+    set slowest [lindex [lsort -stride 2 -index 1 -real -decreasing $slews] 0]
+    set order [dict get $plan buses $bus repeater_order]
+    set far [centre [$slowest getBBox]]
+    set point [bus_along $origin $far 0.5 1.0 $order]
+    set point [bus_clear $point [expr {$order eq "east-west" ? [lindex $point 0] != [lindex $far 0] : [lindex $point 1] == [lindex $far 1]}]]
+    set name bus_repeater_eco_[llength $added]
+    set repeater [odb::dbInst_create $block $master $name]
+    $repeater setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] [expr {[lindex $point 1] - [$master getHeight] / 2}]
+    $repeater setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    set moved 0
+    foreach {iterm slew} $slews {
+        set where [centre [$iterm getBBox]]
+        if {[bus_distance $where $point] < [bus_distance $where $origin]} {
+            $iterm disconnect
+            $iterm connect $output
+            incr moved
+        }
+    }
+    lappend added $repeater
+    dict set touched [$net getName] $net
+    dict set touched [$output getName] $output
+    puts $out [format "%-16s %-28s %6.1f ps, %s at %.1f %.1f takes %d loads" $bus [$net getName] $worst $name \
+        [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}] $moved]
+}
+close $out
+
+# only the new repeaters are placed, every other cell stays where it is, and the fill goes back round them
+if {[llength $added]} { remove_fillers }
+set statuses {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+        dict set statuses [$inst getName] $inst
+        $inst setPlacementStatus LOCKED
+    }
+}
+if {[llength $added]} { detailed_placement }
+dict for {name inst} $statuses { $inst setPlacementStatus PLACED }
+foreach inst $added { $inst setPlacementStatus FIRM }
+if {[llength $added]} {
+    set_dont_touch [get_cells bus_repeater_eco_*]
+    filler_placement $fill_cells
+}
+global_connect
+check_legal 12_repeater_eco
+
+# the touched nets lose their wires and are routed again, the new ones on their bus's layers too
+run_hook bus_layers
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc ${prefix}_drc.rpt -verbose 1
+set violations [route_violations ${prefix}_drc.rpt]
+for {set attempt 1} {$violations > 0 && $attempt <= 2} {incr attempt} {
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read_text ${prefix}_drc.rpt]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets $name $net }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc ${prefix}_drc.rpt -verbose 1
+    set violations [route_violations ${prefix}_drc.rpt]
+}
+
+# bus nets that the new routes left off their layers are routed again, as in the detailed route stage
+for {set round 1} {$round <= $reroute_rounds && $violations == 0} {incr round} {
+    set nets [off_plan_nets $plan]
+    if {![llength $nets]} break
+    puts "round $round: bus nets off their planned layers away from a pin: [llength $nets]"
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc ${prefix}_drc.rpt -verbose 1
+    set violations [route_violations ${prefix}_drc.rpt]
+}
+set off_plan [llength [off_plan_nets $plan]]
+if {$violations > 0} {
+    write_db ${prefix}_violations.odb
+    stop "the repeater ECO leaves $violations violations, see ${prefix}_drc.rpt"
+}
+check_supplies 12_repeater_eco
+save_stage 12_repeater_eco
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+
+# figures on extracted wires, once the database is written, as the detailed route stage gives them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 12_repeater_eco [list pieces_over_bound [llength $long] repeaters_added [llength $added] \
+    router_violations $violations bus_nets_off_plan $off_plan]
