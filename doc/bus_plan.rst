@@ -633,7 +633,7 @@ flit), and the figure given for them includes the pin buffer.
      - 280
      - queue macro
      - M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 638 (15%), repair 32
+     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 553 (35%), repair 55
      - 174
      - 17.4%
    * - beat slices
@@ -642,7 +642,7 @@ flit), and the figure given for them includes the pin buffer.
      - 226
      - pool macro
      - M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 551 (15%), repair 28
+     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 551 (25%), repair 55
      - 166
      - 16.6%
    * - pool read-out
@@ -651,7 +651,7 @@ flit), and the figure given for them includes the pin buffer.
      - 251
      - data buffer, or the flit register when the buffer is empty
      - M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 858 (15%), repair 43
+     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 1,216 (20%), repair 122
      - 141
      - 14.1%
    * - tracker ready and grant
@@ -669,7 +669,7 @@ flit), and the figure given for them includes the pin buffer.
      - 91
      - head buffer
      - M4, M5, M6, M7
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 3
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (250), repair 3
      - 59
      - 5.9%
    * - granted header
@@ -678,7 +678,7 @@ flit), and the figure given for them includes the pin buffer.
      - 30
      - flit register
      - M2, M3, M4, M5
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 3
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 10
      - 42
      - 4.2%
    * - line to flit
@@ -687,7 +687,7 @@ flit), and the figure given for them includes the pin buffer.
      - 50
      - flit register
      - M2, M3, M4, M5
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 3
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 10
      - 50
      - 5.0%
    * - flit
