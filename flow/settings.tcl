@@ -103,10 +103,10 @@ set station_density 0.25
 # buses whose own nets global placement leaves to the repeater stage
 set held_buses {{header enqueue} {beat slices} {pool read-out} {queue heads}}
 # the band above queue pair 0, where the east-west buses cross the macro row, at the density of F9 there
-set crossing_height 14.0
+set crossing_height 30.0
 set crossing_density 40.0
 # and no planned repeater stands over queue pair 0 up to this height above its macros
-set repeater_keepout_height 0
+set repeater_keepout_height 31.0
 
 # spare cells, an island of each kind's count at every point of a grid over the core
 set spare_columns 7
