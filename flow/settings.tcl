@@ -96,7 +96,7 @@ set mouth_reach 10.0
 set mouth_depth 1.0
 # and so does a write pin of the listed pairs whose driver lies beyond its pair by more than the reach;
 # with every pin set, each read pin and each such write pin takes one wherever its loads or driver lie
-set mouth_write_pins {}
+set mouth_write_pins {queue}
 set mouth_every_pin 0
 set row_buffer_cell BUFx4_ASAP7_75t_L
 set station_density 0.25
