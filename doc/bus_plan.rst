@@ -633,7 +633,7 @@ flit), and the figure given for them includes the pin buffer.
      - 280
      - queue macro
      - M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 90 um east-west and 100 um north-south, 638 (15%), repair 32
+     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 638 (15%), repair 32
      - 174
      - 17.4%
    * - beat slices
@@ -642,7 +642,7 @@ flit), and the figure given for them includes the pin buffer.
      - 226
      - pool macro
      - M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 90 um east-west and 100 um north-south, 551 (15%), repair 28
+     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 551 (15%), repair 28
      - 166
      - 16.6%
    * - pool read-out
