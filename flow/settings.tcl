@@ -97,7 +97,7 @@ set mouth_depth 1.0
 # and so does a write pin of the listed pairs whose driver lies beyond its pair by more than the reach;
 # the read pins of the pairs listed as always take one wherever their loads lie
 set mouth_write_pins {}
-set mouth_always {}
+set mouth_always {queue}
 set row_buffer_cell BUFx4_ASAP7_75t_L
 set station_density 0.25
 # buses whose own nets global placement leaves to the repeater stage
