@@ -246,11 +246,15 @@ Repeaters
 At the lengths in this block a repeater saves little delay, because the
 wire's own RC delay is small beside a buffer's intrinsic delay.
 Repeaters are placed to hold the transition at the far end of each piece
-under 100 ps (10% of the period) and to keep runs over macros short. The
-repeater is BUFx4 of the LVT library. The table gives the length that
-BUFx4, and BUFx8 driving another BUFx8, reach within 100 ps from a 60 ps
-input transition, and the far-end transition of a 150 um piece driven by
-BUFx4, by the method under Delay estimate.
+under 100 ps (10% of the period) and to keep runs over macros short.
+Releases 2.1 and 2.2 placed BUFx4 of the LVT library every 150 um on the
+pool read-out, by the table below, which gives the length that BUFx4, and
+BUFx8 driving another BUFx8, reach within 100 ps from a 60 ps input
+transition, and the far-end transition of a 150 um piece driven by BUFx4,
+by the method under Delay estimate on the platform's layer table. The
+rest of this section up to the repeater stage records that design and its
+trials. The present chains, BUFx8 at the extracted figures, are given in
+section Closure of the bus rules.
 
 ===== =============== =============== =====================
 Layer BUFx4 reach     BUFx8 reach     BUFx4 over 150 um
@@ -327,22 +331,26 @@ in the speed grade runs (section Repeaters and far-end transition).
 The repeater stage of the flow (``flow/7_repeaters.tcl``) looks at
 every own net of a bus on the placed design, a net that carries a bit
 from its start pin or to its end pin through buffers and inverters alone.
-Where the farthest load lies more than the spacing from the driver, it
-places repeaters of the table's cell along the route to that load,
-north-south first, one every spacing or less, hangs each load on the
-nearest point of the chain, and marks the repeaters so that later repair
-neither sizes nor removes them.
+Where the farthest load lies more than the spacing from the driver, with
+east-west runs counted at the ratio of the two spacings, it places
+repeaters of the table's cell along the route to that load, north-south
+first (east-west first towards a macro write pin), one every spacing or
+less, hangs each load on the nearest point of the chain, and marks the
+repeaters so that later repair neither sizes, removes nor moves them. A
+macro read pin's chain starts at its channel's mouth (section Closure of
+the bus rules).
 
-Placement's timing repair runs before the stage and buffers most long
-bits first, so the stage's own count says little about a bus: 118 of the
-366 repeaters of F9's pool read-out. The counts in the Buses table are
-therefore those that the long bits take from either. A bit is a driver
-that is no buffer or inverter, with the loads that its own nets reach
-through buffers and inverters. It asks for the repeaters that the stage's
-rule gives it towards its farthest load. The bus plan check counts, for
-every bit that asks for repeaters, the planned cells and other buffers on
-the way to its farthest load, an inverter pair as one, up to what the bit
-asks, and holds their sum to the table.
+In release 2.2 placement's timing repair ran before the stage and
+buffered most long bits first (118 of the 366 repeaters of F9's pool
+read-out were the stage's), and the Buses table counted what the long
+bits took from either. Placement now leaves the chained buses to the
+stage. The check holds the planned cells between a bus's own nets to the
+table. A bit is a driver that is no buffer or inverter, with the loads
+that its own nets reach through buffers and inverters. It asks for the
+repeaters that the stage's rule gives it towards its farthest load, and
+the check also counts, for every bit that asks for repeaters, the planned
+cells and other buffers on the way, an inverter pair as one, up to what
+the bit asks. What other buffers give is held to the repair figure.
 
 ``make bus_repeater_estimate`` gives the same count on the floorplan
 database (``3_macros.odb``), before any placement. Pins and macros stand
@@ -355,10 +363,13 @@ data buffer of the pool read-out thus stands at x 163.5 um, y 63.6 um. A
 logic cell stands halfway between the mean position of the cells that
 drive it and that of the cells that it drives, found through other logic
 over nets of 16 pins or fewer, or over wider nets where these find none.
-On the floorplan of release 2.2 (layout W6) the estimate gives 52
-repeaters on the header enqueue, 39 on the beat slices and 384 on the
-pool read-out, and none elsewhere, and the Buses table plans these
-counts. On F9's own floorplan it gives 11, 38 and 384.
+The estimate places the mouth repeaters, and the chains' points out of
+the crossing and the fences, as the stage does. On the floorplan of
+release 2.3 it gives 553 repeaters on the header enqueue, 551 on the beat
+slices and 1,216 on the pool read-out, and none elsewhere, and the Buses
+table plans these counts. With the former rule, BUFx4 every 150 um, it
+gave 52, 39 and 384 on release 2.2's floorplan and 11, 38 and 384 on
+F9's; the table below and its tolerances belong to that rule.
 
 Each layout below was estimated on its own floorplan database with the
 Buses and Stations tables of its release. The bus plan of release 1.1
@@ -404,7 +415,7 @@ bound, because its plan gives the packer no box and the estimate stands
 its data buffer where the text puts it, which gives 146 repeaters (41%)
 more on the pool read-out than the layout took. On layout W6 the header
 enqueue takes 108 repeaters routed, one over its bound of 0 to 107, so
-the bus plan check fails there and the item stands open in tb/pending;
+the bus plan check of release 2.2 failed there;
 the beat slices take 30 (0 to 99) and the pool read-out 392 (327 to
 441). On the header enqueue and the beat slices
 the estimate misses by more than the count itself. It stands the queues'
@@ -414,8 +425,23 @@ fence's centre, where placement spreads them over the fence. On F9 and
 its floorplan, 66 to 114 bits of each bus lie within 25 um below the
 spacing, and most long bits within 25 um above it, so a small move takes
 many of them across. Their tolerances pass 0 to 107 and 0 to 99
-repeaters, which holds the two buses only loosely, and both stand open
-in tb/pending. The target writes ``repeater_estimate.txt`` to
+repeaters, which held the two buses only loosely in release 2.2. Under
+the present rule the estimate and the planned cells of the trial layouts
+of release 2.3 with the released spacings compare as follows (B4 without
+the crossing keep-out and fence lift, B12 the released flow before and
+after the repeater ECO).
+
+========================= ======== ========= ========= ========== =========
+Bus                       Estimate B4 placed B12       B12 routed Tolerance
+                                             placed    with ECO
+========================= ======== ========= ========= ========== =========
+header enqueue            553      390       398       410        35%
+beat slices               551      469       463       481        25%
+pool read-out             1,216    1,189     1,085     1,093      20%
+queue heads               0        244       207       207        250
+========================= ======== ========= ========= ========== =========
+
+The target writes ``repeater_estimate.txt`` to
 ``build/busplan`` and fails for a bus without own nets, for a floorplan
 whose macros are not all placed and for a count in the Buses table that
 differs from the estimate. ``make bus_repeater_estimate_bad`` shows it
@@ -430,121 +456,126 @@ enqueue took 108 repeaters on its long bits, every one a repair buffer and
 none a planned cell. Of the 111 pieces that the planned BUFx4 drove on the
 pool read-out, 79 ended over 100 ps, up to 198 ps. And 562 nets ran more
 than 40 um over the macro row without a repeater, up to 113.3 um. This
-section gives the cause of each on W6 and the change that the flow makes
-for it, planned before the first routed layout of release 2.3. The
-figures of W6 are in ``runs/bus_closure`` (each file names its
-generator).
+section gives the cause of each on W6 and what the flow does about it.
+The figures of W6 are in ``runs/bus_closure`` (each file names its
+generator), and the layouts that tried each change are in the bus closure
+runs (runs/bus_closure.rst).
 
 Repeaters held to the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Cause. Timing-driven global placement keeps the buffers of its own repair,
-6,017 cells on W6. It cut most long bus bits before the repeater stage
+Timing-driven global placement keeps the buffers of its own repair,
+6,017 cells on W6. It had cut most long bus bits before the repeater stage
 saw them, so the stage found no own net of the header enqueue or beat
 slices over 150 um and placed its 111 cells on the pool read-out alone.
 The Buses table's 52 for the header enqueue was an estimate of what that
 repair would do.
 
-Change. Global placement holds every own net of every bus out of its
-repair (the nets are marked don't-touch for the placement and released
-after it). The repeater stage then finds each long bit whole and places
-the planned chain on it. Later repair may still buffer a bus net. The
-check counts, on every long bit, the planned cells that it takes towards
-its farthest load, and holds their sum to the planned count. The
-repeaters that the long bits take from other buffers and inverter pairs,
-where the planned cells fall short, are held to the repair figure of the
-Repeaters column.
+Global placement now holds the own nets of the header enqueue, beat
+slices, pool read-out and queue heads out of its repair (they are marked
+don't-touch for the placement and released after it). The repeater stage
+finds each long bit whole and places its chain. Its cells are fixed once
+legalized, since the clock tree stage's repair places the design again
+and moved 800 of them by more than 25 um on the first layout (review
+BC-1). The check holds every planned cell between a bus's own nets to the
+planned count. The repeaters that long bits take from other buffers and
+inverter pairs, where the planned cells fall short, are held to the repair
+figure of the Repeaters column.
 
-Expected figure. The estimate on the release 2.3 floorplan gives 638
-planned repeaters on the header enqueue, 551 on the beat slices and 858
-on the pool read-out. The tolerance is 15% on each, the estimate's
-largest error on the pool read-out before (8.3% on F9), with one step to
-spare, since the queues' write selects now stand in fences and the
-estimate places them at their fence's centre as it does the beat selects.
-Repair may give at most 5% of the plan.
+The planned counts are those of the estimate on the floorplan (section
+Repeaters), which places the chains and mouths as the stage does. The
+tolerances are its largest error on the placed and routed trial layouts
+of this release (-28% on the header enqueue, whose write selects it stands
+halfway between the port registers and the files, -16% on the beat slices
+and -11% on the pool read-out), rounded up to 5% with one step to spare.
+The estimate stands each queue's head buffers at the centre of the
+queue's area, over its pair, where no mouth repeater is asked, while
+placement spreads them up to 60 um along the band, so the queue heads took
+207 to 262 mouth repeaters on those layouts against an estimate of 0.
+Their tolerance of 250 cells holds them only loosely. The repair figures
+cover what repair gave the long bits on layouts B8 and B12 (at most 38 on
+a chained bus and 5 on the line to flit) with a step to spare.
 
 Far-end transition
 ~~~~~~~~~~~~~~~~~~
 
-Cause. The routed pieces of W6 take 20.6 ohm/um on M6 against the layer
-table's 11.9. Detours add 5% (median 1.05). The router zig-zags the
-east-west runs between M6 and M4 through short M5 and M7 jogs, so a piece
-that lies mostly on M6 has 20% of its length on M4, and a median of 60
-vias, 5.7 every 10 um. Of the resistance of the M6 pieces, 66% lies in
-wire and 33% in vias. Single extracted test wires of 100 um give 18.0,
-19.0, 11.9 and 12.5 ohm/um on M4 to M7, so the layer table is right for
-M5 to M7 and pessimistic on M4. The pieces' capacitance is 0.217 to
-0.228 fF/um with both neighbours routed, against 0.176 in the table. The
-far end carries three data buffer flops and one gate within 9 um, which
-is not the cause. The far-end transition on the static timer agrees with
-the line model within 8% on every piece.
+The routed pieces of W6 take 20.6 ohm/um on M6 against the layer table's
+11.9. Detours add 5% (median 1.05). The router zig-zags the east-west runs
+between M6 and M4 through short M5 and M7 jogs, so a piece that lies
+mostly on M6 has 20% of its length on M4, and a median of 60 vias, 5.7
+every 10 um. Of the resistance of the M6 pieces, 66% lies in wire and 33%
+in vias. Single extracted test wires of 100 um give 18.0, 19.0, 11.9 and
+12.5 ohm/um on M4 to M7, so the table is right for M5 to M7 and
+pessimistic on M4. The pieces' capacitance is 0.217 to 0.228 fF/um with
+both neighbours routed, against 0.176 in the table. The far end carries
+three data buffer flops and one gate within 9 um, which is not the cause.
 
-Change. The Delay estimate section now takes the extracted figures with
-the vias at W6's density. At those figures BUFx4 reaches 85 to 93 um on
-any layer within 100 ps at the data buffer's load, and BUFx8 103 to 116
-um. BUFx12f gains almost nothing on BUFx8, since the wire sets the limit.
-The header enqueue, beat slices and pool read-out take BUFx8 every 75 um
-east-west, at M4's reach of 92 um less the detour, and every 90 um
-north-south. The repeater stage counts a route's east-west run at the
-ratio of the two spacings. By the line model every piece of W6's routes
-would end at 85 ps or less at these spacings (runs/bus_closure,
-pieces_whatif_w6.txt).
+The Delay estimate section now takes the extracted figures with the vias
+at W6's density. At those figures BUFx4 reaches 85 to 93 um on any layer
+within 100 ps at the data buffer's load, and BUFx8 103 to 116 um. BUFx12f
+gains almost nothing on BUFx8, since the wire sets the limit. The header
+enqueue, beat slices and pool read-out take BUFx8 every 75 um east-west,
+at M4's reach of 92 um less the detour, and every 90 um north-south. The
+stage counts a route's east-west run at the ratio of the two spacings.
 
-Expected figure. Every planned piece within 100 ps, with about 15 ps of
-margin. The chains take about 2.2 times as many repeaters as 150 um of
-BUFx4 would on the pool read-out.
+A piece can still run longer than its spacing. Its loads hang on the
+nearest point of the chain, a point moved out of the crossing or a fence
+(below) lengthens the next piece, and the repair on extracted wires after
+fill reroutes some nets with more vias. A scripted ECO stage on the filled
+layout (``flow/12_repeater_eco.tcl``) therefore reads the wires as the
+bus plan check extracts them, with the layer table's via resistance, and
+gives every piece that ends over 95 ps another repeater of its cell
+halfway to its slowest load. Only the new repeaters are placed, the
+changed nets are routed on their bus's layers, and the reroute rounds of
+the detailed route stage follow.
 
 Runs over the macro row
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Cause. A run along the row starts at a macro pin deep in a pair's channel
-and ends at a cell far along the row: the first load of a pool read pin,
-the write selects of all four queues, which placement put together above
-queue pair 0, and the drivers of the pool's addresses and enables, whose
-nets reach all four pool pairs. M6 over the macros is nearly free, so the
-router takes these runs there (runs/speed_grade.rst, V1, and
-runs/bus_closure for W6).
+A run along the row starts at a macro pin deep in a pair's channel and
+ends at a cell far along the row. On W6 these were the first loads of
+341 pool read pins (a median 75.6 um east), the head buffers of 114 queue
+read pins, 83 header enqueue bits from the write selects, which placement
+put together above queue pairs 0 and 1, to the write pins of queue pairs
+2 and 3, and 24 pool address and enable nets, which reach all four pool
+pairs. M6 over the macros is nearly free, so the router takes these runs
+there.
 
-Change. Three changes remove the far ends from the row.
-
-- The write selects of each queue stand in a fence over its own pair,
-  8 um high and 12 um above the halo (y 45.1 to 53.1 um), as the beat
-  selects of each pool pair do. The header bits then run east in the
-  band, and only the drops to the write pins enter the row, down their
-  channel.
 - A macro read pin whose loads lie more than 10 um beyond its pair takes
   its first planned repeater at the mouth of the channel, 1 um above the
-  halo, inside the pool pair's select fence or just above the queue
-  pair. The pool read-out and the queue heads both start this way.
+  halo, inside the pool pair's select fence or just above the queue pair.
 - A net that reaches the macro pins of more than one pair (the pool's
-  read and write addresses and enables) takes a BUFx4 at the mouth of
-  each pair for that pair's pins, so that its trunk lies in the band.
+  addresses and enables) takes a BUFx4 at the mouth of each pair for that
+  pair's pins, so that its trunk lies in the band.
+- A chain whose farthest load is a macro write pin runs east-west first,
+  above the row, and drops into the pair's channel last.
 
-The band above queue pair 0 keeps the density cap of W6 (40% over
-14 um), so that the crossing keeps its tracks. Cutting M6 over the row
-for the global route instead was judged at global route on a trial
-placement with these changes: at a 90% cut the row's M6 overflowed by
-1,436 gcells, nearly all at pin escapes, since a pin on the channel's
-M4 reaches the band over the macro beside it on M5, M6 and M7. The cut
-is not in the flow.
+The band above queue pair 0 is held to 40% cell density up to 30 um above
+the halo during global placement, and no chain point stands in it up to
+31 um above the macros: a point there moves along its leg to the band's
+nearer side. A chain point that falls in a pool select fence, where the
+legalizer would push the cells into lines at its edges, moves north of
+the fence, at one of six heights 2 um apart by net (review BC-2).
 
-Expected figure. No run over 40 um but on nets that the changes do not
-reach. V1 gave the read and queue write pins buffers of their own and
-left 71 nets over 40 um, up to 62.6 um.
+The runs of the header enqueue to queue pairs 2 and 3 stay. The first
+version of this plan fenced each queue's write selects over its own pair,
+which took all 492 header bits four times into one band and left the
+detailed route unable to keep the bus nets on their layers (review BC-2).
+A mouth repeater on the queue write pins driven from beyond their pair,
+and on every read pin, overflowed the global route at the pool channels'
+mouths. A 90% cut of M6 over the row overflowed it at the pin escapes,
+since a pin on the channel's M4 reaches the band over the macro beside
+it. The runs over 40 um are open in tb/pending.
 
 Cost
 ~~~~
 
-On the trial placement the repeater stage placed 686 BUFx8 on the
-header enqueue, 474 on the beat slices and 1,080 on the pool read-out (452
-of them at a mouth), 262 BUFx4 at the mouths of the queue heads and 131
-row buffers on 38 address and enable nets. The queue fences hold 794 to
-869 select cells each, 61 to 72 um2 in 174 to 177 um2. The global route
-closed with no overflow, 38.9% of the resources in use against 35.5% on
-W6, at setup +52.8 ps and hold +9.8 ps (W6: +66.1 ps and +9.1 ps), with
-67% utilization against 64% and 9.1% SLVT cells against 4.8%. The fence
-of queue 0 lies within the crossing above queue pair 0, at the same 40%
-as the band below it.
+On layout B12 the repeater stage placed 398 BUFx8 on the header enqueue,
+463 on the beat slices and 1,085 on the pool read-out (479 of them at a
+mouth), 207 BUFx4 at the mouths of the queue heads and 141 row buffers on
+43 address and enable nets, and the ECO added 38 BUFx8. The global route
+used 35.7% of the resources with no overflow, against 35.5% on W6, at
+setup +64.4 ps and hold +10.1 ps (W6: +66.1 ps and +9.1 ps).
 
 Delay estimate
 --------------

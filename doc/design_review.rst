@@ -22,7 +22,11 @@ in it, who worked its cases on C6 at 1,000 ps and on layouts F1 to F6.
 Rows PR-1 to PR-3 come from a review of the power recovery plan of
 release 2.2 and its RTL change beside the requirements, by a reviewer
 with no part in them, who worked its cases on layout F9 and on the first
-2.2 layout (W1). Each testbench run is named by its plusarg.
+2.2 layout (W1). Rows BC-1 to BC-4 come from a review of the bus closure
+plan of release 2.3 beside the requirements and the bus plan, by a
+reviewer with no part in it, who worked its cases on the trial placement
+and global route of the plan (layout B1). Each testbench run is named by
+its plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -725,6 +729,60 @@ with no part in them, who worked its cases on layout F9 and on the first
      - ``make activity`` on the released RTL and ``make activity_bad``
        (a read gate held shut and a write gate held open each fail on
        their own file), CI step activity
+   * - BC-1
+     - The repeater stage marked its cells don't-touch, which stops
+       sizing and removal but not moves, and the clock tree stage's
+       setup repair placed the design again. On B1, 2,477 of the 2,633
+       planned cells moved more than 2 um and 800 more than 25 um (up to
+       147.5 um), and the pieces whose farthest load lay over 90 um away
+       went from 89 after the stage to 667 at global route.
+     - critical
+     - The stage fixes its cells (FIRM) once they are legalized, so no
+       later step moves them.
+     - B2: none of the 2,572 planned cells moved between the repeater
+       stage and the global route (runs/bus_closure.rst); the routed bus
+       plan check of the release
+   * - BC-2
+     - The fences for each queue's write selects, 8 um deep in one band
+       over the four queue pairs, took all 492 header bits four times
+       over. B1's detailed route started from 103,537 violations against
+       W6's 19,310, 5,098 of the sampled markers lay at y 44 to 54 um,
+       and the bus reroute rounds stalled at 375 to 433 nets off their
+       layers.
+     - high
+     - The queues' write selects are not fenced. The chains' points stay
+       out of the crossing above queue pair 0 up to 31 um above its
+       macros and move north out of the pool select fences, at one of six
+       heights, where B4 and B6 left most stray nets.
+     - B8 and B12: 3 and 0 bus nets off their layers after the reroute
+       rounds; the release's routed bus plan check
+   * - BC-3
+     - Global placement held all nine buses (12,845 nets) out of its
+       repair, not only the chained ones, and the fences walled the band
+       at y 45 to 53 um. On B1's placed design the tracker bus reached
+       606 ps against 600 ps (W6: 439 ps), and the granted header and line
+       to flit took repair buffers, so CI's placed bus plan step would
+       fail.
+     - high
+     - Placement holds only the chained buses and the queue heads, and
+       the queue fences are gone (BC-2). The buses without chains state
+       what repair may give their long bits.
+     - The placed bus plan check of B12 passes (tracker 464 ps); CI step
+       busplan
+   * - BC-4
+     - The count rule counted the planned cells that long bits take but
+       no mouth repeater, so 845 of B1's 2,633 cells fell under no count,
+       and the 15% tolerances rested on release 2.2's estimate error. B1's
+       beat slices sat exactly on their lower bound (469).
+     - medium
+     - The check holds every planned cell between a bus's own nets to
+       the plan, and the estimate places the mouth repeaters as the stage
+       does. The tolerances are the estimate's error on this release's
+       trial placements with a step to spare, and the queue heads, whose
+       head buffers the estimate cannot place, are held only loosely.
+     - ``make bus_repeater_estimate`` and the placed and routed bus plan
+       checks of B12 (398, 463 and 1,085 planned cells against 553, 551
+       and 1,216 estimated)
 
 The budget review also found the area, pin and track counts, port
 budgets, the pool read path, the tracker row update and the six-cycle read
