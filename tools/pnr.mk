@@ -1,2 +1,2 @@
-PNR_THREADS ?= 6
+PNR_THREADS ?= 7
 PNR ?= laypnr -exit -no_splash -threads $(PNR_THREADS)
