@@ -54,6 +54,32 @@ dict for {bus entry} [dict get $plan buses] {
 }
 puts "repeater pieces over $eco_transition_ps ps: [llength $long]"
 
+# register-file clock pins that arrive further from the registers' mean than the bound, late arrivals at
+# the slow corner on the same wires; the tree buffer that feeds their gates takes a stronger cell, since
+# moving a gate one buffer up the tree clocked its file so early that read paths missed hold
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    if {[get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+}
+set clock_mean [expr {$total / $count}]
+set late_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name {rclk wclk} {
+        set offset [expr {[get_property [get_pins "[$inst getName]/$name"] arrival_max_rise] - $clock_mean}]
+        if {abs($offset) <= $eco_macro_clock_ps} continue
+        foreach iterm [[[$inst findITerm $name] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { lappend late_gates [list [$iterm getInst] $offset [$inst getName]/$name] }
+        }
+    }
+}
+puts "register-file clock pins over $eco_macro_clock_ps ps from the mean of $count registers: [llength $late_gates]"
+
 # a new repeater stands neither in the crossing above queue pair 0 nor in a select fence, as the stage's chains
 if {$repeater_keepout_height > 0} {
     set ::bus_keepout [list [bus_crossing_box 0 $repeater_keepout_height]]
@@ -71,10 +97,37 @@ foreach {layer adjustment} $routing_adjustments {
 }
 global_route -start_incremental
 
+set out [open ${prefix}_clocks.rpt w]
+puts $out [format "registers' mean late arrival %.1f ps over %d clock pins" $clock_mean $count]
+set touched {}
+set resized {}
+foreach entry $late_gates {
+    lassign $entry gate offset pin
+    set feed [[$gate findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] findMTerm A] eq "NULL"} { stop "$pin: the gate [$gate getName] has no buffer above it" }
+    puts $out [format "%-36s %+6.1f ps, gate %s on %s, driven by %s (%s)" $pin $offset [$gate getName] [$feed getName] \
+        [$driver getName] [[$driver getMaster] getName]]
+    if {[[$driver getMaster] getName] eq $eco_clock_buffer || [dict exists $resized [$driver getName]]} continue
+    dict set resized [$driver getName] $driver
+}
+dict for {name driver} $resized {
+    $driver swapMaster [$db findMaster $eco_clock_buffer]
+    foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "POWER" && [[$iterm getNet] getSigType] ne "GROUND"} {
+            dict set touched [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+    puts $out "$name takes $eco_clock_buffer"
+}
+close $out
+
 # each such piece takes one more repeater of its cell halfway to its slowest load, and the loads nearer
 # to that point than to the driver move onto it
 set added {}
-set touched {}
 set out [open ${prefix}_pieces.rpt w]
 foreach entry $long {
     lassign $entry bus net driver slews worst
@@ -109,22 +162,22 @@ foreach entry $long {
 }
 close $out
 
-# only the new repeaters are placed, every other cell stays where it is, and the fill goes back round them
-if {[llength $added]} { remove_fillers }
+# only the new repeaters and the resized tree buffers are placed, every other cell stays where it is, and
+# the fill goes back round them
+set moving [concat $added [dict values $resized]]
+if {[llength $moving]} { remove_fillers }
 set statuses {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
         dict set statuses [$inst getName] $inst
         $inst setPlacementStatus LOCKED
     }
 }
-if {[llength $added]} { detailed_placement }
+if {[llength $moving]} { detailed_placement }
 dict for {name inst} $statuses { $inst setPlacementStatus PLACED }
 foreach inst $added { $inst setPlacementStatus FIRM }
-if {[llength $added]} {
-    set_dont_touch [get_cells bus_repeater_eco_*]
-    filler_placement $fill_cells
-}
+if {[llength $added]} { set_dont_touch [get_cells bus_repeater_eco_*] }
+if {[llength $moving]} { filler_placement $fill_cells }
 global_connect
 check_legal 12_repeater_eco
 
@@ -175,4 +228,5 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage 12_repeater_eco [list pieces_over_bound [llength $long] repeaters_added [llength $added] \
+    late_register_file_clock_pins [llength $late_gates] tree_buffers_resized [dict size $resized] \
     router_violations $violations bus_nets_off_plan $off_plan]

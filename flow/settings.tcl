@@ -163,6 +163,10 @@ set reroute_rounds 14
 # the repeater ECO gives a piece of a planned repeater another repeater where it ends over this transition,
 # 5 ps inside the bus plan's bound
 set eco_transition_ps 95
+# and a register-file clock gate takes its clock one buffer up where its pin arrives further than this
+# from the registers' mean, 5 ps inside the clock check's window
+set eco_macro_clock_ps 45
+set eco_clock_buffer BUFx12f_ASAP7_75t_L
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
