@@ -770,6 +770,94 @@ that decided something is linked from its row.
      - not counted
      - 191.6 x 106.4
      - `speed_grade <speed_grade.rst>`_
+   * - B1
+     - c64d4c2, netlist of 2.2
+     - detailed route, stopped in its reroute rounds (433 bus nets off plan)
+     - +52.8
+     - 0
+     - +9.8
+     - 0
+     - not routed
+     - not counted
+     - 191.6 x 106.4
+     - `bus_closure <bus_closure.rst>`_
+   * - B2
+     - b373d1e
+     - detailed route, stopped after five iterations
+     - +40.4
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - not counted
+     - 191.6 x 106.4
+     - `bus_closure <bus_closure.rst>`_
+   * - B4
+     - d5ca1c9
+     - routed, 234 bus nets off plan
+     - +69.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `bus_closure <bus_closure.rst>`_
+   * - B5
+     - 5d80a66
+     - detailed route, stopped in its reroute rounds (652 off plan)
+     - +54.4
+     - 0
+     - +7.5
+     - 0
+     - not routed
+     - not counted
+     - 191.6 x 106.4
+     - `bus_closure <bus_closure.rst>`_
+   * - B6
+     - a945487
+     - routed, 105 bus nets off plan
+     - +68.0
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `bus_closure <bus_closure.rst>`_
+   * - B8
+     - 9c676fb
+     - routed, 3 bus nets off plan
+     - +64.5
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `bus_closure <bus_closure.rst>`_
+   * - B11
+     - 875cca6
+     - detailed route, stopped in its reroute rounds (269 off plan)
+     - +64.4
+     - 0
+     - +9.7
+     - 0
+     - not routed
+     - not counted
+     - 191.6 x 106.4
+     - `bus_closure <bus_closure.rst>`_
+   * - B12
+     - f9a70bb
+     - routed, 0 bus nets off plan; repeater ECO run on it
+     - +65.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `bus_closure <bus_closure.rst>`_
 
 Placement rows show hold before any hold repair. Cells are standard
 cells without taps and fill, and from R9 on they include the spare and
@@ -796,3 +884,9 @@ register files' clock gates, with the flow's own figures at the last
 stage that they reached. S18 is a whole sign-off of W6 in the working
 folder, whose only failure was its record check, since the new power
 had not been recorded.
+
+Rows B1 to B12 are the bus closure layouts of release 2.3, with the
+flow's own figures at the global route for the layouts stopped in
+detailed routing and on extracted wires for the routed ones. The other
+layouts of that series stopped at the global route and are listed in the
+bus closure record with B1 to B12.
