@@ -362,3 +362,17 @@ back by keeping clock tree buffers between the outermost tap columns
 (a placement blockage 8 um wide at each side of the core during the
 clock tree stage), or by adding a tap column near each side of the core.
 Neither has been tried (runs/power/drop_w6_f9.txt).
+
+Release 2.3 (layout B12 with the repeater ECO, run S22) keeps W6's
+outline, macro row, grid and tap columns; its placement differs by the
+bus plan's planned repeaters, the keep-out over queue pair 0 and the
+held bus nets. Its tree builder placed no branch
+buffer on the west rail end, and its static VDD drop is 1.47%
+(10.3 mV), VSS 1.49%. The worst VDD node moved back to the east end, at
+(191.54, 100.71) um among tracker flops, as on F9: a 5 um square around
+it draws 113.2 uA, all of it flops and none clock tree, and the square
+around W6's worst node draws 41.2 uA instead of 74.7, of it 12.9 uA of
+clock tree instead of 45.4 (runs/power/drop_w6_s22.txt, written by
+scripts/power/drop_compare.py from the drop reports of runs S19 and
+S22). Neither measure above was taken, so the west rail end can take a
+heavy clock buffer again on a later tree.

@@ -858,6 +858,50 @@ that decided something is linked from its row.
      - not counted
      - 191.6 x 106.4
      - `bus_closure <bus_closure.rst>`_
+   * - S21
+     - 5b8bdd5, layout B12
+     - sign-off
+     - +73.6
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - not counted
+     - 191.6 x 106.4
+     - `signoff_s21_s25 <signoff_s21_s25.rst>`_
+   * - S22
+     - fc0a74f, B12 with the repeater ECO
+     - sign-off
+     - +73.9
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 60,401
+     - 191.6 x 106.4
+     - `signoff_s21_s25 <signoff_s21_s25.rst>`_
+   * - S24
+     - 51fcae3, B12 with the repeater ECO
+     - sign-off
+     - +73.9
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 60,401
+     - 191.6 x 106.4
+     - `signoff_s21_s25 <signoff_s21_s25.rst>`_
+   * - S25
+     - 51fcae3, B12 with the repeater ECO
+     - release sign-off
+     - +73.9
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 60,401
+     - 191.6 x 106.4
+     - `signoff_s21_s25 <signoff_s21_s25.rst>`_
 
 Placement rows show hold before any hold repair. Cells are standard
 cells without taps and fill, and from R9 on they include the spare and
@@ -890,3 +934,8 @@ flow's own figures at the global route for the layouts stopped in
 detailed routing and on extracted wires for the routed ones. The other
 layouts of that series stopped at the global route and are listed in the
 bus closure record with B1 to B12.
+
+Rows S21 to S25 are the sign-off runs of release 2.3 in fresh clones. A
+run S23, the release sign-off in the clone of S22, was started but its
+machine was replaced before its verdict was read; it is not counted, and
+S24 and S25 repeat S22 and S23 on the next commit.
