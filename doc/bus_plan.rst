@@ -827,11 +827,13 @@ sets. Three rules hold the layout to the plan:
   wire on its planned layers, the length outside them and the greatest
   distance from a pin. The placed design has no routed wires, and the
   report says that this rule was skipped.
-- Repeaters. The repeaters that the bus's long bits take, from the
-  planned cell or from other buffers and inverter pairs (Repeaters
-  above), are counted and held to the planned count within its
-  tolerance. The report also gives the planned cells between own nets
-  and the other buffers and inverters there, without a limit.
+- Repeaters. The planned cells between the bus's own nets are counted
+  and held to the planned count within its tolerance. On each long bit
+  the other buffers and inverter pairs that stand in for planned cells
+  on the way to its farthest load are held to the plan's repair figure
+  (Repeaters above). The report also gives the long bits that take
+  fewer repeaters than the stage's spacing asks, and the other buffers
+  and inverters on own nets, neither with a limit.
 - Far-end transition. Every piece that the planned repeater drives must
   end within 10% of the period, 100 ps, at each of its loads, at the
   slow corner. The report gives the pieces of each layer, their worst
@@ -972,6 +974,30 @@ granted header            226         22.6%    0          600
 line to flit              118         11.8%    0          600
 flit                      129         12.9%    0          470
 ========================= =========== ======== ========== ============
+
+On the layout of release 2.3, checked in runs S22 and S24 with the same
+figures, every rule passes on every bus. The repeater stage and the
+repeater ECO placed the planned cells below; "others" are placement's
+buffers and inverter pairs on the long bits, against the repair figure.
+
+========================= =========== ======== ================ ============= ===========
+Bus                       Worst (ps)  Share    Repeaters (plan) Others (max)  Far end (ps)
+========================= =========== ======== ================ ============= ===========
+channel headers and beats 173         17.3%    0 (0 to 3)       0 (3)         none
+header enqueue            458         45.8%    410 (360 to 746) 30 (55)       98
+beat slices               334         33.4%    481 (414 to 688) 38 (55)       96
+pool read-out             222         22.2%    1,093 (973 to    0 (122)       97
+                                               1,459)
+tracker ready and grant   398         39.8%    0 (0 to 3)       0 (3)         none
+queue heads               67          6.7%     207 (0 to 250)   0 (3)         82
+granted header            294         29.4%    0 (0 to 3)       0 (10)        none
+line to flit              148         14.8%    0 (0 to 3)       5 (10)        none
+flit                      118         11.8%    0 (0 to 3)       0 (3)         none
+========================= =========== ======== ================ ============= ===========
+
+The far-end column is the worst planned piece at the slow corner. The
+other own nets, which the plan does not bound, end at up to 254 ps, and
+2,671 of them over 100 ps (runs/signoff_s21_s25.rst).
 
 Estimate and routed figure
 --------------------------

@@ -130,6 +130,10 @@ clocks by their enables. It draws 117.49 mW on the workload, within the
 151.0 mW that the package allows each port, and sign-off found 2.11% on
 VDD, at a clock buffer at the west edge of the core, and 1.45% on VSS
 (run S19).
+Release 2.3 keeps that grid and those pins, and adds the bus plan's
+repeaters. It draws 119.11 mW on the workload, and sign-off found 1.47%
+on VDD, at tracker flops by the east edge, and 1.49% on VSS (run S22,
+repeated in S24).
 
 Sign-off prices each register file at its abstract's own Liberty power
 plus the full-rate figure that the specification gives it, 3 mW for a

@@ -1,6 +1,224 @@
 Releases of iarb
 ================
 
+Release 2.3
+-----------
+
+Release 2.3 replaces release 2.2 as the 1 GHz grade of iarb, in the
+same configuration (signoff/iarb_fast.toml), limits, outline, pins and
+macro row. It closes the bus plan on the routed layout: the header
+enqueue, the beat slices, the pool read-out and the queue heads are
+chained with planned repeaters, placement's repair only adds what the
+plan allows, every planned piece ends within the plan's 100 ps
+transition, and ``make check_bus_plan_routed`` passes in every rule. The
+runs over the macro row fell from 562 nets up to 113.3 um to 84 nets up
+to 63.9 um, still over the plan's 40 um.
+
+**Release 2.3 is not signed off by the specification's definition**,
+which asks for SIGNOFF PASS and every own check passing: ``make
+check_macro_runs`` fails (84 nets, design review CR-1). The sign-off
+passes (runs S22, S24) and so do its release bars (S25), which do not
+judge the project's own checks. The row stays open in tb/pending,
+narrowed after three attempts at its cause.
+
+Changes since 2.2
+~~~~~~~~~~~~~~~~~
+
+The `bus plan <bus_plan.html>`_ (section Closure of the bus rules) gives
+each change with its cause, its expected figure and its cost; the
+`design review <design_review.html>`_ gives faults BC-1 to BC-4 in the
+plan as first written, and runs/bus_closure.rst the trial layouts B0 to
+B16 with what each gained or lost.
+
+- Bus plan. The Buses table plans the repeaters of the header enqueue,
+  the beat slices and the pool read-out as chains of BUFx8 every 75 um
+  east-west and 90 um north-south (a weighted distance), north-south
+  first, towards a macro write pin east-west first, with a stated
+  allowance for placement's repair on each long bit (55, 55 and 122).
+  Its layer table takes the extracted resistance of the routed pieces,
+  which on W6 was about 1.75 times the old table's (vias and the
+  extraction's own figures; runs/bus_closure/test_wires.txt).
+- Placement. The nets of the chained buses and the queue heads are held
+  from placement's repair while global placement runs, the pool's
+  selects are fenced, and the band above queue pair 0 is held to 40%
+  density up to 30 um. The repeater stage places the chains, a mouth
+  repeater on a macro read pin whose loads lie more than 10 um beyond
+  its pair, and row buffers on nets that reach several pairs; it keeps
+  chain points off the crossing above queue pair 0 up to 31 um and lifts
+  them out of the pool's fences, and fixes the planned cells.
+- Repeater ECO. A scripted stage on the filled layout extracts as the
+  bus plan check does, puts a BUFx8 halfway along each planned piece
+  whose far-end transition exceeds 95 ps, resizes to BUFx12f the tree
+  buffer that feeds a register-file clock gate whose late arrival lies
+  more than 45 ps from the registers' mean, and routes the change
+  incrementally with the bus reroute rounds. On the released layout it
+  placed 38 repeaters and resized 2 tree buffers (run S22).
+- Own checks. The bus plan check counts the planned cells between own
+  nets against the plan and bounds placement's other repeaters on each
+  long bit by the plan's repair figure; it takes spacings per direction
+  and the chain order from the plan. The CI bus plan step fails on any
+  failure of the check and of its failing cases again.
+- RTL, constraints and testbench are those of 2.2.
+
+Findings on release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The header enqueue's repeaters are now planned cells (410 on 2.3, 0
+  on 2.2, whose 108 were all repair buffers).
+- The register-file activity of the RTL run (37.34%) and of sign-off's
+  run (40.9%) differ by the testbench's stimulus: the two simulators draw
+  the workload's two gaps in a different order from one argument list,
+  and on the same stimulus the figures agree. The power figure rests on
+  sign-off's run (`power recovery plan <power_recovery.html>`_, section
+  on the activity difference).
+- README and these notes say that 2.3 is not signed off by the
+  specification's definition, and why.
+- The CI bus plan step takes no named failure any more.
+- W6's VDD drop of 2.11% came from one BUFx12f of the clock tree at the
+  west end of a rail, beyond the first strap tap; on 2.3 the drop is
+  1.47%, at the east end among tracker flops (power recovery plan,
+  section Static drop of layout W6).
+
+Sign-off
+~~~~~~~~
+
+========= ============================================= ============ =========
+Run       Command                                       Verdict      Time
+========= ============================================= ============ =========
+S21       ``make signoff SIGNOFF_ARGS=--record`` in a   PASS; own    45 min
+          fresh clone of 5b8bdd5                        checks: 2
+                                                        FAIL
+S22       ``make signoff SIGNOFF_ARGS=--record`` in a   PASS; own    47 min
+          fresh clone of fc0a74f                        checks: 1
+                                                        FAIL
+S24       ``make signoff SIGNOFF_ARGS=--record`` in a   PASS; own    58 min
+          fresh clone of 51fcae3                        checks: 1
+                                                        FAIL
+S25       ``signoff run signoff/iarb_fast.toml          PASS         25 min
+          --release`` in the clone of S24
+========= ============================================= ============ =========
+
+S21 failed the clock check on a register-file read clock 56.4 ps from
+the registers' mean, which the repeater ECO's tree buffer resize answers.
+S22 built the released layout and recorded its figures; S24 rebuilt it
+byte for byte on another machine from the commit that holds those
+records. Both gave SIGNOFF PASS with 28 checks, and every own check
+passed in both but ``check_macro_runs``. S25 gave SIGNOFF PASS with the
+release bars and 29 checks, its record check finding all 18 figures as
+recorded. A release run S23 in the clone of S22 was lost with its
+machine before its verdict was read. The runs are recorded in
+runs/signoff_s21_s25.rst.
+
+Figures
+~~~~~~~
+
+2.3 from runs S22 and S24 (the same layout, the same figures), 2.2 from
+run S19. Bus figures are those of ``make check_bus_plan_routed`` and
+``make check_macro_runs`` on the routed layout; "planned" counts the
+plan's cells between a bus's own nets, "others" placement's buffers and
+inverter pairs on its long bits. Power is sign-off's on the workload at
+the typical corner, with the register files' part an estimate on their
+abstract models.
+
+=================================== ============================== ==============================
+Figure                              2.3 (S22, S24)                 2.2 (W6, S19)
+=================================== ============================== ==============================
+widths, route lengths, stations     met on every bus               met on every bus
+header enqueue: repeaters           410 planned BUFx8 (plan 360    0 planned, 108 others (plan
+                                    to 746), 30 others (at most    52, 0 to 107): failed
+                                    55)
+beat slices: repeaters              481 planned (plan 414 to       within the plan (0 to 99)
+                                    688), 38 others (at most 55)
+pool read-out: repeaters            1,093 planned (plan 973 to     within the plan (BUFx4)
+                                    1,459), 0 others (at most 122)
+queue heads: repeaters              207 planned (plan 0 to 250)    within the plan
+far-end transition, planned pieces  worst 98 ps (header enqueue),  79 of 111 pool read-out
+                                    96 (beats), 97 (pool           pieces over 100 ps, up to
+                                    read-out), 82 (queue heads);   198 ps: failed
+                                    none over 100 ps
+bus wire on planned layers          99.4% (header), 99.7%          met
+                                    (beats), 99.9% (pool),
+                                    99.8% (queue heads); none
+                                    outside the match rule
+worst station-to-station segment    458 ps, header enqueue         507 ps, header enqueue
+runs over the macro row over 40 um  84 nets, up to 63.9 um         562 nets, up to 113.3 um
+power on the workload               119.11 mW                      117.49 mW
+register files, Liberty part        29.28 mW                       29.65 mW
+clock tree and gates                4.67 mW                        4.37 mW
+sequential, combinational cells     11.47 mW, 7.77 mW              11.49 mW, 6.07 mW
+setup slack, SS                     +73.9 ps                       +74.8 ps
+hold slack, FF                      +3.5 ps                        +9.7 ps
+static drop, VDD and VSS            1.47%, 1.49%                   2.11%, 1.45%
+placed cells                        60,401                         58,539
+cell area                           9,387.6 um2                    8,961.2 um2
+wire length                         629,639 um                     626,877 um
+global-route overflow               0                              0
+SLVT share                          9.04%                          7.00%
+skew at the port registers, SS      12.0 ps                        10.5 ps
+read latency, flit rate             6 cycles, 100%                 6 cycles, 100%
+=================================== ============================== ==============================
+
+The combinational power rises by 1.70 mW and the cell area by 426 um2;
+the layout holds 2,191 planned repeaters and the ECO's 38. Hold at the
+fast corner falls from +8.5 ps after fill to +3.3 ps after the repeater
+ECO on the flow's own timing, and sign-off reads +3.5 ps, on the scan
+shift link from ``u_q3.fill[1]`` into ``u_trk0.entry_hash[1][10]``. Its
+launching flop hangs below ``clkbuf_5_24__f_clk``, the tree buffer that
+the ECO resized from BUFx4f to BUFx12f for the register files' clock
+window, and is now clocked 30.7 ps before the capturing flop. The ECO
+stage repairs no hold.
+
+Building 2.2, 2.1 and 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release builds from its own commit in a worktree with an empty
+build folder: 2.2 (layout W6) from 541c45b, 2.1 (layout F9) from
+705c54a and 2.0 (layout C6) from d7dfc85::
+
+    git worktree add ../iarb-2.2 541c45b
+    cd ../iarb-2.2 && make signoff
+
+None of them was signed off again for this release.
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One own check fails and stands open in tb/pending:
+
+- ``check_macro_runs`` (review CR-1): 84 nets run more than 40 um over
+  the macro row, up to 63.9 um: 47 header enqueue bits from the write
+  selects above queue pairs 0 and 1 to the write pins of queue pairs 2
+  and 3 along the row on M6, 19 pool read pins and 16 queue read pins
+  whose loads lie within 10 um of their pair and whose wires climb the
+  channel with a jog (41 to 54 um), and 2 others. Three attempts at the
+  cause left the bound unmet (layouts B1 and B2, B5, B14 and B16, B9 and
+  B10 in runs/bus_closure.rst): each either pushed bus nets off their
+  layers or overflowed the pool channels' mouths.
+
+Weaknesses that no check catches:
+
+- Hold at the fast corner is +3.5 ps, under the 10 ps that the flow
+  keeps at routing, since the ECO's clock buffer resize follows the
+  flow's hold repair and the stage repairs no hold.
+- The plan bounds the far-end transition only on the pieces of planned
+  repeaters. The other own nets of the buses reach up to 254 ps, and
+  2,671 of them end over 100 ps (S24, routed bus plan check).
+- 10 long bits of the header enqueue, up to 191 um, 2 of the beat
+  slices and 2 of the pool read-out take fewer repeaters than the
+  stage's spacing asks; the check reports them and does not fail them.
+- The queue heads' count is held loosely (0 to 250 for 207), and the
+  header enqueue's estimate missed the routed count by about 26% (553
+  planned, 410 placed), so its tolerance is wide.
+- The locked testbench draws the workload's two gaps from one argument
+  list in an order that differs between the two simulators, so the
+  activity test runs a lighter workload than sign-off's.
+- The power and drop figures are estimates on the register files'
+  abstract models.
+- Layouts B0 and B3 ran from an uncommitted tree; their flows are
+  described but not in the history.
+- The weaknesses of 2.2 on the tracker's ungated flops and of 2.1 on
+  CR-2, CR-4, the flow's own drop analysis and QE-4 stand.
+
 Release 2.2
 -----------
 
