@@ -113,34 +113,41 @@ Figures
 ~~~~~~~
 
 2.3 from runs S22 and S24 (the same layout, the same figures), 2.2 from
-run S19. Bus figures are those of ``make check_bus_plan_routed`` and
-``make check_macro_runs`` on the routed layout; "planned" counts the
-plan's cells between a bus's own nets, "others" placement's buffers and
-inverter pairs on its long bits. Power is sign-off's on the workload at
-the typical corner, with the register files' part an estimate on their
-abstract models.
+run S19; 2.2's bus figures from its layout W6 rebuilt from commit 541c45b
+to the routed DEF, which came out as in S19 (checksum 5c2a2b9e), and
+checked with its own bus plan check (runs/bus_closure/w6_routed_rebuild.txt).
+Bus figures are those of ``make check_bus_plan_routed`` and ``make
+check_macro_runs`` on the routed layout. For 2.3 "planned" counts the
+plan's cells between a bus's own nets and "others" placement's buffers
+and inverter pairs on its long bits; 2.2's check counted the repeaters
+that the long bits took, planned cells and others together. Power is
+sign-off's on the workload at the typical corner, with the register
+files' part an estimate on their abstract models.
 
 =================================== ============================== ==============================
 Figure                              2.3 (S22, S24)                 2.2 (W6, S19)
 =================================== ============================== ==============================
 widths, route lengths, stations     met on every bus               met on every bus
-header enqueue: repeaters           410 planned BUFx8 (plan 360    0 planned, 108 others (plan
-                                    to 746), 30 others (at most    52, 0 to 107): failed
+header enqueue: repeaters           410 planned BUFx8 (plan 360    108, all others, 0 planned
+                                    to 746), 30 others (at most    (plan 0 to 107): failed
                                     55)
-beat slices: repeaters              481 planned (plan 414 to       within the plan (0 to 99)
+beat slices: repeaters              481 planned (plan 414 to       30, all others (plan 0 to 99)
                                     688), 38 others (at most 55)
-pool read-out: repeaters            1,093 planned (plan 973 to     within the plan (BUFx4)
-                                    1,459), 0 others (at most 122)
-queue heads: repeaters              207 planned (plan 0 to 250)    within the plan
+pool read-out: repeaters            1,093 planned (plan 973 to     392, 111 planned BUFx4 (plan
+                                    1,459), 0 others (at most 122) 327 to 441)
+queue heads: repeaters              207 planned (plan 0 to 250)    0 (plan 0 to 3)
 far-end transition, planned pieces  worst 98 ps (header enqueue),  79 of 111 pool read-out
                                     96 (beats), 97 (pool           pieces over 100 ps, up to
                                     read-out), 82 (queue heads);   198 ps: failed
                                     none over 100 ps
-bus wire on planned layers          99.4% (header), 99.7%          met
-                                    (beats), 99.9% (pool),
-                                    99.8% (queue heads); none
-                                    outside the match rule
-worst station-to-station segment    458 ps, header enqueue         507 ps, header enqueue
+bus wire on planned layers          99.4% (header), 99.7%          99.5% (header), 99.7%
+                                    (beats), 99.9% (pool),         (beats), 99.9% (pool),
+                                    99.8% (queue heads); none      99.9% (queue heads); none
+                                    outside the match rule         outside the match rule
+worst segment: header enqueue       458 ps                         507 ps
+worst segment: beat slices          334 ps                         381 ps
+worst segment: pool read-out        222 ps                         278 ps
+worst segment: tracker, queue heads 398 ps, 67 ps                  382 ps, 34 ps
 runs over the macro row over 40 um  84 nets, up to 63.9 um         562 nets, up to 113.3 um
 power on the workload               119.11 mW                      117.49 mW
 register files, Liberty part        29.28 mW                       29.65 mW
@@ -178,7 +185,10 @@ build folder: 2.2 (layout W6) from 541c45b, 2.1 (layout F9) from
     git worktree add ../iarb-2.2 541c45b
     cd ../iarb-2.2 && make signoff
 
-None of them was signed off again for this release.
+For the table above, 2.2 was rebuilt from 541c45b in a fresh clone up
+to the routed layout (``make flow_route``), which matched S19's byte for
+byte, and its two bus checks were run on it; it was not signed off
+again, and 2.1 and 2.0 were not rebuilt for this release.
 
 Open items and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -16,6 +16,9 @@ line:
   ``density_w6.txt``: the 562 runs over the row by group, the write
   selects and the header enqueue's long bits, the wires and route guides
   that cross x = 96.6 um, and the cell density above queue pair 0.
+- ``w6_routed_rebuild.txt``: the routed bus plan check and the runs over
+  the row of W6 rebuilt from commit 541c45b, for the release notes'
+  table of 2.3 beside 2.2.
 
 On W6, 305 wires crossed x = 96.6 um inside the macro row (264 of them
 pool read-out bits on M6) and 1,668 in the band above it. The header
