@@ -187,6 +187,143 @@ macro, were tried only in runs that were not taken (design review
 CR-3). The drop is an estimate, since the macro power rests on
 their abstracts.
 
+Macro row
+---------
+
+Release 2.3 placed every register file in R0 or MY. In that orientation
+the read data pins lie at the macro's foot, 0.0 to 9.1 um above the
+bottom edge of a 33.6 um pool file and 0.1 to 6.1 um above that of a
+28.0 um queue file, so every read bit climbed 24 to 33 um of the pair's
+channel before it reached the band, and 35 of its 84 runs over 40 um
+were such climbs with a jog. Release 2.4 turns both macros of every pair
+over: the west macro of a pair is placed R180 and the east one MX. Both
+pin edges still face the shared channel, and the pin column is read from
+the top edge down. The flow's macro stage and the floorplan check hold
+this rule.
+
+Pin groups
+~~~~~~~~~~
+
+Distances are from the macro's top edge, which lies 2 um below the band
+(the halo). They follow from the register files' abstracts.
+
+================ ======================= ======================= ===============
+Pin group        Pool file (33.6 um)     Queue file (28.0 um)    2.3 (R0, MY)
+================ ======================= ======================= ===============
+rdata_out (64)   0.1 to 9.1 um           0.1 to 6.2 um           24 to 33 um
+wdata_in (64)    9.6 to 18.7 um          7.4 to 13.5 um          15 to 24 um
+raddr, waddr     19.2 to 21.4 um         14.7 to 16.9 um         12 to 14 um
+wmask_in (64)    21.9 to 30.9 um         18.2 to 24.2 um         2.7 to 12 um
+wen, ren         31.4 to 31.6 um         25.5 to 25.6 um         2.1 to 2.5 um
+wclk, rclk       31.7 to 31.8 um         25.6 to 25.7 um         1.8 to 2.4 um
+VDD, VSS         33.2 to 33.6 um         27.1 to 27.9 um         at the foot
+================ ======================= ======================= ===============
+
+The M4 pins of a turned macro lie on the M4 tracks only where its top
+edge lies half a track from a track. The pool row therefore starts at
+y 1.080 um and the queue row at 1.112 um, against 1.104 um for both in
+2.3, and the row's top edges move by less than 0.03 um.
+
+Channel use
+~~~~~~~~~~~
+
+A pair's channel is 5.0 to 5.4 um wide and holds no rows. Its M4 takes
+the pins' stubs, and the wires leave on M5 over the macros beside it. At
+the channel's mouth all of a pair's signal nets cross the top edge:
+128 read bits, 128 write bits, 21 address bits (12 on a queue pair),
+three or two enables, four clocks and the write masks' ties. That count is the same in
+2.3, so the mouths carry no more wires than before. The read bits now
+rise at most 9.1 um and the write bits 18.7 um, while the addresses,
+enables and clocks reach 15 to 32 um down. Each macro has its own clock
+pins behind its own gate, so a clock climbs at most 32 um. The addresses
+and enables of a queue pair, and the read address and enable of the pool,
+are shared by both macros of the pair, so such a net goes down the
+channel and across it to both pin columns, about 36 um for the pool's
+read enable, the nearest to the bound. The pool's shared nets keep their
+buffer at each pair's mouth. The write mask is tied high by one tie cell
+in the netlist, whose net reached all 1,024 mask pins. Its pins now lie
+18 to 31 um down, and a net that joins both columns of a pair would run
+about 70 um there, so the flow gives each macro a tie cell of its own
+before global placement, which leaves one climb and one pin column of
+about 31 um in a pool channel.
+
+Write selects and loads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The beat selects of each pool pair stay in the fence over their pair
+(y 38.7 to 52.7 um), and their write data now falls 10 to 19 um into the
+channel instead of 15 to 24 um. The first loads of the pool read-out
+keep their planned repeater at the channel's mouth, 1 um above the halo,
+and the queue read pins keep theirs at the mouth of the queue pair.
+
+The 47 header enqueue bits of 2.3 that ran over the row went from write
+selects that placement put above queue pairs 0 and 1 to the write pins
+of queue pairs 2 and 3. M6 over the macros is nearly free, so the router
+ran them there at the height of the write pins. Turning the row moves
+those pins 7 um nearer the band, which does not by itself take the
+runs off the row. The global route therefore keeps 90% of the M6 tracks
+over the queue macros out of use. Nothing that belongs to the queue pairs
+needs M6 there once their read pins face the band, so the header runs
+east-west in the band, over the tracker and queue logic, and drops into
+each channel. The write selects stay where placement puts them, since a
+fence over each queue pair (layouts B1 and B2 of 2.3) took all header
+bits four times into one band. The pool macros keep their M6 free, as the
+pool read-out jogs there at the mouths.
+
+Expected runs
+~~~~~~~~~~~~~
+
+================================= ============= ===================================
+Group of 2.3's 84 nets            2.3           Expected on 2.4
+================================= ============= ===================================
+header enqueue to queue pairs     47, up to     none over 40 um; drops of 9 to
+2 and 3                           63.9 um       16 um from the band
+pool read pins (19)               41 to 54 um   none; climbs of 2 to 11 um and a
+                                                jog of at most 5 um
+queue read pins (16)              41 to 54 um   none; climbs of 2 to 8 um
+two others                        over 40 um    not known in detail (2.3's report
+                                                lists only its worst ten)
+clocks, enables, addresses        under 40 um   15 to 36 um each
+write mask ties, one a macro      under 40 um   up to about 31 um
+================================= ============= ===================================
+
+Cost
+~~~~
+
+The figures are first-order, from the pin distances above and the
+layer RC of section Delay estimate.
+
+- Wire. The read bits lose about 24 um each (1,024 bits) and the write
+  bits about 6 um (1,024 bits), while the addresses, enables, clocks and
+  mask ties gain about 2,800 um in all, so the signal wire falls by
+  about 28,000 um, 4% of 2.3's 629,639 um. The 16 mask ties add 16 cells.
+- Crossing. The tracks in the crossing above queue pair 0 are unchanged.
+  The header's east-west runs to queue pairs 2 and 3 lie east of it, and
+  they add about 47 wires to the band over queue pairs 0 and 1, where M6
+  and M4 hold over 2,300 tracks between the row and the north edge.
+- Clock pins and gate lead. Each register-file clock pin gets 23 to
+  30 um more M5 after its gate, about 6 fF, which adds 3 to 8 ps of
+  latency. The clock check's window is 50 ps around the registers' mean,
+  and 2.3's worst pin, before the repeater ECO resized its tree buffer,
+  lay 56.4 ps out. Pins that move further out are resized by the same
+  ECO rule. The gate lead grows by the same few picoseconds, against
+  128.9 ps of 150 ps on 2.3.
+- Hold. The write data reaches the macros through shorter wires while
+  their clocks arrive later, so hold at the write pins loses up to about
+  10 ps at FF. Hold repair in the global route stage takes it, and the
+  routed design keeps the 10 ps margin. The repeater ECO now times hold
+  after its changes (section Closure of the bus rules).
+- Power and drop. The shorter read wires save about 5 pF of switched
+  capacitance, some 0.4 mW at the workload's activity, and the clock
+  wires add about 0.1 mW at full rate. Each macro's supply pins move to
+  its top edge, but its M5 to M7 straps cover the whole macro, so the
+  static drop is expected within 0.1% of 2.3's (VDD 1.47%, VSS 1.49%).
+
+Rows in the pair channels could take repeaters or a tie cell beside the
+foot pins. They would need a narrower halo inside the channel, and the
+turned row needs none for its expected runs, so this plan does not use
+them.
+
 Layers
 ------
 
