@@ -92,9 +92,7 @@ foreach group [$block getGroups] {
 
 # the incremental router learns of changed nets through the database, so it starts before the edits
 run_hook bus_layers
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing_adjustments
 global_route -start_incremental
 
 set out [open ${prefix}_clocks.rpt w]

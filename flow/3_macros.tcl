@@ -48,14 +48,18 @@ set macro_x_step 0.432
 proc snap_x {x} {
     expr {$::core_left + floor(($x - $::core_left) / $::macro_x_step + 1e-6) * $::macro_x_step}
 }
-proc snap_y {y} {
-    expr {ceil($y / $::m4_pitch - 1e-6) * $::m4_pitch}
+# turned over, a macro's pins lie on the M4 tracks only where its top edge meets a track's half step
+proc snap_y {y height} {
+    set shift [expr {fmod(0.024 - $height, $::m4_pitch)}]
+    if {$shift < 0} { set shift [expr {$shift + $::m4_pitch}] }
+    expr {ceil(($y - $shift) / $::m4_pitch - 1e-6) * $::m4_pitch + $shift}
 }
 
-# a facing pair: the left macro mirrored so that both pin edges face the shared channel
+# a facing pair, both pin edges on the shared channel and both macros turned over, so that the read pins
+# lie within 9.1 um of the band above the row and the clock, enable and mask pins at its foot
 proc place_pair {left right x y width channel} {
-    place_macro -macro_name $left -location [list [snap_x $x] $y] -orientation MY -exact
-    place_macro -macro_name $right -location [list [snap_x [expr {$x + $width + $channel}]] $y] -orientation R0 -exact
+    place_macro -macro_name $left -location [list [snap_x $x] $y] -orientation R180 -exact
+    place_macro -macro_name $right -location [list [snap_x [expr {$x + $width + $channel}]] $y] -orientation MX -exact
     foreach name [list $left $right] {
         [$::block findInst $name] setPlacementStatus FIRM
     }
@@ -69,14 +73,15 @@ set row_width [expr {4 * $pool_pair + 4 * $queue_pair + 7 * $pair_gap}]
 if {$row_width > $core_right - $core_left} {
     stop [format "the macro row needs %.1f um, the core is %.1f um wide" $row_width [expr {$core_right - $core_left}]]
 }
-set row_y [snap_y $core_bottom]
+set pool_y [snap_y $core_bottom $pool_height]
 foreach pair {0 1 2 3} {
     set x [expr {$core_left + $pair * ($pool_pair + $pair_gap)}]
-    place_pair [lindex $pool $pair] [lindex $pool [expr {$pair + 4}]] $x $row_y $pool_width $macro_channel
+    place_pair [lindex $pool $pair] [lindex $pool [expr {$pair + 4}]] $x $pool_y $pool_width $macro_channel
 }
+set queue_y [snap_y $core_bottom $queue_height]
 foreach queue {0 1 2 3} {
     set x [expr {$core_right - (4 - $queue) * $queue_pair - (3 - $queue) * $pair_gap}]
-    place_pair {*}[dict get $queues $queue] $x $row_y $queue_width $macro_channel
+    place_pair {*}[dict get $queues $queue] $x $queue_y $queue_width $macro_channel
 }
 
 # keep-outs, no rows within the halo of a macro
@@ -88,7 +93,7 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     set box [$inst getBBox]
-    if {[$inst getOrient] ni {R0 MY}} { stop "$name is turned [$inst getOrient]" }
+    if {[$inst getOrient] ni {R180 MX}} { stop "$name is turned [$inst getOrient]" }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         stop "$name lies outside the core"
     }

@@ -51,6 +51,35 @@ foreach name $held_buses {
 }
 puts "bus nets held from the placer's repair: [llength $held]"
 
+# the write mask is tied high, and a tie for each macro keeps that net to the macro's own pin column
+# at the channel's foot, where one net for a pair or for the row would run down and across the channel
+set tie_master [[ord::get_db] findMaster $mask_tie_cell]
+set mask_ties 0
+set old_ties {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [string map [list "\\" "" "\[" _ "\]" ""] [regsub {\.u_macro$} [$inst getName] {}]]
+    set tie [odb::dbInst_create $block $tie_master $name.mask_tie]
+    set net [odb::dbNet_create $block $name.mask_high]
+    [$tie findITerm [lindex $mask_tie_cell_pin 0]] connect $net
+    foreach iterm [$inst getITerms] {
+        if {![string match wmask_in* [[$iterm getMTerm] getName]]} continue
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        dict set old_ties $old 1
+    }
+    incr mask_ties
+}
+foreach old [dict keys $old_ties] {
+    if {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+        set driver [[lindex [$old getITerms] 0] getInst]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+    }
+}
+puts "write mask ties: $mask_ties, one for each macro"
+
 global_placement -timing_driven -routability_driven -density $place_density
 foreach net $held { $net setDoNotTouch 0 }
 

@@ -4,10 +4,7 @@ load_tree_stage 8_cts
 set block [ord::get_db_block]
 set prefix $build_dir/reports/9_global_route
 
-# tracks held back on each layer for the detailed router's vias and pin access
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing_adjustments
 run_hook global_route
 
 # the router writes a congestion report only where it overflows, so old ones go first

@@ -75,9 +75,7 @@ foreach inst [$block getInsts] {
 
 # bus layer ranges hold for the session only, and the router also reroutes their neighbours
 run_hook bus_layers
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing_adjustments
 
 # the incremental router learns of changed nets through the database, so it starts before the edits
 global_route -start_incremental
