@@ -78,6 +78,7 @@ foreach old [dict keys $old_ties] {
         odb::dbNet_destroy $old
     }
 }
+global_connect
 puts "write mask ties: $mask_ties, one for each macro"
 
 global_placement -timing_driven -routability_driven -density $place_density
