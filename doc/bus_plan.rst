@@ -433,7 +433,7 @@ layer table, the same pieces end at a median of 0.90 times their
 extracted figure. M5 and M7 carry no repeater piece, because the stage
 stands a bit's one repeater halfway along its route, north-south first,
 and the pool read-out runs further east-west than north-south. The other own nets, driven by registers and repair cells,
-are given without a limit.
+are held to 320 ps (section Closure of the bus rules).
 
 Four changes were tried on copies of F9's flow from its placed design,
 through the repeater stage, the clock tree and the global route at four
@@ -484,10 +484,12 @@ bits took from either. Placement now leaves the chained buses to the
 stage. The check holds the planned cells between a bus's own nets to the
 table. A bit is a driver that is no buffer or inverter, with the loads
 that its own nets reach through buffers and inverters. It asks for the
-repeaters that the stage's rule gives it towards its farthest load, and
-the check also counts, for every bit that asks for repeaters, the planned
+repeaters that the stage's rule gives it towards its farthest load. On
+the way to that load the planned cells, other buffers and inverters,
+each inverter counted as one, must number at least what the bit asks
+(section Closure of the bus rules). The check also counts the planned
 cells and other buffers on the way, an inverter pair as one, up to what
-the bit asks. What other buffers give is held to the repair figure.
+the bit asks, and what other buffers give is held to the repair figure.
 
 ``make bus_repeater_estimate`` gives the same count on the floorplan
 database (``3_macros.odb``), before any placement. Pins and macros stand
@@ -633,6 +635,29 @@ Their tolerance of 250 cells holds them only loosely. The repair figures
 cover what repair gave the long bits on layouts B8 and B12 (at most 38 on
 a chained bus and 5 on the line to flit) with a step to spare.
 
+A long bit can take fewer planned cells and repair pairs than its length
+asks and still be chained as the stage means. The stage chains every own
+net from its own driver, and an inverter on a bit's way drives an own net
+of its own. On the header enqueue this is the inverter that synthesis
+puts after the port register's QN output, which placement often stands
+partway along the route. The stage then chains the register's net and the
+inverter's net apart, and each part can lie under a multiple of the
+spacing where the whole lies over one. Release 2.3 had 10 such bits on the
+header enqueue, up to 191 um, which the check of that release reported as
+short, because it counted a lone inverter as no repeater.
+
+The check therefore counts every planned cell, other buffer and inverter
+on the way to a long bit's farthest load as one stage, and fails a bit
+whose stages number fewer than the stage's rule asks of the bit as a
+whole. No allowance is needed. The parts of a chain cut at its buffers and
+inverters are together at least as long as the whole, and rounding each
+part up to whole spacings never gives fewer than rounding the whole, so a
+bit that the stage leaves complete keeps its count, and a cell that later
+repair adds only adds a stage. A bit still falls short where a later
+stage moves its driver or loads after the chain was placed, and the check
+fails it there. The repair figure counts inverters in pairs as before,
+since only a pair can stand in for a planned cell.
+
 Far-end transition
 ~~~~~~~~~~~~~~~~~~
 
@@ -665,6 +690,18 @@ gives every piece that ends over 95 ps another repeater of its cell
 halfway to its slowest load. Only the new repeaters are placed, the
 changed nets are routed on their bus's layers, and the reroute rounds of
 the detailed route stage follow.
+
+The other own nets, which a register, a macro read pin, a netlist cell or
+a repair cell drives, are bounded by the maximum transition that the
+repair holds on every net. The slow corner's cell libraries give every
+pin a max_transition of 320 ps and the constraints set no limit of their
+own. The repair of the clock tree and global route stages
+(``repair_design``) keeps every net within that limit with no margin, and
+sign-off checks it on every net. The check holds every other own net to
+320 ps at each of its loads, at the slow corner on extracted wires. The
+register files' library bounds their read pins at 227 ps and gives the
+write pins no limit, so the timer bounds a net that ends on write pins
+only at its driver. The check holds such a load to the same 320 ps.
 
 Runs over the macro row
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -966,17 +1003,20 @@ sets. Three rules hold the layout to the plan:
   report says that this rule was skipped.
 - Repeaters. The planned cells between the bus's own nets are counted
   and held to the planned count within its tolerance. On each long bit
-  the other buffers and inverter pairs that stand in for planned cells
-  on the way to its farthest load are held to the plan's repair figure
-  (Repeaters above). The report also gives the long bits that take
-  fewer repeaters than the stage's spacing asks, and the other buffers
-  and inverters on own nets, neither with a limit.
+  the planned cells, other buffers and inverters on the way to its
+  farthest load, each counted as one, must number at least what the
+  stage's spacing asks of the bit. The other buffers and inverter pairs
+  that stand in for planned cells there are held to the plan's repair
+  figure (Repeaters above). The report also gives the long bits that
+  reach their count only with a lone inverter counted, and the other
+  buffers and inverters on own nets, neither with a limit.
 - Far-end transition. Every piece that the planned repeater drives must
   end within 10% of the period, 100 ps, at each of its loads, at the
-  slow corner. The report gives the pieces of each layer, their worst
-  and how many are over, and the same for the other own nets without a
-  limit. The placed design has no routed wires, and this rule is skipped
-  there as the layer rule is.
+  slow corner. Every other own net must end within the slow corner's
+  max_transition, 320 ps, at each of its loads. The report gives the
+  pieces and the other own nets of each layer, their worst and how many
+  are over. The placed design has no routed wires, and this rule is
+  skipped there as the layer rule is.
 - Stations. Every register of a station must lie inside its box. The
   report gives the number outside and the greatest distance from the box.
 
@@ -987,8 +1027,10 @@ extracted parasitics. Both write their report to ``build/busplan``.
 ``check_bus_plan_bad`` shows the check failing on small layouts, each for
 its own reason: a tightened limit, a wire on M8 far from its pins, a
 register inserted before the queue macro, a bus that is not there, a
-long bit without its repeater, a transition bound tightened to 60 ps and
-a port register outside its box.
+long bit without its repeater, a bit of 385 um that takes one repeater
+where the spacing asks two, a transition bound tightened to 60 ps, a
+port register's net of 155 um driven by the smallest flop, which ends
+at 393 ps, and a port register outside its box.
 
 The figures below are from the released compact layout (run C6, core
 191.646 x 106.380 um), checked by the bus plan check on its routed DEF
@@ -1133,8 +1175,12 @@ flit                      118         11.8%    0 (0 to 3)       0 (3)         no
 ========================= =========== ======== ================ ============= ===========
 
 The far-end column is the worst planned piece at the slow corner. The
-other own nets, which the plan does not bound, end at up to 254 ps, and
-2,671 of them over 100 ps (runs/signoff_s21_s25.rst).
+other own nets end at up to 254 ps, within their bound of 320 ps, and
+2,671 of them over 100 ps (runs/signoff_s21_s25.rst). These runs used the
+check of that release, which counted an inverter pair as one stage and
+reported 10 long bits of the header enqueue, 2 of the beat slices and 2
+of the pool read-out as short without failing them. The present rules
+have not been run on that layout.
 
 Estimate and routed figure
 --------------------------

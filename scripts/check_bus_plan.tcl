@@ -107,6 +107,9 @@ foreach candidate [all_clocks] {
 set period [get_property $clock period]
 set limit [setting BUS_PLAN_LIMIT_PS [expr {0.60 * $period}]]
 set transition_bound [setting BUS_PLAN_TRANSITION_PS [expr {0.10 * $period}]]
+# the other own nets are held to the max_transition of the slow corner's cell libraries, which the repair
+# keeps on every net with no margin; the SDC sets no limit of its own
+set other_bound [setting BUS_PLAN_OTHER_TRANSITION_PS 320]
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set access_layers [dict get $match access_layers]
 set access_distance [dict get $match access_distance]
@@ -117,10 +120,12 @@ say "wire and repeater delay: the largest sum of net delays and buffer or invert
 say "launching pin's output to a capturing pin, at the slow corner with the constraints' derates"
 say "repeaters: the planned cells between own nets against the planned count; and the stage's rule on every bit of a bus,"
 say "a driver and the loads that it reaches through buffers and inverters, where other buffers or inverter pairs on the way"
-say "to its farthest load stand in for planned cells at most the plan's repair figure of times"
+say "to its farthest load stand in for planned cells at most the plan's repair figure of times; and on the way to that load"
+say "at least as many planned cells, other buffers and inverters, each one a stage, as the stage's spacing asks"
 if {$routed} {
     say [format "layers: wires off the planned layers must lie on %s within %.1f um of a pin of their net" [join $access_layers " "] $access_distance]
     say [format "far-end transition: at most %.0f ps at every load of a piece that the planned repeater drives, at the slow corner" $transition_bound]
+    say [format "and at most %.0f ps at every load of the other own nets" $other_bound]
 } else {
     say "layers and far-end transition: not checked, the design has no routed wires"
 }
@@ -544,12 +549,15 @@ foreach name $buses {
         }
     }
     # long bits: what the stage's rule asks on the layout, and what the planned repeaters and other buffers,
-    # an inverter pair counted once, give on the way to the farthest load
+    # an inverter pair counted once, give on the way to the farthest load. The stage chains every own net
+    # from its own driver, so a lone inverter starts a chain of its own: against the spacing every buffer
+    # and inverter is a stage, and only the repair figure counts inverters in pairs.
     set spacing [expr {round([dict get $bus_plan repeater_spacing] * $dbu)}]
     set long_bits 0
     set needed 0
     set repeated 0
     set by_plan 0
+    set split 0
     set bare 0
     set bare_worst ""
     foreach bit [bus_bits $name] {
@@ -574,9 +582,12 @@ foreach name $buses {
         set given [expr {min($count, $planned_cells + $buffers + $inverters / 2)}]
         incr repeated $given
         incr by_plan [expr {min($given, $planned_cells)}]
-        if {$given < $count} {
+        set stages [expr {$planned_cells + $buffers + $inverters}]
+        if {$stages < $count} {
             incr bare
-            if {$bare_worst eq "" || $longest > [lindex $bare_worst 0]} { set bare_worst [list $longest [[$driver getNet] getName]] }
+            if {$bare_worst eq "" || $longest > [lindex $bare_worst 0]} { set bare_worst [list $longest [[$driver getNet] getName] $count $stages] }
+        } elseif {$given < $count} {
+            incr split
         }
     }
     set low [dict get $bus_plan repeater_min]
@@ -587,6 +598,11 @@ foreach name $buses {
         "$name: $repeaters planned $repeater_cell between its own nets, plan [dict get $bus_plan repeater_count] ($tolerance, $low to $high_count)"
     judge [expr {$repeated - $by_plan <= $repair}] \
         "$name: its long bits take [expr {$repeated - $by_plan}] repeaters from other buffers or inverter pairs, where the plan allows $repair"
+    if {$bare} {
+        lassign $bare_worst longest net_name asked stages
+        judge 0 [format "%s: %d long bits take fewer repeaters than the stage's spacing asks, longest %.0f um on %s (%d asked, %d planned cells, buffers and inverters)" \
+            $name $bare [expr {$longest / double($dbu)}] $net_name $asked $stages]
+    }
 
     # far-end transition of the repeater pieces, the own nets that the planned cell drives, and of the other
     # own nets beside them, each by the layer that carries most of its wire
@@ -594,6 +610,9 @@ foreach name $buses {
     set pieces 0
     set over_bound 0
     set transition_worst ""
+    set other_nets 0
+    set other_over 0
+    set other_worst ""
     if {$routed} {
         dict for {net net_wire} $own_wire {
             if {![dict size $net_wire]} continue
@@ -605,7 +624,12 @@ foreach name $buses {
             set entry [list $slew [$net getName] $cell $wire $name]
             set kind [expr {$cell eq $repeater_cell ? "pieces" : "others"}]
             if {![dict exists $layer_transitions $kind $layer $net]} { dict set layer_transitions $kind $layer $net $entry }
-            if {$kind ne "pieces"} continue
+            if {$kind ne "pieces"} {
+                incr other_nets
+                if {$other_worst eq "" || $slew > [lindex $other_worst 0]} { set other_worst [concat $entry [list $layer]] }
+                if {$slew > $other_bound} { incr other_over }
+                continue
+            }
             incr pieces
             if {![dict exists $transitions $layer] || $slew > [lindex [dict get $transitions $layer] 0]} { dict set transitions $layer $entry }
             if {$slew > $transition_bound} {
@@ -617,6 +641,11 @@ foreach name $buses {
             lassign $transition_worst slew net_name cell wire bus layer
             judge 0 [format "%s: %d of %d repeater pieces end with more than %.0f ps of transition, worst %.0f ps on %s (%s, %.0f um of wire)" \
                 $name $over_bound $pieces $transition_bound $slew $layer $net_name $wire]
+        }
+        if {$other_over} {
+            lassign $other_worst slew net_name cell wire bus layer
+            judge 0 [format "%s: %d of %d other own nets end with more than %.0f ps of transition, worst %.0f ps on %s (%s driven by %s, %.0f um of wire)" \
+                $name $other_over $other_nets $other_bound $slew $layer $net_name $cell $wire]
         }
     }
     set other_count [tcl::mathop::+ 0 {*}[dict values $others]]
@@ -670,8 +699,13 @@ foreach name $buses {
     say [format "  long bits: %d ask %d by the stage's rule and take %d, %d of them %s and %d other buffers or inverter pairs (at most %d others)" \
         $long_bits $needed $repeated $by_plan $repeater_cell [expr {$repeated - $by_plan}] $repair]
     if {$bare} { say [format "  long bits short of repeaters: %d, longest %.0f um on %s" $bare [expr {[lindex $bare_worst 0] / double($dbu)}] [lindex $bare_worst 1]] }
+    if {$split} { say "  long bits that need a lone inverter counted as a stage: $split" }
     if {$routed} {
         say "  far-end transition of $pieces repeater pieces by layer: [fmt_list [lmap layer [lsort -dictionary [dict keys $transitions]] { format "%s %.0f ps (%s)" $layer [lindex [dict get $transitions $layer] 0] [lindex [dict get $transitions $layer] 1] }]], $over_bound over [format %.0f $transition_bound] ps"
+        if {$other_nets} {
+            say [format "  far-end transition of %d other own nets: worst %.0f ps (%s, %s), %d over %.0f ps" $other_nets [lindex $other_worst 0] \
+                [lindex $other_worst 1] [lindex $other_worst 2] $other_over $other_bound]
+        }
     }
     say "  other buffers and inverters on own nets: $other_count[expr {$other_count ? " ($other_text)" : ""}]"
     if {$worst_start ne ""} {
@@ -739,13 +773,14 @@ if {$routed} {
         set row [list $layer]
         foreach kind {pieces others} {
             set entries [expr {[dict exists $layer_transitions $kind $layer] ? [dict values [dict get $layer_transitions $kind $layer]] : {}}]
-            lassign [layer_worst $entries $transition_bound] count worst over bus net_name wire
+            lassign [layer_worst $entries [expr {$kind eq "pieces" ? $transition_bound : $other_bound}]] count worst over bus net_name wire
             lappend row $count $worst $over
             if {$kind eq "pieces"} { lappend row $net_name $wire }
         }
         lappend layer_rows $row
     }
-    say [format "far-end transition by layer at the slow corner, against %.0f ps: pieces that the planned repeater drives, and the other own nets" $transition_bound]
+    say [format "far-end transition by layer at the slow corner: pieces that the planned repeater drives against %.0f ps, and the other own nets against %.0f ps" \
+        $transition_bound $other_bound]
     table {layer pieces worst_ps over net wire_um other_nets other_worst_ps other_over} $layer_rows
     say ""
 }

@@ -37,7 +37,7 @@ SMALL_PLAN = BUS_PLAN_SDC=tests/cases/bus_plan_small.sdc BUS_PLAN_PARASITICS=pla
 SMALL_BUS = $(SMALL_PLAN) BUS_PLAN_ONLY="header enqueue"
 BUS_PLAN_CASES = $(addprefix tests/cases/bus_plan_,small.def layer.def station.def repeater.def box.def small.sdc doc_small.rst doc_broken.rst)
 
-check_bus_plan_bad: $(BUS_PLAN_INPUTS) $(BUS_PLAN_CASES)
+check_bus_plan_bad: $(BUS_PLAN_INPUTS) $(BUS_PLAN_CASES) tests/cases/bus_plan_short.def tests/cases/bus_plan_far_end.def
 	@mkdir -p $(BUSPLAN_BUILD)
 	@$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_small.def BUS_PLAN_REPORT=$(BUSPLAN_BUILD)/case_small.rpt \
 	    $(CHECK_RUN) scripts/check_bus_plan.tcl > $(BUSPLAN_BUILD)/case_small.log 2>&1 || \
@@ -48,11 +48,13 @@ check_bus_plan_bad: $(BUS_PLAN_INPUTS) $(BUS_PLAN_CASES)
 	$(call expect_failure,station,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_station.def,without passing another station)
 	$(call expect_failure,missing,$(SMALL_PLAN) BUS_PLAN_ONLY="pool read-out" BUS_PLAN_DEF=tests/cases/bus_plan_small.def,0 start pins)
 	$(call expect_failure,repeater,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_repeater.def,0 planned BUFx4_ASAP7_75t_L between its own nets)
+	$(call expect_failure,short,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_short.def,1 long bits take fewer repeaters than the stage.s spacing asks)
 	@sed '52s/BUFx4_ASAP7_75t_L every 150 um, 1 (0)/BUFx2_ASAP7_75t_R every 150 um, 1 (0)/' tests/cases/bus_plan_doc_small.rst \
 	    > $(BUSPLAN_BUILD)/case_repair.rst
 	$(call expect_failure,repair,$(SMALL_PLAN) BUS_PLAN_ONLY="header enqueue" BUS_PLAN_DOC=$(BUSPLAN_BUILD)/case_repair.rst \
 	    BUS_PLAN_DEF=tests/cases/bus_plan_small.def,where the plan allows 0)
 	$(call expect_failure,transition,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_small.def BUS_PLAN_TRANSITION_PS=60,repeater pieces end with more than 60 ps)
+	$(call expect_failure,far_end,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_far_end.def,other own nets end with more than 320 ps)
 	$(call expect_failure,box,$(SMALL_BUS) BUS_PLAN_DEF=tests/cases/bus_plan_box.def,registers outside its box)
 	$(call expect_failure,table,$(SMALL_BUS) BUS_PLAN_DOC=tests/cases/bus_plan_doc_broken.rst BUS_PLAN_DEF=tests/cases/bus_plan_small.def,can.t read repeaters)
 	@echo "check_bus_plan fails each bad case"
