@@ -69,6 +69,8 @@ foreach inst [$block getInsts] {
         $iterm connect $net
         dict set old_ties $old 1
     }
+    # the repair would otherwise give every pin a tie of its own, 64 wires down each macro's channel
+    $net setDoNotTouch 1
     incr mask_ties
 }
 foreach old [dict keys $old_ties] {

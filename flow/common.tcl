@@ -247,17 +247,9 @@ proc total_leakage {} {
     return $leakage
 }
 
-# tracks held back for the detailed router, on each layer and on M6 over the queue macros
+# tracks held back for the detailed router's vias and pin access
 proc set_routing_adjustments {} {
     foreach {layer adjustment} $::routing_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
-    }
-    set block [ord::get_db_block]
-    set dbu [$block getDefUnits]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] || ![string match u_q* [$inst getName]]} continue
-        set box [$inst getBBox]
-        set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }] \
-            -layer M6 -adjustment $::queue_row_m6_adjustment
     }
 }

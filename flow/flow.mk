@@ -96,6 +96,12 @@ $(FLOW_BUILD)/8_cts.odb: $(call flow_stamp,8_cts) $(FLOW_BUILD)/7_repeaters.odb
 $(FLOW_BUILD)/9_global_route.odb: $(call flow_stamp,9_global_route) $(FLOW_BUILD)/8_cts.odb
 	$(PNR) -log $(FLOW_LOGS)/9_global_route.log flow/9_global_route.tcl
 
+# runs over the macro row on the global route's guides, which stand for the wires before detailed routing
+# and count a climb on two layers twice, so they read longer than the routed wires
+macro_runs_global_route: $(FLOW_BUILD)/9_global_route.odb scripts/check_macro_runs.tcl
+	CHECK_GUIDES=$(FLOW_BUILD)/9_global_route.odb CHECK_REPORT=$(FLOW_BUILD)/reports/9_global_route_macro_runs.rpt \
+	    $(PNR) -log $(FLOW_LOGS)/macro_runs_global_route.log scripts/check_macro_runs.tcl
+
 $(FLOW_BUILD)/10_detail_route.odb: $(call flow_stamp,10_detail_route) $(FLOW_BUILD)/9_global_route.odb
 	$(PNR) -log $(FLOW_LOGS)/10_detail_route.log flow/10_detail_route.tcl
 
@@ -194,7 +200,7 @@ handoff: $(call flow_output,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FL
 	    --database $(CHECK_LAYOUT)/final.odb $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/MANIFEST.txt
 	mv $(HANDOFF_WORK)/MANIFEST.txt $(HANDOFF_DIR)/MANIFEST.txt
 
-.PHONY: cts global_route detail_route fill repeater_eco final_report route_picture final_picture final_gds flow_route check_clocks check_clocks_bad handoff
+.PHONY: macro_runs_global_route cts global_route detail_route fill repeater_eco final_report route_picture final_picture final_gds flow_route check_clocks check_clocks_bad handoff
 cts: $(FLOW_BUILD)/8_cts.odb
 global_route: $(FLOW_BUILD)/9_global_route.odb
 detail_route: $(FLOW_BUILD)/10_detail_route.odb

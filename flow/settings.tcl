@@ -96,7 +96,7 @@ set mouth_reach 10.0
 set mouth_depth 1.0
 # and so does a write pin of the listed pairs whose driver lies beyond its pair by more than the reach;
 # the read pins of the pairs listed as always take one wherever their loads lie
-set mouth_write_pins {}
+set mouth_write_pins {queue}
 set mouth_always {}
 set row_buffer_cell BUFx4_ASAP7_75t_L
 set mask_tie_cell TIEHIx1_ASAP7_75t_L
@@ -157,9 +157,6 @@ set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4
 # routing, tracks held back for the detailed router: a fifth on the vertical layers, which
 # the north pins and the register file pins reach, and a twentieth on the horizontal ones
 set routing_adjustments {M2 0.0 M3 0.20 M4 0.05 M5 0.20 M6 0.05 M7 0.20}
-# and M6 over the queue macros, whose pins face the band, so that the header's east-west runs stay in the
-# band rather than along the row at the height of the write pins
-set queue_row_m6_adjustment 0.90
 # the longest run of a net's wire over the macro row, which the plan allows without a repeater
 set macro_run_limit 40.0
 # nets that stay off their planned layers are routed again with every net whose wire lies this near

@@ -1,14 +1,20 @@
 source flow/settings.tcl
 
-set def $::env(CHECK_DEF)
+# a placed database with global routes is judged on its route guides, in place of wires
+set guides [info exists ::env(CHECK_GUIDES)]
+set def [expr {$guides ? $::env(CHECK_GUIDES) : $::env(CHECK_DEF)}]
 set limit [expr {[info exists ::env(CHECK_LIMIT_UM)] ? $::env(CHECK_LIMIT_UM) : $macro_run_limit}]
 set report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : ""}]
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
+if {$guides} {
+    read_db $def
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_def $def
 }
-read_def $def
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -56,23 +62,44 @@ set path [odb::dbWirePath]
 set item [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set routing [$net getWire]
-    if {$routing eq "NULL"} continue
+    set shapes {}
+    if {$guides} {
+        # a guide stands for a wire along its middle, so that one along the row's top edge stays off the row
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$box dx] >= [$box dy]} {
+                lappend shapes [list [$box xMin] $y [$box xMax] [expr {$y + 1}] 0]
+            } else {
+                lappend shapes [list $x [$box yMin] [expr {$x + 1}] [$box yMax] 0]
+            }
+        }
+    } else {
+        set routing [$net getWire]
+        if {$routing ne "NULL"} {
+            $paths begin $routing
+            while {[$paths getNextPath $path]} {
+                while {[$paths getNextShape $item]} {
+                    set shape [$item cget -shape]
+                    lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$shape isVia]]
+                }
+            }
+        }
+    }
+    if {![llength $shapes]} continue
     incr nets
     set pieces {}
-    $paths begin $routing
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $item]} {
-            set shape [$item cget -shape]
-            foreach box $bands {
-                lassign $box bx0 by0 bx1 by1
-                set x0 [expr {max([$shape xMin], $bx0)}]
-                set y0 [expr {max([$shape yMin], $by0)}]
-                set x1 [expr {min([$shape xMax], $bx1)}]
-                set y1 [expr {min([$shape yMax], $by1)}]
-                if {$x1 > $x0 && $y1 > $y0} {
-                    lappend pieces [list $x0 $y0 $x1 $y1 [expr {[$shape isVia] ? 0 : max($x1 - $x0, $y1 - $y0)}]]
-                }
+    foreach shape $shapes {
+        lassign $shape sx0 sy0 sx1 sy1 via
+        foreach box $bands {
+            lassign $box bx0 by0 bx1 by1
+            set x0 [expr {max($sx0, $bx0)}]
+            set y0 [expr {max($sy0, $by0)}]
+            set x1 [expr {min($sx1, $bx1)}]
+            set y1 [expr {min($sy1, $by1)}]
+            if {$x1 > $x0 && $y1 > $y0} {
+                lappend pieces [list $x0 $y0 $x1 $y1 [expr {$via ? 0 : max($x1 - $x0, $y1 - $y0)}]]
             }
         }
     }
@@ -101,9 +128,9 @@ foreach entry $worst {
     if {[lindex $entry 0] > $limit} { incr failing }
 }
 
-set lines [list "runs of wire over the macro row in $def, limit $limit um" \
+set lines [list "runs of [expr {$guides ? {route guides} : {wire}}] over the macro row in $def, limit $limit um" \
     [format "%d routed signal nets, %d run over the macro row, %d over the limit" $nets [llength $worst] $failing]]
-foreach entry [lrange $worst 0 9] {
+foreach entry [lrange $worst 0 [expr {max(9, $failing - 1)}]] {
     lappend lines [format "  %7.1f um  %s" {*}$entry]
 }
 if {![llength $row]} {
