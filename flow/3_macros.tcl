@@ -84,6 +84,25 @@ foreach queue {0 1 2 3} {
     place_pair {*}[dict get $queues $queue] $x $queue_y $queue_width $macro_channel
 }
 
+# the gaps between neighbouring pairs are closed to east-west wires up to the macros' top edge, so that
+# no wire runs along the row from one pair to the next and the header's runs to queue pairs 2 and 3
+# cross above the row
+set pairs [concat [lmap pair {0 1 2 3} { list [lindex $pool $pair] [lindex $pool [expr {$pair + 4}]] }] [dict values $queues]]
+set pair_spans [lsort -integer -index 0 [lmap pair $pairs {
+    set boxes [lmap name $pair { [$block findInst $name] getBBox }]
+    list [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] \
+        [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+}]]
+set tech [[ord::get_db] getTech]
+foreach west [lrange $pair_spans 0 end-1] east [lrange $pair_spans 1 end] {
+    set top [expr {min([lindex $west 2], [lindex $east 2])}]
+    foreach layer $gap_layers {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [lindex $west 1] [$core yMin] [lindex $east 0] $top
+    }
+    puts [format "gap %.1f to %.1f um closed on %s up to %.1f um" [expr {double([lindex $west 1]) / $dbu}] \
+        [expr {double([lindex $east 0]) / $dbu}] [join $gap_layers ", "] [expr {double($top) / $dbu}]]
+}
+
 # keep-outs, no rows within the halo of a macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 

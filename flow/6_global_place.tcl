@@ -51,27 +51,34 @@ foreach name $held_buses {
 }
 puts "bus nets held from the placer's repair: [llength $held]"
 
-# the write mask is tied high, and a tie for each macro keeps that net to the macro's own pin column
-# at the channel's foot, where one net for a pair or for the row would run down and across the channel
+# the write mask is tied high. The turned row puts the mask pins 18 to 31 um down the channel, and one
+# tie for the row, as synthesis gives it, or for a macro would join its climb to a column of pin stubs,
+# so every few pins of a macro take a tie of their own
 set tie_master [[ord::get_db] findMaster $mask_tie_cell]
 set mask_ties 0
 set old_ties {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [string map [list "\\" "" "\[" _ "\]" ""] [regsub {\.u_macro$} [$inst getName] {}]]
-    set tie [odb::dbInst_create $block $tie_master $name.mask_tie]
-    set net [odb::dbNet_create $block $name.mask_high]
-    [$tie findITerm [lindex $mask_tie_cell_pin 0]] connect $net
+    set pins {}
     foreach iterm [$inst getITerms] {
-        if {![string match wmask_in* [[$iterm getMTerm] getName]]} continue
-        set old [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $net
-        dict set old_ties $old 1
+        if {[string match wmask_in* [[$iterm getMTerm] getName]]} { lappend pins [list [[$iterm getBBox] yMin] $iterm] }
     }
-    # the repair would otherwise give every pin a tie of its own, 64 wires down each macro's channel
-    $net setDoNotTouch 1
-    incr mask_ties
+    set pins [lmap entry [lsort -integer -index 0 $pins] { lindex $entry 1 }]
+    for {set first 0} {$first < [llength $pins]} {incr first $mask_pins_per_tie} {
+        set group [expr {$first / $mask_pins_per_tie}]
+        set tie [odb::dbInst_create $block $tie_master $name.mask_tie_$group]
+        set net [odb::dbNet_create $block $name.mask_high_$group]
+        [$tie findITerm $mask_tie_cell_pin] connect $net
+        foreach iterm [lrange $pins $first [expr {$first + $mask_pins_per_tie - 1}]] {
+            dict set old_ties [$iterm getNet] 1
+            $iterm disconnect
+            $iterm connect $net
+        }
+        # the repair would otherwise give each pin a tie of its own
+        $net setDoNotTouch 1
+        incr mask_ties
+    }
 }
 foreach old [dict keys $old_ties] {
     if {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
@@ -81,7 +88,7 @@ foreach old [dict keys $old_ties] {
     }
 }
 global_connect
-puts "write mask ties: $mask_ties, one for each macro"
+puts "write mask ties: $mask_ties, one for every $mask_pins_per_tie pins"
 
 global_placement -timing_driven -routability_driven -density $place_density
 foreach net $held { $net setDoNotTouch 0 }

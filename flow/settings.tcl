@@ -51,6 +51,7 @@ set macro_halo 2.0
 set macro_channel 5.184
 set pair_gap 2.0
 set min_row_width 5.0
+set gap_layers {M2 M4 M6}
 
 # grid, sized from the static drop: the register files draw most of the current, so their own grids
 # keep dense straps, while the core straps are spaced to leave the long buses their upper tracks
@@ -96,11 +97,12 @@ set mouth_reach 10.0
 set mouth_depth 1.0
 # and so does a write pin of the listed pairs whose driver lies beyond its pair by more than the reach;
 # the read pins of the pairs listed as always take one wherever their loads lie
-set mouth_write_pins {queue}
+set mouth_write_pins {}
 set mouth_always {}
 set row_buffer_cell BUFx4_ASAP7_75t_L
 set mask_tie_cell TIEHIx1_ASAP7_75t_L
 set mask_tie_cell_pin H
+set mask_pins_per_tie 4
 set station_density 0.25
 # buses whose own nets global placement leaves to the repeater stage
 set held_buses {{header enqueue} {beat slices} {pool read-out} {queue heads}}
