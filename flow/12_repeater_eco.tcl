@@ -34,6 +34,29 @@ proc load_slews {net} {
     return $slews
 }
 
+# worst hold slack at the fast corner, and the ends under the routed margin with their pins and slacks, in ps
+proc fast_hold {} {
+    set worst ""
+    foreach end [sta::find_timing_paths -path_delay min -scenes fast -group_path_count 1 -endpoint_path_count 1] {
+        set slack [sta::format_time [$end slack] 1]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    set ends {}
+    foreach end [sta::find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $::routed_hold_margin] {
+        set slack [sta::format_time [$end slack] 1]
+        if {$slack < $::routed_hold_margin} { dict set ends [get_full_name [$end pin]] [list [$end pin] $slack] }
+    }
+    list $worst $ends
+}
+
+proc touch_nets {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::touched [$net getName] $net }
+    }
+}
+
 # pieces of the planned repeaters that end over the bound, on the filled and repaired layout's wires as
 # the bus plan check extracts them (flow/extract.tcl), since the repair on extracted wires reroutes some
 read_spef $build_dir/11_fill.spef
@@ -90,6 +113,9 @@ foreach group [$block getGroups] {
     lappend ::bus_fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# hold before the edits
+lassign [fast_hold] hold_before ends_before
+
 # the incremental router learns of changed nets through the database, so it starts before the edits
 run_hook bus_layers
 set_routing_adjustments
@@ -114,11 +140,7 @@ foreach entry $late_gates {
 }
 dict for {name driver} $resized {
     $driver swapMaster [$db findMaster $eco_clock_buffer]
-    foreach iterm [$driver getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "POWER" && [[$iterm getNet] getSigType] ne "GROUND"} {
-            dict set touched [[$iterm getNet] getName] [$iterm getNet]
-        }
-    }
+    touch_nets $driver
     puts $out "$name takes $eco_clock_buffer"
 }
 close $out
@@ -159,11 +181,43 @@ foreach entry $long {
         [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}] $moved]
 }
 close $out
+if {[llength $added]} { set_dont_touch [get_cells bus_repeater_eco_*] }
 
-# only the new repeaters and the resized tree buffers are placed, every other cell stays where it is, and
-# the fill goes back round them
+# hold is timed on the filled layout's extracted wires before the reroute, since the stage's own extraction
+# reads otherwise than the check's and sign-off's; a resized buffer keeps its nets' wires, and only the nets
+# whose pins changed take estimates
+lassign [fast_hold] hold_edited ends_edited
+set lost {}
+dict for {name entry} $ends_edited {
+    if {![dict exists $ends_before $name] || [lindex $entry 1] < [lindex [dict get $ends_before $name] 1]} {
+        dict set lost $name $entry
+    }
+}
+puts "hold at the fast corner: $hold_before ps before the edits, $hold_edited ps after them, [dict size $lost] ends lost to them"
+
+# ends under the margin take hold cells and the resize stays, since the register-file clock pins need it
+# for the clock check's window and the links that it speeds up, such as scan shifts, have setup slack to spare
 set moving [concat $added [dict values $resized]]
-if {[llength $moving]} { remove_fillers }
+if {[llength $moving] || $hold_edited < $routed_hold_margin} { remove_fillers }
+set repaired {}
+if {$hold_edited < $routed_hold_margin} {
+    set masters {}
+    foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    # the flow's hold repair, with every existing cell held where it stands on the routed layout; without
+    # -hold_missed_only it also pads ends that meet the margin, which took 688 cells for 18 failing ends
+    repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $hold_setup_guard -hold_missed_only \
+        -skip_cell_moves -skip_placing_again
+    repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        lappend repaired $inst
+        touch_nets $inst
+    }
+    set moving [concat $moving $repaired]
+}
+
+# only the new and changed cells are placed, every other cell stays where it is, and the fill goes back round them
 set statuses {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
@@ -174,10 +228,30 @@ foreach inst [$block getInsts] {
 if {[llength $moving]} { detailed_placement }
 dict for {name inst} $statuses { $inst setPlacementStatus PLACED }
 foreach inst $added { $inst setPlacementStatus FIRM }
-if {[llength $added]} { set_dont_touch [get_cells bus_repeater_eco_*] }
 if {[llength $moving]} { filler_placement $fill_cells }
 global_connect
 check_legal 12_repeater_eco
+
+set hold_after [lindex [fast_hold] 0]
+set out [open ${prefix}_hold_ends.rpt w]
+puts $out [format "hold at the fast corner %s ps before the edits, %s ps after them, %s ps after %d repair cells" \
+    $hold_before $hold_edited $hold_after [llength $repaired]]
+dict for {name entry} $lost {
+    lassign $entry pin slack
+    set end [lindex [sta::find_timing_paths -path_delay min -scenes fast -to $pin -endpoint_path_count 1] 0]
+    puts $out [format "%-60s %6.1f ps after the edits, %s ps after the repair" $name $slack \
+        [expr {$end eq "" ? "-" : [sta::format_time [$end slack] 1]}]]
+}
+close $out
+set figures [list pieces_over_bound [llength $long] repeaters_added [llength $added] \
+    late_register_file_clock_pins [llength $late_gates] tree_buffers_resized [dict size $resized] \
+    hold_fast_before_ps $hold_before hold_fast_after_edits_ps $hold_edited hold_ends_lost [dict size $lost] \
+    hold_repair_cells [llength $repaired] hold_fast_after_repair_ps $hold_after]
+if {$hold_after < $routed_hold_margin} {
+    write_db ${prefix}_hold.odb
+    report_stage 12_repeater_eco $figures
+    stop "hold at the fast corner is $hold_after ps after the repair, under the routed margin of $routed_hold_margin ps, see ${prefix}_hold_ends.rpt"
+}
 
 # the touched nets lose their wires and are routed again, the new ones on their bus's layers too
 run_hook bus_layers
@@ -225,6 +299,4 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 # figures on extracted wires, once the database is written, as the detailed route stage gives them
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage 12_repeater_eco [list pieces_over_bound [llength $long] repeaters_added [llength $added] \
-    late_register_file_clock_pins [llength $late_gates] tree_buffers_resized [dict size $resized] \
-    router_violations $violations bus_nets_off_plan $off_plan]
+report_stage 12_repeater_eco [list {*}$figures router_violations $violations bus_nets_off_plan $off_plan]
