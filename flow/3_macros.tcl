@@ -48,18 +48,19 @@ set macro_x_step 0.432
 proc snap_x {x} {
     expr {$::core_left + floor(($x - $::core_left) / $::macro_x_step + 1e-6) * $::macro_x_step}
 }
-# turned over, a macro's pins lie on the M4 tracks only where its top edge meets a track's half step
-proc snap_y {y height} {
-    set shift [expr {fmod(0.024 - $height, $::m4_pitch)}]
+# a macro's pins lie on the M4 tracks where its foot, or turned over its top edge, meets the track grid
+proc snap_y {y height turned} {
+    set shift [expr {$turned ? fmod(0.024 - $height, $::m4_pitch) : 0.0}]
     if {$shift < 0} { set shift [expr {$shift + $::m4_pitch}] }
     expr {ceil(($y - $shift) / $::m4_pitch - 1e-6) * $::m4_pitch + $shift}
 }
 
-# a facing pair, both pin edges on the shared channel and both macros turned over, so that the read pins
-# lie within 9.1 um of the band above the row and the clock, enable and mask pins at its foot
-proc place_pair {left right x y width channel} {
-    place_macro -macro_name $left -location [list [snap_x $x] $y] -orientation R180 -exact
-    place_macro -macro_name $right -location [list [snap_x [expr {$x + $width + $channel}]] $y] -orientation MX -exact
+# a facing pair, both pin edges on the shared channel; a turned pair has its read pins within 9.1 um of the
+# band above the row and its clock, enable and mask pins at the foot
+proc place_pair {left right x y width channel turned} {
+    lassign [expr {$turned ? {R180 MX} : {MY R0}}] left_orient right_orient
+    place_macro -macro_name $left -location [list [snap_x $x] $y] -orientation $left_orient -exact
+    place_macro -macro_name $right -location [list [snap_x [expr {$x + $width + $channel}]] $y] -orientation $right_orient -exact
     foreach name [list $left $right] {
         [$::block findInst $name] setPlacementStatus FIRM
     }
@@ -73,28 +74,31 @@ set row_width [expr {4 * $pool_pair + 4 * $queue_pair + 7 * $pair_gap}]
 if {$row_width > $core_right - $core_left} {
     stop [format "the macro row needs %.1f um, the core is %.1f um wide" $row_width [expr {$core_right - $core_left}]]
 }
-set pool_y [snap_y $core_bottom $pool_height]
+set pool_turned [expr {"pool" in $turned_pairs}]
+set pool_y [snap_y $core_bottom $pool_height $pool_turned]
 foreach pair {0 1 2 3} {
     set x [expr {$core_left + $pair * ($pool_pair + $pair_gap)}]
-    place_pair [lindex $pool $pair] [lindex $pool [expr {$pair + 4}]] $x $pool_y $pool_width $macro_channel
+    place_pair [lindex $pool $pair] [lindex $pool [expr {$pair + 4}]] $x $pool_y $pool_width $macro_channel $pool_turned
 }
-set queue_y [snap_y $core_bottom $queue_height]
+set queue_turned [expr {"queue" in $turned_pairs}]
+set queue_y [snap_y $core_bottom $queue_height $queue_turned]
 foreach queue {0 1 2 3} {
     set x [expr {$core_right - (4 - $queue) * $queue_pair - (3 - $queue) * $pair_gap}]
-    place_pair {*}[dict get $queues $queue] $x $queue_y $queue_width $macro_channel
+    place_pair {*}[dict get $queues $queue] $x $queue_y $queue_width $macro_channel $queue_turned
 }
 
-# the gaps between neighbouring pairs are closed to east-west wires up to the macros' top edge, so that
-# no wire runs along the row from one pair to the next and the header's runs to queue pairs 2 and 3
-# cross above the row
+# with the queue pairs turned, the gaps between them are closed to east-west wires up to the macros' top
+# edge, so that the header's runs to queue pairs 2 and 3 cross above the row
 set pairs [concat [lmap pair {0 1 2 3} { list [lindex $pool $pair] [lindex $pool [expr {$pair + 4}]] }] [dict values $queues]]
 set pair_spans [lsort -integer -index 0 [lmap pair $pairs {
     set boxes [lmap name $pair { [$block findInst $name] getBBox }]
     list [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] \
         [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
 }]]
+set queue_row_x [tcl::mathfunc::min {*}[lmap name [concat {*}[dict values $queues]] { [[$block findInst $name] getBBox] xMin }]]
 set tech [[ord::get_db] getTech]
 foreach west [lrange $pair_spans 0 end-1] east [lrange $pair_spans 1 end] {
+    if {[lindex $west 1] < $queue_row_x || ![llength $gap_layers]} continue
     set top [expr {min([lindex $west 2], [lindex $east 2])}]
     foreach layer $gap_layers {
         odb::dbObstruction_create $block [$tech findLayer $layer] [lindex $west 1] [$core yMin] [lindex $east 0] $top
@@ -112,7 +116,8 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     set box [$inst getBBox]
-    if {[$inst getOrient] ni {R180 MX}} { stop "$name is turned [$inst getOrient]" }
+    set turned [expr {[string match u_pool* $name] ? $pool_turned : $queue_turned}]
+    if {[$inst getOrient] ni [expr {$turned ? {R180 MX} : {MY R0}}]} { stop "$name is turned [$inst getOrient]" }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         stop "$name lies outside the core"
     }

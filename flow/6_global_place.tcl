@@ -51,14 +51,15 @@ foreach name $held_buses {
 }
 puts "bus nets held from the placer's repair: [llength $held]"
 
-# the write mask is tied high. The turned row puts the mask pins 18 to 31 um down the channel, and one
-# tie for the row, as synthesis gives it, or for a macro would join its climb to a column of pin stubs,
-# so every few pins of a macro take a tie of their own
+# the write mask is tied high. A turned macro has its mask pins 18 to 31 um down the channel, and one tie
+# for the row, as synthesis gives it, or for a macro would join its climb to a column of pin stubs, so
+# every few pins of a turned macro take a tie of their own
 set tie_master [[ord::get_db] findMaster $mask_tie_cell]
 set mask_ties 0
 set old_ties {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    if {([string match u_pool* [$inst getName]] ? "pool" : "queue") ni $turned_pairs} continue
     set name [string map [list "\\" "" "\[" _ "\]" ""] [regsub {\.u_macro$} [$inst getName] {}]]
     set pins {}
     foreach iterm [$inst getITerms] {
@@ -87,8 +88,10 @@ foreach old [dict keys $old_ties] {
         odb::dbNet_destroy $old
     }
 }
-global_connect
-puts "write mask ties: $mask_ties, one for every $mask_pins_per_tie pins"
+if {$mask_ties} {
+    global_connect
+    puts "write mask ties: $mask_ties, one for every $mask_pins_per_tie pins"
+}
 
 global_placement -timing_driven -routability_driven -density $place_density
 foreach net $held { $net setDoNotTouch 0 }

@@ -75,14 +75,14 @@ $(FLOW_BUILD)/7_repeaters.png: flow/picture.tcl $(FLOW_BUILD)/7_repeaters.odb
 check_floorplan: $(FLOW_BUILD)/7_repeaters.odb scripts/check_floorplan.tcl
 	CHECK_DEF=$(FLOW_BUILD)/7_repeaters.def $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
-# and the placed design with pool pair 0 turned back to the pin-foot orientation
+# and the placed design with queue pair 0 turned against the rule
 check_floorplan_bad: scripts/check_floorplan.tcl tests/cases/floorplan_bad.def $(FLOW_BUILD)/7_repeaters.odb
 	if CHECK_DEF=tests/cases/floorplan_bad.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed the bad case"; exit 1; fi
-	if CHECK_DEF=$(FLOW_BUILD)/7_repeaters.def CHECK_TURN='u_pool.g_ram\[0\].u_ram.u_macro MY u_pool.g_ram\[4\].u_ram.u_macro R0' \
+	if CHECK_DEF=$(FLOW_BUILD)/7_repeaters.def CHECK_TURN='u_q0.u_ram0.u_macro u_q0.u_ram1.u_macro' \
 	    $(OPENROAD) -exit -no_splash -log $(FLOW_LOGS)/check_floorplan_turned.log scripts/check_floorplan.tcl; then \
-	    echo "check_floorplan passed a pair turned back"; exit 1; fi
-	grep -qF 'u_pool.g_ram\[0\].u_ram.u_macro is turned MY' $(FLOW_LOGS)/check_floorplan_turned.log || \
+	    echo "check_floorplan passed a pair turned against the rule"; exit 1; fi
+	grep -qF 'u_q0.u_ram0.u_macro is turned R180' $(FLOW_LOGS)/check_floorplan_turned.log || \
 	    { echo "the turned pair failed for another reason"; exit 1; }
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7

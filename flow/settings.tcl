@@ -51,7 +51,11 @@ set macro_halo 2.0
 set macro_channel 5.184
 set pair_gap 2.0
 set min_row_width 5.0
-set gap_layers {M2 M4 M6}
+# pairs turned over, read pins towards the band, and the layers that close the gaps between turned queue
+# pairs; none is turned, since every turned row left 186 to 704 bus nets off their layers in the detailed
+# route (layouts T2 to T10 of runs/macro_row.rst), where the upright row leaves none
+set turned_pairs {}
+set gap_layers {}
 
 # grid, sized from the static drop: the register files draw most of the current, so their own grids
 # keep dense straps, while the core straps are spaced to leave the long buses their upper tracks
@@ -102,6 +106,8 @@ set mouth_always {}
 set row_buffer_cell BUFx4_ASAP7_75t_L
 set mask_tie_cell TIEHIx1_ASAP7_75t_L
 set mask_tie_cell_pin H
+# a tie for every so many write mask pins of a turned macro; upright, the mask pins keep the netlist's one
+# tie, which placement's repair gives each pin of its own
 set mask_pins_per_tie 4
 set station_density 0.25
 # buses whose own nets global placement leaves to the repeater stage

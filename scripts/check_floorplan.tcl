@@ -19,10 +19,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $def
 set block [ord::get_db_block]
 
-# a bad case turns given macros, as name and orientation pairs
+# a bad case turns the given macros over, or back upright
 if {[info exists ::env(CHECK_TURN)]} {
-    foreach {name orient} [regexp -all -inline {\S+} $::env(CHECK_TURN)] {
-        [$block findInst $name] setOrient $orient
+    foreach name [regexp -all -inline {\S+} $::env(CHECK_TURN)] {
+        set inst [$block findInst $name]
+        $inst setOrient [dict get {R0 MX MX R0 MY R180 R180 MY} [$inst getOrient]]
     }
 }
 set tech [[ord::get_db] getTech]
@@ -59,7 +60,7 @@ set utilization [expr {$used / ($core_width * $core_height)}]
 judge [expr {$utilization >= $target - 0.01 && $utilization <= $max_utilization}] \
     [format "utilization %.1f %% lies outside %.0f to %.0f %%" [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $max_utilization}]]
 
-# macros turned over (R180 or MX), inside the core, with no row and no cell within the halo
+# macros of the turned pairs in R180 or MX and the others in MY or R0, inside the core, with no row and no cell within the halo
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -69,7 +70,8 @@ set halo [expr {round($macro_halo * $dbu) - 1}]
 foreach macro $macros {
     set name [$macro getName]
     set box [$macro getBBox]
-    judge [expr {[$macro getOrient] in {R180 MX}}] "$name is turned [$macro getOrient]"
+    set turned [expr {[string match u_pool* $name] ? "pool" in $turned_pairs : "queue" in $turned_pairs}]
+    judge [expr {[$macro getOrient] in [expr {$turned ? {R180 MX} : {MY R0}}]}] "$name is turned [$macro getOrient]"
     judge [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
         "$name lies outside the core"
     set low_x [expr {[$box xMin] - $halo}]
@@ -91,14 +93,15 @@ foreach macro $macros {
     judge [expr {$cells_inside == 0}] "$cells_inside cells sit within the halo of $name"
 }
 
-# facing pairs, an R180 macro on the left, its partner in MX across the channel at the same height
+# facing pairs, a mirrored macro on the left (R180 or MY), its partner across the channel at the same height
 foreach macro $macros {
-    if {[$macro getOrient] ne "R180"} continue
+    if {[$macro getOrient] ni {R180 MY}} continue
+    set partner_orient [expr {[$macro getOrient] eq "R180" ? "MX" : "R0"}]
     set box [$macro getBBox]
     set partner ""
     foreach other $macros {
         set other_box [$other getBBox]
-        if {[$other getOrient] eq "MX" && [$other_box yMin] == [$box yMin] && [$other_box xMin] > [$box xMax] \
+        if {[$other getOrient] eq $partner_orient && [$other_box yMin] == [$box yMin] && [$other_box xMin] > [$box xMax] \
             && [$other_box xMin] - [$box xMax] <= round(($macro_channel + 0.5) * $dbu)} { set partner $other }
     }
     judge [expr {$partner ne ""}] "[$macro getName] has no partner facing it across a channel"
