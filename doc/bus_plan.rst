@@ -195,11 +195,14 @@ the read data pins lie at the macro's foot, 0.0 to 9.1 um above the
 bottom edge of a 33.6 um pool file and 0.1 to 6.1 um above that of a
 28.0 um queue file, so every read bit climbed 24 to 33 um of the pair's
 channel before it reached the band, and 35 of its 84 runs over 40 um
-were such climbs with a jog. Release 2.4 turns both macros of every pair
-over: the west macro of a pair is placed R180 and the east one MX. Both
-pin edges still face the shared channel, and the pin column is read from
-the top edge down. The flow's macro stage and the floorplan check hold
-this rule.
+were such climbs with a jog. This section plans the row with both
+macros of every pair turned over: the west macro of a pair placed R180
+and the east one MX. Both pin edges still face the shared channel, and
+the pin column is read from the top edge down. The flow builds it when
+the pairs are listed as turned (``turned_pairs`` in flow/settings.tcl),
+and the floorplan check holds the orientation that the setting gives.
+Release 2.4 keeps the row upright, because no turned layout kept the bus
+nets on their planned layers in the detailed route (Measured below).
 
 Pin groups
 ~~~~~~~~~~
@@ -216,11 +219,12 @@ raddr, waddr     19.2 to 21.4 um         14.7 to 16.9 um         12 to 14 um
 wmask_in (64)    21.9 to 30.9 um         18.2 to 24.2 um         2.7 to 12 um
 wen, ren         31.4 to 31.6 um         25.5 to 25.6 um         2.1 to 2.5 um
 wclk, rclk       31.7 to 31.8 um         25.6 to 25.7 um         1.8 to 2.4 um
-VDD, VSS         33.2 to 33.6 um         27.1 to 27.9 um         at the foot
+VDD, VSS         M4 bars, whole height   M4 bars, whole height   the same
 ================ ======================= ======================= ===============
 
 The M4 pins of a turned macro lie on the M4 tracks only where its top
-edge lies half a track from a track. The pool row therefore starts at
+edge lies 0.012 um above a track's centre line less half a pitch, so the
+row's y follows each file's height. The pool row therefore starts at
 y 1.080 um and the queue row at 1.112 um, against 1.104 um for both in
 2.3, and the row's top edges move by less than 0.03 um.
 
@@ -241,11 +245,13 @@ are shared by both macros of the pair, so such a net goes down the
 channel and across it to both pin columns, about 36 um for the pool's
 read enable, the nearest to the bound. The pool's shared nets keep their
 buffer at each pair's mouth. The write mask is tied high by one tie cell
-in the netlist, whose net reached all 1,024 mask pins. Its pins now lie
-18 to 31 um down, and a net that joins both columns of a pair would run
-about 70 um there, so the flow gives each macro a tie cell of its own
-before global placement, which leaves one climb and one pin column of
-about 31 um in a pool channel.
+in the netlist, whose net reached all 1,024 mask pins, and placement's
+repair gives each pin a tie of its own. Its pins now lie 18 to 31 um
+down, so 64 wires a macro would climb the channel, and one tie for a
+macro would join the climb to a column of 64 pin stubs. The flow gives
+every 4 mask pins a tie of their own before global placement and holds
+those 256 nets from the repair, which leaves a climb of at most 31 um and
+four short stubs on each.
 
 Write selects and loads
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,15 +266,25 @@ The 47 header enqueue bits of 2.3 that ran over the row went from write
 selects that placement put above queue pairs 0 and 1 to the write pins
 of queue pairs 2 and 3. M6 over the macros is nearly free, so the router
 ran them there at the height of the write pins. Turning the row moves
-those pins 7 um nearer the band, which does not by itself take the
-runs off the row. The global route therefore keeps 90% of the M6 tracks
-over the queue macros out of use. Nothing that belongs to the queue pairs
-needs M6 there once their read pins face the band, so the header runs
-east-west in the band, over the tracker and queue logic, and drops into
-each channel. The write selects stay where placement puts them, since a
-fence over each queue pair (layouts B1 and B2 of 2.3) took all header
-bits four times into one band. The pool macros keep their M6 free, as the
-pool read-out jogs there at the mouths.
+those pins 7 um nearer the band, which does not by itself take the runs
+off the row. The gaps between neighbouring pairs are therefore closed on
+M2, M4 and M6 from the row's foot up to the macros' top edge, so that no
+wire can run east-west from one pair to the next inside the row. A header
+bit to queue pair 2 or 3 then crosses the gaps in the band and drops into
+its own pair's channel, and the same holds for every other net that
+reaches more than one pair. M5 and M7 still cross the gaps north-south.
+The write selects stay where placement puts them, since a fence over each
+queue pair (layouts B1 and B2 of 2.3) took all header bits four times
+into one band.
+
+The first version of this plan held back 90% of M6 over the queue macros
+instead. Its layout T1 overflowed by 607 tracks on M6 over the queue
+macros at the write pins' height, because each pair's 260 nets cross the
+top edge and a third of them must leave sideways over the macros on M6
+(design review MR-2). A mouth repeater on every queue write pin driven
+from beyond its pair took the header off the row on layout T3, but on
+T4 the detailed route left 363 bus nets off their layers after 14
+rounds, against none on 2.3 (runs/macro_row.rst).
 
 Expected runs
 ~~~~~~~~~~~~~
@@ -284,7 +300,7 @@ queue read pins (16)              41 to 54 um   none; climbs of 2 to 8 um
 two others                        over 40 um    not known in detail (2.3's report
                                                 lists only its worst ten)
 clocks, enables, addresses        under 40 um   15 to 36 um each
-write mask ties, one a macro      under 40 um   up to about 31 um
+write mask ties, one a 4 pins     under 40 um   up to about 31 um
 ================================= ============= ===================================
 
 Cost
@@ -296,33 +312,69 @@ layer RC of section Delay estimate.
 - Wire. The read bits lose about 24 um each (1,024 bits) and the write
   bits about 6 um (1,024 bits), while the addresses, enables, clocks and
   mask ties gain about 2,800 um in all, so the signal wire falls by
-  about 28,000 um, 4% of 2.3's 629,639 um. The 16 mask ties add 16 cells.
+  about 28,000 um, 4% of 2.3's 629,639 um. The mask ties take 256 cells
+  where the repair gave 1,024.
 - Crossing. The tracks in the crossing above queue pair 0 are unchanged.
   The header's east-west runs to queue pairs 2 and 3 lie east of it, and
-  they add about 47 wires to the band over queue pairs 0 and 1, where M6
-  and M4 hold over 2,300 tracks between the row and the north edge.
-- Clock pins and gate lead. Each register-file clock pin gets 23 to
-  30 um more M5 after its gate, about 6 fF, which adds 3 to 8 ps of
-  latency. The clock check's window is 50 ps around the registers' mean,
-  and 2.3's worst pin, before the repeater ECO resized its tree buffer,
-  lay 56.4 ps out. Pins that move further out are resized by the same
-  ECO rule. The gate lead grows by the same few picoseconds, against
-  128.9 ps of 150 ps on 2.3.
+  they add up to 256 wires to the band over queue pairs 0 and 1, where
+  M6 and M4 hold over 2,300 tracks between the row and the north edge.
+- Clock pins and gate lead. Each clock gate stands in the first row
+  above its pin and drives its 25 fF pin through 28 um (queue file) to
+  34 um (pool file) of M5, 530 to 880 ohm, which adds 15 to 23 ps of
+  latency at SS and 55 to 68 ps of slew at the typical corner by the
+  method of section Delay estimate (design review MR-1). The clock
+  check's window is 50 ps around the registers' mean and its slew limit
+  60 ps at the typical corner. 2.3's pins lay 18.9 to 41.7 ps after the
+  mean, so the latest few come over the window at SS, and the repeater
+  ECO's rule, which gives the tree buffer above such a gate a BUFx12f,
+  takes them back, as it took 2.3's worst pin from 56.4 ps. The gate
+  lead of the register-file gates grows from 63 to 69 ps to about 80 to
+  90 ps, while the worst lead, 128.9 ps on 2.3, is a packer gate's.
 - Hold. The write data reaches the macros through shorter wires while
-  their clocks arrive later, so hold at the write pins loses up to about
-  10 ps at FF. Hold repair in the global route stage takes it, and the
-  routed design keeps the 10 ps margin. The repeater ECO now times hold
-  after its changes (section Closure of the bus rules).
+  their clocks arrive 12 to 20 ps later at FF, so hold at every
+  register-file input, the read addresses and enables among them, loses
+  as much (design review MR-4). Hold repair in the global route stage
+  takes it, and the routed design keeps the 10 ps margin. The repeater
+  ECO times hold at FF after its changes and repairs what they break.
 - Power and drop. The shorter read wires save about 5 pF of switched
   capacitance, some 0.4 mW at the workload's activity, and the clock
-  wires add about 0.1 mW at full rate. Each macro's supply pins move to
-  its top edge, but its M5 to M7 straps cover the whole macro, so the
-  static drop is expected within 0.1% of 2.3's (VDD 1.47%, VSS 1.49%).
+  wires add about 0.1 mW at full rate. Each macro's supply pins are M4
+  bars over its whole height, and its M5 to M7 straps cover the whole
+  macro, so the static drop is expected within 0.1% of 2.3's (VDD
+  1.47%, VSS 1.49%).
 
 Rows in the pair channels could take repeaters or a tie cell beside the
 foot pins. They would need a narrower halo inside the channel, and the
 turned row needs none for its expected runs, so this plan does not use
 them.
+
+Measured
+~~~~~~~~
+
+Ten layouts of the turned row were built (runs/macro_row.rst). The
+turned row takes the read pins off the list of runs over 40 um, as
+planned. On the routed layout T4 (pairs turned, queue write pins with a
+mouth repeater, one mask tie a macro) 12 nets ran over 40 um, against
+84 on 2.3. Its clock pins lay 34.2 to 54.8 ps after the registers' mean
+at SS, with 55.2 ps of slew at the typical corner, so the ECO's rule and
+not a new structure would have taken the latest into the window. The
+global route kept no overflow once the M6 cut was dropped (T2) and the
+mask ties were held from the repair (T4).
+
+The detailed route did not keep the bus nets on their layers. After its
+first pass 368 to 704 bus nets had wires off their planned layers away
+from a pin, against 217 on 2.3's layout B12, and the reroute rounds took
+them down a few percent a round where B12's reached none in nine. On T4
+the last database had 336 such nets, 262 of them within x 80 to 100 um
+and y 30 to 60 um, above pool pair 3 and at the crossing (162 beat
+slices, 95 header enqueue bits and 67 pool read-out bits), nearly all as
+short M3 jogs. Closing the gaps between all pairs (T7), only between the
+queue pairs (T8) or none (T9), and turning only the queue pairs (T10,
+186 after five rounds, then 212 after twelve) all ended the same way,
+while 2.3's flow on the same machine reached 2 by its eighth round. The
+cause was not found. The turned row loads the band above pool pair 3 and
+queue pair 0 more than the upright one, where 2.3 ran some of that
+traffic over the row.
 
 Layers
 ------
@@ -649,13 +701,16 @@ short, because it counted a lone inverter as no repeater.
 The check therefore counts every planned cell, other buffer and inverter
 on the way to a long bit's farthest load as one stage, and fails a bit
 whose stages number fewer than the stage's rule asks of the bit as a
-whole. No allowance is needed. The parts of a chain cut at its buffers and
-inverters are together at least as long as the whole, and rounding each
-part up to whole spacings never gives fewer than rounding the whole, so a
-bit that the stage leaves complete keeps its count, and a cell that later
-repair adds only adds a stage. A bit still falls short where a later
-stage moves its driver or loads after the chain was placed, and the check
-fails it there. The repair figure counts inverters in pairs as before,
+whole. The parts of a chain cut at its buffers and inverters are
+together at least as long as the whole, and rounding each part up to
+whole spacings never gives fewer than rounding the whole, so a bit that
+the stage leaves complete keeps its count, and a cell that later repair
+adds only adds a stage. A bit still falls short where a later stage
+moves its driver or loads after the chain was placed. The spacing is
+there to hold the far end of each piece within 100 ps, so a bit may take
+one stage fewer than its rule asks where every net on its way to the
+farthest load ends within that bound at the slow corner. The check
+counts such bits in its report and fails every other short bit. The repair figure counts inverters in pairs as before,
 since only a pair can stand in for a planned cell.
 
 Far-end transition
@@ -689,7 +744,14 @@ bus plan check extracts them, with the layer table's via resistance, and
 gives every piece that ends over 95 ps another repeater of its cell
 halfway to its slowest load. Only the new repeaters are placed, the
 changed nets are routed on their bus's layers, and the reroute rounds of
-the detailed route stage follow.
+the detailed route stage follow. The stage times hold at the fast corner
+on the same extracted wires before and after its edits. Every end under
+the routed margin of 10 ps then takes hold cells from the flow's repair,
+placed without moving any other cell, and the stage stops if hold is
+still under the margin. The resized tree buffers stay, since the clock
+window needs them and the links that they speed up, scan shifts among
+them, have setup to spare. Its summary gives hold before and after the
+edits and after the repair.
 
 The other own nets, which a register, a macro read pin, a netlist cell or
 a repair cell drives, are bounded by the maximum transition that the
@@ -731,7 +793,9 @@ nearer side. A chain point that falls in a pool select fence, where the
 legalizer would push the cells into lines at its edges, moves north of
 the fence, at one of six heights 2 um apart by net (review BC-2).
 
-The runs of the header enqueue to queue pairs 2 and 3 stay. The first
+The runs of the header enqueue to queue pairs 2 and 3 stay. The turned
+row of section Macro row took them and the read pins' climbs off the
+row, but left the bus nets off their layers. The first
 version of this plan fenced each queue's write selects over its own pair,
 which took all 492 header bits four times into one band and left the
 detailed route unable to keep the bus nets on their layers (review BC-2).
@@ -1005,7 +1069,8 @@ sets. Three rules hold the layout to the plan:
   and held to the planned count within its tolerance. On each long bit
   the planned cells, other buffers and inverters on the way to its
   farthest load, each counted as one, must number at least what the
-  stage's spacing asks of the bit. The other buffers and inverter pairs
+  stage's spacing asks of the bit, or one fewer where every net of the
+  bit on that way ends within 100 ps. The other buffers and inverter pairs
   that stand in for planned cells there are held to the plan's repair
   figure (Repeaters above). The report also gives the long bits that
   reach their count only with a lone inverter counted, and the other

@@ -560,6 +560,7 @@ foreach name $buses {
     set split 0
     set bare 0
     set bare_worst ""
+    set short_within 0
     foreach bit [bus_bits $name] {
         lassign $bit driver loads
         lassign [bus_rule [pin_centre $driver] [lmap load $loads { pin_centre [lindex $load 0] }] $spacing \
@@ -583,7 +584,23 @@ foreach name $buses {
         incr repeated $given
         incr by_plan [expr {min($given, $planned_cells)}]
         set stages [expr {$planned_cells + $buffers + $inverters}]
-        if {$stages < $count} {
+        # one stage short is allowed where every net of the bit on its way to the farthest load ends within
+        # the far-end bound, which is what the spacing is for
+        set allowed 0
+        if {$stages == $count - 1} {
+            set end 0.0
+            set bit_nets [list [$driver getNet]]
+            foreach inst [lindex $loads $far 1] {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal]} { lappend bit_nets [$iterm getNet] }
+                }
+            }
+            foreach net $bit_nets { set end [expr {max($end, [far_transition $net])}] }
+            set allowed [expr {$end <= $transition_bound}]
+        }
+        if {$stages < $count && $allowed} {
+            incr short_within
+        } elseif {$stages < $count} {
             incr bare
             if {$bare_worst eq "" || $longest > [lindex $bare_worst 0]} { set bare_worst [list $longest [[$driver getNet] getName] $count $stages] }
         } elseif {$given < $count} {
@@ -699,6 +716,7 @@ foreach name $buses {
     say [format "  long bits: %d ask %d by the stage's rule and take %d, %d of them %s and %d other buffers or inverter pairs (at most %d others)" \
         $long_bits $needed $repeated $by_plan $repeater_cell [expr {$repeated - $by_plan}] $repair]
     if {$bare} { say [format "  long bits short of repeaters: %d, longest %.0f um on %s" $bare [expr {[lindex $bare_worst 0] / double($dbu)}] [lindex $bare_worst 1]] }
+    if {$short_within} { say [format "  long bits one stage short with every net ending within %.0f ps: %d" $transition_bound $short_within] }
     if {$split} { say "  long bits that need a lone inverter counted as a stage: $split" }
     if {$routed} {
         say "  far-end transition of $pieces repeater pieces by layer: [fmt_list [lmap layer [lsort -dictionary [dict keys $transitions]] { format "%s %.0f ps (%s)" $layer [lindex [dict get $transitions $layer] 0] [lindex [dict get $transitions $layer] 1] }]], $over_bound over [format %.0f $transition_bound] ps"
