@@ -25,7 +25,11 @@ with no part in them, who worked its cases on layout F9 and on the first
 2.2 layout (W1). Rows BC-1 to BC-4 come from a review of the bus closure
 plan of release 2.3 beside the requirements and the bus plan, by a
 reviewer with no part in it, who worked its cases on the trial placement
-and global route of the plan (layout B1). Each testbench run is named by
+and global route of the plan (layout B1). Rows MR-1 to MR-4 come from a
+review of the macro row plan of release 2.4 beside the requirements, the
+specification and the bus plan, by a reviewer with no part in it, before
+the turned row had a layout. Each names the run that will show it on the
+first routed layout of the turned row. Each testbench run is named by
 its plusarg.
 
 .. list-table::
@@ -783,6 +787,134 @@ its plusarg.
      - ``make bus_repeater_estimate`` and the placed and routed bus plan
        checks of B12 (398, 463 and 1,085 planned cells against 553, 551
        and 1,216 estimated)
+   * - MR-1
+     - The plan prices the clock pins' move to the macro's foot by the
+       6 fF that the longer wire adds at the gate (3 to 8 ps). The clock
+       tree stage sets each gate on its pin, and the legalizer moves it
+       to the first rows above the halo, so the gate now drives its 25 fF
+       pin through 28 um (queue file) to 34 um (pool file) of M5, about
+       530 to 880 ohm at the plan's 19.0 to 25.8 ohm/um. By the method of
+       section Delay estimate that wire takes 10 to 18 ps against 1 to
+       2 ps on 2.3, and the ICGx5 takes 5 to 6 ps more for the load, so
+       each pin comes 15 to 23 ps later at SS. On 2.3 the 32 pins lay
+       18.9 to 41.7 ps after the registers' mean (run S24). The farthest,
+       the read clock of ``u_q0.u_ram1``, moves to about 56 to 60 ps
+       against the window of 50 ps. At the typical corner the gate's
+       transition (about 40 ps) and 2.2 times the line's Elmore delay
+       (33 to 55 ps), taken in squares as in that section, put the pool
+       pins at 55 to 68 ps against the check's 60 ps. A stronger tree
+       buffer above the gate leaves the wire's delay and slew as they
+       are.
+     - high
+     - The macro stage leaves two rows at the foot of each channel for
+       the pair's four clock gates (a halo of 1 um on the channel's
+       sides, and a strap of each rail on M5 down the channel to feed
+       them), and the clock tree stage stands each gate there, beside its
+       pin. The climb then lies ahead of the gate, where it loads only the
+       gate's 2.1 fF clock pin (2 to 4 ps), and the gate drives its pin
+       over 1 to 2 um as on 2.3. The plan prices the pin wire with its
+       resistance.
+     - ``make check_clocks`` on the routed layout of the turned row, at
+       the slow and the typical corner (window and slew of the 32 macro
+       clock pins), and ``make check_gate_lead``
+
+       On the routed layout T4 (turned, clock gates in the band) the 32 pins
+       lay 34.2 to 54.8 ps after the registers' mean at SS, and the
+       largest slew at the typical corner was 55.2 ps (runs/macro_row.rst).
+       The foot rows were not built, and release 2.4 keeps the row upright.
+   * - MR-2
+     - The plan holds back 90% of M6 over the queue macros and says that
+       nothing of the queue pairs needs it there. A queue pair's 128 read
+       bits and 128 write bits (bus nets on M4 to M7) and its four clocks
+       (M4 to M7) all cross the top edge of its channel on M5 or M7, 260
+       nets. A channel of 5.0 to 5.4 um holds 104 to 112 M5 tracks and
+       78 to 84 M7 tracks, 146 to 157 after the global route's reserve of
+       a fifth, so 103 to 114 of these nets must leave the channel over
+       the macros beside it. M6 is the only horizontal layer free there,
+       and with the cut the two macros keep about 75 of their 750 M6
+       tracks (437 a macro, less the macro grid's straps). Each queue
+       pair then lacks 28 to 39 tracks, and the global route stage stops
+       on any overflow. Turning the row does not change how many nets
+       cross the top edge, and the same cut over the whole row overflowed
+       at the pin escapes on 2.3 (bus plan, Runs over the macro row).
+     - high
+     - The cut over the macros goes, so each queue pair keeps M6 over its
+       own macros for its escapes (about 710 tracks after the layer's
+       reserve). A routing obstruction on M4 and on M6 covers each gap
+       between two queue pairs and the gap between pool pair 3 and queue
+       pair 0, from the row's foot to the macros' top edge, so that no
+       wire runs along the row from one pair to the next. A header bit to
+       queue pair 2 or 3 then crosses the gaps above the row and drops
+       into its pair's channel.
+     - the global route stage on the first turned row (no overflow in
+       its congestion report and in ``9_global_route.png``), and ``make
+       check_macro_runs`` on its route guides and on the routed layout
+       (the header enqueue to queue pairs 2 and 3 under 40 um)
+
+       T1 overflowed by 607 tracks, 589 of them on M6 over the queue macros
+       at y 17 to 21 um. The cut was dropped (T2, no overflow). Closing the
+       gaps between all pairs (T7) or between the queue pairs (T8) kept the
+       header off the row on the guides, but the detailed route left 586 to
+       610 bus nets off their layers, and release 2.4 keeps the row upright.
+   * - MR-3
+     - The plan leaves the clock pins that MR-1 moves out to the repeater
+       ECO, which gives the tree buffer above a gate whose pin lies more
+       than 45 ps from the mean a BUFx12f. The resize gains only the
+       difference between two buffer sizes. It took ``u_q1.u_ram0``'s
+       read clock from 56.4 ps to under 41.7 ps behind a BUFx4f with
+       94 ps of slew, while a BUFx8 left ``u_q0.u_ram0``'s write clock
+       52.1 ps out (run S21). It cannot reach the wire after the gate,
+       and the stage passes over a gate whose buffer is BUFx12f already.
+       The resize also speeds every register below that buffer, and the
+       stage repairs no hold. On 2.3 the resize of ``clkbuf_5_24`` put a
+       scan link's launching flop 30.7 ps ahead of its capture and left
+       the hold slack at FF at +3.5 ps, under the routed margin of 10 ps.
+       Turned, every pin that lay more than 22 to 30 ps out on 2.3 comes
+       over 45 ps, so the stage resizes the buffers above those gates
+       after routing, and the read clock of ``u_q0.u_ram1`` stays over
+       50 ps.
+     - high
+     - The clock window is met before routing (MR-1), and the ECO keeps
+       its rule for a stray pin. It stops, rather than resize, where a
+       pin lies more than 15 ps beyond its bound (about what one resize
+       recovered on 2.3), and it times hold at the fast corner after its
+       resizes and stops where hold falls under the routed margin.
+     - the repeater ECO's clock report (``12_repeater_eco_clocks.rpt``)
+       and hold at the fast corner on its layout (sign-off slack), with
+       ``make check_clocks`` on the routed layout
+
+       The ECO now times hold at the fast corner after its edits and repairs
+       every end under the margin. On T4's filled layout hold went from
+       5.5 ps after the edits to 12.5 ps after 688 repair cells, and the
+       release's figure is that of run S26.
+   * - MR-4
+     - The plan puts the hold lost at FF at up to about 10 ps, and only at
+       the write pins. The pin wire of MR-1 keeps its delay at FF while
+       the cells speed up, so by the same method the clocks come 12 to
+       15 ps later on a queue file and 15 to 20 ps later on a pool file.
+       The loss falls on all 1,264 data, address and enable inputs, since
+       the read addresses and enables are checked against the late read
+       clocks too. On C6 the worst functional hold path was the read
+       address of ``u_q3.u_ram0`` (+13.4 ps, met with delay cells at its
+       pins), which would start at about -2 to +1 ps. An input that lay
+       within about 20 ps of the margin on 2.3 takes one more HB1xp67
+       (19 ps at FF, 35 ps at SS). The cells for queue pair 0's 142 input
+       nets stand in the crossing, beside the delay cells of queue 0's
+       address counters and file inputs (layout W5), where a rise from
+       41.5% to 52% cell density left 374 bus nets off their layers
+       (PR-1).
+     - medium
+     - Taken with MR-1, which leaves 2 to 4 ps. The plan gives the loss
+       at FF for the read and the write inputs of both files, and the
+       crossing's density is judged again after the hold repair of the
+       global route stage.
+     - hold at the fast corner on the routed layout (sign-off slack) for
+       the paths that end at register-file pins, and the cell density
+       over queue pair 0 in ``9_global_route.png``
+
+       The global route stage repaired hold with 301 cells on T4 (+9.7 ps)
+       and 533 on T7 (+8.7 ps), against 962 on 2.3's flow rebuilt on the same
+       machine (+10.1 ps).
 
 The budget review also found the area, pin and track counts, port
 budgets, the pool read path, the tracker row update and the six-cycle read

@@ -603,19 +603,19 @@ Macros
 
 Each macro has its signal pins on M4 along its left edge, with the read
 data at its foot and the clocks, enables and write mask at its top.
-Macros are placed in facing pairs, the left one R180 and the right one
-MX, so that both pin edges face a shared channel and the read data lies
-within 9.1 um of the band above the row. Only R180 and MX are used. Each
-macro has a halo of 2 um, and its write mask is tied high by a tie cell
-of its own. The bus plan's section Macro row gives each pin group's
-place and the channel's use. From the west edge the row holds pool pairs 0
+Macros are placed in facing pairs, the left one MY and the right one R0,
+so that both pin edges face a shared channel. Only R0 and MY are used.
+Each macro has a halo of 2 um. The flow can also turn pairs over (R180
+and MX), which puts the read data within 9.1 um of the band, but no
+turned row kept the bus nets on their planned layers in the detailed
+route (the bus plan's section Macro row). From the west edge the row holds pool pairs 0
 to 3 and then queue pairs 0 to 3, which end flush with the east edge.
 
 =============== ================================= ===========
 Pair            x (um, approximate)               y (um)
 =============== ================================= ===========
-pool pair p     1.1 + 23.8 p to 22.8 + 23.8 p     1.08 to 34.68
-queue pair q    98.7 + 24.0 q to 120.9 + 24.0 q   1.11 to 29.11
+pool pair p     1.1 + 23.8 p to 22.8 + 23.8 p     1.1 to 34.7
+queue pair q    98.7 + 24.0 q to 120.9 + 24.0 q   1.1 to 29.1
 =============== ================================= ===========
 
 Macro positions snap to a step of 0.432 um in x, so a pair's channel is
