@@ -23,6 +23,7 @@ set block [ord::get_db_block]
 if {[info exists ::env(CHECK_TURN)]} {
     foreach name [regexp -all -inline {\S+} $::env(CHECK_TURN)] {
         set inst [$block findInst $name]
+        $inst setPlacementStatus PLACED
         $inst setOrient [dict get {R0 MX MX R0 MY R180 R180 MY} [$inst getOrient]]
     }
 }
