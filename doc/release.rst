@@ -1,6 +1,191 @@
 Releases of iarb
 ================
 
+Release 2.4
+-----------
+
+Release 2.4 replaces release 2.3 as the 1 GHz grade of iarb, in the
+same configuration (signoff/iarb_fast.toml), limits, outline, pins and
+macro row. It was to turn the macro row over so that the register
+files' read pins face the logic. The turned row was planned, reviewed
+and built in ten layouts, and it took the read pins' climbs and the
+header's runs off the row, but no turned layout kept the bus nets on
+their planned layers in the detailed route, so the released row stays
+upright. What the release changes is the repeater ECO, which now keeps
+the routed hold margin, and the bus plan check, which now fails a long
+bit short of its repeaters and bounds the far end of every own net.
+
+**Release 2.4 is not signed off by the specification's definition**,
+which asks for SIGNOFF PASS and every own check passing. The sign-off
+passes (run S26) and so do its release bars (S27), but two own checks
+fail:
+
+- ``make check_macro_runs``: 84 nets run more than 40 um over the macro
+  row, up to 63.9 um, as on 2.3. The row stays open in tb/pending,
+  narrowed after three attempts at the floorplan.
+- ``make check_bus_plan_routed``: 4 long bits take fewer repeaters than
+  the stage's spacing asks (one header enqueue bit of 106 um with none,
+  two beat slices of up to 187 um with one of two, and one pool
+  read-out bit of 94 um with none). The check of 2.3 reported such bits
+  without failing them. This failure is not in tb/pending, which may
+  take no new row but a tool's.
+
+Changes since 2.3
+~~~~~~~~~~~~~~~~~
+
+- Macro row. The `bus plan <bus_plan.html>`_ (section Macro row) plans
+  the row with every pair turned over (R180 and MX): each pin group's
+  place, the channel's use, the write selects, a write mask tie for
+  every 4 pins, the gaps between the queue pairs closed on M2, M4 and
+  M6, the expected figure of each group of 2.3's 84 nets and the cost.
+  A fresh review found four faults (MR-1 to MR-4 in the `design review
+  <design_review.html>`_), among them the first plan's M6 cut over the
+  queue macros, which layout T1 overflowed by 607 tracks. The flow
+  builds the turned row from settings (``turned_pairs``,
+  ``gap_layers``, ``mask_pins_per_tie``), and the floorplan check holds
+  the orientation that they give and fails on a pair turned against it.
+  Release 2.4 turns no pair (runs/macro_row.rst): on the routed T4 only
+  12 nets ran over 40 um, but every turned layout started the detailed
+  route with 368 to 704 bus nets off their layers and kept over 180
+  after the reroute rounds, where 2.3's flow rebuilt beside them
+  reached 2.
+- Repeater ECO. The stage times hold at the fast corner on the filled
+  layout's extracted wires before and after its edits, gives every end
+  under the routed 10 ps margin hold cells from the flow's repair
+  without moving any other cell, and stops if hold stays under the
+  margin. On the released layout its tree buffer resizes took hold from
+  +9.5 to +3.0 ps on its timing, and 9 hold cells brought it back to
+  +10.1 ps; sign-off reads +9.95 ps.
+- Bus plan check. A long bit must take at least the stages that the
+  repeater stage's spacing asks on the way to its farthest load, every
+  planned cell, buffer and inverter counted as one. One stage short is
+  allowed where every net on that way ends within the far-end bound of
+  100 ps. Every other own net of a bus must end within the slow
+  libraries' max_transition of 320 ps, the bound that the repair holds.
+  Two new failing cases show each rule.
+- Global-route guides. ``make macro_runs_global_route`` gives the runs
+  over the row on the global route's guides, so that a floorplan can be
+  judged before detailed routing.
+- RTL, constraints, testbench and the layout up to fill are those of
+  2.3.
+
+Sign-off
+~~~~~~~~
+
+========= ============================================= ============ =========
+Run       Command                                       Verdict      Time
+========= ============================================= ============ =========
+S26       ``make signoff SIGNOFF_ARGS=--record`` in a   PASS; own    59 min
+          fresh clone of ffea193                        checks: 3
+                                                        FAIL
+S27       ``signoff run signoff/iarb_fast.toml          PASS         25 min
+          --release`` in the clone of S26 at 608681d
+========= ============================================= ============ =========
+
+S26 gave SIGNOFF PASS with 28 checks. Its own checks failed
+``check_macro_runs``, ``check_bus_plan_routed`` and
+``check_floorplan_bad``, whose turned pair failed on the database's
+refusal to turn a fixed macro rather than on the rule; the case was
+mended in e9d51f4 and passes in the clone of S26. The routed bus plan
+check was run again there with the check of 35a07ba, which adds the
+allowance above, and still fails on 4 bits. S27 gave SIGNOFF PASS with
+the release bars and 29 checks, its record check finding all 18 figures
+as recorded. The runs are recorded in runs/signoff_s26_s27.rst.
+
+Figures
+~~~~~~~
+
+2.4 from runs S26 and S27, 2.3 from runs S22 and S24. Bus figures are
+those of ``make check_bus_plan_routed`` and ``make check_macro_runs`` on
+the routed layout. The clock pin window is ``make check_clocks`` at the
+slow corner. Power is sign-off's on the workload at the typical corner,
+with the register files' part an estimate on their abstract models.
+
+=================================== ============================== ==============================
+Figure                              2.4 (S26, S27)                 2.3 (S22, S24)
+=================================== ============================== ==============================
+runs over the row over 40 um        84 nets, up to 63.9 um: 47     84 nets, up to 63.9 um: 47
+                                    header bits to queue pairs 1   header bits, 35 read pins,
+                                    to 3, 19 pool and 16 queue     2 others
+                                    read pins, a queue 3 write
+                                    enable, a pool read-out piece
+header enqueue                      410 planned BUFx8, worst       410 planned, worst piece
+                                    piece 96 ps, segment 457 ps,   98 ps, segment 458 ps,
+                                    1 bit short: failed            10 bits short, not judged
+beat slices                         481 planned, worst piece       481 planned, worst piece
+                                    100 ps, segment 331 ps, 2      96 ps, segment 334 ps,
+                                    bits short: failed             2 bits short, not judged
+pool read-out                       1,093 planned, worst piece     1,093 planned, worst piece
+                                    97 ps, segment 220 ps, 1 bit   97 ps, segment 222 ps,
+                                    short and 1 within the         2 bits short, not judged
+                                    allowance: failed
+queue heads                         207 planned, worst piece       207 planned, worst piece
+                                    82 ps, segment 67 ps           82 ps, segment 67 ps
+other own nets, far end             worst 254 ps, none over 320    up to 254 ps, not bounded
+bus wire on planned layers          99.4 to 99.9%, none outside    99.4 to 99.9%, none outside
+                                    the match rule                 the match rule
+power on the workload               119.11 mW                      119.11 mW
+setup slack, SS                     +73.4 ps                       +73.9 ps
+hold slack, FF                      +9.95 ps                       +3.5 ps
+static drop, VDD and VSS            1.47%, 1.49%                   1.47%, 1.49%
+register-file clock pins, SS        18.9 to 42.3 ps after the      18.9 to 41.7 ps after the
+                                    mean (window 50 ps)            mean
+placed cells                        60,410                         60,401
+cell area                           9,388.3 um2                    9,387.6 um2
+wire length                         629,589 um                     629,639 um
+global-route overflow               0                              0
+read latency, flit rate             6 cycles, 100%                 6 cycles, 100%
+=================================== ============================== ==============================
+
+The two layouts are the same up to fill. The ECO stage then placed 38
+repeaters and resized 2 tree buffers, as on 2.3, and 2.4 adds 9 hold
+cells from the stage's repair. Sign-off's worst hold at FF, +9.95 ps on
+the path from ``u_q3.g_buffer[1].entry[116]`` into
+``u_trk0.entry_write[5]``, lies 0.05 ps under the 10 ps that the stage
+keeps on its own extraction. 2.3's short bits are those of its own
+check, which counted a lone inverter as no stage.
+
+Building 2.3, 2.2 and 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release builds from its own commit in a worktree with an empty
+build folder: 2.3 (layout B12 with the ECO) from 51fcae3, 2.2 (layout
+W6) from 541c45b and 2.1 (layout F9) from 705c54a::
+
+    git worktree add ../iarb-2.3 51fcae3
+    cd ../iarb-2.3 && make signoff
+
+2.3's flow was rebuilt from 2e24624 on this release's machine up to the
+filled layout, where the detailed route's reroute rounds went as in 2.3
+(runs/macro_row.rst); it was not signed off again, and 2.2 and 2.1 were
+not rebuilt for this release.
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``check_macro_runs`` (tb/pending): 84 nets over 40 um. The turned row
+  answers the read pins and the header's runs, but its bus nets leave
+  their layers above pool pair 3 and at the crossing, by short M3 jogs,
+  and the cause was not found.
+- ``check_bus_plan_routed``: 4 long bits short of repeaters. An ECO
+  that gives each short bit a repeater halfway along the longest net of
+  its way was tried on S26's filled layout: it mended all 5 short bits,
+  but its reroute rounds left 1 pool read-out net with wires off its
+  layers (and 4 when they also took the neighbours' wires), so it was
+  not taken.
+- Hold at the fast corner is +9.95 ps in sign-off against the 10 ps
+  that the stage holds on its own extraction.
+- The foot rows for the clock gates of design review MR-1 were not
+  built; on the routed turned layout T4 the register-file clock pins
+  lay up to 54.8 ps from the mean at SS.
+- The queue heads' count is held loosely (0 to 250 for 207).
+- The power and drop figures are estimates on the register files'
+  abstract models, and the locked testbench's argument-order stimulus
+  difference between the two simulators stands.
+- The weaknesses of 2.3 on the far ends beyond the plan are closed by
+  the 320 ps rule; those of 2.2 on the tracker's ungated flops and of
+  2.1 on CR-2, CR-4, the flow's own drop analysis and QE-4 stand.
+
 Release 2.3
 -----------
 

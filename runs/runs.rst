@@ -902,6 +902,94 @@ that decided something is linked from its row.
      - 60,401
      - 191.6 x 106.4
      - `signoff_s21_s25 <signoff_s21_s25.rst>`_
+   * - T1
+     - 51252e9 (tree), turned row, M6 cut
+     - global route
+     - -
+     - 0
+     - -
+     - 607
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `macro_row <macro_row.rst>`_
+   * - T2
+     - 51252e9 (tree), turned row
+     - global route; detailed, stopped
+     - +58.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `macro_row <macro_row.rst>`_
+   * - T4
+     - bc69178, turned row, queue mouths
+     - filled
+     - +61.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `macro_row <macro_row.rst>`_
+   * - T7
+     - 2e918a6 (tree), all gaps closed
+     - detailed, stopped
+     - +59.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `macro_row <macro_row.rst>`_
+   * - T8
+     - ffea193 (tree), queue gaps closed
+     - detailed, stopped
+     - +51.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `macro_row <macro_row.rst>`_
+   * - T10
+     - ffea193 (tree), queue pairs turned
+     - detailed, stopped
+     - +61.7
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `macro_row <macro_row.rst>`_
+   * - S26
+     - ffea193, 2.3 up to fill, ECO with hold
+     - sign-off
+     - +73.4
+     - 0
+     - +9.95
+     - 0
+     - 0
+     - 60,410
+     - 191.6 x 106.4
+     - `signoff_s26_s27 <signoff_s26_s27.rst>`_
+   * - S27
+     - 608681d in the clone of S26
+     - release sign-off
+     - +73.4
+     - 0
+     - +9.95
+     - 0
+     - 0
+     - 60,410
+     - 191.6 x 106.4
+     - `signoff_s26_s27 <signoff_s26_s27.rst>`_
 
 Placement rows show hold before any hold repair. Cells are standard
 cells without taps and fill, and from R9 on they include the spare and
@@ -939,3 +1027,8 @@ Rows S21 to S25 are the sign-off runs of release 2.3 in fresh clones. A
 run S23, the release sign-off in the clone of S22, was started but its
 machine was replaced before its verdict was read; it is not counted, and
 S24 and S25 repeat S22 and S23 on the next commit.
+
+Rows T1 to T10 are layouts of the turned macro row of release 2.4, with
+the flow's own figures at the global route; T3, T5, T6 and T9 and the
+other trials are in the macro row record. Rows S26 and S27 are the
+sign-off runs of release 2.4 in a fresh clone.
