@@ -46,7 +46,10 @@ module iarb
   localparam int ENTRY_WIDTH = ENTRY_INDEX + INDEX_WIDTH;
 
   logic core_rst_n;
+  logic core_out_rst_n;
   logic ring_sync_rst_n;
+  logic ring_out_rst_n;
+  logic ring_valid;
 
   // ingress
   logic [3:0]              ready;
@@ -125,25 +128,32 @@ module iarb
   logic [31:0] status_flit_count;
 
   // resets
+  // core_rst_n and ring_sync_rst_n change only at their clock's edges and are all that the
+  // logic takes; the gates of the outputs alone take the copies that assert at once
   iarb_reset_sync u_rst_core (
     .clk        (clk),
     .arst_n     (rst_n),
-    .rst_n_sync (core_rst_n)
+    .rst_n_sync (core_rst_n),
+    .rst_n_out  (core_out_rst_n)
   );
 
   iarb_reset_sync u_rst_ring (
     .clk        (ring_clk),
     .arst_n     (ring_rst_n),
-    .rst_n_sync (ring_sync_rst_n)
+    .rst_n_sync (ring_sync_rst_n),
+    .rst_n_out  (ring_out_rst_n)
   );
 
   // handshake outputs fall as soon as the core reset asserts
-  assign req0_ready = ready[0] && core_rst_n;
-  assign req1_ready = ready[1] && core_rst_n;
-  assign req2_ready = ready[2] && core_rst_n;
-  assign req3_ready = ready[3] && core_rst_n;
-  assign crd_ready = credit_ready && core_rst_n;
-  assign flit_valid = packer_valid && core_rst_n;
+  assign req0_ready = ready[0] && core_out_rst_n;
+  assign req1_ready = ready[1] && core_out_rst_n;
+  assign req2_ready = ready[2] && core_out_rst_n;
+  assign req3_ready = ready[3] && core_out_rst_n;
+  assign crd_ready = credit_ready && core_out_rst_n;
+  assign flit_valid = packer_valid && core_out_rst_n;
+
+  // valid drops as soon as the ring reset asserts
+  assign ring_out_valid = ring_valid && ring_out_rst_n;
 
   // chains are stitched after placement
   assign scan_out = '0;
@@ -488,7 +498,7 @@ module iarb
     .ring_in_valid        (ring_in_valid),
     .ring_in_data         (ring_in_data),
     .ring_node_id         (ring_node_id),
-    .ring_out_valid       (ring_out_valid),
+    .ring_out_valid       (ring_valid),
     .ring_out_data        (ring_out_data),
     .cfg_starve_bound     (cfg_starve_bound),
     .cfg_quiesce          (cfg_quiesce),

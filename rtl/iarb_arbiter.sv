@@ -117,9 +117,11 @@ module iarb_arbiter
   assign req_total = {1'b0, req_credit} + {5'b0, req_returned} - {8'b0, spend_req};
   assign rwd_total = {1'b0, rwd_credit} + {5'b0, rwd_returned} - {8'b0, spend_rwd};
 
+  // The reset reaches the logic one edge after the handshake outputs fall, so returns are
+  // taken only outside it: none taken while crd_ready reads 0 outlives the reset.
   always_ff @(posedge clk) begin
-    req_returned <= crd_ready ? crd_req : '0;
-    rwd_returned <= crd_ready ? crd_rwd : '0;
+    req_returned <= crd_ready && rst_n ? crd_req : '0;
+    rwd_returned <= crd_ready && rst_n ? crd_rwd : '0;
   end
 
   always_ff @(posedge clk) begin

@@ -146,8 +146,8 @@ module iarb_ring (
     end
   end
 
-  // valid drops as soon as the ring reset asserts
-  assign ring_out_valid = out_valid & ring_rst_n;
+  // the top drops valid as soon as the ring reset asserts
+  assign ring_out_valid = out_valid;
   assign ring_out_data = out_data;
 
 endmodule

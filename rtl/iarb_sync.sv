@@ -44,12 +44,15 @@ module iarb_sync (
   logic [31:0] status_count_copy;
 
   // core reset in the ring domain
-  // It resets the ring side of both handshakes, whose core side the same reset clears.
+  // It resets the ring side of both handshakes, whose core side the same reset clears, and
+  // changes only at ring_clk edges, so the status masks and STATUS bit 0 that the ring's
+  // registers take change together.
   // A ring reset leaves the handshakes running so that their toggles stay paired.
   iarb_reset_sync u_link_reset (
     .clk        (ring_clk),
     .arst_n     (rst_n),
-    .rst_n_sync (link_rst_n)
+    .rst_n_sync (link_rst_n),
+    .rst_n_out  ()
   );
 
   assign status_core_in_reset = ~link_rst_n;
