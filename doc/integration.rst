@@ -82,9 +82,10 @@ register ring's clock, 5.0 ns (200 MHz), asynchronous to clk. In the
 shift mode both run at 100 MHz.
 
 rst_n and ring_rst_n are active low, may assert asynchronously, and are
-synchronized inside the block. rst_n must reset the root port's whole
-core clock domain. The block drops every request in flight when it is
-reset, so the bridge's request side and the link layer's flit and credit
+synchronized inside the block. After power-up, rst_n must stay low until
+ring_clk has run for at least two cycles. rst_n must reset the root port's
+whole core clock domain. The block drops every request in flight when it
+is reset, so the bridge's request side and the link layer's flit and credit
 side must be reset with it. ring_rst_n resets only the ring node and its
 registers, and traffic goes on through it. Both resets are held inactive
 in the shift mode.

@@ -326,10 +326,10 @@ to 0. A channel takes its resources when it holds a transfer, none of its
 resources was taken by a channel considered earlier in that cycle, and
 there is room (a free queue entry, pool line and tracker entry as needed,
 and the age hold-off clear). The pointer then moves to the channel after
-the first one, counted from the pointer, that took its resources. Where
-transfers need different resources (for example a read of class 0 and a
-read of class 1, or beat 0 of one write and beat 1 of another), they all
-proceed in the same cycle.
+the first one, counted from the pointer, that took its resources. A core
+reset sets the pointer to channel 0. Where transfers need different
+resources (for example a read of class 0 and a read of class 1, or beat 0
+of one write and beat 1 of another), they all proceed in the same cycle.
 
 Rotating priority bounds the wait. While a channel holds a transfer for
 which there is room, at most three transfers of other channels that need
@@ -408,7 +408,8 @@ The new value of a counter is old + returned - spent. When that sum is
 above 255, the counter becomes 255 and the credit overflow bit of its kind
 is set. The two overflow bits are sticky until the next core reset and
 are read in the STATUS register. crd_ready is 0 during a core reset and
-rises after it, at the same edge as reqN_ready.
+rises after it, at the same edge as reqN_ready, and stays 1 until the next
+core reset.
 
 Flits
 -----
@@ -464,12 +465,11 @@ Bits Field     Meaning
 3:0  register  register address
 ==== ========= =====================================
 
-Every node forwards every frame two ring_clk cycles after receiving it,
-so ring_out is ring_in delayed by two cycles. The node whose ring_node_id
-equals the node field performs the access. On a write it writes the data
-byte into the register and forwards the frame unchanged. On a read it
-replaces the data byte with the register's value. Other nodes forward the
-frame unchanged.
+A node forwards a frame of two bytes two ring_clk cycles after receiving
+it. The node whose ring_node_id equals the node field performs the
+access. On a write it writes the data byte into the register and forwards
+the frame unchanged. On a read it replaces the data byte with the
+register's value. Other nodes forward the frame unchanged.
 
 A node performs an access only for a frame of exactly two bytes with idle
 cycles before and after it. A frame of one byte is not forwarded. Of a
@@ -548,8 +548,12 @@ copy and loads bits 31:8 of the same value into the holding register,
 which FLIT_COUNT1 to FLIT_COUNT3 return. Software reads FLIT_COUNT0 first
 and then FLIT_COUNT1, 2 and 3, and the four bytes then belong to one
 count, even while flits are being sent. The holding register is cleared by
-a ring reset and is not changed by a core reset. A read of FLIT_COUNT0
-while STATUS bit 0 is 1 returns 0 and loads 0 into the holding register.
+a ring reset and is not changed by a core reset.
+
+A read returns the registers as they stand after the ring_clk edge that
+samples its data byte, and the node drives that value out at the next
+edge. FLIT_COUNT0 and the overflow bits read 0 whenever STATUS bit 0 reads
+1, and a read of FLIT_COUNT0 then loads 0 into the holding register.
 
 The value returned by a read of FLIT_COUNT0 is a value that the core's
 count held within the 16 ring_clk cycles before the edge that samples the
@@ -607,11 +611,16 @@ cleared and the 0 reaches the core, unless a reset intervenes as described
 below. After a clear, the channels accept requests again within 16
 ring_clk cycles, and IDLE reads 0 once the clear has crossed back.
 
+clk may stop only while rst_n is low or after IDLE has been read as 1.
+The ring keeps working, and a write of STARVE_BOUND or CTRL takes effect
+within 16 ring_clk cycles after clk runs again.
+
 Resets
 ------
 
-Each domain has its own reset. A reset asserts asynchronously and is
-released through a two-stage synchronizer on the domain's own clock.
+Each domain has its own reset, which may assert asynchronously and is
+synchronized to the domain's own clock by two stages. A reset pulse of any
+width resets its domain in full.
 
 Core reset
 ~~~~~~~~~~
@@ -623,12 +632,11 @@ the flit count. Requests accepted but not yet sent are lost. The bridge's
 request side and the link layer's flit and credit side are reset with the
 block, so transfers in flight on both sides are dropped together.
 
-The ring keeps working through a core reset. STATUS bit 0 reads 1 from
-the moment rst_n falls until two or three ring_clk edges after it rises.
-While STATUS bit 0 is 1, FLIT_COUNT0 and the overflow bits read 0. The
-ring registers keep their values. The arbiter uses a bound of 16 during
-the core reset and takes the ring's current STARVE_BOUND within 16
-ring_clk cycles after rst_n rises.
+The ring keeps working through a core reset. A read of STATUS whose data
+byte is sampled after rst_n falls returns bit 0 as 1, until two or three
+ring_clk edges after rst_n rises. The ring registers keep their values.
+The arbiter uses a bound of 16 during the core reset and takes the ring's
+current STARVE_BOUND within 16 ring_clk cycles after rst_n rises.
 
 After rst_n rises, every reqN_ready and crd_ready rise at the same edge,
 early enough that they are 1 at the fifth clk edge after rst_n rises at
@@ -641,12 +649,13 @@ A core reset clears the core's copy of QUIESCE, as it returns the bound to
 16, while the ring keeps CTRL. After rst_n rises, reqN_ready rises as
 above whatever CTRL holds, and the value of CTRL reaches the core within
 16 ring_clk cycles after rst_n rises, as STARVE_BOUND does. With QUIESCE 1
-in the ring, transfers offered between those two points are accepted. The
-release of reqN_ready after a core reset thus keeps its timing and never
-waits for the ring clock or the ring reset. A reading of IDLE from before
-a core reset says nothing about the block after it. IDLE reads 0 during
-the core reset and then until the core has QUIESCE again and the block
-is empty.
+in the ring, transfers offered between those two points are accepted.
+After power-up, rst_n must stay low until ring_clk has run for at least
+two cycles. Apart from this, the release of reqN_ready after a core reset
+keeps its timing and never waits for the ring clock or the ring reset. A
+reading of IDLE from before a core reset says nothing about the block
+after it. IDLE reads 0 during the core reset and then until the core has
+QUIESCE again and the block is empty.
 
 Ring reset
 ~~~~~~~~~~
@@ -677,10 +686,9 @@ Scan
 scan_en is 1 in the shift mode, in which both clocks run at 100 MHz and
 both resets are held inactive. Chains 0 to 15 are clocked by clk and
 chain 16 by ring_clk. In the RTL scan_out is tied to 0 and scan_in is
-unused. The chains are stitched after placement. The five registers that
-release 1.2 adds (CTRL, the core's copy of QUIESCE, the two registers that
-carry it and IDLE across the clock domains, and the ring's copy of IDLE)
-are not on the chains.
+unused. The chains are stitched after placement. After the shift mode,
+both resets must be asserted before the block is used in the functional
+mode.
 
 Revisions
 ---------

@@ -357,16 +357,21 @@ both modes. Timing is signed off at SS 0.63 V 100 C and at FF, with 5% OCV
 on cells and nets and 10% on the SRAM macros, whose Liberty is typical
 only.
 
-Each domain has its own active-low reset, rst_n and ring_rst_n, asserted
-asynchronously and released through a two-stage synchronizer on its own
-clock. Every other register that needs a reset value takes the
+Each domain has its own active-low reset, rst_n and ring_rst_n, which may
+assert asynchronously and passes a two-stage synchronizer on its own
+clock. The first stage is cleared at once by the raw reset, and the
+second takes the first at each edge, so the synchronized reset asserts at
+the first edge after the raw reset falls and releases at the second edge
+after it rises. The first stages are the only flops with an asynchronous
+reset (three in the design, counting the core reset's synchronizer into
+ring_clk). Every other register that needs a reset value takes the
 synchronized reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. The synchronizer flops are therefore the only flops
-with an asynchronous reset, and they stay out of the scan chains. Each
-handshake output is gated at its port by its domain's synchronizer
-output, so it falls as soon as the reset asserts, and the synchronized
-reset is ORed into every clock-gate enable so that gated registers see
-their reset too.
+asynchronous reset. A flop that the reset does not clear never takes a
+reset that asserts between edges into its data or clock-gate enable,
+because flops sampling it at one edge could disagree. Each handshake
+output is gated at its port by the AND of the two stages, so it
+falls as soon as the reset asserts, and the synchronized reset is ORed
+into every clock-gate enable so that gated registers see their reset too.
 
 The modes are func and shift. In shift, scan_en is 1, both clocks run at
 100 MHz and both resets are held inactive.
@@ -401,21 +406,23 @@ Crossings
 The two crossings are toggle handshakes. The sender holds the data and
 flips a toggle, and the receiver takes the data once the toggle has
 passed its two synchronizer stages and flips an acknowledge back.
-Configuration (STARVE_BOUND) goes to the core and status (the two
-overflow bits and the flit count) comes back. Apart from the resets, no
-other signal crosses between the clocks, and each crossing has a maximum
-delay bound in the constraints.
+Configuration (STARVE_BOUND and CTRL) goes to the core and status (the
+two overflow bits, IDLE and the flit count) comes back. Apart from the
+resets, no other signal crosses between the clocks, and each crossing has
+a maximum delay bound in the constraints.
 
 The core reset is also synchronized into ring_clk on a path of its own.
 It drives STATUS bit 0 and resets the ring side of both crossings, whose
 core side the core reset clears directly. A ring reset never resets
 either crossing, so the toggles on the two sides stay paired.
 
-The ring side sends STARVE_BOUND whenever the register differs from the
-value last sent and no transfer is in flight, once when the core reset
-ends, and never during a ring reset. A value written while a transfer is
-in flight goes out when the acknowledge returns, so the last value
-written always reaches the core. Through a ring reset the core keeps its
+The ring side sends STARVE_BOUND and CTRL whenever they differ from the
+values last sent and no transfer is in flight, once when the core reset
+ends, and never while the synchronized ring reset is asserted. That reset
+changes only at ring_clk edges, so CTRL, STARVE_BOUND and the send
+decision change together. A value written while a transfer is in flight
+goes out when the acknowledge returns, so the last value written always
+reaches the core. Through a ring reset the core keeps its
 old bound, and after the release it takes 16 as a change from the value
 last sent. The core side loads the value at the first edge after its
 synchronized toggle changes, and the arbiter uses it from that edge on.
@@ -424,17 +431,17 @@ ring_clk edge after the edge that samples the frame's data byte, and the
 core loads it at the third clk edge after the send, or at the fourth when
 the send falls within a setup time of a clk edge.
 
-The core side sends a snapshot of the overflow bits and the flit count
-each time the previous one is acknowledged. The ring side's copies are
-cleared by the core reset in the ring domain, which takes effect at the
-next ring_clk edge, so they are also masked by that reset at once. STATUS
-bit 0 therefore never reads 1 together with an overflow bit or a nonzero
-FLIT_COUNT0. A read of FLIT_COUNT0 during a core reset returns 0 and loads
-0 into the holding register. The core reset itself leaves the holding
+The core side sends a snapshot of the overflow bits, IDLE and the flit
+count each time the previous one is acknowledged. The ring side's copies,
+their masks and STATUS bit 0 all follow the synchronized core reset in the
+ring domain, which changes only at ring_clk edges. STATUS bit 0 therefore
+never reads 1 together with an overflow bit, IDLE or a nonzero
+FLIT_COUNT0, and a read of FLIT_COUNT0 loads either the count or 0 into
+the holding register. The core reset itself leaves the holding
 register as it is, and only a ring reset clears it.
 
 The testbench measured these lags against the interface's limit of 16
-ring_clk cycles (68 core cycles). The core used the ring's STARVE_BOUND
+ring_clk cycles (80 core cycles). The core used the ring's STARVE_BOUND
 13 to 14 core cycles after rst_n rose, and 16 about 14 core cycles after
 ring_rst_n rose. A flit count read was 16 to 27 core cycles old.
 Because the snapshot passes the two synchronizer stages of the status
@@ -722,8 +729,7 @@ reset's synchronizer into ring_clk.
 Scan
 ----
 
-The design has full scan. Every flop except the six flops of the three
-reset synchronizers is a scan flop, and a chain never mixes the two
+The design has full scan. Every flop except the three first stages of the reset synchronizers is a scan flop, and a chain never mixes the two
 clocks. The core's
 flops form 16 chains of nearly equal length on clk, and the ring's flops
 one chain on ring_clk. The synthesized flops are replaced by their scan
