@@ -78,7 +78,7 @@ OWN_CHECKS = netsim-final check_clocks check_clocks_bad check_gate_lead check_ga
 	check_bus_plan_routed check_bus_plan_bad check_utilization check_utilization_bad check_slvt_final check_slvt_share_bad \
 	check_floorplan check_floorplan_bad check_handoff_pins check_handoff_pins_bad check_timing_model check_timing_model_bad \
 	check_handoff_sdc_bad check_abstract_release check_abstract_release_bad check_spares check_spares_bad \
-	check_macro_runs check_macro_runs_bad activity activity_bad activity_mutants
+	check_macro_runs check_macro_runs_bad check_reset_cones check_reset_cones_bad activity activity_bad activity_mutants
 own-checks: $(OWN_CHECKS)
 
 # every own check run to its end, with a line for each in build/own_checks.txt

@@ -264,3 +264,44 @@ check_gate_lead_bad: $(GATE_LEAD_INPUTS) tests/cases/gate_lead_branch.tcl tests/
 	$(call gate_lead_case,open, feeds no register)
 	$(call gate_lead_case,unclocked,: cannot read the clock arrival at its CLK pin)
 	@echo "check_gate_lead fails $(GATE_LEAD_BAD_GATE) in each bad case"
+
+# registers and macros that take an asynchronously asserting reset without being cleared by it, on the
+# routed netlist; the cells' functions come from the slow Liberty files that the flow reads, and the reset
+# ports from the design's description
+RESET_CONE_INPUTS = scripts/check_reset_cones.py flow/settings.tcl design.json
+RESET_CONE_PORTS := $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+    print(" ".join("--reset %s:%s" % (r["port"], r["active"]) for r in [d["reset"]] + d.get("more_resets", [])))')
+reset_cone_libraries = libs=$$(echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh) && \
+    macros=$$(echo 'source flow/settings.tcl; puts $$macro_libs' | tclsh) || exit 1
+reset_cone_run = python3 scripts/check_reset_cones.py $(1) --liberty $$libs --macro-liberty $$macros $(RESET_CONE_PORTS) --report $(2)
+
+.PHONY: check_reset_cones check_reset_cones_bad
+
+check_reset_cones: $(call flow_output,$(FLOW_BUILD)/final.v) $(RESET_CONE_INPUTS)
+	$(call eco_given,final.v)
+	@mkdir -p $(BUSPLAN_BUILD)
+	@$(reset_cone_libraries); $(call reset_cone_run,$(CHECK_LAYOUT)/final.v,$(BUSPLAN_BUILD)/reset_cones.rpt)
+
+# the ring synchronizer without its second stage, whose loads then take the first stage's output, so that
+# the ring reset reaches the logic at once; the configuration crossing's toggle must fail on the ring reset,
+# and must not fail as routed
+RESET_CONE_BAD_SYNC ?= u_rst_ring
+RESET_CONE_BAD_ELEMENT ?= u_sync.cfg_toggle
+RESET_CONE_BAD_SOURCE ?= ring_rst_n
+RESET_CONE_BAD = $(BUSPLAN_BUILD)/reset_cones_bad
+
+check_reset_cones_bad: $(call flow_output,$(FLOW_BUILD)/final.v) $(RESET_CONE_INPUTS) scripts/reset_cone_case.py
+	$(call eco_given,final.v)
+	@mkdir -p $(BUSPLAN_BUILD)
+	@$(reset_cone_libraries); $(call reset_cone_run,$(CHECK_LAYOUT)/final.v,$(RESET_CONE_BAD)_plain.rpt) > $(RESET_CONE_BAD)_plain.log 2>&1; \
+	    grep -q '^reset cones ' $(RESET_CONE_BAD)_plain.log || { echo "the check did not run on the routed netlist"; cat $(RESET_CONE_BAD)_plain.log; exit 1; }; \
+	    ! grep -qF 'FAIL $(RESET_CONE_BAD_ELEMENT)$$' $(RESET_CONE_BAD)_plain.log || { echo "$(RESET_CONE_BAD_ELEMENT) fails as routed"; exit 1; }
+	@echo "plain: $(RESET_CONE_BAD_ELEMENT) passes as routed"
+	@set -o pipefail; python3 scripts/reset_cone_case.py $(CHECK_LAYOUT)/final.v $(RESET_CONE_BAD).v \
+	    --stage $(RESET_CONE_BAD_SYNC).stage --second $(RESET_CONE_BAD_SYNC).rst_n_sync | sed 's/^/bad: /'
+	@$(reset_cone_libraries); if $(call reset_cone_run,$(RESET_CONE_BAD).v,$(RESET_CONE_BAD).rpt) > $(RESET_CONE_BAD).log 2>&1; then \
+	    echo "check_reset_cones passed the netlist without a second stage"; exit 1; fi
+	@grep -F 'FAIL $(RESET_CONE_BAD_ELEMENT)$$' $(RESET_CONE_BAD).log | grep -q 'source $(RESET_CONE_BAD_SOURCE): not constant' || \
+	    { echo "the netlist without a second stage failed for another reason"; grep '^FAIL\|^check_reset_cones' $(RESET_CONE_BAD).log; exit 1; }
+	@grep -F 'FAIL $(RESET_CONE_BAD_ELEMENT)$$' $(RESET_CONE_BAD).log | sed 's/^/bad: /'
+	@echo "check_reset_cones fails $(RESET_CONE_BAD_ELEMENT) without the second stage of $(RESET_CONE_BAD_SYNC)"
