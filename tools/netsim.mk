@@ -115,3 +115,34 @@ reset_x_bad: $(NETSIM_CELLS) $(NETSIM_RTL) $(NETSIM_BAD_RTL) tests/reset_x_tb.sv
 	  echo "the patched rtl failed for another reason than unknown outputs"; exit 1; \
 	fi; \
 	echo "the reset check fails the patched rtl as it must"
+
+# resets that fall close to a ring_clk edge, on the routed layout with its delays at the slow corner and
+# the timing checks on; the synchronizers' own flops sample asynchronous edges and keep no checks
+# The layout is read as it stands, without a rule that could remake it, and its delays are written
+# anew on every run.
+NETSIM_RACE_LAYOUT ?= $(or $(FLOW_BUILD),build/flow)
+NETSIM_RACE_DIR ?= $(NETSIM_DIR)/reset_race
+NETSIM_RACE_ASYNC ?= u_sync.u_*_sync.meta* u_rst_core.* u_rst_ring.* u_sync.u_link_reset.*
+NETSIM_RACE_ARGS ?=
+POPPY_RACE = poppy sim --timescale-override 1ns/1ps -sdf_mtm max +neg_tchk -tchk_xgen --threads $(NETSIM_THREADS) \
+  --build-threads $(NETSIM_THREADS)
+
+.PHONY: reset_race
+
+reset_race: $(NETSIM_CELLS) scripts/write_sdf.tcl scripts/sdf_drop_checks.py tests/reset_race_tb.sv
+	@dir=$(NETSIM_RACE_DIR); layout=$(NETSIM_RACE_LAYOUT); \
+	for file in $$layout/final.odb $$layout/final.v; do [ -s $$file ] || { echo "$$file is missing"; exit 1; }; done; \
+	rm -rf $$dir; mkdir -p $$dir; start=$$(date +%s%N); \
+	FLOW_BUILD=$$layout SDF_FILE=$$dir/iarb.sdf $(PNR) -log $$dir/sdf.log scripts/write_sdf.tcl > /dev/null 2>&1 \
+	  || { tail -20 $$dir/sdf.log; exit 1; }; \
+	python3 scripts/sdf_drop_checks.py --sdf $$dir/iarb.sdf $(foreach pattern,$(NETSIM_RACE_ASYNC),--instance '$(pattern)') \
+	  --list $$dir/unchecked.txt -o $$dir/race.sdf || exit 1; \
+	echo "delays of $$layout/final.odb: $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	$(POPPY_RACE) --top reset_race_tb -sdf max:reset_race_tb.dut=$$dir/race.sdf -tchk_report $$dir/violations.txt \
+	  tests/reset_race_tb.sv $$layout/final.v $(NETSIM_MACROS) -f $(NETSIM_CELLS) \
+	  +unchecked=$$dir/unchecked.txt $(NETSIM_RACE_ARGS) > $$dir/sim.log 2>&1; \
+	status=$$?; \
+	grep -E '^(RESET RACE|reset race|ERROR)' $$dir/sim.log || tail -20 $$dir/sim.log; \
+	grep -E '^\[tchk\]' $$dir/sim.log; \
+	echo "reset race on $$layout: $$(( ($$(date +%s%N) - start) / 1000000 )) ms, log $$dir/sim.log"; \
+	[ $$status -eq 0 ] && grep -q '^RESET RACE PASS' $$dir/sim.log
