@@ -73,6 +73,7 @@ ECO_NETSIM = NETSIM_GIVEN=1 NETSIM_CHAIN_REPORT=$(FLOW_BUILD)/reports/6_scan_cha
 netsim-final: $(call flow_output,$(FLOW_BUILD)/final.v)
 	$(call eco_given,final.v src/design.json)
 	$(MAKE) netsim NETSIM_NETLIST=$(CHECK_LAYOUT)/final.v$(if $(CHECK_ECO), $(ECO_NETSIM))
+	$(MAKE) reset_race NETSIM_RACE_LAYOUT=$(CHECK_LAYOUT)$(if $(CHECK_ECO), NETSIM_DIR=$(ECO_CHECKS_DIR)/netsim)
 
 OWN_CHECKS = netsim-final check_clocks check_clocks_bad check_gate_lead check_gate_lead_bad bus_repeater_estimate bus_repeater_estimate_bad \
 	check_bus_plan_routed check_bus_plan_bad check_utilization check_utilization_bad check_slvt_final check_slvt_share_bad \
