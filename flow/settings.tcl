@@ -165,6 +165,8 @@ set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4
 # routing, tracks held back for the detailed router: a fifth on the vertical layers, which
 # the north pins and the register file pins reach, and a twentieth on the horizontal ones
 set routing_adjustments {M2 0.0 M3 0.20 M4 0.05 M5 0.20 M6 0.05 M7 0.20}
+# cells this near a gcell that the global route leaves over capacity are spread
+set spread_margin_um 3.0
 # the longest run of a net's wire over the macro row, which the plan allows without a repeater
 set macro_run_limit 40.0
 # nets that stay off their planned layers are routed again with every net whose wire lies this near
