@@ -120,6 +120,9 @@ set repeater_keepout_height 31.0
 # nor in a select fence: a chain point there moves north of it, by one of so many steps of this height
 set repeater_fence_lift 2.0
 set repeater_fence_levels 6
+# the legalization after the repeaters moves drivers and loads by up to a few sites, so a way within this
+# of a multiple of the spacing takes the next stage
+set repeater_move_margin 2.0
 # a chain whose farthest load is a macro write pin runs east-west first, above the row, and drops into
 # the pair's channel last
 set write_chains_east_west 1
