@@ -705,3 +705,7 @@ Revisions
      - CTRL, STATUS bit 3 and REVISION added, with the quiesce rules
        above, by a metal-only ECO on the layout of release 1.1 that uses
        its spare cells
+   * - 2.5
+     - a read returns the registers as they stand after the edge that
+       samples its data byte, so a core reset that falls after that edge
+       no longer shows in STATUS bit 0 of the read
