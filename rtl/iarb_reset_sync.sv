@@ -1,9 +1,11 @@
-module iarb_reset_sync (
+module iarb_reset_sync #(
+  parameter bit OUTPUT_GATE = 1'b1
+) (
   input  logic clk,
   input  logic arst_n,
   // for the domain's logic: asserts and releases at clock edges only
   output logic rst_n_sync,
-  // for output gates alone: asserts at once and releases with rst_n_sync
+  // for output gates alone: asserts at once and releases no earlier than rst_n_sync
   output logic rst_n_out
 );
 
@@ -24,6 +26,27 @@ module iarb_reset_sync (
     rst_n_sync <= stage;
   end
 
-  assign rst_n_out = stage & rst_n_sync;
+  // output gate
+  // A chain of its own, cleared at once in both stages, so that no first stage feeds
+  // anything but its second. Its release can follow rst_n_sync's by an edge where the two
+  // chains resolve a release differently, which the outputs' registers absorb.
+  if (OUTPUT_GATE) begin : g_gate
+    logic gate_stage;
+    logic gate_n;
+
+    always_ff @(posedge clk or negedge arst_n) begin
+      if (!arst_n) begin
+        gate_stage <= 1'b0;
+        gate_n <= 1'b0;
+      end else begin
+        gate_stage <= 1'b1;
+        gate_n <= gate_stage;
+      end
+    end
+
+    assign rst_n_out = gate_n & rst_n_sync;
+  end else begin : g_no_gate
+    assign rst_n_out = rst_n_sync;
+  end
 
 endmodule

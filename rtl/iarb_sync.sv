@@ -48,7 +48,9 @@ module iarb_sync (
   // changes only at ring_clk edges, so the status masks and STATUS bit 0 that the ring's
   // registers take change together.
   // A ring reset leaves the handshakes running so that their toggles stay paired.
-  iarb_reset_sync u_link_reset (
+  iarb_reset_sync #(
+    .OUTPUT_GATE (1'b0)
+  ) u_link_reset (
     .clk        (ring_clk),
     .arst_n     (rst_n),
     .rst_n_sync (link_rst_n),
