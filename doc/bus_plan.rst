@@ -690,7 +690,10 @@ placement spreads them up to 60 um along the band, so the queue heads took
 207 to 262 mouth repeaters on those layouts against an estimate of 0.
 Their tolerance of 250 cells holds them only loosely. The repair figures
 cover what repair gave the long bits on layouts B8 and B12 (at most 38 on
-a chained bus and 5 on the line to flit) with a step to spare.
+a chained bus and 5 on the line to flit) with a step to spare, and the
+line to flit's covers the 24 of release 2.5's placed layout and the 30
+of its routed one, where the packer stands farther from the flit
+station.
 
 A long bit can take fewer planned cells and repair pairs than its length
 asks and still be chained as the stage means. The stage chains every own
@@ -961,7 +964,7 @@ flit), and the figure given for them includes the pin buffer.
      - 50
      - flit register
      - M2, M3, M4, M5
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 10
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 40
      - 50
      - 5.0%
    * - flit
