@@ -559,8 +559,8 @@ drive it and that of the cells that it drives, found through other logic
 over nets of 16 pins or fewer, or over wider nets where these find none.
 The estimate places the mouth repeaters, and the chains' points out of
 the crossing and the fences, as the stage does. On the floorplan of
-release 2.5, with the stage's 2 um margin on each way, it gives 555
-repeaters on the header enqueue, 574 on the beat slices and 1,216 on the
+release 2.5, with the stage's 2 um margin on each way, it gives 571
+repeaters on the header enqueue, 573 on the beat slices and 1,216 on the
 pool read-out, and none elsewhere, and the Buses table plans these
 counts (553, 551 and 1,216 on the netlist of release 2.3 without the
 margin). With the former rule, BUFx4 every 150 um, it
@@ -910,7 +910,7 @@ flit), and the figure given for them includes the pin buffer.
      - 280
      - queue macro
      - M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 555 (35%), repair 55
+     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 571 (35%), repair 55
      - 174
      - 17.4%
    * - beat slices
@@ -919,7 +919,7 @@ flit), and the figure given for them includes the pin buffer.
      - 226
      - pool macro
      - M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 574 (25%), repair 55
+     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 573 (25%), repair 55
      - 166
      - 16.6%
    * - pool read-out
