@@ -1,4 +1,4 @@
 # released base of the ECO stage, written by make eco_base_sum FLOW_BUILD=build/flow
-39870b2c30081f3d96b217ab6eb9f51b402fb7df364b482cfaf45fd37151712d final.def
-f1b1d08f37380a8d25349e99aae54a895f9d74f4047296b125adf568475ad7cc final.odb
-2c6de08dd339fa9295951d8b5a5eb5902bf744b5d19b119d8aa3c3ec66a1e6ea final.spef
+bd4b19e05a6bc74fa0f8ebb3f08fa80f3ced41e99a71a114b6197dbf7f50e96b final.def
+a8fedd372fc656bb72869d8253b6ae015de9f6475d9f7708aed9bc0b3a7f074d final.odb
+0d37dfe3afb5bf20f3a4603b976bdd21094cdcf3ee193cb236897fc9ea4497ca final.spef
