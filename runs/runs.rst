@@ -990,6 +990,83 @@ that decided something is linked from its row.
      - 60,410
      - 191.6 x 106.4
      - `signoff_s26_s27 <signoff_s26_s27.rst>`_
+   * - K1
+     - 884b171, reset fix
+     - global route, stopped
+     - +44.1
+     - 0
+     - +9.6
+     - 1
+     - not routed
+     - -
+     - 191.6 x 106.4
+     - `reset_fix <reset_fix.rst>`_
+   * - K2
+     - 2c14100, spread rounds
+     - repeater ECO
+     - +63.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `reset_fix <reset_fix.rst>`_
+   * - K3
+     - 2c14100, overflow accepted
+     - detailed, stopped
+     - +44.1
+     - 0
+     - +9.6
+     - 1
+     - -
+     - -
+     - 191.6 x 106.4
+     - `reset_fix <reset_fix.rst>`_
+   * - K4
+     - 8cf44a0, repeater margin
+     - repeater ECO
+     - +71.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `reset_fix <reset_fix.rst>`_
+   * - K5
+     - 3b8a4c1, output gate chains
+     - repeater ECO
+     - +71.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 60,288
+     - 191.6 x 106.4
+     - `reset_fix <reset_fix.rst>`_
+   * - S28
+     - 3b8a4c1, layout K5
+     - sign-off
+     - +71.1
+     - 0
+     - +9.90
+     - 0
+     - 0
+     - 60,288
+     - 191.6 x 106.4
+     - `signoff_s28_s29 <signoff_s28_s29.rst>`_
+   * - S29
+     - 0aa07d7 on a copy of S28's build
+     - release sign-off
+     - +71.1
+     - 0
+     - +9.90
+     - 0
+     - 0
+     - 60,288
+     - 191.6 x 106.4
+     - `signoff_s28_s29 <signoff_s28_s29.rst>`_
 
 Placement rows show hold before any hold repair. Cells are standard
 cells without taps and fill, and from R9 on they include the spare and
@@ -1032,3 +1109,8 @@ Rows T1 to T10 are layouts of the turned macro row of release 2.4, with
 the flow's own figures at the global route; T3, T5, T6 and T9 and the
 other trials are in the macro row record. Rows S26 and S27 are the
 sign-off runs of release 2.4 in a fresh clone.
+
+Rows K1 to K5 are the layouts of release 2.5's reset fix, with the
+flow's own figures at the last stage that they reached; K3 is a trial
+stopped in the detailed route. Rows S28 and S29 are the sign-off runs
+of release 2.5 in a fresh clone.
