@@ -362,15 +362,20 @@ assert asynchronously and passes a two-stage synchronizer on its own
 clock. The first stage is cleared at once by the raw reset, and the
 second takes the first at each edge, so the synchronized reset asserts at
 the first edge after the raw reset falls and releases at the second edge
-after it rises. The first stages are the only flops with an asynchronous
-reset (three in the design, counting the core reset's synchronizer into
-ring_clk). Every other register that needs a reset value takes the
+after it rises. Every register that needs a reset value takes the
 synchronized reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset. A flop that the reset does not clear never takes a
 reset that asserts between edges into its data or clock-gate enable,
 because flops sampling it at one edge could disagree. Each handshake
-output is gated at its port by the AND of the two stages, so it
-falls as soon as the reset asserts, and the synchronized reset is ORed
+output is gated at its port by a second chain of two stages, both
+cleared at once, ANDed with the synchronized reset, so it falls as soon
+as the reset asserts and never opens before the logic leaves reset. No
+first stage feeds anything but its second. Where the two chains resolve
+a release differently the gate opens one edge after the logic, which the
+registered outputs absorb, since each is 0 for at least an edge after
+the release. The first stages and the gate chains are the only flops
+with an asynchronous reset (seven in the design, since the core reset's
+synchronizer into ring_clk drives no output), and the synchronized reset is ORed
 into every clock-gate enable so that gated registers see their reset too.
 
 The modes are func and shift. In shift, scan_en is 1, both clocks run at
@@ -729,7 +734,7 @@ reset's synchronizer into ring_clk.
 Scan
 ----
 
-The design has full scan. Every flop except the three first stages of the reset synchronizers is a scan flop, and a chain never mixes the two
+The design has full scan. Every flop except the seven with an asynchronous reset (section Clocks, resets and modes) is a scan flop, and a chain never mixes the two
 clocks. The core's
 flops form 16 chains of nearly equal length on clk, and the ring's flops
 one chain on ring_clk. The synthesized flops are replaced by their scan
