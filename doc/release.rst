@@ -1,6 +1,146 @@
 Releases of iarb
 ================
 
+Release 2.5
+-----------
+
+Release 2.5 replaces release 2.4 as the 1 GHz grade of iarb, in the
+same configuration (signoff/iarb_fast.toml), limits, outline, pins and
+macro row. It mends the reset synchronizers, whose assertion reached
+flops that the reset does not clear, and is laid out anew, since the
+change moved every cell of the placement.
+
+**Release 2.5 is not signed off by the specification's definition**,
+which asks for SIGNOFF PASS and every own check passing. The sign-off
+passes (run S28) and so do its release bars (S29), but two own checks
+fail, both open in tb/pending:
+
+- ``make check_macro_runs``: 117 nets run more than 40 um over the
+  macro row, up to 76.7 um (84 up to 63.9 um on 2.4).
+- ``make check_bus_plan_routed``: 298 bus nets keep short M2 and M3
+  wires off their planned layers (751 wires, 134 um in all, most on the
+  beat slices), and 8 repeater pieces end over 100 ps, up to 111 ps. No
+  long bit is short of repeaters beyond the one-stage allowance (1
+  within it), where 2.4 failed on 4.
+
+Both stem from the new placement: the reset fix changed the netlist, so
+every cell was placed anew, and the detailed route's reroute rounds did
+not bring this layout's bus nets back onto their layers.
+
+Changes since 2.4
+~~~~~~~~~~~~~~~~~
+
+- Resets. Each synchronizer's second stage is a plain flop that takes
+  the first stage, so it is the one flop that samples a reset's
+  asynchronous assertion, and the logic, the clock-gate enables, the
+  status masks and STATUS bit 0 see a reset change only at clock edges.
+  The handshake outputs and ring_out_valid are gated by a second chain
+  of two stages, both cleared at once, ANDed with the synchronized
+  reset, so they still fall at once and never open before the logic
+  leaves reset, and no first stage feeds anything but its second (the
+  AND of a first and a second stage, tried first, failed sign-off's
+  crossings check). The credit returns are taken only outside the core reset. On
+  release 2.4 a ring reset within the setup time of the edge that sends
+  a CTRL write could leave QUIESCE at 1 in the core, and a core reset at
+  the edge that takes a ring read could tear the holding register
+  (runs/reset_fix.rst).
+- Own checks. ``make check_reset_cones`` fails any register, clock gate
+  or macro of the routed netlist that takes an asynchronously asserting
+  reset that does not also clear it (43 flops on release 2.4, none
+  now). ``make reset_race``, part of ``make netsim-final``, runs
+  tests/reset_race_tb.sv on the routed netlist with the slow corner's
+  delays and the timing checks on, with a reset falling around the edge
+  that sends a CTRL write or takes a FLIT_COUNT0 or STATUS read (82 of
+  1,086 trials fail on release 2.4, none now).
+- Flow. The global route stage spreads the cells near a gcell that its
+  full route leaves over capacity and routes again, and the repeater
+  stage plans each chain 2 um longer than its way, for the legalization
+  that follows it; the repeater estimate and the Buses table take the
+  same margin (571, 573 and 1,216). The Buses table raises the line to
+  flit's repair figure from 10 to 40, to cover the 24 placed and 30
+  routed repair buffers of this layout's long bits.
+- Documents. The interface gives the power-up rule for rst_n, the reset
+  pulse width, when clk may stop, the resets after the shift mode, the
+  rotating pointer after a core reset, crd_ready after a core reset, the
+  edge that decides a read, and the ring's forwarding of two-byte
+  frames, and drops a scan sentence that no longer held.
+- RTL, testbench, constraints and the macro row are otherwise those of
+  2.4.
+
+Sign-off
+~~~~~~~~
+
+========= ============================================= ============ =========
+Run       Command                                       Verdict      Time
+========= ============================================= ============ =========
+S28       ``make signoff SIGNOFF_ARGS=--record`` in a   PASS; own    2 h 26 min
+          fresh clone of 3b8a4c1                        checks: 3
+                                                        FAIL
+S29       ``signoff run signoff/iarb_fast.toml          PASS         34 min
+          --release`` at 0aa07d7 on a copy of S28's
+          build
+========= ============================================= ============ =========
+
+S28 built layout K5 and gave SIGNOFF PASS with 28 checks, the crossings
+check among them. Its own checks failed ``check_macro_runs``, ``check_bus_plan_routed`` and
+``bus_repeater_estimate``, whose Buses table 5deab14 then matched to the
+estimate of this netlist; run again from 5deab14 on S28's layout, the
+estimate passes and the routed bus plan check fails on the wires off
+their layers and the 8 pieces alone. S29 gave SIGNOFF PASS with the release bars and 29 checks, its record check finding all 18 figures as recorded. The runs are recorded in
+runs/signoff_s28_s29.rst.
+
+Figures
+~~~~~~~
+
+2.5 from runs S28 and S29, 2.4 from runs S26 and S27. Bus figures are
+those of ``make check_bus_plan_routed`` and ``make check_macro_runs`` on
+the routed layout.
+
+=================================== ============================== ==============================
+Figure                              2.5 (S28, S29)                 2.4 (S26, S27)
+=================================== ============================== ==============================
+runs over the row over 40 um        117 nets, up to 76.7 um        84 nets, up to 63.9 um
+long bits short of repeaters        none failed, 1 within the      4 failed, 1 within the
+                                    allowance                      allowance
+bus nets with wire off their layers 298 (751 wires)                none
+repeater pieces over 100 ps         8, up to 111 ps                none
+planned repeaters                   499, 515, 1,108 and 177        410, 481, 1,093 and 207
+power on the workload               119.25 mW                      119.11 mW
+setup slack, SS                     +71.1 ps                       +73.4 ps
+hold slack, FF                      +9.90 ps                       +9.95 ps
+static drop, VDD and VSS            1.40%, 1.47%                   1.47%, 1.49%
+placed cells                        60,288                         60,410
+cell area                           9,419.9 um2                    9,388.3 um2
+wire length                         653,485 um                     629,589 um
+synthesized cells                   44,996                         45,762
+global-route overflow               0                              0
+read latency, flit rate             6 cycles, 100%                 6 cycles, 100%
+=================================== ============================== ==============================
+
+Planned repeaters are those of the header enqueue, beat slices, pool
+read-out and queue heads. The repeater ECO placed 72 repeaters and 6
+hold cells. Sign-off's worst hold at FF, +9.90 ps, lies under the 10 ps
+that the stage keeps on its own extraction, as on 2.4.
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``check_macro_runs`` (tb/pending): 117 nets over 40 um.
+- ``check_bus_plan_routed`` (tb/pending): 298 bus nets off their
+  layers, 8 pieces over 100 ps. Three trials on K2 (runs/reset_fix.rst)
+  did not bring the nets back, and no other layout was tried in the time
+  left. The reroute rounds' round that also takes the neighbours' wires
+  made every layout of this release worse (20 to 286 on K2, 14 to 249 on
+  K4, 334 to 588 on K5).
+- Hold at the fast corner is +9.90 ps in sign-off against the 10 ps
+  that the stage holds on its own extraction.
+- The reset race testbench sweeps a fixed window, at the slow corner's
+  maximum delays only, with the two clocks at a 5 to 1 ratio within a
+  trial, and passes a torn STATUS read whose bit 0 is 0.
+- The weaknesses listed for 2.4 (foot rows for the clock gates, the
+  queue heads' loose count, estimates of power and drop on the register
+  files' abstract models, the bench's argument-order difference) stand.
+
 Release 2.4
 -----------
 
