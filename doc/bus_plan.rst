@@ -527,10 +527,7 @@ first (east-west first towards a macro write pin), one every spacing or
 less, hangs each load on the nearest point of the chain, and marks the
 repeaters so that later repair neither sizes, removes nor moves them. A
 macro read pin's chain starts at its channel's mouth (section Closure of
-the bus rules). The stage counts each way 2 um longer than it measures,
-because the legalization after it moves drivers and loads by up to a few
-sites, and a way that lay just under a multiple of the spacing could
-otherwise end just over it with a stage too few.
+the bus rules).
 
 In release 2.2 placement's timing repair ran before the stage and
 buffered most long bits first (118 of the 366 repeaters of F9's pool
@@ -559,11 +556,9 @@ drive it and that of the cells that it drives, found through other logic
 over nets of 16 pins or fewer, or over wider nets where these find none.
 The estimate places the mouth repeaters, and the chains' points out of
 the crossing and the fences, as the stage does. On the floorplan of
-release 2.5, with the stage's 2 um margin on each way, it gives 571
-repeaters on the header enqueue, 573 on the beat slices and 1,216 on the
-pool read-out, and none elsewhere, and the Buses table plans these
-counts (553, 551 and 1,216 on the netlist of release 2.3 without the
-margin). With the former rule, BUFx4 every 150 um, it
+release 2.3 it gives 553 repeaters on the header enqueue, 551 on the beat
+slices and 1,216 on the pool read-out, and none elsewhere, and the Buses
+table plans these counts. With the former rule, BUFx4 every 150 um, it
 gave 52, 39 and 384 on release 2.2's floorplan and 11, 38 and 384 on
 F9's; the table below and its tolerances belong to that rule.
 
@@ -690,10 +685,7 @@ placement spreads them up to 60 um along the band, so the queue heads took
 207 to 262 mouth repeaters on those layouts against an estimate of 0.
 Their tolerance of 250 cells holds them only loosely. The repair figures
 cover what repair gave the long bits on layouts B8 and B12 (at most 38 on
-a chained bus and 5 on the line to flit) with a step to spare, and the
-line to flit's covers the 24 of release 2.5's placed layout and the 30
-of its routed one, where the packer stands farther from the flit
-station.
+a chained bus and 5 on the line to flit) with a step to spare.
 
 A long bit can take fewer planned cells and repair pairs than its length
 asks and still be chained as the stage means. The stage chains every own
@@ -910,7 +902,7 @@ flit), and the figure given for them includes the pin buffer.
      - 280
      - queue macro
      - M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 571 (35%), repair 55
+     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 553 (35%), repair 55
      - 174
      - 17.4%
    * - beat slices
@@ -919,7 +911,7 @@ flit), and the figure given for them includes the pin buffer.
      - 226
      - pool macro
      - M4, M5, M6, M7
-     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 573 (25%), repair 55
+     - BUFx8_ASAP7_75t_L every 75 um east-west and 90 um north-south, 551 (25%), repair 55
      - 166
      - 16.6%
    * - pool read-out
@@ -964,7 +956,7 @@ flit), and the figure given for them includes the pin buffer.
      - 50
      - flit register
      - M2, M3, M4, M5
-     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 40
+     - BUFx4_ASAP7_75t_L every 150 um, 0 (3), repair 10
      - 50
      - 5.0%
    * - flit

@@ -114,7 +114,6 @@ set summary {}
 dict for {bus entry} [dict get $plan buses] {
     set cell [dict get $entry repeater_cell]
     set spacing [expr {round([dict get $entry repeater_spacing] * $dbu)}]
-    set move_margin [expr {round($repeater_move_margin * $dbu)}]
     set weight [expr {[dict get $entry repeater_spacing] / [dict get $entry repeater_spacing_ew]}]
     set master [$db findMaster $cell]
     if {$master eq "NULL"} { stop "$bus: no cell $cell" }
@@ -171,7 +170,7 @@ dict for {bus entry} [dict get $plan buses] {
         set ::bus_lift [expr {round(($nets % $repeater_fence_levels) * $repeater_fence_lift * $dbu)}]
         set order [dict get $entry repeater_order]
         if {$write_chains_east_west && [bus_far_is_macro $origin $loads $points $weight]} { set order east-west }
-        lassign [bus_chain $origin $points $spacing $weight $mouth $order $move_margin] last far longest chain served
+        lassign [bus_chain $origin $points $spacing $weight $mouth $order] last far longest chain served
         dict incr lengths [expr {min(int($longest / $dbu / 25) * 25, 250)}]
         if {$last < 1} continue
         set feed $net

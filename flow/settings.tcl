@@ -120,9 +120,6 @@ set repeater_keepout_height 31.0
 # nor in a select fence: a chain point there moves north of it, by one of so many steps of this height
 set repeater_fence_lift 2.0
 set repeater_fence_levels 6
-# the legalization after the repeaters moves drivers and loads by up to a few sites, so a way within this
-# of a multiple of the spacing takes the next stage
-set repeater_move_margin 2.0
 # a chain whose farthest load is a macro write pin runs east-west first, above the row, and drops into
 # the pair's channel last
 set write_chains_east_west 1
@@ -168,8 +165,6 @@ set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4
 # routing, tracks held back for the detailed router: a fifth on the vertical layers, which
 # the north pins and the register file pins reach, and a twentieth on the horizontal ones
 set routing_adjustments {M2 0.0 M3 0.20 M4 0.05 M5 0.20 M6 0.05 M7 0.20}
-# cells this near a gcell that the global route leaves over capacity are spread
-set spread_margin_um 3.0
 # the longest run of a net's wire over the macro row, which the plan allows without a repeater
 set macro_run_limit 40.0
 # nets that stay off their planned layers are routed again with every net whose wire lies this near

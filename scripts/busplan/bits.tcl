@@ -67,7 +67,7 @@ proc bus_along {a b fraction {weight 1.0} {order north-south}} {
 # farthest load, each load on the nearest point of the chain, and no repeater past the last point that
 # serves one. A chain may start at a given first point (the mouth of a pair's channel) and go on from
 # there. Gives the count, the index of the farthest load, its distance and the chain's points.
-proc bus_chain {origin points spacing {weight 1.0} {first ""} {order north-south} {margin 0}} {
+proc bus_chain {origin points spacing {weight 1.0} {first ""} {order north-south}} {
     set longest -1
     set far 0
     set index 0
@@ -86,7 +86,7 @@ proc bus_chain {origin points spacing {weight 1.0} {first ""} {order north-south
         set start $first
     }
     set rest [bus_distance $start [lindex $points $far] $weight]
-    set stages [expr {int(ceil(double($rest + $margin) / $spacing)) - 1}]
+    set stages [expr {int(ceil(double($rest) / $spacing)) - 1}]
     lassign [lindex $points $far] far_x far_y
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set point [bus_along $start [lindex $points $far] [expr {double($stage) / ($stages + 1)}] $weight $order]

@@ -326,8 +326,7 @@ foreach name $buses {
         set order [dict get $bus_plan repeater_order]
         if {$write_chains_east_west && [bus_far_is_macro $origin [lmap load $loads { lindex $load 0 }] $points \
                 [dict get $bus_plan repeater_weight]]} { set order east-west }
-        lassign [bus_chain $origin $points $spacing [dict get $bus_plan repeater_weight] $mouth $order \
-            [expr {round($repeater_move_margin * $dbu)}]] count far longest
+        lassign [bus_chain $origin $points $spacing [dict get $bus_plan repeater_weight] $mouth $order] count far longest
         incr count $mouths
         set far_load [lindex $loads $far 0]
         dict incr lengths [expr {min(int($longest / $dbu / 25) * 25, 250)}]
