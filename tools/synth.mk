@@ -13,7 +13,7 @@ ASAP7_SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA S
   $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*)))
 MACRO_LIBS := $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeregfile_128x64.lib
 
-.PHONY: synth equivalence equivalence_place check_slvt_share_bad
+.PHONY: synth equivalence equivalence_place equivalence_final check_slvt_share_bad
 
 synth: $(SYNTH_NETLIST)
 
@@ -32,6 +32,21 @@ $(SYNTH_NETLIST): $(call stamp,synth_inputs)
 	@python3 scripts/slvt_share.py $@ > $(SYNTH_DIR)/slvt_share.txt \
 	  || { cat $(SYNTH_DIR)/slvt_share.txt; exit 1; }
 	@cat $(SYNTH_DIR)/slvt_share.txt
+
+# the base layout's netlist, synthesized alike from the patched copy of the sources
+$(eval $(call content_stamp,base_synth_inputs,$(BASE_PATCH) $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl design.json))
+
+$(BASE_SYNTH_DIR)/$(SYNTH_TOP).v: $(call stamp,base_synth_inputs)
+	rm -rf $(BASE_SRC) $(BASE_SYNTH_DIR)
+	mkdir -p $(BASE_SRC) $(BASE_SYNTH_DIR)
+	cp -r rtl design.json $(BASE_SRC)/
+	patch -d $(BASE_SRC) -p1 --no-backup-if-mismatch < $(BASE_PATCH)
+	@echo synthesis of the base sources into $(BASE_SYNTH_DIR)
+	@gatesyn tools/synth.tcl top=$(SYNTH_TOP) out=$(BASE_SYNTH_DIR) sdc=$(SYNTH_SDC) \
+	  "rtl=$(BASE_RTL)" "params=$(SYNTH_PARAMS)" "vt=$(SYNTH_VT)" \
+	  threads=$(SYNTH_THREADS) effort=$(SYNTH_EFFORT) > $(BASE_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(BASE_SYNTH_DIR)/synth.log; exit 1; }
+	cp $(SYNTH_SDC) $(BASE_SYNTH_DIR)/$(SYNTH_TOP).sdc
 
 # the share check must fail the small over-share case
 check_slvt_share_bad: scripts/slvt_share.py tests/cases/slvt_share_over.v
@@ -73,5 +88,15 @@ $(PLACE_NETLIST): $(PLACE_DB) tools/eq/write_netlist.tcl
 	PLACE_DB=$< PLACE_NETLIST=$@ laypnr -exit -no_splash -threads $(SYNTH_THREADS) \
 	  tools/eq/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { cat $(@D)/write_netlist.log; exit 1; }
 
-equivalence_place: $(PLACE_NETLIST)
+# the placed design is the base layout's, so it is compared with the base sources
+equivalence_place: private SYNTH_RTL = $(BASE_RTL)
+equivalence_place: private EQ_HINTS = $(BASE_SYNTH_DIR)/stages
+equivalence_place: $(PLACE_NETLIST) $(BASE_SYNTH_DIR)/$(SYNTH_TOP).v
 	$(call eqcheck_run,$(PLACE_NETLIST),$(SYNTH_DIR)/eq_place,scan_out)
+
+# the routed design after the reset ECO against the sources, with the hints of the base's synthesis,
+# whose cells it keeps
+FINAL_NETLIST ?= $(or $(FLOW_BUILD),build/flow)/final.v
+equivalence_final: private EQ_HINTS = $(BASE_SYNTH_DIR)/stages
+equivalence_final: $(FINAL_NETLIST) $(BASE_SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_NETLIST)
+	$(call eqcheck_run,$(FINAL_NETLIST),$(SYNTH_DIR)/eq_final,scan_out)
