@@ -17,6 +17,14 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 $(eval $(call content_stamp,rtl,$(RTL_FILES) design.json))
 $(eval $(call content_stamp,sdc,constraints/func.sdc constraints/shift.sdc))
 
+# the base layout's sources, release 2.4's RTL: a copy of the sources with the reset fix taken back by a
+# patch; the layout is made from their netlist, and the reset ECO stage brings it to the sources
+BASE_DIR := build/base
+BASE_SRC := $(BASE_DIR)/src
+BASE_PATCH := eco/reset_fix/base.patch
+BASE_RTL := $(addprefix $(BASE_SRC)/,$(RTL_FILES))
+BASE_SYNTH_DIR := $(BASE_DIR)/synth
+
 include tools/synth.mk
 include tools/pnr.mk
 include scripts/eco_checks.mk
@@ -68,11 +76,11 @@ check_slvt_final: $(call flow_output,$(FLOW_BUILD)/final.odb)
 
 # the project's own checks on the routed design, each with its failing case; an ECO's netlist keeps the
 # released chains, and its rtl is the change's patched copy of the sources
-ECO_NETSIM = NETSIM_GIVEN=1 NETSIM_CHAIN_REPORT=$(FLOW_BUILD)/reports/6_scan_chains.rpt NETSIM_DIR=$(ECO_CHECKS_DIR)/netsim \
+ECO_NETSIM = NETSIM_GIVEN=1 NETSIM_DIR=$(ECO_CHECKS_DIR)/netsim \
     NETSIM_SRC=build/eco/$(CHECK_ECO)/src
 netsim-final: $(call flow_output,$(FLOW_BUILD)/final.v)
 	$(call eco_given,final.v src/design.json)
-	$(MAKE) netsim NETSIM_NETLIST=$(CHECK_LAYOUT)/final.v$(if $(CHECK_ECO), $(ECO_NETSIM))
+	$(MAKE) netsim NETSIM_NETLIST=$(CHECK_LAYOUT)/final.v NETSIM_CHAIN_REPORT=$(FLOW_BUILD)/reports/13_scan_chains.rpt$(if $(CHECK_ECO), $(ECO_NETSIM))
 	$(MAKE) reset_race NETSIM_RACE_LAYOUT=$(CHECK_LAYOUT)$(if $(CHECK_ECO), NETSIM_DIR=$(ECO_CHECKS_DIR)/netsim)
 
 OWN_CHECKS = netsim-final check_clocks check_clocks_bad check_gate_lead check_gate_lead_bad bus_repeater_estimate bus_repeater_estimate_bad \

@@ -292,9 +292,6 @@ if {$violations > 0} {
 }
 check_supplies 12_repeater_eco
 save_stage 12_repeater_eco
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells $fill_cells $build_dir/final.v
 
 # figures on extracted wires, once the database is written, as the detailed route stage gives them
 define_process_corner -ext_model_index 0 X

@@ -1,5 +1,6 @@
 FLOW_BUILD ?= build/flow
-FLOW_NETLIST ?= build/synth/iarb.v
+# the layout starts from the netlist of its base sources, and the reset ECO stage brings it to the sources
+FLOW_NETLIST ?= $(BASE_SYNTH_DIR)/iarb.v
 export FLOW_BUILD FLOW_NETLIST
 
 ifndef PNR
@@ -35,6 +36,9 @@ $(foreach stage,7_repeaters 8_cts 9_global_route,\
   $(eval $(call content_stamp,$(FLOW_TAG)_$(stage),flow/$(stage).tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS),$(BUS_PLAN_TABLES))))
 $(eval $(call content_stamp,$(FLOW_TAG)_10_detail_route,flow/10_detail_route.tcl flow/bus_reroute.tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS),$(BUS_PLAN_TABLES)))
 $(eval $(call content_stamp,$(FLOW_TAG)_12_repeater_eco,flow/12_repeater_eco.tcl flow/bus_reroute.tcl $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS),$(BUS_PLAN_TABLES)))
+RESET_ECO_CHANGES := eco/reset_fix/changes.txt
+RESET_ECO_BASE_SUM := eco/reset_fix/base.sha256
+$(eval $(call content_stamp,$(FLOW_TAG)_13_reset_eco,flow/13_reset_eco.tcl flow/bus_reroute.tcl $(RESET_ECO_CHANGES) $(RESET_ECO_BASE_SUM) $(FLOW_SCRIPTS) $(BUS_PLAN_SCRIPTS),$(BUS_PLAN_TABLES)))
 
 $(FLOW_BUILD)/1_floorplan.odb: $(call flow_stamp,1_floorplan)
 	mkdir -p $(FLOW_LOGS)
@@ -113,9 +117,18 @@ $(FLOW_BUILD)/11_fill.spef: flow/extract.tcl $(FLOW_BUILD)/11_fill.odb
 	EXTRACT_DEF=$(FLOW_BUILD)/11_fill.def EXTRACT_SPEF=$@ $(OPENROAD) -exit -no_splash -threads $(PNR_THREADS) \
 	    -log $(FLOW_LOGS)/11_fill_extract.log flow/extract.tcl
 
-$(FLOW_BUILD)/12_repeater_eco.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: \
-    $(call flow_stamp,12_repeater_eco) $(FLOW_BUILD)/11_fill.spef
+$(FLOW_BUILD)/12_repeater_eco.odb $(FLOW_BUILD)/12_repeater_eco.def &: $(call flow_stamp,12_repeater_eco) $(FLOW_BUILD)/11_fill.spef
 	$(PNR) -log $(FLOW_LOGS)/12_repeater_eco.log flow/12_repeater_eco.tcl
+
+# the reset ECO takes only the base that its sum file lists, release 2.4's routed layout
+$(FLOW_BUILD)/13_reset_eco.odb $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v \
+    $(FLOW_BUILD)/reports/13_scan_chains.rpt &: $(call flow_stamp,13_reset_eco) $(FLOW_BUILD)/12_repeater_eco.odb
+	@grep -v '^#' $(RESET_ECO_BASE_SUM) | while read sum file; do \
+	    [ "$$(sha256sum < $(FLOW_BUILD)/$$file | cut -d' ' -f1)" = "$$sum" ] || \
+	        { echo "$(FLOW_BUILD)/$$file is not the base that $(RESET_ECO_BASE_SUM) lists"; exit 1; }; \
+	done
+	@echo "$(FLOW_BUILD)/12_repeater_eco is the base that $(RESET_ECO_BASE_SUM) lists"
+	RESET_ECO_CHANGES=$(RESET_ECO_CHANGES) $(PNR) -log $(FLOW_LOGS)/13_reset_eco.log flow/13_reset_eco.tcl
 
 $(FLOW_BUILD)/reports/run_record.rpt: flow/final_report.tcl $(FLOW_BUILD)/final.odb
 	$(PNR) -log $(FLOW_LOGS)/final_report.log flow/final_report.tcl
@@ -200,12 +213,13 @@ handoff: $(call flow_output,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FL
 	    --database $(CHECK_LAYOUT)/final.odb $(HANDOFF_VIEWS) > $(HANDOFF_WORK)/MANIFEST.txt
 	mv $(HANDOFF_WORK)/MANIFEST.txt $(HANDOFF_DIR)/MANIFEST.txt
 
-.PHONY: macro_runs_global_route cts global_route detail_route fill repeater_eco final_report route_picture final_picture final_gds flow_route check_clocks check_clocks_bad handoff
+.PHONY: macro_runs_global_route cts global_route detail_route fill repeater_eco reset_eco final_report route_picture final_picture final_gds flow_route check_clocks check_clocks_bad handoff
 cts: $(FLOW_BUILD)/8_cts.odb
 global_route: $(FLOW_BUILD)/9_global_route.odb
 detail_route: $(FLOW_BUILD)/10_detail_route.odb
 fill: $(FLOW_BUILD)/11_fill.odb
-repeater_eco: $(FLOW_BUILD)/final.odb
+repeater_eco: $(FLOW_BUILD)/12_repeater_eco.odb
+reset_eco: $(FLOW_BUILD)/final.odb
 final_report: $(FLOW_BUILD)/reports/run_record.rpt
 route_picture: $(FLOW_BUILD)/9_global_route.png
 final_picture: $(FLOW_BUILD)/final.png

@@ -59,3 +59,10 @@ reason = "starvation bound and QUIESCE held from the request toggle until the ac
 scheme = "qualified"
 from = ["u_sync.status_hold"]
 reason = "overflow bits, flit count and IDLE held from the request toggle until the acknowledge, loaded into the ring copies only when the synchronized toggle changes"
+
+[frozen]
+start = "build/flow/12_repeater_eco.def"
+keep = ["placement", "pins", "pin_order", "outline", "ports"]
+except = ["u_rst_core.rst_n_sync$_DFF_PN0_", "u_rst_ring.rst_n_sync$_DFF_PN0_", "u_sync.u_link_reset.rst_n_sync$_DFF_PN0_", "_046820_", "_046821_", "_046822_", "_046823_", "_046824_", "_046825_", "_046826_"]
+reason = "the layout is release 2.4's, rebuilt from the base sources by the stages up to the repeater ECO, with the reset fix and five repeaters placed and routed on it by the reset ECO stage; the cells listed are the three second stages of the reset synchronizers, now scan flops, and the seven output gates, now NOR3 gates, that its change list replaces (eco/reset_fix/changes.txt)"
+
