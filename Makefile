@@ -102,7 +102,7 @@ own-checks-table:
 
 # every level from the sources to GDS and the hand-off views, then sign-off and every own check, each run
 # to its end so that one failure hides no other; SIGNOFF_ARGS passes --record or --release to the sign-off
-signoff: handoff
+signoff: handoff $(SYNTH_NETLIST)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks-table || status=1; \

@@ -109,6 +109,7 @@ proc source_cell {net} {
 # a scan flop joins the chain straight ahead of the nearest scan flop on its clock net whose scan input
 # comes from another scan flop that does not also drive its data, so that a flop that takes its
 # predecessor's output stays straight behind it
+set reset_eco_scan_hold_cell HB1xp67_ASAP7_75t_L
 proc join_chain {inst} {
     set clock [[find_iterm $inst CLK] getNet]
     lassign [$inst getLocation] x y
@@ -133,9 +134,20 @@ proc join_chain {inst} {
     set scan_net [[$best findITerm SI] getNet]
     [find_iterm $inst SI] connect $scan_net
     [find_iterm $inst SE] connect [[$best findITerm SE] getNet]
+    # the new link to the next flop's scan input runs through a delay cell, since the two flops stand
+    # side by side on one leaf and sign-off read the bare link's hold at +9.3 ps at the fast corner
+    set name reset_eco_scan_hold_[llength $::joined]
+    set hold [odb::dbInst_create $::block [find_master $::reset_eco_scan_hold_cell] $name]
+    set_down $hold {*}[$best getLocation]
+    dict set ::added $name $hold
+    set link [odb::dbNet_create $::block reset_eco_scan_link_[llength $::joined]]
+    dict set ::created_nets [$link getName] $link
+    [$hold findITerm A] connect [[find_iterm $inst QN] getNet]
+    [$hold findITerm Y] connect $link
     [$best findITerm SI] disconnect
-    [$best findITerm SI] connect [[find_iterm $inst QN] getNet]
+    [$best findITerm SI] connect $link
     touch $scan_net
+    touch $link
     touch [[find_iterm $inst QN] getNet]
     touch [[find_iterm $inst SE] getNet]
     lappend ::joined [format "%-44s ahead of %-44s %5.1f um apart" [$inst getName] [$best getName] \

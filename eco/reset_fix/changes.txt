@@ -71,6 +71,16 @@ connect reset_eco_crd_ready_gate A net2599
 connect reset_eco_crd_ready_gate B _013067_
 connect reset_eco_crd_ready_gate C reset_eco_core_gate_n_buf
 
+# flit_valid's gate also fed _078055_, the AND2 with flit_ready behind u_pack.sent and u_pool.returned_valid,
+# which take the packer's valid under the synchronized reset alone: a NOR2 of the gate's two former inputs
+# keeps that function for them
+cell reset_eco_sent_gate NOR2x1_ASAP7_75t_SL near _078055_
+net reset_eco_sent_valid
+connect reset_eco_sent_gate A net2599
+connect reset_eco_sent_gate B _013025_
+connect reset_eco_sent_gate Y reset_eco_sent_valid
+connect _078055_ A reset_eco_sent_valid
+
 # credit returns: the eight gates took crd_ready alone (_014430_); net2625 is the synchronized core
 # reset's true side, which crd_ready's output gate took
 cell reset_eco_returns AND2x2_ASAP7_75t_R near _060161_
