@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-load_tree_stage 12_repeater_eco
+load_tree_stage 13_reset_eco
 set block [ord::get_db_block]
 set prefix $build_dir/reports/final
 
@@ -66,7 +66,7 @@ close $out
 set columns {setup_wns_ps setup_tns_ps hold_wns_ps overflow router_violations area_um2 utilization_pct instances seconds}
 set out [open $build_dir/reports/run_record.rpt w]
 puts $out [format "%-16s %10s %12s %10s %9s %10s %9s %6s %10s %8s" stage {setup WNS} {setup TNS} {hold WNS} overflow violations {area um2} util cells seconds]
-foreach stage {8_cts 9_global_route 10_detail_route 11_fill 12_repeater_eco final} {
+foreach stage {8_cts 9_global_route 10_detail_route 11_fill 12_repeater_eco 13_reset_eco final} {
     set figures {}
     set summary [open $build_dir/reports/${stage}_summary.rpt]
     foreach line [split [read $summary] \n] {
