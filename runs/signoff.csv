@@ -34,19 +34,19 @@ iarb_compact,wire_length_um,615291
 iarb_fast,bench_cycles,6450
 iarb_fast,bench_flit_rate_pct,100
 iarb_fast,bench_read_latency_cycles,6
-iarb_fast,cell_area_um2,9419.95
+iarb_fast,cell_area_um2,9391.65
 iarb_fast,core_area_um2,14591.9
 iarb_fast,die_area_um2,21035.7
 iarb_fast,excepted_endpoints,206
 iarb_fast,exceptions,15
-iarb_fast,hold_slack_ns,0.009904
+iarb_fast,hold_slack_ns,0.009951
 iarb_fast,max_delays_ns,16
 iarb_fast,period_ns,1
-iarb_fast,power_mw,119.249
-iarb_fast,setup_slack_ns,0.071129
+iarb_fast,power_mw,119.121
+iarb_fast,setup_slack_ns,0.073579
 iarb_fast,synth_cells,44996
 iarb_fast,timed_endpoints,57025
-iarb_fast,wire_length_um,653485
+iarb_fast,wire_length_um,629868
 iarb_quiesce,bench_cycles,6402
 iarb_quiesce,bench_flit_rate_pct,100
 iarb_quiesce,bench_read_latency_cycles,6
