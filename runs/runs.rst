@@ -1067,6 +1067,105 @@ that decided something is linked from its row.
      - 60,288
      - 191.6 x 106.4
      - `signoff_s28_s29 <signoff_s28_s29.rst>`_
+   * - N1
+     - uncommitted, on c683085
+     - reset ECO
+     - +27.3
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `reset_eco <reset_eco.rst>`_
+   * - N2
+     - uncommitted, on ba32b19
+     - reset ECO
+     - +64.2
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `reset_eco <reset_eco.rst>`_
+   * - N3
+     - uncommitted, on ba32b19
+     - reset ECO
+     - +64.2
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `reset_eco <reset_eco.rst>`_
+   * - N4
+     - 2210a78
+     - reset ECO
+     - +64.2
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `reset_eco <reset_eco.rst>`_
+   * - S30
+     - 2210a78, layout N4
+     - sign-off, stopped
+     - +73.9
+     - 0
+     - +9.30
+     - 0
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `signoff_s30_s32 <signoff_s30_s32.rst>`_
+   * - N5
+     - uncommitted, on 2210a78
+     - reset ECO
+     - +64.2
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `reset_eco <reset_eco.rst>`_
+   * - N6
+     - bb63491
+     - reset ECO
+     - +64.2
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - -
+     - 191.6 x 106.4
+     - `reset_eco <reset_eco.rst>`_
+   * - S31
+     - bb63491, layout N6
+     - sign-off
+     - +73.6
+     - 0
+     - +9.95
+     - 0
+     - 0
+     - 60,427
+     - 191.6 x 106.4
+     - `signoff_s30_s32 <signoff_s30_s32.rst>`_
+   * - S32
+     - 53031e5 in S31's clone
+     - release sign-off
+     - +73.6
+     - 0
+     - +9.95
+     - 0
+     - 0
+     - 60,427
+     - 191.6 x 106.4
+     - `signoff_s30_s32 <signoff_s30_s32.rst>`_
 
 Placement rows show hold before any hold repair. Cells are standard
 cells without taps and fill, and from R9 on they include the spare and
@@ -1114,3 +1213,15 @@ Rows K1 to K5 are the layouts of release 2.5's reset fix, with the
 flow's own figures at the last stage that they reached; K3 is a trial
 stopped in the detailed route. Rows S28 and S29 are the sign-off runs
 of release 2.5 in a fresh clone.
+
+Rows N1 to N6 are the reset ECO of release 2.6 on release 2.4's layout,
+rebuilt from release 2.4's netlist, with the stage's own figures on its
+extraction (its hold, +2.8 ps, is that of the whole layout on a path
+into a register file's write data that the ECO does not touch, and reads
+the same on the base in a fresh session on that extraction; the final
+report, which reads the extraction for each corner, gives +10.1 ps on N6
+and sign-off +9.95 ps);
+the layouts' cells are counted by sign-off alone. Row S30 is a sign-off
+run of N4 in a fresh clone that failed and was stopped during its own
+checks, and rows S31 and S32 are the sign-off runs of release 2.6 in a
+fresh clone.
