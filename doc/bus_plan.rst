@@ -713,6 +713,14 @@ farthest load ends within that bound at the slow corner. The check
 counts such bits in its report and fails every other short bit. The repair figure counts inverters in pairs as before,
 since only a pair can stand in for a planned cell.
 
+Release 2.4's layout left five long bits short in this way, four of them
+beyond the allowance. The reset ECO stage, which places release 2.5's
+reset fix on that layout, gives each long bit whose way holds fewer
+stages than the rule asks one repeater of its bus's cell halfway along
+the longest piece of its way, and moves the loads of that piece that lie
+nearer to the repeater than to the piece's driver onto it; the new nets
+take their bus's layers before they are routed.
+
 Far-end transition
 ~~~~~~~~~~~~~~~~~~
 
@@ -1246,6 +1254,20 @@ check of that release, which counted an inverter pair as one stage and
 reported 10 long bits of the header enqueue, 2 of the beat slices and 2
 of the pool read-out as short without failing them. The present rules
 have not been run on that layout.
+
+On the layout of release 2.6 (release 2.4's layout with the reset ECO,
+layout N6, ``make check_bus_plan_routed`` before run S31) every rule
+passes on every bus, under the present rules. The planned cells are 411
+on the header enqueue, 483 on the beat slices, 1,095 on the pool
+read-out and 207 on the queue heads (release 2.4: 410, 481, 1,093 and
+207; the five repeaters of the reset ECO account for the difference);
+every long bit takes the stages that its rule asks; 98.4 to 100% of each
+bus's wire lies on its planned layers, and the rest within 0.5 um of a
+pin; the worst planned piece ends at 97 ps, the other own nets at up to
+254 ps; and the worst segment is 457 ps (45.7%) on the header enqueue.
+Release 2.4's layout failed only on four long bits short of the
+spacing, and release 2.5's (K5) left 298 bus nets with wires off their
+layers and 8 pieces over 100 ps.
 
 Estimate and routed figure
 --------------------------

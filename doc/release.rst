@@ -1,6 +1,152 @@
 Releases of iarb
 ================
 
+Release 2.6
+-----------
+
+Release 2.6 replaces release 2.5 as the 1 GHz grade of iarb, with
+release 2.5's RTL in the same configuration (signoff/iarb_fast.toml),
+limits, outline, pins and macro row. Its layout is release 2.4's,
+rebuilt from release 2.4's netlist by the flow's stages, with release
+2.5's reset fix placed and routed on it by a new ECO stage, which also
+gives the five long bits that release 2.4 left short of the bus plan's
+spacing a repeater each. Release 2.5's own layout, a new placement of
+every cell, had left bus nets off their planned layers.
+
+**Release 2.6 is not signed off by the specification's definition**,
+which asks for SIGNOFF PASS and every own check passing. The sign-off
+passes (run S31) and so do its release bars (S32), but ``make
+check_macro_runs`` fails, open in tb/pending: 83 nets run more than
+40 um over the macro row, up to 63.9 um (release 2.4: 84, up to 63.9 um;
+release 2.5: 117, up to 76.7 um). ``make check_bus_plan_routed`` passes
+on every rule.
+
+Changes since 2.5
+~~~~~~~~~~~~~~~~~
+
+- Layout. The stages from the floorplan to the repeater ECO run on the
+  netlist of the base sources (the sources with
+  ``eco/reset_fix/base.patch``, which takes the reset fix back out) and
+  rebuild release 2.4's routed layout byte for byte. The reset ECO stage
+  (``flow/13_reset_eco.tcl``) runs only on a base whose checksums match
+  ``eco/reset_fix/base.sha256`` and applies ``eco/reset_fix/changes.txt``:
+  each synchronizer's second stage becomes a scan flop on the nearest
+  chain, behind a delay cell; the two gate chains are added; the seven
+  output gates become NOR3 gates that also take the gate chain; flit
+  valid's old gate function is kept for the packer's and pool's
+  registers that it also fed; the credit returns are gated by the
+  synchronized reset; and each long bit short of the spacing takes a
+  BUFx8 halfway along the longest piece of its way. 27 cells are added
+  and 10 replaced, no other cell moves, and the reroute rounds leave no
+  bus net off its layers (runs/reset_eco.rst).
+- Sign-off configuration. ``[frozen]`` names the base and keeps
+  placement, pins, pin order, outline and ports, with the ten replaced
+  cells excepted.
+- Flow. The global route stage's spread rounds, the repeater stage's
+  2 um margin and the estimate's margin, which release 2.5's layout
+  needed, are gone; the Buses table plans 553, 551 and 1,216 repeaters
+  again, and the line to flit's repair figure is 10 again, as the plan's
+  method set it on layouts B8 and B12.
+- ``make signoff`` builds the synthesized netlist that sign-off
+  compares, which the layout no longer starts from.
+- The RTL, testbench, constraints, own checks and documents are
+  otherwise those of 2.5.
+
+Sign-off
+~~~~~~~~
+
+========= ============================================= ============ =========
+Run       Command                                       Verdict      Time
+========= ============================================= ============ =========
+S30       ``make signoff SIGNOFF_ARGS=--record`` in a   FAIL,        stopped
+          fresh clone of 2210a78 (layout N4)            stopped
+S31       ``make signoff SIGNOFF_ARGS=--record`` in a   PASS; own    81 min
+          fresh clone of bb63491 (layout N6)            checks: 1
+                                                        FAIL
+S32       ``signoff run signoff/iarb_fast.toml          PASS         33 min
+          --release`` in S31's clone at 53031e5
+========= ============================================= ============ =========
+
+S30 failed because ``make signoff`` no longer built the synthesized
+netlist (gatesim, size and equiv could not run) and because the RTL
+check found u_pack.sent and u_pool.returned_valid to differ: flit_valid's
+output gate in release 2.4's netlist also fed the logic behind both, and
+the change list had made it take the gate chain. It was stopped during
+its own checks. S31 built layout N6, which mends both. S31 gave SIGNOFF PASS with 29 checks, the frozen check among them (27
+cells added, 10 removed, none moved or resized), and every own check
+passed but ``check_macro_runs``. Its final report read the repeater
+ECO's database until 53031e5; ``make handoff`` at that commit wrote the
+report, the SPEF and the hand-off views again from the released layout,
+and check_handoff_pins, check_timing_model, check_abstract_release and
+check_gate_lead passed on them again. S32 gave SIGNOFF PASS with the
+release bars and 30 checks, its record check finding all 18 figures as
+recorded. The runs
+are recorded in runs/signoff_s30_s32.rst.
+
+Figures
+~~~~~~~
+
+2.6 from runs S31 and S32, 2.5 from runs S28 and S29, 2.4 from runs S26
+and S27. Bus figures are those of ``make check_bus_plan_routed`` and
+``make check_macro_runs`` on the routed layout.
+
+=================================== ==================== ==================== ====================
+Figure                              2.6 (S31, S32)       2.5 (S28, S29)       2.4 (S26, S27)
+=================================== ==================== ==================== ====================
+runs over the row over 40 um        83 nets, up to       117 nets, up to      84 nets, up to
+                                    63.9 um              76.7 um              63.9 um
+long bits short of repeaters        none                 none failed, 1       4 failed, 1 within
+                                                         within the allowance the allowance
+bus nets with wire off their layers none                 298 (751 wires)      none
+repeater pieces over 100 ps         none                 8, up to 111 ps      none
+planned repeaters                   411, 483, 1,095 and  499, 515, 1,108 and  410, 481, 1,093 and
+                                    207                  177                  207
+power on the workload               119.12 mW                 119.25 mW            119.11 mW
+setup slack, SS                     +73.6 ps                 +71.1 ps             +73.4 ps
+hold slack, FF                      +9.95 ps                 +9.90 ps             +9.95 ps
+static drop, VDD and VSS            1.47%, 1.49%                 1.40%, 1.47%         1.47%, 1.49%
+placed cells                        60,427                 60,288               60,410
+cell area                           9,391.6 um2                 9,419.9 um2          9,388.3 um2
+wire length                         629,868 um                 653,485 um           629,589 um
+synthesized cells                   44,996                 44,996               45,762
+global-route overflow               0                    0                    0
+read latency, flit rate             6 cycles, 100%       6 cycles, 100%       6 cycles, 100%
+=================================== ==================== ==================== ====================
+
+Planned repeaters are those of the header enqueue, beat slices, pool
+read-out and queue heads. Synthesized cells are those of the sources'
+netlist, which sign-off compares with the layout; the layout keeps the
+cells of release 2.4's netlist (45,762) with the reset ECO's changes.
+
+Open items and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``check_macro_runs`` (tb/pending): 83 nets over 40 um, up to 63.9 um.
+  The layout is release 2.4's, whose turned-row trials are in
+  runs/macro_row.rst.
+- Hold at the fast corner is +9.95 ps in sign-off against the 10 ps that
+  the repeater ECO holds on its own extraction (u_q3.g_buffer[1].entry[116]
+  to u_trk0.entry_write[5]), as release 2.4 read +9.95 ps.
+- ``make equivalence_final``, the project's own equivalence of the
+  routed netlist with the sources, gave no answer on layout N2 (the
+  checker found no relation between the registers, in 608 s with the
+  base's hints and 591 s with the sources'); with both resets named and held for 4 cycles it gave none on N6 either, its search budget spent after 2,487 s. Sign-off's equiv
+  and RTL checks proved N6 (S31). It is not among the own checks of
+  ``make signoff``.
+- The reset ECO stage reads the base's instance and net names, so the
+  change list holds only for a base that matches its checksums, which
+  the stage checks; a new placement of the sources would need the
+  change list written again.
+- The reroute rounds of the reset ECO moved the wires of 818 nets
+  beside the changed ones; each check of the routed layout was run on
+  the result.
+- The reset race testbench sweeps a fixed window, at the slow corner's
+  maximum delays only, with the two clocks at a 5 to 1 ratio within a
+  trial, and passes a torn STATUS read whose bit 0 is 0.
+- The weaknesses listed for 2.4 (foot rows for the clock gates, the
+  queue heads' loose count, estimates of power and drop on the register
+  files' abstract models, the bench's argument-order difference) stand.
+
 Release 2.5
 -----------
 

@@ -739,6 +739,9 @@ clocks. The core's
 flops form 16 chains of nearly equal length on clk, and the ring's flops
 one chain on ring_clk. The synthesized flops are replaced by their scan
 twins after the floorplan, and the chains are stitched by location after
-the first global placement, so the RTL ties scan_out to 0. No chain ends
+the first global placement, so the RTL ties scan_out to 0. The reset
+synchronizers' second stages, which the reset ECO stage places on
+release 2.4's layout, each join the chain of the nearest scan flop on
+their clock, straight ahead of it. No chain ends
 on the first stage of a synchronizer. In shift, scan_en holds every clock
 gate open.
